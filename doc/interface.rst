@@ -363,22 +363,25 @@ block. Each must be held low for at least 20 ns (five ``ring_clk`` periods).
 That covers a two-stage synchronizer of the other domain's clock, assertion
 included, plus one cycle in reset on each side of the bridge.
 
-============  ================================================================
-Reset         Effect
-============  ================================================================
-``rst_n``     Every slice, the table, the fabric merge and the core half of the
-              bridge are cleared: open tiles, buffered sectors, descriptors
-              and counters are lost. The eviction ports and ``fab_valid`` go low
-              at once. The ring half of the bridge is cleared too, one to
-              three ``ring_clk`` edges later. The ring keeps its registers, and
-              a flush under way ends as aborted.
-``ring_rst_n`` The ring node, the registers and the ring half of the bridge are
-              cleared. ``ring_in_ready`` and ``ring_out_valid`` go low at once.
-              The core half of the bridge is cleared one to three ``clk``
-              edges later; the core's configuration returns to ``ENABLE`` = 1,
-              ``BASE_VALID`` = 0. Core traffic goes on, and descriptor updates
-              wait for ``DESC_BASE``.
-============  ================================================================
+==============  ================================================================
+Reset           Effect
+==============  ================================================================
+``rst_n``       Every slice, the table, the fabric merge and the core half of
+                the bridge are cleared: open tiles, buffered sectors,
+                descriptors and counters are lost. The eviction ports and
+                ``fab_valid`` go low at once. The ring half of the bridge is
+                cleared too, one to three ``ring_clk`` edges later. The ring
+                keeps its registers, and a flush under way ends as aborted,
+                together with a waiting one.
+``ring_rst_n``  The ring node, the registers and the ring half of the bridge
+                are cleared. ``ring_in_ready`` and ``ring_out_valid`` go low at
+                once. The core half of the bridge is cleared one to three
+                ``clk`` edges later, and the core's configuration returns to
+                ``ENABLE`` = 1, ``BASE_VALID`` = 0. Core traffic goes on, and
+                descriptor updates wait for ``DESC_BASE``. A flush under way in
+                the core runs to its end, but its done is not reported, since
+                the ring's ``FLUSH`` register starts from reset.
+==============  ================================================================
 
 Once both domains are out of reset the bridge sends the ring's whole
 configuration to the core once. After ``rst_n`` rises the eviction ports may
