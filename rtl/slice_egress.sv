@@ -182,9 +182,11 @@ module slice_egress
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      next_slot <= queue_slot[queue_head];
-      next_state <= queue_state[queue_head];
+    for (int i = 0; i < SLOTS; i++) begin
+      if (queue_pop && queue_head == SLOT_W'(i)) begin
+        next_slot <= queue_slot[i];
+        next_state <= queue_state[i];
+      end
     end
   end
 

@@ -308,8 +308,16 @@ module slice_ingress
   end
 
   // slot view
-  assign view_tile = slot_tile[view_slot];
-  assign view_written = slot_written[view_slot];
+  always_comb begin
+    view_tile = '0;
+    view_written = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (view_slot == SLOT_W'(i)) begin
+        view_tile = slot_tile[i];
+        view_written = slot_written[i];
+      end
+    end
+  end
 
   // status
   always_ff @(posedge clk) begin

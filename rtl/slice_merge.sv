@@ -102,6 +102,7 @@ module slice_merge
   logic [PART_W-1:0]   d_dec [LANES][PLANES];
   logic                d_clk;
   logic [DELTA_W-1:0]  delta [PLANES];
+  logic [COUNT_W-1:0]  slot_counts [PLANES];
   logic [COUNT_W-1:0]  base [PLANES];
 
   // stage C: count add
@@ -289,7 +290,18 @@ module slice_merge
       for (int lane = 0; lane < LANES; lane++) begin
         delta[plane] = delta[plane] + DELTA_W'(d_inc[lane][plane]) - DELTA_W'(d_dec[lane][plane]);
       end
-      base[plane] = d_first ? '0 : count[d_slot][plane];
+    end
+  end
+
+  always_comb begin
+    slot_counts = '{default: '0};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (d_slot == SLOT_W'(slot)) begin
+        slot_counts = count[slot];
+      end
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      base[plane] = d_first ? '0 : slot_counts[plane];
     end
   end
 
@@ -371,7 +383,14 @@ module slice_merge
   assign close_valid = c_valid && c_close;
   assign close_slot = c_slot;
   assign close_state = c_state;
-  assign live_planes = live[live_slot];
+  always_comb begin
+    live_planes = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (live_slot == SLOT_W'(slot)) begin
+        live_planes = live[slot];
+      end
+    end
+  end
 
   // A count outside 0 to 64 means the mask and its counts disagree.
   property count_in_range;
