@@ -112,7 +112,7 @@ module slice_merge
   logic                c_close;
   logic [1:0]          c_state;
   logic                c_forward;
-  logic [DELTA_W-1:0]  c_delta [PLANES];
+  logic [COUNT_W-1:0]  c_delta [PLANES];
   logic [COUNT_W-1:0]  c_base [PLANES];
   logic [COUNT_W-1:0]  c_prior [PLANES];
   logic [COUNT_W-1:0]  c_result [PLANES];
@@ -332,8 +332,12 @@ module slice_merge
     .gated_clk   (c_clk)
   );
 
+  // Counts stay within 0 to 64, so the add can run modulo 128 and the sign
+  // bit of the delta is not kept.
   always_ff @(posedge c_clk) begin
-    c_delta <= delta;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      c_delta[plane] <= delta[plane][COUNT_W-1:0];
+    end
     c_base <= base;
   end
 
@@ -341,7 +345,7 @@ module slice_merge
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       c_prior[plane] = c_forward ? c_last[plane] : c_base[plane];
-      c_result[plane] = c_prior[plane] + c_delta[plane][COUNT_W-1:0];
+      c_result[plane] = c_prior[plane] + c_delta[plane];
     end
   end
 
