@@ -129,6 +129,8 @@ module slice_merge
   assign a_row = 8'(a_slot) * 8'd9 + 8'(a_sector);
   assign ahead_match = m_write && m_slot == a_slot && m_sector == a_sector;
   assign a_done = a_valid && (!a_write || a_wait || (queue_room && (a_first || ahead_match)));
+  // A read is asked for only with room in the queue, so the write always
+  // leaves in the one cycle in which its read data is valid.
   assign read_req = a_valid && a_write && !a_first && !ahead_match && !a_wait && queue_room;
   assign read_slot = a_slot;
   assign read_sector = a_sector;
