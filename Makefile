@@ -1,0 +1,147 @@
+# Burrow-FMC build. LEVEL picks the design (fmc_slice or burrow_fmc); each
+# stage leaves its database and DEF in build/LEVEL.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+LEVEL ?= fmc_slice
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+OUT_DIR := $(BUILD)/$(LEVEL)
+REAL_OUT_DIR = $(realpath $(BUILD))/$(LEVEL)
+export LEVEL THREADS PLATFORM_DIR KIT_DIR OUT_DIR
+
+include tools/tools.mk
+
+# design files
+DESIGN_JSON := $(if $(filter burrow_fmc,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_PARAMS ?=
+export RTL_FILES RTL_PARAMS
+
+# The top takes the partition as a hardened block through its views.
+ifeq ($(LEVEL),burrow_fmc)
+PARTITION_VIEWS := $(BUILD)/fmc_slice/views
+BLACKBOXES := fmc_slice
+EXTRA_LEFS := $(PARTITION_VIEWS)/fmc_slice.lef
+EXTRA_LIBS := $(PARTITION_VIEWS)/fmc_slice_SS.lib
+EXTRA_LIBS_SS := $(PARTITION_VIEWS)/fmc_slice_SS.lib
+EXTRA_LIBS_TT := $(PARTITION_VIEWS)/fmc_slice_TT.lib
+EXTRA_LIBS_FF := $(PARTITION_VIEWS)/fmc_slice_FF.lib
+export BLACKBOXES EXTRA_LEFS EXTRA_LIBS EXTRA_LIBS_SS EXTRA_LIBS_TT EXTRA_LIBS_FF
+endif
+PARTITION_INPUTS := $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_TT) $(EXTRA_LIBS_FF)
+
+# A stamp holds the digest of a stage's inputs and is rewritten only when the
+# digest changes, so a stage is redone when an input's content changes and
+# never for its date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "settings $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1): stage name; the time and peak memory of each run go to logs/times.log
+measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
+
+.PHONY: FORCE help kit synth floorplan place views equiv ci-flow ci check-macros check-floorplan count-cells clean-level
+FORCE:
+
+help:
+	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | views | equiv"
+	@echo "make check-macros | check-floorplan | count-cells | ci-flow | ci"
+
+# kit
+KIT_LISTS := $(KIT_DIR)/macros.list
+kit: $(KIT_LISTS)
+$(KIT_DIR)/stamps/setup.sum: FORCE
+	$(call stamp,flow/setup.tcl,$(PLATFORM_DIR))
+$(KIT_LISTS): $(KIT_DIR)/stamps/setup.sum
+	tclsh flow/setup.tcl $(PLATFORM_DIR) $(KIT_DIR)
+
+# synthesis
+SYNTH_NETLIST := $(OUT_DIR)/synth/$(LEVEL).v
+synth: $(SYNTH_NETLIST)
+$(OUT_DIR)/stamps/synth.sum: FORCE $(KIT_LISTS) $(PARTITION_INPUTS)
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) constraints/$(LEVEL).func.sdc tools/synth.tcl tools/tools.mk \
+	    flow/settings.tcl $(wildcard $(KIT_DIR)/*.list) $(PARTITION_INPUTS),$(RTL_PARAMS))
+$(SYNTH_NETLIST): $(OUT_DIR)/stamps/synth.sum
+	@mkdir -p $(OUT_DIR)/synth $(OUT_DIR)/logs
+	rm -rf $(OUT_DIR)/synth/stages
+	SDC=constraints/$(LEVEL).func.sdc $(call measure,synth) $(SYNTHESIZE) > $(OUT_DIR)/logs/synth.log 2>&1 \
+	    || { tail -20 $(OUT_DIR)/logs/synth.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(OUT_DIR)/logs/synth.log
+	python3 scripts/count_cells.py --level $(LEVEL) $@ | tee $(OUT_DIR)/synth/counts.txt
+
+# layout stages
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/scan.tcl flow/checks.tcl $(wildcard flow/$(LEVEL)/*.tcl) \
+    $(wildcard tools/hooks/*.tcl) constraints/$(LEVEL).func.sdc $(wildcard $(KIT_DIR)/*.list) $(PARTITION_INPUTS)
+
+# $(1): stage
+define layout_stage
+	@mkdir -p $(OUT_DIR)/logs
+	$(call measure,$(1)) $(LAYOUT) flow/$(1).tcl > $(OUT_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(OUT_DIR)/logs/$(1).log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(OUT_DIR)/logs/$(1).log
+endef
+
+floorplan: $(OUT_DIR)/floorplan.odb
+$(OUT_DIR)/stamps/floorplan.sum: FORCE $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON))
+$(OUT_DIR)/floorplan.odb: $(OUT_DIR)/stamps/floorplan.sum
+	$(call layout_stage,floorplan)
+
+place: $(OUT_DIR)/place.odb
+$(OUT_DIR)/stamps/place.sum: FORCE $(OUT_DIR)/floorplan.odb
+	$(call stamp,$(OUT_DIR)/floorplan.odb flow/place.tcl $(FLOW_COMMON))
+$(OUT_DIR)/place.odb: $(OUT_DIR)/stamps/place.sum
+	$(call layout_stage,place)
+	python3 scripts/count_cells.py --level $(LEVEL) $(OUT_DIR)/place.v | tee $(OUT_DIR)/reports/place.counts
+
+# Views for the level above, one session for each corner.
+VIEW_CORNERS := SS TT FF
+VIEWS := $(OUT_DIR)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib)
+views: $(VIEWS)
+$(OUT_DIR)/stamps/views.sum: FORCE $(OUT_DIR)/place.odb
+	$(call stamp,$(OUT_DIR)/place.odb flow/views.tcl $(FLOW_COMMON))
+$(OUT_DIR)/views/$(LEVEL)_%.lib: $(OUT_DIR)/stamps/views.sum
+	@mkdir -p $(OUT_DIR)/views $(OUT_DIR)/logs
+	CORNER=$* $(call measure,views_$*) $(LAYOUT) flow/views.tcl > $(OUT_DIR)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(OUT_DIR)/logs/views_$*.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(OUT_DIR)/logs/views_$*.log
+$(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_SS.lib
+	@test -f $@
+
+# equivalence of the placed netlist with the RTL
+equiv: $(OUT_DIR)/equiv/proved
+$(OUT_DIR)/stamps/equiv.sum: FORCE $(OUT_DIR)/place.odb
+	$(call stamp,$(OUT_DIR)/place.v $(RTL_FILES) tools/tools.mk tools/equiv_job.py scripts/drop_port.py)
+$(OUT_DIR)/equiv/proved: $(OUT_DIR)/stamps/equiv.sum
+	@mkdir -p $(OUT_DIR)/logs
+	$(call prove_equivalence,$(LEVEL),$(OUT_DIR)/place.v,$(REAL_OUT_DIR)/equiv,$(RTL_FILES))
+	touch $@
+
+# own checks
+check-macros: $(KIT_LISTS)
+	python3 scripts/check_macros.py --kit $(KIT_DIR) $(BUILD)
+
+check-floorplan: $(OUT_DIR)/place.odb
+	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(OUT_DIR)/logs/check_floorplan.log 2>&1 || { cat $(OUT_DIR)/logs/check_floorplan.log; exit 1; }
+	grep '^floorplan' $(OUT_DIR)/logs/check_floorplan.log
+
+count-cells: $(SYNTH_NETLIST)
+	python3 scripts/count_cells.py --level $(LEVEL) $(SYNTH_NETLIST)
+
+# CI: the partition through placement, its checks and its equivalence proof
+ci-flow:
+	$(MAKE) LEVEL=fmc_slice place check-floorplan check-macros equiv
+
+ci: ci-flow
+
+clean-level:
+	rm -rf $(OUT_DIR)

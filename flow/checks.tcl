@@ -1,0 +1,65 @@
+# Checks that stop a stage: constraints, macros and supplies
+
+# Every endpoint is timed and every constraint reaches a clock.
+proc check_constraints {} {
+    set path $::out/reports/check_setup.rpt
+    check_setup -verbose > $path
+    set channel [open $path]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "constraints: check_setup found gaps, see $path"
+    }
+}
+
+# Macros are placed and fixed, inside the core, clear of each other, and none
+# is a withdrawn master.
+proc check_macros_legal {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set withdrawn {fakeram7_2048x39}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set name [$inst getName]
+        if {[$master getName] in $withdrawn} { error "macros: $name is the withdrawn [$master getName]" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "macros: $name is [$inst getPlacementStatus], not fixed" }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macros: $name lies outside the core"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+                && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros: $name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "macros: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# Every supply pin is on its net and each net's grid is whole.
+proc check_supplies {{option ""}} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] supply pins unconnected, first [lrange $open 0 4]"
+    }
+    foreach net {VDD VSS} {
+        if {$option eq "-floorplan"} {
+            check_power_grid -net $net -floorplanning -error_file $::out/reports/grid_$net.rpt
+        } else {
+            check_power_grid -net $net -error_file $::out/reports/grid_$net.rpt
+        }
+    }
+    puts "supplies: every supply pin connected, grids of VDD and VSS whole"
+}

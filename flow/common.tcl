@@ -1,0 +1,107 @@
+# Set-up shared by the layout stages of every level
+
+set level $::env(LEVEL)
+set out $::env(OUT_DIR)
+set kit $::env(KIT_DIR)
+set platform $::env(PLATFORM_DIR)
+file mkdir $out/reports
+
+source flow/settings.tcl
+source flow/$level/settings.tcl
+
+proc read_list {path} {
+    set channel [open $path]
+    set items [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+    close $channel
+    return $items
+}
+
+proc env_list {name} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return {}
+}
+
+# Partition views at the top come in through EXTRA_LEFS and EXTRA_LIBS_<corner>.
+proc read_physical {} {
+    foreach lef [concat [read_list $::kit/tech.lef.list] [read_list $::kit/cells.lef.list] \
+                     [read_list $::kit/macros.lef.list] [env_list EXTRA_LEFS]] {
+        read_lef $lef
+    }
+}
+
+proc read_timing {corner} {
+    set corner [string tolower $corner]
+    foreach lib [concat [read_list $::kit/cells_$corner.lib.list] [read_list $::kit/macros.lib.list] \
+                     [env_list EXTRA_LIBS_[string toupper $corner]]] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {{mode func}} {
+    read_sdc constraints/$::level.$mode.sdc
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_dont_use $::dont_use_cells
+}
+
+proc load_stage {stage {corner SS}} {
+    read_timing $corner
+    read_db $::out/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::out/$stage.odb
+    write_def $::out/$stage.def
+}
+
+# Steps that only one layout tool offers live beside that tool's make include.
+proc hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} return
+    set script $::env(LAYOUT_HOOKS)/$name.tcl
+    if {[file exists $script]} { source $script }
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc macros_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# utilization as sign-off counts it: cells, taps and macros over the core
+proc utilization {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} continue
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return [expr {$used / $core_area}]
+}
+
+proc report_stage {stage} {
+    set reports $::out/reports
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+    set channel [open $reports/$stage.summary w]
+    puts $channel "wns_ps [format %.1f [worst_slack -max]]"
+    puts $channel "tns_ps [format %.1f [total_negative_slack -max]]"
+    puts $channel "hold_wns_ps [format %.1f [worst_slack -min]]"
+    puts $channel "utilization [format %.4f [utilization]]"
+    puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
+    close $channel
+    puts [exec cat $reports/$stage.summary]
+}

@@ -1,0 +1,43 @@
+# Placement stage: timing-driven global placement, scan stitching, repair and
+# legalization
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+
+load_stage floorplan
+read_constraints func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+hook before_place
+
+# global placement
+global_placement -timing_driven -density $place_density
+save_stage global_place
+
+# scan chains, stitched by where the flops landed
+source flow/$level/chains.tcl
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst]} { lappend flops $inst }
+}
+stitch_scan_chains [scan_chain_plan $flops]
+
+# The scan enable reaches every scan flop and clock gate, so it gets its own
+# buffer tree ahead of the general repair.
+set_max_fanout $scan_enable_fanout [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+hook after_repair
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+hook after_legalize
+
+check_constraints
+check_macros_legal
+check_supplies
+report_stage place
+write_verilog $out/place.v
+save_stage place

@@ -1,0 +1,174 @@
+# Scan insertion on the database: flop swap after the floorplan, chain
+# stitching by location after global placement
+
+proc scan_enable_net {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $::scan_enable_port]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan: port $::scan_enable_port is missing or unconnected"
+    }
+    return [$port getNet]
+}
+
+# Every flop with a scan twin becomes that twin under its own name. The twin
+# has the same D, CLK and QN pins, and SE goes to the scan enable at once.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [scan_enable_net]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::scan_twins $master]} {
+            if {[string match DFF* $master] || [string match ASYNC* $master]} {
+                lappend kept "[$inst getName] $master"
+            }
+            continue
+        }
+        set twin [$db findMaster [dict get $::scan_twins $master]]
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $pins { [$inst findITerm $pin] connect $net }
+        [$inst findITerm SE] connect $enable
+        incr swapped
+    }
+    global_connect
+    puts "scan: $swapped flops swapped to scan twins, [llength $kept] sequential cells kept"
+    foreach line $kept { puts "scan: kept $line" }
+    return $swapped
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_scan_flop {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match SDFH* $master] || [string match SDFL* $master]}]
+}
+
+# Default plan: equal shares of the flops by height, chain 0 lowest. Within a
+# share the chain runs west to east through columns 3 um wide, up one column
+# and down the next.
+proc plan_scan_chains {flops count} {
+    set by_height [lsort -real -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
+    set total [llength $by_height]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set members {}
+        foreach entry [lrange $by_height $first $last] {
+            lassign $entry inst x y
+            set column [expr {int(floor($x / 3.0))}]
+            set rank [expr {$column % 2 ? -$y : $y}]
+            lappend members [list $inst $column $rank]
+        }
+        set members [lsort -integer -index 1 [lsort -real -index 2 $members]]
+        lappend chains [lmap entry $members { lindex $entry 0 }]
+    }
+    return $chains
+}
+
+# Falling-edge flops go first, so that no stage is loaded twice in one shift
+# cycle. A synchronizer's first stage must not end a chain, since the crossing
+# check then sees scan_out on a metastable flop.
+proc order_chain {members} {
+    set falling {}
+    set rising {}
+    foreach inst $members {
+        if {[string match SDFL* [[$inst getMaster] getName]]} { lappend falling $inst } else { lappend rising $inst }
+    }
+    set members [concat $falling $rising]
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        set name [[lindex $members $index] getName]
+        set first_stage 0
+        foreach pattern $::synchronizer_first_stages {
+            if {[string match $pattern $name]} { set first_stage 1 }
+        }
+        if {!$first_stage} break
+    }
+    if {$index < 0} { error "scan: a chain holds only synchronizer first stages" }
+    if {$index != $last} {
+        set tail [lindex $members $index]
+        set members [concat [lreplace $members $index $index] [list $tail]]
+    }
+    return $members
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[string map {. _ [ _ ] _ $ _} [$inst getName]]_$pin"]
+        $iterm connect $net
+    }
+    return [$iterm getNet]
+}
+
+# The chain starts on the net of a port or of an instance's output pin, and
+# ends on an output port, which is taken off whatever drove it before (a tie
+# cell in the RTL's place).
+proc start_net {start} {
+    set block [ord::get_db_block]
+    if {[string first / $start] >= 0} {
+        lassign [split $start /] inst_name pin
+        return [output_net [$block findInst $inst_name] $pin]
+    }
+    set port [$block findBTerm $start]
+    if {$port eq "NULL"} { error "scan: no port $start" }
+    if {[$port getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[string map {[ _ ] _} $start]"]
+        $port connect $net
+    }
+    return [$port getNet]
+}
+
+proc end_chain {end net} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $end]
+    if {$port eq "NULL"} { error "scan: no port $end" }
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        set drivers {}
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+        }
+        if {[$old getBTermCount] == 0 && $loads == 0} {
+            foreach inst $drivers { odb::dbInst_destroy $inst }
+            odb::dbNet_destroy $old
+        }
+    }
+    $port connect $net
+}
+
+# chains: a list of {start end members}
+proc stitch_scan_chains {chains} {
+    set report [open $::out/reports/scan_chains.rpt w]
+    set index 0
+    foreach chain $chains {
+        lassign $chain start end members
+        set members [order_chain $members]
+        set net [start_net $start]
+        foreach inst $members {
+            [$inst findITerm SI] connect $net
+            set net [output_net $inst QN]
+        }
+        end_chain $end $net
+        puts $report "chain $index $start -> $end flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+        incr index
+    }
+    close $report
+    puts [exec cat $::out/reports/scan_chains.rpt]
+}
