@@ -147,13 +147,17 @@ module ring_bridge (
       .gated_clk   (shadow_clk[w])
     );
 
+    logic [31:0] word;
+
     always_ff @(posedge shadow_clk[w]) begin
       if (!ring_half_rst_n) begin
-        ring_status_words[w] <= 32'd0;
+        word <= 32'd0;
       end else begin
-        ring_status_words[w] <= sts_hold[31:0];
+        word <= sts_hold[31:0];
       end
     end
+
+    assign ring_status_words[w] = word;
   end
 
   assign ring_core_ready = shadow_ready;
