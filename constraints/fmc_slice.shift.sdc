@@ -26,7 +26,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port, at 30 % of the shift period
-set inputs [get_ports {rst_n scan_in[*] evict_* egr_ready desc_rsp_* cfg_*}]
+set inputs [get_ports {rst_n scan_in[*] evict_valid evict_tile[*] evict_sector[*] evict_last evict_be[*] evict_data[*] egr_ready desc_rsp_* cfg_*}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]

@@ -1,0 +1,179 @@
+Implementation flow
+===================
+
+The flow takes each level from RTL to a placed database in a few stages, one
+Tcl script a stage, driven by make. Each stage reads the database of the stage
+before it and leaves its own database and DEF in ``build/LEVEL``. A stage is
+redone when the content of one of its inputs changes (scripts, constraints,
+settings, the previous database), never because of a file date: make keeps a
+digest of each stage's inputs in ``build/LEVEL/stamps``. The tools behind each
+step are named in ``tools/README.rst``.
+
+Stages
+------
+
+=============  =====================  ==============================================================
+Stage          Script                 Work
+=============  =====================  ==============================================================
+kit            ``flow/setup.tcl``     Lists of the platform's LEF, Liberty and GDS files for every
+                                      level, without the withdrawn ``fakeram7_2048x39``.
+synth          ``tools/synth.tcl``    Slow-corner (SS) LVT and SLVT cells, registers kept by name
+                                      and polarity, only flops that have a scan twin.
+floorplan      ``flow/floorplan.tcl`` Outline, macros, keep-outs and pins from ``flow/LEVEL``,
+                                      taps, power grid, then every flop swapped for its scan twin.
+place          ``flow/place.tcl``     Timing-driven global placement, scan chains stitched by
+                                      location, scan enable tree, repair, legalization, reports.
+views          ``flow/views.tcl``     Abstract LEF and one Liberty model per corner (SS, TT, FF),
+                                      each corner in a session of its own.
+equiv          ``tools/tools.mk``     The placed netlist proved equal to the RTL with
+                                      ``scan_en`` held at 0 and the scan outputs taken off.
+=============  =====================  ==============================================================
+
+``make ci-flow`` runs the partition through placement and fails on any of
+these: an endpoint that no constraint times (``check_setup``), a constraint
+that matches nothing, a macro that is withdrawn, unfixed, outside the core or
+overlapping another, a supply pin off its net or a supply grid that is not
+whole, a floorplan or scan target missed (``scripts/check_floorplan.tcl``), a
+withdrawn macro in any netlist or DEF (``scripts/check_macros.py``), an SLVT
+share over 35 % (``scripts/count_cells.py``), or a failed equivalence proof.
+
+Settings
+--------
+
+Settings shared by all levels are in ``flow/settings.tcl`` and those of a
+level in ``flow/LEVEL/settings.tcl``.
+
+===========  ============================================================================
+Stage        Settings
+===========  ============================================================================
+synth        Cells barred: ``*x1p*`` and ``*xp*`` (weak, crowded pins), ``SDF*`` (swapped
+             in later), ``DFFHQx4`` and ``DFFLQx4`` (no scan twin), every clock gate but
+             ``ICGx1_ASAP7_75t_L``. Clock gates come from the RTL only, so each keeps its
+             test enable on ``scan_en``.
+floorplan    Core 118.26 x 118.26 um, margin 2.16 um, SRAM halo 2.16 um, taps every
+             25 um, pins on M5 (north and south) and M4 (west and east).
+grid         M1 and M2 rails; M5 straps 0.12 um and M6 straps 0.288 um, both at a
+             5.4 um pitch; supply pins on M6; the SRAMs' M4 bars joined from M5.
+place        Target density 0.62, timing-driven, routing layers M2 to M6 (clocks M4 to
+             M6), clock wires estimated on M5, scan enable at most 24 loads a net.
+===========  ============================================================================
+
+The M5 straps start 1.2 um from the core edge. With the default offset one
+strap fell on the west SRAMs' pin edge, where pdngen could not place its V4.
+
+Partition floorplan
+-------------------
+
+The four SRAMs stand in two columns of two, flush with the west and east core
+edges, so no short rows are left beside them. Each SRAM has all its pins on its
+left edge (M4), so the west column is mirrored (``MY``) and both columns face
+the centre. Lanes 0 and 1 sit in the west column and lanes 2 and 3 in the east,
+and the columns start on a multiple of 2.16 um, which is a multiple of the row
+height, the site width and the M4 pitch at once, so the SRAM pins land on their
+tracks.
+
+============  ===============================================================================
+Edge          Ports, west to east or south to north
+============  ===============================================================================
+south         ``evict_data`` and ``evict_be`` of lanes 0 and 1, the eviction control
+              (``evict_valid``, ``evict_ready``, ``evict_tile``, ``evict_sector``,
+              ``evict_last``) in the middle 16 um, lanes 2 and 3
+north         ``egr_data`` of lanes 0 and 1, in the middle 24 um the egress control,
+              ``rst_n``, ``clk``, configuration, status and the descriptor ports, then
+              lanes 2 and 3
+west          ``scan_en`` and ``scan_in[3:0]`` below the SRAM column, ``scan_in[7:4]``
+              above it
+east          ``scan_out[3:0]`` below the SRAM column, ``scan_out[7:4]`` above it
+============  ===============================================================================
+
+Each lane's bytes and byte enables are interleaved, so a byte's data and enable
+enter side by side under the macro that stores them.
+
+Scan
+----
+
+After the floorplan every flop with a scan twin becomes that twin under its own
+name (``DFFHQNx1`` to ``SDFHx1`` and so on), with ``SE`` on ``scan_en``. The
+reset synchronizers' asynchronous flops have no twin and stay plain. After
+global placement the scan flops are split by height into eight equal shares,
+chain 0 lowest, and each chain runs from ``scan_in[k]`` west to east through
+columns 3 um wide, up one and down the next, to ``scan_out[k]``. ``SDFH`` has
+only ``QN``, so the data inverts at every stage. Falling-edge flops would go to
+the head of a chain, and a synchronizer's first stage is never the last stage.
+The placed partition has eight chains of 909 or 910 stages.
+
+Partition size
+--------------
+
+The core is sized so that cells, taps and macros cover 52 % of it on the placed
+design. The figures are those of the first synthesis at ``SLOTS`` = 28.
+
+==================================================  ===========
+Item                                                Area (um2)
+==================================================  ===========
+Standard cells after synthesis (23,078 cells)       3,796
+Scan twins, 7,278 flops at 0.073 um2 more each      531
+Timing-driven placement and repair (+2.5 %)         106
+Taps and end caps (1,596 at 0.029 um2)              47
+Four SRAMs of 16.72 x 42.00 um                      2,809
+Placed total                                        7,289
+Core at 52 %                                        14,017
+==================================================  ===========
+
+A square core of 118.26 um (2,190 sites by 438 rows) gives 13,985 um2, and the
+placed partition measures 52.1 %. With the 2.16 um margin the partition is
+122.58 x 122.58 um. The clock tree, hold buffers (about five on each of the
+SRAMs' 296 inputs) and later repair will add another 3 to 5 %, which is not
+counted in the 52 %.
+
+At the top, four partitions and three channels of 10 um make a row of 520 um,
+and with the north strip of about 55 um the die comes to about 520 x 180 um.
+
+Partition port budgets
+----------------------
+
+The partition's port delays are counted, like the top's, from the mean clock
+arrival at its registers. They are derived from the top's budgets and from the
+wires that the top floorplan puts between the partition's pins and the
+registers on the other side. We take a buffered wire on M4 to M6 at SS as
+0.5 ps/um plus 25 ps for each repeater every 100 um, a register's
+clock-to-output as 80 ps, and the setup uncertainty of 30 ps on both sides.
+
+=====================  =====  =========  =========================================================
+Ports                  Dir    Delay (ps)  Derivation
+=====================  =====  =========  =========================================================
+``evict_*``            in     450        The top's 400 ps at its south pins, plus the top's input
+                                         buffer and the few um to the partition's own pins (about
+                                         25 ps), and 25 ps of margin.
+``evict_ready``        out    450        Likewise in the other direction: the top's 400 ps plus
+                                         the wire and output buffer to its pin.
+``egr_*``              out    350        The fabric merge registers the egress sector in the north
+                                         strip. From slice 0 or 3 that is about 230 um of wire
+                                         (170 ps with two repeaters) and a setup of 25 ps, which
+                                         leaves the merge about 150 ps. The outputs come straight
+                                         from registers, so the partition needs far less than its
+                                         620 ps.
+``egr_ready``          in     500        Launched by the merge's arbiter registers: 80 ps, about
+                                         150 ps of logic and 170 ps of wire, with margin.
+``desc_req_*``         out    350        Up to 200 um to the table's input queue (edge 1 of the
+                                         update), about 150 ps with repeaters and setup.
+``desc_rsp_*``         in     300        From the table's response register (edge 4): 80 ps and
+                                         200 um of wire.
+``cfg_*``              in     500        From the bridge's core registers near the west edge, up to
+                                         450 um away.
+``sts_*``              out    500        To the status counters beside the bridge, the same
+                                         distance.
+``rst_n``              in     300        From the top's reset synchronizer in the north strip: 80 ps,
+                                         the test-mode mux and a tree of about 250 um. The reset
+                                         reaches ``evict_ready`` through logic alone, so its
+                                         budget is kept tight.
+``scan_*``             in/out 500        Half the period, as for the top's other ports.
+=====================  =====  =========  =========================================================
+
+Every minimum delay is 0. In shift mode every port is at 3 ns, 30 % of the
+10 ns period, and ``scan_en`` is held at 1.
+
+The views for the level above are timed from the same constraints without the
+port drivers, derates and uncertainty: a driver on the clock port would count
+into every arc of the model, and the top applies its own derates and
+uncertainty to the model's arcs.
