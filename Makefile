@@ -125,6 +125,11 @@ $(OUT_DIR)/equiv/proved: $(OUT_DIR)/stamps/equiv.sum
 	$(call prove_equivalence,$(LEVEL),$(OUT_DIR)/place.v,$(REAL_OUT_DIR)/equiv,$(RTL_FILES))
 	touch $@
 
+ifeq ($(LEVEL),burrow_fmc)
+$(PARTITION_INPUTS) &: FORCE
+	$(MAKE) LEVEL=fmc_slice views
+endif
+
 # own checks
 check-macros: $(KIT_LISTS)
 	python3 scripts/check_macros.py --kit $(KIT_DIR) $(BUILD)
