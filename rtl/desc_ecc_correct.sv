@@ -3,8 +3,10 @@ module desc_ecc_correct
   import desc_ecc_pkg::*;
 (
   input  logic [31:0] data,
+  input  logic [6:0]  check,
   input  logic [6:0]  syndrome,
   output logic [31:0] corrected,
+  output logic [6:0]  corrected_check,
   output logic        single,
   output logic        uncorrectable
 );
@@ -30,6 +32,7 @@ module desc_ecc_correct
   end
 
   assign corrected = data ^ flip;
+  assign corrected_check = check_bit ? (check ^ syndrome) : check;
   assign single = (|flip) || check_bit;
   assign uncorrectable = (syndrome != 7'd0) && !single;
 

@@ -1,16 +1,16 @@
 // Syndrome of a code word read from the descriptor table
-module desc_ecc_syndrome (
+module desc_ecc_syndrome
+  import desc_ecc_pkg::*;
+(
   input  logic [38:0] code,
   output logic [6:0]  syndrome
 );
 
-  logic [38:0] expected;
-
-  desc_ecc_encode u_encode (
-    .data (code[31:0]),
-    .code (expected)
-  );
-
-  assign syndrome = expected[38:32] ^ code[38:32];
+  always_comb begin
+    syndrome = code[38:32];
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      syndrome = syndrome ^ (COLUMN[bit_index] & {7{code[bit_index]}});
+    end
+  end
 
 endmodule

@@ -1,5 +1,6 @@
-// Four-entry queue of the descriptor table. Its writers hold credits or a
-// reservation, so it is never full when it is written.
+// Four-entry queue of the descriptor table with its head in a register of its
+// own, so the round-robin and the macro address start straight from flops. Its
+// writers hold credits or a reservation, so it never holds more than four.
 module desc_queue #(
   parameter int WIDTH = 35
 ) (
@@ -17,45 +18,69 @@ module desc_queue #(
   logic [3:0][WIDTH-1:0] entry;
   logic [1:0]            write_index;
   logic [1:0]            read_index;
-  logic [2:0]            count;
+  logic [2:0]            stored;
+  logic                  load_head;
+  logic                  from_store;
+  logic                  push_store;
+  logic                  take_store;
+
+  // the head refills from the store, or straight from a push when the store is empty
+  assign load_head = !head_valid || pop;
+  assign from_store = stored != 3'd0;
+  assign take_store = load_head && from_store;
+  assign push_store = push && !(load_head && !from_store);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid <= 1'b0;
       write_index <= 2'd0;
       read_index <= 2'd0;
-      count <= 3'd0;
+      stored <= 3'd0;
     end else begin
-      if (push) begin
+      if (load_head) begin
+        head_valid <= from_store || push;
+      end
+      if (push_store) begin
         write_index <= write_index + 2'd1;
       end
-      if (pop) begin
+      if (take_store) begin
         read_index <= read_index + 2'd1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      stored <= stored + 3'(push_store) - 3'(take_store);
     end
   end
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     fmc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_index == 2'(e))),
+      .enable      (push_store && (write_index == 2'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    logic [WIDTH-1:0] stored;
-
     always_ff @(posedge entry_clk) begin
-      stored <= push_data;
+      value <= push_data;
     end
 
-    assign entry[e] = stored;
+    assign entry[e] = value;
   end
 
-  assign head_valid = count != 3'd0;
-  assign head_data = entry[read_index];
-  assign level = count;
+  logic head_clk;
+
+  fmc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head && (from_store || push)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= from_store ? entry[read_index] : push_data;
+  end
+
+  assign level = stored + 3'(head_valid);
 
 endmodule

@@ -8,6 +8,7 @@
 // runs one sweep operation per entry through the same pipeline.
 module desc_table
   import fmc_pkg::*;
+  import desc_ecc_pkg::COLUMN;
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -150,10 +151,6 @@ module desc_table
   logic [SLOT_W-1:0] s2_slot;
   logic [3:0]        s2_planes;
   logic [1:0]        s2_state;
-  logic              s2_forward;
-  logic [12:0]       s2_forward_tag;
-  logic [3:0]        s2_forward_planes;
-  logic [1:0]        s2_forward_state;
 
   // edge 3
   logic              s3_valid;
@@ -164,6 +161,7 @@ module desc_table
   logic [3:0]        s3_planes;
   logic [1:0]        s3_state;
   logic [31:0]       s3_entry;
+  logic [6:0]        s3_check;
   logic [6:0]        s3_syndrome;
 
   // edge 4
@@ -217,28 +215,20 @@ module desc_table
                    && !update_in_flight;
   end
 
-  // round-robin, the pointer moving past the source chosen
-  logic [2:0] last_grant;
+  // round-robin from the source after the last grant
+  logic [SOURCES-1:0] last_grant;
+  logic [SOURCES-1:0] after_last;
+  logic [SOURCES-1:0] pool;
 
-  always_comb begin
-    grant = '0;
-    for (int step = SOURCES; step >= 1; step--) begin
-      if (eligible[(int'(last_grant) + step) % SOURCES]) begin
-        grant = '0;
-        grant[(int'(last_grant) + step) % SOURCES] = open;
-      end
-    end
-  end
+  assign after_last = eligible & ~((last_grant << 1) - SOURCES'(1));
+  assign pool = (after_last != '0) ? after_last : eligible;
+  assign grant = open ? (pool & (~pool + SOURCES'(1))) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'(SOURCES - 1);
-    end else begin
-      for (int source = 0; source < SOURCES; source++) begin
-        if (grant[source]) begin
-          last_grant <= 3'(source);
-        end
-      end
+      last_grant <= SOURCES'(1) << (SOURCES - 1);
+    end else if (grant != '0) begin
+      last_grant <= grant;
     end
   end
 
@@ -274,36 +264,6 @@ module desc_table
   assign chosen_valid = |grant;
   assign chosen_update = |grant[3:0];
 
-  // same-entry bypass, youngest older update first
-  logic        match2;
-  logic        match3;
-  logic        match4;
-  logic        forward;
-  logic [12:0] forward_tag;
-  logic [3:0]  forward_planes;
-  logic [1:0]  forward_state;
-
-  assign match2 = s2_valid && s2_update && (s2_tile[10:0] == chosen_tile[10:0]);
-  assign match3 = s3_valid && s3_update && (s3_tile[10:0] == chosen_tile[10:0]);
-  assign match4 = s4_valid && s4_update && (s4_tile[10:0] == chosen_tile[10:0]);
-  assign forward = match2 || match3 || match4;
-
-  always_comb begin
-    if (match2) begin
-      forward_tag = s2_tile[23:11];
-      forward_planes = s2_planes;
-      forward_state = s2_state;
-    end else if (match3) begin
-      forward_tag = s3_tile[23:11];
-      forward_planes = s3_planes;
-      forward_state = s3_state;
-    end else begin
-      forward_tag = s4_tile[23:11];
-      forward_planes = s4_planes;
-      forward_state = s4_state;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -320,10 +280,6 @@ module desc_table
       s2_slot <= chosen_slot;
       s2_planes <= chosen_planes;
       s2_state <= chosen_state;
-      s2_forward <= forward;
-      s2_forward_tag <= forward_tag;
-      s2_forward_planes <= forward_planes;
-      s2_forward_state <= forward_state;
     end
   end
 
@@ -378,6 +334,28 @@ module desc_table
     end
   end
 
+  // same-entry bypass
+  // The older updates that were in edges 3 and 4 when this request was
+  // chosen are now one stage further on, so the compare runs here, beside
+  // the macro read, against S3 and S4. The one that was in edge 5 wrote a
+  // bank that the choice skipped, so it can never match.
+  logic        match3;
+  logic        match4;
+  logic        forward;
+  logic [31:0] forward_entry;
+
+  assign match3 = s3_valid && s3_update && (s3_tile[10:0] == s2_tile[10:0]);
+  assign match4 = s4_valid && s4_update && (s4_tile[10:0] == s2_tile[10:0]);
+  assign forward = s2_update && (match3 || match4);
+
+  always_comb begin
+    if (match3) begin
+      forward_entry = {11'd0, s3_state, s3_planes, 1'b1, 1'b1, s3_tile[23:11]};
+    end else begin
+      forward_entry = {11'd0, s4_state, s4_planes, 1'b1, 1'b1, s4_tile[23:11]};
+    end
+  end
+
   // A forwarded entry replaces the macro data, and its zero syndrome keeps
   // the macro's errors out of the response and the counters.
   always_ff @(posedge clk) begin
@@ -388,11 +366,13 @@ module desc_table
       s3_slot <= s2_slot;
       s3_planes <= s2_planes;
       s3_state <= s2_state;
-      if (s2_forward) begin
-        s3_entry <= {11'd0, s2_forward_state, s2_forward_planes, 1'b1, 1'b1, s2_forward_tag};
+      if (forward) begin
+        s3_entry <= forward_entry;
+        s3_check <= 7'd0;
         s3_syndrome <= 7'd0;
       end else begin
         s3_entry <= read_code[31:0];
+        s3_check <= read_code[38:32];
         s3_syndrome <= read_syndrome;
       end
     end
@@ -401,13 +381,16 @@ module desc_table
   // ------------------------------------------------ edge 4: correct and decide
 
   logic [31:0] old_entry;
+  logic [6:0]  old_check;
   logic        single_error;
   logic        double_error;
 
   desc_ecc_correct u_correct (
     .data          (s3_entry),
+    .check         (s3_check),
     .syndrome      (s3_syndrome),
     .corrected     (old_entry),
+    .corrected_check (old_check),
     .single        (single_error),
     .uncorrectable (double_error)
   );
@@ -418,7 +401,6 @@ module desc_table
   logic        hit;
   logic        victim;
   logic [1:0]  status;
-  logic [31:0] write_entry;
   logic        write;
   logic        inject;
   logic        inject_taken;
@@ -443,21 +425,29 @@ module desc_table
   end
 
   // An update writes its own entry. A sweep cleans a dirty entry, rewrites a
-  // corrected one and clears an uncorrectable one.
+  // corrected one and clears an uncorrectable one. The sweep's check bits
+  // come from the corrected ones with the dirty bit's column taken out, which
+  // keeps a second encoder off the correction path.
+  logic [DESC_CODE_W-1:0] update_code;
+  logic [DESC_CODE_W-1:0] sweep_code;
+
+  desc_ecc_encode u_encode (
+    .data ({11'd0, s3_state, s3_planes, 1'b1, 1'b1, s3_tile[23:11]}),
+    .code (update_code)
+  );
+
   always_comb begin
-    if (s3_update) begin
-      write_entry = {11'd0, s3_state, s3_planes, 1'b1, 1'b1, s3_tile[23:11]};
-      write = 1'b1;
+    if (double_error) begin
+      sweep_code = '0;
+    end else if (old_entry[14]) begin
+      sweep_code = {old_check ^ COLUMN[14], old_entry[31:15], 1'b0, old_entry[13:0]};
     end else begin
-      write_entry = double_error ? 32'd0 : {old_entry[31:15], 1'b0, old_entry[13:0]};
-      write = double_error || single_error || (old_valid && old_dirty);
+      sweep_code = {old_check, old_entry};
     end
   end
 
-  desc_ecc_encode u_encode (
-    .data (write_entry),
-    .code (write_code)
-  );
+  assign write = s3_update || double_error || single_error || (old_valid && old_dirty);
+  assign write_code = s3_update ? update_code : sweep_code;
 
   // The flip mask goes onto one entry write only, even though the arm takes
   // a cycle to fall after inject_used.

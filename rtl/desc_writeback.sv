@@ -2,7 +2,9 @@
 // and are folded, one a cycle, into a few 64-byte lines keyed by T[23:4]. A
 // victim whose line is missing takes a free line, and when none is free the
 // oldest line moves to the output register that faces the fabric merge.
-// Lines also leave, oldest first, while drain is high.
+// Lines also leave, oldest first, while drain is high. A line takes its
+// address from the base when it opens, and no line opens or leaves while the
+// base is not valid, so no write-back goes out with the base of a ring reset.
 module desc_writeback (
   input  logic         clk,
   input  logic         rst_n,
@@ -58,6 +60,7 @@ module desc_writeback (
   // lines, oldest first from line_head
   logic [LINES-1:0]                line_valid;
   logic [LINES-1:0][19:0]          line_key;
+  logic [LINES-1:0][26:0]          line_addr;
   logic [LINES-1:0][15:0]          line_mask;
   logic [LINES-1:0][15:0][5:0]     line_value;
   logic [LINE_INDEX_W-1:0]         line_head;
@@ -80,11 +83,9 @@ module desc_writeback (
 
   assign any_hit = |hit;
   assign can_open = line_count != (LINE_INDEX_W + 1)'(LINES);
-  assign victim_take = victim_valid && (any_hit || can_open);
+  assign victim_take = base_valid && victim_valid && (any_hit || can_open);
   assign open_line = victim_take && !any_hit;
 
-  // A line leaves only for the fabric register, and only while the base is
-  // valid, so no write-back goes out with the base of a ring reset.
   assign move = base_valid && !out_valid && (line_count != '0)
              && ((victim_valid && !any_hit && !can_open) || (!victim_valid && drain));
 
@@ -140,12 +141,15 @@ module desc_writeback (
     );
 
     logic [19:0] key;
+    logic [26:0] addr;
 
     always_ff @(posedge key_clk) begin
       key <= victim_key;
+      addr <= base + 27'(victim_key);
     end
 
     assign line_key[l] = key;
+    assign line_addr[l] = addr;
 
     for (genvar i = 0; i < 16; i++) begin : g_slot
       logic slot_clk;
@@ -192,7 +196,7 @@ module desc_writeback (
   );
 
   always_ff @(posedge out_clk) begin
-    out_addr <= base + 27'(line_key[line_head]);
+    out_addr <= line_addr[line_head];
     out_key <= line_key[line_head];
     out_mask <= line_mask[line_head];
     out_value <= line_value[line_head];

@@ -67,34 +67,23 @@ module fabric_merge
     );
   end
 
-  // round-robin arbiter
+  // round-robin from the source after the last grant
   logic [SOURCES-1:0] request;
-  logic [2:0]         last_grant;
   logic               stage_ready;
+  logic [SOURCES-1:0] last_grant;
+  logic [SOURCES-1:0] after_last;
+  logic [SOURCES-1:0] pool;
 
   assign request = {wb_valid, pair_valid};
-
-  // The search runs from the farthest source to the nearest after the last
-  // grant, so the nearest requester is the one left standing.
-  always_comb begin
-    grant = '0;
-    for (int step = SOURCES; step >= 1; step--) begin
-      if (request[(int'(last_grant) + step) % SOURCES]) begin
-        grant = '0;
-        grant[(int'(last_grant) + step) % SOURCES] = stage_ready;
-      end
-    end
-  end
+  assign after_last = request & ~((last_grant << 1) - SOURCES'(1));
+  assign pool = (after_last != '0) ? after_last : request;
+  assign grant = stage_ready ? (pool & (~pool + SOURCES'(1))) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'(SOURCES - 1);
-    end else begin
-      for (int source = 0; source < SOURCES; source++) begin
-        if (grant[source]) begin
-          last_grant <= 3'(source);
-        end
-      end
+      last_grant <= SOURCES'(1) << (SOURCES - 1);
+    end else if (grant != '0) begin
+      last_grant <= grant;
     end
   end
 

@@ -90,12 +90,17 @@ module fabric_merge_pair (
     .gated_clk   (high_clk)
   );
 
+  logic [255:0] low_data;
+  logic [255:0] high_data;
+
   always_ff @(posedge low_clk) begin
-    beat_data[255:0] <= egr_data;
+    low_data <= egr_data;
   end
 
   always_ff @(posedge high_clk) begin
-    beat_data[511:256] <= egr_data;
+    high_data <= egr_data;
   end
+
+  assign beat_data = {high_data, low_data};
 
 endmodule
