@@ -1,11 +1,10 @@
 // Descriptor table: 2,048 direct-mapped entries in eight single-port banks,
-// each row one SEC-DED code word. An update is queued (edge 1), chosen
-// round-robin and read (edge 2), its bank data selected and checked (edge 3),
-// corrected and decided (edge 4), and answered and written back (edge 5). A
-// request chosen while an older update of the same entry is still in edges 3
-// to 5 takes that update's entry instead of the macro's data. After reset all
-// rows are swept to invalid before the slices get their credits, and a flush
-// runs one sweep operation per entry through the same pipeline.
+// one SEC-DED code word a row. An update is queued (edge 1), chosen
+// round-robin and read (edge 2), selected and checked (edge 3), corrected and
+// decided (edge 4), then answered and written (edge 5), taking the entry of
+// any older update of the same entry still in flight instead of the macro's.
+// Reset sweeps every row to invalid, and a flush sweeps every entry through
+// the same pipeline.
 module desc_table
   import fmc_pkg::*;
   import desc_ecc_pkg::COLUMN;

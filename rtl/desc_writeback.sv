@@ -1,10 +1,8 @@
 // Write-back path of the descriptor table. Victims wait in a four-entry queue
-// and are folded, one a cycle, into a few 64-byte lines keyed by T[23:4]. A
-// victim whose line is missing takes a free line, and when none is free the
-// oldest line moves to the output register that faces the fabric merge.
-// Lines also leave, oldest first, while drain is high. A line takes its
-// address from the base when it opens, and no line opens or leaves while the
-// base is not valid, so no write-back goes out with the base of a ring reset.
+// and are folded, one a cycle, into four 64-byte lines keyed by T[23:4], and
+// when no line is free the oldest moves to the register that faces the fabric
+// merge. No line opens or leaves while the base is not valid, so no
+// write-back goes out with the base of a ring reset.
 module desc_writeback (
   input  logic         clk,
   input  logic         rst_n,
@@ -143,6 +141,7 @@ module desc_writeback (
     logic [19:0] key;
     logic [26:0] addr;
 
+    // key and address, fixed when the line opens
     always_ff @(posedge key_clk) begin
       key <= victim_key;
       addr <= base + 27'(victim_key);
