@@ -146,7 +146,8 @@ odd sector that follows it in the same tile into one beat, and sends a sector
 without a partner as a beat with the other half's byte enables low. Descriptor
 write-backs share the port (see below). The merge serves the four slices and
 the write-back buffer round-robin, one beat per cycle while ``fab_ready`` is
-high. A beat's byte enables are exactly the bytes that it writes. A memory
+high. A beat's byte enables are exactly the bytes that it writes, and data bytes
+whose enables are low carry no meaning. A memory
 model that applies each beat's enabled bytes sees the result that the
 reference model gives, whatever the interleaving between sources.
 
@@ -257,7 +258,9 @@ of the same entry.
 Write-backs go through a write-combining buffer of 64-byte lines. A line leaves
 when its entry is needed for another line, or at a flush. A later write-back
 of one descriptor overwrites an earlier one still in the buffer, and lines
-leave in the order in which they were opened.
+leave in the order in which they were opened. A line takes its address from
+``DESC_BASE`` when it opens. Combining serves tiles that stream in order; with
+scattered tile numbers each write-back takes a beat of its own.
 
 While ``BASE_VALID`` is clear in the core (after a reset of either domain,
 until ``DESC_BASE`` is written) the table starts no update. Descriptor traffic
@@ -332,6 +335,12 @@ Address    Name                 Access  Content
 =========  ===================  ======  ==============================================================
 
 Writes to read-only and unmapped addresses change nothing. Counters wrap.
+``WRITEBACKS`` counts every descriptor that enters the write-back buffer,
+flush write-backs included. A core reset clears ``ARM``, and an ``ARM`` write
+while the core is in reset is ignored. Writing ``ARM`` again while it reads 1
+changes only the mask, and whether the old or the new mask is applied is free.
+An update that takes its entry from an update still in flight never sees an
+injected flip, so it answers ``HIT`` or ``MISS``.
 Counters and ``ECC_ERROR`` are shadow copies refreshed from the core at least
 every 64 ring cycles; a read at least 64 ring cycles after the core has gone
 quiet shows the final values.
@@ -354,6 +363,12 @@ at once. A flush request while a flush is under way is remembered as one
 waiting flush, and ``DONE`` stays low until the waiting flush has finished as
 well. A core reset during a flush ends it with ``DONE`` and ``ABORTED`` set.
 The configuration resent after a reset never starts a flush.
+
+``PENDING`` reads 1 while a flush is running or waiting. A flush requested
+before ``DESC_BASE`` has been written waits for it. A ``FLUSH`` write while the
+core is in reset ends at once with ``DONE`` and ``ABORTED``. A ring reset
+during a flush abandons it in the core: the eviction ports open again, and a
+table sweep already started runs to its end.
 
 Resets
 ------
