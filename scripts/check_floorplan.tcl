@@ -326,42 +326,50 @@ if {$found != $expected_chains || $chained < $scan_flops} { fail $text } else { 
 # top only: M7 reservation and channels between partitions
 if {$level eq "burrow_fmc"} {
     set m7 [$tech findLayer M7]
-    set pitch [$m7 getPitch]
-    set width [$die dx]
     set covered {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box getTechLayer] ne $m7} continue
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} continue
         if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
         lappend covered [list [$box xMin] [$box xMax]]
     }
-    set tracks [expr {$width / $pitch}]
+    # sample each M7 track of the grid, and every 20 um window of it
+    set grid [$block findTrackGrid $m7]
+    if {$grid eq "NULL"} {
+        fail "no M7 track grid"
+        set positions {}
+    } else {
+        set positions [$grid getGridX]
+    }
+    set tracks [llength $positions]
     set reserved 0
-    set window [expr {round(20.0 * $units)}]
-    set worst_window 1.0
-    for {set x [expr {[$die xMin] + $pitch / 2}]} {$x < [$die xMax]} {incr x $pitch} {
+    set windows {}
+    foreach x $positions {
+        set blocked 0
         foreach span $covered {
-            if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { incr reserved; break }
+            if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set blocked 1; break }
         }
+        incr reserved $blocked
+        set window [expr {int(($x - [$die xMin]) / (20.0 * $units))}]
+        dict incr windows "$window total"
+        if {$blocked} { dict incr windows "$window blocked" }
     }
-    for {set left [$die xMin]} {$left + $window <= [$die xMax]} {incr left $window} {
-        set count 0
-        set total 0
-        for {set x [expr {$left + $pitch / 2}]} {$x < $left + $window} {incr x $pitch} {
-            incr total
-            foreach span $covered {
-                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { incr count; break }
-            }
-        }
-        set worst_window [expr {min($worst_window, double($count) / $total)}]
+    set worst_window [expr {$tracks ? 1.0 : 0.0}]
+    dict for {key count} $windows {
+        lassign $key window kind
+        if {$kind ne "total" || $count < 100} continue
+        set blocked [expr {[dict exists $windows "$window blocked"] ? [dict get $windows "$window blocked"] : 0}]
+        set worst_window [expr {min($worst_window, double($blocked) / $count)}]
     }
-    set share [expr {double($reserved) / $tracks}]
+    set share [expr {$tracks ? double($reserved) / $tracks : 0.0}]
     set text [format "M7 reserved %.1f %% of tracks, least in any 20 um %.1f %% (target 33.3 %%)" [expr {100 * $share}] [expr {100 * $worst_window}]]
     if {$share < $m7_reserved_least || $worst_window < 0.30} { fail $text } else { pass $text }
 
-    set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
-        [lsearch -all -inline -exact -index 0 [lmap inst $macros {list [[$inst getMaster] getName] $inst}] fmc_slice]]
-    set partitions [lmap entry $partitions {lindex $entry 1}]
+    set partitions {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "fmc_slice"} { lappend partitions [list [[$inst getBBox] xMin] $inst] }
+    }
+    set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
     set previous ""
     foreach inst $partitions {
         if {$previous ne ""} {
