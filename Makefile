@@ -48,12 +48,12 @@ endef
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
 measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
 
-.PHONY: FORCE help kit synth floorplan place views equiv ci-flow ci check-macros check-floorplan count-cells clean-level
+.PHONY: FORCE help kit synth floorplan place views equiv ci-flow early ci check-macros check-floorplan count-cells clean-level
 FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | views | equiv"
-	@echo "make check-macros | check-floorplan | count-cells | ci-flow | ci"
+	@echo "make check-macros | check-floorplan | count-cells | ci-flow | early | ci"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list
@@ -145,6 +145,14 @@ count-cells: $(SYNTH_NETLIST)
 # CI: the partition through placement, its checks and its equivalence proof
 ci-flow:
 	$(MAKE) LEVEL=fmc_slice place check-floorplan check-macros equiv
+
+# sign-off's early checks on each level, the top on its netlist since CI
+# doesn't place it
+early:
+	$(MAKE) LEVEL=fmc_slice place
+	signoff run signoff/fmc_slice.toml --early $(BUILD)/fmc_slice/place.def
+	$(MAKE) LEVEL=burrow_fmc synth
+	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v
 
 ci: ci-flow
 
