@@ -66,11 +66,11 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
-# scan_en reaches the registers and clock gates of both domains. It takes the
-# core clock alone, so the ring registers see it at a quarter of their own
-# period and no ring-launched copy is timed into the core.
-set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# scan_en is held low in functional operation. It reaches every scan flop
+# and clock gate of both domains and all four partitions, 7,000 pins across
+# the die, and changes only between shift and capture at the tester's pace,
+# so no functional path starts there.
+set_case_analysis 0 [get_ports scan_en]
 
 # test_mode is held low in functional operation. Its only job is to bypass the
 # reset synchronizers for scan, and timing that bypass here would add a false
