@@ -1,0 +1,55 @@
+# burrow_fmc floorplan and flow settings (um unless named)
+
+# outline
+# The partitions set the outline: four in a row with channels between them,
+# a band of rows under them for the eviction port buffers and the north strip
+# above them. Offsets are multiples of 0.432 um (sites and M5 tracks) across
+# and of 2.16 um (rows and M4 tracks) up, so that every partition pin lands
+# on a track of the top.
+set partition_master fmc_slice
+set partition_names {u_slice0 u_slice1 u_slice2 u_slice3}
+set channel_least 10.0
+set side_margin 5.184
+set south_margin 6.48
+set strip_height 55.08
+set core_margin 1.08
+set grid_across 0.432
+set grid_up 2.16
+
+# table macros
+# Eight banks in one row at the centre of the strip, in pairs whose pin edges
+# face a shared channel of table logic.
+set macro_master fakeram_256x64
+set macro_owner u_table.*
+set macro_halo 2.16
+set pair_channel 12.96
+set pair_gap 6.48
+
+# pins
+set pin_layer_vertical M5
+set pin_layers_horizontal {M4 M6}
+set fabric_pin_span 300.0
+
+# routing
+# The top routes M2 to M7 and leaves every third M7 track to the chip.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set reserved_layer M7
+set reserved_every 3
+set supply_pin_layer M9
+
+# placement
+set place_density 0.55
+
+# scan
+# Chains 0 to 7 leave u_slice3 and end in the top's own core flops; chain 8
+# holds the ring domain alone.
+set scan_chains 9
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set ring_chain 8
+set ring_clock_port ring_clk
+
+# A synchronizer's first stage may not end a chain.
+set synchronizer_first_stages {*.meta$*}
