@@ -1,0 +1,20 @@
+# burrow_fmc: the top level's own targets, beside the Makefile's stages,
+# which build the top with LEVEL=burrow_fmc.
+
+TOP_OUT_DIR := $(BUILD)/burrow_fmc
+TOP_PARTITION_LEF = $(or $(PARTITION_VIEWS),$(BUILD)/fmc_slice/views)/fmc_slice.lef
+
+.PHONY: top-synth top-floorplan top-place check-top-floorplan
+
+top-synth top-floorplan top-place: top-%:
+	$(MAKE) LEVEL=burrow_fmc $*
+
+# Outline, partition row and channels, table macros, pin edges, the M7
+# reservation and the withdrawn macro, on the placed top.
+check-top-floorplan: top-place
+	@mkdir -p $(TOP_OUT_DIR)/logs
+	OUT_DIR=$(TOP_OUT_DIR) EXTRA_LEFS=$(TOP_PARTITION_LEF) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_top_floorplan.tcl \
+	    > $(TOP_OUT_DIR)/logs/check_top_floorplan.log 2>&1 \
+	    || { grep -E '^(FAIL|ok|top|       )' $(TOP_OUT_DIR)/logs/check_top_floorplan.log; exit 1; }
+	grep -E '^(FAIL|ok|top)' $(TOP_OUT_DIR)/logs/check_top_floorplan.log
