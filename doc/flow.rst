@@ -12,22 +12,22 @@ step are named in ``tools/README.rst``.
 Stages
 ------
 
-=============  =====================  ==============================================================
-Stage          Script                 Work
-=============  =====================  ==============================================================
-kit            ``flow/setup.tcl``     Lists of the platform's LEF, Liberty and GDS files for every
-                                      level, without the withdrawn ``fakeram7_2048x39``.
-synth          ``tools/synth.tcl``    Slow-corner (SS) LVT and SLVT cells, registers kept by name
-                                      and polarity, only flops that have a scan twin.
-floorplan      ``flow/floorplan.tcl`` Outline, macros, keep-outs and pins from ``flow/LEVEL``,
-                                      taps, power grid, then every flop swapped for its scan twin.
-place          ``flow/place.tcl``     Timing-driven global placement, scan chains stitched by
-                                      location, scan enable tree, repair, legalization, reports.
-views          ``flow/views.tcl``     Abstract LEF and one Liberty model per corner (SS, TT, FF),
-                                      each corner in a session of its own.
-equiv          ``tools/tools.mk``     The placed netlist proved equal to the RTL with
-                                      ``scan_en`` held at 0 and the scan outputs taken off.
-=============  =====================  ==============================================================
+===========  ========================  ============================================================
+Stage        Script                    Work
+===========  ========================  ============================================================
+kit          ``flow/setup.tcl``        Lists of the platform's LEF, Liberty and GDS files for every
+                                       level, without the withdrawn ``fakeram7_2048x39``.
+synth        ``tools/synth.tcl``       Slow-corner (SS) LVT and SLVT cells, registers kept by name
+                                       and polarity, only flops that have a scan twin.
+floorplan    ``flow/floorplan.tcl``    Outline, macros, keep-outs and pins from ``flow/LEVEL``,
+                                       taps, power grid, then every flop swapped for its scan twin.
+place        ``flow/place.tcl``        Timing-driven global placement, scan chains stitched by
+                                       location, scan enable tree, repair, legalization, reports.
+views        ``flow/views.tcl``        Abstract LEF and one Liberty model per corner (SS, TT, FF),
+                                       each corner in a session of its own.
+equiv        ``tools/tools.mk``        The placed netlist proved equal to the RTL with ``scan_en``
+                                       held at 0 and the scan outputs taken off.
+===========  ========================  ============================================================
 
 ``make ci-flow`` runs the partition through placement and fails on any of
 these: an endpoint that no constraint times (``check_setup``), a constraint
@@ -139,36 +139,34 @@ registers on the other side. We take a buffered wire on M4 to M6 at SS as
 0.5 ps/um plus 25 ps for each repeater every 100 um, a register's
 clock-to-output as 80 ps, and the setup uncertainty of 30 ps on both sides.
 
-=====================  =====  =========  =========================================================
-Ports                  Dir    Delay (ps)  Derivation
-=====================  =====  =========  =========================================================
-``evict_*``            in     450        The top's 400 ps at its south pins, plus the top's input
-                                         buffer and the few um to the partition's own pins (about
-                                         25 ps), and 25 ps of margin.
-``evict_ready``        out    450        Likewise in the other direction: the top's 400 ps plus
-                                         the wire and output buffer to its pin.
-``egr_*``              out    350        The fabric merge registers the egress sector in the north
-                                         strip. From slice 0 or 3 that is about 230 um of wire
-                                         (170 ps with two repeaters) and a setup of 25 ps, which
-                                         leaves the merge about 150 ps. The outputs come straight
-                                         from registers, so the partition needs far less than its
-                                         620 ps.
-``egr_ready``          in     500        Launched by the merge's arbiter registers: 80 ps, about
-                                         150 ps of logic and 170 ps of wire, with margin.
-``desc_req_*``         out    350        Up to 200 um to the table's input queue (edge 1 of the
-                                         update), about 150 ps with repeaters and setup.
-``desc_rsp_*``         in     300        From the table's response register (edge 4): 80 ps and
-                                         200 um of wire.
-``cfg_*``              in     500        From the bridge's core registers near the west edge, up to
-                                         450 um away.
-``sts_*``              out    500        To the status counters beside the bridge, the same
-                                         distance.
-``rst_n``              in     300        From the top's reset synchronizer in the north strip: 80 ps,
-                                         the test-mode mux and a tree of about 250 um. The reset
-                                         reaches ``evict_ready`` through logic alone, so its
-                                         budget is kept tight.
-``scan_*``             in/out 500        Half the period, as for the top's other ports.
-=====================  =====  =========  =========================================================
+=================  ========  ===========  ============================================================
+Ports              Dir       Delay (ps)   Derivation
+=================  ========  ===========  ============================================================
+``evict_*``        in        450          The top's 400 ps at its south pins, plus the top's input
+                                          buffer and the few um to the partition's own pins (about 25
+                                          ps), and 25 ps of margin.
+``evict_ready``    out       450          Likewise in the other direction: the top's 400 ps plus the
+                                          wire and output buffer to its pin.
+``egr_*``          out       350          The fabric merge registers the egress sector in the north
+                                          strip. From slice 0 or 3 that is about 230 um of wire (170
+                                          ps with two repeaters) and a setup of 25 ps, which leaves
+                                          the merge about 150 ps. The outputs come straight from
+                                          registers, so the partition needs far less than its 620 ps.
+``egr_ready``      in        500          Launched by the merge's arbiter registers: 80 ps, about 150
+                                          ps of logic and 170 ps of wire, with margin.
+``desc_req_*``     out       350          Up to 200 um to the table's input queue (edge 1 of the
+                                          update), about 150 ps with repeaters and setup.
+``desc_rsp_*``     in        300          From the table's response register (edge 4): 80 ps and 200
+                                          um of wire.
+``cfg_*``          in        500          From the bridge's core registers near the west edge, up to
+                                          450 um away.
+``sts_*``          out       500          To the status counters beside the bridge, the same distance.
+``rst_n``          in        300          From the top's reset synchronizer in the north strip: 80 ps,
+                                          the test-mode mux and a tree of about 250 um. The reset
+                                          reaches ``evict_ready`` through logic alone, so its budget
+                                          is kept tight.
+``scan_*``         in, out   500          Half the period, as for the top's other ports.
+=================  ========  ===========  ============================================================
 
 Every minimum delay is 0. In shift mode every port is at 3 ns, 30 % of the
 10 ns period, and ``scan_en`` is held at 1.
