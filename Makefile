@@ -16,6 +16,9 @@ REAL_OUT_DIR = $(realpath $(BUILD))/$(LEVEL)
 export LEVEL THREADS PLATFORM_DIR KIT_DIR OUT_DIR
 
 include tools/tools.mk
+include tb/bench.mk
+include model/model.mk
+include flow/burrow_fmc.mk
 
 # design files
 DESIGN_JSON := $(if $(filter burrow_fmc,$(LEVEL)),design.json,designs/$(LEVEL).json)
@@ -48,7 +51,7 @@ endef
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
 measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
 
-.PHONY: FORCE help kit synth floorplan place views equiv ci-flow early ci check-macros check-floorplan count-cells clean-level
+.PHONY: FORCE help kit synth floorplan place views equiv ci-flow early ci signoff-ci check-macros check-floorplan count-cells clean-level
 FORCE:
 
 help:
@@ -154,7 +157,13 @@ early:
 	$(MAKE) LEVEL=burrow_fmc synth
 	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v
 
-ci: ci-flow
+# sign-off's function checks on both levels, each in a folder of its own
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+signoff-ci:
+	signoff run signoff/fmc_slice.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
+	signoff run signoff/burrow_fmc.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc
+
+ci: ci-flow early signoff-ci
 
 clean-level:
 	rm -rf $(OUT_DIR)

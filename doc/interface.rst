@@ -262,6 +262,12 @@ leave in the order in which they were opened. A line takes its address from
 ``DESC_BASE`` when it opens. Combining serves tiles that stream in order; with
 scattered tile numbers each write-back takes a beat of its own.
 
+Victims wait for the write-back buffer in a queue of four. The table chooses
+a new update only while the waiting victims and the updates already past the
+choice number fewer than four, so a victim is never lost while ``fab_ready`` is
+low. That wait is back-pressure from the fabric and lies outside the
+seven-cycle bound below.
+
 While ``BASE_VALID`` is clear in the core (after a reset of either domain,
 until ``DESC_BASE`` is written) the table starts no update. Descriptor traffic
 and, once their slots run out, the eviction ports stall without loss.
