@@ -20,6 +20,42 @@ proc clock_port_of {inst} {
     error "scan: no clock port found behind [$inst getName]"
 }
 
+# Centre of a port's pin or of an instance's pin, in um.
+proc pin_centre {name} {
+    set block [ord::get_db_block]
+    if {[string first / $name] >= 0} {
+        lassign [split $name /] inst pin
+        set box [[[$block findInst $inst] findITerm $pin] getBBox]
+    } else {
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    }
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# The member nearest a pin, taken out of the list: {inst rest}.
+proc take_nearest {members pin} {
+    lassign [pin_centre $pin] px py
+    set best -1
+    set index 0
+    foreach inst $members {
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $distance < $least} { set best $index; set least $distance }
+        incr index
+    }
+    return [list [lindex $members $best] [lreplace $members $best $best]]
+}
+
+# The flop nearest each end of a chain goes there, so that the paths from the
+# partition's scan output and to the east-edge scan output stay short. The
+# rest keep the default order by columns.
+proc scan_chain_ends {start end members} {
+    if {[llength $members] < 2} { return $members }
+    lassign [take_nearest $members $end] last members
+    lassign [take_nearest $members $start] first members
+    return [concat [list $first] $members [list $last]]
+}
+
 proc scan_chain_plan {flops} {
     set core {}
     set ring {}
@@ -32,10 +68,13 @@ proc scan_chain_plan {flops} {
     set chains {}
     set index 0
     foreach members [plan_scan_chains $core $::ring_chain] {
-        lappend chains [list "$last_partition/$::scan_out_port\[$index\]" "$::scan_out_port\[$index\]" $members]
+        set start "$last_partition/$::scan_out_port\[$index\]"
+        set end "$::scan_out_port\[$index\]"
+        lappend chains [list $start $end [scan_chain_ends $start $end $members]]
         incr index
     }
-    set members [lindex [plan_scan_chains $ring 1] 0]
-    lappend chains [list "$::scan_in_port\[$::ring_chain\]" "$::scan_out_port\[$::ring_chain\]" $members]
+    set start "$::scan_in_port\[$::ring_chain\]"
+    set end "$::scan_out_port\[$::ring_chain\]"
+    lappend chains [list $start $end [scan_chain_ends $start $end [lindex [plan_scan_chains $ring 1] 0]]]
     return $chains
 }

@@ -59,6 +59,11 @@ foreach row [$block getRows] {
     }
 }
 
+# The band under the partitions is for the port buffers alone. Global
+# placement would otherwise park there the cells that it pushes out of the
+# partitions, far from their loads, so the band takes buffers only.
+create_blockage -soft -region [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$south_margin - $macro_halo}]]
+
 # table macros
 # Each pair has the even bank mirrored on the west and the odd bank upright on
 # the east, so both pin edges face the channel between them. The row sits on
@@ -89,6 +94,24 @@ foreach {west east} $banks pair {0 1 2 3} {
 }
 puts [format "floorplan: table row %.3f to %.3f um across, %.3f to %.3f um up" \
     $table_left [expr {$table_left + $table_width}] $table_bottom $table_top]
+
+# ring node
+# A guide region holds the ring node at the west end of the strip. Other
+# cells may still use it.
+set strip_bottom [expr {$partition_top + $macro_halo}]
+set region [odb::dbRegion_create $block ring_node]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round(($core_margin + $ring_region_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region ring_node]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $ring_owner [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "floorplan: $members cells of the ring node held at the west end of the strip"
 
 # pins
 proc track_grid {layer vertical} {
@@ -184,7 +207,6 @@ foreach port [bits $scan_in_port 8] {
     set box [$iterm getBBox]
     place_edge_pin $port west [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [lindex $pin_layers_horizontal 0]
 }
-set strip_bottom [expr {$partition_top + $macro_halo}]
 set strip_top [expr {$core_top - 1.0}]
 spread_pins west [concat $ring_clock_port ring_rst_n $scan_enable_port test_mode "$scan_in_port\[$ring_chain\]" \
     ring_in_valid ring_in_ready [bits ring_in_data 48]] $strip_bottom $strip_top

@@ -25,6 +25,11 @@ set macro_halo 2.16
 set pair_channel 12.96
 set pair_gap 6.48
 
+# ring node
+# The ring node keeps to the west end of the strip, beside its input pins.
+set ring_owner u_ring.*
+set ring_region_width 60.0
+
 # pins
 set pin_layer_vertical M5
 set pin_layers_horizontal {M4 M6}
