@@ -67,7 +67,7 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # scan_en is held low in functional operation. It reaches every scan flop
-# and clock gate of both domains and all four partitions, 7,000 pins across
+# and clock gate of both domains and all four partitions, 6,400 pins across
 # the die, and changes only between shift and capture at the tester's pace,
 # so no functional path starts there.
 set_case_analysis 0 [get_ports scan_en]

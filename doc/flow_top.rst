@@ -1,0 +1,197 @@
+Top level
+---------
+
+The top, ``burrow_fmc``, goes through the same stages as the partition, with
+``LEVEL=burrow_fmc`` (or ``make top-place``). Synthesis builds the top's own
+logic and keeps the four ``fmc_slice`` instances as black boxes, timed by the
+partition's views in ``build/fmc_slice/views``. The floorplan, grid and scan
+scripts of the top are in ``flow/burrow_fmc``, and its constraints in
+``constraints/burrow_fmc.func.sdc`` and ``constraints/burrow_fmc.shift.sdc``.
+
+Outline
+~~~~~~~
+
+Everything follows from the partition's abstract, 122.58 x 122.58 um. The
+partitions stand in a row on the south edge. Their pitch is the partition
+width plus a channel of at least 10 um, rounded up to a multiple of 0.432 um
+(eight sites and nine M5 tracks), so that every partition pin on M5 lands on a
+track of the top. Heights are rounded to 2.16 um, which holds whole rows and
+whole M4 tracks. That gives a pitch of 132.624 um and channels of 10.044 um.
+
+=========================  ===========================  ==========================
+Object                     Lower-left corner (um)       Size (um)
+=========================  ===========================  ==========================
+Die                        (0, 0)                       530.928 x 185.760
+Core                       (1.08, 1.08)                 528.768 x 183.600
+``u_slice0``               (5.184, 6.480)               122.58 x 122.58
+``u_slice1``               (137.808, 6.480)             122.58 x 122.58
+``u_slice2``               (270.432, 6.480)             122.58 x 122.58
+``u_slice3``               (403.056, 6.480)             122.58 x 122.58
+Buffer band                (1.08, 1.08)                 528.768 x 3.24
+North strip                (0, 129.06)                  530.928 x 56.70
+Table row                  (162.864, 133.920)           205.04 x 42.00
+=========================  ===========================  ==========================
+
+The die is 2 x 5.184 + 3 x 132.624 + 122.58 = 530.928 um wide and
+6.48 + 122.58 + 55.08 = 184.14 um high before rounding, so 2.86:1.
+
+Rows exist only in the band under the partitions and in the north strip. The
+channels and the margins beside the partitions have none, so they carry wires
+alone. The band is a soft blockage: global placement pushed merge and queue
+cells there when it moved them out of the partition row, far from their
+loads, so it is kept for the buffers that repair and the port buffers put in.
+
+North strip
+~~~~~~~~~~~
+
+The eight banks of the descriptor table, found as the ``fakeram_256x64``
+instances under ``u_table``, stand in one row centred on the die, 4.32 um
+above the partitions (two halos). Each pair has its even bank mirrored
+(``MY``) on the west and its odd bank upright on the east, so both pin edges
+face a 12.96 um channel of table logic. Pairs are 6.48 um apart back to back,
+and the row is 4 x (2 x 16.72 + 12.96) + 3 x 6.48 = 205.04 um wide. Its bottom
+is on a multiple of 2.16 um, which puts the banks' M4 pins on their tracks.
+
+The ring node is held by a guide region in the west 60 um of the strip. The
+fabric merge, its output stage, the table queues and the write-back buffer are
+placed by timing, and land between the table row and the north edge and
+beside the row.
+
+Pins
+~~~~
+
+=========================================================  ======  ======  ==========================================
+Ports                                                      Edge    Layer   Place
+=========================================================  ======  ======  ==========================================
+``evictN_*``                                               south   M5      Straight under the partition pin that
+                                                                           each feeds, on the same track
+``fab_data``, ``fab_be``                                   north   M5      Bytes 0 to 31 with their enables west of
+                                                                           the centre, 32 to 63 east, over 300 um
+``fab_valid``, ``fab_ready``, ``fab_addr``, ``clk``,       north   M5      The middle 16 um, ``clk`` and ``rst_n``
+``rst_n``                                                                  at the centre
+``scan_in[7:0]``                                           west    M4      Level with the scan inputs of ``u_slice0``
+``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``,  west    M4, M6  Spread over the strip, layers alternating
+``scan_in[8]``, ``ring_in_*``
+``ring_out_*``, ``scan_out[8:0]``                          east    M4, M6  Spread over the strip, layers alternating
+=========================================================  ======  ======  ==========================================
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+M7 runs north to south with tracks at 16 + 64 i nm. Every track with i a
+multiple of three is kept for the chip: a blockage one wire wide (32 nm) over
+the full die height sits on each, 2,766 of the 8,296 tracks. The neighbouring
+tracks stay usable, since a wire there keeps the 32 nm spacing. The blockages
+are put in after the power grid, because pdngen drops any strap that merely
+abuts a blockage, and the straps are placed on free tracks by construction.
+
+Power grid
+~~~~~~~~~~
+
+=======  =========  ==========  ===========  =========================================
+Layer    Width      Pitch       Direction    Use
+=======  =========  ==========  ===========  =========================================
+M1, M2   0.018 um   0.54 um     across       Rails of the band and the strip
+M5       0.12 um    5.4 um      up           Straps over the band and the strip, and
+                                             over the banks, whose M4 bars they join
+M6       0.288 um   5.4 um      across       Straps over the band and the strip
+M7       0.032 um   5.376 um    up           One track each, VSS on 3k + 1 and VDD on
+                                             3k + 2, over the whole block
+M8       1.6 um     10.8 um     across       Over the whole block
+M9       1.6 um     10.8 um     up           Over the whole block, the supply pins
+=======  =========  ==========  ===========  =========================================
+
+An M7 strap wider than one track would cover a reserved track, so the top
+joins M6 to M8 through single-track straps, 84 tracks apart. pdngen centres
+the first strap (VSS) at its offset from the core edge, with no snapping, so
+the offset is computed from the track grid. The partitions' M6 supply pins are
+joined by V6 wherever an M7 strap crosses them. V6 between M6 and M7 is cut at
+a 0.078 um pitch and V8 between M8 and M9 at 0.114 um, since pdngen's default
+arrays break the kit's via spacing there.
+
+The static drop has not been analysed yet. M8 and M9 have no resistance in the
+platform's layer values, so an analysis in the flow needs ``set_layer_rc`` on
+both first (8.4e-3 and 8.9e-3 ohm a square, the extraction rules' values).
+
+Scan
+~~~~
+
+Chains 0 to 7 enter at ``scan_in[7:0]``, pass chain ``k`` of ``u_slice0`` to
+``u_slice3`` and then continue from ``u_slice3``'s ``scan_out[k]`` through the
+top's own core flops to ``scan_out[k]`` on the east edge. The core flops are
+split by height into eight shares of 717 or 718, ordered like the
+partition's. The flop nearest ``u_slice3``'s scan output opens each chain and
+the flop nearest the chain's own ``scan_out`` pin closes it, which keeps both
+port paths short. Chain 8 runs from ``scan_in[8]`` through the 569 flops of
+the ring domain alone to ``scan_out[8]``. A flop belongs to the ring domain
+when its clock traces back, through gates and buffers, to ``ring_clk``. The
+four flops of the reset synchronizers stay plain.
+
+Constraints
+~~~~~~~~~~~
+
+=========================================  ========================================================
+Item                                       Constraint
+=========================================  ========================================================
+``clk``                                    1 ns in func, 10 ns in shift
+``ring_clk``                               4 ns in func, 10 ns in shift
+Uncertainty                                30 ps setup, 10 ps hold
+Derates                                    5 % on cells and nets, 10 % on the table banks
+Drivers and loads                          ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every
+                                           output
+``evictN_*``                               400 ps in and out against ``clk``
+``fab_*``                                  500 ps in and out against ``clk``
+``ring_in_*``, ``ring_out_*``              1.8 ns in and out against ``ring_clk``
+``scan_in``, ``scan_out``                  Half a period of their own clock in func (chain 8 on
+                                           ``ring_clk``), 3 ns in shift
+``scan_en``, ``test_mode``                 Held at 0 in func and at 1 in shift
+``rst_n``, ``ring_rst_n``                  Asynchronous in func: bounded to 1 ns, no hold check,
+                                           cut to the outputs. 3 ns against their own clock in
+                                           shift
+Bridge toggles and held words              1 ns (func) or 10 ns (shift) with
+                                           ``-ignore_clock_latency``, no hold check
+=========================================  ========================================================
+
+Every port delay counts from the mean clock arrival at the registers
+(``at_mean_arrival``), so the file is sourced again once the clock tree is
+built, with ``::clock_tree_built`` set. The reason for each exception stands
+beside it in the SDC.
+
+Two of the exceptions deserve a word. ``scan_en`` reaches some 6,400 pins
+across the die and changes only between shift and capture, so its change is
+timed in neither mode. Synthesis folds the reset synchronizers' ``test_mode``
+bypass into the gates behind it, so the reset pins still reach
+``ring_in_ready``, ``ring_out_valid`` and the other reset-gated outputs through
+terms that ``test_mode`` = 0 makes redundant but that the timer cannot cut. The
+false path from the reset pins to the outputs covers those terms only.
+
+Results
+~~~~~~~
+
+These figures rest on the partition's views and the table banks' typical-only
+model, with ideal clocks before the tree, so they are estimates.
+
+=======================================  ==============  ===========================
+Figure                                   Value           Note
+=======================================  ==============  ===========================
+Top cells after synthesis                15,314          Planned 15,000
+Flops, clock gates                       6,314, 113
+Placed cells (taps aside)                20,405          Repair buffers on the long
+                                                         strip wires
+Taps                                     4,674
+Placed WNS, TNS at SS, func              -166 ps,        Stage as it stands, with
+                                         -477 ps         ``repair_design`` only
+Same, with ``repair_timing -setup``      -0.7 ps,        Into ``fab_data[147]``
+after ``repair_design``                  -0.7 ps
+Hold WNS, ideal clocks                   -4.7 ps         Eviction inputs into the
+                                                         partitions
+Synthesis, floorplan, placement          9 s, 1 s, 9 s   4 threads; 0.6 GB at most
+=======================================  ==============  ===========================
+
+Without timing repair the worst paths are the long strip wires that only
+slew repair buffered: ``u_sliceN/egr_data`` into the merge pairs, and the
+merge pairs into the output stage, 100 to 250 um each. With it, the worst
+paths are the fabric outputs (``u_merge.u_out.out_data`` to ``fab_data``)
+and ``evictN_ready``, which the partitions drive from their ``rst_n`` through
+logic alone, so the top's reset tree into the four partitions adds to the
+400 ps budget.
