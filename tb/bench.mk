@@ -1,0 +1,74 @@
+# Top-level testbench: `make bench` runs every run, `make throughput` the
+# workload with the descriptor port monitor.
+
+BENCH_BUILD ?= build/tb
+BENCH_JOBS ?= 4
+BENCH_PERIOD_NS ?= 1.0
+
+# design.json, once present, names the RTL and the runs; until then the defaults below stand
+BENCH_RTL := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(BENCH_RTL)),)
+BENCH_RTL := rtl/fmc_pkg.sv $(filter-out rtl/fmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+BENCH_SOURCES := $(sort $(wildcard tb/models/*.sv)) tb/fmc_ref_model.sv tb/burrow_fmc_tb.sv
+
+BENCH_DEFAULT_RUNS := \
+  "+test=workload +seed=1" \
+  "+test=mask_only +seed=2" \
+  "+test=backpressure +seed=3" \
+  "+test=hazards +seed=4" \
+  "+test=drops +seed=5" \
+  "+test=open_limit +seed=6" \
+  "+test=ecc +seed=7" \
+  "+test=flush +seed=8" \
+  "+test=resets +seed=9" \
+  "+test=reset_sweep +seed=10" \
+  "+test=registers +seed=11" \
+  "+test=cases +seed=12"
+BENCH_RUNS := $(shell test -f design.json && python3 -c 'import json; b = json.load(open("design.json")).get("bench") or {}; print(" ".join(chr(34) + p + chr(34) for p in b.get("plusargs", [])))')
+ifeq ($(strip $(BENCH_RUNS)),)
+BENCH_RUNS := $(BENCH_DEFAULT_RUNS)
+endif
+
+BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  -j $(BENCH_JOBS) --top-module burrow_fmc_tb
+
+$(BENCH_BUILD)/main/bench: $(BENCH_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/main -o bench $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
+
+$(BENCH_BUILD)/monitor/bench: $(BENCH_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) +define+DESC_MONITOR --Mdir $(BENCH_BUILD)/monitor -o bench $(BENCH_RTL) $(BENCH_SOURCES) \
+	  > $(BENCH_BUILD)/build_monitor.log 2>&1 || (tail -40 $(BENCH_BUILD)/build_monitor.log; exit 1)
+
+# A run passes when its last line before the simulator's own report is BENCH PASS.
+.PHONY: bench
+bench: $(BENCH_BUILD)/main/bench
+	@set +e; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	  log=$(BENCH_BUILD)/run.$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BUILD)/main/bench $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE' | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    printf '%-40s pass %6.2f s  %s\n' "$$name" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    printf '%-40s FAIL %6.2f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'ERROR\|%Error' $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: throughput
+throughput: $(BENCH_BUILD)/monitor/bench
+	$(BENCH_BUILD)/monitor/bench +test=workload +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/throughput.log 2>&1; true
+	@grep '^FIGURE' $(BENCH_BUILD)/throughput.log
+	@awk '$$1 == "FIGURE" && $$2 == "desc_update_cycles" { found++; if ($$3 > 7) bad = 1 } \
+	      $$1 == "FIGURE" && $$2 == "cycles_per_sector" { found++; if ($$3 > 3.0) bad = 1 } \
+	      END { if (found != 2 || bad) { print "throughput: bound missed or not measured"; exit 1 } }' \
+	  $(BENCH_BUILD)/throughput.log
+	@grep -q '^BENCH PASS' $(BENCH_BUILD)/throughput.log || (grep -m5 'ERROR' $(BENCH_BUILD)/throughput.log; exit 1)

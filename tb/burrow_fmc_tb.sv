@@ -1,0 +1,2419 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of burrow_fmc, checked against the reference model
+module burrow_fmc_tb;
+  import fmc_ref_model::*;
+
+  // descriptor bases, chosen so that no tile region of a run overlaps them
+  localparam bit [26:0] BASE_HIGH = 27'h7F0_0000;
+  localparam bit [26:0] BASE_LOW = 27'h7E0_0000;
+  localparam bit [26:0] BASE_ALT_A = 27'h555_0000;
+  localparam bit [26:0] BASE_ALT_B = 27'h2AA_8000;
+  localparam int TILE_TOP = 24'hFB_FFFF;
+  localparam int TILE_TOP_SMALL = 24'h0F_FFFF;
+
+  // ---------------------------------------------------------------------------
+  // clocks, resets and ports
+
+  real   period_ns = 1.0;
+  real   ring_period_ns = 4.0;
+  real   ring_phase_ns = 0.3;
+  string test_name = "workload";
+  int    seed = 1;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  logic         evict_valid [4];
+  logic         evict_ready [4];
+  logic [23:0]  evict_tile [4];
+  logic [3:0]   evict_sector [4];
+  logic         evict_last [4];
+  logic [31:0]  evict_be [4];
+  logic [255:0] evict_data [4];
+
+  logic         fab_valid;
+  logic         fab_ready = 1'b0;
+  logic [26:0]  fab_addr;
+  logic [63:0]  fab_be;
+  logic [511:0] fab_data;
+
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_ready;
+  logic [47:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_ready = 1'b0;
+  logic [47:0]  ring_out_data;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      evict_valid[s] = 1'b0;
+      evict_tile[s] = '0;
+      evict_sector[s] = '0;
+      evict_last[s] = 1'b0;
+      evict_be[s] = '0;
+      evict_data[s] = '0;
+    end
+  end
+
+  burrow_fmc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .evict0_valid   (evict_valid[0]),
+    .evict0_ready   (evict_ready[0]),
+    .evict0_tile    (evict_tile[0]),
+    .evict0_sector  (evict_sector[0]),
+    .evict0_last    (evict_last[0]),
+    .evict0_be      (evict_be[0]),
+    .evict0_data    (evict_data[0]),
+    .evict1_valid   (evict_valid[1]),
+    .evict1_ready   (evict_ready[1]),
+    .evict1_tile    (evict_tile[1]),
+    .evict1_sector  (evict_sector[1]),
+    .evict1_last    (evict_last[1]),
+    .evict1_be      (evict_be[1]),
+    .evict1_data    (evict_data[1]),
+    .evict2_valid   (evict_valid[2]),
+    .evict2_ready   (evict_ready[2]),
+    .evict2_tile    (evict_tile[2]),
+    .evict2_sector  (evict_sector[2]),
+    .evict2_last    (evict_last[2]),
+    .evict2_be      (evict_be[2]),
+    .evict2_data    (evict_data[2]),
+    .evict3_valid   (evict_valid[3]),
+    .evict3_ready   (evict_ready[3]),
+    .evict3_tile    (evict_tile[3]),
+    .evict3_sector  (evict_sector[3]),
+    .evict3_last    (evict_last[3]),
+    .evict3_be      (evict_be[3]),
+    .evict3_data    (evict_data[3]),
+    .fab_valid      (fab_valid),
+    .fab_ready      (fab_ready),
+    .fab_addr       (fab_addr),
+    .fab_be         (fab_be),
+    .fab_data       (fab_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // the simulator adds +period_ns last, so it overrides any earlier value
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    ring_phase_ns = 0.17 + 0.29 * real'(seed % 7);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(ring_phase_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // bench state
+
+  fmc_ref_model model;
+  fmc_rng       rng;
+  fmc_rng       fabric_rng;
+  fmc_rng       ring_rng;
+  fmc_memory    dut_memory;
+
+  int     errors = 0;
+  int     error_limit = 30;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint last_progress = 0;
+  bit     finished = 1'b0;
+
+  initial begin
+    model = new();
+    rng = new(longint'(seed));
+    fabric_rng = new(longint'(seed) + 1000);
+    ring_rng = new(longint'(seed) + 2000);
+    dut_memory = new();
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+    if (errors == error_limit) begin
+      $display("further errors are not printed");
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // tile streams
+
+  class tile_plan;
+    bit [23:0]    tile;
+    evict_write_t writes[$];
+  endclass
+
+  class stream_generator;
+    fmc_rng     rng;
+    int         slice;
+    int         tiles_left;
+    int         active_target;
+    int         min_planes;
+    int         max_planes;
+    bit         mask_only;
+    bit         partition;
+    int         drop_percent;
+    int         empty_close_percent;
+    int         dead_plane_percent;
+    int         tile_low;
+    int         tile_high;
+    tile_plan   active[$];
+    bit         used_tiles[bit [23:0]];
+    int         generated;
+
+    function new(fmc_rng source, int slice_index, int tile_count);
+      rng = source;
+      slice = slice_index;
+      tiles_left = tile_count;
+      active_target = 4;
+      min_planes = 1;
+      max_planes = 4;
+      mask_only = 0;
+      partition = 1;
+      drop_percent = 0;
+      empty_close_percent = 0;
+      dead_plane_percent = 5;
+      tile_low = 0;
+      tile_high = TILE_TOP;
+      generated = 0;
+    endfunction
+
+    function bit index_active(bit [10:0] index);
+      foreach (active[i]) begin
+        if (active[i].tile[10:0] == index) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit tile_active(bit [23:0] tile);
+      foreach (active[i]) begin
+        if (active[i].tile == tile) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit [23:0] next_tile();
+      bit [23:0] tile;
+      tile = 24'(rng.range(tile_low, tile_high));
+      if (partition) begin
+        tile[1:0] = 2'(slice);
+      end
+      return tile;
+    endfunction
+
+    // distinct tiles, and no two open tiles of the slice on one table entry
+    function bit [23:0] pick_tile();
+      bit [23:0] tile;
+      int attempts;
+      attempts = 0;
+      tile = next_tile();
+      while (attempts < 200 && (used_tiles.exists(tile) || index_active(tile[10:0]))) begin
+        tile = next_tile();
+        attempts++;
+      end
+      used_tiles[tile] = 1;
+      return tile;
+    endfunction
+
+    function void shuffle(ref evict_write_t writes[$]);
+      evict_write_t swap;
+      int j;
+      for (int i = writes.size() - 1; i > 0; i--) begin
+        j = rng.range(0, i);
+        swap = writes[i];
+        writes[i] = writes[j];
+        writes[j] = swap;
+      end
+    endfunction
+
+    function bit [31:0] random_be(int percent);
+      bit [31:0] be;
+      be = '0;
+      while (be == 0) begin
+        for (int k = 0; k < 32; k++) begin
+          be[k] = rng.chance(percent);
+        end
+      end
+      return be;
+    endfunction
+
+    function bit [255:0] mask_data(int planes[$]);
+      bit [255:0] data;
+      for (int n = 0; n < 64; n++) begin
+        if (planes.size() == 0 || rng.chance(8)) begin
+          data[4*n +: 4] = 4'(rng.range(8, 15));
+        end else begin
+          data[4*n +: 4] = 4'(planes[rng.range(0, planes.size() - 1)]);
+        end
+      end
+      return data;
+    endfunction
+
+    function tile_plan build(bit [23:0] tile);
+      tile_plan plan;
+      evict_write_t write;
+      int planes[$];
+      int order[$];
+      int plane_total;
+      int mask_writes;
+      bit [31:0] first_be;
+
+      plan = new();
+      plan.tile = tile;
+      write.tile = tile;
+      write.last = 0;
+
+      if (mask_only) begin
+        write.sector = 0;
+        write.be = '1;
+        write.data = mask_data(planes);
+        write.last = 1;
+        plan.writes.push_back(write);
+        return plan;
+      end
+
+      for (int p = 0; p < 8; p++) begin
+        order.push_back(p);
+      end
+      for (int i = 7; i > 0; i--) begin
+        int j;
+        int swap;
+        j = rng.range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      plane_total = rng.range(min_planes, max_planes);
+      for (int i = 0; i < plane_total; i++) begin
+        planes.push_back(order[i]);
+      end
+
+      mask_writes = rng.range(1, 3);
+      for (int m = 0; m < mask_writes; m++) begin
+        write.sector = 0;
+        write.be = (m == 0) ? random_be(85) : random_be(40);
+        write.data = mask_data(planes);
+        plan.writes.push_back(write);
+      end
+
+      if (rng.chance(dead_plane_percent) && plane_total < 8) begin
+        write.sector = 4'(1 + order[plane_total]);
+        write.be = '1;
+        write.data = rng.sector_data();
+        plan.writes.push_back(write);
+      end
+
+      foreach (planes[i]) begin
+        write.sector = 4'(1 + planes[i]);
+        write.data = rng.sector_data();
+        if (rng.chance(50)) begin
+          write.be = '1;
+          plan.writes.push_back(write);
+        end else begin
+          first_be = random_be(50);
+          write.be = first_be;
+          plan.writes.push_back(write);
+          write.data = rng.sector_data();
+          write.be = ~first_be | random_be(20);
+          plan.writes.push_back(write);
+        end
+      end
+
+      shuffle(plan.writes);
+      if (rng.chance(empty_close_percent)) begin
+        write.sector = 4'(rng.range(0, 8));
+        write.be = '0;
+        write.data = rng.sector_data();
+        write.last = 1;
+        plan.writes.push_back(write);
+      end else begin
+        plan.writes[plan.writes.size() - 1].last = 1;
+      end
+      return plan;
+    endfunction
+
+    // writes that the slice must drop and count
+    function evict_write_t drop_write();
+      evict_write_t write;
+      bit [23:0] fresh;
+      write.data = rng.sector_data();
+      write.last = rng.chance(50);
+      write.be = random_be(50);
+      if (active.size() > 0 && rng.chance(60)) begin
+        write.tile = active[rng.range(0, active.size() - 1)].tile;
+      end else begin
+        fresh = 24'(rng.range(tile_low, tile_high));
+        if (partition) begin
+          fresh[1:0] = 2'(slice);
+        end
+        while (used_tiles.exists(fresh) || tile_active(fresh)) begin
+          fresh = fresh + 24'd4;
+        end
+        write.tile = fresh;
+      end
+      case (rng.range(0, 2))
+        0: write.sector = 4'(rng.range(9, 15));
+        1: begin
+          write.sector = 4'(rng.range(0, 8));
+          write.be = '0;
+          write.last = 0;
+        end
+        default: begin
+          write.sector = 4'(rng.range(0, 8));
+          write.be = '0;
+          if (tile_active(write.tile)) begin
+            write.last = 0;
+          end
+        end
+      endcase
+      return write;
+    endfunction
+
+    function bit next(output evict_write_t write);
+      int pick;
+      while (active.size() < active_target && tiles_left > 0) begin
+        active.push_back(build(pick_tile()));
+        tiles_left--;
+        generated++;
+      end
+      if (active.size() == 0) begin
+        return 0;
+      end
+      if (drop_percent > 0 && rng.chance(drop_percent)) begin
+        write = drop_write();
+        return 1;
+      end
+      pick = rng.range(0, active.size() - 1);
+      write = active[pick].writes.pop_front();
+      if (active[pick].writes.size() == 0) begin
+        active.delete(pick);
+      end
+      return 1;
+    endfunction
+
+    function bit done();
+      return tiles_left == 0 && active.size() == 0;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // eviction drivers
+
+  fmc_close        expect_queue [4][$];
+  stream_generator generators [4];
+  evict_write_t    evict_queue [4][$];
+  evict_write_t    evict_current [4];
+  bit              evict_hold [4];
+  bit              idle_random = 1'b0;
+  bit              measuring = 1'b0;
+  longint          accept_count [4];
+  longint          first_accept [4];
+  longint          last_accept [4];
+  longint          total_accepts = 0;
+  longint          accepts_in_ring_reset = 0;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      generators[s] = null;
+      evict_hold[s] = 0;
+      accept_count[s] = 0;
+      first_accept[s] = -1;
+      last_accept[s] = -1;
+    end
+  end
+
+  function automatic void take_closes();
+    while (model.new_closes.size() > 0) begin
+      fmc_close c;
+      c = model.new_closes.pop_front();
+      expect_queue[c.slice].push_back(c);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      bit busy;
+      evict_write_t write;
+      busy = evict_valid[s];
+
+      if (evict_valid[s] && evict_ready[s]) begin
+        if (!rst_n) begin
+          fail($sformatf("slice %0d accepted a write while rst_n was low", s));
+        end
+        model.accept(s, evict_current[s]);
+        take_closes();
+        if (measuring) begin
+          if (first_accept[s] < 0) begin
+            first_accept[s] = cycle;
+          end
+          last_accept[s] = cycle;
+          accept_count[s]++;
+        end
+        total_accepts++;
+        if (!ring_rst_n) begin
+          accepts_in_ring_reset++;
+        end
+        last_progress = cycle;
+        busy = 0;
+      end
+
+      if (!busy) begin
+        if (evict_queue[s].size() == 0 && generators[s] != null && !evict_hold[s]) begin
+          if (generators[s].next(write)) begin
+            evict_queue[s].push_back(write);
+          end
+        end
+        if (evict_queue[s].size() > 0 && !evict_hold[s]) begin
+          evict_current[s] = evict_queue[s].pop_front();
+          evict_valid[s] <= 1'b1;
+          evict_tile[s] <= evict_current[s].tile;
+          evict_sector[s] <= evict_current[s].sector;
+          evict_last[s] <= evict_current[s].last;
+          evict_be[s] <= evict_current[s].be;
+          evict_data[s] <= evict_current[s].data;
+        end else begin
+          evict_valid[s] <= 1'b0;
+          if (idle_random) begin
+            evict_tile[s] <= 24'(rng.word());
+            evict_sector[s] <= 4'(rng.word());
+            evict_last[s] <= 1'(rng.word());
+            evict_be[s] <= rng.word();
+            evict_data[s] <= rng.sector_data();
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit drivers_idle();
+    for (int s = 0; s < 4; s++) begin
+      if (evict_valid[s] || evict_queue[s].size() > 0) begin
+        return 0;
+      end
+      if (generators[s] != null && !evict_hold[s]) begin
+        if (!generators[s].done()) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void push_write(int slice, bit [23:0] tile, int sector, bit [31:0] be,
+                                     bit [255:0] data, bit last);
+    evict_write_t write;
+    write.tile = tile;
+    write.sector = 4'(sector);
+    write.be = be;
+    write.data = data;
+    write.last = last;
+    evict_queue[slice].push_back(write);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // fabric scoreboard
+
+  int        fab_ready_percent = 100;
+  bit [26:0] allowed_bases[$];
+  bit [26:0] used_bases[$];
+  longint    beats = 0;
+  longint    beats_in_reset = 0;
+  longint    descriptor_words = 0;
+  longint    sectors_seen = 0;
+
+  function automatic bit base_in(bit [26:0] line, bit [26:0] bases[$], output bit [26:0] base);
+    base = '0;
+    foreach (bases[i]) begin
+      if (line >= bases[i] && line - bases[i] < 27'h10_0000) begin
+        base = bases[i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void add_base(bit [26:0] base);
+    bit [26:0] found;
+    if (!base_in(base, used_bases, found) || found != base) begin
+      used_bases.push_back(base);
+    end
+    foreach (allowed_bases[i]) begin
+      if (allowed_bases[i] == base) begin
+        return;
+      end
+    end
+    allowed_bases.push_back(base);
+  endfunction
+
+  function automatic int expected_total();
+    int total;
+    total = 0;
+    for (int s = 0; s < 4; s++) begin
+      total += expect_queue[s].size();
+    end
+    return total;
+  endfunction
+
+  // A close of a flush may be written in any order among the flush's closes, but
+  // each close is written whole before the next one starts.
+  function automatic int flush_candidate(int slice, bit [23:0] tile);
+    int found;
+    int i;
+    found = -1;
+    i = 0;
+    while (found < 0 && i < expect_queue[slice].size() && expect_queue[slice][i].flush_group) begin
+      if (expect_queue[slice][i].tile == tile) begin
+        found = i;
+      end
+      i++;
+    end
+    return found;
+  endfunction
+
+  function automatic void check_sector(bit [23:0] tile, int sector, bit [255:0] data);
+    fmc_close c;
+    int slice;
+    int pick;
+    bit exact;
+
+    // two slices may close one tile at once, so prefer the head that matches exactly
+    slice = -1;
+    exact = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (!exact && expect_queue[s].size() > 0) begin
+        c = expect_queue[s][0];
+        pick = 0;
+        if (c.tile != tile && c.next_sector == 0 && c.flush_group) begin
+          pick = flush_candidate(s, tile);
+        end
+        if (pick >= 0) begin
+          c = expect_queue[s][pick];
+          if (c.tile == tile) begin
+            if (c.next_sector == sector && c.sector_data[sector] == data) begin
+              exact = 1;
+              slice = s;
+              if (pick > 0) begin
+                expect_queue[s].delete(pick);
+                expect_queue[s].push_front(c);
+              end
+            end else if (slice < 0) begin
+              slice = s;
+              if (pick > 0) begin
+                expect_queue[s].delete(pick);
+                expect_queue[s].push_front(c);
+              end
+            end
+          end
+        end
+      end
+    end
+
+    if (slice < 0) begin
+      fail($sformatf("unexpected sector write: tile %06h sector %0d", tile, sector));
+      for (int s = 0; s < 4; s++) begin
+        if (expect_queue[s].size() > 0) begin
+          note($sformatf("  slice %0d waits for tile %06h sector %0d", s, expect_queue[s][0].tile,
+                         expect_queue[s][0].next_sector));
+        end
+      end
+      return;
+    end
+
+    c = expect_queue[slice][0];
+    if (sector != c.next_sector) begin
+      fail($sformatf("slice %0d tile %06h: sector %0d written, sector %0d expected (close with %0d planes, state %0d)",
+                     slice, tile, sector, c.next_sector, c.planes, c.state));
+    end else if (data != c.sector_data[sector]) begin
+      fail($sformatf("slice %0d tile %06h sector %0d: data %h, expected %h", slice, tile, sector, data,
+                     c.sector_data[sector]));
+    end
+    c.next_sector = sector + 1;
+    if (c.next_sector >= c.sector_count()) begin
+      void'(expect_queue[slice].pop_front());
+    end
+  endfunction
+
+  function automatic void check_descriptor_word(bit [26:0] base, bit [26:0] line, int group,
+                                                bit [31:0] value);
+    bit [23:0] tile;
+    tile = {20'(line - base), 4'(group)};
+    if (value[31:8] != tile || value[7:6] != 0 || value[5:4] == 0 || value[3:0] > 8) begin
+      fail($sformatf("descriptor write-back of tile %06h at line %07h: malformed value %08h", tile, line, value));
+    end else if (!model.history_has(tile, value)) begin
+      fail($sformatf("descriptor write-back of tile %06h: value %08h was never produced", tile, value));
+    end
+    descriptor_words++;
+  endfunction
+
+  function automatic void check_beat(bit [26:0] line, bit [63:0] be, bit [511:0] data);
+    bit [26:0] base;
+    bit [31:0] half_be;
+    beats++;
+    if (be == 0) begin
+      fail($sformatf("fabric beat to line %07h with no byte enabled", line));
+      return;
+    end
+
+    if (base_in(line, allowed_bases, base)) begin
+      for (int g = 0; g < 16; g++) begin
+        if (be[4*g +: 4] == 4'hF) begin
+          check_descriptor_word(base, line, g, data[32*g +: 32]);
+        end else if (be[4*g +: 4] != 0) begin
+          fail($sformatf("descriptor line %07h: partial word enable %h", line, be[4*g +: 4]));
+        end
+      end
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        half_be = be[32*half +: 32];
+        if (half_be == 0) begin
+          continue;
+        end
+        if (half_be != '1) begin
+          fail($sformatf("line %07h half %0d: partial sector enable %h", line, half, half_be));
+        end
+        sectors_seen++;
+        check_sector(line[26:3], 2 * int'(line[2:0]) + half, data[256*half +: 256]);
+      end
+    end
+    dut_memory.write(line, be, data);
+  endfunction
+
+  always @(posedge clk) begin
+    if (fab_valid && fab_ready) begin
+      if (!rst_n) begin
+        beats_in_reset++;
+        fail("fabric beat while rst_n was low");
+      end
+      check_beat(fab_addr, fab_be, fab_data);
+      last_progress = cycle;
+    end
+    fab_ready <= fabric_rng.chance(fab_ready_percent);
+  end
+
+  // Pending sectors of a cut-short close may or may not have reached memory.
+  function automatic void drop_expectations();
+    for (int s = 0; s < 4; s++) begin
+      while (expect_queue[s].size() > 0) begin
+        fmc_close c;
+        c = expect_queue[s].pop_front();
+        for (int k = c.next_sector; k < c.sector_count(); k++) begin
+          model.mark_sector_uncertain(c.tile, k);
+        end
+      end
+    end
+  endfunction
+
+  // tiles that two slices closed at once: between slices the order is free
+  bit order_free[bit [23:0]];
+
+  // both images, line by line; descriptor words of an older epoch need only be plausible
+  function automatic void compare_images(string where);
+    bit [26:0] lines[$];
+    bit [26:0] base;
+    bit [23:0] tile;
+    bit [3:0]  model_written;
+    bit [3:0]  dut_written;
+    bit [31:0] model_word;
+    bit [31:0] dut_word;
+    int        mismatches;
+    int        compared;
+
+    mismatches = 0;
+    compared = 0;
+    foreach (model.memory.line_written[line]) begin
+      lines.push_back(line);
+    end
+    foreach (dut_memory.line_written[line]) begin
+      if (!model.memory.line_written.exists(line)) begin
+        lines.push_back(line);
+      end
+    end
+
+    foreach (lines[i]) begin
+      bit [26:0] line;
+      line = lines[i];
+      if (base_in(line, used_bases, base)) begin
+        for (int g = 0; g < 16; g++) begin
+          tile = {20'(line - base), 4'(g)};
+          model_written = model.memory.word_written(line, g);
+          dut_written = dut_memory.word_written(line, g);
+          void'(model.memory.read_word(line, g, model_word));
+          void'(dut_memory.read_word(line, g, dut_word));
+          if (model.desc_word_certain(line, 4'(g)) && !order_free.exists(tile)) begin
+            compared++;
+            if (model_written != dut_written || (model_written != 0 && model_word != dut_word)) begin
+              mismatches++;
+              if (mismatches <= 8) begin
+                fail($sformatf("%s: descriptor of tile %06h at line %07h: memory %08h (bytes %h), model %08h (bytes %h)",
+                               where, tile, line, dut_word, dut_written, model_word, model_written));
+              end
+            end
+          end else if (dut_written == 4'hF && !model.history_has(tile, dut_word)) begin
+            mismatches++;
+            fail($sformatf("%s: descriptor of tile %06h holds %08h, never produced", where, tile, dut_word));
+          end
+        end
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          if (model.sector_uncertain.exists({line, 1'(half)}) || order_free.exists(line[26:3])) begin
+            continue;
+          end
+          compared++;
+          if (model.memory.sector_written(line, half) != dut_memory.sector_written(line, half)
+              || model.memory.sector_data(line, half) != dut_memory.sector_data(line, half)) begin
+            mismatches++;
+            if (mismatches <= 8) begin
+              fail($sformatf("%s: tile %06h sector %0d differs: memory %h (enables %h), model %h (enables %h)",
+                             where, line[26:3], 2 * int'(line[2:0]) + half,
+                             dut_memory.sector_data(line, half), dut_memory.sector_written(line, half),
+                             model.memory.sector_data(line, half), model.memory.sector_written(line, half)));
+            end
+          end
+        end
+      end
+    end
+    note($sformatf("%s: memory image compared, %0d lines, %0d sectors and words, %0d differences",
+                   where, lines.size(), compared, mismatches));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // register ring
+
+  typedef struct {
+    bit [47:0] flit;
+    int        id;
+  } ring_item_t;
+
+  ring_item_t ring_send_queue[$];
+  ring_item_t ring_current;
+  ring_item_t ring_expect_queue[$];
+  bit [31:0]  ring_result[int];
+  bit         ring_result_ok[int];
+  int         ring_next_id = 0;
+  int         ring_out_ready_percent = 100;
+  bit         ring_drop_current = 1'b0;
+  longint     ring_flits_out = 0;
+
+  always @(posedge ring_clk) begin
+    bit busy;
+    busy = ring_in_valid;
+    if (ring_in_valid && ring_in_ready) begin
+      if (!ring_rst_n) begin
+        fail("ring_in accepted a flit while ring_rst_n was low");
+      end
+      if (!ring_drop_current) begin
+        ring_expect_queue.push_back(ring_current);
+      end
+      busy = 0;
+    end
+    if (ring_drop_current) begin
+      busy = 0;
+      ring_drop_current = 0;
+    end
+    if (!busy) begin
+      if (ring_send_queue.size() > 0 && ring_rst_n) begin
+        ring_current = ring_send_queue.pop_front();
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_current.flit;
+      end else begin
+        ring_in_valid <= 1'b0;
+        if (idle_random) begin
+          ring_in_data <= {ring_rng.word(), 16'(ring_rng.word())};
+        end
+      end
+    end
+  end
+
+  function automatic void check_ring_out(bit [47:0] flit);
+    ring_item_t head;
+    bit [1:0] kind;
+    bit [7:0] address;
+    bit [47:0] expected;
+    ring_flits_out++;
+    if (ring_expect_queue.size() == 0) begin
+      fail($sformatf("unexpected ring flit %012h", flit));
+      return;
+    end
+    head = ring_expect_queue.pop_front();
+    kind = head.flit[47:46];
+    address = head.flit[39:32];
+    if (head.id >= 0) begin
+      if (flit[47:46] != (kind | 2'b10) || flit[39:32] != address) begin
+        fail($sformatf("ring response %012h does not answer request %012h", flit, head.flit));
+        ring_result[head.id] = '0;
+        ring_result_ok[head.id] = 0;
+        return;
+      end
+      if (flit[40] != !model.regs.mapped(address)) begin
+        fail($sformatf("ring response %012h: unmapped bit wrong for address %02h", flit, address));
+      end
+      if (kind == FLIT_WRITE && flit[31:0] != head.flit[31:0]) begin
+        fail($sformatf("write response %012h does not return the written data %08h", flit, head.flit[31:0]));
+      end
+      ring_result[head.id] = flit[31:0];
+      ring_result_ok[head.id] = 1;
+    end else begin
+      expected = head.flit;
+      if (!expected[47]) begin
+        expected[45:40] = expected[45:40] - 6'd1;
+      end
+      if (flit != expected) begin
+        fail($sformatf("ring flit %012h passed as %012h, expected %012h", head.flit, flit, expected));
+      end
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid && ring_out_ready) begin
+      if (!ring_rst_n) begin
+        fail("ring_out sent a flit while ring_rst_n was low");
+      end
+      check_ring_out(ring_out_data);
+    end
+    ring_out_ready <= ring_rng.chance(ring_out_ready_percent);
+  end
+
+  // flits in flight are lost in a ring reset, and the waiting requests give up
+  function automatic void ring_abort();
+    foreach (ring_expect_queue[i]) begin
+      if (ring_expect_queue[i].id >= 0) begin
+        ring_result[ring_expect_queue[i].id] = '0;
+        ring_result_ok[ring_expect_queue[i].id] = 0;
+      end
+    end
+    foreach (ring_send_queue[i]) begin
+      if (ring_send_queue[i].id >= 0) begin
+        ring_result[ring_send_queue[i].id] = '0;
+        ring_result_ok[ring_send_queue[i].id] = 0;
+      end
+    end
+    if (ring_in_valid && ring_current.id >= 0) begin
+      ring_result[ring_current.id] = '0;
+      ring_result_ok[ring_current.id] = 0;
+    end
+    ring_expect_queue.delete();
+    ring_send_queue.delete();
+    ring_drop_current = 1;
+  endfunction
+
+  function automatic int ring_issue(bit [1:0] kind, bit [7:0] address, bit [31:0] data);
+    ring_item_t item;
+    item.id = ring_next_id;
+    ring_next_id++;
+    item.flit = make_flit(kind, 6'd0, address, data);
+    ring_send_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  task automatic ring_wait(int id, output bit [31:0] data, output bit ok);
+    int waited;
+    waited = 0;
+    while (!ring_result_ok.exists(id)) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("ring request %0d got no response", id));
+        data = '0;
+        ok = 0;
+        return;
+      end
+    end
+    data = ring_result[id];
+    ok = ring_result_ok[id];
+    ring_result.delete(id);
+    ring_result_ok.delete(id);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    bit ok;
+    ring_wait(ring_issue(FLIT_READ, address, '0), data, ok);
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] echo;
+    bit ok;
+    // the core may use a new base before the write response comes back
+    if (address == REG_DESC_BASE) begin
+      add_base(data[26:0]);
+    end
+    ring_wait(ring_issue(FLIT_WRITE, address, data), echo, ok);
+    if (ok) begin
+      model.regs.write(address, data);
+      if (address == REG_DESC_BASE) begin
+        model.apply_writebacks();
+      end
+    end
+  endtask
+
+  task automatic check_register(bit [7:0] address);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    reg_read(address, value);
+    model.expected_read(address, expected, mask);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+    end
+  endtask
+
+  // flits for other nodes, which must pass unchanged apart from the hop count
+  bit ring_noise = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      if (ring_noise && ring_rst_n && ring_send_queue.size() < 2 && ring_rng.chance(10)) begin
+        ring_item_t item;
+        item.id = -1;
+        item.flit = {ring_rng.word(), 16'(ring_rng.word())};
+        if (!item.flit[47] && item.flit[45:40] == 0) begin
+          item.flit[45:40] = 6'(ring_rng.range(1, 63));
+        end
+        ring_send_queue.push_back(item);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // reset checks
+
+  bit core_in_reset = 1'b0;
+  bit ring_in_reset = 1'b0;
+  bit reset_checks = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_checks && !rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        if (evict_ready[s] !== 1'b0) begin
+          fail($sformatf("evict%0d_ready is not low during the core reset", s));
+        end
+      end
+      if (fab_valid !== 1'b0) begin
+        fail("fab_valid is not low during the core reset");
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (reset_checks && !ring_rst_n) begin
+      if (ring_in_ready !== 1'b0) begin
+        fail("ring_in_ready is not low during the ring reset");
+      end
+      if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is not low during the ring reset");
+      end
+    end
+  end
+
+  // readies fall as the reset is asserted, not at the next edge
+  always @(negedge rst_n) begin
+    #0.05;
+    if (reset_checks && !rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        if (evict_ready[s] !== 1'b0) begin
+          fail($sformatf("evict%0d_ready did not fall with rst_n", s));
+        end
+      end
+      if (fab_valid !== 1'b0) begin
+        fail("fab_valid did not fall with rst_n");
+      end
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    #0.05;
+    if (reset_checks && !ring_rst_n) begin
+      if (ring_in_ready !== 1'b0) begin
+        fail("ring_in_ready did not fall with ring_rst_n");
+      end
+      if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid did not fall with ring_rst_n");
+      end
+    end
+  end
+
+  bit flush_active = 1'b0;
+  bit flush_aborted = 1'b0;
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    drop_expectations();
+    model.core_reset();
+    if (flush_active) begin
+      flush_aborted = 1'b1;
+      flush_active = 1'b0;
+    end
+    // the core's write-combining buffer is lost, so only the ring's base may appear
+    allowed_bases.delete();
+    if (model.regs.base_valid) begin
+      allowed_bases.push_back(model.regs.desc_base);
+    end
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic ring_reset_assert();
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1'b1;
+    ring_abort();
+    model.ring_reset();
+  endtask
+
+  task automatic ring_reset_release();
+    ring_rst_n = 1'b1;
+    ring_in_reset = 1'b0;
+  endtask
+
+  task automatic wait_core_ready(int limit_ring_cycles);
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (!status[1]) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls * 4 > limit_ring_cycles) begin
+        fail($sformatf("STATUS.CORE_READY not set within %0d ring cycles", limit_ring_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_base(bit [26:0] base);
+    bit [31:0] status;
+    reg_write(REG_DESC_BASE, {5'b0, base});
+    reg_read(REG_STATUS, status);
+    if (!status[0]) begin
+      fail("STATUS.BASE_VALID is clear after DESC_BASE was written");
+    end
+  endtask
+
+  task automatic startup(bit [26:0] base);
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.2;
+    reset_checks = 1'b1;
+    #40.3;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_core_ready(400);
+    check_register(REG_ID);
+    check_register(REG_CTRL);
+    check_register(REG_STATUS);
+    check_register(REG_DESC_BASE);
+    set_base(base);
+    allowed_bases.delete();
+    add_base(base);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // every write taken and every expected sector written
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (!drivers_idle() || expected_total() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not quiet after %0d cycles: %0d closes still expected", limit, expected_total()));
+        for (int s = 0; s < 4; s++) begin
+          if (expect_queue[s].size() > 0) begin
+            note($sformatf("  slice %0d waits for tile %06h sector %0d", s, expect_queue[s][0].tile,
+                           expect_queue[s][0].next_sector));
+          end
+          if (evict_valid[s]) begin
+            note($sformatf("  slice %0d write to tile %06h sector %0d not accepted", s, evict_current[s].tile,
+                           evict_current[s].sector));
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_generators(int tiles, int active);
+    for (int s = 0; s < 4; s++) begin
+      generators[s] = new(rng, s, tiles);
+      generators[s].active_target = active;
+      evict_hold[s] = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // flush
+
+  task automatic poll_flush_done(output bit [31:0] value, input int limit_ring_cycles);
+    int start;
+    start = int'(ring_cycle);
+    value = '0;
+    while (!value[0]) begin
+      reg_read(REG_FLUSH, value);
+      if (int'(ring_cycle) - start > limit_ring_cycles) begin
+        fail($sformatf("FLUSH.DONE not set within %0d ring cycles", limit_ring_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // flush with the eviction drivers stopped, then check DONE and the image
+  task automatic do_flush(string where, int requests);
+    int id;
+    bit [31:0] value;
+    bit ok;
+
+    for (int s = 0; s < 4; s++) begin
+      evict_hold[s] = 1;
+    end
+    while (!drivers_idle()) begin
+      @(posedge clk);
+    end
+
+    model.flush();
+    take_closes();
+    flush_active = 1;
+    flush_aborted = 0;
+
+    // the read right behind the write must not see an old DONE
+    void'(ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1));
+    id = ring_issue(FLIT_READ, REG_FLUSH, '0);
+    ring_wait(id, value, ok);
+    if (ok && value[0]) begin
+      fail($sformatf("%s: FLUSH read on the flit after the request shows DONE (%08h)", where, value));
+    end
+    for (int r = 1; r < requests; r++) begin
+      id = ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1);
+      ring_wait(id, value, ok);
+      reg_read(REG_FLUSH, value);
+      if (value[0]) begin
+        fail($sformatf("%s: DONE set while a second flush request waits (%08h)", where, value));
+      end
+    end
+
+    poll_flush_done(value, 20000);
+    flush_active = 0;
+    if (value[1]) begin
+      fail($sformatf("%s: flush reports ABORTED (%08h)", where, value));
+    end
+    if (value[2]) begin
+      fail($sformatf("%s: flush reports PENDING with DONE (%08h)", where, value));
+    end
+    if (expected_total() > 0) begin
+      fail($sformatf("%s: DONE read with %0d closes not yet written", where, expected_total()));
+    end
+    compare_images(where);
+
+    allowed_bases.delete();
+    if (model.regs.base_valid) begin
+      allowed_bases.push_back(model.regs.desc_base);
+    end
+    for (int s = 0; s < 4; s++) begin
+      evict_hold[s] = 0;
+    end
+  endtask
+
+  task automatic check_counters(bit exact_writebacks);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    repeat (80) @(posedge ring_clk);
+    for (int s = 0; s < 4; s++) begin
+      check_register(REG_SLICE_DROPPED + 8'(s));
+      check_register(REG_SLICE_FORCED + 8'(s));
+      check_register(REG_SLICE_CLOSED + 8'(s));
+    end
+    check_register(REG_ECC_CORRECTED);
+    check_register(REG_ECC_ERROR);
+    if (exact_writebacks) begin
+      check_register(REG_WRITEBACKS);
+    end else begin
+      reg_read(REG_WRITEBACKS, value);
+      note($sformatf("WRITEBACKS reads %0d, model %0d (order between slices is free)", value[15:0],
+                     model.table_model.writebacks));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // descriptor port monitor, for the throughput target only
+
+`ifdef DESC_MONITOR
+  logic       monitor_req_valid [4];
+  logic [4:0] monitor_req_slot [4];
+  logic       monitor_rsp_valid [4];
+  logic [4:0] monitor_rsp_slot [4];
+
+  assign monitor_req_valid[0] = dut.u_slice0.desc_req_valid;
+  assign monitor_req_valid[1] = dut.u_slice1.desc_req_valid;
+  assign monitor_req_valid[2] = dut.u_slice2.desc_req_valid;
+  assign monitor_req_valid[3] = dut.u_slice3.desc_req_valid;
+  assign monitor_req_slot[0] = dut.u_slice0.desc_req_slot;
+  assign monitor_req_slot[1] = dut.u_slice1.desc_req_slot;
+  assign monitor_req_slot[2] = dut.u_slice2.desc_req_slot;
+  assign monitor_req_slot[3] = dut.u_slice3.desc_req_slot;
+  assign monitor_rsp_valid[0] = dut.u_slice0.desc_rsp_valid;
+  assign monitor_rsp_valid[1] = dut.u_slice1.desc_rsp_valid;
+  assign monitor_rsp_valid[2] = dut.u_slice2.desc_rsp_valid;
+  assign monitor_rsp_valid[3] = dut.u_slice3.desc_rsp_valid;
+  assign monitor_rsp_slot[0] = dut.u_slice0.desc_rsp_slot;
+  assign monitor_rsp_slot[1] = dut.u_slice1.desc_rsp_slot;
+  assign monitor_rsp_slot[2] = dut.u_slice2.desc_rsp_slot;
+  assign monitor_rsp_slot[3] = dut.u_slice3.desc_rsp_slot;
+
+  typedef struct {
+    longint   sent;
+    bit [4:0] slot;
+    bit       uncontended;
+  } update_t;
+
+  update_t update_queue [4][$];
+  longint  update_longest = 0;
+  longint  update_longest_any = 0;
+  longint  update_samples = 0;
+  longint  update_total = 0;
+
+  // An update counts as uncontended when no other update is outstanding and none
+  // leaves another slice in the same cycle, so no arbitration or bank stall can delay it.
+  always @(posedge clk) begin
+    int outstanding;
+    int sent_now;
+    update_t update;
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        update_queue[s].delete();
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (monitor_rsp_valid[s]) begin
+          if (update_queue[s].size() == 0) begin
+            fail($sformatf("slice %0d: descriptor response without a request", s));
+          end else begin
+            update = update_queue[s].pop_front();
+            if (update.slot != monitor_rsp_slot[s]) begin
+              fail($sformatf("slice %0d: response for slot %0d, oldest request was slot %0d", s,
+                             monitor_rsp_slot[s], update.slot));
+            end
+            if (cycle - update.sent > update_longest_any) begin
+              update_longest_any = cycle - update.sent;
+            end
+            if (update.uncontended) begin
+              update_samples++;
+              if (cycle - update.sent > update_longest) begin
+                update_longest = cycle - update.sent;
+              end
+            end
+          end
+        end
+      end
+      outstanding = 0;
+      sent_now = 0;
+      for (int s = 0; s < 4; s++) begin
+        outstanding += update_queue[s].size();
+        sent_now += int'(monitor_req_valid[s]);
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (monitor_req_valid[s]) begin
+          update.sent = cycle;
+          update.slot = monitor_req_slot[s];
+          update.uncontended = outstanding == 0 && sent_now == 1;
+          update_queue[s].push_back(update);
+          update_total++;
+        end
+      end
+    end
+  end
+
+  task automatic report_update_bound();
+    $display("FIGURE desc_update_cycles %0d", update_longest);
+    note($sformatf("descriptor updates: %0d, %0d uncontended, longest with contention %0d cycles",
+                   update_total, update_samples, update_longest_any));
+    if (update_samples == 0) begin
+      fail("no uncontended descriptor update was seen");
+    end
+    if (update_longest > 7) begin
+      fail($sformatf("uncontended descriptor update took %0d cycles, over 7", update_longest));
+    end
+  endtask
+`endif
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  task automatic report_rate(string figure, real limit);
+    real worst;
+    real rate;
+    worst = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      if (accept_count[s] == 0) begin
+        fail($sformatf("slice %0d accepted no write", s));
+        continue;
+      end
+      rate = real'(last_accept[s] - first_accept[s]) / real'(accept_count[s]);
+      note($sformatf("slice %0d: %0d writes in %0d cycles, %0.3f cycles per write", s, accept_count[s],
+                     last_accept[s] - first_accept[s], rate));
+      if (rate > worst) begin
+        worst = rate;
+      end
+    end
+    $display("FIGURE %s %0.3f", figure, worst);
+    if (worst > limit) begin
+      fail($sformatf("%s %0.3f is over %0.1f", figure, worst, limit));
+    end
+    for (int s = 0; s < 4; s++) begin
+      accept_count[s] = 0;
+      first_accept[s] = -1;
+      last_accept[s] = -1;
+    end
+  endtask
+
+  task automatic run_workload();
+    int tiles;
+    tiles = 760;
+    void'($value$plusargs("tiles=%d", tiles));
+    startup(BASE_HIGH);
+
+    set_generators(tiles, 4);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].active_target = 3 + s;
+    end
+    measuring = 1;
+    wait_quiet(400000);
+    measuring = 0;
+    report_rate("cycles_per_sector", 3.0);
+    note($sformatf("table: %0d hits, %0d misses, %0d victims written back before the flush",
+                   model.table_model.hits, model.table_model.misses, model.table_model.writebacks));
+    if (model.table_model.writebacks == 0) begin
+      fail("the workload produced no dirty victims");
+    end
+`ifdef DESC_MONITOR
+    report_update_bound();
+`endif
+    do_flush("workload flush", 1);
+    check_counters(1);
+  endtask
+
+  task automatic run_mask_only();
+    startup(BASE_HIGH);
+    set_generators(620, 2);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].mask_only = 1;
+    end
+    measuring = 1;
+    wait_quiet(400000);
+    measuring = 0;
+    report_rate("mask_cycles_per_sector", 4.5);
+    do_flush("mask-only flush", 1);
+    check_counters(1);
+  endtask
+
+  // back-to-back partial mask writes, then a plane, then the closing mask write
+  task automatic queue_mask_burst(int slice, bit [23:0] tile, int count);
+    bit [255:0] data;
+    for (int i = 0; i < count; i++) begin
+      data = rng.sector_data();
+      for (int n = 0; n < 64; n++) begin
+        data[4*n +: 4] = 4'(rng.range(0, 3)) | (rng.chance(10) ? 4'h8 : 4'h0);
+      end
+      push_write(slice, tile, 0, rng.word() | 32'h1, data, 0);
+    end
+    push_write(slice, tile, 1 + rng.range(0, 3), '1, rng.sector_data(), 0);
+    push_write(slice, tile, 0, rng.word() | 32'h8000_0000, data, 1);
+  endtask
+
+  task automatic run_backpressure();
+    startup(BASE_HIGH);
+    ring_noise = 1;
+    ring_out_ready_percent = 70;
+    fab_ready_percent = 50;
+    set_generators(110, 5);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].drop_percent = 3;
+      generators[s].empty_close_percent = 10;
+    end
+    fork
+      begin
+        for (int phase = 0; phase < 8; phase++) begin
+          wait_cycles(600);
+          fab_ready_percent = (phase % 2 == 0) ? 20 : 85;
+        end
+      end
+    join_none
+    wait_quiet(400000);
+
+    // back-to-back mask writes to one tile with the fabric stalling
+    fab_ready_percent = 30;
+    for (int s = 0; s < 4; s++) begin
+      queue_mask_burst(s, 24'h10_0000 + 24'(s) + 24'h40 * 24'(s), 12);
+      queue_mask_burst(s, 24'h10_0800 + 24'(s), 3);
+    end
+    wait_quiet(100000);
+    fab_ready_percent = 60;
+    do_flush("backpressure flush", 1);
+    check_counters(1);
+    ring_noise = 0;
+  endtask
+
+  // design review cases on one tile and one bank
+  task automatic run_hazards();
+    bit [23:0] tile;
+    bit [255:0] mask;
+    startup(BASE_HIGH);
+    ring_noise = 1;
+
+    // full mask, plane, partial mask on consecutive cycles, then more
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 6; i++) begin
+        tile = 24'h20_0000 + 24'(s) + 24'(i) * 24'h100;
+        mask = '0;
+        for (int n = 0; n < 64; n++) begin
+          mask[4*n +: 4] = 4'(rng.range(0, 2));
+        end
+        push_write(s, tile, 0, '1, mask, 0);
+        push_write(s, tile, 1, '1, rng.sector_data(), 0);
+        push_write(s, tile, 0, rng.word(), {64{4'(rng.range(1, 3))}}, 0);
+        push_write(s, tile, 3, rng.word(), rng.sector_data(), 0);
+        push_write(s, tile, 0, 32'h0000_FF00 << i, {64{4'h0}}, 0);
+        push_write(s, tile, 2, '1, rng.sector_data(), 1);
+      end
+      // closing mask write straight into its egress read
+      for (int i = 0; i < 6; i++) begin
+        tile = 24'h21_0000 + 24'(s) + 24'(i) * 24'h100;
+        push_write(s, tile, 1 + i, '1, rng.sector_data(), 0);
+        push_write(s, tile, 0, rng.word(), {64{4'(i)}}, 1);
+        tile = 24'h21_8000 + 24'(s) + 24'(i) * 24'h100;
+        push_write(s, tile, 0, '1, {32{4'(i % 2), 4'hF}}, 1);
+      end
+      // two tiles interleaved on one port
+      for (int i = 0; i < 4; i++) begin
+        push_write(s, 24'h22_0000 + 24'(s), 0, rng.word(), {64{4'(i)}}, 0);
+        push_write(s, 24'h22_0100 + 24'(s), 0, rng.word(), {64{4'(i + 1)}}, 0);
+      end
+      push_write(s, 24'h22_0000 + 24'(s), 1, '1, rng.sector_data(), 1);
+      push_write(s, 24'h22_0100 + 24'(s), 2, '1, rng.sector_data(), 1);
+      queue_mask_burst(s, 24'h23_0000 + 24'(s), 20);
+    end
+    wait_quiet(50000);
+
+    // reopened while closing: the next write comes the cycle after the close
+    for (int s = 0; s < 4; s++) begin
+      tile = 24'h24_0000 + 24'(s);
+      for (int copy = 0; copy < 3; copy++) begin
+        push_write(s, tile, 0, rng.word() | 32'h1, {64{4'(copy % 3)}}, 0);
+        push_write(s, tile, 1 + copy, '1, rng.sector_data(), 0);
+        push_write(s, tile, 1 + (copy + 1) % 3, rng.word(), rng.sector_data(), 1);
+      end
+      push_write(s, tile, 0, '1, {64{4'hF}}, 1);
+      push_write(s, tile, 0, 32'h0000_0001, {64{4'h4}}, 0);
+      push_write(s, tile, 5, '1, rng.sector_data(), 1);
+    end
+    wait_quiet(50000);
+
+    // updates to one bank a few cycles apart, from two slices and from one
+    for (int gap = 0; gap < 10; gap++) begin
+      fork
+        begin
+          push_write(0, {11'(gap), 8'(4 * gap), 2'b00, 3'd3}, 0, '1, {64{4'hE}}, 1);
+        end
+        begin
+          wait_cycles(gap);
+          push_write(1, {11'(gap), 8'(4 * gap + 1), 2'b00, 3'd3}, 0, '1, {64{4'hE}}, 1);
+        end
+      join
+      wait_quiet(5000);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        tile = {11'(round + 20), 8'(4 * i + 2), 2'b00, 3'd3};
+        push_write(2, tile, 0, '1, {64{4'(round % 2 == 0 ? 4'hF : 4'h0)}}, 1);
+        push_write(3, tile + 24'h1, 0, '1, {64{4'hF}}, 1);
+      end
+      // the same entry twice in a row: the second update reads the first one's result
+      for (int i = 0; i < 6; i++) begin
+        tile = {11'(round + 40), 8'(4 * i), 2'b00, 3'd5};
+        push_write(0, tile, 0, '1, {64{4'hF}}, 1);
+        push_write(0, tile, 0, '1, {64{4'h0}}, 0);
+        push_write(0, tile, 1, '1, rng.sector_data(), 1);
+      end
+      wait_quiet(20000);
+    end
+
+    // sustained misses: each slice cycles many tags through two entries
+    fab_ready_percent = 90;
+    for (int i = 0; i < 60; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        tile = {13'(i + 100), 9'(s * 3), 2'(s)};
+        push_write(s, tile, 0, '1, {64{4'(i % 2 == 0 ? 4'h0 : 4'hF)}}, 0);
+        push_write(s, tile, 1, '1, rng.sector_data(), 1);
+      end
+    end
+    wait_quiet(50000);
+    if (model.table_model.writebacks < 200) begin
+      fail($sformatf("sustained misses gave only %0d write-backs", model.table_model.writebacks));
+    end
+    fab_ready_percent = 100;
+
+    do_flush("hazards flush", 1);
+    check_counters(1);
+    ring_noise = 0;
+  endtask
+
+  // drops of sectors 9 to 15 and empty writes, mixed into traffic
+  task automatic run_drops();
+    bit [23:0] tile;
+    startup(BASE_HIGH);
+    for (int s = 0; s < 4; s++) begin
+      tile = 24'h30_0000 + 24'(s);
+      push_write(s, tile, 0, '0, rng.sector_data(), 0);
+      push_write(s, tile, 0, '0, rng.sector_data(), 1);
+      push_write(s, tile, 9, '1, rng.sector_data(), 1);
+      push_write(s, tile, 0, 32'h0000_00FF, {64{4'h1}}, 0);
+      push_write(s, tile, 15, '1, rng.sector_data(), 1);
+      push_write(s, tile, 0, '0, rng.sector_data(), 0);
+      push_write(s, tile, 2, '1, rng.sector_data(), 0);
+      push_write(s, tile, 12, '1, rng.sector_data(), 0);
+      push_write(s, tile, 4, '0, rng.sector_data(), 1);
+      push_write(s, tile + 24'h4, 0, '0, rng.sector_data(), 1);
+      push_write(s, tile, 0, '1, {64{4'h7}}, 0);
+      push_write(s, tile, 8, 32'hFFFF_0000, rng.sector_data(), 0);
+      push_write(s, tile, 9 + s, '1, rng.sector_data(), 0);
+      push_write(s, tile, 3, '0, rng.sector_data(), 1);
+    end
+    wait_quiet(20000);
+    set_generators(140, 6);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].drop_percent = 12;
+      generators[s].empty_close_percent = 30;
+    end
+    wait_quiet(400000);
+    do_flush("drops flush", 1);
+    check_counters(1);
+  endtask
+
+  // at most OPEN_MAX open tiles, then a run that breaks the contract
+  task automatic run_open_limit();
+    bit [23:0] tile;
+    startup(BASE_HIGH);
+    set_generators(120, OPEN_MAX);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].max_planes = 2;
+    end
+    wait_quiet(400000);
+    for (int s = 0; s < 4; s++) begin
+      if (model.slices[s].forced != 0) begin
+        fail($sformatf("slice %0d: model forced a close within the contract", s));
+      end
+    end
+    check_counters(1);
+
+    // slices 0 and 2 open 31 tiles; slices 1 and 3 carry ordinary traffic
+    for (int s = 0; s < 4; s += 2) begin
+      for (int i = 0; i < SLOTS + 3; i++) begin
+        tile = 24'h40_0000 + 24'(s) + 24'(i) * 24'h10;
+        push_write(s, tile, 0, rng.word() | 32'h1, {64{4'(i % 4)}}, 0);
+        if (i % 3 == 0) begin
+          push_write(s, tile, 1 + i % 4, '1, rng.sector_data(), 0);
+        end
+      end
+      // the first tile was forced out: this opens a second copy, forcing another
+      push_write(s, 24'h40_0000 + 24'(s), 1, '1, rng.sector_data(), 0);
+      push_write(s, 24'h40_0000 + 24'(s), 0, '1, {64{4'h0}}, 1);
+      for (int i = 5; i < SLOTS + 3; i += 2) begin
+        push_write(s, 24'h40_0000 + 24'(s) + 24'(i) * 24'h10, 0, 32'h1, {64{4'h1}}, 1);
+      end
+    end
+    for (int s = 1; s < 4; s += 2) begin
+      generators[s] = new(rng, s, 40);
+      generators[s].active_target = 8;
+    end
+    wait_quiet(100000);
+    for (int s = 0; s < 4; s += 2) begin
+      if (model.slices[s].forced < 4) begin
+        fail($sformatf("slice %0d: only %0d forced closes in the model", s, model.slices[s].forced));
+      end
+    end
+    do_flush("open-limit flush", 1);
+    check_counters(1);
+  endtask
+
+  // single and double errors, injected through ECC_INJECT_*
+  task automatic inject(bit [38:0] flips);
+    reg_write(REG_ECC_INJECT_LO, flips[31:0]);
+    reg_write(REG_ECC_INJECT_HI, {1'b1, 24'b0, flips[38:32]});
+    check_register(REG_ECC_INJECT_LO);
+    check_register(REG_ECC_INJECT_HI);
+    // give the arm time to cross before the write that it must catch
+    repeat (60) @(posedge ring_clk);
+    model.table_model.arm_injection(popcount64({25'b0, flips}));
+  endtask
+
+  task automatic wait_injected();
+    bit [31:0] value;
+    int polls;
+    value = 32'h8000_0000;
+    polls = 0;
+    while (value[31]) begin
+      reg_read(REG_ECC_INJECT_HI, value);
+      polls++;
+      if (polls > 100) begin
+        fail("ECC_INJECT_HI.ARM never cleared");
+        return;
+      end
+    end
+  endtask
+
+  task automatic close_one(int slice, bit [23:0] tile, int planes);
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = (planes == 0) ? 4'hF : 4'(n % planes);
+    end
+    push_write(slice, tile, 0, '1, mask, planes == 0);
+    for (int p = 0; p < planes; p++) begin
+      push_write(slice, tile, 1 + p, '1, rng.sector_data(), p == planes - 1);
+    end
+    wait_quiet(5000);
+    wait_cycles(40);
+  endtask
+
+  function automatic bit [38:0] flip_bits(int count);
+    bit [38:0] flips;
+    int bit_index;
+    flips = '0;
+    while (popcount64({25'b0, flips}) < count) begin
+      bit_index = rng.range(0, 38);
+      flips[bit_index] = 1;
+    end
+    return flips;
+  endfunction
+
+  task automatic run_ecc();
+    bit [23:0] victim;
+    bit [23:0] other;
+    startup(BASE_HIGH);
+    for (int round = 0; round < 8; round++) begin
+      int slice;
+      slice = round % 4;
+      victim = {13'(round + 1), 8'(round * 7), 3'(round)};
+      other = {13'(round + 200), 8'(round * 7), 3'(round)};
+
+      // single error: corrected on a miss, the victim written back with its true value
+      inject(round == 0 ? 39'h1 << 32 : (round == 1 ? 39'h1 << 13 : flip_bits(1)));
+      close_one(slice, victim, round % 3);
+      wait_injected();
+      close_one(slice, other, 1);
+
+      // single error: corrected on a hit
+      inject(flip_bits(1));
+      close_one(slice, victim + 24'h8, 2);
+      wait_injected();
+      close_one(slice, victim + 24'h8, 1);
+
+      // double error: the entry is dropped with no write-back, and latched
+      inject(round == 2 ? 39'h3 : flip_bits(2));
+      close_one(slice, victim + 24'h10, 3);
+      wait_injected();
+      close_one(slice, other + 24'h10, 0);
+      check_counters(1);
+    end
+    if (model.table_model.uncorrectable != 8 || model.table_model.corrected != 16) begin
+      fail($sformatf("model counted %0d uncorrectable and %0d corrected entries", model.table_model.uncorrectable,
+                     model.table_model.corrected));
+    end
+    do_flush("ecc flush", 1);
+    check_counters(1);
+  endtask
+
+  task automatic run_flush();
+    bit [31:0] value;
+    int id;
+    bit ok;
+    startup(BASE_HIGH);
+    ring_noise = 1;
+
+    // flush in mid-traffic, with closes and updates under way
+    set_generators(300, 8);
+    wait_cycles(1500);
+    do_flush("flush in mid-traffic", 1);
+    wait_cycles(1200);
+    do_flush("second flush in mid-traffic", 1);
+
+    // two flushes in a row, each read on the next flit
+    do_flush("back-to-back flush A", 1);
+    do_flush("back-to-back flush B", 1);
+
+    // a second request while the first is under way, then a third
+    wait_cycles(1500);
+    do_flush("flush with one waiting", 2);
+    wait_cycles(800);
+    do_flush("flush with requests while waiting", 3);
+    wait_quiet(400000);
+
+    // ENABLE low holds the ports while closes already under way finish
+    for (int s = 0; s < 4; s++) begin
+      push_write(s, 24'h50_0000 + 24'(s), 0, '1, {64{4'h0}}, 0);
+      push_write(s, 24'h50_0000 + 24'(s), 1, '1, rng.sector_data(), 1);
+    end
+    wait_cycles(1);
+    reg_write(REG_CTRL, 32'h0);
+    repeat (20) @(posedge ring_clk);
+    for (int s = 0; s < 4; s++) begin
+      push_write(s, 24'h50_1000 + 24'(s), 0, '1, {64{4'hF}}, 1);
+    end
+    repeat (20) @(posedge ring_clk);
+    for (int s = 0; s < 4; s++) begin
+      if (!evict_valid[s] || evict_current[s].tile != 24'h50_1000 + 24'(s)) begin
+        fail($sformatf("slice %0d accepted a write with ENABLE low", s));
+      end
+    end
+    check_register(REG_CTRL);
+    reg_write(REG_CTRL, 32'h1);
+    wait_quiet(5000);
+    do_flush("flush after enable", 1);
+    check_counters(0);
+    ring_noise = 0;
+  endtask
+
+  // a closing write on every slice, waiting at the port when the reset ends
+  int first_access_tiles = 0;
+
+  task automatic present_first_access();
+    evict_write_t write;
+    for (int s = 0; s < 4; s++) begin
+      write.tile = 24'h70_0000 + 24'(first_access_tiles * 4 + s);
+      write.sector = 0;
+      write.be = '1;
+      write.data = {64{4'(first_access_tiles % 3)}};
+      write.last = 1;
+      evict_queue[s].push_front(write);
+    end
+    first_access_tiles++;
+  endtask
+
+  // first access after a reset: the write presented at release and the cycles to its acceptance
+  task automatic check_first_access(string which, longint released, longint accept_before[4]);
+    longint waited;
+    waited = 0;
+    while (total_accepts == accept_before[0] && waited < 50) begin
+      @(posedge clk);
+      waited++;
+    end
+    note($sformatf("%s: first write accepted %0d cycles after release", which, cycle - released));
+    if (cycle - released > 6) begin
+      fail($sformatf("%s: no write accepted within 6 cycles of the release", which));
+    end
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    longint released;
+    longint accepts_before [4];
+    int id;
+    bit ok;
+
+    startup(BASE_HIGH);
+    ring_noise = 1;
+    idle_random = 1;
+
+    // core reset alone in mid-traffic; write-backs then go to the base the ring holds
+    set_generators(200, 6);
+    wait_cycles(1300);
+    #0.37;
+    core_reset_assert();
+    present_first_access();
+    #20.0;
+    accepts_before[0] = total_accepts;
+    core_reset_release();
+    released = cycle;
+    check_first_access("core reset", released, accepts_before);
+    wait_core_ready(200);
+    check_register(REG_DESC_BASE);
+    check_register(REG_STATUS);
+    wait_quiet(400000);
+    do_flush("after a core reset", 1);
+    check_counters(1);
+
+    // ring reset alone in mid-traffic; core traffic goes on
+    set_generators(200, 6);
+    wait_cycles(1100);
+    #0.61;
+    accepts_before[0] = total_accepts;
+    ring_reset_assert();
+    model.new_epoch();
+    #20.0;
+    ring_reset_release();
+    released = ring_cycle;
+    if (total_accepts == accepts_before[0]) begin
+      fail("no eviction write was accepted during the ring reset");
+    end
+    id = ring_issue(FLIT_READ, REG_ID, '0);
+    ring_wait(id, value, ok);
+    note($sformatf("ring reset: first flit answered %0d ring cycles after release", ring_cycle - released));
+    if (ring_cycle - released > 10) begin
+      fail("ring reset: the first flit after release took over 10 ring cycles");
+    end
+    if (value != ID_VALUE) begin
+      fail($sformatf("ID reads %08h after the ring reset", value));
+    end
+    check_register(REG_CTRL);
+    check_register(REG_STATUS);
+    check_register(REG_DESC_BASE);
+    check_register(REG_FLUSH);
+    wait_cycles(300);
+    set_base(BASE_LOW);
+    wait_quiet(400000);
+    do_flush("after a ring reset", 1);
+    check_counters(1);
+
+    // ring reset with dirty entries: nothing may go to base zero before DESC_BASE is written
+    for (int i = 0; i < 24; i++) begin
+      push_write(i % 4, 24'h60_0000 + 24'(i) * 24'h8 + 24'(i % 4), 0, '1, {64{4'h0}}, 0);
+      push_write(i % 4, 24'h60_0000 + 24'(i) * 24'h8 + 24'(i % 4), 1, '1, rng.sector_data(), 1);
+    end
+    wait_quiet(20000);
+    wait_cycles(100);
+    #0.2;
+    ring_reset_assert();
+    #20.0;
+    ring_reset_release();
+    allowed_bases.delete();
+    for (int i = 0; i < 16; i++) begin
+      push_write(i % 4, 24'h61_0000 + 24'(i) * 24'h8 + 24'(i % 4), 0, '1, {64{4'h0}}, 0);
+      push_write(i % 4, 24'h61_0000 + 24'(i) * 24'h8 + 24'(i % 4), 1, '1, rng.sector_data(), 1);
+    end
+    wait_cycles(3000);
+    check_register(REG_STATUS);
+    set_base(BASE_HIGH);
+    wait_quiet(20000);
+    do_flush("after a ring reset with dirty entries", 1);
+    check_counters(1);
+
+    // core reset during a flush ends it with DONE and ABORTED
+    set_generators(160, 10);
+    wait_cycles(1500);
+    for (int s = 0; s < 4; s++) begin
+      evict_hold[s] = 1;
+    end
+    while (!drivers_idle()) begin
+      @(posedge clk);
+    end
+    model.flush();
+    take_closes();
+    flush_active = 1;
+    reg_write(REG_FLUSH, 32'h1);
+    reg_read(REG_FLUSH, value);
+    if (value[0]) begin
+      fail("flush finished before the core reset could interrupt it");
+    end
+    wait_cycles(25);
+    #0.45;
+    core_reset_assert();
+    #20.0;
+    core_reset_release();
+    for (int s = 0; s < 4; s++) begin
+      evict_hold[s] = 0;
+    end
+    wait_core_ready(200);
+    reg_read(REG_FLUSH, value);
+    if (value[1:0] != 2'b11) begin
+      fail($sformatf("FLUSH reads %08h after a core reset during the flush, DONE and ABORTED expected", value));
+    end
+    // the resent configuration must not start another flush
+    for (int s = 0; s < 4; s++) begin
+      push_write(s, 24'h62_0000 + 24'(s), 0, '1, {64{4'h1}}, 0);
+    end
+    wait_cycles(600);
+    for (int s = 0; s < 4; s++) begin
+      if (!model.slices[s].is_open(24'h62_0000 + 24'(s))) begin
+        fail($sformatf("slice %0d: tile not opened after the reset", s));
+      end
+      push_write(s, 24'h62_0000 + 24'(s), 2, '1, rng.sector_data(), 1);
+    end
+    wait_quiet(400000);
+    do_flush("after a core reset during a flush", 1);
+    check_counters(1);
+
+    // both resets together at their minimum length, then a first access on each side
+    set_generators(100, 6);
+    wait_cycles(900);
+    #0.13;
+    core_reset_assert();
+    ring_reset_assert();
+    model.new_epoch();
+    present_first_access();
+    #20.0;
+    accepts_before[0] = total_accepts;
+    core_reset_release();
+    ring_reset_release();
+    released = cycle;
+    check_first_access("both resets", released, accepts_before);
+    wait_core_ready(200);
+    check_register(REG_CTRL);
+    check_register(REG_STATUS);
+    set_base(BASE_LOW);
+    wait_quiet(400000);
+    do_flush("after both resets", 1);
+    check_counters(1);
+    ring_noise = 0;
+    idle_random = 0;
+  endtask
+
+  // resets at the minimum length, swept across a configuration and a status transfer
+  real flush_done_ns = 0.0;
+
+  task automatic ring_drain();
+    ring_noise = 0;
+    while (ring_send_queue.size() > 0 || ring_in_valid) begin
+      @(posedge ring_clk);
+    end
+    @(posedge ring_clk);
+  endtask
+
+  // A flush of a clean, idle block always takes the same time, so the time at which
+  // DONE crosses back can be measured once and the resets placed around it.
+  task automatic measure_flush();
+    bit [31:0] value;
+    realtime start;
+    do_flush("sweep warm-up", 1);
+    ring_drain();
+    model.flush();
+    take_closes();
+    start = $realtime;
+    void'(ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1));
+    value = '0;
+    while (!value[0]) begin
+      reg_read(REG_FLUSH, value);
+      if ($realtime - start > 20000.0) begin
+        fail("flush of an idle block did not finish");
+        return;
+      end
+    end
+    flush_done_ns = $realtime - start;
+    note($sformatf("an idle flush reads DONE %0.1f ns after the request", flush_done_ns));
+  endtask
+
+  task automatic run_reset_sweep();
+    bit [31:0] value;
+    bit [26:0] bases [2];
+    int iterations;
+    int kind;
+    int transfer;
+    real offset;
+    bit [31:0] ctrl;
+    bit [31:0] status;
+    bit [31:0] flush_value;
+
+    iterations = 72;
+    void'($value$plusargs("sweep=%d", iterations));
+    bases[0] = BASE_ALT_A;
+    bases[1] = BASE_ALT_B;
+    startup(BASE_ALT_A);
+    idle_random = 1;
+    measure_flush();
+
+    for (int i = 0; i < iterations; i++) begin
+      kind = i % 3;
+      transfer = (i / 3) % 3;
+      offset = real'(i / 9) * 4.0 + real'(i % 4) + 0.21;
+
+      // random traffic first
+      ring_noise = 1;
+      set_generators(8, 3);
+      for (int s = 0; s < 4; s++) begin
+        generators[s].tile_high = TILE_TOP_SMALL;
+        generators[s].drop_percent = 5;
+      end
+      fab_ready_percent = 40 + rng.range(0, 60);
+      wait_cycles(rng.range(50, 200));
+      for (int s = 0; s < 4; s++) begin
+        evict_hold[s] = 1;
+      end
+      while (!drivers_idle()) begin
+        @(posedge clk);
+      end
+      if (transfer == 2) begin
+        do_flush($sformatf("sweep %0d before the flush transfer", i), 1);
+        for (int s = 0; s < 4; s++) begin
+          evict_hold[s] = 1;
+        end
+      end
+      ring_drain();
+
+      // the transfer, and a reset asserted part way through it
+      case (transfer)
+        0: begin
+          void'(ring_issue(FLIT_WRITE, REG_DESC_BASE, {5'b0, bases[(i / 3) % 2]}));
+          add_base(bases[(i / 3) % 2]);
+        end
+        1: void'(ring_issue(FLIT_WRITE, REG_CTRL, 32'h0));
+        default: begin
+          model.flush();
+          take_closes();
+          flush_active = 1;
+          void'(ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1));
+          offset = flush_done_ns - 40.0 + offset * 1.5;
+          if (offset < 0.0) begin
+            offset = 0.21;
+          end
+        end
+      endcase
+      #(offset);
+      if (kind != 1) begin
+        core_reset_assert();
+      end
+      if (kind != 0) begin
+        ring_reset_assert();
+        model.new_epoch();
+      end
+      #20.0;
+      core_reset_release();
+      ring_reset_release();
+      for (int s = 0; s < 4; s++) begin
+        evict_hold[s] = 0;
+      end
+
+      // the core must run on what the ring holds
+      wait_core_ready(300);
+      reg_read(REG_CTRL, ctrl);
+      reg_read(REG_DESC_BASE, value);
+      reg_read(REG_STATUS, status);
+      if (kind != 0 && (ctrl[0] != 1 || status[0] != 0 || value[26:0] != 0)) begin
+        fail($sformatf("sweep %0d: registers not reset by the ring reset (CTRL %08h STATUS %08h DESC_BASE %08h)",
+                       i, ctrl, status, value));
+      end
+      if (kind == 0) begin
+        repeat (10) @(posedge ring_clk);
+        reg_read(REG_FLUSH, flush_value);
+        if (transfer == 2 && !flush_value[0]) begin
+          fail($sformatf("sweep %0d: FLUSH reads %08h after a core reset during the flush", i, flush_value));
+        end
+      end
+      flush_active = 0;
+      model.regs.enable = ctrl[0];
+      model.regs.base_valid = status[0];
+      model.regs.desc_base = value[26:0];
+      allowed_bases.delete();
+      if (status[0]) begin
+        add_base(value[26:0]);
+      end
+      if (kind == 1) begin
+        foreach (bases[b]) begin
+          add_base(bases[b]);
+        end
+      end
+      check_register(REG_ECC_INJECT_LO);
+
+      if (!ctrl[0]) begin
+        push_write(i % 4, 24'h07_0000 + 24'(i * 4 + i % 4), 0, '1, {64{4'hF}}, 1);
+        wait_cycles(60);
+        if (!evict_valid[i % 4]) begin
+          fail($sformatf("sweep %0d: a write was accepted while CTRL.ENABLE reads 0", i));
+        end
+        reg_write(REG_CTRL, 32'h1);
+      end
+      if (!status[0]) begin
+        set_base(bases[i % 2]);
+      end
+
+      // then traffic and a flush, with every write-back at the base read above
+      set_generators(6, 3);
+      for (int s = 0; s < 4; s++) begin
+        generators[s].tile_high = TILE_TOP_SMALL;
+      end
+      wait_quiet(20000);
+      do_flush($sformatf("sweep %0d (reset %0d, transfer %0d, %0.2f ns)", i, kind, transfer, offset), 1);
+      if (errors > 0) begin
+        break;
+      end
+    end
+    ring_noise = 0;
+    check_counters(0);
+    idle_random = 0;
+  endtask
+
+  // ring registers: every address, read-only writes, unmapped addresses, passing flits
+  task automatic run_registers();
+    bit [31:0] value;
+    startup(BASE_LOW);
+    ring_noise = 1;
+    ring_out_ready_percent = 60;
+    for (int a = 0; a < 64; a++) begin
+      check_register(8'(a));
+    end
+    check_register(8'hFF);
+    for (int a = 0; a < 64; a++) begin
+      if (a != REG_FLUSH && a != REG_ECC_INJECT_HI && a != REG_CTRL && a != REG_DESC_BASE) begin
+        reg_write(8'(a), rng.word());
+      end
+    end
+    reg_write(REG_ECC_INJECT_HI, 32'h0000_007F);
+    for (int a = 0; a < 64; a++) begin
+      check_register(8'(a));
+    end
+    reg_write(REG_ECC_INJECT_LO, '0);
+    reg_write(REG_ECC_INJECT_HI, '0);
+    set_base(BASE_HIGH);
+    check_register(REG_DESC_BASE);
+    set_generators(60, 4);
+    wait_quiet(100000);
+    do_flush("registers flush", 1);
+    check_counters(1);
+    ring_noise = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // descriptor table cases from the pipeline and protocol models (tests/cases/desc_*.txt)
+
+  // a close whose last write lands at the port in the cycle it is queued
+  task automatic queue_close(int slice, bit [23:0] tile, int planes);
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = (planes == 0) ? 4'hF : 4'(n % planes);
+    end
+    for (int p = 0; p < planes; p++) begin
+      push_write(slice, tile, 1 + p, '1, rng.sector_data(), 0);
+    end
+    push_write(slice, tile, 0, '1, mask, 1);
+  endtask
+
+  task automatic fresh_table();
+    wait_quiet(20000);
+    #0.3;
+    core_reset_assert();
+    #20.0;
+    core_reset_release();
+    wait_core_ready(300);
+  endtask
+
+  task automatic run_cases();
+    bit [23:0] tile_a;
+    bit [23:0] tile_b;
+    bit [23:0] tile_c;
+    bit [23:0] tile_d;
+    tile_a = 24'h00_0000;
+    tile_b = 24'h00_0800;
+    tile_c = 24'h00_0008;
+    tile_d = 24'h00_0001;
+    startup(BASE_HIGH);
+
+    // bank stall: A from two slices around B on the same entry, at several spacings
+    order_free[tile_a] = 1;
+    for (int gap = 0; gap < 6; gap++) begin
+      fork
+        begin
+          queue_close(1, tile_a, 2);
+          wait_cycles(2 + gap);
+          queue_close(1, tile_a, 3);
+        end
+        begin
+          wait_cycles(1 + gap);
+          queue_close(0, tile_a, 1);
+          queue_close(0, tile_b, 1 + gap % 3);
+        end
+      join
+      wait_quiet(20000);
+    end
+
+    // bank stall: another row of the bank, and another bank, three cycles behind
+    for (int gap = 1; gap < 6; gap++) begin
+      fork
+        queue_close(0, tile_a + 24'h10_0000, 1);
+        begin
+          wait_cycles(gap);
+          queue_close(1, tile_c + 24'h10_0000, 1);
+          queue_close(2, tile_d + 24'h10_0000, 0);
+        end
+      join
+      wait_quiet(20000);
+      queue_close(0, tile_a + 24'h10_0000, 2);
+      queue_close(1, tile_c + 24'h10_0000, 0);
+      wait_quiet(20000);
+    end
+    do_flush("bank stall cases", 1);
+
+    // bypass distances on one slice, each from a swept table
+    for (int k = 0; k < 5; k++) begin
+      for (int other = 0; other < 2; other++) begin
+        fresh_table();
+        queue_close(1, tile_a, 2);
+        wait_cycles(k);
+        queue_close(1, other ? tile_b : tile_a, 1);
+        wait_quiet(20000);
+        do_flush($sformatf("bypass case, %s %0d cycles behind", other ? "B" : "A", k), 1);
+        check_counters(1);
+      end
+    end
+
+    // three in a row from two slices
+    fresh_table();
+    fork
+      queue_close(0, tile_a, 1);
+      begin
+        wait_cycles(1);
+        queue_close(1, tile_b, 2);
+        wait_cycles(1);
+        queue_close(0, tile_a, 3);
+      end
+    join
+    wait_quiet(20000);
+    do_flush("three updates of one entry from two slices", 1);
+
+    // flush with a tile open, then a burst of closes beyond the slice's credits
+    push_write(0, tile_b, 0, '1, {64{4'h1}}, 0);
+    push_write(0, tile_b, 2, '1, rng.sector_data(), 0);
+    wait_quiet(20000);
+    do_flush("flush with a tile open", 1);
+    do_flush("flush with no traffic", 1);
+    for (int i = 0; i < 24; i++) begin
+      push_write(2, 24'h00_1002 + 24'(i) * 24'h8, 0, '1, {64{4'hF}}, 1);
+    end
+    wait_quiet(20000);
+
+    // a close in the first cycle after a core reset
+    wait_quiet(20000);
+    #0.4;
+    core_reset_assert();
+    push_write(0, 24'h00_2000, 0, '1, {64{4'h0}}, 1);
+    #20.0;
+    core_reset_release();
+    wait_quiet(20000);
+    do_flush("close at reset release", 1);
+
+    // victims under fabric back-pressure, on one slice and then on two
+    for (int round = 0; round < 2; round++) begin
+      fab_ready_percent = 0;
+      for (int i = 0; i < 10; i++) begin
+        queue_close(0, (i % 2 == 0) ? tile_a + 24'h20_0000 : tile_b + 24'h20_0000, 1 + i % 4);
+        if (round == 1) begin
+          queue_close(1, (i % 2 == 0) ? tile_b + 24'h20_0000 : tile_a + 24'h20_0000, 1 + (i + 1) % 4);
+        end
+      end
+      if (round == 1) begin
+        order_free[tile_a + 24'h20_0000] = 1;
+        order_free[tile_b + 24'h20_0000] = 1;
+      end
+      wait_cycles(40);
+      fab_ready_percent = 100;
+      wait_quiet(20000);
+      do_flush($sformatf("victims under back-pressure, round %0d", round), 1);
+      if (round == 0) begin
+        check_counters(1);
+      end
+    end
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // main
+
+  initial begin
+    real limit_ns;
+    #0.01;
+    limit_ns = 2_000_000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, limit_ns));
+        finish_run();
+      end
+      begin
+        forever begin
+          @(posedge clk);
+          if (!drivers_idle() && cycle - last_progress > 20000 && !core_in_reset) begin
+            fail("no eviction write or fabric beat for 20000 cycles");
+            finish_run();
+          end
+          if (errors >= error_limit) begin
+            finish_run();
+          end
+        end
+      end
+    join_none
+
+    note($sformatf("run %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "mask_only": run_mask_only();
+      "backpressure": run_backpressure();
+      "hazards": run_hazards();
+      "drops": run_drops();
+      "open_limit": run_open_limit();
+      "ecc": run_ecc();
+      "flush": run_flush();
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      "registers": run_registers();
+      "cases": run_cases();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    note($sformatf("%0d writes accepted, %0d beats, %0d sectors, %0d descriptor words, %0d ring flits out",
+                   total_accepts, beats, sectors_seen, descriptor_words, ring_flits_out));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+endmodule
