@@ -36,6 +36,15 @@ EXTRA_LIBS_SS := $(PARTITION_VIEWS)/fmc_slice_SS.lib
 EXTRA_LIBS_TT := $(PARTITION_VIEWS)/fmc_slice_TT.lib
 EXTRA_LIBS_FF := $(PARTITION_VIEWS)/fmc_slice_FF.lib
 export BLACKBOXES EXTRA_LEFS EXTRA_LIBS EXTRA_LIBS_SS EXTRA_LIBS_TT EXTRA_LIBS_FF
+else
+# A partition run started from the top's make must not inherit its views.
+BLACKBOXES :=
+EXTRA_LEFS :=
+EXTRA_LIBS :=
+EXTRA_LIBS_SS :=
+EXTRA_LIBS_TT :=
+EXTRA_LIBS_FF :=
+unexport BLACKBOXES EXTRA_LEFS EXTRA_LIBS EXTRA_LIBS_SS EXTRA_LIBS_TT EXTRA_LIBS_FF
 endif
 PARTITION_INPUTS := $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_TT) $(EXTRA_LIBS_FF)
 
@@ -153,9 +162,9 @@ ci-flow:
 # doesn't place it
 early:
 	$(MAKE) LEVEL=fmc_slice place
-	signoff run signoff/fmc_slice.toml --early $(BUILD)/fmc_slice/place.def
+	signoff run signoff/fmc_slice.toml --early $(BUILD)/fmc_slice/place.def --out $(BUILD)/signoff-early/fmc_slice
 	$(MAKE) LEVEL=burrow_fmc synth
-	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v
+	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v --out $(BUILD)/signoff-early/burrow_fmc
 
 # sign-off's function checks on both levels, each in a folder of its own
 SIGNOFF_CI_CHECKS ?= lock,design,bench
