@@ -22,10 +22,11 @@ $(MODEL_BUILD)/%.log: model/%.m
 	mv $@.tmp $@
 	grep -A2 'State Space Explored' $@ | tail -1
 
-# each broken copy must stop with the message named in its patch
+# each broken copy must stop with the message named in its patch; patch
+# refuses to write through the build folder's link, so it writes to stdout
 $(MODEL_BUILD)/faults/%.log: tests/faults/%.patch $(MODELS:%=model/%.m)
 	mkdir -p $(@D)
-	patch -s -o $(@D)/$*.m $$(sed -n 's|^--- a/||p' $<) $<
+	patch -s -o - $$(sed -n 's|^--- a/||p' $<) $< > $(@D)/$*.m
 	rumur --threads $(MODEL_THREADS) --output $(@D)/$*.c $(@D)/$*.m
 	cc -O2 -mcx16 -o $(@D)/$* $(@D)/$*.c -lpthread
 	@if timeout $(MODEL_TIMEOUT) $(@D)/$* > $@.tmp 2>&1; then echo "$*: the broken model passed"; exit 1; fi
