@@ -21,7 +21,7 @@ whole M4 tracks. That gives a pitch of 132.624 um and channels of 10.044 um.
 =========================  ===========================  ==========================
 Object                     Lower-left corner (um)       Size (um)
 =========================  ===========================  ==========================
-Die                        (0, 0)                       530.928 x 185.760
+Die                        (0, 0)                       530.928 x 194.400
 Core                       (1.08, 1.08)                 528.768 x 183.600
 ``u_slice0``               (5.184, 6.480)               122.58 x 122.58
 ``u_slice1``               (137.808, 6.480)             122.58 x 122.58
@@ -33,7 +33,14 @@ Table row                  (162.864, 133.920)           205.04 x 42.00
 =========================  ===========================  ==========================
 
 The die is 2 x 5.184 + 3 x 132.624 + 122.58 = 530.928 um wide and
-6.48 + 122.58 + 55.08 = 184.14 um high before rounding, so 2.86:1.
+6.48 + 122.58 + 64.80 = 193.86 um high before rounding, so 2.73:1.
+
+The strip was first 55.08 um high. Global routing then overflowed on 564
+gcell edges, all horizontal and all within 40 um of the die's centre, where
+the four slices' egress buses and the fabric merge's 603-bit beats meet above
+the table row, which blocks M1 to M4 over 42 um of the strip's height. Five
+more rows (10.8 um, about 680 horizontal tracks on M2, M4 and M6) took the
+overflow to 4 edges, which the detailed router cleared.
 
 Rows exist only in the band under the partitions and in the north strip. The
 channels and the margins beside the partitions have none, so they carry wires

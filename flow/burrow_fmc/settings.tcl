@@ -11,7 +11,7 @@ set partition_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set channel_least 10.0
 set side_margin 5.184
 set south_margin 6.48
-set strip_height 55.08
+set strip_height 64.8
 set core_margin 1.08
 set grid_across 0.432
 set grid_up 2.16
