@@ -150,6 +150,9 @@ check-floorplan: $(OUT_DIR)/place.odb
 	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
 	    > $(OUT_DIR)/logs/check_floorplan.log 2>&1 || { cat $(OUT_DIR)/logs/check_floorplan.log; exit 1; }
 	grep '^floorplan' $(OUT_DIR)/logs/check_floorplan.log
+ifeq ($(LEVEL),burrow_fmc)
+	$(MAKE) check-top-floorplan
+endif
 
 count-cells: $(SYNTH_NETLIST)
 	python3 scripts/count_cells.py --level $(LEVEL) $(SYNTH_NETLIST)

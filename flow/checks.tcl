@@ -1,16 +1,56 @@
 # Checks that stop a stage: constraints, macros and supplies
 
-# Every endpoint is timed and every constraint reaches a clock.
+# Every endpoint is timed and every constraint reaches a clock. An input
+# without an input delay passes when set_max_delay bounds every path from it,
+# as the asynchronous resets at the top are constrained.
 proc check_constraints {} {
     set path $::out/reports/check_setup.rpt
-    check_setup -verbose > $path
-    set channel [open $path]
-    set text [string trim [read $channel]]
+    check_setup -verbose > $path.raw
+    set channel [open $path.raw]
+    set raw [string trim [read $channel]]
     close $channel
-    if {$text ne ""} {
-        puts $text
+    set gaps {}
+    set accepted {}
+    set heading ""
+    set members {}
+    foreach line [concat [split $raw "\n"] [list "end"]] {
+        if {[string match {  *} $line]} {
+            lappend members [string trim $line]
+            continue
+        }
+        if {$heading ne ""} {
+            if {[string match "*input ports missing set_input_delay*" $heading]} {
+                set open {}
+                foreach port $members {
+                    if {[bounded_by_max_delay $port]} { lappend accepted $port } else { lappend open $port }
+                }
+                if {[llength $open]} { lappend gaps "[llength $open] input ports missing set_input_delay and set_max_delay" {*}[lmap port $open { string cat "  " $port }] }
+            } else {
+                lappend gaps $heading {*}[lmap member $members { string cat "  " $member }]
+            }
+        }
+        set heading [string trim $line]
+        set members {}
+        if {$heading eq "" || $heading eq "end"} { set heading "" }
+    }
+    set channel [open $path w]
+    foreach port $accepted { puts $channel "accepted: $port has no input delay, set_max_delay bounds it" }
+    foreach line $gaps { puts $channel $line }
+    close $channel
+    if {[llength $gaps]} {
+        puts [join $gaps "\n"]
         error "constraints: check_setup found gaps, see $path"
     }
+    if {[llength $accepted]} { puts "constraints: [llength $accepted] inputs bounded by set_max_delay alone ([join $accepted {, }])" }
+}
+
+proc bounded_by_max_delay {port} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 20 -endpoint_path_count 1]
+    if {![llength $ends]} { return 0 }
+    foreach end $ends {
+        if {![$end is_path_delay]} { return 0 }
+    }
+    return 1
 }
 
 # Macros are placed and fixed, inside the core, clear of each other, and none

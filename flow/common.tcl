@@ -61,6 +61,13 @@ proc hook {name} {
     if {[file exists $script]} { source $script }
 }
 
+# A level adds steps of its own through flow/LEVEL/NAME.tcl, sourced where a
+# stage names the point.
+proc level_hook {name} {
+    set script flow/$::level/$name.tcl
+    if {[file exists $script]} { source $script }
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

@@ -22,12 +22,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 stitch_scan_chains [scan_chain_plan $flops]
 
+# port buffers
+# Every port that switches gets a buffer of its own beside its pin, as the
+# electrical check at sign-off asks.
+buffer_ports -inputs -outputs
+
 # The scan enable reaches every scan flop and clock gate, so it gets its own
 # buffer tree ahead of the general repair.
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 hook after_repair
+
+# setup repair before legalization, while the cells can still move freely
+repair_timing -setup -setup_margin $place_setup_margin
+hook after_repair_timing
+level_hook place_repair
 
 # legalization
 detailed_placement

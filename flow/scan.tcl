@@ -12,6 +12,8 @@ proc scan_enable_net {} {
 
 # Every flop with a scan twin becomes that twin under its own name. The twin
 # has the same D, CLK and QN pins, and SE goes to the scan enable at once.
+# The twin joins the old flop's group, so that logic bound to a region stays
+# in it.
 proc swap_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -34,8 +36,10 @@ proc swap_scan_flops {} {
                 dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
             }
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set inst [odb::dbInst_create $block $twin $name]
+        if {$group ne "NULL"} { $group addInst $inst }
         dict for {pin net} $pins { [$inst findITerm $pin] connect $net }
         [$inst findITerm SE] connect $enable
         incr swapped

@@ -47,3 +47,7 @@ set clock_wire_layer M5
 
 # The scan enable is buffered to at most this many loads a net.
 set scan_enable_fanout 24
+
+# Setup repair at placement aims this far past the clock (ps), so that the
+# clock tree's skew finds some room left.
+set place_setup_margin 20

@@ -1,6 +1,8 @@
 # Floorplan and scan targets, held against a placed DEF and the flow's settings.
 # Runs in openroad: openroad -exit scripts/check_floorplan.tcl, with LEVEL,
-# OUT_DIR and KIT_DIR set; CHECK_DEF names another DEF to check.
+# OUT_DIR and KIT_DIR set; CHECK_DEF names another DEF to check. At the top
+# only layers and scan chains are checked here, and its outline, pins and
+# macros are left to scripts/check_top_floorplan.tcl.
 
 set level $::env(LEVEL)
 set out $::env(OUT_DIR)
@@ -13,37 +15,21 @@ source flow/$level/settings.tcl
 # targets
 set utilization_range {0.50 0.54}
 set macro_halo_least 2.0
-set channel_most 12.0
-set m7_reserved_least [expr {1.0 / 3.0}]
 set top_layers {fmc_slice M6 burrow_fmc M7}
 set chain_counts {fmc_slice 8 burrow_fmc 9}
+
+# partition pin sides
 set pin_sides {
-    fmc_slice {
-        evict_* south
-        egr_* north
-        desc_* north
-        cfg_* north
-        sts_* north
-        clk north
-        rst_n north
-        scan_en west
-        scan_in* west
-        scan_out* east
-    }
-    burrow_fmc {
-        evict* south
-        fab_* north
-        clk north
-        rst_n north
-        ring_in_* west
-        ring_clk west
-        ring_rst_n west
-        scan_en west
-        test_mode west
-        scan_in* west
-        ring_out_* east
-        scan_out* east
-    }
+    evict_* south
+    egr_* north
+    desc_* north
+    cfg_* north
+    sts_* north
+    clk north
+    rst_n north
+    scan_en west
+    scan_in* west
+    scan_out* east
 }
 
 set failures 0
@@ -89,6 +75,7 @@ foreach inst [$block getInsts] {
 }
 
 # utilization: cells, taps and macros over the core
+set partition [expr {$level eq "fmc_slice"}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -97,10 +84,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$used / $core_area}]
-set text [format "utilization %.1f %% of a %.2f x %.2f um core (target 52 +-2 %%)" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
-if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} { fail $text } else { pass $text }
+set text [format "utilization %.1f %% of a %.2f x %.2f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+if {!$partition} {
+    puts "       $text"
+} elseif {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
+    fail "$text (target 52 +-2 %)"
+} else {
+    pass "$text (target 52 +-2 %)"
+}
 
 # routing layers
+# The top brings its supplies up to M9, above its own routing.
 set top_layer [dict get $top_layers $level]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 foreach setting {signal_layers clock_layers} {
@@ -109,7 +103,7 @@ foreach setting {signal_layers clock_layers} {
     if {[[$tech findLayer $highest] getRoutingLevel] > $top_level} { fail $text } else { pass $text }
 }
 set above 0
-foreach net [$block getNets] {
+foreach net [expr {$partition ? [$block getNets] : {}}] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} { incr above }
@@ -117,6 +111,7 @@ foreach net [$block getNets] {
     }
 }
 foreach port [$block getBTerms] {
+    if {!$partition && [$port getSigType] in {POWER GROUND}} continue
     foreach pin [$port getBPins] {
         foreach box [$pin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr above }
@@ -127,47 +122,49 @@ set text "$above pin or supply shapes above $top_layer"
 if {$above} { fail $text } else { pass $text }
 
 # pin sides
-proc side_of {port} {
-    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set die [$::block getDieArea]
-    set gaps [list \
-        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
-        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
-    set best ""
-    foreach {side gap} $gaps {
-        if {$best eq "" || $gap < $least} { set best $side; set least $gap }
-    }
-    return $best
-}
-set wrong {}
-set unplaced {}
-set counted 0
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[$port getSigType] in {POWER GROUND}} {
-        foreach pin [$port getBPins] {
-            foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] ne $supply_pin_layer} { lappend wrong "$name on [[$box getTechLayer] getName]" }
-            }
+if {$partition} {
+    proc side_of {port} {
+        set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        set die [$::block getDieArea]
+        set gaps [list \
+            south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
+            west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+        set best ""
+        foreach {side gap} $gaps {
+            if {$best eq "" || $gap < $least} { set best $side; set least $gap }
         }
-        continue
+        return $best
     }
-    if {![llength [$port getBPins]]} { lappend unplaced $name; continue }
-    set side [side_of $port]
-    set expected ""
-    foreach {pattern want} [dict get $pin_sides $level] {
-        if {[string match $pattern $name]} { set expected $want; break }
+    set wrong {}
+    set unplaced {}
+    set counted 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[$port getSigType] in {POWER GROUND}} {
+            foreach pin [$port getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $supply_pin_layer} { lappend wrong "$name on [[$box getTechLayer] getName]" }
+                }
+            }
+            continue
+        }
+        if {![llength [$port getBPins]]} { lappend unplaced $name; continue }
+        set side [side_of $port]
+        set expected ""
+        foreach {pattern want} $pin_sides {
+            if {[string match $pattern $name]} { set expected $want; break }
+        }
+        if {$expected eq ""} { lappend wrong "$name has no planned side"; continue }
+        if {$side ne $expected} { lappend wrong "$name on $side, planned $expected" }
+        incr counted
     }
-    if {$expected eq ""} { lappend wrong "$name has no planned side"; continue }
-    if {$side ne $expected} { lappend wrong "$name on $side, planned $expected" }
-    incr counted
-}
-set text "pin sides: $counted signal pins, [llength $unplaced] unplaced, [llength $wrong] misplaced"
-if {[llength $wrong] || [llength $unplaced]} {
-    fail $text
-    foreach line [lrange [concat $wrong $unplaced] 0 9] { puts "       $line" }
-} else {
-    pass $text
+    set text "pin sides: $counted signal pins, [llength $unplaced] unplaced, [llength $wrong] misplaced"
+    if {[llength $wrong] || [llength $unplaced]} {
+        fail $text
+        foreach line [lrange [concat $wrong $unplaced] 0 9] { puts "       $line" }
+    } else {
+        pass $text
+    }
 }
 
 # macros: inside the core, pins facing the core centre, keep-outs clear
@@ -234,24 +231,26 @@ if {$level eq "fmc_slice"} {
     if {[dict get $columns west] != 2 || [dict get $columns east] != 2} { fail "$text, planned two and two" } else { pass $text }
 }
 
-set halo [expr {round($macro_halo_least * $units)}]
-set intruders 0
-foreach inst $macros {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $halo}]
-    set y1 [expr {[$box yMin] - $halo}]
-    set x2 [expr {[$box xMax] + $halo}]
-    set y2 [expr {[$box yMax] + $halo}]
-    foreach cell $cells {
-        set cbox [$cell getBBox]
-        if {[$cbox xMin] < $x2 && [$cbox xMax] > $x1 && [$cbox yMin] < $y2 && [$cbox yMax] > $y1} {
-            if {[string match TAPCELL* [[$cell getMaster] getName]]} continue
-            incr intruders
+if {$partition} {
+    set halo [expr {round($macro_halo_least * $units)}]
+    set intruders 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $halo}]
+        set y1 [expr {[$box yMin] - $halo}]
+        set x2 [expr {[$box xMax] + $halo}]
+        set y2 [expr {[$box yMax] + $halo}]
+        foreach cell $cells {
+            set cbox [$cell getBBox]
+            if {[$cbox xMin] < $x2 && [$cbox xMax] > $x1 && [$cbox yMin] < $y2 && [$cbox yMax] > $y1} {
+                if {[string match TAPCELL* [[$cell getMaster] getName]]} continue
+                incr intruders
+            }
         }
     }
+    set text "keep-outs: $intruders cells within $macro_halo_least um of a macro"
+    if {$intruders} { fail $text } else { pass $text }
 }
-set text "keep-outs: $intruders cells within $macro_halo_least um of a macro"
-if {$intruders} { fail $text } else { pass $text }
 
 # scan chains: from each scan input through SI and QN to its scan output
 # The next stage behind a net: a scan input, or the end port, found through
@@ -322,65 +321,6 @@ for {set index 0} {$index < $expected_chains} {incr index} {
 }
 set text "scan: $found of $expected_chains chains whole, $chained stages for $scan_flops scan flops"
 if {$found != $expected_chains || $chained < $scan_flops} { fail $text } else { pass $text }
-
-# top only: M7 reservation and channels between partitions
-if {$level eq "burrow_fmc"} {
-    set m7 [$tech findLayer M7]
-    set covered {}
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} continue
-        if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
-        lappend covered [list [$box xMin] [$box xMax]]
-    }
-    # sample each M7 track of the grid, and every 20 um window of it
-    set grid [$block findTrackGrid $m7]
-    if {$grid eq "NULL"} {
-        fail "no M7 track grid"
-        set positions {}
-    } else {
-        set positions [$grid getGridX]
-    }
-    set tracks [llength $positions]
-    set reserved 0
-    set windows {}
-    foreach x $positions {
-        set blocked 0
-        foreach span $covered {
-            if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set blocked 1; break }
-        }
-        incr reserved $blocked
-        set window [expr {int(($x - [$die xMin]) / (20.0 * $units))}]
-        dict incr windows "$window total"
-        if {$blocked} { dict incr windows "$window blocked" }
-    }
-    set worst_window [expr {$tracks ? 1.0 : 0.0}]
-    dict for {key count} $windows {
-        lassign $key window kind
-        if {$kind ne "total" || $count < 100} continue
-        set blocked [expr {[dict exists $windows "$window blocked"] ? [dict get $windows "$window blocked"] : 0}]
-        set worst_window [expr {min($worst_window, double($blocked) / $count)}]
-    }
-    set share [expr {$tracks ? double($reserved) / $tracks : 0.0}]
-    set text [format "M7 reserved %.1f %% of tracks, least in any 20 um %.1f %% (target 33.3 %%)" [expr {100 * $share}] [expr {100 * $worst_window}]]
-    if {$share < $m7_reserved_least || $worst_window < 0.30} { fail $text } else { pass $text }
-
-    set partitions {}
-    foreach inst $macros {
-        if {[[$inst getMaster] getName] eq "fmc_slice"} { lappend partitions [list [[$inst getBBox] xMin] $inst] }
-    }
-    set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
-    set previous ""
-    foreach inst $partitions {
-        if {$previous ne ""} {
-            set gap [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
-            set text [format "channel %s to %s %.2f um" [$previous getName] [$inst getName] $gap]
-            if {$gap > $channel_most || $gap < 0} { fail $text } else { pass $text }
-        }
-        set previous $inst
-    }
-    if {[llength $partitions] != 4} { fail "[llength $partitions] partitions, planned 4" }
-}
 
 if {$failures} {
     puts "floorplan check: $failures failures"
