@@ -34,12 +34,28 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# reset synchronizers
+# Each stays a module of its own and untouched, so that its test-mode bypass
+# remains one mux at its output, where case analysis on test_mode cuts the
+# raw reset's path in functional mode.
+set reset_sync fmc_reset_sync
+set has_reset_sync [expr {[llength [lsearch -all -glob $env(RTL_FILES) */$reset_sync.sv]] > 0}]
+if {$has_reset_sync} { set_keep_hierarchy -ports $reset_sync }
+
 # design
 set options [list -top $level]
 foreach parameter [env_or RTL_PARAMS ""] { lappend options -parameter $parameter }
 foreach box [env_or BLACKBOXES ""] { lappend options -blackbox $box }
 read_rtl {*}$options {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
+if {$has_reset_sync} {
+    set reset_syncs {}
+    foreach cell [get_cells -hierarchical -filter "is_hierarchical == true" *] {
+        if {[get_property $cell ref_name] eq $reset_sync} { lappend reset_syncs $cell }
+    }
+    puts "synthesis: [llength $reset_syncs] instances of $reset_sync kept whole"
+    set_dont_touch $reset_syncs
+}
 
 # The RTL places every clock gate of the partition; inferred gates are left
 # out so that each one keeps its test enable on scan_en.
