@@ -86,11 +86,15 @@ set reset_in [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_in
 set_false_path -hold -from $reset_in
 
-# Synthesis folds the test_mode bypass into the gates behind it, so the reset
-# pins still reach ring_in_ready, ring_out_valid and the other outputs gated
-# by a reset, through terms that test_mode = 0 makes redundant but does not
-# cut. In this mode those outputs see only the synchronized resets.
-set_false_path -from $reset_in -to [all_outputs]
+# The test_mode bypass of each fmc_reset_sync is one glitch-free OA222 whose
+# consensus term ORs the raw reset with the synchronized one. With test_mode
+# at 0 its output is the synchronized reset alone, but the timer still finds
+# arcs from the raw reset through it, and through them ring_rst_n reaches
+# ring_in_ready and ring_out_valid combinationally. Only paths from the reset
+# pins through that gate are cut, so the gate's own clock paths and the
+# reset pins' paths into the synchronizers stay timed.
+set reset_bypass [get_cells -filter "ref_name =~ OA222*" {u_core_reset/* u_ring_reset/*}]
+set_false_path -from $reset_in -through [get_pins -of_objects $reset_bypass -filter "direction == output"]
 
 # crossings between clk and ring_clk
 # Every path between the two clocks runs through the ring bridge: the request

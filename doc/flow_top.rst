@@ -28,7 +28,7 @@ Core                       (1.08, 1.08)                 528.768 x 183.600
 ``u_slice2``               (270.432, 6.480)             122.58 x 122.58
 ``u_slice3``               (403.056, 6.480)             122.58 x 122.58
 Buffer band                (1.08, 1.08)                 528.768 x 3.24
-North strip                (0, 129.06)                  530.928 x 56.70
+North strip                (0, 129.06)                  530.928 x 65.34
 Table row                  (162.864, 133.920)           205.04 x 42.00
 =========================  ===========================  ==========================
 
@@ -153,8 +153,8 @@ Drivers and loads                          ``BUFx4_ASAP7_75t_L`` on every input,
                                            ``ring_clk``), 3 ns in shift
 ``scan_en``, ``test_mode``                 Held at 0 in func and at 1 in shift
 ``rst_n``, ``ring_rst_n``                  Asynchronous in func: bounded to 1 ns, no hold check,
-                                           cut to the outputs. 3 ns against their own clock in
-                                           shift
+                                           cut through the bypass gates. 3 ns against their own
+                                           clock in shift
 Bridge toggles and held words              1 ns (func) or 10 ns (shift) with
                                            ``-ignore_clock_latency``, no hold check
 =========================================  ========================================================
@@ -166,11 +166,14 @@ beside it in the SDC.
 
 Two of the exceptions deserve a word. ``scan_en`` reaches some 6,400 pins
 across the die and changes only between shift and capture, so its change is
-timed in neither mode. Synthesis folds the reset synchronizers' ``test_mode``
-bypass into the gates behind it, so the reset pins still reach
-``ring_in_ready``, ``ring_out_valid`` and the other reset-gated outputs through
-terms that ``test_mode`` = 0 makes redundant but that the timer cannot cut. The
-false path from the reset pins to the outputs covers those terms only.
+timed in neither mode. Each ``fmc_reset_sync`` is kept whole by synthesis,
+and its ``test_mode`` bypass is one glitch-free OA222 with a consensus term
+that ORs the raw reset with the synchronized one. With ``test_mode`` at 0 that
+term is redundant, but the timer still finds arcs from the raw reset through
+the gate, and through them ``ring_rst_n`` reaches ``ring_in_ready`` and
+``ring_out_valid`` combinationally (1.5 ns over a budget that the 1.8 ns output
+delay leaves negative). The false path therefore runs from the reset pins
+through the two bypass gates only.
 
 Results
 ~~~~~~~
