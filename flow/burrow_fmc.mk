@@ -4,7 +4,7 @@
 TOP_OUT_DIR := $(BUILD)/burrow_fmc
 TOP_PARTITION_LEF = $(or $(PARTITION_VIEWS),$(BUILD)/fmc_slice/views)/fmc_slice.lef
 
-.PHONY: top-synth top-floorplan top-place check-top-floorplan
+.PHONY: top-synth top-floorplan top-place check-top-floorplan top-ir
 
 top-synth top-floorplan top-place: top-%:
 	$(MAKE) LEVEL=burrow_fmc $*
@@ -18,3 +18,13 @@ check-top-floorplan: top-place
 	    > $(TOP_OUT_DIR)/logs/check_top_floorplan.log 2>&1 \
 	    || { grep -E '^(FAIL|ok|top|       )' $(TOP_OUT_DIR)/logs/check_top_floorplan.log; exit 1; }
 	grep -E '^(FAIL|ok|top)' $(TOP_OUT_DIR)/logs/check_top_floorplan.log
+
+# Static IR drop of the latest top layout on bumps, against the top's share of
+# the limit.
+TOP_PARTITION_LIB_TT = $(or $(PARTITION_VIEWS),$(BUILD)/fmc_slice/views)/fmc_slice_TT.lib
+top-ir:
+	@mkdir -p $(TOP_OUT_DIR)/logs
+	LEVEL=burrow_fmc OUT_DIR=$(TOP_OUT_DIR) EXTRA_LEFS=$(TOP_PARTITION_LEF) EXTRA_LIBS_TT=$(TOP_PARTITION_LIB_TT) \
+	    $(LAYOUT) scripts/top_ir_drop.tcl > $(TOP_OUT_DIR)/logs/ir_drop.log 2>&1 \
+	    || { grep -E '^(ir|Error)' $(TOP_OUT_DIR)/logs/ir_drop.log; exit 1; }
+	grep '^ir' $(TOP_OUT_DIR)/logs/ir_drop.log

@@ -58,3 +58,18 @@ set ring_clock_port ring_clk
 
 # A synchronizer's first stage may not end a chain.
 set synchronizer_first_stages {*.meta$*}
+
+# static IR drop
+# The top takes 1.5 % of the 3 % per rail. Each partition draws 40 mW of its
+# own logic (36 mW measured on its placed netlist at TT with inputs toggling
+# at 0.2, rounded up for the clock tree that the placed view lacks) and 20 mW
+# in its four SRAMs; each table SRAM draws 5 mW. Bumps of 16 um stand on a
+# 50 um array, VDD and VSS alternating.
+set supply_volts 0.70
+set ir_limit_pct 1.5
+set input_activity 0.2
+set partition_power_mw 60.0
+set macro_power_mw 5.0
+set bump_pitch 50.0
+set bump_size 16.0
+set supply_layer_rc {M8 8.4e-3 1.47e-01 M9 8.9e-3 1.47e-01}
