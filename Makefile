@@ -60,7 +60,7 @@ endef
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
 measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
 
-.PHONY: FORCE help kit synth floorplan place views equiv ci-flow early ci signoff-ci check-macros check-floorplan count-cells clean-level
+.PHONY: FORCE help kit synth floorplan place cts route eco finish views equiv ci-flow early ci signoff-ci check-macros check-floorplan count-cells clean-level
 FORCE:
 
 help:
@@ -113,6 +113,12 @@ $(OUT_DIR)/stamps/place.sum: FORCE $(OUT_DIR)/floorplan.odb
 $(OUT_DIR)/place.odb: $(OUT_DIR)/stamps/place.sum
 	$(call layout_stage,place)
 	python3 scripts/count_cells.py --level $(LEVEL) $(OUT_DIR)/place.v | tee $(OUT_DIR)/reports/place.counts
+
+cts: $(OUT_DIR)/cts.odb
+$(OUT_DIR)/stamps/cts.sum: FORCE $(OUT_DIR)/place.odb
+	$(call stamp,$(OUT_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON))
+$(OUT_DIR)/cts.odb: $(OUT_DIR)/stamps/cts.sum
+	$(call layout_stage,cts)
 
 # Views for the level above, one session for each corner.
 VIEW_CORNERS := SS TT FF

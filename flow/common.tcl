@@ -49,6 +49,20 @@ proc load_stage {stage {corner SS}} {
     read_db $::out/$stage.odb
 }
 
+# Several corners in one session, for repair. Views and sign-off time each
+# corner alone.
+proc load_stage_corners {stage corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set name [string tolower $corner]
+        foreach lib [concat [read_list $::kit/cells_$name.lib.list] [read_list $::kit/macros.lib.list] \
+                         [env_list EXTRA_LIBS_$corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::out/$stage.odb
+}
+
 proc save_stage {stage} {
     write_db $::out/$stage.odb
     write_def $::out/$stage.def
@@ -97,9 +111,11 @@ proc utilization {} {
     return [expr {$used / $core_area}]
 }
 
-proc report_stage {stage} {
+# parasitics: placement, global_routing, or none where they were read or
+# extracted already
+proc report_stage {stage {parasitics placement}} {
     set reports $::out/reports
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
     report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
@@ -107,6 +123,13 @@ proc report_stage {stage} {
     puts $channel "wns_ps [format %.1f [worst_slack -max]]"
     puts $channel "tns_ps [format %.1f [total_negative_slack -max]]"
     puts $channel "hold_wns_ps [format %.1f [worst_slack -min]]"
+    if {[llength [sta::scenes]] > 1} {
+        foreach scene [sta::scenes] {
+            set corner [$scene name]
+            puts $channel "wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]"
+            puts $channel "hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]"
+        }
+    }
     puts $channel "utilization [format %.4f [utilization]]"
     puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
     close $channel

@@ -51,3 +51,32 @@ set scan_enable_fanout 24
 # Setup repair at placement aims this far past the clock (ps), so that the
 # clock tree's skew finds some room left.
 set place_setup_margin 20
+
+# corners
+# Repairs after the clock tree see the slow and the fast corner at once, so
+# that hold is met where it is tightest.
+set repair_corners {SS FF}
+
+# clock tree
+# Sign-off allows 60 ps of clock-pin slew at the typical corner, so the tree
+# is built to 50 ps at the slow one. The skew bound keeps the registers on
+# port paths within 30 ps of the mean arrival.
+set clock_max_slew 50
+set clock_max_skew 30
+set macro_clock_pin clk
+
+# timing repair after the tree (ps)
+# Hold inside a block reads a few ps worse in flat timing at the top, so hold
+# keeps 5 ps in hand. At 15 ps the 7,278 scan paths took 5,255 hold buffers.
+set setup_margin 10
+set hold_margin 5
+
+# Every scan flop's SI sits straight on its neighbour's QN, and neighbours on
+# different leaves of the tree meet hold by a few ps only. Those paths and the
+# inputs at 0 ps take about 5,400 hold buffers, so hold repair may add up to
+# 40 % of the cell count.
+set hold_buffer_percent 40
+
+# routing
+set route_layer_adjustment 0.25
+set route_setup_limit -20

@@ -1,0 +1,130 @@
+# Clock tree stage: the register tree with the SRAMs hung on its leaves, then
+# setup and hold repair at the slow and fast corners
+
+source flow/common.tcl
+source flow/checks.tcl
+
+load_stage_corners place $repair_corners
+read_constraints func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+level_hook cts
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers and costs hold buffers on every SRAM input. The SRAM
+# clock pins are taken off before the tree and joined to its leaves after.
+set macro_clocks {}
+foreach inst [macros_of $macro_master] {
+    set iterm [$inst findITerm $macro_clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+puts "cts: [llength $macro_clocks] macro clock pins set aside"
+
+# register tree
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+hook after_cts
+
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net
+# above the nearest leaf buffer. A leaf net reaches the pin through tens of um
+# of wire and put the SRAMs 50 ps behind the registers.
+proc leaf_drivers {root} {
+    set drivers {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set flip [expr {$inverted ^ [string match INV* $master]}]
+            set registers 0
+            foreach load [[$output getNet] getITerms] {
+                if {[regexp {^(DFF|SDF|ASYNC)} [[[$load getInst] getMaster] getName]]} { incr registers }
+            }
+            if {$registers && !$flip} { lappend drivers $inst }
+            lappend queue [list [$output getNet] $flip]
+        }
+    }
+    return $drivers
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc signal_mterm {master input} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {$input && [$mterm getIoType] eq "INPUT"} { return [$mterm getName] }
+        if {!$input && [$mterm getIoType] eq "OUTPUT"} { return [$mterm getName] }
+    }
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set step [expr {round(($macro_halo + 1.0) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set report [open $out/reports/cts_macros.rpt w]
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach driver [leaf_drivers $root] {
+        lassign [centre_of $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "cts: no leaf buffer on [$root getName] for [[$iterm getInst] getName]" }
+    set master [$best getMaster]
+    set parent [[$best findITerm [signal_mterm $master 1]] getNet]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm [signal_mterm $master 1]] connect $parent
+    [$buffer findITerm [signal_mterm $master 0]] connect $net
+    $iterm connect $net
+    set side [expr {$x < $core_middle ? 1 : -1}]
+    $buffer setLocation [expr {$x + $side * $step - ($side < 0 ? [$master getWidth] : 0)}] $y
+    $buffer setPlacementStatus PLACED
+    puts $report "[[$iterm getInst] getName]/$macro_clock_pin on [$buffer getName] ([$master getName]) from [$parent getName], beside [$best getName]"
+    incr index
+}
+close $report
+global_connect
+puts [exec cat $out/reports/cts_macros.rpt]
+detailed_placement
+
+# Port budgets now count from the mean arrival of the built tree, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/reports/cts.skew_before_repair.rpt
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+level_hook cts_repair
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_clock_skew -digits 1 > $out/reports/cts.skew.rpt
+report_clock_skew -hold -digits 1 >> $out/reports/cts.skew.rpt
+check_constraints
+report_stage cts
+save_stage cts
