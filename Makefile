@@ -27,8 +27,11 @@ RTL_PARAMS ?=
 export RTL_FILES RTL_PARAMS
 
 # The top takes the partition as a hardened block through its views.
+# PARTITION_VIEW_TARGET=views-placed lets the top start from the placed
+# partition, as CI does, which routes nothing.
+PARTITION_VIEW_TARGET ?= views
 ifeq ($(LEVEL),burrow_fmc)
-PARTITION_VIEWS := $(BUILD)/fmc_slice/views
+PARTITION_VIEWS := $(BUILD)/fmc_slice/$(PARTITION_VIEW_TARGET)
 BLACKBOXES := fmc_slice
 EXTRA_LEFS := $(PARTITION_VIEWS)/fmc_slice.lef
 EXTRA_LIBS := $(PARTITION_VIEWS)/fmc_slice_SS.lib
@@ -60,11 +63,11 @@ endef
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
 measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
 
-.PHONY: FORCE help kit synth floorplan place cts route eco finish views equiv ci-flow early ci signoff-ci check-macros check-floorplan count-cells clean-level
+.PHONY: FORCE help kit synth floorplan place cts route eco finish views views-placed equiv ci-flow early ci signoff-ci check-macros check-floorplan count-cells clean-level
 FORCE:
 
 help:
-	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | views | equiv"
+	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | views | views-placed | equiv"
 	@echo "make check-macros | check-floorplan | count-cells | ci-flow | early | ci"
 
 # kit
@@ -120,18 +123,61 @@ $(OUT_DIR)/stamps/cts.sum: FORCE $(OUT_DIR)/place.odb
 $(OUT_DIR)/cts.odb: $(OUT_DIR)/stamps/cts.sum
 	$(call layout_stage,cts)
 
-# Views for the level above, one session for each corner.
+route: $(OUT_DIR)/route.odb
+$(OUT_DIR)/stamps/route.sum: FORCE $(OUT_DIR)/cts.odb
+	$(call stamp,$(OUT_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON))
+$(OUT_DIR)/route.odb: $(OUT_DIR)/stamps/route.sum
+	$(call layout_stage,route)
+
+eco: $(OUT_DIR)/eco.odb
+$(OUT_DIR)/stamps/eco.sum: FORCE $(OUT_DIR)/route.odb
+	$(call stamp,$(OUT_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON))
+$(OUT_DIR)/eco.odb: $(OUT_DIR)/stamps/eco.sum
+	$(call layout_stage,eco)
+
+# final database, DEF, netlists, SPEF and GDS
+FINAL := $(OUT_DIR)/final/$(LEVEL)
+finish: $(FINAL).gds
+$(OUT_DIR)/stamps/finish.sum: FORCE $(OUT_DIR)/eco.odb
+	$(call stamp,$(OUT_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON))
+$(FINAL).odb: $(OUT_DIR)/stamps/finish.sum
+	$(call layout_stage,finish)
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	$(call measure,gds) klayout -zz -r flow/gds.py -rd def_=$(FINAL).def \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$$(cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) $(EXTRA_LEFS)" \
+	    -rd gds="$$(cat $(KIT_DIR)/cells.gds.list $(KIT_DIR)/macros.gds.list)" \
+	    -rd macros="$$(cat $(KIT_DIR)/macros.list)" -rd out=$@ > $(OUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(OUT_DIR)/logs/gds.log; exit 1; }
+	tail -1 $(OUT_DIR)/logs/gds.log
+
+# Views for the level above, one session for each corner: views from the
+# routed level, views-placed from its placement for an early start above.
 VIEW_CORNERS := SS TT FF
-VIEWS := $(OUT_DIR)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT_DIR)/views/$(LEVEL)_$(corner).lib)
-views: $(VIEWS)
-$(OUT_DIR)/stamps/views.sum: FORCE $(OUT_DIR)/place.odb
-	$(call stamp,$(OUT_DIR)/place.odb flow/views.tcl $(FLOW_COMMON))
+views_of = $(1)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(LEVEL)_$(corner).lib)
+
+# $(1): folder, $(2): stage, $(3): corner
+define view_session
+	@mkdir -p $(1) $(OUT_DIR)/logs
+	VIEW_DIR=$(1) VIEW_STAGE=$(2) CORNER=$(3) $(call measure,views_$(2)_$(3)) $(LAYOUT) flow/views.tcl \
+	    > $(OUT_DIR)/logs/views_$(2)_$(3).log 2>&1 || { tail -20 $(OUT_DIR)/logs/views_$(2)_$(3).log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(OUT_DIR)/logs/views_$(2)_$(3).log
+endef
+
+views: $(call views_of,$(OUT_DIR)/views)
+$(OUT_DIR)/stamps/views.sum: FORCE $(FINAL).odb
+	$(call stamp,$(FINAL).odb $(wildcard $(FINAL)_*.spef) flow/views.tcl $(FLOW_COMMON))
 $(OUT_DIR)/views/$(LEVEL)_%.lib: $(OUT_DIR)/stamps/views.sum
-	@mkdir -p $(OUT_DIR)/views $(OUT_DIR)/logs
-	CORNER=$* $(call measure,views_$*) $(LAYOUT) flow/views.tcl > $(OUT_DIR)/logs/views_$*.log 2>&1 \
-	    || { tail -20 $(OUT_DIR)/logs/views_$*.log; exit 1; }
-	$(CHECK_LAYOUT_LOG) $(OUT_DIR)/logs/views_$*.log
+	$(call view_session,$(OUT_DIR)/views,final,$*)
 $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_SS.lib
+	@test -f $@
+
+views-placed: $(call views_of,$(OUT_DIR)/views-placed)
+$(OUT_DIR)/stamps/views-placed.sum: FORCE $(OUT_DIR)/place.odb
+	$(call stamp,$(OUT_DIR)/place.odb flow/views.tcl $(FLOW_COMMON))
+$(OUT_DIR)/views-placed/$(LEVEL)_%.lib: $(OUT_DIR)/stamps/views-placed.sum
+	$(call view_session,$(OUT_DIR)/views-placed,place,$*)
+$(OUT_DIR)/views-placed/$(LEVEL).lef: $(OUT_DIR)/views-placed/$(LEVEL)_SS.lib
 	@test -f $@
 
 # equivalence of the placed netlist with the RTL
@@ -145,7 +191,7 @@ $(OUT_DIR)/equiv/proved: $(OUT_DIR)/stamps/equiv.sum
 
 ifeq ($(LEVEL),burrow_fmc)
 $(PARTITION_INPUTS) &: FORCE
-	$(MAKE) LEVEL=fmc_slice views
+	$(MAKE) LEVEL=fmc_slice $(PARTITION_VIEW_TARGET)
 endif
 
 # own checks
@@ -172,7 +218,7 @@ ci-flow:
 early:
 	$(MAKE) LEVEL=fmc_slice place
 	signoff run signoff/fmc_slice.toml --early $(BUILD)/fmc_slice/place.def --out $(BUILD)/signoff-early/fmc_slice
-	$(MAKE) LEVEL=burrow_fmc synth
+	$(MAKE) LEVEL=burrow_fmc PARTITION_VIEW_TARGET=views-placed synth
 	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v --out $(BUILD)/signoff-early/burrow_fmc
 
 # sign-off's function checks on both levels, each in a folder of its own

@@ -44,6 +44,28 @@ proc read_constraints {{mode func}} {
     set_dont_use $::dont_use_cells
 }
 
+# After the tree the port budgets take the mean clock arrival of the
+# registers when the SDC is read, so it is read once more after the wires
+# are estimated or extracted (parasitics: placement, global_routing or
+# extracted).
+proc read_constraints_on_wires {parasitics {mode func}} {
+    set ::clock_tree_built 1
+    read_constraints $mode
+    set_propagated_clock [all_clocks]
+    estimate_wires $parasitics
+    read_constraints $mode
+    set_propagated_clock [all_clocks]
+    estimate_wires $parasitics
+}
+
+proc estimate_wires {parasitics} {
+    if {$parasitics eq "extracted"} {
+        extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    } else {
+        estimate_parasitics -$parasitics
+    }
+}
+
 proc load_stage {stage {corner SS}} {
     read_timing $corner
     read_db $::out/$stage.odb

@@ -107,10 +107,7 @@ detailed_placement
 
 # Port budgets now count from the mean arrival of the built tree, so the
 # constraints are read again.
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints_on_wires placement
 report_clock_skew -digits 1 > $out/reports/cts.skew_before_repair.rpt
 
 # repair

@@ -80,3 +80,14 @@ set hold_buffer_percent 40
 # routing
 set route_layer_adjustment 0.25
 set route_setup_limit -20
+
+# fill
+# Decap cells take the larger gaps and plain fillers the rest, down to the
+# half-site FILLERxp5. A gap takes the threshold flavour of the cells around
+# it, so both flavours in use are listed.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -17,18 +17,21 @@ set core_top [expr {$core_margin + $core_height}]
 # Lanes 0 and 1 stand in the west column and lanes 2 and 3 in the east, each
 # column two macros high and centred on the core. Every macro has its pins on
 # its left edge, so the west column is mirrored to face the centre. The column
-# starts on a multiple of 2.16 um, which puts the M4 pins on their tracks.
+# starts on a multiple of 2.16 um, which puts the M4 pins on their tracks. The
+# upper SRAM's rd_out[0] lies 48 nm above its bottom edge, too close to the
+# lower SRAM's M4 obstruction for a wire, so the two stand apart by a gap.
 set macros [macros_of $macro_master]
 if {[llength $macros] != 4} {
     error "expected four $macro_master macros, found [llength $macros]"
 }
 set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
-set column_bottom [expr {2.16 * floor(($core_bottom + ($core_height - 2 * $macro_height) / 2) / 2.16)}]
-set column_top [expr {$column_bottom + 2 * $macro_height}]
+set column_height [expr {2 * $macro_height + $macro_gap}]
+set column_bottom [expr {2.16 * floor(($core_bottom + ($core_height - $column_height) / 2) / 2.16)}]
+set column_top [expr {$column_bottom + $column_height}]
 
 foreach inst $macros column $macro_columns row {0 1 0 1} {
-    set y [expr {$column_bottom + $row * $macro_height}]
+    set y [expr {$column_bottom + $row * ($macro_height + $macro_gap)}]
     if {$column eq "west"} {
         place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
     } else {

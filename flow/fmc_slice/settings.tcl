@@ -11,6 +11,7 @@ set core_margin 2.16
 # macros
 set macro_master fakeram_256x64
 set macro_halo 2.16
+set macro_gap 2.16
 set macro_columns {west west east east}
 
 # pins
