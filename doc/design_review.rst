@@ -43,7 +43,7 @@ First review
      - serious
      - The round-robin at edge 2 skips a request whose bank is being written
        in that edge.
-     - Table pipeline model, merge_hazards (updates to one bank three cycles
+     - Table pipeline model, hazards (updates to one bank three cycles
        apart, against the reference model)
    * - R3
      - A full mask write, a plane write and a partial mask write to one tile
@@ -52,7 +52,7 @@ First review
      - serious
      - Every merge or egress read is compared by row with every write in the
        pipeline or waiting for the port, and takes the youngest match.
-     - merge_hazards (that sequence, and a closing mask write followed at once
+     - hazards (that sequence, and a closing mask write followed at once
        by its egress read)
    * - R4
      - A closing mask write in the first cycle after ``rst_n`` rises. Its
@@ -81,8 +81,8 @@ First review
      - The render cache keeps at most 16 tiles open per slice, and a new tile
        waits for a closing slot. A forced close happens only when that
        contract is broken, and is flagged in the descriptor state and counted.
-     - contract (16 open tiles per slice, no split and no hang), errors
-       (broken contract, ``FORCED`` state and ``SLICE_FORCED``)
+     - open_limit (16 open tiles per slice, no split and no hang), then a
+       run past the contract (``FORCED`` state and ``SLICE_FORCED``)
    * - R7
      - A flush in mid-traffic. The table's write-back sweep passed row 8
        before slice 0 closed a tile that maps there, so done rose while that
@@ -109,7 +109,7 @@ First review
      - serious
      - Each foreign reset enters the other half of the bridge through its own
        synchronizer, assertion included.
-     - resets (each reset in every cycle of a configuration and a status
+     - reset_sweep (each reset in every cycle of a configuration and a status
        transfer, from random start states), clock-domain crossing check
    * - R10
      - Flush done was kept in the status shadow, so a read just after a new
@@ -124,7 +124,7 @@ First review
      - serious
      - Writes to sectors 9 to 15 are dropped whole and counted, and their
        ``last`` is ignored.
-     - errors (such writes mixed into traffic, neighbouring tiles and
+     - drops (such writes mixed into traffic, neighbouring tiles and
        ``SLICE_DROPPED`` checked)
    * - R12
      - A double error in a dirty entry, one bit in the tag. Written back, it
@@ -142,7 +142,7 @@ First review
        memory.
      - minor
      - Such a write is dropped and counted unless it closes an open tile.
-     - errors (empty writes to open and unopened tiles)
+     - drops (empty writes to open and unopened tiles)
 
 Second review
 -------------
