@@ -147,6 +147,7 @@ module burrow_fmc_tb;
   longint ring_cycle = 0;
   longint last_progress = 0;
   bit     finished = 1'b0;
+  bit     reset_checks = 1'b0;
 
   initial begin
     model = new();
@@ -200,6 +201,9 @@ module burrow_fmc_tb;
     int         dead_plane_percent;
     int         tile_low;
     int         tile_high;
+    bit         sequential;
+    int         skip_percent;
+    int         sequence_next;
     tile_plan   active[$];
     bit         used_tiles[bit [23:0]];
     int         generated;
@@ -218,6 +222,9 @@ module burrow_fmc_tb;
       dead_plane_percent = 5;
       tile_low = 0;
       tile_high = TILE_TOP;
+      sequential = 0;
+      skip_percent = 20;
+      sequence_next = 0;
       generated = 0;
     endfunction
 
@@ -239,8 +246,14 @@ module burrow_fmc_tb;
       return 0;
     endfunction
 
+    // in order with a few tiles skipped, or scattered
     function bit [23:0] next_tile();
       bit [23:0] tile;
+      if (sequential) begin
+        sequence_next += rng.chance(skip_percent) ? 2 : 1;
+        tile = 24'(tile_low + 4 * sequence_next + slice);
+        return tile;
+      end
       tile = 24'(rng.range(tile_low, tile_high));
       if (partition) begin
         tile[1:0] = 2'(slice);
@@ -566,6 +579,7 @@ module burrow_fmc_tb;
   longint    beats = 0;
   longint    beats_in_reset = 0;
   longint    descriptor_words = 0;
+  longint    descriptor_beats = 0;
   longint    sectors_seen = 0;
 
   function automatic bit base_in(bit [26:0] line, bit [26:0] bases[$], output bit [26:0] base);
@@ -702,6 +716,7 @@ module burrow_fmc_tb;
     end
 
     if (base_in(line, allowed_bases, base)) begin
+      descriptor_beats++;
       for (int g = 0; g < 16; g++) begin
         if (be[4*g +: 4] == 4'hF) begin
           check_descriptor_word(base, line, g, data[32*g +: 32]);
@@ -725,8 +740,9 @@ module burrow_fmc_tb;
     dut_memory.write(line, be, data);
   endfunction
 
+  // outputs mean nothing before the first reset has acted
   always @(posedge clk) begin
-    if (fab_valid && fab_ready) begin
+    if (reset_checks && fab_valid && fab_ready) begin
       if (!rst_n) begin
         beats_in_reset++;
         fail("fabric beat while rst_n was low");
@@ -911,7 +927,7 @@ module burrow_fmc_tb;
   endfunction
 
   always @(posedge ring_clk) begin
-    if (ring_out_valid && ring_out_ready) begin
+    if (reset_checks && ring_out_valid && ring_out_ready) begin
       if (!ring_rst_n) begin
         fail("ring_out sent a flit while ring_rst_n was low");
       end
@@ -1026,7 +1042,6 @@ module burrow_fmc_tb;
 
   bit core_in_reset = 1'b0;
   bit ring_in_reset = 1'b0;
-  bit reset_checks = 1'b0;
 
   always @(posedge clk) begin
     if (reset_checks && !rst_n) begin
@@ -1203,6 +1218,9 @@ module burrow_fmc_tb;
     value = '0;
     while (!value[0]) begin
       reg_read(REG_FLUSH, value);
+      if (!value[0] && !value[2]) begin
+        fail($sformatf("FLUSH reads %08h while a flush is under way, PENDING expected", value));
+      end
       if (int'(ring_cycle) - start > limit_ring_cycles) begin
         fail($sformatf("FLUSH.DONE not set within %0d ring cycles", limit_ring_cycles));
         return;
@@ -1234,6 +1252,9 @@ module burrow_fmc_tb;
     ring_wait(id, value, ok);
     if (ok && value[0]) begin
       fail($sformatf("%s: FLUSH read on the flit after the request shows DONE (%08h)", where, value));
+    end
+    if (ok && !value[2]) begin
+      fail($sformatf("%s: FLUSH read on the flit after the request shows no PENDING (%08h)", where, value));
     end
     for (int r = 1; r < requests; r++) begin
       id = ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1);
@@ -1428,6 +1449,8 @@ module burrow_fmc_tb;
     set_generators(tiles, 4);
     for (int s = 0; s < 4; s++) begin
       generators[s].active_target = 3 + s;
+      generators[s].sequential = 1;
+      generators[s].tile_low = 24'h12_3400;
     end
     measuring = 1;
     wait_quiet(400000);
@@ -1450,10 +1473,15 @@ module burrow_fmc_tb;
     set_generators(620, 2);
     for (int s = 0; s < 4; s++) begin
       generators[s].mask_only = 1;
+      generators[s].sequential = 1;
+      generators[s].skip_percent = 0;
+      generators[s].tile_low = 24'h45_6000;
     end
     measuring = 1;
     wait_quiet(400000);
     measuring = 0;
+    note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", beats, descriptor_beats,
+                   descriptor_words));
     report_rate("mask_cycles_per_sector", 4.5);
     do_flush("mask-only flush", 1);
     check_counters(1);
@@ -1741,6 +1769,7 @@ module burrow_fmc_tb;
   task automatic run_ecc();
     bit [23:0] victim;
     bit [23:0] other;
+    bit [31:0] value;
     startup(BASE_HIGH);
     for (int round = 0; round < 8; round++) begin
       int slice;
@@ -1772,6 +1801,44 @@ module burrow_fmc_tb;
                      model.table_model.corrected));
     end
     do_flush("ecc flush", 1);
+    check_counters(1);
+
+    // a core reset clears ARM, and an ARM written during the reset is ignored
+    reg_write(REG_ECC_INJECT_HI, 32'h8000_0003);
+    repeat (20) @(posedge ring_clk);
+    reg_read(REG_ECC_INJECT_HI, value);
+    if (!value[31]) begin
+      fail($sformatf("ECC_INJECT_HI reads %08h with no table write since ARM was set", value));
+    end
+    #0.3;
+    core_reset_assert();
+    #20.0;
+    core_reset_release();
+    wait_core_ready(300);
+    reg_read(REG_ECC_INJECT_HI, value);
+    if (value[31]) begin
+      fail($sformatf("ECC_INJECT_HI reads %08h after a core reset, ARM not cleared", value));
+    end
+    #0.3;
+    core_reset_assert();
+    repeat (4) @(posedge ring_clk);
+    reg_write(REG_ECC_INJECT_HI, 32'h8000_0003);
+    reg_read(REG_FLUSH, value);
+    // a flush written while the core is in reset ends at once
+    reg_write(REG_FLUSH, 32'h1);
+    reg_read(REG_FLUSH, value);
+    if (value[1:0] != 2'b11) begin
+      fail($sformatf("FLUSH reads %08h after a request during a core reset, DONE and ABORTED expected", value));
+    end
+    core_reset_release();
+    wait_core_ready(300);
+    reg_read(REG_ECC_INJECT_HI, value);
+    if (value[31]) begin
+      fail($sformatf("ECC_INJECT_HI reads %08h: ARM written during the core reset was kept", value));
+    end
+    close_one(0, 24'h0A_0000, 1);
+    close_one(0, 24'h0A_0000, 2);
+    do_flush("ecc flush after the resets", 1);
     check_counters(1);
   endtask
 
@@ -1821,7 +1888,7 @@ module burrow_fmc_tb;
     reg_write(REG_CTRL, 32'h1);
     wait_quiet(5000);
     do_flush("flush after enable", 1);
-    check_counters(0);
+    check_counters(1);
     ring_noise = 0;
   endtask
 
@@ -1896,6 +1963,13 @@ module burrow_fmc_tb;
     released = ring_cycle;
     if (total_accepts == accepts_before[0]) begin
       fail("no eviction write was accepted during the ring reset");
+    end
+    while (ring_in_ready !== 1'b1 && ring_cycle - released < 20) begin
+      @(posedge ring_clk);
+    end
+    note($sformatf("ring reset: ring_in_ready high %0d ring cycles after release", ring_cycle - released));
+    if (ring_cycle - released > 4) begin
+      fail("ring_in_ready rose more than four ring cycles after ring_rst_n");
     end
     id = ring_issue(FLIT_READ, REG_ID, '0);
     ring_wait(id, value, ok);
@@ -2216,10 +2290,14 @@ module burrow_fmc_tb;
   // descriptor table cases from the pipeline and protocol models (tests/cases/desc_*.txt)
 
   // a close whose last write lands at the port in the cycle it is queued
+  // a few empty samples carry random pointers, so that two slices' closes of one tile differ
   task automatic queue_close(int slice, bit [23:0] tile, int planes);
     bit [255:0] mask;
     for (int n = 0; n < 64; n++) begin
       mask[4*n +: 4] = (planes == 0) ? 4'hF : 4'(n % planes);
+    end
+    for (int n = 60; n < 64; n++) begin
+      mask[4*n +: 4] = 4'(rng.range(8, 15));
     end
     for (int p = 0; p < planes; p++) begin
       push_write(slice, tile, 1 + p, '1, rng.sector_data(), 0);
@@ -2406,8 +2484,8 @@ module burrow_fmc_tb;
       return;
     end
     finished = 1;
-    note($sformatf("%0d writes accepted, %0d beats, %0d sectors, %0d descriptor words, %0d ring flits out",
-                   total_accepts, beats, sectors_seen, descriptor_words, ring_flits_out));
+    note($sformatf("%0d writes accepted, %0d beats, %0d sectors, %0d descriptor words in %0d beats, %0d ring flits out",
+                   total_accepts, beats, sectors_seen, descriptor_words, descriptor_beats, ring_flits_out));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
