@@ -92,9 +92,15 @@ set_false_path -hold -from $reset_in
 # arcs from the raw reset through it, and through them ring_rst_n reaches
 # ring_in_ready and ring_out_valid combinationally. Only paths from the reset
 # pins through that gate are cut, so the gate's own clock paths and the
-# reset pins' paths into the synchronizers stay timed.
-set reset_bypass [get_cells -filter "ref_name =~ OA222*" {u_core_reset/* u_ring_reset/*}]
-set_false_path -from $reset_in -through [get_pins -of_objects $reset_bypass -filter "direction == output"]
+# reset pins' paths into the synchronizers stay timed. Synthesis keeps the
+# module, whose output pin stands for the gate there; the layout and sign-off
+# read the netlist flat and find the gate itself.
+set reset_bypass [get_pins -quiet {u_core_reset/rst_n u_ring_reset/rst_n}]
+if {![llength $reset_bypass]} {
+    set reset_bypass [get_pins -of_objects [get_cells -filter "ref_name =~ OA222*" {u_core_reset/* u_ring_reset/*}] \
+        -filter "direction == output"]
+}
+set_false_path -from $reset_in -through $reset_bypass
 
 # crossings between clk and ring_clk
 # Every path between the two clocks runs through the ring bridge: the request
