@@ -19,6 +19,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/burrow_fmc.mk
+-include signoff/signoff.mk
 
 # design files
 DESIGN_JSON := $(if $(filter burrow_fmc,$(LEVEL)),design.json,designs/$(LEVEL).json)

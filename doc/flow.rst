@@ -1,33 +1,64 @@
 Implementation flow
 ===================
 
-The flow takes each level from RTL to a placed database in a few stages, one
-Tcl script a stage, driven by make. Each stage reads the database of the stage
-before it and leaves its own database and DEF in ``build/LEVEL``. A stage is
-redone when the content of one of its inputs changes (scripts, constraints,
-settings, the previous database), never because of a file date: make keeps a
-digest of each stage's inputs in ``build/LEVEL/stamps``. The tools behind each
-step are named in ``tools/README.rst``.
+The flow takes each level from RTL to GDS in a few stages, one Tcl script a
+stage, driven by make. Each stage reads the database of the stage before it
+and leaves its own database and DEF in ``build/LEVEL``. A stage is redone when
+the content of one of its inputs changes (scripts, constraints, settings, the
+previous database), never because of a file date: make keeps a digest of each
+stage's inputs in ``build/LEVEL/stamps``. The tools behind each step are named
+in ``tools/README.rst``.
 
 Stages
 ------
 
-===========  ========================  ============================================================
-Stage        Script                    Work
-===========  ========================  ============================================================
-kit          ``flow/setup.tcl``        Lists of the platform's LEF, Liberty and GDS files for every
-                                       level, without the withdrawn ``fakeram7_2048x39``.
-synth        ``tools/synth.tcl``       Slow-corner (SS) LVT and SLVT cells, registers kept by name
-                                       and polarity, only flops that have a scan twin.
-floorplan    ``flow/floorplan.tcl``    Outline, macros, keep-outs and pins from ``flow/LEVEL``,
-                                       taps, power grid, then every flop swapped for its scan twin.
-place        ``flow/place.tcl``        Timing-driven global placement, scan chains stitched by
-                                       location, scan enable tree, repair, legalization, reports.
-views        ``flow/views.tcl``        Abstract LEF and one Liberty model per corner (SS, TT, FF),
-                                       each corner in a session of its own.
-equiv        ``tools/tools.mk``        The placed netlist proved equal to the RTL with ``scan_en``
-                                       held at 0 and the scan outputs taken off.
-===========  ========================  ============================================================
+============  ========================  ============================================================
+Stage         Script                    Work
+============  ========================  ============================================================
+kit           ``flow/setup.tcl``        Lists of the platform's LEF, Liberty and GDS files for every
+                                        level, without the withdrawn ``fakeram7_2048x39``.
+synth         ``tools/synth.tcl``       Slow-corner (SS) LVT and SLVT cells, registers kept by name
+                                        and polarity, only flops that have a scan twin, each
+                                        ``fmc_reset_sync`` kept as a module of its own.
+floorplan     ``flow/floorplan.tcl``    Outline, macros, keep-outs and pins from ``flow/LEVEL``,
+                                        taps, power grid, then every flop swapped for its scan twin.
+place         ``flow/place.tcl``        Timing-driven global placement, scan chains stitched by
+                                        location, port buffers, scan enable tree, repair,
+                                        legalization, reports.
+cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, port budgets read
+                                        again, setup and hold repair at SS and FF.
+route         ``flow/route.tcl``        Global route without overflow, repair on its wires, fill,
+                                        detailed route, extraction.
+eco           ``flow/eco.tcl``          Repair on extracted wires, incremental global and detailed
+                                        route of the touched nets.
+finish        ``flow/finish.tcl``,      Final database, DEF, netlists, SDC and SPEF in
+              ``flow/gds.py``           ``build/LEVEL/final``, and the GDS merged in KLayout.
+views         ``flow/views.tcl``        Abstract LEF and one Liberty model per corner (SS, TT, FF)
+                                        of the routed level, each corner in a session of its own.
+                                        ``views-placed`` writes the same from the placement.
+equiv         ``tools/tools.mk``        The placed netlist proved equal to the RTL with ``scan_en``
+                                        held at 0 and the scan outputs taken off.
+============  ========================  ============================================================
+
+A level can add steps of its own without touching the shared stages. A stage
+sources ``flow/LEVEL/NAME.tcl``, if it exists, at the points below.
+
+==================  ==========  ==============================================================
+File                Stage       Point
+==================  ==========  ==============================================================
+``place_repair``    place       After setup repair, before legalization
+``cts``             cts         Before the SRAM clock pins are taken off and the tree is built
+``cts_repair``      cts         After hold repair, before legalization
+``route``           route       Before global routing
+``route_repair``    route       After repair on global routes
+``eco``             eco         After repair, before legalization
+``finish``          finish      After the database is read
+==================  ==========  ==============================================================
+
+The top starts from the partition's views. ``make LEVEL=burrow_fmc`` builds
+the routed partition first, which takes about two minutes, and CI's top
+synthesis takes the placed views instead (``PARTITION_VIEW_TARGET=views-placed``),
+so that nothing is routed in CI.
 
 ``make ci-flow`` runs the partition through placement and fails on any of
 these: an endpoint that no constraint times (``check_setup``), a constraint
@@ -55,8 +86,26 @@ floorplan    Core 118.26 x 118.26 um, margin 2.16 um, SRAM halo 2.16 um, taps ev
 grid         M1 and M2 rails; M5 straps 0.12 um and M6 straps 0.288 um, both at a
              5.4 um pitch; supply pins on M6; the SRAMs' M4 bars joined from M5.
 place        Target density 0.62, timing-driven, routing layers M2 to M6 (clocks M4 to
-             M6), clock wires estimated on M5, scan enable at most 24 loads a net.
+             M6), clock wires estimated on M5, scan enable at most 24 loads a net, setup
+             repair aiming 20 ps past the clock.
+cts          Skew bounded to 30 ps and register clock-pin slew to 50 ps at SS, setup
+             margin 10 ps and hold margin 5 ps, hold buffers up to 40 % of the cells.
+route        Global routing capacity cut by 25 % on M2 to M6. Detailed routing starts only
+             if setup misses by less than 20 ps on global routes.
+fill         ``DECAPx10`` down to ``DECAPx1``, then ``FILLER`` and ``FILLERxp5``, in the
+             LVT and SLVT flavours, placed before detailed routing.
 ===========  ============================================================================
+
+Sign-off allows 60 ps of clock-pin slew at the typical corner. The tree is
+built to 50 ps at the slow corner, which leaves it well inside that limit.
+The skew bound of 30 ps is sign-off's limit on the registers of port paths
+around the mean arrival.
+
+The hold margin is small because of scan. Every scan flop's ``SI`` sits
+straight on its neighbour's ``QN``, and neighbours on different leaves of the
+tree meet hold by a few ps only. At a 15 ps margin hold repair stopped at its
+limit of 5,255 buffers. At 5 ps the partition takes about 5,400 hold buffers,
+most of them on scan paths and on inputs whose minimum delay is 0.
 
 The M5 straps start 1.2 um from the core edge. With the default offset one
 strap fell on the west SRAMs' pin edge, where pdngen could not place its V4.
@@ -65,7 +114,10 @@ Partition floorplan
 -------------------
 
 The four SRAMs stand in two columns of two, flush with the west and east core
-edges, so no short rows are left beside them. Each SRAM has all its pins on its
+edges, so no short rows are left beside them. The two SRAMs of a column are
+2.16 um apart. The upper one's ``rd_out[0]`` lies 48 nm above its bottom
+edge, and with the SRAMs abutted a wire into it broke M4 spacing to the lower
+one's obstruction. Each SRAM has all its pins on its
 left edge (M4), so the west column is mirrored (``MY``) and both columns face
 the centre. Lanes 0 and 1 sit in the west column and lanes 2 and 3 in the east,
 and the columns start on a multiple of 2.16 um, which is a multiple of the row
@@ -175,3 +227,37 @@ The views for the level above are timed from the same constraints without the
 port drivers, derates and uncertainty: a driver on the clock port would count
 into every arc of the model, and the top applies its own derates and
 uncertainty to the model's arcs.
+
+Clock tree
+----------
+
+The tree builder puts macros on a tree of their own, which clocked the SRAMs
+well ahead of the registers and would cost hold buffers on every SRAM input.
+So the SRAM clock pins are taken off before the tree is built. Afterwards
+each SRAM gets a buffer of its own beside its clock pin, of the same cell as
+the nearest leaf buffer and driven from the net above that leaf. Hanging the
+pin straight on the nearest leaf net put the SRAMs 50 ps behind the registers
+at SS, because that leaf stood 23 to 56 um away. With their own buffers the
+SRAMs are clocked within the spread of the registers.
+
+The port budgets count from the mean clock arrival at the registers, which
+the constraints take when they are read. After the tree the SDC is therefore
+read again once the wires have been estimated or extracted, in every stage
+from ``cts`` on.
+
+Routed partition
+----------------
+
+=================================  ==============
+Figure                             Value
+=================================  ==============
+Global routing overflow            0
+Router violations                  0
+Setup WNS at SS (extracted)        +77 ps
+Hold WNS at FF after the ECO       +7.5 ps
+Utilization after fill and repair  57.1 %
+Instances with fill                74,096
+=================================  ==============
+
+The whole partition runs from RTL to GDS and views in about two minutes on
+eight threads.

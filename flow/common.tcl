@@ -60,7 +60,9 @@ proc read_constraints_on_wires {parasitics {mode func}} {
 
 proc estimate_wires {parasitics} {
     if {$parasitics eq "extracted"} {
-        extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        write_spef $::out/extracted.spef
+        read_spef $::out/extracted.spef
     } else {
         estimate_parasitics -$parasitics
     }
@@ -102,6 +104,14 @@ proc hook {name} {
 proc level_hook {name} {
     set script flow/$::level/$name.tcl
     if {[file exists $script]} { source $script }
+}
+
+# Options that only one layout tool takes for a command come from its hooks
+# (tools/hooks/options.tcl), so the stages stay portable.
+proc tool_options {command} {
+    if {![info exists ::tool_options]} { hook options }
+    if {[info exists ::tool_options($command)]} { return $::tool_options($command) }
+    return {}
 }
 
 proc microns {dbu} {

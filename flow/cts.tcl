@@ -23,7 +23,7 @@ foreach inst [macros_of $macro_master] {
 puts "cts: [llength $macro_clocks] macro clock pins set aside"
 
 # register tree
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis {*}[tool_options clock_tree_synthesis]
 hook after_cts
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net
