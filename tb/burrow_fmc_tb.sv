@@ -139,37 +139,459 @@ module burrow_fmc_tb;
   fmc_rng       rng;
   fmc_rng       fabric_rng;
   fmc_rng       ring_rng;
-  fmc_memory    dut_memory;
 
-  int     errors = 0;
-  int     error_limit = 30;
   longint cycle = 0;
   longint ring_cycle = 0;
   longint last_progress = 0;
   bit     finished = 1'b0;
   bit     reset_checks = 1'b0;
+  bit     started = 1'b0;
 
-  initial begin
-    model = new();
-    rng = new(longint'(seed));
-    fabric_rng = new(longint'(seed) + 1000);
-    ring_rng = new(longint'(seed) + 2000);
-    dut_memory = new();
-  end
+  typedef struct {
+    bit [47:0] flit;
+    int        id;
+  } ring_item_t;
+
+  // scoreboard, memory image, ring bookkeeping and write queues, kept in a class
+  // so that the simulator compiles each check once instead of at every call
+  class bench_board;
+    fmc_ref_model model;
+    fmc_memory    dut_memory;
+    int           errors;
+    int           error_limit;
+    fmc_close     expect_queue [4][$];
+    evict_write_t evict_queue [4][$];
+    bit [26:0]    allowed_bases[$];
+    bit [26:0]    used_bases[$];
+    // tiles that two slices closed at once: between slices the order is free
+    bit           order_free[bit [23:0]];
+    longint       beats;
+    longint       beats_in_reset;
+    longint       descriptor_words;
+    longint       descriptor_beats;
+    longint       sectors_seen;
+    ring_item_t   ring_send_queue[$];
+    ring_item_t   ring_expect_queue[$];
+    bit [31:0]    ring_result[int];
+    bit           ring_result_ok[int];
+    int           ring_next_id;
+    longint       ring_flits_out;
+
+    function new(fmc_ref_model reference);
+      model = reference;
+      dut_memory = new();
+      errors = 0;
+      error_limit = 30;
+      beats = 0;
+      beats_in_reset = 0;
+      descriptor_words = 0;
+      descriptor_beats = 0;
+      sectors_seen = 0;
+      ring_next_id = 0;
+      ring_flits_out = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit) begin
+        $display("ERROR %0.3f ns: %s", $realtime, message);
+      end
+      if (errors == error_limit) begin
+        $display("further errors are not printed");
+      end
+    endfunction
+
+    function void note(string message);
+      $display("%0.3f ns: %s", $realtime, message);
+    endfunction
+
+    function void take_closes();
+      while (model.new_closes.size() > 0) begin
+        fmc_close c;
+        c = model.new_closes.pop_front();
+        expect_queue[c.slice].push_back(c);
+      end
+    endfunction
+
+    function void push_write(int slice, bit [23:0] tile, int sector, bit [31:0] be,
+                                       bit [255:0] data, bit last);
+      evict_write_t write;
+      write.tile = tile;
+      write.sector = 4'(sector);
+      write.be = be;
+      write.data = data;
+      write.last = last;
+      evict_queue[slice].push_back(write);
+    endfunction
+
+    function bit base_in(bit [26:0] line, bit [26:0] bases[$], output bit [26:0] base);
+      base = '0;
+      foreach (bases[i]) begin
+        if (line >= bases[i] && line - bases[i] < 27'h10_0000) begin
+          base = bases[i];
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void add_base(bit [26:0] base);
+      bit [26:0] found;
+      if (!base_in(base, used_bases, found) || found != base) begin
+        used_bases.push_back(base);
+      end
+      foreach (allowed_bases[i]) begin
+        if (allowed_bases[i] == base) begin
+          return;
+        end
+      end
+      allowed_bases.push_back(base);
+    endfunction
+
+    function int expected_total();
+      int total;
+      total = 0;
+      for (int s = 0; s < 4; s++) begin
+        total += expect_queue[s].size();
+      end
+      return total;
+    endfunction
+
+    // A close of a flush may be written in any order among the flush's closes, but
+    // each close is written whole before the next one starts.
+    function int flush_candidate(int slice, bit [23:0] tile);
+      int found;
+      int i;
+      found = -1;
+      i = 0;
+      while (found < 0 && i < expect_queue[slice].size() && expect_queue[slice][i].flush_group) begin
+        if (expect_queue[slice][i].tile == tile) begin
+          found = i;
+        end
+        i++;
+      end
+      return found;
+    endfunction
+
+    function void check_sector(bit [23:0] tile, int sector, bit [255:0] data);
+      fmc_close c;
+      int slice;
+      int pick;
+      bit exact;
+
+      // two slices may close one tile at once, so prefer the head that matches exactly
+      slice = -1;
+      exact = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (!exact && expect_queue[s].size() > 0) begin
+          c = expect_queue[s][0];
+          pick = 0;
+          if (c.tile != tile && c.next_sector == 0 && c.flush_group) begin
+            pick = flush_candidate(s, tile);
+          end
+          if (pick >= 0) begin
+            c = expect_queue[s][pick];
+            if (c.tile == tile) begin
+              if (c.next_sector == sector && c.sector_data[sector] == data) begin
+                exact = 1;
+                slice = s;
+                if (pick > 0) begin
+                  expect_queue[s].delete(pick);
+                  expect_queue[s].push_front(c);
+                end
+              end else if (slice < 0) begin
+                slice = s;
+                if (pick > 0) begin
+                  expect_queue[s].delete(pick);
+                  expect_queue[s].push_front(c);
+                end
+              end
+            end
+          end
+        end
+      end
+
+      if (slice < 0) begin
+        fail($sformatf("unexpected sector write: tile %06h sector %0d", tile, sector));
+        for (int s = 0; s < 4; s++) begin
+          if (expect_queue[s].size() > 0) begin
+            note($sformatf("  slice %0d waits for tile %06h sector %0d", s, expect_queue[s][0].tile,
+                           expect_queue[s][0].next_sector));
+          end
+        end
+        return;
+      end
+
+      c = expect_queue[slice][0];
+      if (sector != c.next_sector) begin
+        fail($sformatf("slice %0d tile %06h: sector %0d written, sector %0d expected (close with %0d planes, state %0d)",
+                       slice, tile, sector, c.next_sector, c.planes, c.state));
+      end else if (data != c.sector_data[sector]) begin
+        fail($sformatf("slice %0d tile %06h sector %0d: data %h, expected %h", slice, tile, sector, data,
+                       c.sector_data[sector]));
+      end
+      c.next_sector = sector + 1;
+      if (c.next_sector >= c.sector_count()) begin
+        void'(expect_queue[slice].pop_front());
+      end
+    endfunction
+
+    function void check_descriptor_word(bit [26:0] base, bit [26:0] line, int group,
+                                                  bit [31:0] value);
+      bit [23:0] tile;
+      tile = {20'(line - base), 4'(group)};
+      if (value[31:8] != tile || value[7:6] != 0 || value[5:4] == 0 || value[3:0] > 8) begin
+        fail($sformatf("descriptor write-back of tile %06h at line %07h: malformed value %08h", tile, line, value));
+      end else if (!model.history_has(tile, value)) begin
+        fail($sformatf("descriptor write-back of tile %06h: value %08h was never produced", tile, value));
+      end
+      descriptor_words++;
+    endfunction
+
+    function void check_beat(bit [26:0] line, bit [63:0] be, bit [511:0] data);
+      bit [26:0] base;
+      bit [31:0] half_be;
+      beats++;
+      if (be == 0) begin
+        fail($sformatf("fabric beat to line %07h with no byte enabled", line));
+        return;
+      end
+
+      if (base_in(line, allowed_bases, base)) begin
+        descriptor_beats++;
+        for (int g = 0; g < 16; g++) begin
+          if (be[4*g +: 4] == 4'hF) begin
+            check_descriptor_word(base, line, g, data[32*g +: 32]);
+          end else if (be[4*g +: 4] != 0) begin
+            fail($sformatf("descriptor line %07h: partial word enable %h", line, be[4*g +: 4]));
+          end
+        end
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          half_be = be[32*half +: 32];
+          if (half_be == 0) begin
+            continue;
+          end
+          if (half_be != '1) begin
+            fail($sformatf("line %07h half %0d: partial sector enable %h", line, half, half_be));
+          end
+          sectors_seen++;
+          check_sector(line[26:3], 2 * int'(line[2:0]) + half, data[256*half +: 256]);
+        end
+      end
+      dut_memory.write(line, be, data);
+    endfunction
+
+    // Pending sectors of a cut-short close may or may not have reached memory.
+    function void drop_expectations();
+      for (int s = 0; s < 4; s++) begin
+        while (expect_queue[s].size() > 0) begin
+          fmc_close c;
+          c = expect_queue[s].pop_front();
+          for (int k = c.next_sector; k < c.sector_count(); k++) begin
+            model.mark_sector_uncertain(c.tile, k);
+          end
+        end
+      end
+    endfunction
+
+    // both images, line by line; descriptor words of an older epoch need only be plausible
+    function void compare_images(string where);
+      bit [26:0] lines[$];
+      bit [26:0] base;
+      bit [23:0] tile;
+      bit [3:0]  model_written;
+      bit [3:0]  dut_written;
+      bit [31:0] model_word;
+      bit [31:0] dut_word;
+      int        mismatches;
+      int        compared;
+
+      mismatches = 0;
+      compared = 0;
+      foreach (model.memory.line_written[line]) begin
+        lines.push_back(line);
+      end
+      foreach (dut_memory.line_written[line]) begin
+        if (!model.memory.line_written.exists(line)) begin
+          lines.push_back(line);
+        end
+      end
+
+      foreach (lines[i]) begin
+        bit [26:0] line;
+        line = lines[i];
+        if (base_in(line, used_bases, base)) begin
+          for (int g = 0; g < 16; g++) begin
+            tile = {20'(line - base), 4'(g)};
+            model_written = model.memory.word_written(line, g);
+            dut_written = dut_memory.word_written(line, g);
+            void'(model.memory.read_word(line, g, model_word));
+            void'(dut_memory.read_word(line, g, dut_word));
+            if (model.desc_word_certain(line, 4'(g)) && !order_free.exists(tile)) begin
+              compared++;
+              if (model_written != dut_written || (model_written != 0 && model_word != dut_word)) begin
+                mismatches++;
+                if (mismatches <= 8) begin
+                  fail($sformatf("%s: descriptor of tile %06h at line %07h: memory %08h (bytes %h), model %08h (bytes %h)",
+                                 where, tile, line, dut_word, dut_written, model_word, model_written));
+                end
+              end
+            end else if (dut_written == 4'hF && !model.history_has(tile, dut_word)) begin
+              mismatches++;
+              fail($sformatf("%s: descriptor of tile %06h holds %08h, never produced", where, tile, dut_word));
+            end
+          end
+        end else begin
+          for (int half = 0; half < 2; half++) begin
+            if (model.sector_uncertain.exists({line, 1'(half)}) || order_free.exists(line[26:3])) begin
+              continue;
+            end
+            compared++;
+            if (model.memory.sector_written(line, half) != dut_memory.sector_written(line, half)
+                || model.memory.sector_data(line, half) != dut_memory.sector_data(line, half)) begin
+              mismatches++;
+              if (mismatches <= 8) begin
+                fail($sformatf("%s: tile %06h sector %0d differs: memory %h (enables %h), model %h (enables %h)",
+                               where, line[26:3], 2 * int'(line[2:0]) + half,
+                               dut_memory.sector_data(line, half), dut_memory.sector_written(line, half),
+                               model.memory.sector_data(line, half), model.memory.sector_written(line, half)));
+              end
+            end
+          end
+        end
+      end
+      note($sformatf("%s: memory image compared, %0d lines, %0d sectors and words, %0d differences",
+                     where, lines.size(), compared, mismatches));
+    endfunction
+
+    function void check_ring_out(bit [47:0] flit);
+      ring_item_t head;
+      bit [1:0] kind;
+      bit [7:0] address;
+      bit [47:0] expected;
+      ring_flits_out++;
+      if (ring_expect_queue.size() == 0) begin
+        fail($sformatf("unexpected ring flit %012h", flit));
+        return;
+      end
+      head = ring_expect_queue.pop_front();
+      kind = head.flit[47:46];
+      address = head.flit[39:32];
+      if (head.id >= 0) begin
+        if (flit[47:46] != (kind | 2'b10) || flit[39:32] != address) begin
+          fail($sformatf("ring response %012h does not answer request %012h", flit, head.flit));
+          ring_result[head.id] = '0;
+          ring_result_ok[head.id] = 0;
+          return;
+        end
+        if (flit[40] != !model.regs.mapped(address)) begin
+          fail($sformatf("ring response %012h: unmapped bit wrong for address %02h", flit, address));
+        end
+        if (kind == FLIT_WRITE && flit[31:0] != head.flit[31:0]) begin
+          fail($sformatf("write response %012h does not return the written data %08h", flit, head.flit[31:0]));
+        end
+        ring_result[head.id] = flit[31:0];
+        ring_result_ok[head.id] = 1;
+      end else begin
+        expected = head.flit;
+        if (!expected[47]) begin
+          expected[45:40] = expected[45:40] - 6'd1;
+        end
+        if (flit != expected) begin
+          fail($sformatf("ring flit %012h passed as %012h, expected %012h", head.flit, flit, expected));
+        end
+      end
+    endfunction
+
+    function int ring_issue(bit [1:0] kind, bit [7:0] address, bit [31:0] data);
+      ring_item_t item;
+      item.id = ring_next_id;
+      ring_next_id++;
+      item.flit = make_flit(kind, 6'd0, address, data);
+      ring_send_queue.push_back(item);
+      return item.id;
+    endfunction
+
+    // a request that times out counts as answered, with ok clear
+    function bit ring_answered(int id, int waited);
+      if (ring_result_ok.exists(id)) begin
+        return 1;
+      end
+      if (waited > 4000) begin
+        fail($sformatf("ring request %0d got no response", id));
+        ring_result[id] = '0;
+        ring_result_ok[id] = 0;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function void ring_take(int id, output bit [31:0] data, output bit ok);
+      data = ring_result[id];
+      ok = ring_result_ok[id];
+      ring_result.delete(id);
+      ring_result_ok.delete(id);
+    endfunction
+
+    function void check_register_value(bit [7:0] address, bit [31:0] value);
+      bit [31:0] expected;
+      bit [31:0] mask;
+      model.expected_read(address, expected, mask);
+      if ((value & mask) != (expected & mask)) begin
+        fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+      end
+    endfunction
+  endclass
+
+  bench_board board;
 
   function automatic void fail(string message);
-    errors++;
-    if (errors <= error_limit) begin
-      $display("ERROR %0.3f ns: %s", $realtime, message);
-    end
-    if (errors == error_limit) begin
-      $display("further errors are not printed");
-    end
+    board.fail(message);
   endfunction
 
   function automatic void note(string message);
-    $display("%0.3f ns: %s", $realtime, message);
+    board.note(message);
   endfunction
+
+  function automatic void take_closes();
+    board.take_closes();
+  endfunction
+
+  function automatic void push_write(int slice, bit [23:0] tile, int sector, bit [31:0] be,
+                                     bit [255:0] data, bit last);
+    board.push_write(slice, tile, sector, be, data, last);
+  endfunction
+
+  function automatic void add_base(bit [26:0] base);
+    board.add_base(base);
+  endfunction
+
+  function automatic int expected_total();
+    return board.expected_total();
+  endfunction
+
+  function automatic void drop_expectations();
+    board.drop_expectations();
+  endfunction
+
+  function automatic void compare_images(string where);
+    board.compare_images(where);
+  endfunction
+
+  function automatic int ring_issue(bit [1:0] kind, bit [7:0] address, bit [31:0] data);
+    return board.ring_issue(kind, address, data);
+  endfunction
+
+  initial begin
+    model = new();
+    board = new(model);
+    rng = new(longint'(seed));
+    fabric_rng = new(longint'(seed) + 1000);
+    ring_rng = new(longint'(seed) + 2000);
+  end
+
+
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -459,9 +881,7 @@ module burrow_fmc_tb;
   // ---------------------------------------------------------------------------
   // eviction drivers
 
-  fmc_close        expect_queue [4][$];
   stream_generator generators [4];
-  evict_write_t    evict_queue [4][$];
   evict_write_t    evict_current [4];
   bit              evict_hold [4];
   bit              idle_random = 1'b0;
@@ -482,13 +902,6 @@ module burrow_fmc_tb;
     end
   end
 
-  function automatic void take_closes();
-    while (model.new_closes.size() > 0) begin
-      fmc_close c;
-      c = model.new_closes.pop_front();
-      expect_queue[c.slice].push_back(c);
-    end
-  endfunction
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -518,13 +931,13 @@ module burrow_fmc_tb;
       end
 
       if (!busy) begin
-        if (evict_queue[s].size() == 0 && generators[s] != null && !evict_hold[s]) begin
+        if (board.evict_queue[s].size() == 0 && generators[s] != null && !evict_hold[s]) begin
           if (generators[s].next(write)) begin
-            evict_queue[s].push_back(write);
+            board.evict_queue[s].push_back(write);
           end
         end
-        if (evict_queue[s].size() > 0 && !evict_hold[s]) begin
-          evict_current[s] = evict_queue[s].pop_front();
+        if (board.evict_queue[s].size() > 0 && !evict_hold[s]) begin
+          evict_current[s] = board.evict_queue[s].pop_front();
           evict_valid[s] <= 1'b1;
           evict_tile[s] <= evict_current[s].tile;
           evict_sector[s] <= evict_current[s].sector;
@@ -547,7 +960,7 @@ module burrow_fmc_tb;
 
   function automatic bit drivers_idle();
     for (int s = 0; s < 4; s++) begin
-      if (evict_valid[s] || evict_queue[s].size() > 0) begin
+      if (evict_valid[s] || board.evict_queue[s].size() > 0) begin
         return 0;
       end
       if (generators[s] != null && !evict_hold[s]) begin
@@ -559,303 +972,42 @@ module burrow_fmc_tb;
     return 1;
   endfunction
 
-  function automatic void push_write(int slice, bit [23:0] tile, int sector, bit [31:0] be,
-                                     bit [255:0] data, bit last);
-    evict_write_t write;
-    write.tile = tile;
-    write.sector = 4'(sector);
-    write.be = be;
-    write.data = data;
-    write.last = last;
-    evict_queue[slice].push_back(write);
-  endfunction
 
   // ---------------------------------------------------------------------------
   // fabric scoreboard
 
   int        fab_ready_percent = 100;
-  bit [26:0] allowed_bases[$];
-  bit [26:0] used_bases[$];
-  longint    beats = 0;
-  longint    beats_in_reset = 0;
-  longint    descriptor_words = 0;
-  longint    descriptor_beats = 0;
-  longint    sectors_seen = 0;
 
-  function automatic bit base_in(bit [26:0] line, bit [26:0] bases[$], output bit [26:0] base);
-    base = '0;
-    foreach (bases[i]) begin
-      if (line >= bases[i] && line - bases[i] < 27'h10_0000) begin
-        base = bases[i];
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
 
-  function automatic void add_base(bit [26:0] base);
-    bit [26:0] found;
-    if (!base_in(base, used_bases, found) || found != base) begin
-      used_bases.push_back(base);
-    end
-    foreach (allowed_bases[i]) begin
-      if (allowed_bases[i] == base) begin
-        return;
-      end
-    end
-    allowed_bases.push_back(base);
-  endfunction
 
-  function automatic int expected_total();
-    int total;
-    total = 0;
-    for (int s = 0; s < 4; s++) begin
-      total += expect_queue[s].size();
-    end
-    return total;
-  endfunction
 
-  // A close of a flush may be written in any order among the flush's closes, but
-  // each close is written whole before the next one starts.
-  function automatic int flush_candidate(int slice, bit [23:0] tile);
-    int found;
-    int i;
-    found = -1;
-    i = 0;
-    while (found < 0 && i < expect_queue[slice].size() && expect_queue[slice][i].flush_group) begin
-      if (expect_queue[slice][i].tile == tile) begin
-        found = i;
-      end
-      i++;
-    end
-    return found;
-  endfunction
 
-  function automatic void check_sector(bit [23:0] tile, int sector, bit [255:0] data);
-    fmc_close c;
-    int slice;
-    int pick;
-    bit exact;
 
-    // two slices may close one tile at once, so prefer the head that matches exactly
-    slice = -1;
-    exact = 0;
-    for (int s = 0; s < 4; s++) begin
-      if (!exact && expect_queue[s].size() > 0) begin
-        c = expect_queue[s][0];
-        pick = 0;
-        if (c.tile != tile && c.next_sector == 0 && c.flush_group) begin
-          pick = flush_candidate(s, tile);
-        end
-        if (pick >= 0) begin
-          c = expect_queue[s][pick];
-          if (c.tile == tile) begin
-            if (c.next_sector == sector && c.sector_data[sector] == data) begin
-              exact = 1;
-              slice = s;
-              if (pick > 0) begin
-                expect_queue[s].delete(pick);
-                expect_queue[s].push_front(c);
-              end
-            end else if (slice < 0) begin
-              slice = s;
-              if (pick > 0) begin
-                expect_queue[s].delete(pick);
-                expect_queue[s].push_front(c);
-              end
-            end
-          end
-        end
-      end
-    end
 
-    if (slice < 0) begin
-      fail($sformatf("unexpected sector write: tile %06h sector %0d", tile, sector));
-      for (int s = 0; s < 4; s++) begin
-        if (expect_queue[s].size() > 0) begin
-          note($sformatf("  slice %0d waits for tile %06h sector %0d", s, expect_queue[s][0].tile,
-                         expect_queue[s][0].next_sector));
-        end
-      end
-      return;
-    end
-
-    c = expect_queue[slice][0];
-    if (sector != c.next_sector) begin
-      fail($sformatf("slice %0d tile %06h: sector %0d written, sector %0d expected (close with %0d planes, state %0d)",
-                     slice, tile, sector, c.next_sector, c.planes, c.state));
-    end else if (data != c.sector_data[sector]) begin
-      fail($sformatf("slice %0d tile %06h sector %0d: data %h, expected %h", slice, tile, sector, data,
-                     c.sector_data[sector]));
-    end
-    c.next_sector = sector + 1;
-    if (c.next_sector >= c.sector_count()) begin
-      void'(expect_queue[slice].pop_front());
-    end
-  endfunction
-
-  function automatic void check_descriptor_word(bit [26:0] base, bit [26:0] line, int group,
-                                                bit [31:0] value);
-    bit [23:0] tile;
-    tile = {20'(line - base), 4'(group)};
-    if (value[31:8] != tile || value[7:6] != 0 || value[5:4] == 0 || value[3:0] > 8) begin
-      fail($sformatf("descriptor write-back of tile %06h at line %07h: malformed value %08h", tile, line, value));
-    end else if (!model.history_has(tile, value)) begin
-      fail($sformatf("descriptor write-back of tile %06h: value %08h was never produced", tile, value));
-    end
-    descriptor_words++;
-  endfunction
-
-  function automatic void check_beat(bit [26:0] line, bit [63:0] be, bit [511:0] data);
-    bit [26:0] base;
-    bit [31:0] half_be;
-    beats++;
-    if (be == 0) begin
-      fail($sformatf("fabric beat to line %07h with no byte enabled", line));
-      return;
-    end
-
-    if (base_in(line, allowed_bases, base)) begin
-      descriptor_beats++;
-      for (int g = 0; g < 16; g++) begin
-        if (be[4*g +: 4] == 4'hF) begin
-          check_descriptor_word(base, line, g, data[32*g +: 32]);
-        end else if (be[4*g +: 4] != 0) begin
-          fail($sformatf("descriptor line %07h: partial word enable %h", line, be[4*g +: 4]));
-        end
-      end
-    end else begin
-      for (int half = 0; half < 2; half++) begin
-        half_be = be[32*half +: 32];
-        if (half_be == 0) begin
-          continue;
-        end
-        if (half_be != '1) begin
-          fail($sformatf("line %07h half %0d: partial sector enable %h", line, half, half_be));
-        end
-        sectors_seen++;
-        check_sector(line[26:3], 2 * int'(line[2:0]) + half, data[256*half +: 256]);
-      end
-    end
-    dut_memory.write(line, be, data);
-  endfunction
 
   // outputs mean nothing before the first reset has acted
   always @(posedge clk) begin
     if (reset_checks && fab_valid && fab_ready) begin
       if (!rst_n) begin
-        beats_in_reset++;
+        board.beats_in_reset++;
         fail("fabric beat while rst_n was low");
       end
-      check_beat(fab_addr, fab_be, fab_data);
+      board.check_beat(fab_addr, fab_be, fab_data);
       last_progress = cycle;
     end
     fab_ready <= fabric_rng.chance(fab_ready_percent);
   end
 
-  // Pending sectors of a cut-short close may or may not have reached memory.
-  function automatic void drop_expectations();
-    for (int s = 0; s < 4; s++) begin
-      while (expect_queue[s].size() > 0) begin
-        fmc_close c;
-        c = expect_queue[s].pop_front();
-        for (int k = c.next_sector; k < c.sector_count(); k++) begin
-          model.mark_sector_uncertain(c.tile, k);
-        end
-      end
-    end
-  endfunction
 
-  // tiles that two slices closed at once: between slices the order is free
-  bit order_free[bit [23:0]];
 
-  // both images, line by line; descriptor words of an older epoch need only be plausible
-  function automatic void compare_images(string where);
-    bit [26:0] lines[$];
-    bit [26:0] base;
-    bit [23:0] tile;
-    bit [3:0]  model_written;
-    bit [3:0]  dut_written;
-    bit [31:0] model_word;
-    bit [31:0] dut_word;
-    int        mismatches;
-    int        compared;
-
-    mismatches = 0;
-    compared = 0;
-    foreach (model.memory.line_written[line]) begin
-      lines.push_back(line);
-    end
-    foreach (dut_memory.line_written[line]) begin
-      if (!model.memory.line_written.exists(line)) begin
-        lines.push_back(line);
-      end
-    end
-
-    foreach (lines[i]) begin
-      bit [26:0] line;
-      line = lines[i];
-      if (base_in(line, used_bases, base)) begin
-        for (int g = 0; g < 16; g++) begin
-          tile = {20'(line - base), 4'(g)};
-          model_written = model.memory.word_written(line, g);
-          dut_written = dut_memory.word_written(line, g);
-          void'(model.memory.read_word(line, g, model_word));
-          void'(dut_memory.read_word(line, g, dut_word));
-          if (model.desc_word_certain(line, 4'(g)) && !order_free.exists(tile)) begin
-            compared++;
-            if (model_written != dut_written || (model_written != 0 && model_word != dut_word)) begin
-              mismatches++;
-              if (mismatches <= 8) begin
-                fail($sformatf("%s: descriptor of tile %06h at line %07h: memory %08h (bytes %h), model %08h (bytes %h)",
-                               where, tile, line, dut_word, dut_written, model_word, model_written));
-              end
-            end
-          end else if (dut_written == 4'hF && !model.history_has(tile, dut_word)) begin
-            mismatches++;
-            fail($sformatf("%s: descriptor of tile %06h holds %08h, never produced", where, tile, dut_word));
-          end
-        end
-      end else begin
-        for (int half = 0; half < 2; half++) begin
-          if (model.sector_uncertain.exists({line, 1'(half)}) || order_free.exists(line[26:3])) begin
-            continue;
-          end
-          compared++;
-          if (model.memory.sector_written(line, half) != dut_memory.sector_written(line, half)
-              || model.memory.sector_data(line, half) != dut_memory.sector_data(line, half)) begin
-            mismatches++;
-            if (mismatches <= 8) begin
-              fail($sformatf("%s: tile %06h sector %0d differs: memory %h (enables %h), model %h (enables %h)",
-                             where, line[26:3], 2 * int'(line[2:0]) + half,
-                             dut_memory.sector_data(line, half), dut_memory.sector_written(line, half),
-                             model.memory.sector_data(line, half), model.memory.sector_written(line, half)));
-            end
-          end
-        end
-      end
-    end
-    note($sformatf("%s: memory image compared, %0d lines, %0d sectors and words, %0d differences",
-                   where, lines.size(), compared, mismatches));
-  endfunction
 
   // ---------------------------------------------------------------------------
   // register ring
 
-  typedef struct {
-    bit [47:0] flit;
-    int        id;
-  } ring_item_t;
 
-  ring_item_t ring_send_queue[$];
   ring_item_t ring_current;
-  ring_item_t ring_expect_queue[$];
-  bit [31:0]  ring_result[int];
-  bit         ring_result_ok[int];
-  int         ring_next_id = 0;
   int         ring_out_ready_percent = 100;
   bit         ring_drop_current = 1'b0;
-  longint     ring_flits_out = 0;
 
   always @(posedge ring_clk) begin
     bit busy;
@@ -865,7 +1017,7 @@ module burrow_fmc_tb;
         fail("ring_in accepted a flit while ring_rst_n was low");
       end
       if (!ring_drop_current) begin
-        ring_expect_queue.push_back(ring_current);
+        board.ring_expect_queue.push_back(ring_current);
       end
       busy = 0;
     end
@@ -874,8 +1026,8 @@ module burrow_fmc_tb;
       ring_drop_current = 0;
     end
     if (!busy) begin
-      if (ring_send_queue.size() > 0 && ring_rst_n) begin
-        ring_current = ring_send_queue.pop_front();
+      if (board.ring_send_queue.size() > 0 && ring_rst_n) begin
+        ring_current = board.ring_send_queue.pop_front();
         ring_in_valid <= 1'b1;
         ring_in_data <= ring_current.flit;
       end else begin
@@ -887,104 +1039,49 @@ module burrow_fmc_tb;
     end
   end
 
-  function automatic void check_ring_out(bit [47:0] flit);
-    ring_item_t head;
-    bit [1:0] kind;
-    bit [7:0] address;
-    bit [47:0] expected;
-    ring_flits_out++;
-    if (ring_expect_queue.size() == 0) begin
-      fail($sformatf("unexpected ring flit %012h", flit));
-      return;
-    end
-    head = ring_expect_queue.pop_front();
-    kind = head.flit[47:46];
-    address = head.flit[39:32];
-    if (head.id >= 0) begin
-      if (flit[47:46] != (kind | 2'b10) || flit[39:32] != address) begin
-        fail($sformatf("ring response %012h does not answer request %012h", flit, head.flit));
-        ring_result[head.id] = '0;
-        ring_result_ok[head.id] = 0;
-        return;
-      end
-      if (flit[40] != !model.regs.mapped(address)) begin
-        fail($sformatf("ring response %012h: unmapped bit wrong for address %02h", flit, address));
-      end
-      if (kind == FLIT_WRITE && flit[31:0] != head.flit[31:0]) begin
-        fail($sformatf("write response %012h does not return the written data %08h", flit, head.flit[31:0]));
-      end
-      ring_result[head.id] = flit[31:0];
-      ring_result_ok[head.id] = 1;
-    end else begin
-      expected = head.flit;
-      if (!expected[47]) begin
-        expected[45:40] = expected[45:40] - 6'd1;
-      end
-      if (flit != expected) begin
-        fail($sformatf("ring flit %012h passed as %012h, expected %012h", head.flit, flit, expected));
-      end
-    end
-  endfunction
 
   always @(posedge ring_clk) begin
     if (reset_checks && ring_out_valid && ring_out_ready) begin
       if (!ring_rst_n) begin
         fail("ring_out sent a flit while ring_rst_n was low");
       end
-      check_ring_out(ring_out_data);
+      board.check_ring_out(ring_out_data);
     end
     ring_out_ready <= ring_rng.chance(ring_out_ready_percent);
   end
 
   // flits in flight are lost in a ring reset, and the waiting requests give up
   function automatic void ring_abort();
-    foreach (ring_expect_queue[i]) begin
-      if (ring_expect_queue[i].id >= 0) begin
-        ring_result[ring_expect_queue[i].id] = '0;
-        ring_result_ok[ring_expect_queue[i].id] = 0;
+    foreach (board.ring_expect_queue[i]) begin
+      if (board.ring_expect_queue[i].id >= 0) begin
+        board.ring_result[board.ring_expect_queue[i].id] = '0;
+        board.ring_result_ok[board.ring_expect_queue[i].id] = 0;
       end
     end
-    foreach (ring_send_queue[i]) begin
-      if (ring_send_queue[i].id >= 0) begin
-        ring_result[ring_send_queue[i].id] = '0;
-        ring_result_ok[ring_send_queue[i].id] = 0;
+    foreach (board.ring_send_queue[i]) begin
+      if (board.ring_send_queue[i].id >= 0) begin
+        board.ring_result[board.ring_send_queue[i].id] = '0;
+        board.ring_result_ok[board.ring_send_queue[i].id] = 0;
       end
     end
     if (ring_in_valid && ring_current.id >= 0) begin
-      ring_result[ring_current.id] = '0;
-      ring_result_ok[ring_current.id] = 0;
+      board.ring_result[ring_current.id] = '0;
+      board.ring_result_ok[ring_current.id] = 0;
     end
-    ring_expect_queue.delete();
-    ring_send_queue.delete();
+    board.ring_expect_queue.delete();
+    board.ring_send_queue.delete();
     ring_drop_current = 1;
   endfunction
 
-  function automatic int ring_issue(bit [1:0] kind, bit [7:0] address, bit [31:0] data);
-    ring_item_t item;
-    item.id = ring_next_id;
-    ring_next_id++;
-    item.flit = make_flit(kind, 6'd0, address, data);
-    ring_send_queue.push_back(item);
-    return item.id;
-  endfunction
 
   task automatic ring_wait(int id, output bit [31:0] data, output bit ok);
     int waited;
     waited = 0;
-    while (!ring_result_ok.exists(id)) begin
+    while (!board.ring_answered(id, waited)) begin
       @(posedge ring_clk);
       waited++;
-      if (waited > 4000) begin
-        fail($sformatf("ring request %0d got no response", id));
-        data = '0;
-        ok = 0;
-        return;
-      end
     end
-    data = ring_result[id];
-    ok = ring_result_ok[id];
-    ring_result.delete(id);
-    ring_result_ok.delete(id);
+    board.ring_take(id, data, ok);
   endtask
 
   task automatic reg_read(bit [7:0] address, output bit [31:0] data);
@@ -1010,13 +1107,8 @@ module burrow_fmc_tb;
 
   task automatic check_register(bit [7:0] address);
     bit [31:0] value;
-    bit [31:0] expected;
-    bit [31:0] mask;
     reg_read(address, value);
-    model.expected_read(address, expected, mask);
-    if ((value & mask) != (expected & mask)) begin
-      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
-    end
+    board.check_register_value(address, value);
   endtask
 
   // flits for other nodes, which must pass unchanged apart from the hop count
@@ -1025,14 +1117,14 @@ module burrow_fmc_tb;
   initial begin
     forever begin
       @(posedge ring_clk);
-      if (ring_noise && ring_rst_n && ring_send_queue.size() < 2 && ring_rng.chance(10)) begin
+      if (ring_noise && ring_rst_n && board.ring_send_queue.size() < 2 && ring_rng.chance(10)) begin
         ring_item_t item;
         item.id = -1;
         item.flit = {ring_rng.word(), 16'(ring_rng.word())};
         if (!item.flit[47] && item.flit[45:40] == 0) begin
           item.flit[45:40] = 6'(ring_rng.range(1, 63));
         end
-        ring_send_queue.push_back(item);
+        board.ring_send_queue.push_back(item);
       end
     end
   end
@@ -1107,9 +1199,9 @@ module burrow_fmc_tb;
       flush_active = 1'b0;
     end
     // the core's write-combining buffer is lost, so only the ring's base may appear
-    allowed_bases.delete();
+    board.allowed_bases.delete();
     if (model.regs.base_valid) begin
-      allowed_bases.push_back(model.regs.desc_base);
+      board.allowed_bases.push_back(model.regs.desc_base);
     end
   endtask
 
@@ -1169,7 +1261,7 @@ module burrow_fmc_tb;
     check_register(REG_STATUS);
     check_register(REG_DESC_BASE);
     set_base(base);
-    allowed_bases.delete();
+    board.allowed_bases.delete();
     add_base(base);
   endtask
 
@@ -1187,9 +1279,9 @@ module burrow_fmc_tb;
       if (waited > limit) begin
         fail($sformatf("not quiet after %0d cycles: %0d closes still expected", limit, expected_total()));
         for (int s = 0; s < 4; s++) begin
-          if (expect_queue[s].size() > 0) begin
-            note($sformatf("  slice %0d waits for tile %06h sector %0d", s, expect_queue[s][0].tile,
-                           expect_queue[s][0].next_sector));
+          if (board.expect_queue[s].size() > 0) begin
+            note($sformatf("  slice %0d waits for tile %06h sector %0d", s, board.expect_queue[s][0].tile,
+                           board.expect_queue[s][0].next_sector));
           end
           if (evict_valid[s]) begin
             note($sformatf("  slice %0d write to tile %06h sector %0d not accepted", s, evict_current[s].tile,
@@ -1278,9 +1370,9 @@ module burrow_fmc_tb;
     end
     compare_images(where);
 
-    allowed_bases.delete();
+    board.allowed_bases.delete();
     if (model.regs.base_valid) begin
-      allowed_bases.push_back(model.regs.desc_base);
+      board.allowed_bases.push_back(model.regs.desc_base);
     end
     for (int s = 0; s < 4; s++) begin
       evict_hold[s] = 0;
@@ -1480,8 +1572,8 @@ module burrow_fmc_tb;
     measuring = 1;
     wait_quiet(400000);
     measuring = 0;
-    note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", beats, descriptor_beats,
-                   descriptor_words));
+    note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", board.beats, board.descriptor_beats,
+                   board.descriptor_words));
     report_rate("mask_cycles_per_sector", 4.5);
     do_flush("mask-only flush", 1);
     check_counters(1);
@@ -1716,7 +1808,7 @@ module burrow_fmc_tb;
     check_counters(1);
   endtask
 
-  // single and double errors, injected through ECC_INJECT_*
+  // single and double board.errors, injected through ECC_INJECT_*
   task automatic inject(bit [38:0] flips);
     reg_write(REG_ECC_INJECT_LO, flips[31:0]);
     reg_write(REG_ECC_INJECT_HI, {1'b1, 24'b0, flips[38:32]});
@@ -1903,7 +1995,7 @@ module burrow_fmc_tb;
       write.be = '1;
       write.data = {64{4'(first_access_tiles % 3)}};
       write.last = 1;
-      evict_queue[s].push_front(write);
+      board.evict_queue[s].push_front(write);
     end
     first_access_tiles++;
   endtask
@@ -2001,7 +2093,7 @@ module burrow_fmc_tb;
     ring_reset_assert();
     #20.0;
     ring_reset_release();
-    allowed_bases.delete();
+    board.allowed_bases.delete();
     for (int i = 0; i < 16; i++) begin
       push_write(i % 4, 24'h61_0000 + 24'(i) * 24'h8 + 24'(i % 4), 0, '1, {64{4'h0}}, 0);
       push_write(i % 4, 24'h61_0000 + 24'(i) * 24'h8 + 24'(i % 4), 1, '1, rng.sector_data(), 1);
@@ -2088,7 +2180,7 @@ module burrow_fmc_tb;
 
   task automatic ring_drain();
     ring_noise = 0;
-    while (ring_send_queue.size() > 0 || ring_in_valid) begin
+    while (board.ring_send_queue.size() > 0 || ring_in_valid) begin
       @(posedge ring_clk);
     end
     @(posedge ring_clk);
@@ -2217,7 +2309,7 @@ module burrow_fmc_tb;
       model.regs.enable = ctrl[0];
       model.regs.base_valid = status[0];
       model.regs.desc_base = value[26:0];
-      allowed_bases.delete();
+      board.allowed_bases.delete();
       if (status[0]) begin
         add_base(value[26:0]);
       end
@@ -2247,7 +2339,7 @@ module burrow_fmc_tb;
       end
       wait_quiet(20000);
       do_flush($sformatf("sweep %0d (reset %0d, transfer %0d, %0.2f ns)", i, kind, transfer, offset), 1);
-      if (errors > 0) begin
+      if (board.errors > 0) begin
         break;
       end
     end
@@ -2326,7 +2418,7 @@ module burrow_fmc_tb;
     startup(BASE_HIGH);
 
     // bank stall: A from two slices around B on the same entry, at several spacings
-    order_free[tile_a] = 1;
+    board.order_free[tile_a] = 1;
     for (int gap = 0; gap < 6; gap++) begin
       fork
         begin
@@ -2418,8 +2510,8 @@ module burrow_fmc_tb;
         end
       end
       if (round == 1) begin
-        order_free[tile_a + 24'h20_0000] = 1;
-        order_free[tile_b + 24'h20_0000] = 1;
+        board.order_free[tile_a + 24'h20_0000] = 1;
+        board.order_free[tile_b + 24'h20_0000] = 1;
       end
       wait_cycles(40);
       fab_ready_percent = 100;
@@ -2453,7 +2545,7 @@ module burrow_fmc_tb;
             fail("no eviction write or fabric beat for 20000 cycles");
             finish_run();
           end
-          if (errors >= error_limit) begin
+          if (board.errors >= board.error_limit) begin
             finish_run();
           end
         end
@@ -2462,21 +2554,121 @@ module burrow_fmc_tb;
 
     note($sformatf("run %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns));
     case (test_name)
-      "workload": run_workload();
-      "mask_only": run_mask_only();
-      "backpressure": run_backpressure();
-      "hazards": run_hazards();
-      "drops": run_drops();
-      "open_limit": run_open_limit();
-      "ecc": run_ecc();
-      "flush": run_flush();
-      "resets": run_resets();
-      "reset_sweep": run_reset_sweep();
-      "registers": run_registers();
-      "cases": run_cases();
-      default: fail($sformatf("unknown run %s", test_name));
+      "workload": ;
+      "mask_only": ;
+      "backpressure": ;
+      "hazards": ;
+      "drops": ;
+      "open_limit": ;
+      "ecc": ;
+      "flush": ;
+      "resets": ;
+      "reset_sweep": ;
+      "registers": ;
+      "cases": ;
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+    started = 1;
+  end
+
+  // one process for each run keeps the simulator's code for each of them apart
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mask_only") begin
+      run_mask_only();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "hazards") begin
+      run_hazards();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drops") begin
+      run_drops();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "open_limit") begin
+      run_open_limit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc") begin
+      run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flush") begin
+      run_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cases") begin
+      run_cases();
+      finish_run();
+    end
   end
 
   task automatic finish_run();
@@ -2485,11 +2677,11 @@ module burrow_fmc_tb;
     end
     finished = 1;
     note($sformatf("%0d writes accepted, %0d beats, %0d sectors, %0d descriptor words in %0d beats, %0d ring flits out",
-                   total_accepts, beats, sectors_seen, descriptor_words, descriptor_beats, ring_flits_out));
-    if (errors == 0) begin
+                   total_accepts, board.beats, board.sectors_seen, board.descriptor_words, board.descriptor_beats, board.ring_flits_out));
+    if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors)", board.errors);
     end
     $finish;
   endtask
