@@ -273,7 +273,8 @@ module burrow_fmc_tb;
       return found;
     endfunction
 
-    function void check_sector(bit [23:0] tile, int sector, bit [255:0] data);
+    // returns the sector count of the close that the sector belongs to, or 0
+    function int check_sector(bit [23:0] tile, int sector, bit [255:0] data);
       fmc_close c;
       int slice;
       int pick;
@@ -319,7 +320,7 @@ module burrow_fmc_tb;
                            expect_queue[s][0].next_sector));
           end
         end
-        return;
+        return 0;
       end
 
       c = expect_queue[slice][0];
@@ -334,6 +335,7 @@ module burrow_fmc_tb;
       if (c.next_sector >= c.sector_count()) begin
         void'(expect_queue[slice].pop_front());
       end
+      return c.sector_count();
     endfunction
 
     function void check_descriptor_word(bit [26:0] base, bit [26:0] line, int group,
@@ -351,6 +353,8 @@ module burrow_fmc_tb;
     function void check_beat(bit [26:0] line, bit [63:0] be, bit [511:0] data);
       bit [26:0] base;
       bit [31:0] half_be;
+      int sector;
+      int count;
       beats++;
       if (be == 0) begin
         fail($sformatf("fabric beat to line %07h with no byte enabled", line));
@@ -376,7 +380,12 @@ module burrow_fmc_tb;
             fail($sformatf("line %07h half %0d: partial sector enable %h", line, half, half_be));
           end
           sectors_seen++;
-          check_sector(line[26:3], 2 * int'(line[2:0]) + half, data[256*half +: 256]);
+          sector = 2 * int'(line[2:0]) + half;
+          count = check_sector(line[26:3], sector, data[256*half +: 256]);
+          if (half == 0 && be[63:32] == 0 && sector + 1 < count) begin
+            fail($sformatf("tile %06h: sector %0d sent alone although sector %0d follows in its close",
+                           line[26:3], sector, sector + 1));
+          end
         end
       end
       dut_memory.write(line, be, data);
@@ -2037,6 +2046,11 @@ module burrow_fmc_tb;
     released = cycle;
     check_first_access("core reset", released, accepts_before);
     wait_core_ready(200);
+    // the sweep ends within 270 cycles; the rest is the crossing and the polling
+    note($sformatf("core reset: CORE_READY read %0d cycles after release", cycle - released));
+    if (cycle - released > 400) begin
+      fail("CORE_READY took over 400 cycles after a core reset");
+    end
     check_register(REG_DESC_BASE);
     check_register(REG_STATUS);
     wait_quiet(400000);
