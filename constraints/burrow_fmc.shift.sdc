@@ -51,6 +51,12 @@ set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[
 set_output_delay {*}$ring_outside -max 3000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
+# reset synchronizers
+# test_mode selects the raw resets past both fmc_reset_sync, whose two stages
+# then feed nothing that shift or capture uses, so their release against the
+# shift clocks is not checked.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_cells {u_core_reset/stage* u_ring_reset/stage*}]
+
 # crossings between clk and ring_clk
 # The two shift clocks come from separate tester channels with no phase
 # relation, and no chain crosses between them. Each reset reaches the other
