@@ -1,0 +1,139 @@
+# make signoff: both levels rebuilt to GDS, sign-off run whole on each, and
+# the project's own checks. Every step runs, each prints one line, and the
+# target fails if any step did.
+
+SIGNOFF_LEVELS := fmc_slice burrow_fmc
+SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+SIGNOFF_OUT := $(BUILD)/signoff-full
+OWN_OUT := $(BUILD)/own-checks
+PARTITION_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# The flow's target that takes a level to its GDS and final netlist.
+FINAL_TARGET ?= finish
+
+# A fresh run starts from no build at all, as a clean checkout does.
+SIGNOFF_FRESH ?= 1
+
+# Own checks read the final netlists. OWN_STAGE=place reads the placed ones,
+# with estimated parasitics and ideal clocks, while no routed level exists.
+OWN_STAGE ?= final
+ifeq ($(OWN_STAGE),place)
+own_netlist = $(BUILD)/$(1)/place.v
+FLAT_CLOCKS := ideal
+else
+own_netlist = $(BUILD)/$(1)/final/$(1).v
+FLAT_CLOCKS := propagated
+endif
+
+# Flat timing of routed levels reads sign-off's own export and extraction, so
+# that its slack compares with each level's. FLAT_SOURCE=flow reads the
+# flow's final netlists and SPEF instead, before a sign-off run.
+FLAT_SOURCE ?= signoff
+ifeq ($(OWN_STAGE),place)
+flat_netlist = $(BUILD)/$(1)/place.v
+flat_spef = $(OWN_OUT)/flat/$(1).place.spef
+else ifeq ($(FLAT_SOURCE),flow)
+flat_netlist = $(BUILD)/$(1)/final/$(1).v
+flat_spef = $(BUILD)/$(1)/final/$(1)_$(2).spef
+else
+flat_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+endif
+
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+MACRO_MODEL := tb/models/fakeram_256x64.sv
+
+.PHONY: signoff own-checks flat-timing scan-shift four-state slvt-share $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+# estimated parasitics of a placed level
+$(OWN_OUT)/flat/%.place.spef: $(BUILD)/%/place.def
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STEP=estimate FLAT_CORNER=SS FLAT_DEF=$< FLAT_SPEF=$@ \
+	    EXTRA_LEFS="$(if $(filter burrow_fmc,$*),$(BUILD)/fmc_slice/views/fmc_slice.lef)" \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.estimate.log 2>&1 \
+	    || { tail -5 $(@D)/$*.estimate.log; exit 1; }
+
+# flat timing, one session for each corner and mode
+flat-timing: $(if $(filter place,$(OWN_STAGE)),$(OWN_OUT)/flat/fmc_slice.place.spef $(OWN_OUT)/flat/burrow_fmc.place.spef)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    out=$(OWN_OUT)/flat/$$corner.$$mode; mkdir -p $$out; \
+	    KIT_DIR=$(KIT_DIR) FLAT_TOP=burrow_fmc FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out \
+	    FLAT_SDC=constraints/burrow_fmc.$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    FLAT_PARTITIONS="$(PARTITION_INSTANCES)" \
+	    FLAT_PARTITION_NETLIST=$(call flat_netlist,fmc_slice) FLAT_TOP_NETLIST=$(call flat_netlist,burrow_fmc) \
+	    FLAT_PARTITION_SPEF=$(call flat_spef,fmc_slice,$$corner) FLAT_TOP_SPEF=$(call flat_spef,burrow_fmc,$$corner) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$out/sta.log 2>&1 || failed=1; \
+	    grep '^flat: \(pass\|FAIL\)' $$out/sta.log || { echo "flat: FAIL $$corner $$mode, no result in $$out/sta.log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# scan shift through every chain, the partition alone and then the top
+scan-shift:
+	python3 scripts/scan_shift_sim.py --top fmc_slice --netlist $(call own_netlist,fmc_slice) \
+	    --chains $(BUILD)/fmc_slice/reports/scan_chains.rpt --model $(MACRO_MODEL) \
+	    --clock clk --high scan_en --high rst_n --work $(OWN_OUT)/scan/fmc_slice
+	python3 scripts/scan_shift_sim.py --top burrow_fmc --netlist $(call own_netlist,burrow_fmc) \
+	    --chains $(BUILD)/burrow_fmc/reports/scan_chains.rpt \
+	    --partition fmc_slice --partition-netlist $(call own_netlist,fmc_slice) \
+	    --partition-chains $(BUILD)/fmc_slice/reports/scan_chains.rpt --model $(MACRO_MODEL) \
+	    --clock clk --clock ring_clk --high scan_en --high test_mode --high rst_n --high ring_rst_n \
+	    --work $(OWN_OUT)/scan/burrow_fmc
+
+# no unknown valid or ready after reset, on the RTL and on the netlists
+four-state:
+	python3 scripts/four_state_sim.py --work $(OWN_OUT)/four_state/rtl
+	python3 scripts/four_state_sim.py --netlist $(call own_netlist,fmc_slice) --netlist $(call own_netlist,burrow_fmc) \
+	    --model $(MACRO_MODEL) --work $(OWN_OUT)/four_state/netlist
+
+# SLVT share of each level
+# Filler, decap and tap cells carry no logic and are nearly all LVT, so they
+# are taken out before counting, which only raises the share.
+PHYSICAL_ONLY := ^ *(DECAP|FILLER|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +[^ ]+ +\(\); *$$
+slvt-share:
+	@mkdir -p $(OWN_OUT)
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  grep -vE '$(PHYSICAL_ONLY)' $(call own_netlist,$$level) > $(OWN_OUT)/slvt.$$level.v || failed=1; \
+	  python3 scripts/count_cells.py --level $$level $(OWN_OUT)/slvt.$$level.v > $(OWN_OUT)/slvt.$$level.txt 2>&1 || failed=1; \
+	  echo "slvt $$level $$(grep -h '^cells \|^slvt_cells\|count_cells' $(OWN_OUT)/slvt.$$level.txt | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+own-checks: flat-timing scan-shift four-state slvt-share
+
+# sign-off, one level at a time
+SIGNOFF_JOBS ?= $(THREADS)
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$*.log | tail -1); \
+	    echo "$* $${verdict:-no verdict}"; test "$$verdict" = "SIGNOFF PASS"
+
+# The steps, in order. A step's log is OWN_OUT/logs/STEP.log.
+SIGNOFF_STEPS ?= \
+    build-fmc_slice build-burrow_fmc \
+    signoff-run-fmc_slice signoff-run-burrow_fmc \
+    flat-timing scan-shift four-state slvt-share \
+    check-floorplan check-top-floorplan check-macros throughput
+
+build-fmc_slice build-burrow_fmc: build-%:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$* $(FINAL_TARGET)
+
+signoff:
+ifeq ($(SIGNOFF_FRESH),1)
+	rm -rf $(KIT_DIR) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)) $(SIGNOFF_OUT) $(OWN_OUT) $(BENCH_BUILD)
+endif
+	@mkdir -p $(OWN_OUT)/logs $(SIGNOFF_OUT)
+	@rm -f $(OWN_OUT)/summary
+	@for step in $(SIGNOFF_STEPS); do \
+	  log=$(OWN_OUT)/logs/$$step.log; \
+	  level=$$(case $$step in check-floorplan) echo fmc_slice;; *) echo burrow_fmc;; esac); \
+	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$$level $$step > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  printf '%-24s %-5s %s\n' "$$step" "$$verdict" "$$(grep -v '^make.*\*\*\* \[' $$log | tail -1 | cut -c1-100)" \
+	      | tee -a $(OWN_OUT)/summary; \
+	done
+	@! grep -q ' FAIL ' $(OWN_OUT)/summary
