@@ -1,0 +1,177 @@
+Sign-off and own checks
+=======================
+
+Each level is judged by the ``signoff`` command, configured in
+``signoff/fmc_slice.toml`` and ``signoff/burrow_fmc.toml``. It runs the
+testbench on the RTL and on the netlists, coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in both modes at SS and FF with
+extracted parasitics and 5 % OCV, port budgets, clock-pin slew, electrical
+limits, placement, routing, antennas, the power grid, static IR drop, DRC and
+LVS. We write no copy of those checks. What it does not look at is covered by
+a few short scripts of our own, and ``make signoff`` runs both.
+
+make signoff
+------------
+
+``make signoff`` removes the build folders of both levels, rebuilds the
+partition and then the top to GDS (the flow's ``finish`` target), runs
+``signoff run`` whole on each level, one after the other, into
+``build/signoff-full/LEVEL``, and then runs every own check. Each step runs
+even when an earlier one failed, prints one line, and leaves its log in
+``build/own-checks/logs``. The target fails if any step failed. A level whose
+sign-off verdict is not ``SIGNOFF PASS`` counts as failed, ``SIGNOFF OPEN``
+included.
+
+======================  ==========================================================
+Step                    Passes when
+======================  ==========================================================
+build-LEVEL             The level reaches its GDS and final netlist.
+signoff-run-LEVEL       The last line of the run is ``SIGNOFF PASS``.
+flat-timing             No negative setup or hold slack and no untimed endpoint,
+                        at SS and FF, in func and shift.
+scan-shift              Every chain of both levels has its expected length and
+                        polarity and passes the pattern unchanged.
+four-state              No valid or ready output is unknown after any reset, on
+                        the RTL and on the final netlists.
+slvt-share              At most 35 % of each level's cells are SLVT.
+check-floorplan         The partition's utilization, keep-outs, pin sides, macro
+                        orientation, chains and routing layers hold.
+check-top-floorplan     The top's outline, channels, pin edges and M7 reservation
+                        hold.
+check-macros            No netlist or DEF names the withdrawn ``fakeram7_2048x39``.
+throughput              ``make throughput`` shows at most 3.0 cycles per sector and
+                        a descriptor update of at most seven cycles.
+======================  ==========================================================
+
+Useful variables: ``SIGNOFF_FRESH=0`` keeps the existing build,
+``SIGNOFF_STEPS`` picks steps, and ``OWN_STAGE=place`` points the own checks
+at the placed netlists while no routed level exists. The own checks can also
+be run alone with ``make -k own-checks``.
+
+Scan shift
+----------
+
+``scripts/scan_shift_sim.py`` holds scan_en and test_mode at 1 and both
+resets inactive, runs both clocks at 100 MHz, and shifts a pattern into every
+chain at once: ``00110011`` followed by random bits, for the longest chain
+plus 64 cycles. The netlist runs in the four-state simulator with the kit's
+cell models at zero delay (``tools/simulate.sh``). The models cover only the
+RVT cells, so each LVT and SLVT cell is given a thin module around its RVT
+twin, generated in the work folder at run time.
+
+A chain passes when ``scan_out`` first becomes known in exactly the cycle of
+the chain's length, and from then on repeats the input delayed by that length.
+The expected length comes from the chain reports of the flow
+(``build/LEVEL/reports/scan_chains.rpt``). At the top, chains 0 to 7 pass
+through all four partitions, so each adds four times the partition chain of
+the same number to its own flops. The script also checks that the number of
+scan flops in each netlist equals the sum of its report. Every SDFH has only
+QN, so a chain of odd length inverts.
+
+Four-state simulation
+---------------------
+
+``tests/four_state/four_state_tb.sv`` drives every input to a known value and
+applies the resets for their minimum of 20 ns in this order: both from
+power-up, ``rst_n`` alone, ``ring_rst_n`` alone, and both again. Between
+resets it writes ``DESC_BASE`` and closes three tiles on every slice. From
+eight core cycles after the first release to the end it samples every
+``evictN_ready``, ``fab_valid``, ``ring_in_ready`` and ``ring_out_valid`` on
+each falling core clock edge, and fails on any X or Z. ``scan_out`` is left out.
+``scripts/four_state_sim.py`` runs the bench on the RTL of ``design.json`` and
+on the final netlists of both levels.
+
+Flat timing
+-----------
+
+The sign-off command times the top against the partition's Liberty views, so
+paths that cross the partition boundary are never timed end to end.
+``scripts/flat_timing.tcl`` reads both final netlists in ``sta``, links the
+top, reads the top's SPEF and the partition's SPEF once for each of
+``u_slice0`` to ``u_slice3`` (``read_spef -path``), and times one corner and
+mode a session with propagated clocks. Port budgets then count from the mean
+clock arrival over the registers of both levels. By default it reads sign-off's
+own export and extraction (``build/signoff-full/LEVEL/layout/final.v`` and
+``parasitics/CORNER.spef``). ``FLAT_SOURCE=flow`` reads the flow's final
+netlists and SPEF instead. Placed levels are timed with ideal clocks and
+parasitics estimated from placement, written by the same script in
+``openroad``.
+
+In shift mode the constraints hold ``scan_en`` at 1. OpenSTA then passes no
+clock edge through an ICG whose SE is constant, and on the placed levels that
+left 44,396 endpoints unconstrained. The script therefore moves the constant
+from the port to the SE pins of the scan flops alone, and leaves the ICG SE
+pins (405 of them) out of its count of untimed endpoints.
+
+SLVT share
+----------
+
+``make slvt-share`` runs ``scripts/count_cells.py`` on each level's final
+netlist, which fails above 35 %. Filler, decap and tap cells are taken out
+first. They carry no logic and are nearly all LVT, so counting them would only
+lower the share.
+
+Clock slew on clock paths
+-------------------------
+
+No constraint file sets ``set_max_transition -clock_path``, so the project has
+no clock-slew script of its own. The sign-off command holds clock-pin slew to
+60 ps at the typical corner.
+
+Results
+-------
+
+Measured on the first finished levels, with the flow's SPEF for flat timing
+(``FLAT_SOURCE=flow``). ``make signoff`` as a whole has not been run yet.
+
+=====================  ===========================================================  ======
+Check                  Figures                                                      Result
+=====================  ===========================================================  ======
+Scan, fmc_slice        8 chains of 909 and 910 flops, 974 shift cycles              pass
+Scan, burrow_fmc       chains 0 to 7 of 4,353 to 4,358 flops, chain 8 of 569,       pass
+                       4,422 shift cycles
+Four-state, RTL        2,205 samples, none unknown; 72 writes, 36 fabric beats      pass
+Four-state, netlists   the same figures                                             pass
+Flat, SS func          setup +81.2 ps, hold +18.7 ps                                pass
+Flat, SS shift         setup +3014.0 ps, hold +16.7 ps                              pass
+Flat, FF func          setup +257.4 ps, hold +7.5 ps                                pass
+Flat, FF shift         setup +3463.9 ps, hold -0.2 ps                               FAIL
+SLVT, fmc_slice        178 of 32,161 cells (0.6 %)                                  pass
+SLVT, burrow_fmc       2,693 of 42,446 cells (6.3 %)                                pass
+=====================  ===========================================================  ======
+
+The FF shift miss runs from ``rst_n`` (minimum input delay 0) to
+``u_merge.g_pair[1].u_pair.beat_valid``. Flat, the register nearest the mean
+clock arrival lies in ``u_slice0`` and is clocked at 197 ps, while the
+capturing register is clocked at 250 ps, so the input arrives 0.2 ps too soon
+for its hold check.
+
+How each check was seen to fail
+-------------------------------
+
+Each script was run once on an input broken on purpose, in a scratch folder.
+
+===============  ==================================================  ===================================================
+Check            Bad input                                           Outcome
+===============  ==================================================  ===================================================
+Scan shift       Placed partition with SI of                          Chain 4 known from cycle 667 instead of 909, 28
+                 ``u_egress.context_row[1]`` tied to 0                mismatches; ``SCAN FAIL``, exit 1
+Scan shift       Placed top with SI of ``u_table.flushing``           Chain 2 known from cycle 600 instead of 4,357, 33
+                 tied to 1                                            mismatches; exit 1
+Four-state       RTL with the reset of the ring node's buffer         ``ring_in_ready`` and then ``ring_out_valid`` X
+                 count removed                                        after both resets; ``FOUR STATE FAIL``, exit 1
+Flat timing      Placed levels, before hold repair                    FF hold -11.6 ps in both modes at the partitions'
+                                                                      SRAM data pins; exit 1
+Flat timing      Missing sign-off export                              ``flat: FAIL no file ...``; exit 1
+SLVT share       Placed partition with every LVT cell renamed SLVT    100.0 %; exit 1
+===============  ==================================================  ===================================================
+
+Notes
+-----
+
+* The gate-level runs are at zero delay. Timing is left to the timers, and a
+  race in the clock tree would show as a wrong chain length, never as a pass.
+* Until ``make signoff`` has run, flat timing on the routed levels rests on
+  the flow's extraction, not on sign-off's.
+* The table SRAMs and the partition's SRAMs have only a typical timing view,
+  so slack at their pins is an estimate at SS and FF.
