@@ -1817,7 +1817,7 @@ module burrow_fmc_tb;
     check_counters(1);
   endtask
 
-  // single and double board.errors, injected through ECC_INJECT_*
+  // single and double errors, injected through ECC_INJECT_*
   task automatic inject(bit [38:0] flips);
     reg_write(REG_ECC_INJECT_LO, flips[31:0]);
     reg_write(REG_ECC_INJECT_HI, {1'b1, 24'b0, flips[38:32]});
@@ -2395,8 +2395,8 @@ module burrow_fmc_tb;
   // ---------------------------------------------------------------------------
   // descriptor table cases from the pipeline and protocol models (tests/cases/desc_*.txt)
 
-  // a close whose last write lands at the port in the cycle it is queued
-  // a few empty samples carry random pointers, so that two slices' closes of one tile differ
+  // Planes first and the closing mask write last. A few empty samples carry random
+  // pointers, so that two slices' closes of one tile differ.
   task automatic queue_close(int slice, bit [23:0] tile, int planes);
     bit [255:0] mask;
     for (int n = 0; n < 64; n++) begin
