@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_rsp_status"]
+reason = "the slice takes the slot and credit of a descriptor response and has no use for its status (hit, miss, corrected, uncorrectable), which the top reports; the port stands for the interface only"
+
 # Partition port budgets, derived from the top's in the flow document
 [[timing.port]]
 name = ["evict_*"]
