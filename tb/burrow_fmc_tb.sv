@@ -630,6 +630,10 @@ module burrow_fmc_tb;
     int         drop_percent;
     int         empty_close_percent;
     int         dead_plane_percent;
+    int         kill_percent;
+    int         partial_percent;
+    int         pow2_percent;
+    bit [10:0]  index_mask;
     int         tile_low;
     int         tile_high;
     bit         sequential;
@@ -651,6 +655,10 @@ module burrow_fmc_tb;
       drop_percent = 0;
       empty_close_percent = 0;
       dead_plane_percent = 5;
+      kill_percent = 10;
+      partial_percent = 20;
+      pow2_percent = 0;
+      index_mask = '1;
       tile_low = 0;
       tile_high = TILE_TOP;
       sequential = 0;
@@ -686,6 +694,7 @@ module burrow_fmc_tb;
         return tile;
       end
       tile = 24'(rng.range(tile_low, tile_high));
+      tile[10:0] &= index_mask;
       if (partition) begin
         tile[1:0] = 2'(slice);
       end
@@ -740,6 +749,38 @@ module burrow_fmc_tb;
       return data;
     endfunction
 
+    // Six planes hold 1, 2, 4, 8, 16 and 32 samples, so that any count bit stuck at
+    // either value changes which planes are live.
+    function bit [255:0] pow2_mask(int rotation, output int planes[$]);
+      bit [255:0] mask;
+      int order[$];
+      int position;
+      int plane;
+      for (int n = 0; n < 64; n++) begin
+        order.push_back(n);
+      end
+      for (int i = 63; i > 0; i--) begin
+        int j;
+        int swap;
+        j = rng.range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      mask = '1;
+      position = 0;
+      planes.delete();
+      for (int k = 0; k < 6; k++) begin
+        plane = (k + rotation) % 8;
+        planes.push_back(plane);
+        for (int n = 0; n < (1 << ((k + rotation) % 6)); n++) begin
+          mask[4*order[position] +: 4] = 4'(plane);
+          position++;
+        end
+      end
+      return mask;
+    endfunction
+
     function tile_plan build(bit [23:0] tile);
       tile_plan plan;
       evict_write_t write;
@@ -774,17 +815,30 @@ module burrow_fmc_tb;
         order[i] = order[j];
         order[j] = swap;
       end
-      plane_total = rng.range(min_planes, max_planes);
-      for (int i = 0; i < plane_total; i++) begin
-        planes.push_back(order[i]);
-      end
-
-      mask_writes = rng.range(1, 3);
-      for (int m = 0; m < mask_writes; m++) begin
+      if (rng.chance(pow2_percent)) begin
         write.sector = 0;
-        write.be = (m == 0) ? random_be(85) : random_be(40);
-        write.data = mask_data(planes);
+        write.be = '1;
+        write.data = pow2_mask(rng.range(0, 7), planes);
         plan.writes.push_back(write);
+        plane_total = planes.size();
+        order = planes;
+        for (int p = 0; p < 8; p++) begin
+          if (!(p inside {planes})) begin
+            order.push_back(p);
+          end
+        end
+      end else begin
+        plane_total = rng.range(min_planes, max_planes);
+        for (int i = 0; i < plane_total; i++) begin
+          planes.push_back(order[i]);
+        end
+        mask_writes = rng.range(1, 3);
+        for (int m = 0; m < mask_writes; m++) begin
+          write.sector = 0;
+          write.be = (m == 0) ? random_be(85) : random_be(40);
+          write.data = mask_data(planes);
+          plan.writes.push_back(write);
+        end
       end
 
       if (rng.chance(dead_plane_percent) && plane_total < 8) begin
@@ -794,23 +848,33 @@ module burrow_fmc_tb;
         plan.writes.push_back(write);
       end
 
+      // some planes keep unwritten bytes, which must leave as zeros
       foreach (planes[i]) begin
         write.sector = 4'(1 + planes[i]);
         write.data = rng.sector_data();
         if (rng.chance(50)) begin
-          write.be = '1;
+          write.be = rng.chance(partial_percent) ? random_be(70) : '1;
           plan.writes.push_back(write);
         end else begin
           first_be = random_be(50);
           write.be = first_be;
           plan.writes.push_back(write);
           write.data = rng.sector_data();
-          write.be = ~first_be | random_be(20);
+          write.be = rng.chance(partial_percent) ? random_be(50) : ~first_be | random_be(20);
           plan.writes.push_back(write);
         end
       end
 
       shuffle(plan.writes);
+
+      // a late full mask write that leaves one of the planes with no sample
+      if (plane_total > 1 && rng.chance(kill_percent)) begin
+        planes.delete(rng.range(0, plane_total - 1));
+        write.sector = 0;
+        write.be = '1;
+        write.data = mask_data(planes);
+        plan.writes.push_back(write);
+      end
       if (rng.chance(empty_close_percent)) begin
         write.sector = 4'(rng.range(0, 8));
         write.be = '0;
@@ -1607,10 +1671,13 @@ module burrow_fmc_tb;
     ring_noise = 1;
     ring_out_ready_percent = 70;
     fab_ready_percent = 50;
+    // few table entries per slice, so that victims queue while the fabric stalls
     set_generators(110, 5);
     for (int s = 0; s < 4; s++) begin
       generators[s].drop_percent = 3;
       generators[s].empty_close_percent = 10;
+      generators[s].pow2_percent = 10;
+      generators[s].index_mask = 11'h0FF;
     end
     fork
       begin
@@ -1719,6 +1786,40 @@ module burrow_fmc_tb;
       wait_quiet(20000);
     end
 
+    // Victims whose write-back lines differ in one bit of the line number sit in the
+    // write-combining buffer together, in both orders.
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      int slice;
+      bit [23:0] low;
+      bit [23:0] high;
+      bit [23:0] flip;
+      slice = bit_index % 4;
+      for (int order = 0; order < 2; order++) begin
+        low = {1'b0, 3'(rng.word()), 1'b0, 8'(rng.word()), 9'(rng.word()), 2'(slice)};
+        low[4 + bit_index] = 1'b0;
+        high = low;
+        high[4 + bit_index] = 1'b1;
+        if (order == 1) begin
+          flip = low;
+          low = high;
+          high = flip;
+        end
+        if (4 + bit_index >= 11) begin
+          // one table entry: the second close evicts the first tile, the third the second
+          queue_close(slice, low, 0);
+          queue_close(slice, high, 0);
+          queue_close(slice, low, 0);
+        end else begin
+          flip = 24'h80_0000;
+          queue_close(slice, low, 0);
+          queue_close(slice, high, 0);
+          queue_close(slice, low ^ flip, 0);
+          queue_close(slice, high ^ flip, 0);
+        end
+      end
+    end
+    wait_quiet(20000);
+
     // sustained misses: each slice cycles many tags through two entries
     fab_ready_percent = 90;
     for (int i = 0; i < 60; i++) begin
@@ -1765,6 +1866,7 @@ module burrow_fmc_tb;
     for (int s = 0; s < 4; s++) begin
       generators[s].drop_percent = 12;
       generators[s].empty_close_percent = 30;
+      generators[s].pow2_percent = 10;
     end
     wait_quiet(400000);
     do_flush("drops flush", 1);
@@ -1774,10 +1876,12 @@ module burrow_fmc_tb;
   // at most OPEN_MAX open tiles, then a run that breaks the contract
   task automatic run_open_limit();
     bit [23:0] tile;
+    int planes[$];
     startup(BASE_HIGH);
     set_generators(120, OPEN_MAX);
     for (int s = 0; s < 4; s++) begin
       generators[s].max_planes = 2;
+      generators[s].pow2_percent = 15;
     end
     wait_quiet(400000);
     for (int s = 0; s < 4; s++) begin
@@ -1787,28 +1891,33 @@ module burrow_fmc_tb;
     end
     check_counters(1);
 
-    // slices 0 and 2 open 31 tiles; slices 1 and 3 carry ordinary traffic
-    for (int s = 0; s < 4; s += 2) begin
-      for (int i = 0; i < SLOTS + 3; i++) begin
-        tile = 24'h40_0000 + 24'(s) + 24'(i) * 24'h10;
-        push_write(s, tile, 0, rng.word() | 32'h1, {64{4'(i % 4)}}, 0);
-        if (i % 3 == 0) begin
-          push_write(s, tile, 1 + i % 4, '1, rng.sector_data(), 0);
+    // two slices open 31 tiles each while the other two carry ordinary traffic, then the
+    // other way round, so that every slot of every slice holds a tile
+    for (int round = 0; round < 2; round++) begin
+      for (int s = round; s < 4; s += 2) begin
+        for (int i = 0; i < SLOTS + 3; i++) begin
+          tile = 24'h40_0000 + 24'(round) * 24'h1000 + 24'(s) + 24'(i) * 24'h10;
+          push_write(s, tile, 0, '1, generators[s].pow2_mask(i, planes), 0);
+          if (i % 3 == 0) begin
+            push_write(s, tile, 1 + planes[i % 6], rng.word(), rng.sector_data(), 0);
+          end
+        end
+        // the first tile was forced out: this opens a second copy, forcing another
+        tile = 24'h40_0000 + 24'(round) * 24'h1000 + 24'(s);
+        push_write(s, tile, 1, '1, rng.sector_data(), 0);
+        push_write(s, tile, 0, '1, {64{4'h0}}, 1);
+        for (int i = 5; i < SLOTS + 3; i += 2) begin
+          push_write(s, tile + 24'(i) * 24'h10, 0, 32'h1, {64{4'h1}}, 1);
         end
       end
-      // the first tile was forced out: this opens a second copy, forcing another
-      push_write(s, 24'h40_0000 + 24'(s), 1, '1, rng.sector_data(), 0);
-      push_write(s, 24'h40_0000 + 24'(s), 0, '1, {64{4'h0}}, 1);
-      for (int i = 5; i < SLOTS + 3; i += 2) begin
-        push_write(s, 24'h40_0000 + 24'(s) + 24'(i) * 24'h10, 0, 32'h1, {64{4'h1}}, 1);
+      for (int s = 1 - round; s < 4; s += 2) begin
+        generators[s] = new(rng, s, 40);
+        generators[s].active_target = 8;
+        generators[s].pow2_percent = 15;
       end
+      wait_quiet(100000);
     end
-    for (int s = 1; s < 4; s += 2) begin
-      generators[s] = new(rng, s, 40);
-      generators[s].active_target = 8;
-    end
-    wait_quiet(100000);
-    for (int s = 0; s < 4; s += 2) begin
+    for (int s = 0; s < 4; s++) begin
       if (model.slices[s].forced < 4) begin
         fail($sformatf("slice %0d: only %0d forced closes in the model", s, model.slices[s].forced));
       end
@@ -2390,6 +2499,24 @@ module burrow_fmc_tb;
     do_flush("registers flush", 1);
     check_counters(1);
     ring_noise = 0;
+
+    // with test_mode high the resets reach the logic straight from the pins
+    wait_quiet(20000);
+    test_mode = 1'b1;
+    #0.3;
+    core_reset_assert();
+    ring_reset_assert();
+    model.new_epoch();
+    #20.0;
+    core_reset_release();
+    ring_reset_release();
+    wait_core_ready(300);
+    set_base(BASE_LOW);
+    set_generators(20, 3);
+    wait_quiet(100000);
+    do_flush("flush with test_mode high", 1);
+    check_counters(1);
+    test_mode = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
