@@ -132,19 +132,23 @@ Scan, burrow_fmc       chains 0 to 7 of 4,353 to 4,358 flops, chain 8 of 569,   
                        4,422 shift cycles
 Four-state, RTL        2,205 samples, none unknown; 72 writes, 36 fabric beats      pass
 Four-state, netlists   the same figures                                             pass
-Flat, SS func          setup +81.2 ps, hold +18.7 ps                                pass
-Flat, SS shift         setup +3014.0 ps, hold +16.7 ps                              pass
-Flat, FF func          setup +257.4 ps, hold +7.5 ps                                pass
-Flat, FF shift         setup +3463.9 ps, hold -0.2 ps                               FAIL
+Flat, SS func          setup +2.4 ps, hold +20.6 ps                                 pass
+Flat, SS shift         setup +3048.0 ps, hold -9.3 ps                               FAIL
+Flat, FF func          setup +199.7 ps, hold +2.7 ps                                pass
+Flat, FF shift         setup +3477.1 ps, hold -22.8 ps (3 endpoints, -78.8 ps)      FAIL
 SLVT, fmc_slice        178 of 32,161 cells (0.6 %)                                  pass
-SLVT, burrow_fmc       2,693 of 42,446 cells (6.3 %)                                pass
+SLVT, burrow_fmc       3,362 of 42,680 cells (7.9 %)                                pass
 =====================  ===========================================================  ======
 
-The FF shift miss runs from ``rst_n`` (minimum input delay 0) to
-``u_merge.g_pair[1].u_pair.beat_valid``. Flat, the register nearest the mean
-clock arrival lies in ``u_slice0`` and is clocked at 197 ps, while the
-capturing register is clocked at 250 ps, so the input arrives 0.2 ps too soon
-for its hold check.
+Both shift misses run from ``rst_n`` (minimum input delay 0) to top registers
+such as ``u_merge.g_pair[1].u_pair.beat_valid``. The top's own clock tree
+reaches its registers about 70 ps later than the partitions' trees reach
+theirs. Flat, the mean clock arrival is taken over the registers of both
+levels, and the register nearest it lies in ``u_slice0`` (221 ps at FF), while
+the capturing register is clocked at 290 ps. The input delay therefore starts
+earlier than in the top's own analysis, and the reset arrives too soon for
+the hold check. The same path missed by 0.2 ps and passed by 1.0 ps on two
+earlier builds of the top.
 
 How each check was seen to fail
 -------------------------------

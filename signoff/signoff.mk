@@ -54,19 +54,26 @@ $(OWN_OUT)/flat/%.place.spef: $(BUILD)/%/place.def
 	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.estimate.log 2>&1 \
 	    || { tail -5 $(@D)/$*.estimate.log; exit 1; }
 
-# flat timing, one session for each corner and mode
+# flat timing, one session for each corner and mode, all side by side
 flat-timing: $(if $(filter place,$(OWN_STAGE)),$(OWN_OUT)/flat/fmc_slice.place.spef $(OWN_OUT)/flat/burrow_fmc.place.spef)
-	@failed=0; \
-	for corner in $(FLAT_CORNERS); do \
+	@for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
-	    out=$(OWN_OUT)/flat/$$corner.$$mode; mkdir -p $$out; \
+	    out=$(OWN_OUT)/flat/$$corner.$$mode; rm -rf $$out; mkdir -p $$out; \
 	    KIT_DIR=$(KIT_DIR) FLAT_TOP=burrow_fmc FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out \
 	    FLAT_SDC=constraints/burrow_fmc.$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	    FLAT_PARTITIONS="$(PARTITION_INSTANCES)" \
 	    FLAT_PARTITION_NETLIST=$(call flat_netlist,fmc_slice) FLAT_TOP_NETLIST=$(call flat_netlist,burrow_fmc) \
 	    FLAT_PARTITION_SPEF=$(call flat_spef,fmc_slice,$$corner) FLAT_TOP_SPEF=$(call flat_spef,burrow_fmc,$$corner) \
-	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $$out/sta.log 2>&1 || failed=1; \
+	    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $$out/sta.log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    out=$(OWN_OUT)/flat/$$corner.$$mode; \
 	    grep '^flat: \(pass\|FAIL\)' $$out/sta.log || { echo "flat: FAIL $$corner $$mode, no result in $$out/sta.log"; failed=1; }; \
+	    grep -q '^flat: pass' $$out/sta.log || failed=1; \
 	  done; \
 	done; \
 	exit $$failed
