@@ -89,7 +89,8 @@ paths that cross the partition boundary are never timed end to end.
 ``scripts/flat_timing.tcl`` reads both final netlists in ``sta``, links the
 top, reads the top's SPEF and the partition's SPEF once for each of
 ``u_slice0`` to ``u_slice3`` (``read_spef -path``), and times one corner and
-mode a session with propagated clocks. Port budgets then count from the mean
+mode a session with propagated clocks. The four sessions run side by side on
+one thread each and take about two minutes. Port budgets count from the mean
 clock arrival over the registers of both levels. By default it reads sign-off's
 own export and extraction (``build/signoff-full/LEVEL/layout/final.v`` and
 ``parasitics/CORNER.spef``). ``FLAT_SOURCE=flow`` reads the flow's final
