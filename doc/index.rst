@@ -14,3 +14,5 @@ built and checked.
    integration
    model_checking
    flow
+   flow_top
+   verification
