@@ -749,8 +749,9 @@ module burrow_fmc_tb;
       return data;
     endfunction
 
-    // Six planes hold 1, 2, 4, 8, 16 and 32 samples, so that any count bit stuck at
-    // either value changes which planes are live.
+    // Six planes hold 1, 2, 4, 8, 16 and 32 samples, or one plane all 64, so that any
+    // count bit stuck at either value changes which planes are live. Rotations 0 to 55
+    // give every plane every count.
     function bit [255:0] pow2_mask(int rotation, output int planes[$]);
       bit [255:0] mask;
       int order[$];
@@ -770,10 +771,14 @@ module burrow_fmc_tb;
       mask = '1;
       position = 0;
       planes.delete();
+      if (rotation % 7 == 6) begin
+        planes.push_back(rotation % 8);
+        return {64{4'(rotation % 8)}};
+      end
       for (int k = 0; k < 6; k++) begin
         plane = (k + rotation) % 8;
         planes.push_back(plane);
-        for (int n = 0; n < (1 << ((k + rotation) % 6)); n++) begin
+        for (int n = 0; n < (1 << ((k + rotation / 8) % 6)); n++) begin
           mask[4*order[position] +: 4] = 4'(plane);
           position++;
         end
@@ -818,7 +823,7 @@ module burrow_fmc_tb;
       if (rng.chance(pow2_percent)) begin
         write.sector = 0;
         write.be = '1;
-        write.data = pow2_mask(rng.range(0, 7), planes);
+        write.data = pow2_mask(rng.range(0, 55), planes);
         plan.writes.push_back(write);
         plane_total = planes.size();
         order = planes;
@@ -1813,12 +1818,13 @@ module burrow_fmc_tb;
           flip = 24'h80_0000;
           queue_close(slice, low, 0);
           queue_close(slice, high, 0);
+          wait_quiet(2000);
           queue_close(slice, low ^ flip, 0);
           queue_close(slice, high ^ flip, 0);
         end
+        wait_quiet(2000);
       end
     end
-    wait_quiet(20000);
 
     // sustained misses: each slice cycles many tags through two entries
     fab_ready_percent = 90;
@@ -1893,13 +1899,13 @@ module burrow_fmc_tb;
 
     // two slices open 31 tiles each while the other two carry ordinary traffic, then the
     // other way round, so that every slot of every slice holds a tile
-    for (int round = 0; round < 2; round++) begin
-      for (int s = round; s < 4; s += 2) begin
+    for (int round = 0; round < 4; round++) begin
+      for (int s = round % 2; s < 4; s += 2) begin
         for (int i = 0; i < SLOTS + 3; i++) begin
           tile = 24'h40_0000 + 24'(round) * 24'h1000 + 24'(s) + 24'(i) * 24'h10;
-          push_write(s, tile, 0, '1, generators[s].pow2_mask(i, planes), 0);
+          push_write(s, tile, 0, '1, generators[s].pow2_mask(rng.range(0, 55), planes), 0);
           if (i % 3 == 0) begin
-            push_write(s, tile, 1 + planes[i % 6], rng.word(), rng.sector_data(), 0);
+            push_write(s, tile, 1 + planes[i % planes.size()], rng.word(), rng.sector_data(), 0);
           end
         end
         // the first tile was forced out: this opens a second copy, forcing another
@@ -1910,7 +1916,7 @@ module burrow_fmc_tb;
           push_write(s, tile + 24'(i) * 24'h10, 0, 32'h1, {64{4'h1}}, 1);
         end
       end
-      for (int s = 1 - round; s < 4; s += 2) begin
+      for (int s = 1 - round % 2; s < 4; s += 2) begin
         generators[s] = new(rng, s, 40);
         generators[s].active_target = 8;
         generators[s].pow2_percent = 15;
