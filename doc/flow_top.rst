@@ -100,25 +100,46 @@ Layer    Width      Pitch       Direction    Use
 =======  =========  ==========  ===========  =========================================
 M1, M2   0.018 um   0.54 um     across       Rails of the band and the strip
 M5       0.12 um    5.4 um      up           Straps over the band and the strip, and
-                                             over the banks, whose M4 bars they join
+                                             over the banks, whose M4 bars they join;
+                                             2.7 um in the table channels
 M6       0.288 um   5.4 um      across       Straps over the band and the strip
-M7       0.032 um   5.376 um    up           One track each, VSS on 3k + 1 and VDD on
+M7       0.032 um   2.688 um    up           One track each, VSS on 3k + 1 and VDD on
                                              3k + 2, over the whole block
-M8       1.6 um     10.8 um     across       Over the whole block
-M9       1.6 um     10.8 um     up           Over the whole block, the supply pins
+M8       2.0 um     6.0 um      across       Over the whole block
+M9       2.0 um     6.0 um      up           Over the whole block, the supply pins
 =======  =========  ==========  ===========  =========================================
 
 An M7 strap wider than one track would cover a reserved track, so the top
-joins M6 to M8 through single-track straps, 84 tracks apart. pdngen centres
+joins M6 to M8 through single-track straps, 42 tracks apart. pdngen centres
 the first strap (VSS) at its offset from the core edge, with no snapping, so
 the offset is computed from the track grid. The partitions' M6 supply pins are
 joined by V6 wherever an M7 strap crosses them. V6 between M6 and M7 is cut at
 a 0.078 um pitch and V8 between M8 and M9 at 0.114 um, since pdngen's default
 arrays break the kit's via spacing there.
 
-The static drop has not been analysed yet. M8 and M9 have no resistance in the
-platform's layer values, so an analysis in the flow needs ``set_layer_rc`` on
-both first (8.4e-3 and 8.9e-3 ohm a square, the extraction rules' values).
+Static drop
+~~~~~~~~~~~
+
+The top takes 1.5 % of the 3 % per rail, which is 10.5 mV at the typical
+corner's 0.70 V. ``make top-ir`` estimates it on the latest top database with
+``scripts/top_ir_drop.tcl``. Each rail is fed at bumps of 16 um on a 50 um
+array, VDD and VSS alternating, which covers the block from edge to edge as
+the chip's array would (22 bumps a rail). The top's own cells draw the power
+that the timer gives with inputs toggling at 0.2. Each partition draws 60 mW
+at its supply pins: 36 mW was measured on its placed netlist in the same way,
+rounded up to 40 for its clock tree, and its four SRAMs take 5 mW each. Each
+table SRAM takes 5 mW. That is about 300 mW over 0.10 mm2.
+
+M8 and M9 have no resistance in the platform's layer values, so the script
+first sets them with ``set_layer_rc`` (8.4e-3 and 8.9e-3 kohm/um at the
+minimum width, the extraction rules' values).
+
+The grid as first drawn (M7 pairs 84 tracks apart, M8 and M9 at 1.6 um on a
+10.8 um pitch) dropped 17.5 mV, about 2.5 %, and most of it lay in M8 and M9
+between the bumps and in the thin M7 runs down to the partitions' pins.
+Straps of 2.0 um on a 6.0 um pitch (the kit's widest, with the 1 um that wide
+metal needs) and M7 pairs twice as dense brought the drop to 7.0 mV.
+
 
 Scan
 ~~~~

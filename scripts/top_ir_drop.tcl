@@ -6,8 +6,13 @@
 source flow/common.tcl
 
 set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "final"}]
-if {![file exists $out/$stage.odb]} { set stage place }
-load_stage $stage TT
+if {$stage eq "final" && [file exists $out/final/$level.odb]} {
+    read_timing TT
+    read_db $out/final/$level.odb
+} else {
+    if {![file exists $out/$stage.odb]} { set stage place }
+    load_stage $stage TT
+}
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -31,12 +36,13 @@ report_power > $out/reports/ir_power.rpt
 
 # bumps
 # VDD and VSS alternate on a square array, so each rail has a bump every
-# other pitch along a row and the rows are offset by one pitch.
+# other pitch along a row and the rows are offset by one pitch. The chip's
+# array runs on past the block, so it covers the block from edge to edge.
 set die [[ord::get_db_block] getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-set columns [expr {int(floor($width / $bump_pitch))}]
-set rows [expr {int(floor($height / $bump_pitch))}]
+set columns [expr {int(ceil($width / $bump_pitch))}]
+set rows [expr {int(ceil($height / $bump_pitch))}]
 set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 foreach net {VDD VSS} parity {0 1} volts [list $supply_volts 0.0] {

@@ -46,6 +46,10 @@ set supply_pin_layer M9
 # placement
 set place_density 0.55
 
+# ECO
+# The buffer between each reset pin and its synchronizer's bypass gate.
+set reset_bypass_buffer BUFx2_ASAP7_75t_L
+
 # scan
 # Chains 0 to 7 leave u_slice3 and end in the top's own core flops; chain 8
 # holds the ring domain alone.
