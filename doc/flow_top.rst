@@ -196,33 +196,81 @@ the gate, and through them ``ring_rst_n`` reaches ``ring_in_ready`` and
 delay leaves negative). The false path therefore runs from the reset pins
 through the two bypass gates only.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the centre of the north edge and reaches the four
+partitions' clock pins, the eight table SRAMs and the top's own 5,745
+registers. Each partition's view states the latency inside it as
+``max_clock_tree_path`` at its clock pin, 206 to 265 ps at SS over the input
+slews, and the tree builder clocks the partition pin that much ahead of the
+top's registers. ``flow/burrow_fmc/cts.tcl`` reads that latency from the
+Liberty, and ``cts_repair.tcl`` writes ``reports/cts_partitions.rpt`` with
+each partition's registers against the mean arrival at the top's own:
+
+::
+
+    top registers: mean clk arrival 432.6 ps at SS; partition view latency 205.7 to 264.5 ps
+    u_slice0: pin 238.4 ps, registers 444.1 to 502.8 ps, +11.5 to +70.2 ps from the top's mean
+    u_slice3: pin 226.6 ps, registers 432.4 to 491.1 ps, -0.2 to +58.5 ps from the top's mean
+
+The low end of each range is the one that applies, since the tree gives the
+partition pins a sharp edge, so every partition sits within 12 ps of the
+top's registers. The SRAMs are taken off the tree while it is built and each
+hangs on a buffer of its own beside the nearest leaf, as in the partition.
+``ring_clk`` enters at the west edge and runs along the strip to the ring
+node's output registers at the east edge, 569 registers in all.
+
+The partition's placed views cannot place a tree. Their clock pin is the
+unbuffered clock net (643 fF) with no latency inside, and the top's first
+tree on them drove that pin with a 1 ns slew and ran hold repair into its
+buffer cap. The top is built on the routed partition's views only.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+The top routes M2 to M7 through the shared stages. The reserved M7 tracks are
+obstructions in the database, so the router keeps off them, and
+``scripts/check_reserved_tracks.py`` holds every signal wire, via and patch of
+the routed DEF to that (it fails on a copy with one wire moved onto a
+reserved track). ``flow/burrow_fmc/eco.tcl`` puts one buffer between each
+reset pin and its synchronizer's bypass gate. In shift the raw core reset
+reaches the reset-gated registers through that gate alone and missed hold at
+FF by 1 ps, while the stages repair hold in func mode only.
+
+The GDS is merged by ``make top-gds``, which adds the partition's own GDS to
+the kit's layouts. Hand-off views come from ``make LEVEL=burrow_fmc views``
+(LEF and Liberty per corner in ``build/burrow_fmc/views``), and the finish
+stage writes the netlists, SPEF per corner and SDC to ``build/burrow_fmc/final``.
+
 Results
 ~~~~~~~
 
-These figures rest on the partition's views and the table banks' typical-only
-model, with ideal clocks before the tree, so they are estimates.
+The routed figures come from a session on the final database with the
+finish stage's SPEF and both corners loaded, on the routed partition's views
+and the table banks' typical-only model, so they are estimates until the
+sign-off run confirms them.
 
 =======================================  ==============  ===========================
 Figure                                   Value           Note
 =======================================  ==============  ===========================
-Top cells after synthesis                15,314          Planned 15,000
+Top cells after synthesis                15,354          Planned 15,000
 Flops, clock gates                       6,314, 113
-Placed cells (taps aside)                20,405          Repair buffers on the long
-                                                         strip wires
-Taps                                     4,674
-Placed WNS, TNS at SS, func              -166 ps,        Stage as it stands, with
-                                         -477 ps         ``repair_design`` only
-Same, with ``repair_timing -setup``      -0.7 ps,        Into ``fab_data[147]``
-after ``repair_design``                  -0.7 ps
-Hold WNS, ideal clocks                   -4.7 ps         Eviction inputs into the
-                                                         partitions
-Synthesis, floorplan, placement          9 s, 1 s, 9 s   4 threads; 0.6 GB at most
+Instances after the ECO (with fill)      137,169
+Setup WNS, TNS at SS, func               +10.8 ps, 0
+Hold WNS at FF, func                     +8.2 ps
+Hold WNS at SS, func                     +25.6 ps
+Hold WNS at FF, shift                    +8.2 ps
+Global route overflow                    0 edges short   After the shared stage's
+                                                         layer adjustment
+Router markers                           0
+Signal shapes on reserved M7 tracks      0               Of 24,104 on M7
+Static drop, VDD and VSS                 8.7, 8.4 mV     1.24 % of 0.70 V; 1.5 %
+                                                         allowed
+Stages to GDS                            about 8 min     4 threads
 =======================================  ==============  ===========================
 
-Without timing repair the worst paths are the long strip wires that only
-slew repair buffered: ``u_sliceN/egr_data`` into the merge pairs, and the
-merge pairs into the output stage, 100 to 250 um each. With it, the worst
-paths are the fabric outputs (``u_merge.u_out.out_data`` to ``fab_data``)
-and ``evictN_ready``, which the partitions drive from their ``rst_n`` through
-logic alone, so the top's reset tree into the four partitions adds to the
-400 ps budget.
+Repair on global routes is sensitive to small edits: a buffer added before
+routing on a path that func mode does not time turned the same clock tree's
+global-route repair from -3.7 ps into -328 ps with 13,899 hold buffers, so
+such edits go in at the ECO.
