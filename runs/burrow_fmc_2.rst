@@ -67,18 +67,27 @@ crossing is listed and passes.
 Results
 -------
 
+With the grid of run 3 the routed top then missed hold in shift at FF by
+1 ps, from ``rst_n`` through ``u_core_reset``'s bypass gate into
+``u_merge.g_pair[1].u_pair.beat_valid``. That path is cut in func mode, where
+the stages repair hold, so the ECO now puts one buffer between each reset
+pin and its bypass gate. Placed before routing instead, the same buffer
+turned the repair on global routes from -3.7 ps into -328 ps with 13,899 hold
+buffers, so it stays at the ECO.
+
 =============================  ===================  ==================
-Routed top, func mode          Placed views (trial)  Routed views
+Routed top                     Placed views (trial)  Routed views
 =============================  ===================  ==================
-Hold buffers after the tree    10,723, cap reached   4,189
-Setup WNS at SS                not reached           +45.0 ps
-Hold WNS at FF                 not reached           +6.8 ps
-Hold WNS at SS                 not reached           +21.6 ps
-Shift hold WNS at SS           not reached           -73.8 ps, then +21.6
+Hold buffers after the tree    10,723, cap reached   about 4,200
+Setup WNS at SS, func          not reached           +10.8 ps
+Hold WNS at FF, func           not reached           +8.2 ps
+Hold WNS at SS, func           not reached           +25.6 ps
+Hold WNS at SS, shift          not reached           -73.8 ps, then +25.6
+Hold WNS at FF, shift          not reached           -1.0 ps, then +8.2
 Router violations              not reached           0
 Signal shapes on reserved M7   not reached           0
 =============================  ===================  ==================
 
 Slack is from a session of our own on the final database with the finish
-stage's SPEF and both corners loaded. The whole sign-off run had not been
-made when this was written.
+stage's SPEF and both corners loaded. Sign-off's own timing is in its run
+record.
