@@ -1324,8 +1324,9 @@ module burrow_fmc_tb;
     end
   endtask
 
+  // both resets fall before the first clock edge, so that no edge meets a random state
   task automatic startup(bit [26:0] base);
-    #0.5;
+    #0.09;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #0.2;
