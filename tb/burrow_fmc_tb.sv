@@ -749,14 +749,19 @@ module burrow_fmc_tb;
       return data;
     endfunction
 
-    // Six planes hold 1, 2, 4, 8, 16 and 32 samples, or one plane all 64, so that any
-    // count bit stuck at either value changes which planes are live. Rotations 0 to 55
-    // give every plane every count.
-    function bit [255:0] pow2_mask(int rotation, output int planes[$]);
+    // Six planes hold 1, 2, 4, 8, 16 and 32 samples (count_shift 0 to 5), or one plane
+    // holds all 64 (count_shift 6), so that any count bit stuck at either value changes
+    // which planes are live.
+    function bit [255:0] pow2_mask(int plane_shift, int count_shift, output int planes[$]);
       bit [255:0] mask;
       int order[$];
       int position;
       int plane;
+      planes.delete();
+      if (count_shift >= 6) begin
+        planes.push_back(plane_shift % 8);
+        return {64{4'(plane_shift % 8)}};
+      end
       for (int n = 0; n < 64; n++) begin
         order.push_back(n);
       end
@@ -770,15 +775,10 @@ module burrow_fmc_tb;
       end
       mask = '1;
       position = 0;
-      planes.delete();
-      if (rotation % 7 == 6) begin
-        planes.push_back(rotation % 8);
-        return {64{4'(rotation % 8)}};
-      end
       for (int k = 0; k < 6; k++) begin
-        plane = (k + rotation) % 8;
+        plane = (k + plane_shift) % 8;
         planes.push_back(plane);
-        for (int n = 0; n < (1 << ((k + rotation / 8) % 6)); n++) begin
+        for (int n = 0; n < (1 << ((k + count_shift) % 6)); n++) begin
           mask[4*order[position] +: 4] = 4'(plane);
           position++;
         end
@@ -823,7 +823,7 @@ module burrow_fmc_tb;
       if (rng.chance(pow2_percent)) begin
         write.sector = 0;
         write.be = '1;
-        write.data = pow2_mask(rng.range(0, 55), planes);
+        write.data = pow2_mask(rng.range(0, 7), rng.range(0, 6), planes);
         plan.writes.push_back(write);
         plane_total = planes.size();
         order = planes;
@@ -1793,14 +1793,16 @@ module burrow_fmc_tb;
     end
 
     // Victims whose write-back lines differ in one bit of the line number sit in the
-    // write-combining buffer together, in both orders.
+    // write-combining buffer together, in both orders and on each of its lines.
     for (int bit_index = 0; bit_index < 20; bit_index++) begin
       int slice;
       bit [23:0] low;
       bit [23:0] high;
       bit [23:0] flip;
       slice = bit_index % 4;
-      for (int order = 0; order < 2; order++) begin
+      for (int pass = 0; pass < 8; pass++) begin
+        int order;
+        order = pass % 2;
         low = {1'b0, 3'(rng.word()), 1'b0, 8'(rng.word()), 9'(rng.word()), 2'(slice)};
         low[4 + bit_index] = 1'b0;
         high = low;
@@ -1823,6 +1825,12 @@ module burrow_fmc_tb;
           queue_close(slice, low ^ flip, 0);
           queue_close(slice, high ^ flip, 0);
         end
+        wait_quiet(2000);
+
+        // one more line, so that the next pair starts on another line of the buffer
+        flip = {1'b0, 3'(rng.word()), 9'(rng.word()), low[10:0]};
+        queue_close(slice, flip, 0);
+        queue_close(slice, flip ^ 24'h00_1000, 0);
         wait_quiet(2000);
       end
     end
@@ -1884,6 +1892,7 @@ module burrow_fmc_tb;
   task automatic run_open_limit();
     bit [23:0] tile;
     int planes[$];
+    bit [255:0] masks [SLOTS + 3];
     startup(BASE_HIGH);
     set_generators(120, OPEN_MAX);
     for (int s = 0; s < 4; s++) begin
@@ -1898,13 +1907,20 @@ module burrow_fmc_tb;
     end
     check_counters(1);
 
-    // two slices open 31 tiles each while the other two carry ordinary traffic, then the
-    // other way round, so that every slot of every slice holds a tile
-    for (int round = 0; round < 4; round++) begin
-      for (int s = round % 2; s < 4; s += 2) begin
+    // Every slice opens 31 tiles of one mask, so that every slot holds it. The round
+    // closes them with a one-byte mask write of the same value, which adds nothing but
+    // reads the stored counts back. Ten rounds give every plane every count from 1 to
+    // 32, eight more every plane 64.
+    for (int round = 0; round < 18; round++) begin
+      int plane_shift;
+      int count_shift;
+      plane_shift = (round < 10) ? round : round - 10;
+      count_shift = (round < 10) ? (2 * round) % 6 : 6;
+      for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < SLOTS + 3; i++) begin
           tile = 24'h40_0000 + 24'(round) * 24'h1000 + 24'(s) + 24'(i) * 24'h10;
-          push_write(s, tile, 0, '1, generators[s].pow2_mask(rng.range(0, 55), planes), 0);
+          masks[i] = generators[s].pow2_mask(plane_shift, count_shift, planes);
+          push_write(s, tile, 0, '1, masks[i], 0);
           if (i % 3 == 0) begin
             push_write(s, tile, 1 + planes[i % planes.size()], rng.word(), rng.sector_data(), 0);
           end
@@ -1913,19 +1929,15 @@ module burrow_fmc_tb;
         tile = 24'h40_0000 + 24'(round) * 24'h1000 + 24'(s);
         push_write(s, tile, 1, '1, rng.sector_data(), 0);
         push_write(s, tile, 0, '1, {64{4'h0}}, 1);
-        for (int i = 5; i < SLOTS + 3; i += 2) begin
-          push_write(s, tile + 24'(i) * 24'h10, 0, 32'h1, {64{4'h1}}, 1);
+        // tiles 1 to 3 were forced out as well
+        for (int i = 4; i < SLOTS + 3; i++) begin
+          push_write(s, tile + 24'(i) * 24'h10, 0, 32'h1, masks[i], 1);
         end
-      end
-      for (int s = 1 - round % 2; s < 4; s += 2) begin
-        generators[s] = new(rng, s, 40);
-        generators[s].active_target = 8;
-        generators[s].pow2_percent = 15;
       end
       wait_quiet(100000);
     end
     for (int s = 0; s < 4; s++) begin
-      if (model.slices[s].forced < 4) begin
+      if (model.slices[s].forced < 4 * 18) begin
         fail($sformatf("slice %0d: only %0d forced closes in the model", s, model.slices[s].forced));
       end
     end
