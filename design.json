@@ -58,6 +58,8 @@
     "files": [
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/INVx1_ASAP7_75t_L.sv",
+      "tb/models/AO22x1_ASAP7_75t_L.sv",
       "tb/fmc_ref_model.sv",
       "tb/burrow_fmc_tb.sv"
     ],

@@ -8,6 +8,7 @@ module fmc_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -19,7 +20,21 @@ module fmc_reset_sync (
     end
   end
 
-  // scan drives the raw reset so that shift and capture control it
-  assign rst_n = test_mode ? arst_n : stage2;
+  // test bypass
+  // Scan drives the raw reset. The select is a kit AO22 because synthesis
+  // builds a mux with a consensus term on the raw reset, which case analysis
+  // on test_mode cannot cut in functional mode.
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule
