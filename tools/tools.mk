@@ -36,3 +36,8 @@ define prove_equivalence
 	    grep -E 'Verdict|PASS|difference for' run.log || true; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck ended with $$status, see $(3)/run.log"; exit 1; fi
 endef
+
+# simulation
+# The testbench builds with Poppy's front end, which takes Verilator's options;
+# sign-off builds the same bench in Verilator.
+SIMULATOR_BUILD = poppy verilate
