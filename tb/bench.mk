@@ -30,7 +30,8 @@ ifeq ($(strip $(BENCH_RUNS)),)
 BENCH_RUNS := $(BENCH_DEFAULT_RUNS)
 endif
 
-BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+SIMULATOR_BUILD ?= verilator
+BENCH_VERILATOR := $(SIMULATOR_BUILD) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -j $(BENCH_JOBS) --top-module burrow_fmc_tb
 
 $(BENCH_BUILD)/main/bench: $(BENCH_RTL) $(BENCH_SOURCES)
