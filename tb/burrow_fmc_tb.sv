@@ -1943,6 +1943,131 @@ module burrow_fmc_tb;
     end
     do_flush("open-limit flush", 1);
     check_counters(1);
+
+    for (int variant = 0; variant < 4; variant++) begin
+      flush_late_slots(variant);
+    end
+    for (int variant = 0; variant < 3; variant++) begin
+      force_late_slot(variant);
+      shuffle_ages(variant, 120);
+      do_flush($sformatf("flush after age shuffle %0d", variant), 1);
+    end
+    check_counters(1);
+  endtask
+
+  function automatic bit [255:0] small_mask();
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = rng.chance(20) ? 4'hF : 4'(rng.range(0, 1));
+    end
+    return mask;
+  endfunction
+
+  task automatic open_tile(int slice, bit [23:0] tile);
+    push_write(slice, tile, 0, '1, small_mask(), 0);
+  endtask
+
+  task automatic end_tile(int slice, bit [23:0] tile);
+    push_write(slice, tile, 1 + rng.range(0, 1), '1, rng.sector_data(), 1);
+  endtask
+
+  // Every slice opens tiles into its empty slots up to the highest kept one and
+  // closes the others, so that the flush finds open tiles only in late slots.
+  task automatic flush_late_slots(int variant);
+    int keep[$];
+    int highest;
+    bit [23:0] tile;
+    case (variant)
+      0: keep = '{20, 21, 22, 23};
+      1: keep = '{23};
+      2: keep = '{21, 23, 25};
+      default: keep = '{24, 26, 27};
+    endcase
+    highest = keep[keep.size() - 1];
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i <= highest; i++) begin
+        open_tile(s, 24'h60_0000 + 24'(variant) * 24'h1000 + 24'(i) * 24'h10 + 24'(s));
+      end
+      for (int i = 0; i <= highest; i++) begin
+        if (!(i inside {keep})) begin
+          end_tile(s, 24'h60_0000 + 24'(variant) * 24'h1000 + 24'(i) * 24'h10 + 24'(s));
+        end
+      end
+    end
+    wait_quiet(20000);
+    wait_cycles(100);
+    do_flush($sformatf("flush of late slots %0d", variant), 1);
+  endtask
+
+  // With the fabric stalled, closing tiles hold the first slots, so the last of a
+  // few new tiles takes slot 23 while almost nothing is open. Once the slots are
+  // full again, the forced closes must still take those tiles first, oldest first,
+  // also after a younger tile has closed in between.
+  task automatic force_late_slot(int variant);
+    int early;
+    int waited;
+    bit [23:0] base;
+    early = (variant == 0) ? 0 : ((variant == 1) ? 3 : 9);
+    base = 24'h64_0000 + 24'(variant) * 24'h1000;
+
+    fab_ready_percent = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 23 - early; i++) begin
+        push_write(s, base + 24'(i) * 24'h10 + 24'(s), 0, '1, small_mask(), 1);
+      end
+      for (int i = 0; i <= early; i++) begin
+        open_tile(s, base + 24'h400 + 24'(i) * 24'h10 + 24'(s));
+      end
+    end
+    waited = 0;
+    while (!drivers_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("writes not taken while the fabric stalls, with free slots left");
+        break;
+      end
+    end
+    fab_ready_percent = 100;
+    wait_quiet(20000);
+    wait_cycles(100);
+
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 27 - early; i++) begin
+        open_tile(s, base + 24'h800 + 24'(i) * 24'h10 + 24'(s));
+      end
+      end_tile(s, base + 24'h800 + 24'(26 - early) * 24'h10 + 24'(s));
+      for (int i = 0; i <= early + 1; i++) begin
+        open_tile(s, base + 24'hC00 + 24'(i) * 24'h10 + 24'(s));
+      end
+    end
+    wait_quiet(20000);
+  endtask
+
+  // opens, closes and forced closes in random order with the slots nearly full
+  task automatic shuffle_ages(int variant, int count);
+    bit [23:0] tiles[$];
+    bit [23:0] tile;
+    int pick;
+    for (int s = 0; s < 4; s++) begin
+      tiles.delete();
+      for (int k = 0; k < count; k++) begin
+        pick = rng.range(0, 99);
+        if (pick < 55 || tiles.size() == 0) begin
+          tile = 24'h68_0000 + 24'(variant) * 24'h1000 + 24'(k) * 24'h10 + 24'(s);
+          open_tile(s, tile);
+          tiles.push_back(tile);
+        end else if (pick < 85) begin
+          pick = rng.range(0, tiles.size() - 1);
+          end_tile(s, tiles[pick]);
+          tiles.delete(pick);
+        end else begin
+          push_write(s, tiles[rng.range(0, tiles.size() - 1)], 1 + rng.range(0, 1), rng.word() | 32'h1,
+                     rng.sector_data(), 0);
+        end
+      end
+    end
+    wait_quiet(50000);
   endtask
 
   // single and double errors, injected through ECC_INJECT_*
