@@ -421,6 +421,12 @@ to three partial writes and each plane in one or two, more than 2,048 distinct
 tiles streaming so that the table runs warm with dirty victims, and
 ``fab_ready`` always high.
 
+The counts are drawn at random across those ranges. A stream in which every
+tile takes the fewest writes that the ranges allow for its sectors (one mask
+write and one write to each of two planes) needs close to the whole fabric
+port, and measured 3.19 cycles per write in a trial run, so it lies outside
+the three-cycle target.
+
 A stream of tiles that send only their mask, on all four slices at once, is
 bound by the fabric port: one beat per cycle shared by four slices gives four
 cycles per sector.
