@@ -86,21 +86,9 @@ set reset_in [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_in
 set_false_path -hold -from $reset_in
 
-# The test_mode bypass of each fmc_reset_sync is one glitch-free OA222 whose
-# consensus term ORs the raw reset with the synchronized one. With test_mode
-# at 0 its output is the synchronized reset alone, but the timer still finds
-# arcs from the raw reset through it, and through them ring_rst_n reaches
-# ring_in_ready and ring_out_valid combinationally. Only paths from the reset
-# pins through that gate are cut, so the gate's own clock paths and the
-# reset pins' paths into the synchronizers stay timed. Synthesis keeps the
-# module, whose output pin stands for the gate there; the layout and sign-off
-# read the netlist flat and find the gate itself.
-set reset_bypass [get_pins -quiet {u_core_reset/rst_n u_ring_reset/rst_n}]
-if {![llength $reset_bypass]} {
-    set reset_bypass [get_pins -of_objects [get_cells -filter "ref_name =~ OA222*" {u_core_reset/* u_ring_reset/*}] \
-        -filter "direction == output"]
-}
-set_false_path -from $reset_in -through $reset_bypass
+# The test_mode bypass of each fmc_reset_sync is one AO22, so test_mode = 0
+# cuts the raw reset's arc through it and everything behind the synchronizers
+# sees the synchronized reset alone.
 
 # crossings between clk and ring_clk
 # Every path between the two clocks runs through the ring bridge: the request

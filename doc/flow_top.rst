@@ -173,9 +173,9 @@ Drivers and loads                          ``BUFx4_ASAP7_75t_L`` on every input,
 ``scan_in``, ``scan_out``                  Half a period of their own clock in func (chain 8 on
                                            ``ring_clk``), 3 ns in shift
 ``scan_en``, ``test_mode``                 Held at 0 in func and at 1 in shift
-``rst_n``, ``ring_rst_n``                  Asynchronous in func: bounded to 1 ns, no hold check,
-                                           cut through the bypass gates. 3 ns against their own
-                                           clock in shift
+``rst_n``, ``ring_rst_n``                  Asynchronous in func: bounded to 1 ns, no hold check.
+                                           3 ns against their own clock in shift, with no
+                                           removal check at the bypassed synchronizers
 Bridge toggles and held words              1 ns (func) or 10 ns (shift) with
                                            ``-ignore_clock_latency``, no hold check
 =========================================  ========================================================
@@ -188,13 +188,11 @@ beside it in the SDC.
 Two of the exceptions deserve a word. ``scan_en`` reaches some 6,400 pins
 across the die and changes only between shift and capture, so its change is
 timed in neither mode. Each ``fmc_reset_sync`` is kept whole by synthesis,
-and its ``test_mode`` bypass is one glitch-free OA222 with a consensus term
-that ORs the raw reset with the synchronized one. With ``test_mode`` at 0 that
-term is redundant, but the timer still finds arcs from the raw reset through
-the gate, and through them ``ring_rst_n`` reaches ``ring_in_ready`` and
-``ring_out_valid`` combinationally (1.5 ns over a budget that the 1.8 ns output
-delay leaves negative). The false path therefore runs from the reset pins
-through the two bypass gates only.
+and its ``test_mode`` bypass is one AO22, so ``test_mode`` = 0 cuts the raw
+reset's arc through it and no exception is needed there. An earlier bypass
+(a glitch-free OA222 with a consensus term) kept that arc, and through it
+``ring_rst_n`` reached ``ring_in_ready`` and ``ring_out_valid``
+combinationally, which sign-off's crossings check also refused.
 
 Clock tree
 ~~~~~~~~~~

@@ -3,20 +3,72 @@
 # Raw reset into the bypass gates
 # In shift the raw core reset reaches the reset-gated registers through the
 # bypass gate of u_core_reset with nothing else on the way, and met hold at
-# FF by -1 ps; the stages repair hold in func mode only, where that path is
-# cut. A buffer of its own between the pin's buffer and each bypass gate adds
-# the delay that shift needs. In func the path through the gate is false, so
-# the buffer costs nothing there. It goes in at the ECO, since an edit before
-# routing moved the repairs on global routes far more than it gained.
+# FF by -1 ps; the stages repair hold in func mode only, where test_mode
+# cuts that path at the gate. A buffer of its own between the pin's buffer and
+# each bypass gate adds the delay that shift needs and costs nothing in func.
+# It goes in at the ECO, since an edit before routing moved the repairs on
+# global routes far more than it gained.
 foreach sync {u_core_reset u_ring_reset} {
-    set gate [get_cells -filter "ref_name =~ OA222*" $sync/*]
-    set raw [get_nets -of_objects [get_pins $sync/stage1*/RESETN]]
+    set raw [get_full_name [get_nets -of_objects [get_pins $sync/stage1*/RESETN]]]
     set loads {}
-    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-        if {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name $raw]} { lappend loads [get_full_name $pin] }
+    foreach pin [get_pins -of_objects [get_cells $sync/*] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "RESETN"} continue
+        if {[get_full_name [get_nets -of_objects $pin]] eq $raw} { lappend loads [get_full_name $pin] }
     }
     set buffer [insert_buffer -buffer_cell $::reset_bypass_buffer -load_pins $loads \
         -buffer_name ${sync}_bypass_delay -net_name ${sync}_bypass_reset]
     set_dont_touch $buffer
     puts "eco: [get_full_name $buffer] drives [join $loads {, }]"
+}
+
+# Spread clock leaves
+# Repair after the tree moves registers along their late paths, and the sinks
+# of a few leaves ended up 70 um apart (118 ps of clock slew at TT, where
+# sign-off allows 60). The far half of each such leaf, along its longer side,
+# gets a buffer of its own at its centre, and hold is repaired again for the
+# skew that this adds.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$width + $height <= $::clock_leaf_span} continue
+
+    # the half away from the driver
+    set axis [expr {$width >= $height ? 1 : 2}]
+    lassign [$driver getAvgXY] found dx dy
+    set here [expr {$axis == 1 ? $dx : $dy}]
+    set sinks [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set low [lrange $sinks 0 [expr {$half - 1}]]
+    set high [lrange $sinks $half end]
+    set low_middle [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2.0}]
+    set high_middle [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2.0}]
+    set far [expr {abs($high_middle - $here) > abs($low_middle - $here) ? $high : $low}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / double([llength $far]) / $dbu}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far]) / $dbu}]
+    set loads [lmap sink $far { set iterm [lindex $sink 0]; concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set master [[[$driver getInst] getMaster] getName]
+    set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $cx $cy] \
+        -buffer_name clkbuf_split -net_name clknet_split]
+    puts [format "eco: %s spans %.0f x %.0f um; %s drives %d of its %d registers" \
+        [$net getName] $width $height [get_full_name $buffer] [llength $far] [llength $sinks]]
+    incr split
+}
+puts "eco: $split clock leaves split"
+if {$split} {
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
 }

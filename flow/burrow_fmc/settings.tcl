@@ -49,6 +49,9 @@ set place_density 0.55
 # ECO
 # The buffer between each reset pin and its synchronizer's bypass gate.
 set reset_bypass_buffer BUFx2_ASAP7_75t_L
+# A clock leaf whose registers span more than this (um, width plus height) is
+# split in two.
+set clock_leaf_span 45.0
 
 # scan
 # Chains 0 to 7 leave u_slice3 and end in the top's own core flops; chain 8
