@@ -208,12 +208,12 @@ each partition's registers against the mean arrival at the top's own:
 
 ::
 
-    top registers: mean clk arrival 432.6 ps at SS; partition view latency 205.7 to 264.5 ps
-    u_slice0: pin 238.4 ps, registers 444.1 to 502.8 ps, +11.5 to +70.2 ps from the top's mean
-    u_slice3: pin 226.6 ps, registers 432.4 to 491.1 ps, -0.2 to +58.5 ps from the top's mean
+    top registers: mean clk arrival 380.5 ps at SS; partition view latency 205.7 to 264.5 ps
+    u_slice0: pin 181.5 ps, registers 387.2 to 445.9 ps, +6.8 to +65.5 ps from the top's mean
+    u_slice3: pin 180.6 ps, registers 386.4 to 445.1 ps, +5.9 to +64.7 ps from the top's mean
 
 The low end of each range is the one that applies, since the tree gives the
-partition pins a sharp edge, so every partition sits within 12 ps of the
+partition pins a sharp edge, so every partition sits within 7 ps of the
 top's registers. The SRAMs are taken off the tree while it is built and each
 hangs on a buffer of its own beside the nearest leaf, as in the partition.
 ``ring_clk`` enters at the west edge and runs along the strip to the ring
@@ -234,7 +234,11 @@ the routed DEF to that (it fails on a copy with one wire moved onto a
 reserved track). ``flow/burrow_fmc/eco.tcl`` puts one buffer between each
 reset pin and its synchronizer's bypass gate. In shift the raw core reset
 reaches the reset-gated registers through that gate alone and missed hold at
-FF by 1 ps, while the stages repair hold in func mode only.
+FF by 1 ps, while the stages repair hold in func mode only. The ECO also
+splits every clock leaf whose registers span more than 45 um (width plus
+height) with a second buffer at the far half's centre, and repairs hold again
+after it. Repair after the tree moves registers along their late paths, and
+the worst such leaf had reached 118 ps of clock-pin slew at TT.
 
 The GDS is merged by ``make top-gds``, which adds the partition's own GDS to
 the kit's layouts. Hand-off views come from ``make LEVEL=burrow_fmc views``
@@ -252,20 +256,20 @@ sign-off run confirms them.
 =======================================  ==============  ===========================
 Figure                                   Value           Note
 =======================================  ==============  ===========================
-Top cells after synthesis                15,354          Planned 15,000
-Flops, clock gates                       6,314, 113
-Instances after the ECO (with fill)      137,169
-Setup WNS, TNS at SS, func               +10.8 ps, 0
-Hold WNS at FF, func                     +8.2 ps
-Hold WNS at SS, func                     +25.6 ps
-Hold WNS at FF, shift                    +8.2 ps
-Global route overflow                    0 edges short   After the shared stage's
-                                                         layer adjustment
+Top cells after synthesis                15,080          Planned 15,000
+Flops, clock gates                       6,312, 113
+Hold buffers after the tree              4,182           Scan and input paths
+Instances after the ECO (with fill)      136,504
+Setup WNS, TNS at SS, func               +23.3 ps, 0
+Hold WNS at FF, func and shift           +4.6 ps
+Hold WNS at SS, func and shift           +24.5 ps
+Clock-pin slew at TT                     66.0 ps         10 of 6,314 pins over the
+                                                         60 ps that sign-off allows
 Router markers                           0
-Signal shapes on reserved M7 tracks      0               Of 24,104 on M7
-Static drop, VDD and VSS                 8.7, 8.4 mV     1.24 % of 0.70 V; 1.5 %
-                                                         allowed
-Stages to GDS                            about 8 min     4 threads
+Signal shapes on reserved M7 tracks      0               Of 28,474 on M7
+Static drop, VDD and VSS                 8.4, 9.5 mV     1.35 % of 0.70 V at most;
+                                                         1.5 % allowed
+Stages to GDS                            about 8 min     4 threads, 2.5 GB at most
 =======================================  ==============  ===========================
 
 Repair on global routes is sensitive to small edits: a buffer added before
