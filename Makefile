@@ -64,12 +64,12 @@ endef
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
 measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
 
-.PHONY: FORCE help kit synth floorplan place cts route eco finish views views-placed equiv ci-flow early ci signoff-ci check-macros check-floorplan count-cells clean-level
+.PHONY: FORCE help kit synth floorplan place cts route eco finish views views-placed equiv ci-flow early ci signoff-ci check-macros check-floorplan check-floorplan-final count-cells clean-level
 FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | views | views-placed | equiv"
-	@echo "make check-macros | check-floorplan | count-cells | ci-flow | early | ci"
+	@echo "make check-macros | check-floorplan | check-floorplan-final | count-cells | ci-flow | early | ci"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list
@@ -199,13 +199,30 @@ endif
 check-macros: $(KIT_LISTS)
 	python3 scripts/check_macros.py --kit $(KIT_DIR) $(BUILD)
 
-check-floorplan: $(OUT_DIR)/place.odb
-	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
-	    > $(OUT_DIR)/logs/check_floorplan.log 2>&1 || { cat $(OUT_DIR)/logs/check_floorplan.log; exit 1; }
-	grep '^floorplan' $(OUT_DIR)/logs/check_floorplan.log
+# $(1): stage (place or final), $(2): DEF
+define check_floorplan
+	CHECK_STAGE=$(1) CHECK_DEF=$(2) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(OUT_DIR)/logs/check_floorplan_$(1).log 2>&1 || { cat $(OUT_DIR)/logs/check_floorplan_$(1).log; exit 1; }
+	grep '^floorplan' $(OUT_DIR)/logs/check_floorplan_$(1).log
+endef
+
+# The placed partition is always checked, and its final design too once one
+# is built, as make signoff does; CI routes nothing. check-floorplan-final
+# builds the final design if needed.
+FINAL_BUILT := $(if $(filter fmc_slice,$(LEVEL)),$(wildcard $(FINAL).def))
+check-floorplan: $(OUT_DIR)/place.odb $(if $(FINAL_BUILT),$(FINAL).odb)
+	$(call check_floorplan,place,$(OUT_DIR)/place.def)
+ifneq ($(FINAL_BUILT),)
+	$(call check_floorplan,final,$(FINAL).def)
+else ifeq ($(LEVEL),fmc_slice)
+	@echo "floorplan check (final): no final design yet, make check-floorplan-final builds and checks it"
+endif
 ifeq ($(LEVEL),burrow_fmc)
 	$(MAKE) check-top-floorplan
 endif
+
+check-floorplan-final: $(FINAL).odb
+	$(call check_floorplan,final,$(FINAL).def)
 
 count-cells: $(SYNTH_NETLIST)
 	python3 scripts/count_cells.py --level $(LEVEL) $(SYNTH_NETLIST)

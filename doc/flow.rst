@@ -25,8 +25,9 @@ floorplan     ``flow/floorplan.tcl``    Outline, macros, keep-outs and pins from
 place         ``flow/place.tcl``        Timing-driven global placement, scan chains stitched by
                                         location, port buffers, scan enable tree, repair,
                                         legalization, reports.
-cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, port budgets read
-                                        again, setup and hold repair at SS and FF.
+cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, scan chains stitched
+                                        again by clock leaf (partition), port budgets read again,
+                                        setup and hold repair at SS and FF.
 route         ``flow/route.tcl``        Global route without overflow, repair on its wires, fill,
                                         detailed route, extraction.
 eco           ``flow/eco.tcl``          Repair on extracted wires, incremental global and detailed
@@ -48,6 +49,7 @@ File                Stage       Point
 ==================  ==========  ==============================================================
 ``place_repair``    place       After setup repair, before legalization
 ``cts``             cts         Before the SRAM clock pins are taken off and the tree is built
+``cts_tree``        cts         After the tree is built and the SRAMs are hung on it
 ``cts_repair``      cts         After hold repair, before legalization
 ``route``           route       Before global routing
 ``route_repair``    route       After repair on global routes
@@ -67,6 +69,10 @@ overlapping another, a supply pin off its net or a supply grid that is not
 whole, a floorplan or scan target missed (``scripts/check_floorplan.tcl``), a
 withdrawn macro in any netlist or DEF (``scripts/check_macros.py``), an SLVT
 share over 35 % (``scripts/count_cells.py``), or a failed equivalence proof.
+The floorplan check judges the placed design and, once it is built, the final
+one (``make check-floorplan-final`` builds it first). Only the final design is
+held to the 52 % utilization within a point. The placed one must lie between
+48 and 52 %, since the tree and hold repair only add cells.
 
 Settings
 --------
@@ -81,15 +87,17 @@ synth        Cells barred: ``*x1p*`` and ``*xp*`` (weak, crowded pins), ``SDF*``
              in later), ``DFFHQx4`` and ``DFFLQx4`` (no scan twin), every clock gate but
              ``ICGx1_ASAP7_75t_L``. Clock gates come from the RTL only, so each keeps its
              test enable on ``scan_en``.
-floorplan    Core 118.26 x 118.26 um, margin 2.16 um, SRAM halo 2.16 um, taps every
+floorplan    Core 121.50 x 119.34 um, margin 2.16 um, SRAM halo 2.16 um, taps every
              25 um, pins on M5 (north and south) and M4 (west and east).
 grid         M1 and M2 rails; M5 straps 0.12 um and M6 straps 0.288 um, both at a
              5.4 um pitch; supply pins on M6; the SRAMs' M4 bars joined from M5.
 place        Target density 0.62, timing-driven, routing layers M2 to M6 (clocks M4 to
              M6), clock wires estimated on M5, scan enable at most 24 loads a net, setup
              repair aiming 20 ps past the clock.
-cts          Skew bounded to 30 ps and register clock-pin slew to 50 ps at SS, setup
-             margin 10 ps and hold margin 5 ps, hold buffers up to 40 % of the cells.
+cts          Skew bounded to 30 ps and register clock-pin slew to 50 ps at SS, SRAM
+             clocks from the tree's root net, setup margin 10 ps, hold margin 10 ps with
+             no padding beyond it (5 ps with the tool's padding at the top), hold
+             buffers up to 40 % of the cells.
 route        Global routing capacity cut by 25 % on M2 to M6. Detailed routing starts only
              if setup misses by less than 20 ps on global routes.
 fill         ``DECAPx10`` down to ``DECAPx1``, then ``FILLER`` and ``FILLERxp5``, in the
@@ -101,11 +109,12 @@ built to 50 ps at the slow corner, which leaves it well inside that limit.
 The skew bound of 30 ps is sign-off's limit on the registers of port paths
 around the mean arrival.
 
-The hold margin is small because of scan. Every scan flop's ``SI`` sits
-straight on its neighbour's ``QN``, and neighbours on different leaves of the
-tree meet hold by a few ps only. At a 15 ps margin hold repair stopped at its
-limit of 5,255 buffers. At 5 ps the partition takes about 5,400 hold buffers,
-most of them on scan paths and on inputs whose minimum delay is 0.
+The partition repairs hold to 10 ps at FF, and sign-off reads at least 8 ps
+of it. Flat timing at the top reads hold inside a partition 4 to 6 ps worse
+than the partition alone, so that leaves at least 2 ps there. The layout tool also pads ends that meet the margin by a
+little (``hold_padding``). In the partition that padding took about 540
+buffers at each of the routing and ECO stages, on ends that already met
+10 ps, so the partition turns it off.
 
 The M5 straps start 1.2 um from the core edge. With the default offset one
 strap fell on the west SRAMs' pin edge, where pdngen could not place its V4.
@@ -154,32 +163,59 @@ only ``QN``, so the data inverts at every stage. Falling-edge flops would go to
 the head of a chain, and a synchronizer's first stage is never the last stage.
 The placed partition has eight chains of 909 or 910 stages.
 
+Chains stitched by location alone change clock leaf at almost every other
+stage, since the tree's clusters do not follow 3 um columns. In the routed
+partition only 37 % of the stages shared a leaf with the stage before. A shift
+path between two leaves met hold by a few ps or missed by up to 16 ps at FF,
+while one within a leaf met it by 11 ps or more, so the shift paths took about
+4,150 hold buffers, over half of all.
+
+The partition therefore stitches its chains again once the tree is built
+(``flow/fmc_slice/cts_tree.tcl``). The flops are grouped by the leaf net that
+clocks them, and the leaves are taken in order of their mean height and cut
+into eight equal shares, chain 0 lowest. Within a chain the leaves run west to
+east, and each leaf's flops run through 3 um columns as before. A chain now
+changes leaf about 42 times, and its shift paths take about 190 hold buffers
+in all. The chains keep their ports, port buffers and lengths, and buffers
+that drove only the old scan wiring are removed. ``reports/scan_chains.rpt``
+describes the chains of the last stitching, which the scan shift check reads.
+
 Partition size
 --------------
 
-The core is sized so that cells, taps and macros cover 52 % of it on the placed
-design. The figures are those of the first synthesis at ``SLOTS`` = 28.
+The core is sized so that cells, taps and macros cover 52 % of it on the
+routed design, as sign-off counts utilization (fill and decap aside). The
+figures are those of the routed partition at ``SLOTS`` = 28.
 
 ==================================================  ===========
 Item                                                Area (um2)
 ==================================================  ===========
 Standard cells after synthesis (23,078 cells)       3,796
 Scan twins, 7,278 flops at 0.073 um2 more each      531
-Timing-driven placement and repair (+2.5 %)         106
-Taps and end caps (1,596 at 0.029 um2)              47
+Port buffers (673)                                  50
+Repair at placement and after the tree (829)        99
+Clock tree (417 buffers)                            59
+Hold buffers (2,067)                                177
+Taps and end caps (1,608 at 0.029 um2)              47
 Four SRAMs of 16.72 x 42.00 um                      2,809
-Placed total                                        7,289
-Core at 52 %                                        14,017
+Routed total                                        7,568
+Core at 52 %                                        14,554
 ==================================================  ===========
 
-A square core of 118.26 um (2,190 sites by 438 rows) gives 13,985 um2, and the
-placed partition measures 52.1 %. With the 2.16 um margin the partition is
-122.58 x 122.58 um. The clock tree, hold buffers (about five on each of the
-SRAMs' 296 inputs) and later repair will add another 3 to 5 %, which is not
-counted in the 52 %.
+A square core would be 120.6 um wide. The width is set a little above that,
+to 121.50 um (2,250 sites), so that both straps of an M5 pair stay at least
+0.6 um from the east SRAMs' pin edge, and 442 rows give a height of
+119.34 um. That is 14,500 um2, and the routed partition measures 52.2 %. The
+placed design measures 50.6 %, and the tree, hold buffers and repair add the
+rest. With the 2.16 um margin the partition is 125.82 x 123.66 um.
 
-At the top, four partitions and three channels of 10 um make a row of 520 um,
-and with the north strip of about 55 um the die comes to about 520 x 180 um.
+The first size was a square of 118.26 um, sized for 52 % on the placed design.
+The routed partition then measured 57.0 %, because 7,227 hold buffers
+(594 um2) and the tree came on top. The new chains, the SRAM clocks and the
+hold settings cut those to 2,067, and the rest of the gap is closed by the
+larger core.
+
+At the top, four partitions and three channels of 10 um make a row of 533 um.
 
 Partition port budgets
 ----------------------
@@ -223,6 +259,22 @@ Ports              Dir       Delay (ps)   Derivation
 Every minimum delay is 0. In shift mode every port is at 3 ns, 30 % of the
 10 ns period, and ``scan_en`` is held at 1.
 
+A minimum of 0 asks the partition to hold an input that changes right at the
+mean clock arrival. At FF that takes about 45 ps on the way to an ingress
+register: 10 ps of hold uncertainty, a hold time of about 7 ps, the 10 ps
+margin, and up to 18 ps by which the ingress registers lag the mean. The
+partition's own input buffer gives 12 ps, so each eviction input takes about
+three hold buffers, some 950 in all. The top gives no more than 0 to lean on.
+An eviction pin of the top has a minimum of 0 and reaches the partition
+through one ``BUFx2`` (10 to 12 ps at FF), while the top's tree aims the
+partition's registers at its own mean and its clock tree stage reported them
+0 to 11 ps behind it at SS. A port fed by a register of the top gets that
+register's clock-to-output (about 32 ps at FF), less the 30 ps by which the
+port skew limit lets the register run early. So every minimum budget stays
+at 0, and a partition whose registers lag the top's mean by more than the
+top's input buffer loses that much hold at its eviction inputs in flat
+timing.
+
 The views for the level above are timed from the same constraints without the
 port drivers, derates and uncertainty: a driver on the clock port would count
 into every arc of the model, and the top applies its own derates and
@@ -240,6 +292,14 @@ pin straight on the nearest leaf net put the SRAMs 50 ps behind the registers
 at SS, because that leaf stood 23 to 56 um away. With their own buffers the
 SRAMs are clocked within the spread of the registers.
 
+The SRAM's inputs need 50 ps of hold, and with the SRAMs clocked like the
+registers 272 of their inputs took about six hold buffers each (1,555
+in all). The partition therefore drives the SRAMs' own buffers from the net
+of the tree's first buffer (``macro_clock_from root``). They are then clocked
+24 to 45 ps before the registers' mean at SS and 12 to 28 ps before it at FF,
+and their inputs take about 190 hold buffers. The cost is setup into the
+SRAMs, which keeps 124 ps at SS, while the read data gains as much.
+
 The port budgets count from the mean clock arrival at the registers, which
 the constraints take when they are read. After the tree the SDC is therefore
 read again once the wires have been estimated or extracted, in every stage
@@ -248,16 +308,22 @@ from ``cts`` on.
 Routed partition
 ----------------
 
-=================================  ==============
-Figure                             Value
-=================================  ==============
-Global routing overflow            0
-Router violations                  0
-Setup WNS at SS (extracted)        +77 ps
-Hold WNS at FF after the ECO       +7.5 ps
-Utilization after fill and repair  57.1 %
-Instances with fill                74,096
-=================================  ==============
+==================================  ==============
+Figure                              Value
+==================================  ==============
+Global routing overflow             0
+Router violations                   0
+Setup WNS at SS after the ECO       +94 ps
+Hold WNS at FF after the ECO        +10.1 ps
+Hold buffers                        2,067
+Utilization after fill and repair   52.2 %
+Instances with fill                 70,789
+==================================  ==============
+
+Sign-off reads hold at FF as +8.2 ps, on an eviction input
+(``evict_tile[4]`` to ``u_ingress.head[297]``). That path reads 2 ps worse
+there than in the flow, since sign-off extracts the wires itself and picks
+the reference register of the port budgets at FF alone.
 
 The whole partition runs from RTL to GDS and views in about two minutes on
 eight threads.

@@ -28,7 +28,10 @@ hook after_cts
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net
 # above the nearest leaf buffer. A leaf net reaches the pin through tens of um
-# of wire and put the SRAMs 50 ps behind the registers.
+# of wire and put the SRAMs 50 ps behind the registers. A level that sets
+# macro_clock_from to root drives the buffers from the net of the tree's first
+# buffer instead, so that the SRAMs are clocked ahead of the registers and
+# that lead covers part of their 50 ps input hold.
 proc leaf_drivers {root} {
     set drivers {}
     set queue [list [list $root 0]]
@@ -52,6 +55,25 @@ proc leaf_drivers {root} {
         }
     }
     return $drivers
+}
+
+# The net of the tree's first buffer, found up from any net of the tree.
+proc tree_root_net {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return $net }
+        set above [[$driver findITerm [signal_mterm [$driver getMaster] 1]] getNet]
+        set next [net_driver $above]
+        if {$next eq "" || ![regexp {^BUF} [[$next getMaster] getName]]} { return $net }
+        set net $above
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
 }
 
 proc centre_of {inst} {
@@ -88,6 +110,7 @@ foreach entry $macro_clocks {
     if {$best eq ""} { error "cts: no leaf buffer on [$root getName] for [[$iterm getInst] getName]" }
     set master [$best getMaster]
     set parent [[$best findITerm [signal_mterm $master 1]] getNet]
+    if {$macro_clock_from eq "root"} { set parent [tree_root_net $parent] }
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
@@ -104,6 +127,7 @@ close $report
 global_connect
 puts [exec cat $out/reports/cts_macros.rpt]
 detailed_placement
+level_hook cts_tree
 
 # Port budgets now count from the mean arrival of the built tree, so the
 # constraints are read again.
@@ -113,7 +137,7 @@ report_clock_skew -digits 1 > $out/reports/cts.skew_before_repair.rpt
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[tool_options repair_timing_hold]
 level_hook cts_repair
 
 detailed_placement

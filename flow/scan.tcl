@@ -157,22 +157,149 @@ proc end_chain {end net} {
     $port connect $net
 }
 
+proc link_chain {net members} {
+    foreach inst $members {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+    }
+    return $net
+}
+
+proc write_chain_report {lines} {
+    set report [open $::out/reports/scan_chains.rpt w]
+    foreach line $lines { puts $report $line }
+    close $report
+    puts [join $lines "\n"]
+}
+
 # chains: a list of {start end members}
 proc stitch_scan_chains {chains} {
-    set report [open $::out/reports/scan_chains.rpt w]
-    set index 0
+    set lines {}
     foreach chain $chains {
         lassign $chain start end members
         set members [order_chain $members]
-        set net [start_net $start]
-        foreach inst $members {
-            [$inst findITerm SI] connect $net
-            set net [output_net $inst QN]
-        }
-        end_chain $end $net
-        puts $report "chain $index $start -> $end flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
-        incr index
+        end_chain $end [link_chain [start_net $start] $members]
+        lappend lines "chain [llength $lines] $start -> $end flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
     }
-    close $report
-    puts [exec cat $::out/reports/scan_chains.rpt]
+    write_chain_report $lines
+}
+
+# Chains planned again once the tree is built. The flops are taken leaf by
+# leaf, leaves in order of height, and cut into equal shares, chain 0 lowest.
+# Within a chain the leaves run west to east, and each leaf's flops through
+# columns 3 um wide, up one and down the next. Consecutive stages then mostly
+# share a leaf buffer, and a shift path between them needs no hold buffer.
+proc plan_scan_chains_by_leaf {flops count} {
+    set leaves {}
+    foreach inst $flops {
+        dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst {*}[centre $inst]]
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 2 }]] / [llength $members]}]
+        lappend ranked [list [llength $ranked] $x $y [lsort -real -index 2 $members]]
+    }
+    set sequence {}
+    foreach leaf [lsort -real -index 2 $ranked] {
+        lassign $leaf index x
+        foreach entry [lindex $leaf 3] {
+            lassign $entry inst flop_x flop_y
+            set column [expr {int(floor($flop_x / 3.0))}]
+            lappend sequence [list $inst $x $index $column [expr {$column % 2 ? -$flop_y : $flop_y}]]
+        }
+    }
+    set total [llength $sequence]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set members [lsort -real -index 4 [lrange $sequence $first $last]]
+        set members [lsort -integer -index 3 $members]
+        set members [lsort -integer -index 2 $members]
+        set members [lsort -real -index 1 $members]
+        lappend chains [lmap entry $members { lindex $entry 0 }]
+    }
+    puts "scan: [dict size $leaves] clock leaves"
+    return $chains
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# A stitched chain starts behind its input's port buffers and ends in its
+# output's port buffer, and both buffers stay where placement put them.
+proc chain_head_net {start} {
+    set net [[[ord::get_db_block] findBTerm $start] getNet]
+    while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst getFirstOutput] getNet]
+    }
+    return $net
+}
+
+proc chain_tail_input {end} {
+    set net [[[ord::get_db_block] findBTerm $end] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]] || [llength [net_loads $net]]} continue
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]} { return $pin }
+        }
+    }
+    error "scan: $end has no port buffer"
+}
+
+# Every SI comes off its net first. Buffers that drove only old scan wiring
+# are removed at the end.
+proc restitch_scan_chains {chains} {
+    set ends [lmap chain $chains { list [chain_head_net [lindex $chain 0]] [chain_tail_input [lindex $chain 1]] }]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_scan_flop $inst]} { [$inst findITerm SI] disconnect }
+    }
+    set lines {}
+    foreach chain $chains chain_ends $ends {
+        lassign $chain start end members
+        lassign $chain_ends head tail
+        set members [order_chain $members]
+        set net [link_chain $head $members]
+        $tail disconnect
+        $tail connect $net
+        lappend lines "chain [llength $lines] $start -> $end flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+    }
+    write_chain_report $lines
+    remove_idle_buffers
+}
+
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && ([$net getBTermCount] || [llength [net_loads $net]])} continue
+            lappend idle $inst
+        }
+        if {![llength $idle]} break
+        foreach inst $idle {
+            set net [[$inst getFirstOutput] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    puts "scan: $removed buffers left idle by the new chains removed"
 }

@@ -65,16 +65,20 @@ set clock_max_slew 50
 set clock_max_skew 30
 set macro_clock_pin clk
 
+# An SRAM's own clock buffer hangs on the net above the nearest leaf (leaf) or
+# on the net of the tree's first buffer (root).
+set macro_clock_from leaf
+
 # timing repair after the tree (ps)
 # Hold inside a block reads a few ps worse in flat timing at the top, so hold
-# keeps 5 ps in hand. At 15 ps the 7,278 scan paths took 5,255 hold buffers.
+# keeps some in hand. With hold_padding 0, an end that meets the margin gets
+# nothing more.
 set setup_margin 10
 set hold_margin 5
+set hold_padding 1
 
-# Every scan flop's SI sits straight on its neighbour's QN, and neighbours on
-# different leaves of the tree meet hold by a few ps only. Those paths and the
-# inputs at 0 ps take about 5,400 hold buffers, so hold repair may add up to
-# 40 % of the cell count.
+# Hold repair stops at this share of the cell count. It is a guard against a
+# runaway repair, far above what a level needs.
 set hold_buffer_percent 40
 
 # routing

@@ -1,19 +1,29 @@
-# Floorplan and scan targets, held against a placed DEF and the flow's settings.
-# Runs in openroad: openroad -exit scripts/check_floorplan.tcl, with LEVEL,
-# OUT_DIR and KIT_DIR set; CHECK_DEF names another DEF to check. At the top
-# only layers and scan chains are checked here, and its outline, pins and
-# macros are left to scripts/check_top_floorplan.tcl.
+# Floorplan and scan targets, held against a placed or final DEF and the
+# flow's settings. Runs in openroad: openroad -exit scripts/check_floorplan.tcl,
+# with LEVEL, OUT_DIR and KIT_DIR set; CHECK_STAGE is place (the default) or
+# final, and CHECK_DEF names another DEF to check. At the top only layers and
+# scan chains are checked here, and its outline, pins and macros are left to
+# scripts/check_top_floorplan.tcl.
 
 set level $::env(LEVEL)
 set out $::env(OUT_DIR)
 set kit $::env(KIT_DIR)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$out/place.def"}]
 
 source flow/settings.tcl
 source flow/$level/settings.tcl
 
 # targets
-set utilization_range {0.50 0.54}
+# The partition's 52 % is met on the final design, within a point. The tree,
+# hold buffers and repair only add cells, so the placed design may not be
+# over it, nor more than 4 points under.
+set utilization_ranges {place {0.48 0.52} final {0.51 0.53}}
+if {![dict exists $utilization_ranges $stage]} {
+    puts "FAIL no stage $stage, only [dict keys $utilization_ranges]"
+    exit 1
+}
+set utilization_range [dict get $utilization_ranges $stage]
 set macro_halo_least 2.0
 set top_layers {fmc_slice M6 burrow_fmc M7}
 set chain_counts {fmc_slice 8 burrow_fmc 9}
@@ -84,13 +94,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$used / $core_area}]
-set text [format "utilization %.1f %% of a %.2f x %.2f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+set text [format "utilization %.1f %% of a %.2f x %.2f um core, %s" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]] $stage]
+set text [format "%s (%.0f to %.0f %%)" $text {*}[lmap bound $utilization_range { expr {100 * $bound} }]]
 if {!$partition} {
     puts "       $text"
 } elseif {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
-    fail "$text (target 52 +-2 %)"
+    fail $text
 } else {
-    pass "$text (target 52 +-2 %)"
+    pass $text
 }
 
 # routing layers
@@ -323,7 +334,7 @@ set text "scan: $found of $expected_chains chains whole, $chained stages for $sc
 if {$found != $expected_chains || $chained < $scan_flops} { fail $text } else { pass $text }
 
 if {$failures} {
-    puts "floorplan check: $failures failures"
+    puts "floorplan check ($stage): $failures failures"
     exit 1
 }
-puts "floorplan check: all targets met"
+puts "floorplan check ($stage): all targets met"

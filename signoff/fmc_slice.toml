@@ -1,6 +1,10 @@
 include = "signoff/fmc_slice.limits.toml"
 design = "designs/fmc_slice.json"
 
+# The simulator build of the final netlist was once stopped by its time-out
+# while other sign-off runs shared the machine, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/fmc_slice/synth/fmc_slice.v"
 def = "build/fmc_slice/final/fmc_slice.def"

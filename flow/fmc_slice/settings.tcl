@@ -1,11 +1,13 @@
 # fmc_slice floorplan and flow settings (um unless named)
 
 # outline
-# The core is sized for 52 % utilization of the placed design (doc/flow.rst).
-# The margin is a multiple of the row height, the site width and
-# the M4 pitch, so that rows, sites and the macros' M4 pins all stay on grid.
-set core_width 118.26
-set core_height 118.26
+# The core is sized for 52 % utilization of the routed design (doc/flow.rst).
+# Both sides are whole rows and sites. The width keeps the M5 straps at least
+# 0.6 um clear of the east column's pin edge. The margin is a multiple of the
+# row height, the site width and the M4 pitch, so that rows, sites and the
+# macros' M4 pins all stay on grid.
+set core_width 121.50
+set core_height 119.34
 set core_margin 2.16
 
 # macros
@@ -34,3 +36,11 @@ set scan_out_port scan_out
 
 # A synchronizer's first stage may not end a chain.
 set synchronizer_first_stages {*.meta$*}
+
+# clock tree and repair
+# The SRAMs hang on the root net of the tree, 24 to 45 ps ahead of the
+# registers at SS, which covers part of their 50 ps input hold. Hold keeps
+# 10 ps at FF for the 4 to 6 ps that flat timing at the top loses.
+set macro_clock_from root
+set hold_margin 10
+set hold_padding 0
