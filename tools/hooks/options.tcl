@@ -2,3 +2,8 @@
 
 # The tree builder spends skew on data paths unless -max_skew bounds it.
 set ::tool_options(clock_tree_synthesis) [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+
+# Hold repair also pads ends that meet the margin narrowly, for coupling and
+# variation (RSZ-9495), which sign-off times only through the derates. A
+# level with hold_padding 0 keeps the margin alone.
+set ::tool_options(repair_timing_hold) [expr {$::hold_padding ? {} : {-hold_missed_only}}]
