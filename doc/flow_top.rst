@@ -11,29 +11,30 @@ scripts of the top are in ``flow/burrow_fmc``, and its constraints in
 Outline
 ~~~~~~~
 
-Everything follows from the partition's abstract, 122.58 x 122.58 um. The
+Everything follows from the partition's abstract, 125.82 x 123.66 um. The
 partitions stand in a row on the south edge. Their pitch is the partition
 width plus a channel of at least 10 um, rounded up to a multiple of 0.432 um
 (eight sites and nine M5 tracks), so that every partition pin on M5 lands on a
 track of the top. Heights are rounded to 2.16 um, which holds whole rows and
-whole M4 tracks. That gives a pitch of 132.624 um and channels of 10.044 um.
+whole M4 tracks. That gives a pitch of 136.080 um and channels of 10.260 um.
 
 =========================  ===========================  ==========================
 Object                     Lower-left corner (um)       Size (um)
 =========================  ===========================  ==========================
-Die                        (0, 0)                       530.928 x 194.400
-Core                       (1.08, 1.08)                 528.768 x 183.600
-``u_slice0``               (5.184, 6.480)               122.58 x 122.58
-``u_slice1``               (137.808, 6.480)             122.58 x 122.58
-``u_slice2``               (270.432, 6.480)             122.58 x 122.58
-``u_slice3``               (403.056, 6.480)             122.58 x 122.58
-Buffer band                (1.08, 1.08)                 528.768 x 3.24
-North strip                (0, 129.06)                  530.928 x 65.34
-Table row                  (162.864, 133.920)           205.04 x 42.00
+Die                        (0, 0)                       544.752 x 196.560
+Core                       (1.08, 1.08)                 542.592 x 194.400
+``u_slice0``               (5.184, 6.480)               125.82 x 123.66
+``u_slice1``               (141.264, 6.480)             125.82 x 123.66
+``u_slice2``               (277.344, 6.480)             125.82 x 123.66
+``u_slice3``               (413.424, 6.480)             125.82 x 123.66
+Buffer band                (1.08, 1.08)                 542.592 x 3.24
+North strip                (0, 130.14)                  544.752 x 66.42
+Table row                  (169.776, 136.080)           205.04 x 42.00
 =========================  ===========================  ==========================
 
-The die is 2 x 5.184 + 3 x 132.624 + 122.58 = 530.928 um wide and
-6.48 + 122.58 + 64.80 = 193.86 um high before rounding, so 2.73:1.
+The die is 2 x 5.184 + 3 x 136.080 + 125.82 = 544.428 um wide and
+6.48 + 123.66 + 64.80 = 194.94 um high before rounding, 544.752 x 196.560 um
+after it, so 2.77:1. The figures follow the routed partition's abstract.
 
 The strip was first 55.08 um high. Global routing then overflowed on 564
 gcell edges, all horizontal and all within 40 um of the die's centre, where
@@ -200,7 +201,7 @@ Clock tree
 ``clk`` enters at the centre of the north edge and reaches the four
 partitions' clock pins, the eight table SRAMs and the top's own 5,745
 registers. Each partition's view states the latency inside it as
-``max_clock_tree_path`` at its clock pin, 206 to 265 ps at SS over the input
+``max_clock_tree_path`` at its clock pin, 197 to 258 ps at SS over the input
 slews, and the tree builder clocks the partition pin that much ahead of the
 top's registers. ``flow/burrow_fmc/cts.tcl`` reads that latency from the
 Liberty, and ``cts_repair.tcl`` writes ``reports/cts_partitions.rpt`` with
@@ -208,9 +209,9 @@ each partition's registers against the mean arrival at the top's own:
 
 ::
 
-    top registers: mean clk arrival 380.5 ps at SS; partition view latency 205.7 to 264.5 ps
-    u_slice0: pin 181.5 ps, registers 387.2 to 445.9 ps, +6.8 to +65.5 ps from the top's mean
-    u_slice3: pin 180.6 ps, registers 386.4 to 445.1 ps, +5.9 to +64.7 ps from the top's mean
+    top registers: mean clk arrival 399.5 ps at SS; partition view latency 196.7 to 258.1 ps
+    u_slice0: pin 209.7 ps, registers 406.3 to 467.8 ps, +6.8 to +68.3 ps from the top's mean
+    u_slice3: pin 203.5 ps, registers 400.2 to 461.7 ps, +0.7 to +62.1 ps from the top's mean
 
 The low end of each range is the one that applies, since the tree gives the
 partition pins a sharp edge, so every partition sits within 7 ps of the
@@ -256,18 +257,18 @@ sign-off run confirms them.
 =======================================  ==============  ===========================
 Figure                                   Value           Note
 =======================================  ==============  ===========================
-Top cells after synthesis                15,080          Planned 15,000
+Top cells after synthesis                15,302          Planned 15,000
 Flops, clock gates                       6,312, 113
-Hold buffers after the tree              4,182           Scan and input paths
-Instances after the ECO (with fill)      136,504
-Setup WNS, TNS at SS, func               +23.3 ps, 0
-Hold WNS at FF, func and shift           +4.6 ps
-Hold WNS at SS, func and shift           +24.5 ps
-Clock-pin slew at TT                     66.0 ps         10 of 6,314 pins over the
-                                                         60 ps that sign-off allows
+Hold buffers after the tree              4,420           Scan and input paths
+Instances after the ECO (with fill)      142,872
+Setup WNS, TNS at SS, func               +47.5 ps, 0
+Hold WNS at FF, func and shift           +8.9 ps
+Hold WNS at SS, func and shift           +26.8 ps
+Clock-pin slew at TT                     55.9 ps         60 ps allowed; 20 leaves
+                                                         split at the ECO
 Router markers                           0
-Signal shapes on reserved M7 tracks      0               Of 28,474 on M7
-Static drop, VDD and VSS                 8.4, 9.5 mV     1.35 % of 0.70 V at most;
+Signal shapes on reserved M7 tracks      0               Of 22,033 on M7
+Static drop, VDD and VSS                 8.3, 8.7 mV     1.24 % of 0.70 V at most;
                                                          1.5 % allowed
 Stages to GDS                            about 8 min     4 threads, 2.5 GB at most
 =======================================  ==============  ===========================
