@@ -167,8 +167,8 @@ Chains stitched by location alone change clock leaf at almost every other
 stage, since the tree's clusters do not follow 3 um columns. In the routed
 partition only 37 % of the stages shared a leaf with the stage before. A shift
 path between two leaves met hold by a few ps or missed by up to 16 ps at FF,
-while one within a leaf met it by 11 ps or more, so the shift paths took about
-4,150 hold buffers, over half of all.
+while one within a leaf met it by 11 ps or more, so the shift paths took
+4,167 hold buffers, over half of all.
 
 The partition therefore stitches its chains again once the tree is built
 (``flow/fmc_slice/cts_tree.tcl``). The flops are grouped by the leaf net that
