@@ -94,10 +94,11 @@ grid         M1 and M2 rails; M5 straps 0.12 um and M6 straps 0.288 um, both at 
 place        Target density 0.62, timing-driven, routing layers M2 to M6 (clocks M4 to
              M6), clock wires estimated on M5, scan enable at most 24 loads a net, setup
              repair aiming 20 ps past the clock.
-cts          Skew bounded to 30 ps and register clock-pin slew to 50 ps at SS, SRAM
-             clocks from the tree's root net, setup margin 10 ps, hold margin 10 ps with
-             no padding beyond it (5 ps with the tool's padding at the top), hold
-             buffers up to 40 % of the cells.
+cts          Skew bounded to 30 ps and register clock-pin slew to 50 ps at SS, setup
+             margin 10 ps, hold buffers up to 40 % of the cells. In the partition the
+             SRAMs are clocked from the tree's root net and hold keeps 10 ps with no
+             padding beyond it. At the top the SRAMs hang beside the leaves and hold
+             keeps 5 ps with the tool's padding.
 route        Global routing capacity cut by 25 % on M2 to M6. Detailed routing starts only
              if setup misses by less than 20 ps on global routes.
 fill         ``DECAPx10`` down to ``DECAPx1``, then ``FILLER`` and ``FILLERxp5``, in the
