@@ -45,6 +45,8 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.55
+set reset_ports {rst_n ring_rst_n}
+set reset_port_buffer BUFx4_ASAP7_75t_L
 
 # ECO
 # The buffer between each reset pin and its synchronizer's bypass gate.
