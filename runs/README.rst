@@ -1,0 +1,117 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file.
+Slack is at SS for setup and at FF for hold, in func mode, from sign-off where
+the stage column says so and otherwise from the flow's own report on the same
+database. Paths into the SRAMs rest on their typical-only model, so those
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 14 10 9 9 9 8 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - fmc_slice placed
+     - 0dbe5cb
+     - placement, ideal clocks
+     - +94.1
+     - 0
+     - -8.5
+     -
+     -
+     - 25,629 cells, 52.1 %
+   * - fmc_slice 1
+     - 9706546
+     - clock tree, estimates
+     - +43.9
+     - 0
+     - +4.2
+     -
+     -
+     - 5,426 hold buffers
+   * - fmc_slice 2
+     - 79358fa
+     - routed, extracted
+     - +77.4
+     - 0
+     - +7.5
+     - 0
+     - 0 (was 2)
+     - 74,096 instances with fill
+   * - fmc_slice 3
+     - 7b66f90
+     - whole sign-off, FAIL (mutants)
+     - +109.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 32,161 cells, 57.0 %
+   * - fmc_slice 4
+     - 2f0b710
+     - whole sign-off, PASS
+     - +121.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 26,975 cells, 52.2 %
+   * - burrow_fmc placed
+     - 59157fd
+     - placement
+     - -166 (-0.7 with setup repair)
+     -
+     - -4.7
+     -
+     -
+     - 20,405 cells
+   * - burrow_fmc 1
+     - cd6dd94
+     - global route
+     -
+     -
+     -
+     - 564 edges, then 4
+     -
+     - die 530.9 x 194.4 um
+   * - burrow_fmc 2
+     - 8dc8500
+     - routed, own timing
+     - +10.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - about 4,200 hold buffers
+   * - burrow_fmc 3
+     - a512737
+     - routed, static IR drop
+     -
+     -
+     -
+     - 0
+     - 0
+     - 8.7 mV (1.24 %)
+   * - burrow_fmc 4
+     - 18f1fe5
+     - whole sign-off, FAIL
+     - +54.5
+     - 0
+     - +6.9
+     - 0
+     - 99 (V7.M7.EN.1)
+     - 222.9 mW
+
+The placed partition's and top's rows come from the first placement runs,
+whose reports were read from the stage logs and are not kept as records. The
+last sign-off figures of each level are in ``signoff.csv``, which sign-off's
+``record`` check holds the next run to.
