@@ -40,6 +40,8 @@ EXTRA_LIBS_SS := $(PARTITION_VIEWS)/fmc_slice_SS.lib
 EXTRA_LIBS_TT := $(PARTITION_VIEWS)/fmc_slice_TT.lib
 EXTRA_LIBS_FF := $(PARTITION_VIEWS)/fmc_slice_FF.lib
 export BLACKBOXES EXTRA_LEFS EXTRA_LIBS EXTRA_LIBS_SS EXTRA_LIBS_TT EXTRA_LIBS_FF
+# the top's GDS holds each partition's own layout
+EXTRA_GDS := $(BUILD)/fmc_slice/final/fmc_slice.gds
 else
 # A partition run started from the top's make must not inherit its views.
 BLACKBOXES :=
@@ -48,6 +50,7 @@ EXTRA_LIBS :=
 EXTRA_LIBS_SS :=
 EXTRA_LIBS_TT :=
 EXTRA_LIBS_FF :=
+EXTRA_GDS :=
 unexport BLACKBOXES EXTRA_LEFS EXTRA_LIBS EXTRA_LIBS_SS EXTRA_LIBS_TT EXTRA_LIBS_FF
 endif
 PARTITION_INPUTS := $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_TT) $(EXTRA_LIBS_FF)
@@ -143,11 +146,11 @@ $(OUT_DIR)/stamps/finish.sum: FORCE $(OUT_DIR)/eco.odb
 	$(call stamp,$(OUT_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON))
 $(FINAL).odb: $(OUT_DIR)/stamps/finish.sum
 	$(call layout_stage,finish)
-$(FINAL).gds: $(FINAL).odb flow/gds.py
+$(FINAL).gds: $(FINAL).odb flow/gds.py $(EXTRA_GDS)
 	$(call measure,gds) klayout -zz -r flow/gds.py -rd def_=$(FINAL).def \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$$(cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) $(EXTRA_LEFS)" \
-	    -rd gds="$$(cat $(KIT_DIR)/cells.gds.list $(KIT_DIR)/macros.gds.list)" \
+	    -rd gds="$$(cat $(KIT_DIR)/cells.gds.list $(KIT_DIR)/macros.gds.list) $(EXTRA_GDS)" \
 	    -rd macros="$$(cat $(KIT_DIR)/macros.list)" -rd out=$@ > $(OUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(OUT_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(OUT_DIR)/logs/gds.log
