@@ -241,8 +241,8 @@ height) with a second buffer at the far half's centre, and repairs hold again
 after it. Repair after the tree moves registers along their late paths, and
 the worst such leaf had reached 118 ps of clock-pin slew at TT.
 
-The GDS is merged by ``make top-gds``, which adds the partition's own GDS to
-the kit's layouts. Hand-off views come from ``make LEVEL=burrow_fmc views``
+The finish stage merges the GDS with the partition's own GDS in place of its
+abstract. Hand-off views come from ``make LEVEL=burrow_fmc views``
 (LEF and Liberty per corner in ``build/burrow_fmc/views``), and the finish
 stage writes the netlists, SPEF per corner and SDC to ``build/burrow_fmc/final``.
 

@@ -29,17 +29,3 @@ top-ir:
 	    || { grep -E '^(ir|Error)' $(TOP_OUT_DIR)/logs/ir_drop.log; exit 1; }
 	grep '^ir' $(TOP_OUT_DIR)/logs/ir_drop.log
 
-# The top's GDS holds each partition's own GDS in place of its abstract. The
-# shared merge knows only the kit's layouts, so the top calls it here with the
-# partition's added.
-TOP_PARTITION_GDS = $(BUILD)/fmc_slice/final/fmc_slice.gds
-TOP_FINAL = $(TOP_OUT_DIR)/final/burrow_fmc
-.PHONY: top-gds
-top-gds:
-	klayout -zz -r flow/gds.py -rd def_=$(TOP_FINAL).def \
-	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$$(cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) $(TOP_PARTITION_LEF)" \
-	    -rd gds="$$(cat $(KIT_DIR)/cells.gds.list $(KIT_DIR)/macros.gds.list) $(TOP_PARTITION_GDS)" \
-	    -rd macros="$$(cat $(KIT_DIR)/macros.list)" -rd out=$(TOP_FINAL).gds > $(TOP_OUT_DIR)/logs/gds.log 2>&1 \
-	    || { tail -20 $(TOP_OUT_DIR)/logs/gds.log; exit 1; }
-	tail -1 $(TOP_OUT_DIR)/logs/gds.log
