@@ -4,7 +4,7 @@
 TOP_OUT_DIR := $(BUILD)/burrow_fmc
 TOP_PARTITION_LEF = $(or $(PARTITION_VIEWS),$(BUILD)/fmc_slice/views)/fmc_slice.lef
 
-.PHONY: top-synth top-floorplan top-place check-top-floorplan top-ir
+.PHONY: top-synth top-floorplan top-place check-top-floorplan top-ir check-top-tracks
 
 top-synth top-floorplan top-place: top-%:
 	$(MAKE) LEVEL=burrow_fmc $*
@@ -29,3 +29,9 @@ top-ir:
 	    || { grep -E '^(ir|Error)' $(TOP_OUT_DIR)/logs/ir_drop.log; exit 1; }
 	grep '^ir' $(TOP_OUT_DIR)/logs/ir_drop.log
 
+
+# No signal wire, via or patch of the routed top on a reserved M7 track.
+.PHONY: check-top-tracks
+check-top-tracks:
+	python3 scripts/check_reserved_tracks.py $(TOP_OUT_DIR)/final/burrow_fmc.def \
+	    --lef $$(head -1 $(KIT_DIR)/tech.lef.list) --layer M7 --every 3
