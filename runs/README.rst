@@ -110,6 +110,24 @@ figures are estimates.
      - 0
      - 99 (V7.M7.EN.1)
      - 222.9 mW
+   * - fmc_slice, make signoff
+     - 1bfe98e
+     - whole sign-off from a clean clone, PASS
+     - +121.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 26,975 cells, 52.2 %
+   * - burrow_fmc, make signoff
+     - 9520004
+     - whole sign-off from a clean clone, FAIL
+     - +41.5
+     - 0
+     - +8.6
+     - 0
+     - 242 (V7.M7.EN.1)
+     - 40,389 cells, 72.8 mW
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
