@@ -110,6 +110,15 @@ figures are estimates.
      - 0
      - 99 (V7.M7.EN.1)
      - 222.9 mW
+   * - burrow_fmc 5
+     - 051c03d
+     - whole sign-off, FAIL
+     - +60.8
+     - 0
+     - +8.6
+     - 0
+     - 230 (V7.M7.EN.1)
+     - die 544.8 x 196.6 um
    * - fmc_slice, make signoff
      - 1bfe98e
      - whole sign-off from a clean clone, PASS
