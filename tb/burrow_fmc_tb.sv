@@ -726,6 +726,22 @@ module burrow_fmc_tb;
       end
     endfunction
 
+    // 0 to count - 1 in random order, drawn as shuffle draws
+    function void permutation(int count, ref int order[$]);
+      int swap;
+      int j;
+      order.delete();
+      for (int n = 0; n < count; n++) begin
+        order.push_back(n);
+      end
+      for (int i = count - 1; i > 0; i--) begin
+        j = rng.range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    endfunction
+
     function bit [31:0] random_be(int percent);
       bit [31:0] be;
       be = '0;
@@ -762,17 +778,7 @@ module burrow_fmc_tb;
         planes.push_back(plane_shift % 8);
         return {64{4'(plane_shift % 8)}};
       end
-      for (int n = 0; n < 64; n++) begin
-        order.push_back(n);
-      end
-      for (int i = 63; i > 0; i--) begin
-        int j;
-        int swap;
-        j = rng.range(0, i);
-        swap = order[i];
-        order[i] = order[j];
-        order[j] = swap;
-      end
+      permutation(64, order);
       mask = '1;
       position = 0;
       for (int k = 0; k < 6; k++) begin
@@ -809,17 +815,7 @@ module burrow_fmc_tb;
         return plan;
       end
 
-      for (int p = 0; p < 8; p++) begin
-        order.push_back(p);
-      end
-      for (int i = 7; i > 0; i--) begin
-        int j;
-        int swap;
-        j = rng.range(0, i);
-        swap = order[i];
-        order[i] = order[j];
-        order[j] = swap;
-      end
+      permutation(8, order);
       if (rng.chance(pow2_percent)) begin
         write.sector = 0;
         write.be = '1;
