@@ -68,3 +68,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_sector"   # FIGURE cycles_per_sector of the workload run, slowest slice
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"              # four partitions at 52 %, channels of at most 12 um and the north strip (107,076 um2 routed), 1 % for rounding
+max = 108100.0

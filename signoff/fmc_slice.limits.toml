@@ -23,3 +23,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"              # outline at the specification's 52 % utilization (15,559 um2 routed), 1 % for row and track rounding
+max = 15700.0
