@@ -67,11 +67,11 @@ endef
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
 measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(CURDIR)/$(OUT_DIR)/logs/times.log
 
-.PHONY: FORCE help kit synth floorplan place cts route eco finish views views-placed equiv ci-flow early ci signoff-ci check-macros check-floorplan check-floorplan-final count-cells clean-level
+.PHONY: FORCE help kit synth floorplan place cts route eco finish picture views views-placed equiv ci-flow early ci signoff-ci check-macros check-floorplan check-floorplan-final count-cells clean-level
 FORCE:
 
 help:
-	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | views | views-placed | equiv"
+	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
 	@echo "make check-macros | check-floorplan | check-floorplan-final | count-cells | ci-flow | early | ci"
 
 # kit
@@ -154,6 +154,13 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py $(EXTRA_GDS)
 	    -rd macros="$$(cat $(KIT_DIR)/macros.list)" -rd out=$@ > $(OUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(OUT_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(OUT_DIR)/logs/gds.log
+
+# Layout picture for the README, drawn from the final DEF
+PICTURE_WIDTH := $(if $(filter burrow_fmc,$(LEVEL)),1200,640)
+picture: $(FINAL).odb
+	klayout -zz -r flow/picture.py -rd def_=$(FINAL).def \
+	    -rd lefs="$$(cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) $(EXTRA_LEFS)" \
+	    -rd out=runs/$(LEVEL).png -rd width=$(PICTURE_WIDTH)
 
 # Views for the level above, one session for each corner: views from the
 # routed level, views-placed from its placement for an early start above.
