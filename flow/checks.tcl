@@ -103,3 +103,28 @@ proc check_supplies {{option ""}} {
     }
     puts "supplies: every supply pin connected, grids of VDD and VSS whole"
 }
+
+# Each named input port drives exactly one buffer and nothing else, from
+# placement on. The loads of each go to the stage's report, so the stage that
+# breaks a port buffer can be read off.
+proc check_port_buffers {stage ports} {
+    set block [ord::get_db_block]
+    set channel [open $::out/reports/$stage.port_loads w]
+    set bad {}
+    foreach name $ports {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend bad "$name has no net"; continue }
+        set loads {}
+        set masters {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend masters [[[$iterm getInst] getMaster] getName]
+            lappend loads "[[$iterm getInst] getName] ([lindex $masters end])"
+        }
+        puts $channel "$name: [join $loads {, }]"
+        set single [expr {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]}]
+        if {!$single} { lappend bad "$name drives [llength $loads] pins: [join $loads {, }]" }
+    }
+    close $channel
+    if {[llength $bad]} { error "port buffers: [join $bad {; }]" }
+    puts "port buffers: [join $ports {, }] each drive one buffer"
+}

@@ -166,4 +166,5 @@ proc report_stage {stage {parasitics placement}} {
     puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
     close $channel
     puts [exec cat $reports/$stage.summary]
+    if {[info exists ::reset_ports]} { check_port_buffers $stage $::reset_ports }
 }
