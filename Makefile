@@ -250,7 +250,7 @@ early:
 	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v --out $(BUILD)/signoff-early/burrow_fmc
 
 # sign-off's function checks on both levels, each in a folder of its own
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
 	signoff run signoff/fmc_slice.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
 	signoff run signoff/burrow_fmc.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc

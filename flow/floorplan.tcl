@@ -22,6 +22,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # power grid
 source flow/$level/grid.tcl
+level_hook rows
 
 # scan flops
 swap_scan_flops

@@ -47,14 +47,17 @@ foreach name $partition_names {
 }
 
 # rows
-# Rows stay only under the partitions, for the port buffers, and in the north
-# strip. The channels between partitions and the margins beside them get
-# none, so they carry wires alone.
+# The rows of the partition band come out here, so that neither taps nor
+# supply rails land in the channels, and come back after the grid, cut around
+# the partitions and under hard blockages (flow/burrow_fmc/rows.tcl). The
+# channels and the margins beside the partitions then carry wires alone.
 set band_bottom [expr {round(($south_margin - $macro_halo) * $dbu)}]
 set band_top [expr {round(($partition_top + $macro_halo) * $dbu)}]
+set band_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+        lappend band_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSpacing]]
         odb::dbRow_destroy $row
     }
 }

@@ -62,6 +62,33 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# M7 strap ends
+# pdngen ends each M7 strap at the far edge of the last M8 strap that it
+# crosses, so the outermost V7 cuts have 9 nm of M7 beyond them where the
+# kit's rule asks for 11 (V7.M7.EN.1). Each strap gets a patch that runs it
+# 48 nm further at both ends, along its own track.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strap_end [expr {round(0.048 * $dbu)}]
+set lengthened 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        set straps {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} { lappend straps $box }
+        }
+        foreach box $straps {
+            set x1 [$box xMin]
+            set x2 [$box xMax]
+            odb::dbSBox_create $swire $m7 $x1 [expr {max([$box yMin] - $strap_end, [$die yMin])}] $x2 [$box yMin] STRIPE
+            odb::dbSBox_create $swire $m7 $x1 [$box yMax] $x2 [expr {min([$box yMax] + $strap_end, [$die yMax])}] STRIPE
+            incr lengthened
+        }
+    }
+}
+puts "grid: $lengthened $reserved_layer straps lengthened at both ends"
+
 # table channels
 # The table's logic crowds into the channel between the two banks of each
 # pair, where rails 8.6 um long reach only one or two M5 straps, and those
@@ -70,8 +97,6 @@ pdngen
 # rails and clear of other straps. Nothing routes across the channels below
 # M5, so the copies cost no signal track, which denser straps over the whole
 # strip did (global routing overflowed).
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m5 [[ord::get_db_tech] findLayer M5]
 set patch_layers [list [[ord::get_db_tech] findLayer M3] [[ord::get_db_tech] findLayer M4]]
 set shift [expr {round(2.7 * $dbu)}]
