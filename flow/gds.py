@@ -26,8 +26,13 @@ layout.read(def_path, options)
 top = layout.top_cell()
 
 shells = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
+# A cell that an earlier file has drawn keeps that drawing: the partition's
+# GDS brings the kit's cells and vias again, and adding them would draw
+# every shape of those cells twice. Empty shells from the DEF are filled.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in cell_gds:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 # The SRAMs have no layout in the kit and stay empty cells, which sign-off
 # takes as black boxes. Every other cell must have drawn a layout.
