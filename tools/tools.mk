@@ -41,3 +41,8 @@ endef
 # The testbench builds with Poppy's front end, which takes Verilator's options;
 # sign-off builds the same bench in Verilator.
 SIMULATOR_BUILD = poppy verilate
+
+# hand-off read-backs
+# The layout tool warns that fill, decap and tap cells have no timing model
+# when it links a netlist with supply pins. Any other warning fails the read.
+LAYOUT_ALLOW_PHYSICAL = --allow '^\[WARNING ORD-2011\] LEF master (FILLER|DECAP|TAPCELL)\w* has no liberty cell\.$$'
