@@ -19,6 +19,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/burrow_fmc.mk
+include flow/handoff.mk
 -include signoff/signoff.mk
 
 # design files

@@ -1,0 +1,177 @@
+# Hand-off to chip integration: the views of both levels from their routed
+# databases in build/LEVEL/final, each read back once, with a manifest.
+# No layout stage runs here. A level that is not routed stops the target.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_LEVELS := fmc_slice burrow_fmc
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_TECH_LEF = $(shell head -1 $(KIT_DIR)/tech.lef.list)
+HANDOFF_PHYSICAL := FILLER* DECAP* TAPCELL*
+
+# The kit's own Liberty warns of timing groups on output ports, and the timer
+# makes an empty black box of every fill, decap and tap cell, which have no
+# timing model. Any other warning or error fails a read-back.
+HANDOFF_TIMER_ALLOW := --allow '^Warning 1212: $(PLATFORM_DIR)/lib/\S+ line \d+, timing group from output port\.$$' \
+    --allow '^Warning 198: \S+ line \d+, module (FILLER|DECAP|TAPCELL)\w* not found\. Creating black box for \S+\.$$'
+HANDOFF_TIMER = sta -no_init -no_splash -exit
+
+# per level
+handoff_supply_fmc_slice := M6
+handoff_supply_burrow_fmc := M9
+handoff_clocks_fmc_slice := clk 1000
+handoff_clocks_burrow_fmc := clk 1000 ring_clk 4000
+handoff_case_burrow_fmc := scan_en 0 test_mode 0
+handoff_inputs_fmc_slice := evict_valid clk egr_ready clk desc_rsp_valid clk
+handoff_outputs_fmc_slice := evict_ready clk egr_valid clk desc_req_valid clk
+handoff_inputs_burrow_fmc := evict0_valid clk fab_ready clk ring_in_valid ring_clk
+handoff_outputs_burrow_fmc := evict0_ready clk fab_valid clk ring_out_valid ring_clk
+
+# The top is timed with the partition's hand-off Liberty and read with its LEF.
+handoff_libs = $(shell cat $(KIT_DIR)/cells_$(call lower,$(2)).lib.list $(KIT_DIR)/macros.lib.list) \
+    $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice_$(2).lib)
+handoff_lefs = $(shell cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) \
+    $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
+handoff_partition_libs = $(if $(filter burrow_fmc,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fmc_slice/fmc_slice_$(corner).lib))
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+# $(1): log, then the message checker's own options
+check_messages = python3 scripts/check_messages.py $(1)
+
+# $(1): step name; time and peak memory of each session go to times.log
+handoff_measure = /usr/bin/time -f '$(1) %e s %M KB' -a -o $(HANDOFF_WORK)/times.log
+
+# $(1): level, $(2): routed or model; the corner is the target's stem
+define handoff_arcs
+	@mkdir -p $(@D)
+	LEVEL=$(1) CORNER=$* ARCS_FROM=$(2) ARCS_OUT=$@ ARCS_LIBS="$(call handoff_libs,$(1),$*)" \
+	    ARCS_NETLIST=$(HANDOFF)/$(1)/$(1).v ARCS_SPEF=$(HANDOFF)/$(1)/$(1)_$*.spef ARCS_MODEL=$(HANDOFF)/$(1)/$(1)_$*.lib \
+	    ARCS_CLOCKS="$(handoff_clocks_$(1))" ARCS_CASE="$(handoff_case_$(1))" \
+	    ARCS_INPUTS="$(handoff_inputs_$(1))" ARCS_OUTPUTS="$(handoff_outputs_$(1))" \
+	    $(call handoff_measure,$(1)_arcs_$(2)_$*) $(HANDOFF_TIMER) scripts/compare_arcs.tcl > $(@:.txt=.log) 2>&1 \
+	    || { tail -20 $(@:.txt=.log); exit 1; }
+	$(call check_messages,$(@:.txt=.log)) $(HANDOFF_TIMER_ALLOW) --require '^arcs: ' > /dev/null
+endef
+
+# Every check leaves its findings and a verdict, so that the manifest can
+# list them all, and the manifest's rule then fails on any failed check.
+# $(1): the session's log, whose tail goes with a failure
+handoff_judge = } > $@.new 2>&1; then echo 'verdict: pass' >> $@.new; \
+    else $(if $(1),tail -5 $(1) >> $@.new;) echo 'verdict: FAIL' >> $@.new; fi; mv $@.new $@
+
+.PHONY: handoff
+.PRECIOUS: $(HANDOFF)/MANIFEST
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).lib) \
+    $(HANDOFF_WORK)/$(level)/$(level).lef $(foreach kind,routed model,$(foreach corner,SS FF,$(HANDOFF_WORK)/$(level)/arcs/$(kind)_$(corner).txt)))
+handoff: $(HANDOFF)/MANIFEST
+
+# $(1): level
+define handoff_level
+$(1)_FINAL := $(BUILD)/$(1)/final/$(1)
+$(1)_OUT := $(HANDOFF)/$(1)
+$(1)_WORK := $(HANDOFF_WORK)/$(1)
+$(1)_VIEWS := $$($(1)_OUT)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).lib)
+$(1)_COPIES := $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/$(1).$(mode).sdc)
+$(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_timer.txt \
+    $(foreach mode,$(HANDOFF_MODES),$$($(1)_WORK)/checks/netlist_$(mode).txt) \
+    $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
+    $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt)
+
+# The routed database is taken as it stands. Its digest, not its date, decides
+# whether the views are written again.
+$$($(1)_WORK)/inputs.sum: FORCE $$(call handoff_partition_libs,$(1))
+	@test -f $$($(1)_FINAL).odb || { echo "handoff: $(1) is not routed; make LEVEL=$(1) finish builds it"; exit 1; }
+	$$(call stamp,$$(addprefix $$($(1)_FINAL),.odb .def .v .pg.v .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)) \
+	    flow/views.tcl flow/handoff_lef.py $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+	    $$(call handoff_partition_libs,$(1)))
+
+# timing models and abstract, one session a corner
+$$($(1)_WORK)/$(1)_%.lib: $$($(1)_WORK)/inputs.sum
+	@mkdir -p $$(@D)/logs
+	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) VIEW_DIR=$$(@D) VIEW_STAGE=final CORNER=$$* \
+	    EXTRA_LEFS= EXTRA_LIBS_SS= EXTRA_LIBS_TT= EXTRA_LIBS_FF= \
+	    $(if $(filter burrow_fmc,$(1)),EXTRA_LIBS_$$*=$(HANDOFF)/fmc_slice/fmc_slice_$$*.lib) \
+	    $$(call handoff_measure,$(1)_views_$$*) $$(LAYOUT) flow/views.tcl > $$(@D)/logs/views_$$*.log 2>&1 \
+	    || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
+	$$(CHECK_LAYOUT_LOG) $$(@D)/logs/views_$$*.log
+$$($(1)_WORK)/$(1).lef: $$($(1)_WORK)/$(1)_SS.lib
+	@test -f $$@
+
+$$($(1)_OUT)/$(1).lef: $$($(1)_WORK)/$(1).lef
+	@mkdir -p $$(@D)
+	$(if $(filter burrow_fmc,$(1)),python3 flow/handoff_lef.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF) -o $$@,cp $$< $$@)
+
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_WORK)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_OUT)/$(1)_%.spef: $$($(1)_WORK)/inputs.sum
+	@mkdir -p $$(@D)
+	cp $$($(1)_FINAL)_$$*.spef $$@
+$$($(1)_OUT)/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v $$($(1)_OUT)/$(1).gds: $$($(1)_OUT)/$(1)%: $$($(1)_WORK)/inputs.sum
+	@mkdir -p $$(@D)
+	cp $$($(1)_FINAL)$$* $$@
+
+# read-backs
+$$($(1)_WORK)/checks/views_layout.txt: $$($(1)_VIEWS)
+	@mkdir -p $$(@D)
+	if { LEVEL=$(1) VIEW_LEF=$$($(1)_OUT)/$(1).lef VIEW_LIBS="$$(filter %.lib,$$^)" VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+	    TECH_LEF=$$(HANDOFF_TECH_LEF) SUPPLY_LAYER=$$(handoff_supply_$(1)) \
+	    $$(LAYOUT) scripts/read_views.tcl > $$(@:.txt=.log) 2>&1 \
+	    && $$(call check_messages,$$(@:.txt=.log)) --require '^(lef|liberty|read_views): '; $$(call handoff_judge,$$(@:.txt=.log))
+
+$$($(1)_WORK)/checks/views_timer.txt: $$($(1)_VIEWS)
+	@mkdir -p $$(@D)
+	if { LEVEL=$(1) VIEW_LIBS="$$(filter %.lib,$$^)" VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+	    $$(HANDOFF_TIMER) scripts/read_views.tcl > $$(@:.txt=.log) 2>&1 \
+	    && $$(call check_messages,$$(@:.txt=.log)) --require '^(liberty|read_views): '; $$(call handoff_judge,$$(@:.txt=.log))
+
+$$($(1)_WORK)/checks/netlist_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_SS.spef $$($(1)_OUT)/$(1).%.sdc \
+    $$(call handoff_partition_libs,$(1))
+	@mkdir -p $$(@D)
+	if { LEVEL=$(1) CORNER=SS NETLIST_LIBS="$$(call handoff_libs,$(1),SS)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
+	    NETLIST_SDC=$$(word 3,$$^) PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" NETLIST_UNTIMED_OK=$$(if $$(filter shift,$$*),1,0) \
+	    $$(call handoff_measure,$(1)_netlist_$$*) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.txt=.log) 2>&1 \
+	    && $$(call check_messages,$$(@:.txt=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: '; \
+	    $$(call handoff_judge,$$(@:.txt=.log))
+
+$$($(1)_WORK)/checks/netlist_pg.txt: $$($(1)_OUT)/$(1).pg.v $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef) \
+    $$(call handoff_partition_libs,$(1))
+	@mkdir -p $$(@D)
+	if { LEVEL=$(1) PG_NETLIST=$$< PG_DEF=$$($(1)_FINAL).def PG_LEFS="$$(call handoff_lefs,$(1))" \
+	    PG_LIBS="$$(call handoff_libs,$(1),SS)" $$(LAYOUT) scripts/read_pg_netlist.tcl > $$(@:.txt=.log) 2>&1 \
+	    && $$(call check_messages,$$(@:.txt=.log)) $$(LAYOUT_ALLOW_PHYSICAL) --require '^read_pg_netlist: '; $$(call handoff_judge,$$(@:.txt=.log))
+
+$$($(1)_WORK)/checks/gds.txt: $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).lef
+	@mkdir -p $$(@D)
+	if { python3 scripts/read_gds.py $$< --top $(1) --lef $$(word 2,$$^) --blackbox "$$$$(cat $(KIT_DIR)/macros.list)" \
+	    $(if $(filter burrow_fmc,$(1)),--child fmc_slice=$(HANDOFF)/fmc_slice/fmc_slice.gds); $$(call handoff_judge)
+
+$$($(1)_WORK)/checks/tracks.txt: $$($(1)_OUT)/$(1).lef
+	@mkdir -p $$(@D)
+	if { python3 scripts/check_lef_tracks.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF); $$(call handoff_judge)
+
+# Liberty against the routed level's own timing, at SS and FF
+$$($(1)_WORK)/arcs/routed_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef $$(call handoff_partition_libs,$(1))
+	$$(call handoff_arcs,$(1),routed)
+$$($(1)_WORK)/arcs/model_%.txt: $$($(1)_OUT)/$(1)_%.lib
+	$$(call handoff_arcs,$(1),model)
+$$($(1)_WORK)/checks/arcs.txt: $(foreach kind,routed model,$(foreach corner,SS FF,$$($(1)_WORK)/arcs/$(kind)_$(corner).txt))
+	@mkdir -p $$(@D)
+	if { python3 scripts/compare_arcs.py --level $(1) $$^; $$(call handoff_judge)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_CHECKS)) FORCE
+	python3 scripts/handoff_manifest.py --build $(BUILD) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	    --levels "$(HANDOFF_LEVELS)" -o $@
+	cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/checks/arcs.txt)
+	@failed=$$(grep -l '^verdict: FAIL' $(foreach level,$(HANDOFF_LEVELS),$($(level)_CHECKS)) || true); \
+	if [ -n "$$failed" ]; then for check in $$failed; do echo "handoff: failed $$check"; cat $$check; done; \
+	    rm -f $$failed; exit 1; fi
