@@ -328,3 +328,108 @@ the reference register of the port budgets at FF alone.
 
 The whole partition runs from RTL to GDS and views in about two minutes on
 eight threads.
+
+Hand-off views
+--------------
+
+``make handoff`` gives chip integration the views of both levels in
+``build/handoff/LEVEL``, with a manifest in ``build/handoff/MANIFEST``. It
+takes the routed databases in ``build/LEVEL/final`` as they stand and runs no
+layout stage, so a level that is not routed stops it. The views are generated
+and are never committed. ``runs/handoff.txt`` holds an excerpt of the last
+manifest.
+
+=====================================  ==========================================================
+File                                   Made by
+=====================================  ==========================================================
+``LEVEL.gds``                          The finish stage's GDS, partition and cells merged. The
+                                       SRAMs have no layout in the kit and stay empty cells.
+``LEVEL.lef``                          The views script's abstract from the SS session. At the
+                                       top, ``flow/handoff_lef.py`` then opens the reserved M7
+                                       tracks (see the top's flow document).
+``LEVEL_SS.lib``, ``_TT``, ``_FF``     The views script, one session a corner, on the final
+                                       database and that corner's SPEF
+``LEVEL.v``, ``LEVEL.pg.v``            The finish stage's netlists, without and with supply pins
+``LEVEL_SS.spef``, ``_TT``, ``_FF``    The finish stage's extraction
+``LEVEL.func.sdc``, ``.shift.sdc``     The constraints as they stand in the repository
+=====================================  ==========================================================
+
+The three SPEF files of a level are the same file, since the kit has one set
+of extraction rules. The SDC sources the sign-off command's helper
+(``at_mean_arrival``) from ``/opt/signoff/sdc.tcl``, so the chip needs that
+file or its own copy of the two procedures.
+
+Each view is read back once by the tool that consumes it. Every log is
+scanned, and a warning or error other than the kit's known Liberty warning
+and the black boxes made for fill, decap and tap cells fails the check.
+
+=============  ====================  =================================================================
+Check          Reads                 Fails on
+=============  ====================  =================================================================
+views_layout   LEF, Liberty          A pin that LEF and Liberty do not share or give different
+                                     directions, supply pins off their layer (M6 in the partition,
+                                     M9 at the top), a model without arcs
+views_timer    Liberty               The same for the three corners in the timer
+netlist_func   Netlist, SS SPEF,     Negative setup or hold slack at SS, any unconstrained endpoint,
+               func SDC              a loaded driver without parasitics, a cell without a model that
+                                     is not fill, decap or a tap
+netlist_shift  Netlist, SS SPEF,     The same, but unconstrained endpoints are only counted (see
+               shift SDC             below)
+netlist_pg     Supply netlist        A count of instances other than the routed DEF's, a supply pin
+                                     not on VDD or VSS
+gds            GDS                   Another top cell, an outline other than the LEF's, an empty cell
+                                     other than the SRAMs, a merged partition whose shapes differ in
+                                     number from its own GDS
+tracks         Top LEF               See the top's flow document
+arcs           Liberty, netlist,     A model arc that is optimistic by more than 1 ps against the
+               SPEF at SS and FF     routed level's own timing
+=============  ====================  =================================================================
+
+In shift the clock gates' test enable is held at 1, and the timer passes no
+clock edge through such a gate, so the registers behind the gates launch
+nothing there. The partition then shows 9,218 unconstrained endpoints and the
+top 6,196. Sign-off's own shift timing judges those paths, and the read-back
+only counts them.
+
+We compare each Liberty with its own layout in the timer. The routed run reads
+the netlist, the corner's SPEF and the cells' Liberty, the model run reads the
+level's Liberty in a wrapper, and both time the same constraints: the bare
+clock at the clock port, 10 fF on the outputs, no driving cell, uncertainty or
+derate, and an input or output delay of 0 on the ports below. An input's
+setup is then the period less the setup slack, its hold the negated hold slack,
+and an output's clock to output its arrival. The model run counts the clock
+tree path that the Liberty states at the clock pin, as the level above does.
+
+For the partition, on ``build/fmc_slice/final/fmc_slice.odb`` (whose finish
+stage inputs match commit a2b39e7), from ``make handoff``, in ps:
+
+==============  ====================  ======  ======  =====  ======  ======  =====
+Port            Arc                   SS      SS      SS     FF      FF      FF
+                                      routed  model   diff   routed  model   diff
+==============  ====================  ======  ======  =====  ======  ======  =====
+evict_valid     setup                 109.7   116.3   +6.6   54.7    59.0    +4.3
+evict_valid     hold                  76.4    86.5    +10.1  53.6    60.3    +6.7
+egr_ready       setup                 122.1   122.0   -0.1   55.3    55.3    +0.0
+egr_ready       hold                  89.0    89.1    +0.1   63.7    63.7    +0.0
+desc_rsp_valid  setup                 -46.6   -46.7   -0.1   -44.5   -44.5   +0.0
+desc_rsp_valid  hold                  89.0    89.1    +0.1   71.6    71.7    +0.1
+evict_ready     clock to output, max  339.3   339.5   +0.2   197.7   197.8   +0.1
+evict_ready     clock to output, min  318.2   318.1   -0.1   185.5   185.4   -0.1
+egr_valid       clock to output, max  400.1   400.2   +0.1   221.3   221.4   +0.1
+egr_valid       clock to output, min  312.6   312.5   -0.1   179.8   179.7   -0.1
+desc_req_valid  clock to output, max  324.3   324.4   +0.1   188.1   188.2   +0.1
+desc_req_valid  clock to output, min  295.3   295.2   -0.1   176.0   175.9   -0.1
+==============  ====================  ======  ======  =====  ======  ======  =====
+
+Every arc agrees within 0.2 ps except ``evict_valid``, where the model asks
+for 6.6 ps more setup and 10.1 ps more hold at SS than the layout. That is
+pessimistic, so the top loses margin there but cannot be misled. We have not
+traced where the difference comes from.
+
+The same run read the partition's routed netlist at SS with +112.9 ps of setup
+and +22.1 ps of hold in func. The whole target took 1 min 38 s on three
+threads from an empty hand-off folder, most of it in the timer's netlist reads
+(16 to 31 s each).
+
+The views have not been tried in a chip's own flow, and no router has been run
+on the top's LEF.

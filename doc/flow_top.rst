@@ -242,9 +242,8 @@ after it. Repair after the tree moves registers along their late paths, and
 the worst such leaf had reached 118 ps of clock-pin slew at TT.
 
 The finish stage merges the GDS with the partition's own GDS in place of its
-abstract. Hand-off views come from ``make LEVEL=burrow_fmc views``
-(LEF and Liberty per corner in ``build/burrow_fmc/views``), and the finish
-stage writes the netlists, SPEF per corner and SDC to ``build/burrow_fmc/final``.
+abstract. The views for the chip come from ``make handoff``, which the
+partition's flow document describes.
 
 Results
 ~~~~~~~
@@ -277,3 +276,66 @@ Repair on global routes is sensitive to small edits: a buffer added before
 routing on a path that func mode does not time turned the same clock tree's
 global-route repair from -3.7 ps into -328 ps with 13,899 hold buffers, so
 such edits go in at the ECO.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The top's LEF is the layout tool's abstract with two layers redrawn by
+``flow/handoff_lef.py``. M1 to M6 and M8 stay obstructed whole. M7 is
+obstructed between the reserved tracks, and each reserved track keeps an
+opening of 0.096 um, which is the 32 nm wire and 32 nm of spacing on either
+side. Our own M7 shapes keep that spacing from the reserved tracks' blockages,
+so nothing of ours lies inside an opening. The obstructions are 0.096 um wide,
+and the kit asks 72 nm of spacing from metal that wide, which would close every
+opening. So they carry a rule width of 0.032 um (``DESIGNRULEWIDTH``), and the
+chip's router applies the minimum spacing to them. M9 is obstructed everywhere
+except on the VDD and VSS straps, which are the supply pins.
+
+``scripts/check_lef_tracks.py`` counts the M7 tracks on which a minimum-width
+wire fits over the full height of the LEF and holds them against the tracks
+that the routed DEF reserves with full-height blockages. It also checks the
+outline, the whole-layer obstructions and that M9 is closed outside the pins
+and open on them. On the routed top 2,838 of the 8,512 M7 tracks are open, the
+same 2,838 that the top reserves, and none is missing or extra. The check fails
+on the layout tool's plain abstract (no track open) and on the redrawn LEF
+without the rule width (none open either).
+
+The top's Liberty against its own layout, with the partitions timed by their
+hand-off Liberty, on ``build/burrow_fmc/final/burrow_fmc.odb`` from
+``make handoff`` at commit a2b39e7, in ps:
+
+==============  ====================  ======  ======  =====  ======  ======  =====
+Port            Arc                   SS      SS      SS     FF      FF      FF
+                                      routed  model   diff   routed  model   diff
+==============  ====================  ======  ======  =====  ======  ======  =====
+evict0_valid    setup                 -42.8   -42.9   -0.1   -41.2   -41.2   +0.0
+evict0_valid    hold                  247.8   247.9   +0.1   162.5   162.5   +0.0
+fab_ready       setup                 -18.1   -18.2   -0.1   -31.8   -31.7   +0.1
+fab_ready       hold                  228.7   229.4   +0.7   159.6   159.5   -0.1
+ring_in_valid   setup                 328.9   329.0   +0.1   160.2   160.5   +0.3
+ring_in_valid   hold                  51.6    51.6    +0.0   43.2    43.1    -0.1
+evict0_ready    clock to output, max  809.2   809.1   -0.1   501.1   501.0   -0.1
+evict0_ready    clock to output, min  551.5   551.5   +0.0   324.7   324.6   -0.1
+fab_valid       clock to output, max  641.7   641.6   -0.1   387.9   387.8   -0.1
+fab_valid       clock to output, min  547.7   547.7   +0.0   323.5   323.4   -0.1
+ring_out_valid  clock to output, max  906.0   907.2   +1.2   509.1   509.6   +0.5
+ring_out_valid  clock to output, min  770.9   770.8   -0.1   433.1   433.1   +0.0
+==============  ====================  ======  ======  =====  ======  ======  =====
+
+Every arc agrees within 1.2 ps, and the largest differences lie on the
+pessimistic side. The arcs count from the clock port, so they include the
+top's clock insertion delay of about 400 ps at SS. The same run read the
+routed top at SS with +47.8 ps of setup and +26.8 ps of hold in func.
+
+Two things keep this hand-off from being the top's final one. The routed top
+predates the reset port buffers in the placement stage, since its finish
+stage's inputs differ from the tree in ``flow/burrow_fmc/settings.tcl``, and
+the manifest says so. The GDS check also fails. In the finish stage's GDS
+every cell that both the top and the partition use (134 standard cells and
+vias) holds each of its shapes twice, because the merge reads the partition's
+GDS into cells that the kit's GDS has already filled. The shapes are
+identical, but the partition's subtree holds 324,218 shapes against 309,426
+in its own GDS. A likely fix, not tried here, is to read the partition's GDS
+with KLayout's ``SkipNewCell`` conflict mode, which leaves the cells already
+filled alone, and to rebuild the top's GDS.
+
