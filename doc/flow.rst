@@ -355,9 +355,9 @@ File                                   Made by
 =====================================  ==========================================================
 
 The three SPEF files of a level are the same file, since the kit has one set
-of extraction rules. The SDC sources the sign-off command's helper
-(``at_mean_arrival``) from ``/opt/signoff/sdc.tcl``, so the chip needs that
-file or its own copy of the two procedures.
+of extraction rules. The SDC takes ``at_mean_arrival`` from the sign-off
+command's ``/opt/signoff/sdc.tcl``, so the chip needs that file or its own
+copy of the procedure.
 
 Each view is read back once by the tool that consumes it. Every log is
 scanned, and a warning or error other than the kit's known Liberty warning
