@@ -112,11 +112,12 @@ slvt-share:
 
 own-checks: flat-timing scan-shift four-state slvt-share
 
-# sign-off, one level at a time
+# sign-off, one level at a time; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$*.log | tail -1); \
 	    echo "$* $${verdict:-no verdict}"; test "$$verdict" = "SIGNOFF PASS"
 
@@ -125,7 +126,7 @@ SIGNOFF_STEPS ?= \
     build-fmc_slice build-burrow_fmc \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
-    check-floorplan check-top-floorplan check-macros throughput
+    check-floorplan check-top-floorplan check-macros throughput handoff
 
 build-fmc_slice build-burrow_fmc: build-%:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$* $(FINAL_TARGET)
