@@ -199,8 +199,22 @@ $(PARTITION_INPUTS) &: FORCE
 endif
 
 # own checks
+# Macro report of each level, the partition's beside the top's. A make call
+# that goes only as far as placement, as CI does, reads the placed netlist and
+# DEF. Otherwise the final ones must exist.
+MACRO_STAGE ?= $(if $(filter place,$(MAKECMDGOALS) $(OWN_STAGE)),place,final)
+MACRO_LEVELS := fmc_slice $(filter burrow_fmc,$(LEVEL))
 check-macros: $(KIT_LISTS)
-	python3 scripts/check_macros.py --kit $(KIT_DIR) $(BUILD)
+	@failed=0; \
+	for level in $(MACRO_LEVELS); do \
+	  mkdir -p $(BUILD)/$$level/reports; \
+	  python3 scripts/check_macros.py --level $$level --stage $(MACRO_STAGE) --kit $(KIT_DIR) $(BUILD) \
+	      > $(BUILD)/$$level/reports/macros.rpt 2>&1 || failed=1; \
+	  cat $(BUILD)/$$level/reports/macros.rpt; \
+	done; \
+	grep -h '^macros ' $(foreach level,$(MACRO_LEVELS),$(BUILD)/$(level)/reports/macros.rpt) | paste -sd ';' - \
+	    | sed 's/;/; /g'; \
+	exit $$failed
 
 # $(1): stage (place or final), $(2): DEF
 define check_floorplan
