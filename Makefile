@@ -216,6 +216,35 @@ check-macros: $(KIT_LISTS)
 	    | sed 's/;/; /g'; \
 	exit $$failed
 
+# Clock insertion delay and skew of both routed levels, one session for each
+# level and corner, from the finish stage's netlists and SPEF. The top reads
+# the partition's netlist and SPEF under each of its instances.
+CLOCK_CORNERS := SS TT FF
+CLOCK_OUT := $(BUILD)/clocks
+CLOCK_PARTITIONS := u_slice0 u_slice1 u_slice2 u_slice3
+.PHONY: clock-report
+clock-report: $(KIT_LISTS)
+	@mkdir -p $(CLOCK_OUT)
+	@rm -f $(CLOCK_OUT)/clocks.rpt
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for level in fmc_slice burrow_fmc; do \
+	    partitions=$$(test $$level = burrow_fmc && echo "$(CLOCK_PARTITIONS)" || true); \
+	    KIT_DIR=$(KIT_DIR) CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$$level.func.sdc \
+	    CLOCK_NETLIST=$(BUILD)/$$level/final/$$level.v CLOCK_SPEF=$(BUILD)/$$level/final/$${level}_$$corner.spef \
+	    CLOCK_PARTITIONS="$$partitions" CLOCK_PARTITION_NETLIST=$(BUILD)/fmc_slice/final/fmc_slice.v \
+	    CLOCK_PARTITION_SPEF=$(BUILD)/fmc_slice/final/fmc_slice_$$corner.spef \
+	    CLOCK_REPORT=$(CLOCK_OUT)/$${level}_$$corner.rpt \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
+	        > $(CLOCK_OUT)/$${level}_$$corner.log 2>&1 || failed=1; \
+	    grep -h -A40 '^clocks [a-z_]* [A-Z][A-Z]:' $(CLOCK_OUT)/$${level}_$$corner.log | grep -v '^clocks: ' \
+	        >> $(CLOCK_OUT)/clocks.rpt || true; \
+	    grep '^clocks: ' $(CLOCK_OUT)/$${level}_$$corner.log || { echo "clocks: FAIL $$level $$corner, no verdict"; failed=1; }; \
+	  done; \
+	done; \
+	echo "clocks: report in $(CLOCK_OUT)/clocks.rpt"; \
+	exit $$failed
+
 # $(1): stage (place or final), $(2): DEF
 define check_floorplan
 	CHECK_STAGE=$(1) CHECK_DEF=$(2) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
