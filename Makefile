@@ -216,7 +216,7 @@ check-macros: $(KIT_LISTS)
 	    | sed 's/;/; /g'; \
 	exit $$failed
 
-# Clock insertion delay and skew of both routed levels, one session for each
+# Clock insertion delay and skew of both routed levels, one sta run for each
 # level and corner, from the finish stage's netlists and SPEF. The top reads
 # the partition's netlist and SPEF under each of its instances.
 CLOCK_CORNERS := SS TT FF

@@ -60,7 +60,7 @@ foreach instance $partitions {
 }
 
 # The SDC counts its port budgets from the mean arrival at the registers,
-# which needs the tree that this session propagates.
+# which needs the propagated tree.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
