@@ -1,196 +1,361 @@
 Burrow-FMC integration notes
 ============================
 
-Burrow-FMC is a hard block of about 500 x 175 um on ASAP7, one per memory
-quadrant. It takes evicted tiles from four L2 render-cache slices on its south
-edge, writes compacted tiles and their descriptors to the memory fabric on its
-north edge, and is configured over the register ring, which enters on the west
-edge and leaves on the east. The port behaviour is specified in the Burrow-FMC
-interface. These notes give what the chip needs to place, connect, time and
-bring up the block.
+Burrow-FMC is a hard block of 544.752 x 196.560 um on ASAP7, one per memory
+quadrant. Its four ``fmc_slice`` partitions stand in a row along the south
+edge, each above the eviction port of its own render-cache slice, and the
+descriptor table, the fabric merge and the register-ring node fill a strip
+along the north edge. The block is placed as one macro and connected, powered,
+timed and tested at its own pins, which is what these notes cover. What the
+ports do is given in the Burrow-FMC interface, and why the block is built the
+way it is in the Burrow-FMC specification.
+
+Every figure below names the run that made it, and each stands here once.
+The pins, clocks and scan chains are read from the routed snapshot, which
+holds the top as laid out for run burrow_fmc 5 (the flow at 18f1fe5, before
+the reset port buffers of 1bfe98e) on the partition of the current flow.
+They will be read again from the final sign-off run.
 
 Views
 -----
 
-Every view is built by make from the block's own checkout.
+Each level is built by make from the block's own checkout (see the README),
+and the hand-off views come from ``make LEVEL=burrow_fmc views``. The chip
+needs the top's views and, where it times the top's netlist, the partition's
+Liberty as well, since the top's netlist instantiates ``fmc_slice``.
 
-==============  ===============================================================
-View            Contents
-==============  ===============================================================
-GDS             Full layout of ``burrow_fmc``, partitions and SRAMs merged in
-LEF             Abstract with pins, obstructions and the free M7 tracks
-Liberty         One file per corner: SS 0.63 V 100 C, TT 0.7 V 25 C and FF
-                0.77 V 0 C
-Netlist         Verilog of the routed top with the ``fmc_slice`` netlist
-SPEF            Extracted parasitics, one file per corner
-SDC             One file per mode: ``func`` and ``shift``
-==============  ===============================================================
+=========================  ==============================================================
+View                       Content
+=========================  ==============================================================
+GDS                        The top with the partitions' and the SRAMs' layout merged in
+LEF                        Abstract of the top, pins on their layers, every layer that the
+                           block uses blocked whole
+Liberty, per corner        ``burrow_fmc_SS.lib``, ``burrow_fmc_TT.lib``, ``burrow_fmc_FF.lib``,
+                           and the same three for ``fmc_slice``
+Netlist                    Verilog of the routed top and of the routed partition
+SPEF                       One per level and corner, all three from one extraction
+SDC                        ``burrow_fmc.func.sdc`` and ``burrow_fmc.shift.sdc``
+=========================  ==============================================================
 
-The SRAM timing inside the views comes from the kit's typical-only model, so
-every figure in them that rests on an SRAM path is an estimate.
+The corners and what each model is meant for:
+
+======  ======================  ===========================================================
+Corner  Process, supply, temp   Use
+======  ======================  ===========================================================
+SS      slow, 0.63 V, 100 C     Setup in func and shift, hold as well
+TT      typical, 0.70 V, 25 C   Power, static drop and clock-pin slew
+FF      fast, 0.77 V, 0 C       Hold in func and shift
+======  ======================  ===========================================================
+
+The Liberty models are written in func mode only, from the func SDC without
+its driving cells, derates and uncertainty, because the chip applies its own.
+There is no model for shift. Scan timing at the chip is done on the netlists
+and SPEF with the shift SDC, as the block's own sign-off does.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same and the corners differ by their Liberty alone. The kit's SRAM
+(``fakeram_256x64``) has one typical model for every corner, so each arc of
+the models that runs through an SRAM is an estimate.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The table is read from the final DEF of
+the routed snapshot, with positions along the edge in um (x from the west
+edge, y from the south edge).
+
+=================================================  ======  =========  ===================
+Ports                                              Edge    Layer      Position (um)
+=================================================  ======  =========  ===================
+``evict0_*``                                       south   M5         7.548 to 128.652
+``evict1_*``                                       south   M5         143.628 to 264.732
+``evict2_*``                                       south   M5         279.708 to 400.812
+``evict3_*``                                       south   M5         415.788 to 536.892
+``fab_data``, ``fab_be``                           north   M5         122.604 to 422.124
+``fab_valid``, ``fab_ready``, ``fab_addr``         north   M5         264.636 to 280.140
+``clk``                                            north   M5         273.420
+``rst_n``                                          north   M5         272.892
+``scan_in[3:0]``                                   west    M4         12.540 to 20.316
+``scan_in[7:4]``                                   west    M4         114.060 to 126.012
+``ring_clk``                                       west    M4         132.876
+``ring_rst_n``                                     west    M6         133.968
+``scan_en``                                        west    M4         135.132
+``test_mode``                                      west    M6         136.272
+``scan_in[8]``                                     west    M4         137.388
+``ring_in_valid``, ``ring_in_ready``,              west    M4 and M6  138.512 to 193.932
+``ring_in_data``
+``ring_out_valid``, ``ring_out_ready``,            east    M4 and M6  132.828 to 184.464
+``ring_out_data``
+``scan_out[8:0]``                                  east    M4 and M6  185.532 to 193.932
+=================================================  ======  =========  ===================
+
+Within each eviction port the data and byte enables of bytes 0 to 15 lie west
+of the control pins (valid, ready, tile, sector, last) and those of bytes 16
+to 31 east of them. Each pin sits straight under the partition pin that it
+feeds, so a render-cache slice placed south of its own port can run its 319
+wires straight north. On the west and east edges the ring's pins alternate
+between M4 and M6. ``fab_data`` and ``fab_be`` carry bytes 0 to 31 west of the
+centre and 32 to 63 east of it.
+
+Supply
+------
+
+VDD and VSS are the block's only supplies. Their pins are the M9 straps, which
+run north to south over the whole die.
+
+=======  =====  ========  ============  =====================  ======================
+Net      Layer  Straps    Width (um)    Centres (um)           Extent (um)
+=======  =====  ========  ============  =====================  ======================
+VDD      M9     90        2.0           x = 6.08 + 6 k         y = 1.071 to 195.489
+VSS      M9     91        2.0           x = 3.08 + 6 k         y = 1.071 to 195.489
+=======  =====  ========  ============  =====================  ======================
+
+The chip's grid should connect to every strap of both nets. Below M9 the block
+carries its own M8 straps, single-track M7 straps and the partitions' grids,
+as the Top level document of the implementation flow describes in section
+"Power grid". The block was closed against half of the 3 % static drop per
+rail inside the partitions and half in the top's own grid, fed at the M9
+straps (Burrow-FMC specification, section "Power plan"), and the README's
+results table gives the measured drops. Whatever drop the chip's own grid adds
+comes on top of that.
+
+Power
+-----
+
+Sign-off runs the throughput workload on the final netlist with its
+parasitics at 1.0 GHz and reports the power at the typical corner. The current
+per rail is that power over the typical supply of 0.70 V, and it flows into
+VDD and out of VSS alike.
+
+===============================  ========  ===============  ============================
+Level and mode                   Power     Current per      Run
+                                           rail
+===============================  ========  ===============  ============================
+``burrow_fmc``, func, workload   221.9 mW  317 mA           burrow_fmc 5 (sign-off
+                                                            figures in ``runs/signoff.csv``)
+``fmc_slice``, func, workload    37.2 mW   53 mA            make signoff at 1bfe98e
+                                                            (``runs/fmc_slice_signoff.txt``)
+``burrow_fmc``, shift            not run
+``burrow_fmc``, idle clocks      not run
+===============================  ========  ===============  ============================
+
+Sign-off counts each partition in the top's figure at the power of the
+partition's own run, which leaves about 73 mW for the top's own logic and
+table. The SRAMs' share rests on the kit's SRAM model, which has typical
+timing only, so these figures are estimates. Power in shift, where every flop
+toggles at 100 MHz, and with the clocks running and no traffic has not been
+measured.
+
+Reserved M7 tracks
+------------------
+
+M7 runs north to south with its tracks at x = 0.016 + 0.064 i um from the
+block's west edge. Every track with ``i`` a multiple of three is kept for the
+chip's own routes over the full height of the block and carries none of the
+block's wires, vias or straps. The block's single-track M7 supply straps lie
+on the other tracks, VSS on ``i = 3k + 1`` and VDD on ``i = 3k + 2``. How the
+tracks are kept free is described in the Top level document of the
+implementation flow, section "Reserved M7 tracks".
+
+A chip route over the block must follow these rules:
+
+* It runs on M7 alone, on a reserved track, north to south.
+* It is one minimum wire wide (32 nm), so it keeps the 32 nm spacing to the
+  straps and wires on the tracks beside it.
+* It has no via inside the block's outline, since M6 and below belong to the
+  block and M8 and M9 carry the block's supply grid.
+
+The routed top has no signal shape on a reserved track (README, results
+table). Note that the abstract does not show the tracks. The flow writes it
+with ``write_abstract_lef -bloat_occupied_layers``, which blocks M7, like every
+other layer that the block uses, as one rectangle over the whole die. A chip
+router that reads it will therefore keep off M7 over the block until the
+reserved tracks are opened in the chip's copy of the abstract.
 
 Clocks
 ------
 
-==============  ============  ==========================================
-Clock           func          shift
-==============  ============  ==========================================
-``clk``         1.0 GHz       100 MHz
-``ring_clk``    250 MHz       100 MHz
-==============  ============  ==========================================
+``clk`` (1.0 GHz in func) enters at the centre of the north edge and
+``ring_clk`` (250 MHz in func) on the west edge, and in shift both run at
+100 MHz. Their relation, uncertainty and port budgets are given in the
+Burrow-FMC specification, section "Clocks and resets". Each port budget is
+counted from the mean clock arrival at the block's registers, so the chip must
+balance its own registers on these ports against the insertion delay below.
 
-The two clocks are asynchronous in functional mode and may come from any
-sources. ``clk`` enters at the centre of the north edge and ``ring_clk`` on
-the west edge.
+``make clock-report`` measures it on the final netlists and SPEF with
+``scripts/clock_report.tcl`` in OpenSTA, one run of ``sta`` for each level and
+corner. At the top the partitions are read as their own netlist and SPEF, so
+every figure runs from the top's clock port, and the partitions' registers and
+SRAMs appear beside the top's own. Each figure is the rising edge's arrival
+with the port driven by the SDC's driving cell, extracted wires and no
+on-chip-variation derate. Skew is the latest minus the earliest arrival over
+all registers of the clock, partitions included. The figures below are those
+of ``runs/clocks.txt`` on the routed snapshot.
 
-Port budgets
-~~~~~~~~~~~~
+.. list-table:: Insertion delay and skew at the top's clock ports, ps
+   :header-rows: 1
+   :widths: 20 30 16 16 16
 
-Each budget is the part of the cycle that the chip may use outside the block,
-for input and for output delay, counted from the mean clock arrival at the
-block's registers. The block's clock insertion delay is in its Liberty view.
+   * - Clock
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - Top's own registers (5,743)
+     - 376.8 to 458.6
+     - 280.2 to 348.5
+     - 225.4 to 285.8
+   * - ``clk``
+     - Partition registers (4 x 7,278)
+     - 344.3 to 400.4
+     - 260.7 to 302.5
+     - 212.3 to 248.1
+   * - ``clk``
+     - Table SRAMs (8)
+     - 403.3 to 445.7
+     - 302.3 to 329.7
+     - 244.7 to 264.7
+   * - ``clk``
+     - Partition SRAMs (16)
+     - 305.1 to 348.2
+     - 230.6 to 263.0
+     - 188.0 to 215.1
+   * - ``clk``
+     - ``u_slice0`` to ``u_slice3`` clock pins
+     - 186.0 to 200.9
+     - 141.6 to 151.7
+     - 116.7 to 124.6
+   * - ``clk``
+     - Skew, all registers
+     - 114.3
+     - 87.8
+     - 73.5
+   * - ``ring_clk``
+     - Registers (571)
+     - 142.9 to 160.3
+     - 105.2 to 120.1
+     - 82.7 to 98.2
+   * - ``ring_clk``
+     - Skew, all registers
+     - 17.4
+     - 14.9
+     - 15.5
 
-=====================================  ========  ======================
-Ports                                  Clock     Budget, in and out
-=====================================  ========  ======================
-``evictN_*``                           clk       400 ps
-``fab_*``                              clk       500 ps
-``ring_in_*``, ``ring_out_*``          ring_clk  1.8 ns
-Every port in ``shift``                both      30 % of 10 ns
-=====================================  ========  ======================
+Most of the skew at the top lies among the top's own registers, and the
+partitions' registers are reached earlier than those. ``u_sliceN`` pins are
+timed at the input of the partition's root clock buffer
+(``clkbuf_0_clk``), which is the only cell on the partition's clock port. A
+partition clocks its SRAMs from the tree's root net, so they are reached ahead
+of its registers. The top hangs each table SRAM on a buffer of its own beside
+a leaf, which puts the table among the top's registers.
+
+A partition on its own, from its ``clk`` pin:
+
+.. list-table:: Insertion delay and skew of ``fmc_slice``, ps
+   :header-rows: 1
+   :widths: 20 30 16 16 16
+
+   * - Clock
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - Registers (7,278)
+     - 179.2 to 218.9
+     - 133.5 to 164.7
+     - 106.7 to 134.5
+   * - ``clk``
+     - SRAMs (4)
+     - 140.0 to 166.7
+     - 103.3 to 125.2
+     - 82.5 to 101.5
+   * - ``clk``
+     - Skew, all registers
+     - 39.7
+     - 31.2
+     - 27.8
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low,
-asserted asynchronously and released inside the block through synchronizers.
-Each must be held low for at least 20 ns with its own clock and the other
-domain's clock running, and they may be asserted and released in any order.
+asserted asynchronously and released inside the block through synchronizers
+of their own clock. Each must be held low for at least 20 ns (five
+``ring_clk`` periods), with both clocks running, and ``scan_en`` and
+``test_mode`` must be low whenever the block runs in func mode.
 
-At power-up, hold both low while the clocks start and release them in either
-order. After ``rst_n`` rises the eviction ports may take writes four cycles
-later, and descriptor updates start once the table has cleared itself, within
-270 ``clk`` cycles. After ``ring_rst_n`` rises the ring takes flits within four
-``ring_clk`` cycles.
+At power-up the chip should hold both resets low while the clocks start, then
+release them in either order. The block is then ready as follows.
 
-A reset of one domain alone is allowed at any time. A core reset loses the open
-tiles and every descriptor not yet written back, and the ring keeps its
-registers. A ring reset clears the registers, and the core then holds its
-descriptor updates until ``DESC_BASE`` is written again. The full rules are in
-the Burrow-FMC interface, section "Resets".
+==========================================  =======================================
+Event after the rise of                     At most
+==========================================  =======================================
+``rst_n``: eviction ports take writes       4 ``clk`` cycles
+``rst_n``: table swept, credits granted     270 ``clk`` cycles
+``ring_rst_n``: ``ring_in_ready`` high      4 ``ring_clk`` cycles
+==========================================  =======================================
 
-Layers and power
-----------------
-
-The block routes its signals on M1 to M7. One third of the M7 tracks over the
-whole block, every third track, is kept free of the block's wires, vias and
-straps for the chip's own routes. The LEF shows which tracks are free.
-
-VDD and VSS come up to M8 and M9 straps over the whole block, and the chip's
-grid connects to the M9 straps. The block is closed to a static drop of 3 % per
-rail, of which 1.5 % is used inside the partitions and 1.5 % in the top's own
-grid, measured from the M9 straps. The power at the throughput workload is
-reported by the block's sign-off run. Each of the 24 SRAMs is taken at 5 mW.
-
-Pins
-----
-
-==================================================  ======  ===================
-Ports                                               Edge    Layer
-==================================================  ======  ===================
-``evictN_*``, under the partition of slice N,       south   M5
-0 to 3 from west to east
-``fab_*``                                           north   M5
-``clk``, ``rst_n``                                  north   M5, centre
-``ring_in_*``, ``ring_clk``, ``ring_rst_n``,        west    M4 and M6
-``scan_en``, ``test_mode``, ``scan_in``
-``ring_out_*``, ``scan_out``                        east    M4 and M6
-==================================================  ======  ===================
-
-Each render-cache slice should sit south of its own port, so that its 319
-eviction wires run straight north into the block.
-
-Render cache contract
----------------------
-
-The block relies on the render cache for the following.
-
-* A tile is evicted whole, the mask and every plane that the mask names,
-  before its closing write (``last`` set).
-* At most 16 tiles are open at once per slice.
-* Two slices never write the same tile at the same time.
-* ``evictN_valid`` stays high with its payload unchanged until the transfer.
-
-If a tile is closed while some of its planes are missing, the missing planes
-are written as zeros. If more than 16 tiles are open, the block still never
-hangs. It closes the oldest open tile by force, marks it ``FORCED`` in its
-descriptor and counts it in ``SLICE_FORCED``, and the rest of that tile then
-lands as a second copy. The fabric may drop ``fab_ready`` at any time.
-
-Software bring-up
------------------
-
-A flit is 48 bits, with the kind in bits [47:46], the hop count in [45:40], the
-register address in [39:32] and the data in [31:0]. The hop count of a request
-is the number of ring nodes before ours. With our node first on the ring, a
-read of ``ID`` is ``0x000000000000`` and its response is ``0x8000464D4301``.
-
-1. Release both resets as above.
-2. Read ``ID`` (0x464D4301) to find the node.
-3. Write ``DESC_BASE`` with the line address (byte address / 64) of a
-   64-byte aligned region that holds 4 bytes per tile number in use, 64 MiB
-   for all 2^24 tiles. For a region at byte address 0x40000000 the value is
-   0x01000000, and with our node first the flit is ``0x400301000000``.
-4. Read ``STATUS`` until ``BASE_VALID`` (bit 0) and ``CORE_READY`` (bit 1) are
-   both set.
-5. ``CTRL.ENABLE`` is set from reset, so the eviction ports are open. Writing
-   0 to ``CTRL`` stops new tiles, while tiles already closing finish.
-
-After a ring reset alone, steps 3 and 4 must be repeated. Until ``DESC_BASE``
-is written the core holds its descriptor updates, and the eviction ports stall
-once the slots run out.
-
-Flush
-~~~~~
-
-A flush closes every open tile and writes every descriptor in the table to
-memory. Software uses it before it reads descriptors from memory or hands the
-tiles' memory to another unit of the chip.
-
-1. Write 1 to ``FLUSH``.
-2. Read ``FLUSH`` until ``DONE`` (bit 0) is set.
-3. If ``ABORTED`` (bit 1) is also set, a core reset ended the flush and the
-   data it should have written is lost.
-
-While the flush runs, the eviction ports hold ready low. A second flush
-written during the first waits (``PENDING``, bit 2), and ``DONE`` stays low
-until it has finished too. Counters read 64 ring cycles after the block has
-gone quiet show their final values.
+A reset of one domain alone is allowed at any time. What each reset clears,
+and the registers that software sets up afterwards (``DESC_BASE`` before any
+descriptor is written), are given in the Burrow-FMC interface, sections
+"Resets" and "Register ring".
 
 Scan
 ----
 
-In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
-``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and
-``ring_rst_n`` act directly during scan, and ``scan_en`` opens every clock
-gate. In functional mode ``scan_en`` and ``test_mode`` must be low.
+In shift ``scan_en`` and ``test_mode`` are high and both clocks run at
+100 MHz. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and
+``ring_rst_n`` act directly and must be held high, and ``scan_en`` opens every
+clock gate. Every flop is a scan flop except the four of the reset
+synchronizers.
 
-=======  ==============  ===============  ============  ====================================
-Chain    In              Out              Clock         Contents
-=======  ==============  ===============  ============  ====================================
-0 to 7   ``scan_in[k]``  ``scan_out[k]``  ``clk``       Chain ``k`` of each partition, west
-                                                        to east, then core flops of the top
-8        ``scan_in[8]``  ``scan_out[8]``  ``ring_clk``  Ring domain alone
-=======  ==============  ===============  ============  ====================================
+Chain ``k`` (0 to 7) enters at ``scan_in[k]``, passes chain ``k`` of
+``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in that order, then
+its share of the top's own core flops, and leaves at ``scan_out[k]``. Chain 8
+holds the ring domain alone. Each scan flop has only an inverted output, so a
+chain of odd length inverts the pattern. The lengths come from the chain
+reports of the routed snapshot (``build/LEVEL/reports/scan_chains.rpt``), and
+make signoff's scan-shift check at 9520004 passed all nine chains with 4,422
+shift cycles.
 
-The chain lengths are set when the scan chains are stitched, and are entered
-here from the stitched netlist once that has run.
+=======  ==============  ===============  ============  ===========  ===========  =======  ========
+Chain    In              Out              Shift clock   Partition    Top's own    Length   Output
+=======  ==============  ===============  ============  ===========  ===========  =======  ========
+0        ``scan_in[0]``  ``scan_out[0]``  ``clk``       4 x 909      717          4,353    inverted
+1        ``scan_in[1]``  ``scan_out[1]``  ``clk``       4 x 910      718          4,358    true
+2        ``scan_in[2]``  ``scan_out[2]``  ``clk``       4 x 910      717          4,357    inverted
+3        ``scan_in[3]``  ``scan_out[3]``  ``clk``       4 x 910      718          4,358    true
+4        ``scan_in[4]``  ``scan_out[4]``  ``clk``       4 x 909      718          4,354    true
+5        ``scan_in[5]``  ``scan_out[5]``  ``clk``       4 x 910      717          4,357    inverted
+6        ``scan_in[6]``  ``scan_out[6]``  ``clk``       4 x 910      718          4,358    true
+7        ``scan_in[7]``  ``scan_out[7]``  ``clk``       4 x 910      718          4,358    true
+8        ``scan_in[8]``  ``scan_out[8]``  ``ring_clk``                569          569      inverted
+=======  ==============  ===============  ============  ===========  ===========  =======  ========
 
-Withdrawn macro
----------------
+Open items
+----------
 
-The kit's ``fakeram7_2048x39`` (20.33 x 166.6 um) is withdrawn, and the block
-does not use it. The descriptor table is built from eight ``fakeram_256x64``
-at the same latency, and no netlist or DEF at either level names the old
-macro. The block's flow removes it from the kit's macro list at build time, so
-the chip needs no view of it for this block.
+The partition is signed off and the top is not. These items of the top's
+sign-off stay open, each with the figure of the run named.
+
+=========================  =====================================================  ===========================
+Item                       State                                                  Run
+=========================  =====================================================  ===========================
+Legal placement            OpenROAD's ``check_placement`` inside sign-off stops   burrow_fmc 5 and make
+                           with a range error (566 against 244) on the top's      signoff at 9520004
+                           rows, which skip the partition band. The layout
+                           tool's own placement check passes in every stage.
+``rst_n`` port buffer      ``rst_n`` reaches logic with no buffer. The            make signoff at 9520004
+                           placement hook that buffers both reset pins did not
+                           cure it.
+DRC, V7.M7.EN.1            242 markers, V7 cuts of the supply grid's M7 to M8     make signoff at 9520004
+                           arrays at y = 1.089, 192.039 and 195.039 um, where     (230 in burrow_fmc 5)
+                           the single-track M7 straps give too little enclosure
+=========================  =====================================================  ===========================
+
+The DRC markers lie in the block's own grid near its north and south edges,
+under the chip's M9 connections. Two more points are open for integration
+alone. The abstract blocks the reserved M7 tracks (section "Reserved M7
+tracks" above), and the power in shift and at idle has not been measured.
