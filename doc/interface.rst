@@ -151,6 +151,31 @@ whose enables are low carry no meaning. A memory
 model that applies each beat's enabled bytes sees the result that the
 reference model gives, whatever the interleaving between sources.
 
+Pacing
+~~~~~~
+
+Two timings are fixed at the ports of one slice. They hold while ``fab_ready``
+stays high and no other slice and no descriptor write-back sends a beat.
+
+========================================  ==================================================
+Traffic on the slice                      Timing
+========================================  ==================================================
+A close being written out, from its       Consecutive beats on ``fab_*`` at most three
+first beat to its last, with no           cycles apart
+eviction write to the slice meanwhile
+Writes over sectors that the open tile    Consecutive acceptances on ``evictN_*`` at most
+already holds, each to another sector     two cycles apart
+than the write before it, while no
+close of the slice is being written out
+========================================  ==================================================
+
+The first row comes from the write-out, which fetches two sectors every
+three cycles and runs up to two sectors ahead of the fabric merge. The second
+comes from the slice's single store port. A write over a sector that the tile
+holds reads the old sector and later writes the merged one, which takes two
+port cycles. A write to the same sector as the write before it merges over
+that write's result without a read, so it is not limited by the store.
+
 Partition ports
 ---------------
 

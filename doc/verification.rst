@@ -184,25 +184,37 @@ Notes
 Surviving mutants
 -----------------
 
-Both levels meet the sign-off command's mutant bars (28 of 30 at each level,
-20 of 20 and 19 of 20 in control logic). The mutants that survive change no
-value at the ports, only the number of cycles, so no test written from the
-interface can catch them.
+The sign-off command's mutant check (``signoff run signoff/LEVEL.toml --only
+mutants``) catches every mutant of the partition, 30 of 30 over all modules
+and 20 of 20 in control logic. At the top it catches 28 of 30 and 19 of 20,
+against bars of 26 and 14. The partition's two former survivors, the egress
+room count and the store's write queue, only changed cycles. They are now
+caught by the pacing checks at the end of the backpressure run, which hold
+each slice to the two timings of the interface's Pacing section.
 
-======================================  =====================================================
-Mutant                                  Why the ports cannot show it
-======================================  =====================================================
-Egress room count, one bit stuck high   Blocks a fetch only while the output buffer is empty
-                                        and one sector returns, which costs at most a cycle
-                                        (workload 2.006 cycles per write against 1.872)
-Store write queue, entry 2 never        The entry always holds its row's latest data and a
-cleared                                 later write replaces it in place, so only the queue's
-                                        depth shrinks (workload 2.233 cycles per write)
-SRAM write enable stuck high during     Every row is rewritten before its next read, or no
-reads                                   longer read after its tile closes
-Victim pushed to both ends of the       The copy lands in the same write-back line with the
-victim queue                            same value, and the count is taken at the push
-======================================  =====================================================
+The three survivors at the top change nothing that a port can show.
 
-The cycle figures come from runs of the workload on hand-mutated copies of
-the RTL, which are not kept.
+========  ========================================  =====================================================
+Number    Mutant                                    Why the ports cannot show it
+========  ========================================  =====================================================
+18        Write enable of one partition's lane 3    A read then also writes its row with the queue's
+          SRAM stuck high                           data, but every row that is read is rewritten before
+                                                    its next read (a merge pushes the merged sector) or
+                                                    is not read again (egress reads a closed tile once)
+21        ``test_mode`` stuck low at the select     The reset differs only while ``test_mode`` is high,
+          inverter of the ring reset synchronizer   ``ring_rst_n`` is low and the second stage is high,
+                                                    and the asynchronous clear of that stage ends such a
+                                                    window at once. In functional mode the select is
+                                                    unchanged.
+104       Victim pushed to both ends of the         The copy writes the same value into the same open
+          victim queue                              write-back line, and ``WRITEBACKS`` counts at the
+                                                    push. What remains is a one-cycle shift in accepted
+                                                    writes after a long fabric stall, a timing that the
+                                                    interface leaves free.
+========  ========================================  =====================================================
+
+For 21 and 104 we ran the mutants on their own with a directed stall and a
+ring reset in test mode. Mutant 21 brought ``ring_in_ready`` up on the same
+``ring_clk`` edge as the design, and mutant 104 accepted the same writes
+during a 3,000-cycle fabric stall, shifting a few of them by one cycle once
+the stall ended.

@@ -1702,6 +1702,128 @@ module burrow_fmc_tb;
     do_flush("backpressure flush", 1);
     check_counters(1);
     ring_noise = 0;
+    run_pacing();
+  endtask
+
+  // write-out and read-modify-write pacing of one slice at a time, on an idle block
+  int     pacing_slice = -1;
+  longint pacing_accepts[$];
+  longint pacing_beats[$];
+
+  always @(posedge clk) begin
+    if (pacing_slice >= 0) begin
+      if (evict_valid[pacing_slice] && evict_ready[pacing_slice]) begin
+        pacing_accepts.push_back(cycle);
+      end
+      if (fab_valid && fab_ready) begin
+        pacing_beats.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic void check_gaps(string what, longint times[$], int expected, int limit);
+    longint widest;
+    widest = 0;
+    if (times.size() != expected) begin
+      fail($sformatf("%s: %0d seen, %0d expected", what, times.size(), expected));
+    end
+    for (int i = 1; i < times.size(); i++) begin
+      if (times[i] - times[i - 1] > widest) begin
+        widest = times[i] - times[i - 1];
+      end
+    end
+    if (widest > limit) begin
+      fail($sformatf("%s: %0d cycles apart, at most %0d allowed", what, widest, limit));
+    end
+  endfunction
+
+  function automatic bit [255:0] plane_mask(int planes);
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = 4'(n % planes);
+    end
+    return mask;
+  endfunction
+
+  // the mask and every plane, each written whole
+  task automatic queue_full_tile(int slice, bit [23:0] tile, int planes);
+    push_write(slice, tile, 0, '1, plane_mask(planes), 0);
+    for (int p = 0; p < planes; p++) begin
+      push_write(slice, tile, 1 + p, '1, rng.sector_data(), 0);
+    end
+  endtask
+
+  // partial writes over sectors that the tile holds, each in a sector other than the last
+  task automatic queue_rewrites(int slice, bit [23:0] tile, int planes, int count);
+    for (int r = 0; r < count; r++) begin
+      if (r % (planes + 1) == planes) begin
+        push_write(slice, tile, 0, rng.word() | 32'h1, plane_mask(planes), 0);
+      end else begin
+        push_write(slice, tile, 1 + r % (planes + 1), rng.word() | 32'h1, rng.sector_data(), 0);
+      end
+    end
+  endtask
+
+  task automatic settle();
+    wait_quiet(20000);
+    wait_cycles(12);
+  endtask
+
+  task automatic run_pacing();
+    bit [23:0] tile;
+    int row;
+    fab_ready_percent = 100;
+    settle();
+    for (int s = 0; s < 4; s++) begin
+      // each tile on a table entry of its own, so that no victim takes a beat
+      row = 32 * s;
+
+      // a close written out while read-modify-writes fill the store's write queue
+      tile = 24'h68_0000 + 24'(row++) * 24'h8;
+      queue_full_tile(s, tile, 8);
+      push_write(s, tile, 0, 32'h1, plane_mask(8), 1);
+      for (int t = 0; t < 2; t++) begin
+        tile = 24'h68_0000 + 24'(row++) * 24'h8;
+        queue_full_tile(s, tile, 8);
+        queue_rewrites(s, tile, 8, 40);
+        push_write(s, tile, 0, 32'h1, plane_mask(8), 1);
+      end
+      settle();
+
+      // read-modify-writes alone, then the close of the same tile
+      tile = 24'h68_0000 + 24'(row++) * 24'h8;
+      queue_full_tile(s, tile, 8);
+      settle();
+      pacing_accepts.delete();
+      pacing_beats.delete();
+      pacing_slice = s;
+      queue_rewrites(s, tile, 8, 27);
+      settle();
+      check_gaps($sformatf("slice %0d: read-modify-writes", s), pacing_accepts, 27, 2);
+      pacing_accepts.delete();
+      push_write(s, tile, 0, 32'h1, plane_mask(8), 1);
+      settle();
+      check_gaps($sformatf("slice %0d: beats of a close of 8 planes", s), pacing_beats, 5, 3);
+
+      // closes of 1 to 7 planes with every other plane left unwritten, sent as fill
+      for (int planes = 1; planes < 8; planes++) begin
+        tile = 24'h68_0000 + 24'(row++) * 24'h8;
+        pacing_slice = -1;
+        for (int p = 0; p < planes; p += 2) begin
+          push_write(s, tile, 1 + p, '1, rng.sector_data(), 0);
+        end
+        settle();
+        pacing_beats.delete();
+        pacing_slice = s;
+        push_write(s, tile, 0, '1, plane_mask(planes), 1);
+        settle();
+        check_gaps($sformatf("slice %0d: beats of a close of %0d planes", s, planes), pacing_beats,
+                   (planes + 2) / 2, 3);
+      end
+      pacing_slice = -1;
+    end
+    do_flush("pacing flush", 1);
+    check_counters(1);
   endtask
 
   // design review cases on one tile and one bank
