@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=mask_only +seed=2",
+      "+test=min_tiles +seed=13",
       "+test=backpressure +seed=3",
       "+test=hazards +seed=4",
       "+test=drops +seed=5",
@@ -77,7 +78,6 @@
       "+test=flush +seed=8",
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=registers +seed=11",
       "+test=cases +seed=12"
     ],
     "timescale": "1ns/1ps"

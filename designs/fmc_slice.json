@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=mask_only +seed=2",
+      "+test=min_tiles +seed=13",
       "+test=backpressure +seed=3",
       "+test=hazards +seed=4",
       "+test=drops +seed=5",
@@ -65,7 +66,6 @@
       "+test=flush +seed=8",
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=registers +seed=11",
       "+test=cases +seed=12"
     ],
     "instance": "dut.u_slice0",

@@ -449,8 +449,16 @@ tiles streaming so that the table runs warm with dirty victims, and
 The counts are drawn at random across those ranges. A stream in which every
 tile takes the fewest writes that the ranges allow for its sectors (one mask
 write and one write to each of two planes) needs close to the whole fabric
-port, and measured 3.19 cycles per write in a trial run, so it lies outside
-the three-cycle target.
+port, so the three-cycle target does not cover it and the port bounds it
+instead. Such a tile is three writes and two beats, because sectors 0 and 1
+share a line and sector 2 goes alone. The merge serves its five sources
+round-robin, so a slice that always has a beat waiting gets at least one beat
+in every five cycles. With all four slices saturated, each slice must
+therefore take at most 5 x 2 / 3 = 3.33 cycles per write. The port cannot
+carry the stream faster than 4 x 2 / 3 = 2.67 cycles per write, and
+descriptor write-backs take a little more. The bench run ``min_tiles`` streams
+such tiles in order on all four slices and checks the 3.33 bound. It measured
+2.831 cycles per write (``make bench``).
 
 A stream of tiles that send only their mask, on all four slices at once, is
 bound by the fabric port: one beat per cycle shared by four slices gives four

@@ -15,6 +15,7 @@ BENCH_SOURCES := $(sort $(wildcard tb/models/*.sv)) tb/fmc_ref_model.sv tb/burro
 BENCH_DEFAULT_RUNS := \
   "+test=workload +seed=1" \
   "+test=mask_only +seed=2" \
+  "+test=min_tiles +seed=13" \
   "+test=backpressure +seed=3" \
   "+test=hazards +seed=4" \
   "+test=drops +seed=5" \
@@ -23,7 +24,6 @@ BENCH_DEFAULT_RUNS := \
   "+test=flush +seed=8" \
   "+test=resets +seed=9" \
   "+test=reset_sweep +seed=10" \
-  "+test=registers +seed=11" \
   "+test=cases +seed=12"
 BENCH_RUNS := $(shell test -f design.json && python3 -c 'import json; b = json.load(open("design.json")).get("bench") or {}; print(" ".join(chr(34) + p + chr(34) for p in b.get("plusargs", [])))')
 ifeq ($(strip $(BENCH_RUNS)),)

@@ -626,6 +626,7 @@ module burrow_fmc_tb;
     int         min_planes;
     int         max_planes;
     bit         mask_only;
+    bit         fewest_writes;
     bit         partition;
     int         drop_percent;
     int         empty_close_percent;
@@ -651,6 +652,7 @@ module burrow_fmc_tb;
       min_planes = 1;
       max_planes = 4;
       mask_only = 0;
+      fewest_writes = 0;
       partition = 1;
       drop_percent = 0;
       empty_close_percent = 0;
@@ -812,6 +814,27 @@ module burrow_fmc_tb;
         write.data = mask_data(planes);
         write.last = 1;
         plan.writes.push_back(write);
+        return plan;
+      end
+
+      // one whole mask write naming two planes, and one whole write to each plane
+      if (fewest_writes) begin
+        permutation(8, order);
+        planes.push_back(order[0]);
+        planes.push_back(order[1]);
+        write.sector = 0;
+        write.be = '1;
+        write.data = mask_data(planes);
+        write.data[3:0] = 4'(order[0]);
+        write.data[7:4] = 4'(order[1]);
+        plan.writes.push_back(write);
+        foreach (planes[i]) begin
+          write.sector = 4'(1 + planes[i]);
+          write.data = rng.sector_data();
+          plan.writes.push_back(write);
+        end
+        shuffle(plan.writes);
+        plan.writes[plan.writes.size() - 1].last = 1;
         return plan;
       end
 
@@ -1598,7 +1621,7 @@ module burrow_fmc_tb;
     end
     $display("FIGURE %s %0.3f", figure, worst);
     if (worst > limit) begin
-      fail($sformatf("%s %0.3f is over %0.1f", figure, worst, limit));
+      fail($sformatf("%s %0.3f is over %0.2f", figure, worst, limit));
     end
     for (int s = 0; s < 4; s++) begin
       accept_count[s] = 0;
@@ -1651,6 +1674,30 @@ module burrow_fmc_tb;
                    board.descriptor_words));
     report_rate("mask_cycles_per_sector", 4.5);
     do_flush("mask-only flush", 1);
+    check_counters(1);
+  endtask
+
+  // Every tile takes the fewest writes that the workload's ranges allow, so the
+  // fabric port is nearly full. The bound is derived in the interface's throughput section.
+  task automatic run_min_tiles();
+    startup(BASE_HIGH);
+    set_generators(760, 4);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].active_target = 3 + s;
+      generators[s].fewest_writes = 1;
+      generators[s].sequential = 1;
+      generators[s].tile_low = 24'h34_5600;
+    end
+    measuring = 1;
+    wait_quiet(400000);
+    measuring = 0;
+    note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", board.beats, board.descriptor_beats,
+                   board.descriptor_words));
+    report_rate("min_tile_cycles_per_write", 10.0 / 3.0);
+    if (model.table_model.writebacks == 0) begin
+      fail("the stream produced no dirty victims");
+    end
+    do_flush("all-minimum flush", 1);
     check_counters(1);
   endtask
 
@@ -2734,9 +2781,33 @@ module burrow_fmc_tb;
   endtask
 
   // ring registers: every address, read-only writes, unmapped addresses, passing flits
-  task automatic run_registers();
+  // both resets on a quiet block, so that every register starts from its reset value again
+  task automatic restart(bit [26:0] base);
+    wait_quiet(20000);
+    #0.3;
+    core_reset_assert();
+    ring_reset_assert();
+    model.new_epoch();
+    #20.0;
+    core_reset_release();
+    ring_reset_release();
+    wait_core_ready(300);
+    check_register(REG_ID);
+    check_register(REG_CTRL);
+    check_register(REG_STATUS);
+    check_register(REG_DESC_BASE);
+    set_base(base);
+    board.allowed_bases.delete();
+    add_base(base);
+  endtask
+
+  task automatic run_registers(bit after_other_run);
     bit [31:0] value;
-    startup(BASE_LOW);
+    if (after_other_run) begin
+      restart(BASE_LOW);
+    end else begin
+      startup(BASE_LOW);
+    end
     ring_noise = 1;
     ring_out_ready_percent = 60;
     for (int a = 0; a < 64; a++) begin
@@ -2969,6 +3040,7 @@ module burrow_fmc_tb;
       "reset_sweep": ;
       "registers": ;
       "cases": ;
+      "min_tiles": ;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -2990,6 +3062,14 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "mask_only") begin
       run_mask_only();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "min_tiles") begin
+      run_min_tiles();
       finish_run();
     end
   end
@@ -3046,6 +3126,7 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "resets") begin
       run_resets();
+      run_registers(1);
       finish_run();
     end
   end
@@ -3061,7 +3142,7 @@ module burrow_fmc_tb;
   initial begin
     wait (started);
     if (test_name == "registers") begin
-      run_registers();
+      run_registers(0);
       finish_run();
     end
   end
