@@ -39,8 +39,9 @@ check-floorplan         The partition's utilization, keep-outs, pin sides, macro
 check-top-floorplan     The top's outline, channels, pin edges and M7 reservation
                         hold.
 check-macros            No netlist or DEF names the withdrawn ``fakeram7_2048x39``.
-throughput              ``make throughput`` shows at most 3.0 cycles per sector and
-                        a descriptor update of at most seven cycles.
+throughput              ``make throughput`` shows at most 3.0 cycles per sector, and
+                        at most seven cycles for every slice's descriptor updates
+                        while it runs alone.
 ======================  ==========================================================
 
 Useful variables: ``SIGNOFF_FRESH=0`` keeps the existing build,

@@ -64,12 +64,22 @@ bench: $(BENCH_BUILD)/main/bench
 	done; \
 	exit $$failed
 
-.PHONY: throughput
+.PHONY: throughput throughput-check
 throughput: $(BENCH_BUILD)/monitor/bench
 	$(BENCH_BUILD)/monitor/bench +test=workload +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/throughput.log 2>&1; true
-	@grep '^FIGURE' $(BENCH_BUILD)/throughput.log
-	@awk '$$1 == "FIGURE" && $$2 == "desc_update_cycles" { found++; if ($$3 > 7) bad = 1 } \
-	      $$1 == "FIGURE" && $$2 == "cycles_per_sector" { found++; if ($$3 > 3.0) bad = 1 } \
-	      END { if (found != 2 || bad) { print "throughput: bound missed or not measured"; exit 1 } }' \
-	  $(BENCH_BUILD)/throughput.log
-	@grep -q '^BENCH PASS' $(BENCH_BUILD)/throughput.log || (grep -m5 'ERROR' $(BENCH_BUILD)/throughput.log; exit 1)
+	@$(MAKE) --no-print-directory throughput-check THROUGHPUT_LOG=$(BENCH_BUILD)/throughput.log
+
+# The seven-cycle bound holds for every slice's updates while it runs alone;
+# under contention from all four slices only the worst and the histogram are shown.
+THROUGHPUT_LOG ?= $(BENCH_BUILD)/throughput.log
+throughput-check:
+	@grep '^FIGURE\|^HISTOGRAM' $(THROUGHPUT_LOG) || true
+	@awk '$$1 != "FIGURE" { next } \
+	      $$3 !~ /^[0-9]+(\.[0-9]+)?$$/ { print "throughput: unreadable figure: " $$0; bad = 1; next } \
+	      $$2 == "cycles_per_sector" { seen[$$2] = 1; if ($$3 > 3.0) bad = 1 } \
+	      $$2 == "desc_update_cycles" || $$2 ~ /^desc_update_cycles_alone_slice[0-3]$$/ { seen[$$2] = 1; if ($$3 > 7) bad = 1 } \
+	      $$2 ~ /^desc_update_cycles_all_four_slice[0-3]$$/ { seen[$$2] = 1 } \
+	      END { count = 0; for (name in seen) count++; \
+	            if (count != 10 || bad) { print "throughput: bound missed or not measured"; exit 1 } }' \
+	  $(THROUGHPUT_LOG)
+	@grep -q '^BENCH PASS' $(THROUGHPUT_LOG) || (grep -m5 'ERROR' $(THROUGHPUT_LOG); exit 1)

@@ -1528,19 +1528,43 @@ module burrow_fmc_tb;
     longint   sent;
     bit [4:0] slot;
     bit       uncontended;
+    int       traffic;
   } update_t;
 
+  localparam int UPDATE_BUCKETS = 32;
+  localparam int ALONE = 0;
+  localparam int ALL_FOUR = 1;
+
+  // Updates are sorted by the traffic when they were sent: one slice active
+  // (ALONE) or all four (ALL_FOUR). The longest bucket also takes every longer update.
+  int      update_traffic = ALL_FOUR;
   update_t update_queue [4][$];
+  longint  update_histogram [4][2][UPDATE_BUCKETS];
+  longint  update_worst [4][2];
+  longint  update_count [4][2];
   longint  update_longest = 0;
   longint  update_longest_any = 0;
   longint  update_samples = 0;
   longint  update_total = 0;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 2; t++) begin
+        update_worst[s][t] = 0;
+        update_count[s][t] = 0;
+        for (int b = 0; b < UPDATE_BUCKETS; b++) begin
+          update_histogram[s][t][b] = 0;
+        end
+      end
+    end
+  end
 
   // An update counts as uncontended when no other update is outstanding and none
   // leaves another slice in the same cycle, so no arbitration or bank stall can delay it.
   always @(posedge clk) begin
     int outstanding;
     int sent_now;
+    longint took;
     update_t update;
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
@@ -1553,17 +1577,23 @@ module burrow_fmc_tb;
             fail($sformatf("slice %0d: descriptor response without a request", s));
           end else begin
             update = update_queue[s].pop_front();
+            took = cycle - update.sent;
             if (update.slot != monitor_rsp_slot[s]) begin
               fail($sformatf("slice %0d: response for slot %0d, oldest request was slot %0d", s,
                              monitor_rsp_slot[s], update.slot));
             end
-            if (cycle - update.sent > update_longest_any) begin
-              update_longest_any = cycle - update.sent;
+            update_histogram[s][update.traffic][(took < UPDATE_BUCKETS) ? int'(took) : UPDATE_BUCKETS - 1]++;
+            update_count[s][update.traffic]++;
+            if (took > update_worst[s][update.traffic]) begin
+              update_worst[s][update.traffic] = took;
+            end
+            if (took > update_longest_any) begin
+              update_longest_any = took;
             end
             if (update.uncontended) begin
               update_samples++;
-              if (cycle - update.sent > update_longest) begin
-                update_longest = cycle - update.sent;
+              if (took > update_longest) begin
+                update_longest = took;
               end
             end
           end
@@ -1580,6 +1610,7 @@ module burrow_fmc_tb;
           update.sent = cycle;
           update.slot = monitor_req_slot[s];
           update.uncontended = outstanding == 0 && sent_now == 1;
+          update.traffic = update_traffic;
           update_queue[s].push_back(update);
           update_total++;
         end
@@ -1587,7 +1618,48 @@ module burrow_fmc_tb;
     end
   end
 
+  // each slice alone, the others idle
+  task automatic run_alone_streams(int tiles);
+    update_traffic = ALONE;
+    for (int s = 0; s < 4; s++) begin
+      for (int other = 0; other < 4; other++) begin
+        generators[other] = null;
+      end
+      generators[s] = new(rng, s, tiles);
+      generators[s].active_target = 4;
+      generators[s].sequential = 1;
+      generators[s].tile_low = 24'h56_7800;
+      wait_quiet(100000);
+      // the last responses, before the next slice starts
+      wait_cycles(50);
+    end
+    update_traffic = ALL_FOUR;
+  endtask
+
   task automatic report_update_bound();
+    string traffic_name [2];
+    string line;
+    traffic_name[ALONE] = "alone";
+    traffic_name[ALL_FOUR] = "all_four";
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        $display("FIGURE desc_update_cycles_%s_slice%0d %0d", traffic_name[t], s, update_worst[s][t]);
+        line = $sformatf("HISTOGRAM desc_update_cycles_%s_slice%0d", traffic_name[t], s);
+        for (int b = 0; b < UPDATE_BUCKETS; b++) begin
+          if (update_histogram[s][t][b] != 0) begin
+            if (b == UPDATE_BUCKETS - 1) begin
+              line = {line, $sformatf(" %0d+:%0d", b, update_histogram[s][t][b])};
+            end else begin
+              line = {line, $sformatf(" %0d:%0d", b, update_histogram[s][t][b])};
+            end
+          end
+        end
+        $display("%s", line);
+        if (update_count[s][t] == 0) begin
+          fail($sformatf("slice %0d sent no descriptor update with %s traffic", s, traffic_name[t]));
+        end
+      end
+    end
     $display("FIGURE desc_update_cycles %0d", update_longest);
     note($sformatf("descriptor updates: %0d, %0d uncontended, longest with contention %0d cycles",
                    update_total, update_samples, update_longest_any));
@@ -1652,6 +1724,7 @@ module burrow_fmc_tb;
       fail("the workload produced no dirty victims");
     end
 `ifdef DESC_MONITOR
+    run_alone_streams(100);
     report_update_bound();
 `endif
     do_flush("workload flush", 1);
