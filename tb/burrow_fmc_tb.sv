@@ -1750,8 +1750,8 @@ module burrow_fmc_tb;
     check_counters(1);
   endtask
 
-  // Every tile takes the fewest writes that the workload's ranges allow, so the
-  // fabric port is nearly full. The bound is derived in the interface's throughput section.
+  // Every tile takes the fewest writes that the workload's ranges allow, which
+  // nearly fills the fabric port.
   task automatic run_min_tiles();
     startup(BASE_HIGH);
     set_generators(760, 4);
@@ -1766,6 +1766,7 @@ module burrow_fmc_tb;
     measuring = 0;
     note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", board.beats, board.descriptor_beats,
                    board.descriptor_words));
+    // A saturated slice gets one beat in five cycles, and a tile is two beats for three writes.
     report_rate("min_tile_cycles_per_write", 10.0 / 3.0);
     if (model.table_model.writebacks == 0) begin
       fail("the stream produced no dirty victims");
@@ -1873,7 +1874,7 @@ module burrow_fmc_tb;
     end
   endtask
 
-  // partial writes over sectors that the tile holds, each in a sector other than the last
+  // partial writes over sectors that the tile holds, each to another sector than the write before
   task automatic queue_rewrites(int slice, bit [23:0] tile, int planes, int count);
     for (int r = 0; r < count; r++) begin
       if (r % (planes + 1) == planes) begin
