@@ -151,6 +151,31 @@ whose enables are low carry no meaning. A memory
 model that applies each beat's enabled bytes sees the result that the
 reference model gives, whatever the interleaving between sources.
 
+Pacing
+~~~~~~
+
+Two timings are fixed at the ports of one slice. They hold while ``fab_ready``
+stays high and no other slice and no descriptor write-back sends a beat.
+
+========================================  ==================================================
+Traffic on the slice                      Timing
+========================================  ==================================================
+A close being written out, from its       Consecutive beats on ``fab_*`` at most three
+first beat to its last, with no           cycles apart
+eviction write to the slice meanwhile
+Writes over sectors that the open tile    Consecutive acceptances on ``evictN_*`` at most
+already holds, each to another sector     two cycles apart
+than the write before it, while no
+close of the slice is being written out
+========================================  ==================================================
+
+The first row comes from the write-out, which fetches two sectors every
+three cycles and runs up to two sectors ahead of the fabric merge. The second
+comes from the slice's single store port. A write over a sector that the tile
+holds reads the old sector and later writes the merged one, which takes two
+port cycles. A write to the same sector as the write before it merges over
+that write's result without a read, so it is not limited by the store.
+
 Partition ports
 ---------------
 
@@ -424,8 +449,16 @@ tiles streaming so that the table runs warm with dirty victims, and
 The counts are drawn at random across those ranges. A stream in which every
 tile takes the fewest writes that the ranges allow for its sectors (one mask
 write and one write to each of two planes) needs close to the whole fabric
-port, and measured 3.19 cycles per write in a trial run, so it lies outside
-the three-cycle target.
+port, so the three-cycle target does not cover it and the port bounds it
+instead. Such a tile is three writes and two beats, because sectors 0 and 1
+share a line and sector 2 goes alone. The merge serves its five sources
+round-robin, so a slice that always has a beat waiting gets at least one beat
+in every five cycles. With all four slices saturated, each slice must
+therefore take at most 5 x 2 / 3 = 3.33 cycles per write. The port cannot
+carry the stream faster than 4 x 2 / 3 = 2.67 cycles per write, and
+descriptor write-backs take a little more. The bench run ``min_tiles`` streams
+such tiles in order on all four slices and checks the 3.33 bound. It measured
+2.831 cycles per write (``make bench``).
 
 A stream of tiles that send only their mask, on all four slices at once, is
 bound by the fabric port: one beat per cycle shared by four slices gives four

@@ -626,6 +626,7 @@ module burrow_fmc_tb;
     int         min_planes;
     int         max_planes;
     bit         mask_only;
+    bit         fewest_writes;
     bit         partition;
     int         drop_percent;
     int         empty_close_percent;
@@ -651,6 +652,7 @@ module burrow_fmc_tb;
       min_planes = 1;
       max_planes = 4;
       mask_only = 0;
+      fewest_writes = 0;
       partition = 1;
       drop_percent = 0;
       empty_close_percent = 0;
@@ -812,6 +814,27 @@ module burrow_fmc_tb;
         write.data = mask_data(planes);
         write.last = 1;
         plan.writes.push_back(write);
+        return plan;
+      end
+
+      // one whole mask write naming two planes, and one whole write to each plane
+      if (fewest_writes) begin
+        permutation(8, order);
+        planes.push_back(order[0]);
+        planes.push_back(order[1]);
+        write.sector = 0;
+        write.be = '1;
+        write.data = mask_data(planes);
+        write.data[3:0] = 4'(order[0]);
+        write.data[7:4] = 4'(order[1]);
+        plan.writes.push_back(write);
+        foreach (planes[i]) begin
+          write.sector = 4'(1 + planes[i]);
+          write.data = rng.sector_data();
+          plan.writes.push_back(write);
+        end
+        shuffle(plan.writes);
+        plan.writes[plan.writes.size() - 1].last = 1;
         return plan;
       end
 
@@ -1505,19 +1528,43 @@ module burrow_fmc_tb;
     longint   sent;
     bit [4:0] slot;
     bit       uncontended;
+    int       traffic;
   } update_t;
 
+  localparam int UPDATE_BUCKETS = 32;
+  localparam int ALONE = 0;
+  localparam int ALL_FOUR = 1;
+
+  // Updates are sorted by the traffic when they were sent: one slice active
+  // (ALONE) or all four (ALL_FOUR). The longest bucket also takes every longer update.
+  int      update_traffic = ALL_FOUR;
   update_t update_queue [4][$];
+  longint  update_histogram [4][2][UPDATE_BUCKETS];
+  longint  update_worst [4][2];
+  longint  update_count [4][2];
   longint  update_longest = 0;
   longint  update_longest_any = 0;
   longint  update_samples = 0;
   longint  update_total = 0;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 2; t++) begin
+        update_worst[s][t] = 0;
+        update_count[s][t] = 0;
+        for (int b = 0; b < UPDATE_BUCKETS; b++) begin
+          update_histogram[s][t][b] = 0;
+        end
+      end
+    end
+  end
 
   // An update counts as uncontended when no other update is outstanding and none
   // leaves another slice in the same cycle, so no arbitration or bank stall can delay it.
   always @(posedge clk) begin
     int outstanding;
     int sent_now;
+    longint took;
     update_t update;
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
@@ -1530,17 +1577,23 @@ module burrow_fmc_tb;
             fail($sformatf("slice %0d: descriptor response without a request", s));
           end else begin
             update = update_queue[s].pop_front();
+            took = cycle - update.sent;
             if (update.slot != monitor_rsp_slot[s]) begin
               fail($sformatf("slice %0d: response for slot %0d, oldest request was slot %0d", s,
                              monitor_rsp_slot[s], update.slot));
             end
-            if (cycle - update.sent > update_longest_any) begin
-              update_longest_any = cycle - update.sent;
+            update_histogram[s][update.traffic][(took < UPDATE_BUCKETS) ? int'(took) : UPDATE_BUCKETS - 1]++;
+            update_count[s][update.traffic]++;
+            if (took > update_worst[s][update.traffic]) begin
+              update_worst[s][update.traffic] = took;
+            end
+            if (took > update_longest_any) begin
+              update_longest_any = took;
             end
             if (update.uncontended) begin
               update_samples++;
-              if (cycle - update.sent > update_longest) begin
-                update_longest = cycle - update.sent;
+              if (took > update_longest) begin
+                update_longest = took;
               end
             end
           end
@@ -1557,6 +1610,7 @@ module burrow_fmc_tb;
           update.sent = cycle;
           update.slot = monitor_req_slot[s];
           update.uncontended = outstanding == 0 && sent_now == 1;
+          update.traffic = update_traffic;
           update_queue[s].push_back(update);
           update_total++;
         end
@@ -1564,7 +1618,48 @@ module burrow_fmc_tb;
     end
   end
 
+  // each slice alone, the others idle
+  task automatic run_alone_streams(int tiles);
+    update_traffic = ALONE;
+    for (int s = 0; s < 4; s++) begin
+      for (int other = 0; other < 4; other++) begin
+        generators[other] = null;
+      end
+      generators[s] = new(rng, s, tiles);
+      generators[s].active_target = 4;
+      generators[s].sequential = 1;
+      generators[s].tile_low = 24'h56_7800;
+      wait_quiet(100000);
+      // the last responses, before the next slice starts
+      wait_cycles(50);
+    end
+    update_traffic = ALL_FOUR;
+  endtask
+
   task automatic report_update_bound();
+    string traffic_name [2];
+    string line;
+    traffic_name[ALONE] = "alone";
+    traffic_name[ALL_FOUR] = "all_four";
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        $display("FIGURE desc_update_cycles_%s_slice%0d %0d", traffic_name[t], s, update_worst[s][t]);
+        line = $sformatf("HISTOGRAM desc_update_cycles_%s_slice%0d", traffic_name[t], s);
+        for (int b = 0; b < UPDATE_BUCKETS; b++) begin
+          if (update_histogram[s][t][b] != 0) begin
+            if (b == UPDATE_BUCKETS - 1) begin
+              line = {line, $sformatf(" %0d+:%0d", b, update_histogram[s][t][b])};
+            end else begin
+              line = {line, $sformatf(" %0d:%0d", b, update_histogram[s][t][b])};
+            end
+          end
+        end
+        $display("%s", line);
+        if (update_count[s][t] == 0) begin
+          fail($sformatf("slice %0d sent no descriptor update with %s traffic", s, traffic_name[t]));
+        end
+      end
+    end
     $display("FIGURE desc_update_cycles %0d", update_longest);
     note($sformatf("descriptor updates: %0d, %0d uncontended, longest with contention %0d cycles",
                    update_total, update_samples, update_longest_any));
@@ -1598,7 +1693,7 @@ module burrow_fmc_tb;
     end
     $display("FIGURE %s %0.3f", figure, worst);
     if (worst > limit) begin
-      fail($sformatf("%s %0.3f is over %0.1f", figure, worst, limit));
+      fail($sformatf("%s %0.3f is over %0.2f", figure, worst, limit));
     end
     for (int s = 0; s < 4; s++) begin
       accept_count[s] = 0;
@@ -1629,6 +1724,7 @@ module burrow_fmc_tb;
       fail("the workload produced no dirty victims");
     end
 `ifdef DESC_MONITOR
+    run_alone_streams(100);
     report_update_bound();
 `endif
     do_flush("workload flush", 1);
@@ -1651,6 +1747,31 @@ module burrow_fmc_tb;
                    board.descriptor_words));
     report_rate("mask_cycles_per_sector", 4.5);
     do_flush("mask-only flush", 1);
+    check_counters(1);
+  endtask
+
+  // Every tile takes the fewest writes that the workload's ranges allow, which
+  // nearly fills the fabric port.
+  task automatic run_min_tiles();
+    startup(BASE_HIGH);
+    set_generators(760, 4);
+    for (int s = 0; s < 4; s++) begin
+      generators[s].active_target = 3 + s;
+      generators[s].fewest_writes = 1;
+      generators[s].sequential = 1;
+      generators[s].tile_low = 24'h34_5600;
+    end
+    measuring = 1;
+    wait_quiet(400000);
+    measuring = 0;
+    note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", board.beats, board.descriptor_beats,
+                   board.descriptor_words));
+    // A saturated slice gets one beat in five cycles, and a tile is two beats for three writes.
+    report_rate("min_tile_cycles_per_write", 10.0 / 3.0);
+    if (model.table_model.writebacks == 0) begin
+      fail("the stream produced no dirty victims");
+    end
+    do_flush("all-minimum flush", 1);
     check_counters(1);
   endtask
 
@@ -1702,6 +1823,128 @@ module burrow_fmc_tb;
     do_flush("backpressure flush", 1);
     check_counters(1);
     ring_noise = 0;
+    run_pacing();
+  endtask
+
+  // write-out and read-modify-write pacing of one slice at a time, on an idle block
+  int     pacing_slice = -1;
+  longint pacing_accepts[$];
+  longint pacing_beats[$];
+
+  always @(posedge clk) begin
+    if (pacing_slice >= 0) begin
+      if (evict_valid[pacing_slice] && evict_ready[pacing_slice]) begin
+        pacing_accepts.push_back(cycle);
+      end
+      if (fab_valid && fab_ready) begin
+        pacing_beats.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic void check_gaps(string what, longint times[$], int expected, int limit);
+    longint widest;
+    widest = 0;
+    if (times.size() != expected) begin
+      fail($sformatf("%s: %0d seen, %0d expected", what, times.size(), expected));
+    end
+    for (int i = 1; i < times.size(); i++) begin
+      if (times[i] - times[i - 1] > widest) begin
+        widest = times[i] - times[i - 1];
+      end
+    end
+    if (widest > limit) begin
+      fail($sformatf("%s: %0d cycles apart, at most %0d allowed", what, widest, limit));
+    end
+  endfunction
+
+  function automatic bit [255:0] plane_mask(int planes);
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = 4'(n % planes);
+    end
+    return mask;
+  endfunction
+
+  // the mask and every plane, each written whole
+  task automatic queue_full_tile(int slice, bit [23:0] tile, int planes);
+    push_write(slice, tile, 0, '1, plane_mask(planes), 0);
+    for (int p = 0; p < planes; p++) begin
+      push_write(slice, tile, 1 + p, '1, rng.sector_data(), 0);
+    end
+  endtask
+
+  // partial writes over sectors that the tile holds, each to another sector than the write before
+  task automatic queue_rewrites(int slice, bit [23:0] tile, int planes, int count);
+    for (int r = 0; r < count; r++) begin
+      if (r % (planes + 1) == planes) begin
+        push_write(slice, tile, 0, rng.word() | 32'h1, plane_mask(planes), 0);
+      end else begin
+        push_write(slice, tile, 1 + r % (planes + 1), rng.word() | 32'h1, rng.sector_data(), 0);
+      end
+    end
+  endtask
+
+  task automatic settle();
+    wait_quiet(20000);
+    wait_cycles(12);
+  endtask
+
+  task automatic run_pacing();
+    bit [23:0] tile;
+    int row;
+    fab_ready_percent = 100;
+    settle();
+    for (int s = 0; s < 4; s++) begin
+      // each tile on a table entry of its own, so that no victim takes a beat
+      row = 32 * s;
+
+      // a close written out while read-modify-writes fill the store's write queue
+      tile = 24'h68_0000 + 24'(row++) * 24'h8;
+      queue_full_tile(s, tile, 8);
+      push_write(s, tile, 0, 32'h1, plane_mask(8), 1);
+      for (int t = 0; t < 2; t++) begin
+        tile = 24'h68_0000 + 24'(row++) * 24'h8;
+        queue_full_tile(s, tile, 8);
+        queue_rewrites(s, tile, 8, 40);
+        push_write(s, tile, 0, 32'h1, plane_mask(8), 1);
+      end
+      settle();
+
+      // read-modify-writes alone, then the close of the same tile
+      tile = 24'h68_0000 + 24'(row++) * 24'h8;
+      queue_full_tile(s, tile, 8);
+      settle();
+      pacing_accepts.delete();
+      pacing_beats.delete();
+      pacing_slice = s;
+      queue_rewrites(s, tile, 8, 27);
+      settle();
+      check_gaps($sformatf("slice %0d: read-modify-writes", s), pacing_accepts, 27, 2);
+      pacing_accepts.delete();
+      push_write(s, tile, 0, 32'h1, plane_mask(8), 1);
+      settle();
+      check_gaps($sformatf("slice %0d: beats of a close of 8 planes", s), pacing_beats, 5, 3);
+
+      // closes of 1 to 7 planes with every other plane left unwritten, sent as fill
+      for (int planes = 1; planes < 8; planes++) begin
+        tile = 24'h68_0000 + 24'(row++) * 24'h8;
+        pacing_slice = -1;
+        for (int p = 0; p < planes; p += 2) begin
+          push_write(s, tile, 1 + p, '1, rng.sector_data(), 0);
+        end
+        settle();
+        pacing_beats.delete();
+        pacing_slice = s;
+        push_write(s, tile, 0, '1, plane_mask(planes), 1);
+        settle();
+        check_gaps($sformatf("slice %0d: beats of a close of %0d planes", s, planes), pacing_beats,
+                   (planes + 2) / 2, 3);
+      end
+      pacing_slice = -1;
+    end
+    do_flush("pacing flush", 1);
+    check_counters(1);
   endtask
 
   // design review cases on one tile and one bank
@@ -2612,9 +2855,33 @@ module burrow_fmc_tb;
   endtask
 
   // ring registers: every address, read-only writes, unmapped addresses, passing flits
-  task automatic run_registers();
+  // both resets on a quiet block, so that every register starts from its reset value again
+  task automatic restart(bit [26:0] base);
+    wait_quiet(20000);
+    #0.3;
+    core_reset_assert();
+    ring_reset_assert();
+    model.new_epoch();
+    #20.0;
+    core_reset_release();
+    ring_reset_release();
+    wait_core_ready(300);
+    check_register(REG_ID);
+    check_register(REG_CTRL);
+    check_register(REG_STATUS);
+    check_register(REG_DESC_BASE);
+    set_base(base);
+    board.allowed_bases.delete();
+    add_base(base);
+  endtask
+
+  task automatic run_registers(bit after_other_run);
     bit [31:0] value;
-    startup(BASE_LOW);
+    if (after_other_run) begin
+      restart(BASE_LOW);
+    end else begin
+      startup(BASE_LOW);
+    end
     ring_noise = 1;
     ring_out_ready_percent = 60;
     for (int a = 0; a < 64; a++) begin
@@ -2847,6 +3114,7 @@ module burrow_fmc_tb;
       "reset_sweep": ;
       "registers": ;
       "cases": ;
+      "min_tiles": ;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -2868,6 +3136,14 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "mask_only") begin
       run_mask_only();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "min_tiles") begin
+      run_min_tiles();
       finish_run();
     end
   end
@@ -2924,6 +3200,7 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "resets") begin
       run_resets();
+      run_registers(1);
       finish_run();
     end
   end
@@ -2939,7 +3216,7 @@ module burrow_fmc_tb;
   initial begin
     wait (started);
     if (test_name == "registers") begin
-      run_registers();
+      run_registers(0);
       finish_run();
     end
   end
