@@ -43,11 +43,16 @@ the table row, which blocks M1 to M4 over 42 um of the strip's height. Five
 more rows (10.8 um, about 680 horizontal tracks on M2, M4 and M6) took the
 overflow to 4 edges, which the detailed router cleared.
 
-Rows exist only in the band under the partitions and in the north strip. The
-channels and the margins beside the partitions have none, so they carry wires
-alone. The band is a soft blockage: global placement pushed merge and queue
-cells there when it moved them out of the partition row, far from their
-loads, so it is kept for the buffers that repair and the port buffers put in.
+Every row of the core is present, as the placement checkers expect. The rows
+of the partition row are taken out before the taps and the power grid and put
+back after them (``flow/burrow_fmc/rows.tcl``), cut around the partitions and
+their 2.16 um halos, under hard placement blockages. So the channels and the
+margins beside the partitions hold no cell, tap or rail, and carry wires
+alone. With the rows missing there, OpenROAD's ``check_placement`` in the
+sign-off command stopped with a range error. The band under the partitions is
+a soft blockage: global placement pushed merge and queue cells there when it
+moved them out of the partition row, far from their loads, so it is kept for
+the buffers that repair and the port buffers put in.
 
 North strip
 ~~~~~~~~~~~
@@ -117,6 +122,13 @@ the offset is computed from the track grid. The partitions' M6 supply pins are
 joined by V6 wherever an M7 strap crosses them. V6 between M6 and M7 is cut at
 a 0.078 um pitch and V8 between M8 and M9 at 0.114 um, since pdngen's default
 arrays break the kit's via spacing there.
+
+pdngen ends each M7 strap at the far edge of the last M8 strap that it
+crosses. The outermost row of V7 cuts then had 9 nm of M7 beyond it, where the
+kit asks 11 nm on two opposite sides, and a one-track strap gives none at the
+sides (V7.M7.EN.1, 242 markers in the first whole sign-off of the top). Each
+strap is now run 48 nm further at both ends along its own track, so no cut or
+patch touches a reserved track.
 
 Static drop
 ~~~~~~~~~~~
@@ -232,8 +244,16 @@ The top routes M2 to M7 through the shared stages. The reserved M7 tracks are
 obstructions in the database, so the router keeps off them, and
 ``scripts/check_reserved_tracks.py`` holds every signal wire, via and patch of
 the routed DEF to that (it fails on a copy with one wire moved onto a
-reserved track). ``flow/burrow_fmc/eco.tcl`` puts one buffer between each
-reset pin and its synchronizer's bypass gate. In shift the raw core reset
+reserved track).
+
+Each reset pin has one port buffer, put in at the end of placement by
+``flow/burrow_fmc/place_repair.tcl`` and held by ``dont_touch``. Port
+buffering passes the reset pins by, and timing repair in placement removed
+the buffer that timing-driven placement had put on ``rst_n``, which then met
+both synchronizer flops and the ECO's bypass buffer bare. Every stage from
+placement on writes the reset pins' loads to ``reports/STAGE.port_loads`` and
+stops unless each drives exactly one buffer. ``flow/burrow_fmc/eco.tcl`` puts
+one buffer between each reset pin's buffer and its synchronizer's bypass gate. In shift the raw core reset
 reaches the reset-gated registers through that gate alone and missed hold at
 FF by 1 ps, while the stages repair hold in func mode only. The ECO also
 splits every clock leaf whose registers span more than 45 um (width plus
@@ -327,15 +347,9 @@ pessimistic side. The arcs count from the clock port, so they include the
 top's clock insertion delay of about 400 ps at SS. The same run read the
 routed top at SS with +47.8 ps of setup and +26.8 ps of hold in func.
 
-Two things keep this hand-off from being the top's final one. The routed top
-predates the reset port buffers in the placement stage, since its finish
-stage's inputs differ from the tree in ``flow/burrow_fmc/settings.tcl``, and
-the manifest says so. The GDS check also fails. In the finish stage's GDS
-every cell that both the top and the partition use (134 standard cells and
-vias) holds each of its shapes twice, because the merge reads the partition's
-GDS into cells that the kit's GDS has already filled. The shapes are
-identical, but the partition's subtree holds 324,218 shapes against 309,426
-in its own GDS. A likely fix, not tried here, is to read the partition's GDS
-with KLayout's ``SkipNewCell`` conflict mode, which leaves the cells already
-filled alone, and to rebuild the top's GDS.
-
+The hand-off's GDS check found that the finish stage's GDS drew every cell
+that both the top and the partition use (133 standard cells and vias) twice,
+because the merge read the partition's GDS into cells that the kit's GDS had
+already filled. The merge now reads every file with KLayout's ``SkipNewCell``
+conflict mode, which fills the DEF's empty cells and leaves drawn ones alone,
+and each shared cell holds its shapes once, as in the partition's own GDS.
