@@ -48,6 +48,12 @@ set place_density 0.55
 set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 
+# timing repair after the tree (ps)
+# Flat timing read an eviction input into u_slice3 1 ps short of hold at FF,
+# where the top timed through the partition's model saw +8 ps, so the top's
+# own hold repair keeps 15 ps in hand at the partition pins.
+set hold_margin 15
+
 # ECO
 # The buffer between each reset pin and its synchronizer's bypass gate.
 set reset_bypass_buffer BUFx2_ASAP7_75t_L
