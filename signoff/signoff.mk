@@ -119,7 +119,7 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$*.log | tail -1); \
-	    echo "$* $${verdict:-no verdict}"; test "$$verdict" = "SIGNOFF PASS"
+	    echo "$* $${verdict:-no verdict}"; case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF PASS $*:"*) ;; *) exit 1;; esac
 
 # The steps, in order. A step's log is OWN_OUT/logs/STEP.log.
 SIGNOFF_STEPS ?= \
