@@ -400,8 +400,9 @@ setup is then the period less the setup slack, its hold the negated hold slack,
 and an output's clock to output its arrival. The model run counts the clock
 tree path that the Liberty states at the clock pin, as the level above does.
 
-For the partition, on ``build/fmc_slice/final/fmc_slice.odb`` (whose finish
-stage inputs match commit a2b39e7), from ``make handoff``, in ps:
+For the partition, on ``build/fmc_slice/final/fmc_slice.odb`` from the
+hand-off step of ``make signoff`` at commit 6a93d6b (the same figures as a
+first run at a2b39e7), in ps:
 
 ==============  ====================  ======  ======  =====  ======  ======  =====
 Port            Arc                   SS      SS      SS     FF      FF      FF
@@ -428,7 +429,7 @@ traced where the difference comes from.
 
 The same run read the partition's routed netlist at SS with +112.9 ps of setup
 and +22.1 ps of hold in func. The whole target took 1 min 38 s on three
-threads from an empty hand-off folder, most of it in the timer's netlist reads
+threads from an empty hand-off folder at a2b39e7, most of it in the timer's netlist reads
 (16 to 31 s each).
 
 The views have not been tried in a chip's own flow, and no router has been run

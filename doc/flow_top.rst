@@ -321,31 +321,32 @@ on the layout tool's plain abstract (no track open) and on the redrawn LEF
 without the rule width (none open either).
 
 The top's Liberty against its own layout, with the partitions timed by their
-hand-off Liberty, on ``build/burrow_fmc/final/burrow_fmc.odb`` from
-``make handoff`` at commit a2b39e7, in ps:
+hand-off Liberty, on ``build/burrow_fmc/final/burrow_fmc.odb`` from the
+hand-off step of ``make signoff`` at commit 6a93d6b, in ps:
 
 ==============  ====================  ======  ======  =====  ======  ======  =====
 Port            Arc                   SS      SS      SS     FF      FF      FF
                                       routed  model   diff   routed  model   diff
 ==============  ====================  ======  ======  =====  ======  ======  =====
-evict0_valid    setup                 -42.8   -42.9   -0.1   -41.2   -41.2   +0.0
-evict0_valid    hold                  247.8   247.9   +0.1   162.5   162.5   +0.0
-fab_ready       setup                 -18.1   -18.2   -0.1   -31.8   -31.7   +0.1
-fab_ready       hold                  228.7   229.4   +0.7   159.6   159.5   -0.1
-ring_in_valid   setup                 328.9   329.0   +0.1   160.2   160.5   +0.3
-ring_in_valid   hold                  51.6    51.6    +0.0   43.2    43.1    -0.1
-evict0_ready    clock to output, max  809.2   809.1   -0.1   501.1   501.0   -0.1
-evict0_ready    clock to output, min  551.5   551.5   +0.0   324.7   324.6   -0.1
-fab_valid       clock to output, max  641.7   641.6   -0.1   387.9   387.8   -0.1
-fab_valid       clock to output, min  547.7   547.7   +0.0   323.5   323.4   -0.1
-ring_out_valid  clock to output, max  906.0   907.2   +1.2   509.1   509.6   +0.5
-ring_out_valid  clock to output, min  770.9   770.8   -0.1   433.1   433.1   +0.0
+evict0_valid    setup                 -6.9    -6.9    +0.0   -18.7   -18.8   -0.1
+evict0_valid    hold                  212.5   212.5   +0.0   140.3   140.3   +0.0
+fab_ready       setup                 35.0    35.0    +0.0   -8.2    -8.2    +0.0
+fab_ready       hold                  215.2   215.1   -0.1   135.4   135.5   +0.1
+ring_in_valid   setup                 293.2   293.4   +0.2   146.2   146.4   +0.2
+ring_in_valid   hold                  49.7    49.7    +0.0   38.8    38.8    +0.0
+evict0_ready    clock to output, max  843.5   843.5   +0.0   499.4   499.6   +0.2
+evict0_ready    clock to output, min  522.8   522.7   -0.1   306.8   306.8   +0.0
+fab_valid       clock to output, max  685.3   686.3   +1.0   379.5   380.0   +0.5
+fab_valid       clock to output, min  620.6   620.4   -0.2   356.0   356.0   +0.0
+ring_out_valid  clock to output, max  1218.0  1219.0  +1.0   652.1   652.9   +0.8
+ring_out_valid  clock to output, min  1064.9  1064.6  -0.3   569.7   569.5   -0.2
 ==============  ====================  ======  ======  =====  ======  ======  =====
 
-Every arc agrees within 1.2 ps, and the largest differences lie on the
+Every arc agrees within 1.0 ps, and the largest differences lie on the
 pessimistic side. The arcs count from the clock port, so they include the
 top's clock insertion delay of about 400 ps at SS. The same run read the
-routed top at SS with +47.8 ps of setup and +26.8 ps of hold in func.
+routed top at SS with +21.2 ps of setup and +40.6 ps of hold in func, on the
+flow's extraction and the partitions' Liberty.
 
 The hand-off's GDS check found that the finish stage's GDS drew every cell
 that both the top and the partition use (133 standard cells and vias) twice,

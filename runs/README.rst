@@ -137,6 +137,42 @@ figures are estimates.
      - 0
      - 242 (V7.M7.EN.1)
      - 40,389 cells, 72.8 mW
+   * - burrow_fmc 6
+     - 9345be4
+     - sign-off groups, FAIL (pending rows only)
+     - +52.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 38,616 cells, 69.3 %
+   * - burrow_fmc 6, hold margin
+     - 776d095
+     - sign-off slack, clocks
+     - +35.5
+     - 0
+     - +11.1
+     - 0
+     -
+     - 43,831 cells, 69.7 %
+   * - fmc_slice, make signoff
+     - 6a93d6b
+     - whole sign-off from a clean clone, PASS
+     - +121.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 26,975 cells, 52.2 %
+   * - burrow_fmc 7, make signoff
+     - 6a93d6b
+     - whole sign-off from a clean clone, PASS
+     - +35.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 43,831 cells, 69.7 %, 221.4 mW
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The

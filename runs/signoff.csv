@@ -1,21 +1,23 @@
 name,figure,value
 burrow_fmc,bench_cycles_per_sector,1.872
 burrow_fmc,bench_mask_cycles_per_sector,3.981
-burrow_fmc,cell_area_um2,5337.83
+burrow_fmc,bench_min_tile_cycles_per_write,2.831
+burrow_fmc,cell_area_um2,5538.49
 burrow_fmc,core_area_um2,105480
 burrow_fmc,die_area_um2,107076
 burrow_fmc,excepted_endpoints,1396
 burrow_fmc,exceptions,23
-burrow_fmc,hold_slack_ns,0.008644
+burrow_fmc,hold_slack_ns,0.011059
 burrow_fmc,max_delays_ns,11
 burrow_fmc,period_ns,1
-burrow_fmc,power_mw,221.902
-burrow_fmc,setup_slack_ns,0.060757
+burrow_fmc,power_mw,221.416
+burrow_fmc,setup_slack_ns,0.035525
 burrow_fmc,synth_cells,15309
 burrow_fmc,timed_endpoints,30294
-burrow_fmc,wire_length_um,581937
+burrow_fmc,wire_length_um,587016
 fmc_slice,bench_cycles_per_sector,1.872
 fmc_slice,bench_mask_cycles_per_sector,3.981
+fmc_slice,bench_min_tile_cycles_per_write,2.831
 fmc_slice,cell_area_um2,4711.75
 fmc_slice,core_area_um2,14499.8
 fmc_slice,die_area_um2,15558.9
