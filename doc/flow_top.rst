@@ -268,28 +268,29 @@ partition's flow document describes.
 Results
 ~~~~~~~
 
-The routed figures come from a session on the final database with the
-finish stage's SPEF and both corners loaded, on the routed partition's views
-and the table banks' typical-only model, so they are estimates until the
-sign-off run confirms them.
+The routed figures come from the flow's own reports on the build of the
+``make signoff`` run at 6a93d6b (final database, the finish stage's SPEF, the
+partitions' views and the table banks' typical-only model), with the
+sign-off figures of the same run beside them.
 
 =======================================  ==============  ===========================
 Figure                                   Value           Note
 =======================================  ==============  ===========================
 Top cells after synthesis                15,302          Planned 15,000
 Flops, clock gates                       6,312, 113
-Hold buffers after the tree              4,420           Scan and input paths
-Instances after the ECO (with fill)      142,872
-Setup WNS, TNS at SS, func               +47.5 ps, 0
-Hold WNS at FF, func and shift           +8.9 ps
-Hold WNS at SS, func and shift           +26.8 ps
-Clock-pin slew at TT                     55.9 ps         60 ps allowed; 20 leaves
+Hold buffers in the netlist              15,504          ``hold*`` instances, most on
+                                                         the eviction inputs
+Instances after the ECO (with fill)      145,783
+Setup WNS, TNS at SS, func               +15.1 ps, 0     Sign-off: +35.5 ps
+Hold WNS at FF, func                     +12.8 ps        Sign-off: +11.1 ps
+Hold WNS at SS, func                     +40.6 ps        Sign-off: +39.5 ps
+Clock-pin slew at TT (sign-off)          37.3 ps         60 ps allowed; 19 leaves
                                                          split at the ECO
 Router markers                           0
-Signal shapes on reserved M7 tracks      0               Of 22,033 on M7
-Static drop, VDD and VSS                 8.3, 8.7 mV     1.24 % of 0.70 V at most;
+Signal shapes on reserved M7 tracks      0               Of 22,416 on M7
+Static drop (sign-off)                   6.5 mV          0.93 % of 0.70 V;
                                                          1.5 % allowed
-Stages to GDS                            about 8 min     4 threads, 2.5 GB at most
+Stages to GDS                            about 4 min     8 threads, 2.1 GB at most
 =======================================  ==============  ===========================
 
 Repair on global routes is sensitive to small edits: a buffer added before
