@@ -10,29 +10,31 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-Every figure below names the run that made it, and each stands here once.
-The pins, clocks and scan chains are read from the routed snapshot, which
-holds the top as laid out for run burrow_fmc 5 (the flow at 18f1fe5, before
-the reset port buffers of 1bfe98e) on the partition of the current flow.
-They will be read again from the final sign-off run.
+Every figure below comes from the make signoff run at 6a93d6b, in which both
+levels give ``SIGNOFF PASS`` (run records fmc_slice 5 and burrow_fmc 7), or
+from a report made afterwards on the build of that run.
 
 Views
 -----
 
 Each level is built by make from the block's own checkout (see the README),
-and the hand-off views come from ``make LEVEL=burrow_fmc views``. The chip
-needs the top's views and, where it times the top's netlist, the partition's
-Liberty as well, since the top's netlist instantiates ``fmc_slice``.
+and ``make handoff`` then writes the views of both levels from the routed
+databases, reads each one back in the tool that consumes it and lists them in
+a manifest (Implementation flow, section "Hand-off views"). The chip needs the
+top's views and, where it times the top's netlist, the partition's Liberty as
+well, since the top's netlist instantiates ``fmc_slice``.
 
 =========================  ==============================================================
 View                       Content
 =========================  ==============================================================
 GDS                        The top with the partitions' and the SRAMs' layout merged in
-LEF                        Abstract of the top, pins on their layers, every layer that the
-                           block uses blocked whole
+LEF                        Abstract of the top with its pins. M1 to M6 and M8 are blocked
+                           whole, M7 is open on every reserved track and blocked between
+                           them, and M9 is open on the VDD and VSS straps alone
 Liberty, per corner        ``burrow_fmc_SS.lib``, ``burrow_fmc_TT.lib``, ``burrow_fmc_FF.lib``,
                            and the same three for ``fmc_slice``
-Netlist                    Verilog of the routed top and of the routed partition
+Netlist                    Verilog of the routed top and of the routed partition, each
+                           also with supply pins
 SPEF                       One per level and corner, all three from one extraction
 SDC                        ``burrow_fmc.func.sdc`` and ``burrow_fmc.shift.sdc``
 =========================  ==============================================================
@@ -52,17 +54,12 @@ its driving cells, derates and uncertainty, because the chip applies its own.
 There is no model for shift. Scan timing at the chip is done on the netlists
 and SPEF with the shift SDC, as the block's own sign-off does.
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-are the same and the corners differ by their Liberty alone. The kit's SRAM
-(``fakeram_256x64``) has one typical model for every corner, so each arc of
-the models that runs through an SRAM is an estimate.
-
 Pins
 ----
 
 Every signal pin lies on the die edge. The table is read from the final DEF of
-the routed snapshot, with positions along the edge in um (x from the west
-edge, y from the south edge).
+the make signoff run at 6a93d6b, with positions along the edge in um (x from
+the west edge, y from the south edge).
 
 =================================================  ======  =========  ===================
 Ports                                              Edge    Layer      Position (um)
@@ -101,7 +98,7 @@ Supply
 ------
 
 VDD and VSS are the block's only supplies. Their pins are the M9 straps, which
-run north to south over the whole die.
+run north to south over the whole die. The table is read from the same DEF.
 
 =======  =====  ========  ============  =====================  ======================
 Net      Layer  Straps    Width (um)    Centres (um)           Extent (um)
@@ -115,9 +112,21 @@ carries its own M8 straps, single-track M7 straps and the partitions' grids,
 as the Top level document of the implementation flow describes in section
 "Power grid". The block was closed against half of the 3 % static drop per
 rail inside the partitions and half in the top's own grid, fed at the M9
-straps (Burrow-FMC specification, section "Power plan"), and the README's
-results table gives the measured drops. Whatever drop the chip's own grid adds
-comes on top of that.
+straps (Burrow-FMC specification, section "Power plan"). Whatever drop the
+chip's own grid adds comes on top of that.
+
+Sign-off measured the static drop at the typical corner with ideal supplies
+on the M9 straps, in the make signoff run at 6a93d6b:
+
+=================  =====================  =====================  ==========================
+Level              VDD                    VSS                    Worst point
+=================  =====================  =====================  ==========================
+``burrow_fmc``     6.49 mV (0.93 %)       6.01 mV (0.86 %)       ``u_slice1``
+``fmc_slice``      2.96 mV (0.42 %)       3.01 mV (0.43 %)       An SRAM of ``u_store``
+=================  =====================  =====================  ==========================
+
+Both levels stay below the 1.5 % that each may use. The SRAMs' currents come
+from their typical model, so these drops are estimates.
 
 Power
 -----
@@ -127,24 +136,24 @@ parasitics at 1.0 GHz and reports the power at the typical corner. The current
 per rail is that power over the typical supply of 0.70 V, and it flows into
 VDD and out of VSS alike.
 
-===============================  ========  ===============  ============================
-Level and mode                   Power     Current per      Run
-                                           rail
-===============================  ========  ===============  ============================
-``burrow_fmc``, func, workload   221.9 mW  317 mA           burrow_fmc 5 (sign-off
-                                                            figures in ``runs/signoff.csv``)
-``fmc_slice``, func, workload    37.2 mW   53 mA            make signoff at 1bfe98e
-                                                            (``runs/fmc_slice_signoff.txt``)
+===============================  =========  ===============  ============================
+Level and mode                   Power      Current per      Run
+                                            rail
+===============================  =========  ===============  ============================
+``burrow_fmc``, func, workload   221.4 mW   316 mA           make signoff at 6a93d6b
+                                                             (burrow_fmc 7)
+``fmc_slice``, func, workload    37.25 mW   53.2 mA          make signoff at 6a93d6b
+                                                             (fmc_slice 5)
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
-===============================  ========  ===============  ============================
+===============================  =========  ===============  ============================
 
-Sign-off counts each partition in the top's figure at the power of the
-partition's own run, which leaves about 73 mW for the top's own logic and
-table. The SRAMs' share rests on the kit's SRAM model, which has typical
-timing only, so these figures are estimates. Power in shift, where every flop
-toggles at 100 MHz, and with the clocks running and no traffic has not been
-measured.
+Sign-off counts each partition in the top's figure at the 37.25 mW of the
+partition's own run, which leaves 72.4 mW for the top's own logic and table.
+Most of the power is in the SRAMs (31.3 mW of the partition's 37.25 mW), and
+their share rests on the kit's SRAM model, which has typical timing only, so
+these figures are estimates. Power in shift, where every flop toggles at
+100 MHz, and with the clocks running and no traffic has not been measured.
 
 Reserved M7 tracks
 ------------------
@@ -165,12 +174,15 @@ A chip route over the block must follow these rules:
 * It has no via inside the block's outline, since M6 and below belong to the
   block and M8 and M9 carry the block's supply grid.
 
-The routed top has no signal shape on a reserved track (README, results
-table). Note that the abstract does not show the tracks. The flow writes it
-with ``write_abstract_lef -bloat_occupied_layers``, which blocks M7, like every
-other layer that the block uses, as one rectangle over the whole die. A chip
-router that reads it will therefore keep off M7 over the block until the
-reserved tracks are opened in the chip's copy of the abstract.
+The routed top reserves 2,838 of the 8,512 M7 tracks with a blockage over the
+full die height. The hand-off LEF keeps M7 blocked between the reserved tracks
+and leaves each one open over a width of 0.096 um, which is the 32 nm wire and
+32 nm of spacing on either side. The blockages carry a rule width of 32 nm
+(``DESIGNRULEWIDTH``), so the chip's router applies the minimum spacing to
+them and not the 72 nm that metal of their real width would ask for. The
+hand-off's track check holds the open tracks of the LEF against the blockages
+of the routed DEF. In the make signoff run at 6a93d6b it found the same 2,838
+tracks in both, none reserved but closed and none open but not reserved.
 
 Clocks
 ------
@@ -189,8 +201,9 @@ every figure runs from the top's clock port, and the partitions' registers and
 SRAMs appear beside the top's own. Each figure is the rising edge's arrival
 with the port driven by the SDC's driving cell, extracted wires and no
 on-chip-variation derate. Skew is the latest minus the earliest arrival over
-all registers of the clock, partitions included. The figures below are those
-of ``runs/clocks.txt`` on the routed snapshot.
+all registers of the clock, partitions included. The figures below come from
+``make clock-report`` on the build of the make signoff run at 6a93d6b, whose
+output is kept in ``runs/clocks.txt``.
 
 .. list-table:: Insertion delay and skew at the top's clock ports, ps
    :header-rows: 1
@@ -203,49 +216,51 @@ of ``runs/clocks.txt`` on the routed snapshot.
      - FF
    * - ``clk``
      - Top's own registers (5,743)
-     - 376.8 to 458.6
-     - 280.2 to 348.5
-     - 225.4 to 285.8
+     - 342.1 to 438.7
+     - 253.3 to 331.8
+     - 202.8 to 271.4
    * - ``clk``
      - Partition registers (4 x 7,278)
-     - 344.3 to 400.4
-     - 260.7 to 302.5
-     - 212.3 to 248.1
+     - 323.2 to 382.7
+     - 241.7 to 294.5
+     - 194.2 to 244.7
    * - ``clk``
      - Table SRAMs (8)
-     - 403.3 to 445.7
-     - 302.3 to 329.7
-     - 244.7 to 264.7
+     - 373.7 to 420.5
+     - 276.9 to 314.0
+     - 221.5 to 253.3
    * - ``clk``
      - Partition SRAMs (16)
-     - 305.1 to 348.2
-     - 230.6 to 263.0
-     - 188.0 to 215.1
+     - 284.0 to 330.5
+     - 211.5 to 255.0
+     - 169.9 to 211.7
    * - ``clk``
      - ``u_slice0`` to ``u_slice3`` clock pins
-     - 186.0 to 200.9
-     - 141.6 to 151.7
-     - 116.7 to 124.6
+     - 162.6 to 184.0
+     - 121.3 to 144.2
+     - 97.9 to 121.7
    * - ``clk``
      - Skew, all registers
-     - 114.3
-     - 87.8
-     - 73.5
+     - 115.5
+     - 90.2
+     - 77.2
    * - ``ring_clk``
      - Registers (571)
-     - 142.9 to 160.3
-     - 105.2 to 120.1
-     - 82.7 to 98.2
+     - 152.4 to 167.4
+     - 111.5 to 122.6
+     - 88.4 to 97.6
    * - ``ring_clk``
      - Skew, all registers
-     - 17.4
-     - 14.9
-     - 15.5
+     - 15.0
+     - 11.2
+     - 9.2
 
-Most of the skew at the top lies among the top's own registers, and the
-partitions' registers are reached earlier than those. ``u_sliceN`` pins are
-timed at the input of the partition's root clock buffer
-(``clkbuf_0_clk``), which is the only cell on the partition's clock port. A
+Most of the skew at the top lies among the top's own registers (96.6 ps of it
+at SS), and the partitions' registers are reached earlier than those. The
+four partition clock pins lie up to 23.8 ps apart, with ``u_slice1`` earliest
+and ``u_slice3`` latest at every corner. ``u_sliceN`` pins are timed at the
+input of the partition's root clock buffer (``clkbuf_0_clk``), which is the
+only cell on the partition's clock port. A
 partition clocks its SRAMs from the tree's root net, so they are reached ahead
 of its registers. The top hangs each table SRAM on a buffer of its own beside
 a leaf, which puts the table among the top's registers.
@@ -316,9 +331,9 @@ Chain ``k`` (0 to 7) enters at ``scan_in[k]``, passes chain ``k`` of
 its share of the top's own core flops, and leaves at ``scan_out[k]``. Chain 8
 holds the ring domain alone. Each scan flop has only an inverted output, so a
 chain of odd length inverts the pattern. The lengths come from the chain
-reports of the routed snapshot (``build/LEVEL/reports/scan_chains.rpt``), and
-make signoff's scan-shift check at 9520004 passed all nine chains with 4,422
-shift cycles.
+reports (``build/LEVEL/reports/scan_chains.rpt``) of the make signoff run at
+6a93d6b, and the scan-shift check of the same run passed all nine chains with
+4,422 shift cycles.
 
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
 Chain    In              Out              Shift clock   Partition    Top's own    Length   Output
