@@ -349,28 +349,39 @@ Chain    In              Out              Shift clock   Partition    Top's own  
 8        ``scan_in[8]``  ``scan_out[8]``  ``ring_clk``                569          569      inverted
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
 
-Open items
-----------
+Known limits
+------------
 
-The partition is signed off and the top is not. These items of the top's
-sign-off stay open, each with the figure of the run named.
+Both levels give ``SIGNOFF PASS`` in the make signoff run at 6a93d6b, and no
+sign-off item is pending. The integration should still allow for these
+limits.
 
 =========================  =====================================================  ===========================
-Item                       State                                                  Run
+Limit                      What it means for the chip                             Source
 =========================  =====================================================  ===========================
-Legal placement            OpenROAD's ``check_placement`` inside sign-off stops   burrow_fmc 5 and make
-                           with a range error (566 against 244) on the top's      signoff at 9520004
-                           rows, which skip the partition band. The layout
-                           tool's own placement check passes in every stage.
-``rst_n`` port buffer      ``rst_n`` reaches logic with no buffer. The            make signoff at 9520004
-                           placement hook that buffers both reset pins did not
-                           cure it.
-DRC, V7.M7.EN.1            242 markers, V7 cuts of the supply grid's M7 to M8     make signoff at 9520004
-                           arrays at y = 1.089, 192.039 and 195.039 um, where     (230 in burrow_fmc 5)
-                           the single-track M7 straps give too little enclosure
+SRAM model                 ``fakeram_256x64`` has one typical model for every     Kit
+                           corner, so each arc through an SRAM at SS and FF,
+                           and the SRAMs' power and drop, are estimates
+One extraction             The three SPEF files of each level are the same        Kit
+                           file, and the corners differ by their Liberty alone
+Hold margin                Partition +8.2 ps and top +11.1 ps at FF in sign-off,  make signoff at 6a93d6b
+                           in func and shift alike. The own flat-timing
+                           check, which times both levels as one netlist,
+                           gives +2.2 ps at FF in shift and +2.9 ps in func
+SDC procedure              Both SDC files of each level source the sign-off       ``constraints/*.sdc``
+                           command's ``/opt/signoff/sdc.tcl`` for
+                           ``at_mean_arrival``, so the chip needs that file or
+                           its own copy of the procedure
+Top clock skew             ``clk`` reaches the block's registers, partitions      ``make clock-report`` on
+                           included, over 115.5 ps at SS and 77.2 ps at FF.       the build of 6a93d6b, and
+                           Its 612 port registers lie within 18.7 ps of the       make signoff at 6a93d6b
+                           mean arrival at SS, against the specification's
+                           50 ps
+Surviving mutants          Mutants 18, 21 and 104 survive at the top (28 of 30    make signoff at 6a93d6b
+                           and 19 of 20 caught). None changes what a port can
+                           show (Sign-off and own checks, section "Surviving
+                           mutants")
+Chip routing               No chip router has yet been run over the top's LEF,    Not run
+                           so the reserved tracks and the M9 pin openings are
+                           checked only by the hand-off's own track check
 =========================  =====================================================  ===========================
-
-The DRC markers lie in the block's own grid near its north and south edges,
-under the chip's M9 connections. Two more points are open for integration
-alone. The abstract blocks the reserved M7 tracks (section "Reserved M7
-tracks" above), and the power in shift and at idle has not been measured.
