@@ -93,7 +93,7 @@ Reserved M7 tracks
 
 M7 runs north to south with tracks at 16 + 64 i nm. Every track with i a
 multiple of three is kept for the chip: a blockage one wire wide (32 nm) over
-the full die height sits on each, 2,766 of the 8,296 tracks. The neighbouring
+the full die height sits on each, 2,838 of the 8,512 tracks. The neighbouring
 tracks stay usable, since a wire there keeps the 32 nm spacing. The blockages
 are put in after the power grid, because pdngen drops any strap that merely
 abuts a blockage, and the straps are placed on free tracks by construction.

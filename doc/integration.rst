@@ -11,7 +11,7 @@ ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
 Every figure below comes from the make signoff run at 6a93d6b, in which both
-levels give ``SIGNOFF PASS`` (run records fmc_slice 5 and burrow_fmc 7), or
+levels give ``SIGNOFF PASS`` (run record burrow_fmc 7, which covers both levels), or
 from a report made afterwards on the build of that run.
 
 Views
@@ -143,7 +143,7 @@ Level and mode                   Power      Current per      Run
 ``burrow_fmc``, func, workload   221.4 mW   316 mA           make signoff at 6a93d6b
                                                              (burrow_fmc 7)
 ``fmc_slice``, func, workload    37.25 mW   53.2 mA          make signoff at 6a93d6b
-                                                             (fmc_slice 5)
+                                                             (burrow_fmc 7)
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
 ===============================  =========  ===============  ============================

@@ -123,8 +123,8 @@ no clock-slew script of its own. The sign-off command holds clock-pin slew to
 Results
 -------
 
-Measured on the first finished levels, with the flow's SPEF for flat timing
-(``FLAT_SOURCE=flow``). ``make signoff`` as a whole has not been run yet.
+Measured in the ``make signoff`` run at 6a93d6b, on the final netlists, with
+sign-off's own export and extraction for flat timing.
 
 =====================  ===========================================================  ======
 Check                  Figures                                                      Result
@@ -134,23 +134,24 @@ Scan, burrow_fmc       chains 0 to 7 of 4,353 to 4,358 flops, chain 8 of 569,   
                        4,422 shift cycles
 Four-state, RTL        2,205 samples, none unknown; 72 writes, 36 fabric beats      pass
 Four-state, netlists   the same figures                                             pass
-Flat, SS func          setup +2.4 ps, hold +20.6 ps                                 pass
-Flat, SS shift         setup +3048.0 ps, hold -9.3 ps                               FAIL
-Flat, FF func          setup +199.7 ps, hold +2.7 ps                                pass
-Flat, FF shift         setup +3477.1 ps, hold -22.8 ps (3 endpoints, -78.8 ps)      FAIL
-SLVT, fmc_slice        178 of 32,161 cells (0.6 %)                                  pass
-SLVT, burrow_fmc       3,362 of 42,680 cells (7.9 %)                                pass
+Flat, SS func          setup +37.3 ps, hold +22.4 ps                                pass
+Flat, SS shift         setup +2711.4 ps, hold +22.4 ps                              pass
+Flat, FF func          setup +237.5 ps, hold +2.9 ps                                pass
+Flat, FF shift         setup +3296.2 ps, hold +2.2 ps                               pass
+SLVT, fmc_slice        111 of 26,975 cells (0.4 %)                                  pass
+SLVT, burrow_fmc       2,114 of 43,831 cells (4.8 %)                                pass
+Reserved M7 tracks     0 of 22,416 signal shapes of the routed top on them          pass
 =====================  ===========================================================  ======
 
-Both shift misses run from ``rst_n`` (minimum input delay 0) to top registers
-such as ``u_merge.g_pair[1].u_pair.beat_valid``. The top's own clock tree
-reaches its registers about 70 ps later than the partitions' trees reach
-theirs. Flat, the mean clock arrival is taken over the registers of both
-levels, and the register nearest it lies in ``u_slice0`` (221 ps at FF), while
-the capturing register is clocked at 290 ps. The input delay therefore starts
-earlier than in the top's own analysis, and the reset arrives too soon for
-the hold check. The same path missed by 0.2 ps and passed by 1.0 ps on two
-earlier builds of the top.
+The thinnest margin is hold at FF on the eviction inputs into ``u_slice3``
+(``evict3_data[246]`` to ``u_ingress.head[246]``). The top alone times that
+pin through the partition's model, and flat timing read it 9 ps worse, so the
+top's hold repair keeps 15 ps at the partition pins (run record
+burrow_fmc 6). An earlier build of the top had missed hold in shift from
+``rst_n`` by up to 22.8 ps in flat timing, because the mean clock arrival that
+sets the reset's input delay is taken over the registers of both levels flat,
+while the top alone takes only its own. In this run every path passes,
+those from ``rst_n`` included.
 
 How each check was seen to fail
 -------------------------------
@@ -177,8 +178,9 @@ Notes
 
 * The gate-level runs are at zero delay. Timing is left to the timers, and a
   race in the clock tree would show as a wrong chain length, never as a pass.
-* Until ``make signoff`` has run, flat timing on the routed levels rests on
-  the flow's extraction, not on sign-off's.
+* Flat timing in ``make signoff`` reads sign-off's own export and extraction.
+  ``FLAT_SOURCE=flow`` reads the flow's, which read the top's worst hold about
+  4 ps better on the same layout.
 * The table SRAMs and the partition's SRAMs have only a typical timing view,
   so slack at their pins is an estimate at SS and FF.
 
