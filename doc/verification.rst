@@ -26,7 +26,7 @@ included.
 Step                    Passes when
 ======================  ==========================================================
 build-LEVEL             The level reaches its GDS and final netlist.
-signoff-run-LEVEL       The last line of the run is ``SIGNOFF PASS``.
+signoff-run-LEVEL       The run's verdict is ``SIGNOFF PASS`` for that level.
 flat-timing             No negative setup or hold slack and no untimed endpoint,
                         at SS and FF, in func and shift.
 scan-shift              Every chain of both levels has its expected length and
@@ -38,14 +38,22 @@ check-floorplan         The partition's utilization, keep-outs, pin sides, macro
                         orientation, chains and routing layers hold.
 check-top-floorplan     The top's outline, channels, pin edges and M7 reservation
                         hold.
-check-macros            No netlist or DEF names the withdrawn ``fakeram7_2048x39``.
+check-top-tracks        No signal wire, via or patch of the routed top lies on a
+                        reserved M7 track.
+check-macros            Each level's synthesized and final netlists and final DEF
+                        hold exactly their SRAMs (and, at the top, partitions), and
+                        none names the withdrawn ``fakeram7_2048x39``.
 throughput              ``make throughput`` shows at most 3.0 cycles per sector, and
                         at most seven cycles for every slice's descriptor updates
                         while it runs alone.
+handoff                 ``make handoff`` builds every view of both levels and each
+                        read-back passes (see the flow document, section
+                        "Hand-off views").
 ======================  ==========================================================
 
 Useful variables: ``SIGNOFF_FRESH=0`` keeps the existing build,
-``SIGNOFF_STEPS`` picks steps, and ``OWN_STAGE=place`` points the own checks
+``SIGNOFF_STEPS`` picks steps, ``SIGNOFF_FLAGS=--record`` renews
+``runs/signoff.csv``, and ``OWN_STAGE=place`` points the own checks
 at the placed netlists while no routed level exists. The own checks can also
 be run alone with ``make -k own-checks``.
 
