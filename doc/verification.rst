@@ -10,6 +10,44 @@ limits, placement, routing, antennas, the power grid, static IR drop, DRC and
 LVS. We write no copy of those checks. What it does not look at is covered by
 a few short scripts of our own, and ``make signoff`` runs both.
 
+Testbench runs
+--------------
+
+The top-level testbench (``tb/burrow_fmc_tb.sv``) drives all four eviction
+ports, the fabric port and the register ring, and checks every beat, register
+read and counter against the reference model (``tb/fmc_ref_model.sv``). The
+runs below are the default list (``make bench``, and ``design.json`` for the
+sign-off command). Each ends with ``BENCH PASS`` or fails, and the three
+throughput runs print their figure as a ``FIGURE`` line.
+
+===============  ========  ==================================================================
+Run              Seed      What it covers
+===============  ========  ==================================================================
+workload         1         Sustained mixed traffic on all four slices, the throughput figure
+                           (at most 3.0 cycles per sector) and the activity for power
+mask_only        2         Tiles of mask writes only
+min_tiles        13        Every tile with the fewest writes (one mask write, two planes of
+                           one write), against the fabric port's 3.33 cycles per write
+backpressure     3         Fabric and victim-queue back-pressure, then the pacing checks of
+                           the interface on each slice (full egress buffer, full write queue)
+hazards          4         The design review's cases on one tile and one bank
+drops            5         Sectors 9 to 15 and empty writes mixed into traffic, and the drop
+                           counters
+open_limit       6         Up to 16 open tiles per slice, then a run that breaks the contract
+                           and forces tiles closed
+ecc              7         Single errors in the descriptor table corrected on a hit and on a
+                           miss, double errors dropped and latched
+flush            8         Flushes in mid-traffic, back to back, and while one is under way
+resets           9         Core and ring resets alone and together in mid-traffic, at their
+                           20 ns minimum, then every register read and written
+reset_sweep      10        Resets at many points of random traffic
+cases            12        The directed cases of ``tests/cases``, among them the Murphi
+                           models' counterexamples
+===============  ========  ==================================================================
+
+``+test=registers`` still runs the register checks alone. The sign-off
+command takes at most twelve runs, so they run inside ``resets``.
+
 make signoff
 ------------
 
