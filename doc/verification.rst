@@ -38,9 +38,11 @@ open_limit       6         Up to 16 open tiles per slice, then a run that breaks
 ecc              7         Single errors in the descriptor table corrected on a hit and on a
                            miss, double errors dropped and latched
 flush            8         Flushes in mid-traffic, back to back, and while one is under way
-resets           9         Core and ring resets alone and together in mid-traffic, at their
-                           20 ns minimum, then every register read and written
-reset_sweep      10        Resets at many points of random traffic
+resets           9         Core and ring resets alone in mid-traffic, a core reset during a
+                           flush, both together at their minimum length, then every register
+                           read and written
+reset_sweep      10        Resets at their minimum length swept across a configuration and a
+                           status transfer, after random traffic
 cases            12        The directed cases of ``tests/cases``, among them the Murphi
                            models' counterexamples
 ===============  ========  ==================================================================
