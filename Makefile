@@ -296,8 +296,8 @@ early:
 # sign-off's function checks on both levels, each in a folder of its own
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
-	signoff run signoff/fmc_slice.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
-	signoff run signoff/burrow_fmc.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc
+	signoff run signoff/fmc_slice.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
+	signoff run signoff/burrow_fmc.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc
 
 ci: ci-flow early signoff-ci
 
