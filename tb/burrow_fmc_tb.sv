@@ -1354,6 +1354,11 @@ module burrow_fmc_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_core_ready(400);
+    configure_from_reset(base);
+  endtask
+
+  // reset values of the registers, then the descriptor base of the run
+  task automatic configure_from_reset(bit [26:0] base);
     check_register(REG_ID);
     check_register(REG_CTRL);
     check_register(REG_STATUS);
@@ -2866,13 +2871,7 @@ module burrow_fmc_tb;
     core_reset_release();
     ring_reset_release();
     wait_core_ready(300);
-    check_register(REG_ID);
-    check_register(REG_CTRL);
-    check_register(REG_STATUS);
-    check_register(REG_DESC_BASE);
-    set_base(base);
-    board.allowed_bases.delete();
-    add_base(base);
+    configure_from_reset(base);
   endtask
 
   task automatic run_registers(bit after_other_run);
