@@ -423,9 +423,23 @@ desc_req_valid  clock to output, min  295.3   295.2   -0.1   176.0   175.9   -0.
 ==============  ====================  ======  ======  =====  ======  ======  =====
 
 Every arc agrees within 0.2 ps except ``evict_valid``, where the model asks
-for 6.6 ps more setup and 10.1 ps more hold at SS than the layout. That is
-pessimistic, so the top loses margin there but cannot be misled. We have not
-traced where the difference comes from.
+for 6.6 ps more setup and 10.1 ps more hold at SS than the layout. The model is
+written by the layout tool's timer, and that timer treats two inputs of one
+gate that carry the same signal as switching together. ``evict_valid`` (after
+its port buffer ``input1680``) drives both ``A1`` and ``A3`` of the AO32
+``_26535_``, which lies on its worst setup path (to the enable of
+``u_ingress.u_head_gate``) and on its worst hold path (to
+``u_ingress.head_valid``). Timed together, the two inputs make that gate
+6.7 ps slower on the late rise and 9.6 ps faster on the early fall at SS. The
+routed run, like the sign-off command, times each input on its own.
+
+We checked this by writing the SS and FF models once more in the same view
+session with that treatment switched off (the tool's setting is named in the
+tools page). ``evict_valid`` then came out at 109.6 and 76.4 ps at SS and 54.6
+and 53.6 ps at FF, within 0.1 ps of the routed arcs, and every other port was
+unchanged. The hand-off keeps the models as the flow wrote them, because the
+top was built and signed off on them. The difference is pessimistic, so the
+level above loses a few picoseconds on this one port and cannot be misled.
 
 The same run read the partition's routed netlist at SS with +112.9 ps of setup
 and +22.1 ps of hold in func. The whole target took 1 min 38 s on three
