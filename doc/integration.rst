@@ -364,6 +364,21 @@ SRAM model                 ``fakeram_256x64`` has one typical model for every   
                            and the SRAMs' power and drop, are estimates
 One extraction             The three SPEF files of each level are the same        Kit
                            file, and the corners differ by their Liberty alone
+Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1    Hand-off arc check of make
+                           ps more hold at SS (4.3 and 6.7 ps at FF) than the     signoff at 6a93d6b
+                           routed partition, because the view writer times
+                           ``A1`` and ``A3`` of one AO32 on that net as
+                           switching together. Pessimistic, and within 0.2 ps on
+                           every other port (Flow, section "Hand-off views")
+Hold buffers               The routed top holds 15,502 hold buffers (11,136       Final netlists of make
+                           BUFx2 and 4,338 BUFx4, up to 14 behind one driver and  signoff at 6a93d6b
+                           up to 11 in a chain), against 15,309 cells of its own
+                           logic after synthesis, and each partition holds
+                           2,067. The flow's exclusion of the library's weak
+                           ``*xp*`` cells also keeps out its hold cells (HB1xp67
+                           to HB4xp67). With them the block places 151,731 cells
+                           (4 x 26,975 + 43,831), against the specification's
+                           figure of about 115,000
 Hold margin                Partition +8.2 ps and top +11.1 ps at FF in sign-off,  make signoff at 6a93d6b
                            in func and shift alike. The own flat-timing
                            check, which times both levels as one netlist,
