@@ -7,6 +7,7 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_LEVELS := fmc_slice burrow_fmc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_SRAM := fakeram_256x64
 HANDOFF_TECH_LEF = $(shell head -1 $(KIT_DIR)/tech.lef.list)
 HANDOFF_PHYSICAL := FILLER* DECAP* TAPCELL*
 
@@ -32,6 +33,10 @@ handoff_outputs_burrow_fmc := evict0_ready clk fab_valid clk ring_out_valid ring
 handoff_libs = $(shell cat $(KIT_DIR)/cells_$(call lower,$(2)).lib.list $(KIT_DIR)/macros.lib.list) \
     $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice_$(2).lib)
 handoff_lefs = $(shell cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) \
+    $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
+# A DEF is read on the kit's technology and cells, the SRAM and, at the top, the partition.
+handoff_def_lefs = $(shell cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list) \
+    $(filter %/$(HANDOFF_SRAM).lef,$(shell cat $(KIT_DIR)/macros.lef.list)) \
     $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
 handoff_partition_libs = $(if $(filter burrow_fmc,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fmc_slice/fmc_slice_$(corner).lib))
 lower = $(shell echo $(1) | tr A-Z a-z)
@@ -72,12 +77,12 @@ $(1)_FINAL := $(BUILD)/$(1)/final/$(1)
 $(1)_OUT := $(HANDOFF)/$(1)
 $(1)_WORK := $(HANDOFF_WORK)/$(1)
 $(1)_VIEWS := $$($(1)_OUT)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).lib)
-$(1)_COPIES := $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v \
+$(1)_COPIES := $$($(1)_OUT)/$(1).odb $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/$(1).$(mode).sdc)
 $(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_timer.txt \
     $(foreach mode,$(HANDOFF_MODES),$$($(1)_WORK)/checks/netlist_$(mode).txt) \
-    $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
+    $$($(1)_WORK)/checks/database.txt $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
     $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt)
 
 # The routed database is taken as it stands. Its digest, not its date, decides
@@ -113,7 +118,8 @@ $$($(1)_OUT)/$(1)_%.spef: $$($(1)_WORK)/inputs.sum
 $$($(1)_OUT)/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v $$($(1)_OUT)/$(1).gds: $$($(1)_OUT)/$(1)%: $$($(1)_WORK)/inputs.sum
+$$($(1)_OUT)/$(1).odb $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v $$($(1)_OUT)/$(1).gds: \
+    $$($(1)_OUT)/$(1)%: $$($(1)_WORK)/inputs.sum
 	@mkdir -p $$(@D)
 	cp $$($(1)_FINAL)$$* $$@
 
@@ -139,6 +145,25 @@ $$($(1)_WORK)/checks/netlist_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_SS.spe
 	    $$(call handoff_measure,$(1)_netlist_$$*) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.txt=.log) 2>&1 \
 	    && $$(call check_messages,$$(@:.txt=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: '; \
 	    $$(call handoff_judge,$$(@:.txt=.log))
+
+# The routed database is read three times, each in a session of its own:
+# as built, as handed off and as the hand-off DEF on the LEF views.
+$$($(1)_WORK)/checks/database.txt: $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).odb \
+    $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
+	@mkdir -p $$(@D)
+	if { status=0; \
+	    DATABASE=$$($(1)_FINAL).odb DATABASE_LEFS= \
+	        $$(LAYOUT) scripts/read_database.tcl > $$(@:.txt=_source.log) 2>&1 || status=1; \
+	    DATABASE=$$(word 2,$$^) DATABASE_LEFS= \
+	        $$(LAYOUT) scripts/read_database.tcl > $$(@:.txt=_odb.log) 2>&1 || status=1; \
+	    DATABASE=$$< DATABASE_LEFS="$$(call handoff_def_lefs,$(1))" \
+	        $$(call handoff_measure,$(1)_database_def) $$(LAYOUT) scripts/read_database.tcl > $$(@:.txt=_def.log) 2>&1 || status=1; \
+	    python3 scripts/compare_database.py --level $(1) \
+	        --source $$(@:.txt=_source.log) --odb $$(@:.txt=_odb.log) --def $$(@:.txt=_def.log) \
+	    && $$(call check_messages,$$(@:.txt=_source.log)) --require '^read_database: ' \
+	    && $$(call check_messages,$$(@:.txt=_odb.log)) --require '^read_database: ' \
+	    && $$(call check_messages,$$(@:.txt=_def.log)) --require '^read_database: ' \
+	    && test $$$$status = 0; $$(call handoff_judge,$$(@:.txt=_def.log))
 
 $$($(1)_WORK)/checks/netlist_pg.txt: $$($(1)_OUT)/$(1).pg.v $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef) \
     $$(call handoff_partition_libs,$(1))

@@ -52,6 +52,8 @@ def stamp_differences(path):
 def sources(level, build):
     final = f"{build}/{level}/final/{level}"
     files = {
+        f"{level}.odb": (f"{final}.odb", "finish", ["database"]),
+        f"{level}.def": (f"{final}.def", "finish", ["database"]),
         f"{level}.gds": (f"{final}.gds", "finish (GDS merge)", ["gds"]),
         f"{level}.lef": (f"{final}.odb", "views, SS session" + (", reserved tracks opened" if level == "burrow_fmc" else ""),
                          ["views_layout"] + (["tracks"] if level == "burrow_fmc" else [])),
