@@ -7,6 +7,7 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_LEVELS := fmc_slice burrow_fmc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNERS := SS FF
 HANDOFF_SRAM := fakeram_256x64
 HANDOFF_TECH_LEF = $(shell head -1 $(KIT_DIR)/tech.lef.list)
 HANDOFF_PHYSICAL := FILLER* DECAP* TAPCELL*
@@ -68,7 +69,8 @@ handoff_judge = } > $@.new 2>&1; then echo 'verdict: pass' >> $@.new; \
 .PHONY: handoff
 .PRECIOUS: $(HANDOFF)/MANIFEST
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).lib) \
-    $(HANDOFF_WORK)/$(level)/$(level).lef $(foreach kind,routed model,$(foreach corner,SS FF,$(HANDOFF_WORK)/$(level)/arcs/$(kind)_$(corner).txt)))
+    $(HANDOFF_WORK)/$(level)/$(level).lef $(foreach kind,routed model,$(foreach corner,SS FF,$(HANDOFF_WORK)/$(level)/arcs/$(kind)_$(corner).txt)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(level)/sdc/$(level).$(mode).$(corner).sdc)))
 handoff: $(HANDOFF)/MANIFEST
 
 # $(1): level
@@ -78,10 +80,10 @@ $(1)_OUT := $(HANDOFF)/$(1)
 $(1)_WORK := $(HANDOFF_WORK)/$(1)
 $(1)_VIEWS := $$($(1)_OUT)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).lib)
 $(1)_COPIES := $$($(1)_OUT)/$(1).odb $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/$(1).$(mode).sdc)
+    $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).spef)
+$(1)_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$$($(1)_OUT)/$(1).$(mode).$(corner).sdc))
 $(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_timer.txt \
-    $(foreach mode,$(HANDOFF_MODES),$$($(1)_WORK)/checks/netlist_$(mode).txt) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$$($(1)_WORK)/checks/sdc_$(mode)_$(corner).txt)) \
     $$($(1)_WORK)/checks/database.txt $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
     $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt)
 
@@ -115,9 +117,6 @@ $$($(1)_OUT)/$(1)_%.lib: $$($(1)_WORK)/$(1)_%.lib
 $$($(1)_OUT)/$(1)_%.spef: $$($(1)_WORK)/inputs.sum
 	@mkdir -p $$(@D)
 	cp $$($(1)_FINAL)_$$*.spef $$@
-$$($(1)_OUT)/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
 $$($(1)_OUT)/$(1).odb $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v $$($(1)_OUT)/$(1).gds: \
     $$($(1)_OUT)/$(1)%: $$($(1)_WORK)/inputs.sum
 	@mkdir -p $$(@D)
@@ -136,15 +135,6 @@ $$($(1)_WORK)/checks/views_timer.txt: $$($(1)_VIEWS)
 	if { LEVEL=$(1) VIEW_LIBS="$$(filter %.lib,$$^)" VIEW_CORNERS="$(HANDOFF_CORNERS)" \
 	    $$(HANDOFF_TIMER) scripts/read_views.tcl > $$(@:.txt=.log) 2>&1 \
 	    && $$(call check_messages,$$(@:.txt=.log)) --require '^(liberty|read_views): '; $$(call handoff_judge,$$(@:.txt=.log))
-
-$$($(1)_WORK)/checks/netlist_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_SS.spef $$($(1)_OUT)/$(1).%.sdc \
-    $$(call handoff_partition_libs,$(1))
-	@mkdir -p $$(@D)
-	if { LEVEL=$(1) CORNER=SS NETLIST_LIBS="$$(call handoff_libs,$(1),SS)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
-	    NETLIST_SDC=$$(word 3,$$^) PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" NETLIST_UNTIMED_OK=$$(if $$(filter shift,$$*),1,0) \
-	    $$(call handoff_measure,$(1)_netlist_$$*) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.txt=.log) 2>&1 \
-	    && $$(call check_messages,$$(@:.txt=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: '; \
-	    $$(call handoff_judge,$$(@:.txt=.log))
 
 # The routed database is read three times, each in a session of its own:
 # as built, as handed off and as the hand-off DEF on the LEF views.
@@ -193,7 +183,49 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_CHECKS)) FORCE
+# Constraints that stand alone. The committed SDC counts its port budgets from
+# a reference register that sign-off's procedure picks on the corner loaded,
+# and the pick can differ between corners, so the timer writes the SDC as it
+# holds it once a corner. The hand-off SDC is then timed on the same netlist,
+# SPEF and corner, and held against the committed one's slacks and counts.
+# $(1): level, $(2): mode; the corner is the target's stem
+define handoff_sdc
+$$($(1)_WORK)/sdc/$(1).$(2).%.sdc: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef constraints/$(1).$(2).sdc \
+    $$(call handoff_partition_libs,$(1))
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
+	    NETLIST_SDC=constraints/$(1).$(2).sdc PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
+	    NETLIST_UNTIMED_OK=$(if $(filter shift,$(2)),1,0) NETLIST_WRITE_SDC=$$@ NETLIST_PORTS=$$(@:.sdc=.ports) \
+	    $$(call handoff_measure,$(1)_sdc_$(2)_$$*_committed) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.sdc=.log) 2>&1 \
+	    || { tail -20 $$(@:.sdc=.log); exit 1; }
+	$$(call check_messages,$$(@:.sdc=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: '
+
+$$($(1)_OUT)/$(1).$(2).%.sdc: $$($(1)_WORK)/sdc/$(1).$(2).%.sdc
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py $$< --level $(1) --mode $(2) --corner $$* -o $$@
+
+$$($(1)_WORK)/checks/sdc_$(2)_%.txt: $$($(1)_OUT)/$(1).$(2).%.sdc $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef \
+    $$(call handoff_partition_libs,$(1))
+	@mkdir -p $$(@D)
+	if { status=0; \
+	    LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$(word 2,$$^) \
+	        NETLIST_SPEF=$$(word 3,$$^) NETLIST_SDC=$$< PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
+	        NETLIST_UNTIMED_OK=$(if $(filter shift,$(2)),1,0) NETLIST_PORTS=$$(@:.txt=.ports) NETLIST_WRITE_SDC=$$(@:.txt=.sdc) \
+	        $$(call handoff_measure,$(1)_sdc_$(2)_$$*_handoff) $$(HANDOFF_TIMER) scripts/read_netlist.tcl \
+	        > $$(@:.txt=.log) 2>&1 || status=1; \
+	    python3 scripts/compare_sdc.py --sdc $$< --handoff $$(@:.txt=.log) $$(@:.txt=.ports) $$(@:.txt=.sdc) \
+	        --committed $$(addprefix $$($(1)_WORK)/sdc/$(1).$(2).$$*,.log .ports .sdc) \
+	    && $$(call check_messages,$$(@:.txt=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: ' \
+	    && test $$$$status = 0; $$(call handoff_judge,$$(@:.txt=.log))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Files and verdicts left from an earlier hand-off, such as an SDC or a check
+# of another name, are removed.
+HANDOFF_KEEP = $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_SDC) $($(level)_CHECKS))
+$(HANDOFF)/MANIFEST: $(HANDOFF_KEEP) FORCE
+	rm -f $(filter-out $(HANDOFF_KEEP),$(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/* $(HANDOFF_WORK)/$(level)/checks/*.txt)))
 	python3 scripts/handoff_manifest.py --build $(BUILD) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
 	    --levels "$(HANDOFF_LEVELS)" -o $@
 	cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/checks/arcs.txt)

@@ -10,6 +10,7 @@ import time
 
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
+SDC_CORNERS = ("SS", "FF")
 
 
 def digest(path):
@@ -51,22 +52,25 @@ def stamp_differences(path):
 
 def sources(level, build):
     final = f"{build}/{level}/final/{level}"
+    timed = [f"sdc_{mode}_{corner}" for mode in MODES for corner in SDC_CORNERS]
     files = {
         f"{level}.odb": (f"{final}.odb", "finish", ["database"]),
         f"{level}.def": (f"{final}.def", "finish", ["database"]),
         f"{level}.gds": (f"{final}.gds", "finish (GDS merge)", ["gds"]),
         f"{level}.lef": (f"{final}.odb", "views, SS session" + (", reserved tracks opened" if level == "burrow_fmc" else ""),
                          ["views_layout"] + (["tracks"] if level == "burrow_fmc" else [])),
-        f"{level}.v": (f"{final}.v", "finish", ["netlist_func", "netlist_shift", "arcs"]),
+        f"{level}.v": (f"{final}.v", "finish", timed + ["arcs"]),
         f"{level}.pg.v": (f"{final}.pg.v", "finish", ["netlist_pg"]),
     }
     for corner in CORNERS:
         files[f"{level}_{corner}.lib"] = (f"{final}.odb, _{corner}.spef", f"views, {corner} session",
                                           ["views_layout", "views_timer"] + (["arcs"] if corner != "TT" else []))
         files[f"{level}_{corner}.spef"] = (f"{final}_{corner}.spef", "finish (extraction)",
-                                           {"SS": ["netlist_func", "netlist_shift", "arcs"], "TT": [], "FF": ["arcs"]}[corner])
+                                           [name for name in timed if name.endswith(corner)] + (["arcs"] if corner != "TT" else []))
     for mode in MODES:
-        files[f"{level}.{mode}.sdc"] = (f"constraints/{level}.{mode}.sdc", "repository", [f"netlist_{mode}"])
+        for corner in SDC_CORNERS:
+            files[f"{level}.{mode}.{corner}.sdc"] = (f"constraints/{level}.{mode}.sdc", f"timer, {corner} session (write_sdc)",
+                                                    [f"sdc_{mode}_{corner}"])
     return files
 
 
@@ -117,7 +121,11 @@ def main():
         out.append("")
         out.append(f"{'file':<26} {'bytes':>11}  {'sha256':<16}  {'stage':<38} {'source':<52} checks")
         spefs = {}
-        for name, (source, stage, readers) in sources(level, args.build).items():
+        listed = sources(level, args.build)
+        for name in sorted(set(os.listdir(f"{args.handoff}/{level}")) - set(listed)):
+            out.append(f"{name:<26} {'not listed':>11}")
+            failed += 1
+        for name, (source, stage, readers) in listed.items():
             path = f"{args.handoff}/{level}/{name}"
             if not os.path.exists(path):
                 out.append(f"{name:<26} {'missing':>11}")

@@ -26,6 +26,12 @@ set ::clock_tree_built 1
 read_sdc $::env(NETLIST_SDC)
 set_propagated_clock [all_clocks]
 
+# The committed SDC is written out as the timer holds it, with each port
+# budget's reference register named, for a hand-off SDC of this corner.
+if {[info exists ::env(NETLIST_WRITE_SDC)]} {
+    write_sdc -no_timestamp $::env(NETLIST_WRITE_SDC)
+}
+
 # A driver without parasitics must drive nothing.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
@@ -66,8 +72,18 @@ if {$hold < 0} { lappend problems "hold slack $hold ps" }
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
+# worst setup and hold slack through each port, to hold one SDC against another
+if {[info exists ::env(NETLIST_PORTS)]} {
+    set rows [lmap port [concat [all_inputs] [all_outputs]] {
+        list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]
+    }]
+    set channel [open $::env(NETLIST_PORTS) w]
+    puts $channel [join [lsort -index 0 $rows] "\n"]
+    close $channel
+}
+
 foreach problem [lrange $problems 0 40] { puts "problem: $problem" }
-puts [format "read_netlist: %s %s at %s: setup %+.1f ps, hold %+.1f ps, tns %.1f ps, %d endpoints, %d unconstrained, %d cells without a model (physical), %d unloaded drivers without parasitics, %d problems" \
+puts [format "read_netlist: %s %s at %s: setup %+.2f ps, hold %+.2f ps, tns %.1f ps, %d endpoints, %d unconstrained, %d cells without a model (physical), %d unloaded drivers without parasitics, %d problems" \
     $level [file rootname [file tail $::env(NETLIST_SDC)]] $::env(CORNER) $setup $hold [total_negative_slack -max] \
     $endpoints $unconstrained $unmodelled $unannotated [llength $problems]]
 if {[llength $problems]} { error "read_netlist: [llength $problems] problems" }
