@@ -71,7 +71,11 @@ handoff_judge = } > $@.new 2>&1; then echo 'verdict: pass' >> $@.new; \
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).lib) \
     $(HANDOFF_WORK)/$(level)/$(level).lef $(foreach kind,routed model,$(foreach corner,SS FF,$(HANDOFF_WORK)/$(level)/arcs/$(kind)_$(corner).txt)) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(level)/sdc/$(level).$(mode).$(corner).sdc)))
-handoff: $(HANDOFF)/MANIFEST
+
+# The sessions run side by side on one thread each, so that the hand-off
+# keeps to THREADS threads in all.
+handoff:
+	$(MAKE) --no-print-directory --output-sync=target -j $(THREADS) THREADS=1 $(HANDOFF)/MANIFEST
 
 # $(1): level
 define handoff_level
