@@ -85,7 +85,8 @@ def main():
     for port in sorted(set(our_ports) & set(their_ports)):
         for side, name in enumerate(("setup", "hold")):
             if apart(our_ports[port][side], their_ports[port][side], args.tolerance):
-                differing.append(f"{port} {name} {our_ports[port][side]} against {their_ports[port][side]}")
+                values = ["untimed" if value is None else f"{value:+.2f}" for value in (our_ports[port][side], their_ports[port][side])]
+                differing.append(f"{port} {name} {values[0]} against {values[1]}")
     if differing:
         found.append(f"{len(differing)} port slacks apart, first {'; '.join(differing[:3])}")
     timed = [sum(1 for values in ports.values() if values != (None, None)) for ports in (our_ports, their_ports)]
