@@ -342,6 +342,7 @@ manifest.
 =====================================  ==========================================================
 File                                   Made by
 =====================================  ==========================================================
+``LEVEL.odb``, ``LEVEL.def``           The finish stage's database and its DEF
 ``LEVEL.gds``                          The finish stage's GDS, partition and cells merged. The
                                        SRAMs have no layout in the kit and stay empty cells.
 ``LEVEL.lef``                          The views script's abstract from the SS session. At the
@@ -351,39 +352,59 @@ File                                   Made by
                                        database and that corner's SPEF
 ``LEVEL.v``, ``LEVEL.pg.v``            The finish stage's netlists, without and with supply pins
 ``LEVEL_SS.spef``, ``_TT``, ``_FF``    The finish stage's extraction
-``LEVEL.func.sdc``, ``.shift.sdc``     The constraints as they stand in the repository
+``LEVEL.MODE.SS.sdc``, ``.MODE.FF``    The timer's ``write_sdc`` of the committed SDC of each mode,
+                                       one session a corner, on the netlist and that corner's SPEF
 =====================================  ==========================================================
 
 The three SPEF files of a level are the same file, since the kit has one set
-of extraction rules. The SDC takes ``at_mean_arrival`` from the sign-off
-command's ``/opt/signoff/sdc.tcl``, so the chip needs that file or its own
-copy of the procedure.
+of extraction rules.
+
+The committed SDC takes its port budgets from ``at_mean_arrival``, which
+sign-off's SDC helper provides and which the chip does not have. So the
+timer reads the committed SDC as the flow does after the clock tree (the
+SPEF first, ``::clock_tree_built`` set, clocks propagated) and writes it out
+again, with every budget resolved to its clock and the reference register's
+clock pin (``-reference_pin``). ``scripts/handoff_sdc.py`` then puts our own
+title in place of the timer's banner, and refuses a file with ``source``, a
+path of this machine or a command that is not standard SDC. The reference
+register is the one nearest the mean clock arrival at the corner that is
+loaded, and at SS and FF that is a different register in every mode of both
+levels. The files of the two corners differ in nothing else, so there is one
+file per mode and corner.
 
 Each view is read back once by the tool that consumes it. Every log is
 scanned, and a warning or error other than the kit's known Liberty warning
 and the black boxes made for fill, decap and tap cells fails the check.
 
-=============  ====================  =================================================================
-Check          Reads                 Fails on
-=============  ====================  =================================================================
-views_layout   LEF, Liberty          A pin that LEF and Liberty do not share or give different
-                                     directions, supply pins off their layer (M6 in the partition,
-                                     M9 at the top), a model without arcs
-views_timer    Liberty               The same for the three corners in the timer
-netlist_func   Netlist, SS SPEF,     Negative setup or hold slack at SS, any unconstrained endpoint,
-               func SDC              a loaded driver without parasitics, a cell without a model that
-                                     is not fill, decap or a tap
-netlist_shift  Netlist, SS SPEF,     The same, but unconstrained endpoints are only counted (see
-               shift SDC             below)
-netlist_pg     Supply netlist        A count of instances other than the routed DEF's, a supply pin
-                                     not on VDD or VSS
-gds            GDS                   Another top cell, an outline other than the LEF's, an empty cell
-                                     other than the SRAMs, a merged partition whose shapes differ in
-                                     number from its own GDS
-tracks         Top LEF               See the top's flow document
-arcs           Liberty, netlist,     A model arc that is optimistic by more than 1 ps against the
-               SPEF at SS and FF     routed level's own timing
-=============  ====================  =================================================================
+===============  ====================  =================================================================
+Check            Reads                 Fails on
+===============  ====================  =================================================================
+views_layout     LEF, Liberty          A pin that LEF and Liberty do not share or give different
+                                       directions, supply pins off their layer (M6 in the partition,
+                                       M9 at the top), a model without arcs
+views_timer      Liberty               The same for the three corners in the timer
+sdc_MODE_CORNER  Netlist, SPEF and     Negative setup or hold slack, any unconstrained endpoint in
+                 hand-off SDC of the   func (in shift they are only counted, see below), a loaded
+                 mode at SS and FF     driver without parasitics, a cell without a model that is not
+                                       fill, decap or a tap. Against the committed SDC timed on the
+                                       same files: worst setup or hold slack apart by more than
+                                       0.1 ps, another count of timed or unconstrained endpoints, a
+                                       port whose own worst slack moves by more than 0.1 ps, a
+                                       constraint that the timer holds differently. Also a
+                                       ``source``, a machine path or a command outside standard SDC
+database         Database, DEF         Die area, instance, net or pin count other than the finish
+                                       stage's database. That database, the hand-off's copy and the
+                                       DEF are read in a layout-tool session each, the DEF on the
+                                       kit's LEF and at the top on the partition's hand-off LEF
+netlist_pg       Supply netlist        A count of instances other than the routed DEF's, a supply pin
+                                       not on VDD or VSS
+gds              GDS                   Another top cell, an outline other than the LEF's, an empty cell
+                                       other than the SRAMs, a merged partition whose shapes differ in
+                                       number from its own GDS
+tracks           Top LEF               See the top's flow document
+arcs             Liberty, netlist,     A model arc that is optimistic by more than 1 ps against the
+                 SPEF at SS and FF     routed level's own timing
+===============  ====================  =================================================================
 
 In shift the clock gates' test enable is held at 1, and the timer passes no
 clock edge through such a gate, so the registers behind the gates launch
@@ -428,9 +449,46 @@ pessimistic, so the top loses margin there but cannot be misled. We have not
 traced where the difference comes from.
 
 The same run read the partition's routed netlist at SS with +112.9 ps of setup
-and +22.1 ps of hold in func. The whole target took 1 min 38 s on three
-threads from an empty hand-off folder at a2b39e7, most of it in the timer's netlist reads
-(16 to 31 s each).
+and +22.1 ps of hold in func.
+
+``make handoff`` runs its sessions as parallel make jobs, ``THREADS`` of them
+at one thread each. At 9366bcc, from an empty hand-off folder with
+``THREADS=4``, the whole target took 2 min 33 s (8 min 32 s with one job at a
+time, and the same digest for every file). Most of it is spent in the timer's
+16 netlist reads for the SDC files, 23 to 35 s each. In that run each hand-off
+SDC gave the same figures as the committed SDC on the same netlist, SPEF and
+corner, to the printed 0.01 ps, with no port's slack apart and no constraint
+held differently:
+
+==========  =====  ======  =========  ========  ==========  =============
+Level       Mode   Corner  Setup      Hold      Endpoints   Unconstrained
+                           (ps)       (ps)      timed       endpoints
+==========  =====  ======  =========  ========  ==========  =============
+fmc_slice   func   SS      +112.94    +22.10    22,611      0
+fmc_slice   func   FF      +163.05    +9.50     22,611      0
+fmc_slice   shift  SS      +3878.27   +27.91    6,042       9,218
+fmc_slice   shift  FF      +3913.05   +10.46    6,042       9,218
+burrow_fmc  func   SS      +21.19     +40.58    15,360      0
+burrow_fmc  func   FF      +228.59    +12.79    15,360      0
+burrow_fmc  shift  SS      +2687.28   +41.18    9,164       6,196
+burrow_fmc  shift  FF      +3284.93   +12.75    9,164       6,196
+==========  =====  ======  =========  ========  ==========  =============
+
+The netlists and SPEF of both levels are those of the make signoff run at
+6a93d6b (the same digests as in ``runs/handoff.txt``), and the func figures at
+SS are the ones its read-back gave to 0.1 ps.
+
+Both new checks were seen to fail. The partition's hand-off DEF with one
+filler taken out of ``COMPONENTS`` (and the count lowered to match) failed
+``database`` with 70,788 instances against 70,789. Deleting the ``-max``
+``set_input_delay`` of ``evict0_valid`` from ``burrow_fmc.func.SS.sdc``
+failed ``sdc_func_SS``. Its worst slacks and endpoint counts stayed the
+same, and the check caught it by that port's setup slack (untimed against
++183.92 ps) and by the constraints the timer held. The same deletion for
+``evict_data[0]`` in the partition's ``shift.SS`` file, a port that no timed
+path passes in shift, changed no slack at all and failed on the held
+constraints alone. ``make handoff`` stopped on each, and passed again once
+the files were written afresh.
 
 The views have not been tried in a chip's own flow, and no router has been run
 on the top's LEF.

@@ -27,6 +27,11 @@ well, since the top's netlist instantiates ``fmc_slice``.
 =========================  ==============================================================
 View                       Content
 =========================  ==============================================================
+Layout database            ``burrow_fmc.odb`` and ``fmc_slice.odb``, each routed level in
+                           the layout tool's own database, which OpenROAD cannot read
+DEF                        ``burrow_fmc.def`` and ``fmc_slice.def``, the same layouts for
+                           any other tool, read on the kit's LEF (the top also on the
+                           partition's LEF)
 GDS                        The top with the partitions' and the SRAMs' layout merged in
 LEF                        Abstract of the top with its pins. M1 to M6 and M8 are blocked
                            whole, M7 is open on every reserved track and blocked between
@@ -36,7 +41,9 @@ Liberty, per corner        ``burrow_fmc_SS.lib``, ``burrow_fmc_TT.lib``, ``burro
 Netlist                    Verilog of the routed top and of the routed partition, each
                            also with supply pins
 SPEF                       One per level and corner, all three from one extraction
-SDC                        ``burrow_fmc.func.sdc`` and ``burrow_fmc.shift.sdc``
+SDC, per mode and corner   ``burrow_fmc.func.SS.sdc``, ``burrow_fmc.func.FF.sdc``,
+                           ``burrow_fmc.shift.SS.sdc``, ``burrow_fmc.shift.FF.sdc``,
+                           and the same four for ``fmc_slice``
 =========================  ==============================================================
 
 The corners and what each model is meant for:
@@ -53,6 +60,37 @@ The Liberty models are written in func mode only, from the func SDC without
 its driving cells, derates and uncertainty, because the chip applies its own.
 There is no model for shift. Scan timing at the chip is done on the netlists
 and SPEF with the shift SDC, as the block's own sign-off does.
+
+Constraints
+-----------
+
+The hand-off SDC files are plain SDC, in ps and fF like the kit's Liberty,
+and need nothing beyond the netlist and the Liberty models. Each holds the block's
+clocks, uncertainty, derates, driving cells, loads, case analysis and
+exceptions as our own constraints set them, with the clocks propagated,
+because they describe the routed block.
+
+Every port budget counts from the clock arrival at one register of the
+block, which the file names with ``-reference_pin``, and not from the clock
+port. That register is the one nearest the mean clock arrival of all
+registers, so the budgets keep to the block's insertion delay as they did
+when the block was closed. It is a different register at SS and at FF in
+both modes of both levels, so there is one file per mode and corner, and the
+two corners' files differ in the reference pins alone. Time SS with the
+``.SS.sdc`` file and FF with the ``.FF.sdc`` file. Timing FF in func with the
+SS file instead moves the top's port slacks by up to 2.1 ps and the
+partition's by up to 0.24 ps. There is no TT file. The TT corner serves
+power, drop and clock slew, for which the port budgets do not matter, so
+either file can be used there.
+
+The top's files are timed with the partition's Liberty of the same corner,
+since the top's netlist instantiates ``fmc_slice``. ``make handoff`` times
+every file on the hand-off netlist and SPEF of its corner and holds it
+against our own SDC on the same files. In the run at 9366bcc, whose
+netlists and SPEF are those of the make signoff run at 6a93d6b, every file gave
+the same worst setup and hold slack as our own SDC to 0.01 ps, the same
+counts of timed and unconstrained endpoints and the same slack through every
+port (Implementation flow, section "Hand-off views", lists the figures).
 
 Pins
 ----
@@ -368,10 +406,6 @@ Hold margin                Partition +8.2 ps and top +11.1 ps at FF in sign-off,
                            in func and shift alike. The own flat-timing
                            check, which times both levels as one netlist,
                            gives +2.2 ps at FF in shift and +2.9 ps in func
-SDC procedure              Both SDC files of each level source the sign-off       ``constraints/*.sdc``
-                           command's ``/opt/signoff/sdc.tcl`` for
-                           ``at_mean_arrival``, so the chip needs that file or
-                           its own copy of the procedure
 Top clock skew             ``clk`` reaches the block's registers, partitions      ``make clock-report`` on
                            included, over 115.5 ps at SS and 77.2 ps at FF.       the build of 6a93d6b, and
                            Its 612 port registers lie within 18.7 ps of the       make signoff at 6a93d6b
