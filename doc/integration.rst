@@ -92,6 +92,12 @@ the same worst setup and hold slack as our own SDC to 0.01 ps, the same
 counts of timed and unconstrained endpoints and the same slack through every
 port (Implementation flow, section "Hand-off views", lists the figures).
 
+The reference registers were picked on OpenSTA's delays, which sign-off's
+timing uses too. A timer that computes other delays picks other registers
+for our own SDC. In the layout tool's timer, for one, the partition's func
+SDC gave 93.4 ps of setup slack at SS and its ``.SS.sdc`` file 91.5 ps, with
+the same hold slack (a check by hand on the same build).
+
 Pins
 ----
 
