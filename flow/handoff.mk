@@ -7,6 +7,8 @@ HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_LEVELS := fmc_slice burrow_fmc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNERS := SS FF
+HANDOFF_SRAM := fakeram_256x64
 HANDOFF_TECH_LEF = $(shell head -1 $(KIT_DIR)/tech.lef.list)
 HANDOFF_PHYSICAL := FILLER* DECAP* TAPCELL*
 
@@ -32,6 +34,10 @@ handoff_outputs_burrow_fmc := evict0_ready clk fab_valid clk ring_out_valid ring
 handoff_libs = $(shell cat $(KIT_DIR)/cells_$(call lower,$(2)).lib.list $(KIT_DIR)/macros.lib.list) \
     $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice_$(2).lib)
 handoff_lefs = $(shell cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list $(KIT_DIR)/macros.lef.list) \
+    $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
+# A DEF is read on the kit's technology and cells, the SRAM and, at the top, the partition.
+handoff_def_lefs = $(shell cat $(KIT_DIR)/tech.lef.list $(KIT_DIR)/cells.lef.list) \
+    $(filter %/$(HANDOFF_SRAM).lef,$(shell cat $(KIT_DIR)/macros.lef.list)) \
     $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
 handoff_partition_libs = $(if $(filter burrow_fmc,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fmc_slice/fmc_slice_$(corner).lib))
 lower = $(shell echo $(1) | tr A-Z a-z)
@@ -63,8 +69,13 @@ handoff_judge = } > $@.new 2>&1; then echo 'verdict: pass' >> $@.new; \
 .PHONY: handoff
 .PRECIOUS: $(HANDOFF)/MANIFEST
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/$(level)_$(corner).lib) \
-    $(HANDOFF_WORK)/$(level)/$(level).lef $(foreach kind,routed model,$(foreach corner,SS FF,$(HANDOFF_WORK)/$(level)/arcs/$(kind)_$(corner).txt)))
-handoff: $(HANDOFF)/MANIFEST
+    $(HANDOFF_WORK)/$(level)/$(level).lef $(foreach kind,routed model,$(foreach corner,SS FF,$(HANDOFF_WORK)/$(level)/arcs/$(kind)_$(corner).txt)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_WORK)/$(level)/sdc/$(level).$(mode).$(corner).sdc)))
+
+# The sessions run side by side on one thread each, so that the hand-off
+# keeps to THREADS threads in all.
+handoff:
+	$(MAKE) --no-print-directory --output-sync=target -j $(THREADS) THREADS=1 $(HANDOFF)/MANIFEST
 
 # $(1): level
 define handoff_level
@@ -72,12 +83,12 @@ $(1)_FINAL := $(BUILD)/$(1)/final/$(1)
 $(1)_OUT := $(HANDOFF)/$(1)
 $(1)_WORK := $(HANDOFF_WORK)/$(1)
 $(1)_VIEWS := $$($(1)_OUT)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).lib)
-$(1)_COPIES := $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/$(1).$(mode).sdc)
+$(1)_COPIES := $$($(1)_OUT)/$(1).odb $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/$(1)_$(corner).spef)
+$(1)_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$$($(1)_OUT)/$(1).$(mode).$(corner).sdc))
 $(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_timer.txt \
-    $(foreach mode,$(HANDOFF_MODES),$$($(1)_WORK)/checks/netlist_$(mode).txt) \
-    $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$$($(1)_WORK)/checks/sdc_$(mode)_$(corner).txt)) \
+    $$($(1)_WORK)/checks/database.txt $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
     $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt)
 
 # The routed database is taken as it stands. Its digest, not its date, decides
@@ -110,10 +121,8 @@ $$($(1)_OUT)/$(1)_%.lib: $$($(1)_WORK)/$(1)_%.lib
 $$($(1)_OUT)/$(1)_%.spef: $$($(1)_WORK)/inputs.sum
 	@mkdir -p $$(@D)
 	cp $$($(1)_FINAL)_$$*.spef $$@
-$$($(1)_OUT)/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v $$($(1)_OUT)/$(1).gds: $$($(1)_OUT)/$(1)%: $$($(1)_WORK)/inputs.sum
+$$($(1)_OUT)/$(1).odb $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v $$($(1)_OUT)/$(1).gds: \
+    $$($(1)_OUT)/$(1)%: $$($(1)_WORK)/inputs.sum
 	@mkdir -p $$(@D)
 	cp $$($(1)_FINAL)$$* $$@
 
@@ -131,14 +140,24 @@ $$($(1)_WORK)/checks/views_timer.txt: $$($(1)_VIEWS)
 	    $$(HANDOFF_TIMER) scripts/read_views.tcl > $$(@:.txt=.log) 2>&1 \
 	    && $$(call check_messages,$$(@:.txt=.log)) --require '^(liberty|read_views): '; $$(call handoff_judge,$$(@:.txt=.log))
 
-$$($(1)_WORK)/checks/netlist_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_SS.spef $$($(1)_OUT)/$(1).%.sdc \
-    $$(call handoff_partition_libs,$(1))
+# The routed database is read three times, each in a session of its own:
+# as built, as handed off and as the hand-off DEF on the LEF views.
+$$($(1)_WORK)/checks/database.txt: $$($(1)_OUT)/$(1).def $$($(1)_OUT)/$(1).odb \
+    $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef)
 	@mkdir -p $$(@D)
-	if { LEVEL=$(1) CORNER=SS NETLIST_LIBS="$$(call handoff_libs,$(1),SS)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
-	    NETLIST_SDC=$$(word 3,$$^) PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" NETLIST_UNTIMED_OK=$$(if $$(filter shift,$$*),1,0) \
-	    $$(call handoff_measure,$(1)_netlist_$$*) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.txt=.log) 2>&1 \
-	    && $$(call check_messages,$$(@:.txt=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: '; \
-	    $$(call handoff_judge,$$(@:.txt=.log))
+	if { status=0; \
+	    DATABASE=$$($(1)_FINAL).odb DATABASE_LEFS= \
+	        $$(LAYOUT) scripts/read_database.tcl > $$(@:.txt=_source.log) 2>&1 || status=1; \
+	    DATABASE=$$(word 2,$$^) DATABASE_LEFS= \
+	        $$(LAYOUT) scripts/read_database.tcl > $$(@:.txt=_odb.log) 2>&1 || status=1; \
+	    DATABASE=$$< DATABASE_LEFS="$$(call handoff_def_lefs,$(1))" \
+	        $$(call handoff_measure,$(1)_database_def) $$(LAYOUT) scripts/read_database.tcl > $$(@:.txt=_def.log) 2>&1 || status=1; \
+	    python3 scripts/compare_database.py --level $(1) \
+	        --source $$(@:.txt=_source.log) --odb $$(@:.txt=_odb.log) --def $$(@:.txt=_def.log) \
+	    && $$(call check_messages,$$(@:.txt=_source.log)) --require '^read_database: ' \
+	    && $$(call check_messages,$$(@:.txt=_odb.log)) --require '^read_database: ' \
+	    && $$(call check_messages,$$(@:.txt=_def.log)) --require '^read_database: ' \
+	    && test $$$$status = 0; $$(call handoff_judge,$$(@:.txt=_def.log))
 
 $$($(1)_WORK)/checks/netlist_pg.txt: $$($(1)_OUT)/$(1).pg.v $(if $(filter burrow_fmc,$(1)),$(HANDOFF)/fmc_slice/fmc_slice.lef) \
     $$(call handoff_partition_libs,$(1))
@@ -168,7 +187,49 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_CHECKS)) FORCE
+# Constraints that stand alone. The committed SDC counts its port budgets from
+# a reference register that sign-off's procedure picks on the corner loaded,
+# and the pick can differ between corners, so the timer writes the SDC as it
+# holds it once a corner. The hand-off SDC is then timed on the same netlist,
+# SPEF and corner, and held against the committed one's slacks and counts.
+# $(1): level, $(2): mode; the corner is the target's stem
+define handoff_sdc
+$$($(1)_WORK)/sdc/$(1).$(2).%.sdc: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef constraints/$(1).$(2).sdc \
+    $$(call handoff_partition_libs,$(1))
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
+	    NETLIST_SDC=constraints/$(1).$(2).sdc PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
+	    NETLIST_UNTIMED_OK=$(if $(filter shift,$(2)),1,0) NETLIST_WRITE_SDC=$$@ NETLIST_PORTS=$$(@:.sdc=.ports) \
+	    $$(call handoff_measure,$(1)_sdc_$(2)_$$*_committed) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.sdc=.log) 2>&1 \
+	    || { tail -20 $$(@:.sdc=.log); exit 1; }
+	$$(call check_messages,$$(@:.sdc=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: '
+
+$$($(1)_OUT)/$(1).$(2).%.sdc: $$($(1)_WORK)/sdc/$(1).$(2).%.sdc
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py $$< --level $(1) --mode $(2) --corner $$* -o $$@
+
+$$($(1)_WORK)/checks/sdc_$(2)_%.txt: $$($(1)_OUT)/$(1).$(2).%.sdc $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef \
+    $$(call handoff_partition_libs,$(1))
+	@mkdir -p $$(@D)
+	if { status=0; \
+	    LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$(word 2,$$^) \
+	        NETLIST_SPEF=$$(word 3,$$^) NETLIST_SDC=$$< PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
+	        NETLIST_UNTIMED_OK=$(if $(filter shift,$(2)),1,0) NETLIST_PORTS=$$(@:.txt=.ports) NETLIST_WRITE_SDC=$$(@:.txt=.sdc) \
+	        $$(call handoff_measure,$(1)_sdc_$(2)_$$*_handoff) $$(HANDOFF_TIMER) scripts/read_netlist.tcl \
+	        > $$(@:.txt=.log) 2>&1 || status=1; \
+	    python3 scripts/compare_sdc.py --sdc $$< --handoff $$(@:.txt=.log) $$(@:.txt=.ports) $$(@:.txt=.sdc) \
+	        --committed $$(addprefix $$($(1)_WORK)/sdc/$(1).$(2).$$*,.log .ports .sdc) \
+	    && $$(call check_messages,$$(@:.txt=.log)) $$(HANDOFF_TIMER_ALLOW) --require '^read_netlist: ' \
+	    && test $$$$status = 0; $$(call handoff_judge,$$(@:.txt=.log))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Files and verdicts left from an earlier hand-off, such as an SDC or a check
+# of another name, are removed.
+HANDOFF_KEEP = $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(level)_COPIES) $($(level)_SDC) $($(level)_CHECKS))
+$(HANDOFF)/MANIFEST: $(HANDOFF_KEEP) FORCE
+	rm -f $(filter-out $(HANDOFF_KEEP),$(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/* $(HANDOFF_WORK)/$(level)/checks/*.txt)))
 	python3 scripts/handoff_manifest.py --build $(BUILD) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
 	    --levels "$(HANDOFF_LEVELS)" -o $@
 	cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/checks/arcs.txt)
