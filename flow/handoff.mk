@@ -17,6 +17,10 @@ HANDOFF_TIMER_ALLOW := --allow '^Warning 1212: $(PLATFORM_DIR)/lib/\S+ line \d+,
     --allow '^Warning 198: \S+ line \d+, module (FILLER|DECAP|TAPCELL)\w* not found\. Creating black box for \S+\.$$'
 HANDOFF_TIMER = sta -no_init -no_splash -exit
 
+# The top keeps every third M7 track over its whole height for the chip.
+HANDOFF_RESERVED_LAYER := M7
+HANDOFF_RESERVED_EVERY := 3
+
 # per level
 handoff_supply_fmc_slice := M6
 handoff_supply_burrow_fmc := M9
@@ -102,7 +106,8 @@ $$($(1)_WORK)/$(1).lef: $$($(1)_WORK)/$(1)_SS.lib
 
 $$($(1)_OUT)/$(1).lef: $$($(1)_WORK)/$(1).lef
 	@mkdir -p $$(@D)
-	$(if $(filter burrow_fmc,$(1)),python3 flow/handoff_lef.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF) -o $$@,cp $$< $$@)
+	$(if $(filter burrow_fmc,$(1)),python3 flow/handoff_lef.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF) \
+	    --layer $(HANDOFF_RESERVED_LAYER) --every $(HANDOFF_RESERVED_EVERY) -o $$@,cp $$< $$@)
 
 $$($(1)_OUT)/$(1)_%.lib: $$($(1)_WORK)/$(1)_%.lib
 	@mkdir -p $$(@D)
@@ -154,7 +159,8 @@ $$($(1)_WORK)/checks/gds.txt: $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).lef
 
 $$($(1)_WORK)/checks/tracks.txt: $$($(1)_OUT)/$(1).lef
 	@mkdir -p $$(@D)
-	if { python3 scripts/check_lef_tracks.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF); $$(call handoff_judge)
+	if { python3 scripts/check_lef_tracks.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF) \
+	    --layer $(HANDOFF_RESERVED_LAYER); $$(call handoff_judge)
 
 # Liberty against the routed level's own timing, at SS and FF
 $$($(1)_WORK)/arcs/routed_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef $$(call handoff_partition_libs,$(1))
