@@ -73,7 +73,7 @@ FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
-	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | count-cells | handoff | ci-flow | early | ci"
+	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list

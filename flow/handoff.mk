@@ -58,6 +58,13 @@ define handoff_arcs
 	$(call check_messages,$(@:.txt=.log)) $(HANDOFF_TIMER_ALLOW) --require '^arcs: ' > /dev/null
 endef
 
+# $(1): level, $(2): abstract, $(3): log, $(4): folder for the reports and the routed DEF
+handoff_trial_route = LEVEL=$(1) TECH_LEF=$(HANDOFF_TECH_LEF) SITE_LEF=$(firstword $(shell cat $(KIT_DIR)/cells.lef.list)) \
+    TRIAL_LEF=$(2) TRIAL_LIB=$(HANDOFF)/$(1)/$(1)_SS.lib TRIAL_DEF=$(BUILD)/$(1)/final/$(1).def \
+    TRIAL_LAYER=$(HANDOFF_RESERVED_LAYER) TRIAL_EVERY=$(HANDOFF_RESERVED_EVERY) TRIAL_DIR=$(4) \
+    $(call handoff_measure,$(1)_$(notdir $(4))) $(LAYOUT) scripts/trial_route.tcl > $(3) 2>&1 \
+    && $(call check_messages,$(3)) --require '^trial_route: \d+ nets on ' --require '^trial_route: every net crosses'
+
 # Every check leaves its findings and a verdict, so that the manifest can
 # list them all, and the manifest's rule then fails on any failed check.
 # $(1): the session's log, whose tail goes with a failure
@@ -82,7 +89,7 @@ $(1)_COPIES := $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1).pg.v 
 $(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_timer.txt \
     $(foreach mode,$(HANDOFF_MODES),$$($(1)_WORK)/checks/netlist_$(mode).txt) \
     $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
-    $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt)
+    $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt $$($(1)_WORK)/checks/trial_route.txt)
 
 # The routed database is taken as it stands. Its digest, not its date, decides
 # whether the views are written again.
@@ -162,6 +169,11 @@ $$($(1)_WORK)/checks/tracks.txt: $$($(1)_OUT)/$(1).lef
 	if { python3 scripts/check_lef_tracks.py $$< --def $$($(1)_FINAL).def --tech $$(HANDOFF_TECH_LEF) \
 	    --layer $(HANDOFF_RESERVED_LAYER); $$(call handoff_judge)
 
+# A parent die routed with a wire on every reserved track over the abstract
+$$($(1)_WORK)/checks/trial_route.txt: $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1)_SS.lib scripts/trial_route.tcl
+	@mkdir -p $$(@D) $$($(1)_WORK)/trial
+	if { $$(call handoff_trial_route,$(1),$$<,$$(@:.txt=.log),$$($(1)_WORK)/trial); $$(call handoff_judge,$$(@:.txt=.log))
+
 # Liberty against the routed level's own timing, at SS and FF
 $$($(1)_WORK)/arcs/routed_%.txt: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef $$(call handoff_partition_libs,$(1))
 	$$(call handoff_arcs,$(1),routed)
@@ -181,3 +193,11 @@ $(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) $($(lev
 	@failed=$$(grep -l '^verdict: FAIL' $(foreach level,$(HANDOFF_LEVELS),$($(level)_CHECKS)) || true); \
 	if [ -n "$$failed" ]; then for check in $$failed; do echo "handoff: failed $$check"; cat $$check; done; \
 	    rm -f $$failed; exit 1; fi
+
+# The same trial over the layout tool's own abstract, whose M7 is closed
+# whole, must fail. It is not part of the hand-off.
+.PHONY: trial-route-plain
+trial-route-plain: $(HANDOFF_WORK)/burrow_fmc/burrow_fmc.lef $(HANDOFF)/burrow_fmc/burrow_fmc_SS.lib
+	@mkdir -p $(HANDOFF_WORK)/burrow_fmc/trial_plain
+	$(call handoff_trial_route,burrow_fmc,$<,$(HANDOFF_WORK)/burrow_fmc/trial_plain/trial_route.log,$(HANDOFF_WORK)/burrow_fmc/trial_plain) \
+	    || { tail -8 $(HANDOFF_WORK)/burrow_fmc/trial_plain/trial_route.log; exit 1; }
