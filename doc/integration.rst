@@ -184,6 +184,47 @@ hand-off's track check holds the open tracks of the LEF against the blockages
 of the routed DEF. In the make signoff run at 6a93d6b it found the same 2,838
 tracks in both, none reserved but closed and none open but not reserved.
 
+We have also routed over the LEF, as the chip's router would. ``make handoff``
+places the LEF as a block in a parent die of 551.664 x 203.040 um, with the
+block's corner at (3.456, 3.240) um. That spot lies on the parent's site grid
+and puts every M7 track of the block on a track of the parent. Each of the
+2,838 reserved tracks gets a net with one pin on the die's south edge and one
+on its north edge, both on that track, so every net has to cross the full
+height of the block. The nets cover every reserved track, from the outermost
+ones at x = 0.016 and 544.720 um to the 53 over each channel between the
+partitions (131.004 to 141.264 um, for example) and those over the partitions
+and the north strip. The layout tool's global and detailed routers route them
+all at once on M6 to M8. The global router needs a layer in each direction,
+and M6 and M8 are closed over the block, so M7 is the only way across. The
+check then reads back every wire and passes only if the detailed router leaves
+no violation and each net runs on M7 alone, on its own track, from pin to pin.
+The same trial on the layout tool's plain abstract, in which M7 is closed
+whole, is ``make trial-route-plain``, and it must fail.
+
+=============================  ===============  ==========================================
+Trial route, 2,838 nets        Hand-off LEF     Layout tool's plain abstract
+=============================  ===============  ==========================================
+Violations left                0                14,125 (2,825 shorts and 11,300 minimum
+                                                steps, all on M8)
+Wires off their own track      0                8,566, on every net
+Vias                           0                5,702
+Route time (4 threads)         1.2 s            132 s
+Result                         pass             fail
+=============================  ===============  ==========================================
+
+Both runs were made at commit 72cf411 on the build of the make signoff run at
+6a93d6b. On the plain abstract the router takes every net but the two
+outermost over the block on M8, through the obstruction, and those two go
+round the block's ends. With its own capacity limit the global router counts
+a net on every reserved track as more than the block's M7 can carry. With all
+2,838 nets it ends with congestion, and with the 50 at the west end alone it
+sent 32 of them over other reserved tracks, with jogs on M6 and M8 in the
+margins south and north of the block, which the detailed router followed
+without a violation. The trial therefore runs the global router without a
+capacity limit and leaves the tracks to the detailed router, which found room
+for every net. A chip that fills most of the reserved tracks over a stretch of
+the block should expect its global router to need the same.
+
 Clocks
 ------
 
@@ -381,7 +422,14 @@ Surviving mutants          Mutants 18, 21 and 104 survive at the top (28 of 30  
                            and 19 of 20 caught). None changes what a port can
                            show (Sign-off and own checks, section "Surviving
                            mutants")
-Chip routing               No chip router has yet been run over the top's LEF,    Not run
-                           so the reserved tracks and the M9 pin openings are
-                           checked only by the hand-off's own track check
+Chip routing               A trial route over the top's LEF put a net on each     ``make handoff`` at 72cf411
+                           of the 2,838 reserved M7 tracks, from pin to pin       on the build of 6a93d6b,
+                           across the block, and the layout tool's routers left   and own tries
+                           no violation and no wire off its track. The global
+                           router needed its capacity limit lifted. Not run:
+                           the M9 supply pins, signals on other layers, a
+                           chip's own router, grid and placement. OpenROAD
+                           26Q2's own routers, tried on the same script, found
+                           no path for some nets and stopped, and with all
+                           nets ran out of memory, for a reason not yet traced
 =========================  =====================================================  ===========================
