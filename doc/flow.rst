@@ -381,6 +381,7 @@ gds            GDS                   Another top cell, an outline other than the
                                      other than the SRAMs, a merged partition whose shapes differ in
                                      number from its own GDS
 tracks         Top LEF               See the top's flow document
+trial_route    Top LEF, SS Liberty   See the top's flow document
 arcs           Liberty, netlist,     A model arc that is optimistic by more than 1 ps against the
                SPEF at SS and FF     routed level's own timing
 =============  ====================  =================================================================
@@ -432,5 +433,5 @@ and +22.1 ps of hold in func. The whole target took 1 min 38 s on three
 threads from an empty hand-off folder at a2b39e7, most of it in the timer's netlist reads
 (16 to 31 s each).
 
-The views have not been tried in a chip's own flow, and no router has been run
-on the top's LEF.
+The views have not been tried in a chip's own flow. The only routes over the
+top's LEF are those of the hand-off's trial route.

@@ -321,6 +321,22 @@ same 2,838 that the top reserves, and none is missing or extra. The check fails
 on the layout tool's plain abstract (no track open) and on the redrawn LEF
 without the rule width (none open either).
 
+``scripts/trial_route.tcl`` then routes over the LEF as the chip would. It
+places the LEF as a block in a parent die, 3.456 um in from the west edge and
+3.240 um up from the south edge, which is on the parent's site grid and puts
+the block's M7 tracks on the parent's. Each reserved track gets a net with
+its pins on the die's south and north edges, and the global and detailed
+routers route all of them on M6 to M8. The check fails on any violation that
+the detailed router counts or reports, and on any wire that is off M7, off its
+own net's track or short of either pin. The global router runs without its
+capacity limit, because a net on every reserved track overflows its gcells
+and it then sends nets round over other tracks. On the routed top all 2,838
+nets route with no violation and every wire on its own track, in 1.2 s.
+``make trial-route-plain`` runs the same trial on the layout tool's plain
+abstract and fails with 14,125 violations and every net off its track. In our
+own tries it also failed with the openings narrowed by 8 nm on each side and
+with every second track taken for a reserved one.
+
 The top's Liberty against its own layout, with the partitions timed by their
 hand-off Liberty, on ``build/burrow_fmc/final/burrow_fmc.odb`` from the
 hand-off step of ``make signoff`` at commit 6a93d6b, in ps:
