@@ -105,6 +105,7 @@ set level_of_layer [$layer getRoutingLevel]
 set routing_layers [join [list [[$tech findRoutingLayer [expr {$level_of_layer - 1}]] getName] \
     [[$tech findRoutingLayer [expr {$level_of_layer + 1}]] getName]] -]
 set_routing_layers -signal $routing_layers
+file delete $out/route_drc.rpt
 set start [clock milliseconds]
 global_route -infinite_cap
 detailed_route -output_drc $out/route_drc.rpt
@@ -117,9 +118,11 @@ if {$violations != 0} { lappend problems "the detailed router leaves $violations
 if {[catch {open $out/route_drc.rpt} channel]} {
     lappend problems "no violation report: $channel"
 } else {
-    set listed [regexp -all -line {^violation type:} [read $channel]]
+    set report [read $channel]
     close $channel
-    if {$listed} { lappend problems "$listed violations in $out/route_drc.rpt" }
+    if {[string trim $report] ne ""} {
+        lappend problems "[regexp -all -line {^violation type:} $report] violations in $out/route_drc.rpt, which must be empty"
+    }
 }
 
 # routed wires
