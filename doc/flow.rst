@@ -402,6 +402,7 @@ gds              GDS                   Another top cell, an outline other than t
                                        other than the SRAMs, a merged partition whose shapes differ in
                                        number from its own GDS
 tracks           Top LEF               See the top's flow document
+trial_route      Top LEF, SS Liberty   See the top's flow document
 arcs             Liberty, netlist,     A model arc that is optimistic by more than 1 ps against the
                  SPEF at SS and FF     routed level's own timing
 ===============  ====================  =================================================================
@@ -504,5 +505,5 @@ path passes in shift, changed no slack at all and failed on the held
 constraints alone. ``make handoff`` stopped on each, and passed again once
 the files were written afresh.
 
-The views have not been tried in a chip's own flow, and no router has been run
-on the top's LEF.
+The views have not been tried in a chip's own flow. The only routes over the
+top's LEF are those of the hand-off's trial route.
