@@ -1055,6 +1055,128 @@ module burrow_fmc_tb;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // sector store writes
+
+  // Every accepted write to sectors 0 to 8 with a byte enabled is written to
+  // the store once at most (a later write to the same row may replace it while
+  // it waits), and nothing else is. So from a core reset on, no lane of a
+  // slice may write its macro more often than the slice took such writes.
+  localparam int STORE_SECTORS = 9;
+
+  string  store_lane_path [4][4];
+  bit     store_lanes_found = 1'b0;
+  bit     store_armed = 1'b0;
+  bit     store_lane_failed [4][4];
+  longint store_takes [4];
+  longint store_takes_at_release [4];
+  longint store_writes_at_release [4][4];
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      store_takes[s] = 0;
+      store_takes_at_release[s] = 0;
+      for (int l = 0; l < 4; l++) begin
+        store_lane_path[s][l] = "";
+        store_lane_failed[s][l] = 1'b0;
+        store_writes_at_release[s][l] = 0;
+      end
+    end
+  end
+
+  // digit after the first occurrence of key in path, else -1
+  function automatic int digit_after(string path, string key);
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        byte c = path[i + key.len()];
+        return (c >= "0" && c <= "9") ? int'(c - "0") : -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The table's macros are the same model, so store lanes are told by their path.
+  function automatic void find_store_lanes();
+    string path;
+    int    found;
+    found = 0;
+    if (fakeram_256x64_writes::count.first(path)) begin
+      do begin
+        int s;
+        int l;
+        s = digit_after(path, "u_slice");
+        l = digit_after(path, "g_lane[");
+        if (s >= 0 && s < 4 && l >= 0 && l < 4) begin
+          if (store_lane_path[s][l] != "") begin
+            fail($sformatf("store lane %0d of slice %0d found twice: %s and %s", l, s, store_lane_path[s][l], path));
+          end
+          store_lane_path[s][l] = path;
+          found++;
+        end
+      end while (fakeram_256x64_writes::count.next(path));
+    end
+    if (found != 16) begin
+      fail($sformatf("%0d store macros found among the SRAM models, 16 expected", found));
+    end
+    store_lanes_found = 1'b1;
+  endfunction
+
+  function automatic longint lane_writes(int s, int l);
+    return fakeram_256x64_writes::count[store_lane_path[s][l]];
+  endfunction
+
+  function automatic string store_summary();
+    string text;
+    text = "store writes since reset, taken and most of a lane:";
+    for (int s = 0; s < 4; s++) begin
+      longint most;
+      most = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (lane_writes(s, l) - store_writes_at_release[s][l] > most) begin
+          most = lane_writes(s, l) - store_writes_at_release[s][l];
+        end
+      end
+      text = {text, $sformatf(" slice %0d %0d/%0d", s, store_takes[s] - store_takes_at_release[s], most)};
+    end
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!store_lanes_found) begin
+      find_store_lanes();
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (evict_valid[s] && evict_ready[s] && evict_sector[s] < STORE_SECTORS && evict_be[s] != '0) begin
+        store_takes[s]++;
+      end
+    end
+    if (!rst_n) begin
+      store_armed = 1'b0;
+    end else if (!store_armed) begin
+      store_armed = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        store_takes_at_release[s] = store_takes[s];
+        for (int l = 0; l < 4; l++) begin
+          store_writes_at_release[s][l] = lane_writes(s, l);
+        end
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int l = 0; l < 4; l++) begin
+          longint writes;
+          longint takes;
+          writes = lane_writes(s, l) - store_writes_at_release[s][l];
+          takes = store_takes[s] - store_takes_at_release[s];
+          if (writes > takes && !store_lane_failed[s][l]) begin
+            store_lane_failed[s][l] = 1'b1;
+            fail($sformatf("slice %0d store lane %0d: %0d macro writes since reset for %0d writes taken",
+                           s, l, writes, takes));
+          end
+        end
+      end
+    end
+  end
+
   function automatic bit drivers_idle();
     for (int s = 0; s < 4; s++) begin
       if (evict_valid[s] || board.evict_queue[s].size() > 0) begin
@@ -3235,6 +3357,7 @@ module burrow_fmc_tb;
     finished = 1;
     note($sformatf("%0d writes accepted, %0d beats, %0d sectors, %0d descriptor words in %0d beats, %0d ring flits out",
                    total_accepts, board.beats, board.sectors_seen, board.descriptor_words, board.descriptor_beats, board.ring_flits_out));
+    note(store_summary());
     if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,5 +1,16 @@
 // Simulation model of the kit's 256x64 SRAM: a write replaces the word, and
 // rd_out holds the word read on the previous edge with ce_in high
+
+// Writes of every instance, by instance path, for the testbench's store checks.
+// The guard lets the model be compiled twice in one build, as the macro model
+// and again among the testbench's files.
+`ifndef FAKERAM_256X64_WRITES
+`define FAKERAM_256X64_WRITES
+package fakeram_256x64_writes;
+  longint unsigned count [string];
+endpackage
+`endif
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -10,6 +21,12 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [0:255];
+  string       instance_path;
+
+  initial begin
+    instance_path = $sformatf("%m");
+    fakeram_256x64_writes::count[instance_path] = 0;
+  end
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -19,6 +36,12 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      fakeram_256x64_writes::count[instance_path]++;
     end
   end
 
