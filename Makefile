@@ -18,6 +18,7 @@ export LEVEL THREADS PLATFORM_DIR KIT_DIR OUT_DIR
 include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
+include tests/mutants/mutants.mk
 include flow/burrow_fmc.mk
 include flow/handoff.mk
 -include signoff/signoff.mk
@@ -74,6 +75,7 @@ FORCE:
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
 	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | count-cells | handoff | ci-flow | early | ci"
+	@echo "make bench | throughput | model | mutant-proofs"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list
