@@ -159,6 +159,8 @@ module writeback_tb;
     end
   end
 
+  int lines_differing = 0;
+
   function automatic void compare_memories(string where);
     logic [26:0] addr;
     if (original_memory.size() != mutant_memory.size()) begin
@@ -168,10 +170,12 @@ module writeback_tb;
     if (original_memory.first(addr)) begin
       do begin
         if (!mutant_memory.exists(addr)) begin
+          lines_differing++;
           fail($sformatf("%s: line %07h never written by the mutant", where, addr));
         end else if (original_written[addr] != mutant_written[addr]
                      || enabled_bytes(original_written[addr], original_memory[addr])
                         != enabled_bytes(mutant_written[addr], mutant_memory[addr])) begin
+          lines_differing++;
           fail($sformatf("%s: line %07h differs, enables %h and %h", where, addr,
                          original_written[addr], mutant_written[addr]));
         end
@@ -365,8 +369,8 @@ module writeback_tb;
       fail("the mutant made no copy");
     end
 
-    $display("writeback: %0d cycles, %0d pushes, %0d copies made and %0d taken, %0d lines, beats %0d and %0d",
-             cycle, pushes, copies_made, copies_taken, original_memory.size(), original_beats, mutant_beats);
+    $display("writeback: %0d cycles, %0d pushes, %0d copies made and %0d taken, %0d lines, %0d of them differing, beats %0d and %0d",
+             cycle, pushes, copies_made, copies_taken, original_memory.size(), lines_differing, original_beats, mutant_beats);
     if (errors == 0) begin
       $display("WRITEBACK PASS");
     end else begin
