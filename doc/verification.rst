@@ -50,6 +50,16 @@ cases            12        The directed cases of ``tests/cases``, among them the
 ``+test=registers`` still runs the register checks alone. The sign-off
 command takes at most twelve runs, so they run inside ``resets``.
 
+Every run also holds each slice's sector store to the specification's rule
+that every write is written to the macros once at most. The SRAM model counts
+the writes of each instance, and from the end of each core reset on no lane
+may write its macro more often than the slice has taken writes to sectors 0
+to 8 with a byte enabled. Dropped and empty writes carry nothing to the store,
+and a later write to a row may replace a waiting one, so the lanes write a
+little less (4,272 to 4,474 writes for 4,529 to 4,610 taken in ``workload``,
+and exactly 2,280 for 2,280 in ``min_tiles``). The testbench fails if it does
+not find all 16 store macros among the models.
+
 make signoff
 ------------
 
@@ -219,6 +229,15 @@ Flat timing      Placed levels, before hold repair                    FF hold -1
                                                                       SRAM data pins; exit 1
 Flat timing      Missing sign-off export                              ``flat: FAIL no file ...``; exit 1
 SLVT share       Placed partition with every LVT cell renamed SLVT    100.0 %; exit 1
+Store writes     Top mutant 18 of the sign-off draw, in the           ``slice 1 store lane 3: 21 macro writes since reset
+                 testbench built on that draw                         for 20 writes taken`` at 455.5 ns of ``workload``;
+                                                                      ``BENCH FAIL``
+Mutant proofs    Control patch of the reset synchronizer (pin A1      Counterexample in frame 1, which the control
+                 of the bypass cell), and the same patch under a      requires; under a mutant's name ``the proof did
+                 mutant's name, in a scratch copy                     not pass`` and make exits 2
+Mutant proofs    Control patch of the victim queue (a push that       ``WRITEBACK FAIL``, victims out of order, 4,484 of
+                 meets a refill from the store is lost), and the      30,678 lines different in memory; under a mutant's
+                 same patch under a mutant's name                     name ``a run did not pass`` and make exits 2
 ===============  ==================================================  ===================================================
 
 Notes
@@ -235,37 +254,78 @@ Notes
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check (``signoff run signoff/LEVEL.toml --only
-mutants``) catches every mutant of the partition, 30 of 30 over all modules
-and 20 of 20 in control logic. At the top it catches 28 of 30 and 19 of 20,
-against bars of 26 and 14. The partition's two former survivors, the egress
-room count and the store's write queue, only changed cycles. They are now
-caught by the pacing checks at the end of the backpressure run, which hold
-each slice to the two timings of the interface's Pacing section.
+The sign-off command's mutant check catches every mutant of the partition, 30
+of 30 over all modules and 20 of 20 in control logic. At the top it catches 29
+of 30 and 19 of 20, against bars of 26 and 14. Both figures are from
+``signoff run signoff/LEVEL.toml --only bench,mutants -j 3`` at 8fad0ed, with
+the output in ``/var/cache/burrow/mutants_so_top`` and
+``/var/cache/burrow/mutants_so_slice``. The bench took 11.8 s of simulation at
+the top and 12.3 s in the partition's run, against a limit of 40 s, and the
+mutant check took 620 s and 242 s.
 
-The three survivors at the top change nothing that a port can show.
+The partition's two former survivors, the egress room count and the store's
+write queue, only changed cycles. They are now caught by the pacing checks at
+the end of the backpressure run, which hold each slice to the two timings of
+the interface's Pacing section.
+
+Top mutant 18 held the write enable of slice 1's lane 3 SRAM high, so every
+read of that lane also wrote its row with the store queue's data. Every row so
+read is rewritten before it is read again, so no port showed it. The store
+check of every run (see "Testbench runs") now catches it: lane 3 writes once
+for every access, 8,293 times in ``workload`` for 4,531 writes taken, and the
+runs we tried (``workload``, ``min_tiles``, ``drops``) fail within their first
+500 ns. Sign-off records it as caught by ``mask_only``.
+
+Two survivors remain. Neither can be seen at the ports, so each has a check
+of its own unit, run by ``make mutant-proofs`` (``tests/mutants``). Each
+mutant is applied to a copy of the RTL by a patch, and a control patch (a
+different mutation of the same unit that does change it) must fail the same
+check, so each check has been seen to fail.
 
 ========  ========================================  =====================================================
-Number    Mutant                                    Why the ports cannot show it
+Number    Mutant                                    Why the ports cannot show it, and the evidence
 ========  ========================================  =====================================================
-18        Write enable of one partition's lane 3    A read then also writes its row with the queue's
-          SRAM stuck high                           data, but every row that is read is rewritten before
-                                                    its next read (a merge pushes the merged sector) or
-                                                    is not read again (egress reads a closed tile once)
 21        ``test_mode`` stuck low at the select     The reset differs only while ``test_mode`` is high,
           inverter of the ring reset synchronizer   ``ring_rst_n`` is low and the second stage is high,
                                                     and the asynchronous clear of that stage ends such a
                                                     window at once. In functional mode the select is
-                                                    unchanged.
-104       Victim pushed to both ends of the         The copy writes the same value into the same open
-          victim queue                              write-back line, and ``WRITEBACKS`` counts at the
-                                                    push. What remains is a one-cycle shift in accepted
-                                                    writes after a long fabric stall, a timing that the
-                                                    interface leaves free.
+                                                    unchanged. PDR proves the mutated
+                                                    ``fmc_reset_sync`` equal to the original at
+                                                    ``rst_n`` for every input sequence from reset,
+                                                    without a bound, with ``arst_n`` and ``test_mode``
+                                                    free to change between clock edges. The control,
+                                                    ``test_mode`` stuck low at pin A1 of the bypass
+                                                    cell, fails in frame 1.
+104       Victim pushed to both ends of the         The copy follows its victim straight away, hits the
+          victim queue                              line that the victim went to and writes the same
+                                                    value, and ``WRITEBACKS`` counts at the push. The
+                                                    queue's level counts the copy, so the table may
+                                                    admit an update a cycle later, a timing that the
+                                                    interface leaves free. A unit testbench runs
+                                                    ``desc_writeback`` beside its mutated copy on the
+                                                    same random victims, base and fabric ready, with
+                                                    long fabric stalls, for a million cycles in each of
+                                                    two runs. It checks that every copy is a repeat of
+                                                    the victim before it and leaves its line as it
+                                                    was, that both take the same victims in the same
+                                                    order, and that memory holds the same bytes.
+                                                    Without flushes the lines also leave identical
+                                                    (87,408 beats each, 19,387 copies). With flushes
+                                                    the copy can hold a line back one cycle, so a
+                                                    later victim joins it instead of opening another
+                                                    (95,293 beats against 95,847, same memory), which
+                                                    the interface allows. The control, in which a push
+                                                    that meets a refill from the store is lost, fails
+                                                    with victims out of order and 4,484 of 30,678 lines
+                                                    different in memory.
 ========  ========================================  =====================================================
 
-For 21 and 104 we ran the mutants on their own with a directed stall and a
-ring reset in test mode. Mutant 21 brought ``ring_in_ready`` up on the same
-``ring_clk`` edge as the design, and mutant 104 accepted the same writes
-during a 3,000-cycle fabric stall, shifting a few of them by one cycle once
-the stall ended.
+Before this, both were run on their own in the top testbench with a directed
+stall and a ring reset in test mode. Mutant 21 brought ``ring_in_ready`` up on
+the same ``ring_clk`` edge as the design, and mutant 104 accepted the same
+writes during a 3,000-cycle fabric stall, shifting a few of them by one cycle
+once the stall ended.
+
+The unit testbench of 104 lets a push find at most three victims queued on
+either side, which is within the table's rule, and holds the base constant.
+A change of base while lines are open was not tried.
