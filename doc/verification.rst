@@ -232,6 +232,8 @@ SLVT share       Placed partition with every LVT cell renamed SLVT    100.0 %; e
 Store writes     Top mutant 18 of the sign-off draw, in the           ``slice 1 store lane 3: 21 macro writes since reset
                  testbench built on that draw                         for 20 writes taken`` at 455.5 ns of ``workload``;
                                                                       ``BENCH FAIL``
+Store writes     Testbench that looks for ``g_lanes[`` instead of     ``0 store macros found among the SRAM models, 16
+                 ``g_lane[`` in the macros' paths                     expected`` at 0.5 ns; ``BENCH FAIL``
 Mutant proofs    Control patch of the reset synchronizer (pin A1      Counterexample in frame 1, which the control
                  of the bypass cell), and the same patch under a      requires; under a mutant's name ``the proof did
                  mutant's name, in a scratch copy                     not pass`` and make exits 2
