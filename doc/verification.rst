@@ -58,7 +58,11 @@ to 8 with a byte enabled. Dropped and empty writes carry nothing to the store,
 and a later write to a row may replace a waiting one, so the lanes write a
 little less (4,272 to 4,474 writes for 4,529 to 4,610 taken in ``workload``,
 and exactly 2,280 for 2,280 in ``min_tiles``). The testbench fails if it does
-not find all 16 store macros among the models.
+not find all 16 store macros among the models. It finds them in the netlists
+too: sign-off's gate-level runs (``--only gatesim``) on the synthesized and
+final netlists of release 1.0 passed 24 of 24 on each level with the check in
+place (output in ``/var/cache/burrow/mutants_so_gates_top`` and
+``/var/cache/burrow/mutants_so_gates_slice``).
 
 make signoff
 ------------
