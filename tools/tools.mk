@@ -37,6 +37,20 @@ define prove_equivalence
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck ended with $$status, see $(3)/run.log"; exit 1; fi
 endef
 
+# A mutated copy of one unit, synthesized and proved against the unit's own
+# RTL. The status file holds eqcheck's exit: 0 equal, 1 different, 2 no answer.
+# $(1): unit, $(2): its RTL, $(3): the mutated copy, $(4): real path of the work folder
+define prove_unit_equivalence
+	rm -rf $(4) && mkdir -p $(4)/in
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(4)/in/ref.findings \
+	    -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1
+	gatesyn --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --threads 1 --same-polarity --stages $(4)/in/stages \
+	    -o $(4)/in/net.v $(3) > $(4)/synth.log 2>&1
+	python3 tools/equiv_job.py --top $(1) --clock clk --budget 600 --threads 1 $(EQUIV_LIBS) > $(4)/job.yaml
+	cd $(4) && { status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; echo $$status > status; }
+	@grep -h 'Verdict' $(4)/run.log || true
+endef
+
 # simulation
 # The testbench builds with Poppy's front end, which takes Verilator's options;
 # sign-off builds the same bench in Verilator.
