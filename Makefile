@@ -301,7 +301,7 @@ signoff-ci:
 	signoff run signoff/fmc_slice.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
 	signoff run signoff/burrow_fmc.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc
 
-ci: ci-flow early signoff-ci
+ci: ci-flow early signoff-ci mutant-proofs
 
 clean-level:
 	rm -rf $(OUT_DIR)

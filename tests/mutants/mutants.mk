@@ -8,7 +8,6 @@ MUTANT_TIMEOUT ?= 900
 MUTANT_PATCHES := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
 
 # files of each check, and the units that get a mutated copy
-reset_sync_FILES := tb/models/INVx1_ASAP7_75t_L.sv tb/models/AO22x1_ASAP7_75t_L.sv rtl/fmc_reset_sync.sv
 reset_sync_UNITS := fmc_reset_sync
 writeback_FILES := tb/models/ICGx1_ASAP7_75t_L.sv rtl/fmc_clock_gate.sv rtl/desc_queue.sv rtl/desc_writeback.sv
 writeback_UNITS := desc_queue desc_writeback
@@ -34,21 +33,20 @@ define mutant_copy
 	  || { echo "$(1): the mutated copy does not hold every unit"; exit 1; }
 endef
 
-# A log is kept only for a proof that passed or a control that the solver
-# refuted; a time-out or an undecided proof fails either way.
-$(MUTANT_BUILD)/reset_sync.%.log: tests/mutants/reset_sync.%.patch tests/mutants/reset_sync_miter.sv tests/mutants/reset_sync.sby $(reset_sync_FILES)
+# The equivalence checker refuses a path through a link, so it gets the real
+# path of the build folder. Only an answer counts: the mutant must be proved
+# equal (0), and the control proved different (1).
+MUTANT_REAL = $(shell mkdir -p $(MUTANT_BUILD) && realpath $(MUTANT_BUILD))
+
+$(MUTANT_BUILD)/reset_sync.%.log: tests/mutants/reset_sync.%.patch rtl/fmc_reset_sync.sv
 	$(call mutant_copy,reset_sync.$*)
-	cp $(reset_sync_FILES) tests/mutants/reset_sync_miter.sv tests/mutants/reset_sync.sby $(MUTANT_BUILD)/reset_sync.$*/
-	cd $(MUTANT_BUILD)/reset_sync.$* && { timeout $(MUTANT_TIMEOUT) sby -j 1 -f reset_sync.sby > sby.log 2>&1 \
-	  && echo "exit 0" >> sby.log || echo "exit $$?" >> sby.log; }
-	@grep -h 'DONE (' $(MUTANT_BUILD)/reset_sync.$*/sby.log | sed 's/^/reset_sync.$*: /'
-	@case $* in \
-	  control) grep -q 'DONE (FAIL' $(MUTANT_BUILD)/reset_sync.$*/sby.log \
-	      || { echo "reset_sync.$*: the control was not refuted"; exit 1; } ;; \
-	  *) grep -q '^exit 0$$' $(MUTANT_BUILD)/reset_sync.$*/sby.log && grep -q 'DONE (PASS' $(MUTANT_BUILD)/reset_sync.$*/sby.log \
-	      || { echo "reset_sync.$*: the proof did not pass"; exit 1; } ;; \
+	$(call prove_unit_equivalence,fmc_reset_sync,$(CURDIR)/rtl/fmc_reset_sync.sv,$(MUTANT_REAL)/reset_sync.$*/patched.sv,$(MUTANT_REAL)/reset_sync.$*/proof)
+	@status=$$(cat $(MUTANT_BUILD)/reset_sync.$*/proof/status); echo "reset_sync.$*: exit $$status"; \
+	case $* in \
+	  control) test "$$status" = 1 || { echo "reset_sync.$*: the control was not refuted"; exit 1; } ;; \
+	  *) test "$$status" = 0 || { echo "reset_sync.$*: the proof did not pass"; exit 1; } ;; \
 	esac
-	cp $(MUTANT_BUILD)/reset_sync.$*/sby.log $@
+	cp $(MUTANT_BUILD)/reset_sync.$*/proof/run.log $@
 
 # Every run must end with WRITEBACK PASS, and for the control some run must
 # end with WRITEBACK FAIL.
