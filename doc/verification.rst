@@ -61,8 +61,7 @@ and exactly 2,280 for 2,280 in ``min_tiles``). The testbench fails if it does
 not find all 16 store macros among the models. It finds them in the netlists
 too: sign-off's gate-level runs (``--only gatesim``) on the synthesized and
 final netlists of release 1.0 passed 24 of 24 on each level with the check in
-place (output in ``/var/cache/burrow/mutants_so_gates_top`` and
-``/var/cache/burrow/mutants_so_gates_slice``).
+place.
 
 make signoff
 ------------
@@ -238,9 +237,10 @@ Store writes     Top mutant 18 of the sign-off draw, in the           ``slice 1 
                                                                       ``BENCH FAIL``
 Store writes     Testbench that looks for ``g_lanes[`` instead of     ``0 store macros found among the SRAM models, 16
                  ``g_lane[`` in the macros' paths                     expected`` at 0.5 ns; ``BENCH FAIL``
-Mutant proofs    Control patch of the reset synchronizer (pin A1      Counterexample in frame 1, which the control
-                 of the bypass cell), and the same patch under a      requires; under a mutant's name ``the proof did
-                 mutant's name, in a scratch copy                     not pass`` and make exits 2
+Mutant proofs    Control patch of the reset synchronizer (pin A1 of  The checker's NOT-EQUIVALENT (exit 1) with
+                 the bypass cell), and the same patch under a        ``rst_n`` differing, which the control requires;
+                 mutant's name, in a scratch copy                    under a mutant's name ``the proof did not pass``
+                                                                     and make exits 2
 Mutant proofs    Control patch of the victim queue (a push that       ``WRITEBACK FAIL``, victims out of order, 4,484 of
                  meets a refill from the store is lost), and the      30,678 lines different in memory; under a mutant's
                  same patch under a mutant's name                     name ``a run did not pass`` and make exits 2
@@ -263,9 +263,8 @@ Surviving mutants
 The sign-off command's mutant check catches every mutant of the partition, 30
 of 30 over all modules and 20 of 20 in control logic. At the top it catches 29
 of 30 and 19 of 20, against bars of 26 and 14. Both figures are from
-``signoff run signoff/LEVEL.toml --only bench,mutants -j 3`` at 8fad0ed, with
-the output in ``/var/cache/burrow/mutants_so_top`` and
-``/var/cache/burrow/mutants_so_slice``. The bench took 11.8 s of simulation at
+``signoff run signoff/LEVEL.toml --only bench,mutants -j 3`` at 8fad0ed,
+each with an output folder of its own. The bench took 11.8 s of simulation at
 the top and 12.3 s in the partition's run, against a limit of 40 s, and the
 mutant check took 620 s and 242 s.
 
@@ -295,13 +294,13 @@ Number    Mutant                                    Why the ports cannot show it
           inverter of the ring reset synchronizer   ``ring_rst_n`` is low and the second stage is high,
                                                     and the asynchronous clear of that stage ends such a
                                                     window at once. In functional mode the select is
-                                                    unchanged. PDR proves the mutated
-                                                    ``fmc_reset_sync`` equal to the original at
-                                                    ``rst_n`` for every input sequence from reset,
-                                                    without a bound, with ``arst_n`` and ``test_mode``
-                                                    free to change between clock edges. The control,
-                                                    ``test_mode`` stuck low at pin A1 of the bypass
-                                                    cell, fails in frame 1.
+                                                    unchanged. The mutated ``fmc_reset_sync`` is
+                                                    synthesized and the equivalence checker proves it
+                                                    equal to the original RTL at ``rst_n``, with the
+                                                    asynchronous clear modelled and the registers left
+                                                    free at power-up. The control, ``test_mode`` stuck
+                                                    low at pin A1 of the bypass cell, is refuted with
+                                                    ``rst_n`` as the point that differs.
 104       Victim pushed to both ends of the         The copy follows its victim straight away, hits the
           victim queue                              line that the victim went to and writes the same
                                                     value, and ``WRITEBACKS`` counts at the push. The
