@@ -473,10 +473,11 @@ Top clock skew             ``clk`` reaches the block's registers, partitions    
                            Its 612 port registers lie within 18.7 ps of the       make signoff at 6a93d6b
                            mean arrival at SS, against the specification's
                            50 ps
-Surviving mutants          Mutants 18, 21 and 104 survive at the top (28 of 30    make signoff at 6a93d6b
-                           and 19 of 20 caught). None changes what a port can
-                           show (Sign-off and own checks, section "Surviving
-                           mutants")
+Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    Sign-off's mutant check at
+                           19 of 20 caught). Neither changes what a port can      8fad0ed, make
+                           show. One is proved equal to the design, the other     mutant-proofs
+                           runs beside it for two million cycles (Sign-off and
+                           own checks, section "Surviving mutants")
 Chip routing               A trial route over the top's LEF put a net on each     ``make handoff`` at 72cf411
                            of the 2,838 reserved M7 tracks, from pin to pin       on the build of 6a93d6b,
                            across the block, and the layout tool's routers left   and own tries
