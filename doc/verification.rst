@@ -99,9 +99,12 @@ check-macros            Each level's synthesized and final netlists and final DE
 throughput              ``make throughput`` shows at most 3.0 cycles per sector, and
                         at most seven cycles for every slice's descriptor updates
                         while it runs alone.
+mutant-proofs           ``make mutant-proofs`` proves top mutant 21 equal to the
+                        design, passes both runs of mutant 104's unit testbench,
+                        and both controls fail (section "Surviving mutants").
 handoff                 ``make handoff`` builds every view of both levels and each
-                        read-back passes (see the flow document, section
-                        "Hand-off views").
+                        read-back, the SDC checks and the trial route pass (see the
+                        flow document, section "Hand-off views").
 ======================  ==========================================================
 
 Useful variables: ``SIGNOFF_FRESH=0`` keeps the existing build,
