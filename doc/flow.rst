@@ -490,8 +490,9 @@ burrow_fmc  shift  FF      +3284.93   +12.75    9,164       6,196
 ==========  =====  ======  =========  ========  ==========  =============
 
 The netlists and SPEF of both levels are those of the make signoff run at
-6a93d6b (the same digests as in ``runs/handoff.txt``), and the func figures at
-SS are the ones its read-back gave to 0.1 ps.
+6a93d6b, and the func figures at SS are the ones its read-back gave to 0.1 ps.
+Release 1.0.1's make signoff at 35ec1d1 built the same files (the same
+digests, ``runs/handoff.txt``) and gave the same figures in every check.
 
 Both new checks were seen to fail. The partition's hand-off DEF with one
 filler taken out of ``COMPONENTS`` (and the count lowered to match) failed

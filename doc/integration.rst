@@ -10,9 +10,13 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-Every figure below comes from the make signoff run at 6a93d6b, in which both
-levels give ``SIGNOFF PASS`` (run record burrow_fmc 7, which covers both levels), or
-from a report made afterwards on the build of that run.
+These notes go with release 1.0.1 (commit 35ec1d1). Every figure below comes
+from the make signoff run at 6a93d6b, in which both levels give ``SIGNOFF
+PASS`` (run record burrow_fmc 7, which covers both levels), or from a report
+made afterwards on the build of that run. Release 1.0.1's own make signoff
+and release runs rebuilt the same layout and gave the same figures (run
+record release 1.0.1), and its hand-off set is the one that these notes
+describe.
 
 Views
 -----
@@ -437,9 +441,9 @@ Chain    In              Out              Shift clock   Partition    Top's own  
 Known limits
 ------------
 
-Both levels give ``SIGNOFF PASS`` in the make signoff run at 6a93d6b, and no
-sign-off item is pending. The integration should still allow for these
-limits.
+Both levels give ``SIGNOFF PASS`` in the make signoff runs at 6a93d6b and at
+35ec1d1 (release 1.0.1), and no sign-off item is pending. The integration
+should still allow for these limits.
 
 =========================  =====================================================  ===========================
 Limit                      What it means for the chip                             Source
@@ -473,15 +477,15 @@ Top clock skew             ``clk`` reaches the block's registers, partitions    
                            Its 612 port registers lie within 18.7 ps of the       make signoff at 6a93d6b
                            mean arrival at SS, against the specification's
                            50 ps
-Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    Sign-off's mutant check at
-                           19 of 20 caught). Neither changes what a port can      8fad0ed, make
-                           show. One is proved equal to the design, the other     mutant-proofs
+Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,
+                           19 of 20 caught). Neither changes what a port can      make mutant-proofs
+                           show. One is proved equal to the design, the other
                            runs beside it for two million cycles (Sign-off and
                            own checks, section "Surviving mutants")
 Chip routing               A trial route over the top's LEF put a net on each     ``make handoff`` at 72cf411
-                           of the 2,838 reserved M7 tracks, from pin to pin       on the build of 6a93d6b,
-                           across the block, and the layout tool's routers left   and own tries
-                           no violation and no wire off its track. The global
+                           of the 2,838 reserved M7 tracks, from pin to pin       on the build of 6a93d6b
+                           across the block, and the layout tool's routers left   and in make signoff at
+                           no violation and no wire off its track. The global     35ec1d1, and own tries
                            router needed its capacity limit lifted. Not run:
                            the M9 supply pins, signals on other layers, a
                            chip's own router, grid and placement. OpenROAD

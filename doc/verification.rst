@@ -265,11 +265,12 @@ Surviving mutants
 
 The sign-off command's mutant check catches every mutant of the partition, 30
 of 30 over all modules and 20 of 20 in control logic. At the top it catches 29
-of 30 and 19 of 20, against bars of 26 and 14. Both figures are from
-``signoff run signoff/LEVEL.toml --only bench,mutants -j 3`` at 8fad0ed,
-each with an output folder of its own. The bench took 11.8 s of simulation at
-the top and 12.3 s in the partition's run, against a limit of 40 s, and the
-mutant check took 620 s and 242 s.
+of 30 and 19 of 20, against bars of 26 and 14. These are the figures of
+release 1.0.1's make signoff at 35ec1d1, where the mutant check took 612 s in
+the partition and 1,257 s at the top, and of an earlier ``signoff run
+signoff/LEVEL.toml --only bench,mutants -j 3`` at 8fad0ed. In that run the
+bench took 11.8 s of simulation at the top and 12.3 s in the partition,
+against a limit of 40 s.
 
 The partition's two former survivors, the egress room count and the store's
 write queue, only changed cycles. They are now caught by the pacing checks at

@@ -182,6 +182,15 @@ figures are estimates.
      - 0
      - 0
      - equal to burrow_fmc 7
+   * - release 1.0.1, both levels
+     - 35ec1d1
+     - make signoff and --release from a clean clone, PASS
+     - +121.4, +35.5
+     - 0
+     - +8.2, +11.1
+     - 0
+     - 0
+     - equal to burrow_fmc 7
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
