@@ -8,7 +8,6 @@ MUTANT_TIMEOUT ?= 900
 MUTANT_PATCHES := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
 
 # files of each check, and the units that get a mutated copy
-reset_sync_UNITS := fmc_reset_sync
 writeback_FILES := tb/models/ICGx1_ASAP7_75t_L.sv rtl/fmc_clock_gate.sv rtl/desc_queue.sv rtl/desc_writeback.sv
 writeback_UNITS := desc_queue desc_writeback
 # seed:flushes, one run each
@@ -22,11 +21,15 @@ mutant_names = $(subst $(mutant_space),|,$(strip $(1)))
 .PHONY: mutant-proofs
 mutant-proofs: $(MUTANT_PATCHES:%=$(MUTANT_BUILD)/%.log)
 
+define mutant_patch
+	rm -rf $(MUTANT_BUILD)/$(1) && mkdir -p $(MUTANT_BUILD)/$(1)
+	patch -s -o - $(call mutant_target,$(1)) tests/mutants/$(1).patch > $(MUTANT_BUILD)/$(1)/patched.sv
+endef
+
 # The mutated file and the units above it take a _mutant suffix, so both
 # copies stand in one design.
 define mutant_copy
-	rm -rf $(MUTANT_BUILD)/$(1) && mkdir -p $(MUTANT_BUILD)/$(1)
-	patch -s -o - $(call mutant_target,$(1)) tests/mutants/$(1).patch > $(MUTANT_BUILD)/$(1)/patched.sv
+	$(call mutant_patch,$(1))
 	cat $(MUTANT_BUILD)/$(1)/patched.sv $(filter-out $(call mutant_target,$(1)),$($(call mutant_check,$(1))_UNITS:%=rtl/%.sv)) \
 	  | sed -E 's/\b($(call mutant_names,$($(call mutant_check,$(1))_UNITS)))\b/\1_mutant/g' > $(MUTANT_BUILD)/$(1)/mutant.sv
 	@test $$(grep -c '^module [a-z_]*_mutant ' $(MUTANT_BUILD)/$(1)/mutant.sv) -eq $(words $($(call mutant_check,$(1))_UNITS)) \
@@ -39,7 +42,7 @@ endef
 MUTANT_REAL = $(shell mkdir -p $(MUTANT_BUILD) && realpath $(MUTANT_BUILD))
 
 $(MUTANT_BUILD)/reset_sync.%.log: tests/mutants/reset_sync.%.patch rtl/fmc_reset_sync.sv
-	$(call mutant_copy,reset_sync.$*)
+	$(call mutant_patch,reset_sync.$*)
 	$(call prove_unit_equivalence,fmc_reset_sync,$(CURDIR)/rtl/fmc_reset_sync.sv,$(MUTANT_REAL)/reset_sync.$*/patched.sv,$(MUTANT_REAL)/reset_sync.$*/proof)
 	@status=$$(cat $(MUTANT_BUILD)/reset_sync.$*/proof/status); echo "reset_sync.$*: exit $$status"; \
 	case $* in \
