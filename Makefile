@@ -74,7 +74,7 @@ FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
-	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
+	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | hold-cells | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make bench | throughput | model | mutant-proofs"
 
 # kit
@@ -305,3 +305,21 @@ ci: ci-flow early signoff-ci mutant-proofs
 
 clean-level:
 	rm -rf $(OUT_DIR)
+
+# Hold-repair cells of both routed levels, classed by the launch and capture
+# of the path that each chain serves, with a typical path of each class at FF.
+HOLD_OUT := $(BUILD)/holdcells
+.PHONY: hold-cells
+hold-cells: $(KIT_LISTS)
+	@mkdir -p $(HOLD_OUT)
+	@failed=0; \
+	for level in fmc_slice burrow_fmc; do \
+	  partition_lib=$$(test $$level = burrow_fmc && echo $(BUILD)/fmc_slice/views/fmc_slice_FF.lib || true); \
+	  KIT_DIR=$(KIT_DIR) HOLD_LEVEL=$$level HOLD_CORNER=FF HOLD_NETLIST=$(BUILD)/$$level/final/$$level.v \
+	  HOLD_SPEF=$(BUILD)/$$level/final/$${level}_FF.spef HOLD_SDC=constraints/$$level.func.sdc \
+	  HOLD_PARTITION_LIB=$$partition_lib HOLD_REPORT=$(HOLD_OUT)/$$level.rpt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/hold_cells.tcl > $(HOLD_OUT)/$$level.log 2>&1 || failed=1; \
+	  grep '^holdcells: ' $(HOLD_OUT)/$$level.log || { echo "holdcells: FAIL $$level, no result"; failed=1; }; \
+	  grep -q '^holdcells: pass' $(HOLD_OUT)/$$level.log || failed=1; \
+	done; \
+	exit $$failed
