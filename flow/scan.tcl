@@ -235,7 +235,13 @@ proc net_loads {net} {
 # A stitched chain starts behind its input's port buffers and ends in its
 # output's port buffer, and both buffers stay where placement put them.
 proc chain_head_net {start} {
-    set net [[[ord::get_db_block] findBTerm $start] getNet]
+    set block [ord::get_db_block]
+    if {[string first / $start] >= 0} {
+        lassign [split $start /] inst_name pin
+        set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+    } else {
+        set net [[$block findBTerm $start] getNet]
+    }
     while {1} {
         set loads [net_loads $net]
         if {[llength $loads] != 1} break

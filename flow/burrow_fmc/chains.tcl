@@ -56,7 +56,9 @@ proc scan_chain_ends {start end members} {
     return [concat [list $first] $members [list $last]]
 }
 
-proc scan_chain_plan {flops} {
+# planner: plan_scan_chains after placement, plan_scan_chains_by_leaf once
+# the tree is built
+proc scan_chain_plan {flops {planner plan_scan_chains}} {
     set core {}
     set ring {}
     foreach inst $flops {
@@ -67,7 +69,7 @@ proc scan_chain_plan {flops} {
     set last_partition [lindex $::partition_names end]
     set chains {}
     set index 0
-    foreach members [plan_scan_chains $core $::ring_chain] {
+    foreach members [$planner $core $::ring_chain] {
         set start "$last_partition/$::scan_out_port\[$index\]"
         set end "$::scan_out_port\[$index\]"
         lappend chains [list $start $end [scan_chain_ends $start $end $members]]
@@ -75,6 +77,6 @@ proc scan_chain_plan {flops} {
     }
     set start "$::scan_in_port\[$::ring_chain\]"
     set end "$::scan_out_port\[$::ring_chain\]"
-    lappend chains [list $start $end [scan_chain_ends $start $end [lindex [plan_scan_chains $ring 1] 0]]]
+    lappend chains [list $start $end [scan_chain_ends $start $end [lindex [$planner $ring 1] 0]]]
     return $chains
 }
