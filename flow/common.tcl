@@ -42,6 +42,7 @@ proc read_constraints {{mode func}} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
+    level_hook constraints
 }
 
 # After the tree the port budgets take the mean clock arrival of the
@@ -85,6 +86,20 @@ proc load_stage_corners {stage corners} {
         }
     }
     read_db $::out/$stage.odb
+}
+
+# Hold repair on the level's margin, with the hold cells freed for it alone.
+# A level may name stages that leave hold to the later ones
+# (hold_repair_stages).
+proc repair_hold {stage} {
+    if {[info exists ::hold_repair_stages] && $stage ni $::hold_repair_stages} {
+        puts "$stage: hold is left to the stages [join $::hold_repair_stages {, }]"
+        return
+    }
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent \
+        {*}[tool_options repair_timing_hold]
+    set_dont_use $::hold_cells
 }
 
 proc save_stage {stage} {

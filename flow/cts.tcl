@@ -137,7 +137,7 @@ report_clock_skew -digits 1 > $out/reports/cts.skew_before_repair.rpt
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[tool_options repair_timing_hold]
+repair_hold cts
 level_hook cts_repair
 
 detailed_placement

@@ -17,7 +17,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}[tool_options repair_timing_hold]
+repair_hold eco
 level_hook eco
 detailed_placement
 global_route -end_incremental

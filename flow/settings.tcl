@@ -19,6 +19,24 @@ set dont_use_cells {
     ICGx1_ASAP7_75t_SL
 }
 
+# hold cells
+# The kit's hold cells are weak xp cells too, but they give two to three times
+# the delay of BUFx2 and BUFx4 for the same area (HB4xp67 36 ps at FF against
+# 14 ps for BUFx4, on the same area). They are freed for hold repair alone.
+set hold_cells {
+    HB1xp67_ASAP7_75t_L
+    HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L
+    HB4xp67_ASAP7_75t_L
+}
+# their delay at FF behind a port buffer, driving two register inputs (ps)
+set hold_cell_delays {
+    HB1xp67_ASAP7_75t_L 10
+    HB2xp67_ASAP7_75t_L 18
+    HB3xp67_ASAP7_75t_L 26
+    HB4xp67_ASAP7_75t_L 36
+}
+
 # scan flops
 # SDFH has only QN, so a chain inverts at every stage.
 set scan_twins {
@@ -70,12 +88,19 @@ set macro_clock_pin clk
 set macro_clock_from leaf
 
 # timing repair after the tree (ps)
-# Hold inside a block reads a few ps worse in flat timing at the top, so hold
-# keeps some in hand. With hold_padding 0, an end that meets the margin gets
-# nothing more.
+# A level's hold margin is the hold slack that sign-off must keep at FF
+# (hold_target) plus what the layout tool's own timing reads above sign-off's
+# on the same routed database (make hold-margin). No end gets more than the
+# margin (hold_padding 0). Hold is repaired on global routes and again on the
+# extracted routes; the clock tree's own session leaves it, since the cells it
+# put in on placement estimates were mostly not needed once the tree was
+# routed (runs/release_1_1.rst).
 set setup_margin 10
-set hold_margin 5
-set hold_padding 1
+set hold_target 5
+set hold_margin 8
+set hold_padding 0
+set hold_uncertainty 10
+set hold_repair_stages {route eco}
 
 # Hold repair stops at this share of the cell count. It is a guard against a
 # runaway repair, far above what a level needs.

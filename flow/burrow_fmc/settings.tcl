@@ -49,10 +49,21 @@ set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 
 # timing repair after the tree (ps)
-# Flat timing read an eviction input into u_slice3 1 ps short of hold at FF,
-# where the top timed through the partition's model saw +8 ps, so the top's
-# own hold repair keeps 15 ps in hand at the partition pins.
-set hold_margin 15
+# On release 1.0.1's routed top the layout tool read hold slack at FF up to
+# 5.2 ps above sign-off's at the ends within 30 ps of hold (3.6 ps at the
+# 99th percentile), so the margin is the 5 ps target plus 6.
+set hold_margin 11
+# At a partition input the top's timing on the partition's model read up to
+# 24.3 ps more hold slack than flat timing of the same paths through both
+# netlists (eviction pins; 18.5 ps at the others). Those pins take 19 ps more
+# hold uncertainty in the repair sessions, so that they are repaired to
+# 11 + 19 = 30 ps on the model (constraints.tcl).
+set partition_pin_hold_extra 19
+
+# clock tree
+# With the stock bound of 30 ps the top's own registers spread over 62 ps at
+# SS after routing; 15 ps brings them to about 50 (10 builds the same tree).
+set clock_max_skew 15
 
 # ECO
 # The buffer between each reset pin and its synchronizer's bypass gate.
