@@ -37,10 +37,18 @@ set scan_out_port scan_out
 # A synchronizer's first stage may not end a chain.
 set synchronizer_first_stages {*.meta$*}
 
+# Input ports whose data registers may take a hold cell behind the port
+# buffer, shared by every register that the port reaches (cts_repair.tcl).
+set input_delay_ports {evict_* desc_rsp_* cfg_* scan_in*}
+
 # clock tree and repair
 # The SRAMs hang on the root net of the tree, 24 to 45 ps ahead of the
-# registers at SS, which covers part of their 50 ps input hold. Hold keeps
-# 10 ps at FF for the 4 to 6 ps that flat timing at the top loses.
+# registers at SS, which covers part of their 50 ps input hold.
 set macro_clock_from root
-set hold_margin 10
-set hold_padding 0
+
+# On release 1.0.1's routed partition the layout tool read hold slack at FF
+# up to 2.6 ps above sign-off's at the ends within 30 ps of hold (4.0 ps over
+# all ends), and flat timing at the top read every end that the top does not
+# feed within 0.1 ps of the partition alone. The margin is the 5 ps target
+# plus 3.
+set hold_margin 8
