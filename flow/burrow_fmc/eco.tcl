@@ -25,8 +25,11 @@ foreach sync {u_core_reset u_ring_reset} {
 # Repair after the tree moves registers along their late paths, and the sinks
 # of a few leaves ended up 70 um apart (118 ps of clock slew at TT, where
 # sign-off allows 60). The far half of each such leaf, along its longer side,
-# gets a buffer of its own at its centre, and hold is repaired again for the
-# skew that this adds.
+# gets a buffer of its own at its centre. That buffer is a copy of the leaf's
+# driver beside it, fed from the same net, so the far half keeps the number
+# of stages that the rest of the tree has. Behind a clock gate it can only
+# follow the leaf's own net, and hold is repaired again for the skew that
+# this adds.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split 0
 foreach net [[ord::get_db_block] getNets] {
@@ -63,6 +66,13 @@ foreach net [[ord::get_db_block] getNets] {
     set master [[[$driver getInst] getMaster] getName]
     set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $cx $cy] \
         -buffer_name clkbuf_split -net_name clknet_split]
+    if {[regexp {^(BUF|INV)} $master]} {
+        set leaf_input [lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set copy [[ord::get_db_block] findInst [get_full_name $buffer]]
+        set copy_input [lindex [lmap iterm [$copy getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        $copy_input disconnect
+        $copy_input connect [$leaf_input getNet]
+    }
     puts [format "eco: %s spans %.0f x %.0f um; %s drives %d of its %d registers" \
         [$net getName] $width $height [get_full_name $buffer] [llength $far] [llength $sinks]]
     incr split
@@ -70,5 +80,5 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco: $split clock leaves split"
 if {$split} {
     estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_hold eco
 }
