@@ -323,3 +323,34 @@ hold-cells: $(KIT_LISTS)
 	  grep -q '^holdcells: pass' $(HOLD_OUT)/$$level.log || failed=1; \
 	done; \
 	exit $$failed
+
+# Hold margins: the layout tool's hold slack at FF on the routed levels
+# against sign-off's own timing of them (a sign-off run whose output stands
+# in SIGNOFF_OUT), and the top's timing of each partition input on the
+# partition's model against flat timing through both netlists (make
+# flat-timing FLAT_PIN_SLACK=1 first).
+HOLD_MARGIN_OUT := $(BUILD)/holdmargin
+.PHONY: hold-margin
+hold-margin: $(KIT_LISTS)
+	@mkdir -p $(HOLD_MARGIN_OUT)
+	@failed=0; \
+	for level in fmc_slice burrow_fmc; do \
+	  for mode in func shift; do \
+	    partition=$$(test $$level = burrow_fmc && echo yes || true); \
+	    KIT_DIR=$(KIT_DIR) ENDPOINTS_CORNER=FF ENDPOINTS_DEF=$(BUILD)/$$level/final/$$level.def \
+	    ENDPOINTS_SPEF=$(BUILD)/$$level/final/$${level}_FF.spef ENDPOINTS_SDC=constraints/$$level.$$mode.sdc \
+	    ENDPOINTS_PARTITION_LIB=$${partition:+$(BUILD)/fmc_slice/views/fmc_slice_FF.lib} \
+	    ENDPOINTS_PARTITION_LEF=$${partition:+$(BUILD)/fmc_slice/views/fmc_slice.lef} \
+	    ENDPOINTS_OUT=$(HOLD_MARGIN_OUT)/$$level.$$mode.ends \
+	    $(LAYOUT) scripts/hold_endpoints.tcl > $(HOLD_MARGIN_OUT)/$$level.$$mode.log 2>&1 \
+	        || { tail -3 $(HOLD_MARGIN_OUT)/$$level.$$mode.log; failed=1; continue; }; \
+	    python3 scripts/hold_margin.py --label $$level/$$mode/FF --layout $(HOLD_MARGIN_OUT)/$$level.$$mode.ends \
+	        --signoff $(SIGNOFF_OUT)/$$level/timing/$$mode/FF/sta.tsv || failed=1; \
+	  done; \
+	done; \
+	for mode in func shift; do \
+	  python3 scripts/hold_margin.py --label burrow_fmc/$$mode/FF --layout $(HOLD_MARGIN_OUT)/burrow_fmc.$$mode.ends \
+	      --signoff $(SIGNOFF_OUT)/burrow_fmc/timing/$$mode/FF/sta.tsv \
+	      --flat-pins $(OWN_OUT)/flat/FF.$$mode/hold_pins.rpt || failed=1; \
+	done; \
+	exit $$failed

@@ -130,6 +130,23 @@ report_checks -path_delay max -group_path_count 10 -digits 1 -format full_clock_
     > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 -format full_clock_expanded \
     > $out/hold.rpt
+# hold slack of every endpoint, for the repair margins (make hold-margin)
+report_checks -path_delay min -format end -group_path_count 10000000 -endpoint_path_count 1 -digits 2 \
+    > $out/hold_ends.rpt
+# The worst hold slack through each input pin of each partition, to set
+# against the top's own timing of that pin on the partition's model.
+if {[info exists ::env(FLAT_PIN_SLACK)] && $::env(FLAT_PIN_SLACK)} {
+    set channel [open $out/hold_pins.rpt w]
+    foreach instance $instances {
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ne "input"} continue
+            set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+            if {![llength $ends]} continue
+            puts $channel "[get_full_name $pin] [format %.2f [get_property [lindex $ends 0] slack]]"
+        }
+    }
+    close $channel
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_tns [total_negative_slack -max]

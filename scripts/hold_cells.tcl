@@ -198,7 +198,7 @@ proc path_figures {text} {
         if {$block eq "launch"} {
             if {[regexp {/CLK \(|u_slice./clk \(|u_macro/clk \(} $what] && $launch eq ""} { set launch $time }
             if {[string match "*input external delay*" $what]} { set launch $previous }
-            if {[regexp {hold[0-9]+/} $what]} { set holds [expr {$holds + $delay}] }
+            if {[regexp {hold\w*/} $what]} { set holds [expr {$holds + $delay}] }
             set arrival $time
         } else {
             if {[regexp {/CLK \(|u_slice./clk \(|u_macro/clk \(} $what]} { set capture $time }

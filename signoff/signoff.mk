@@ -42,6 +42,7 @@ endif
 
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
+FLAT_PIN_SLACK ?= 0
 MACRO_MODEL := tb/models/fakeram_256x64.sv
 
 .PHONY: signoff own-checks flat-timing scan-shift four-state slvt-share $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
@@ -60,7 +61,7 @@ flat-timing: $(if $(filter place,$(OWN_STAGE)),$(OWN_OUT)/flat/fmc_slice.place.s
 	  for mode in $(FLAT_MODES); do \
 	    out=$(OWN_OUT)/flat/$$corner.$$mode; rm -rf $$out; mkdir -p $$out; \
 	    KIT_DIR=$(KIT_DIR) FLAT_TOP=burrow_fmc FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out \
-	    FLAT_SDC=constraints/burrow_fmc.$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    FLAT_SDC=constraints/burrow_fmc.$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PIN_SLACK=$(FLAT_PIN_SLACK) \
 	    FLAT_PARTITIONS="$(PARTITION_INSTANCES)" \
 	    FLAT_PARTITION_NETLIST=$(call flat_netlist,fmc_slice) FLAT_TOP_NETLIST=$(call flat_netlist,burrow_fmc) \
 	    FLAT_PARTITION_SPEF=$(call flat_spef,fmc_slice,$$corner) FLAT_TOP_SPEF=$(call flat_spef,burrow_fmc,$$corner) \
