@@ -100,6 +100,7 @@ $(1)_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNE
 $(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_timer.txt \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$$($(1)_WORK)/checks/sdc_$(mode)_$(corner).txt)) \
     $$($(1)_WORK)/checks/database.txt $$($(1)_WORK)/checks/netlist_pg.txt $$($(1)_WORK)/checks/gds.txt $$($(1)_WORK)/checks/arcs.txt \
+    $$($(1)_WORK)/checks/abstract.txt \
     $(if $(filter burrow_fmc,$(1)),$$($(1)_WORK)/checks/tracks.txt $$($(1)_WORK)/checks/trial_route.txt)
 
 # The routed database is taken as it stands. Its digest, not its date, decides
@@ -182,6 +183,12 @@ $$($(1)_WORK)/checks/gds.txt: $$($(1)_OUT)/$(1).gds $$($(1)_OUT)/$(1).lef
 	@mkdir -p $$(@D)
 	if { python3 scripts/read_gds.py $$< --top $(1) --lef $$(word 2,$$^) --blackbox "$$$$(cat $(KIT_DIR)/macros.list)" \
 	    $(if $(filter burrow_fmc,$(1)),--child fmc_slice=$(HANDOFF)/fmc_slice/fmc_slice.gds); $$(call handoff_judge)
+
+# The chip's floorplan holds release 1.0.1's abstract, so the outline, every
+# pin shape and each layer's blockages must stay as listed from it.
+$$($(1)_WORK)/checks/abstract.txt: $$($(1)_OUT)/$(1).lef tests/cases/abstract/$(1).txt
+	@mkdir -p $$(@D)
+	if { python3 scripts/lef_abstract.py $$< --reference tests/cases/abstract/$(1).txt --label $(1); $$(call handoff_judge)
 
 $$($(1)_WORK)/checks/tracks.txt: $$($(1)_OUT)/$(1).lef
 	@mkdir -p $$(@D)
