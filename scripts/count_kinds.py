@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Placed cells of a routed level by kind: logic from synthesis, port
+buffers, clock tree, setup and electrical repair, hold repair, taps and ties.
+Fill and decap cells, SRAMs and partitions are left out of the count."""
+import argparse
+import collections
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+
+# first match wins: (kind, test on master, test on instance name)
+KINDS = [
+    ("fill", re.compile(r"^(FILLER|DECAP)"), None),
+    ("tap and tie", re.compile(r"^(TAPCELL|TIE)"), None),
+    ("hold repair", None, re.compile(r"^hold")),
+    ("clock tree", None, re.compile(r"^clkbuf_|^clkload")),
+    ("port buffers", None, re.compile(r"^(input|output)\d+$")),
+    ("setup and electrical repair", None, re.compile(r"^(rebuffer|load_slew|max_length|remap|split|clone|wire|gate_clone)\d*")),
+]
+ORDER = ["logic from synthesis", "port buffers", "clock tree", "setup and electrical repair", "hold repair",
+         "tap and tie"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("netlist")
+    args = parser.parse_args()
+
+    counts = collections.Counter()
+    for master, name in INSTANCE.findall(open(args.netlist).read()):
+        if master in KEYWORDS:
+            continue
+        if "_ASAP7_75t_" not in master:
+            counts["blocks and SRAMs"] += 1
+            continue
+        name = name.lstrip("\\")
+        for kind, by_master, by_name in KINDS:
+            if (by_master and by_master.match(master)) or (by_name and by_name.match(name)):
+                counts[kind] += 1
+                break
+        else:
+            counts["logic from synthesis"] += 1
+    if not counts["logic from synthesis"]:
+        sys.exit(f"kinds: FAIL no cells in {args.netlist}")
+    placed = sum(counts[kind] for kind in ORDER)
+    print(f"kinds {args.level}: placed {placed} " + ", ".join(f"{kind} {counts[kind]}" for kind in ORDER)
+          + f"; not counted: fill {counts['fill']}, blocks and SRAMs {counts['blocks and SRAMs']}")
+
+
+if __name__ == "__main__":
+    main()
