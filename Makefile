@@ -74,7 +74,7 @@ FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
-	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | hold-cells | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
+	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make bench | throughput | model | mutant-proofs"
 
 # kit
@@ -307,8 +307,11 @@ clean-level:
 	rm -rf $(OUT_DIR)
 
 # Hold-repair cells of both routed levels, classed by the launch and capture
-# of the path that each chain serves, with a typical path of each class at FF.
+# of the path that each chain serves, with a typical path of each class at FF,
+# and held to at most HOLD_CELLS_MAX_LEVEL cells.
 HOLD_OUT := $(BUILD)/holdcells
+HOLD_CELLS_MAX_fmc_slice := 1000
+HOLD_CELLS_MAX_burrow_fmc := 3000
 .PHONY: hold-cells
 hold-cells: $(KIT_LISTS)
 	@mkdir -p $(HOLD_OUT)
@@ -321,8 +324,28 @@ hold-cells: $(KIT_LISTS)
 	  sta -no_init -no_splash -threads 1 -exit scripts/hold_cells.tcl > $(HOLD_OUT)/$$level.log 2>&1 || failed=1; \
 	  grep '^holdcells: ' $(HOLD_OUT)/$$level.log || { echo "holdcells: FAIL $$level, no result"; failed=1; }; \
 	  grep -q '^holdcells: pass' $(HOLD_OUT)/$$level.log || failed=1; \
+	  cells=$$(sed -n 's/^holdcells: pass \([0-9]*\) cells.*/\1/p' $(HOLD_OUT)/$$level.log); \
+	  limit=$$(test $$level = burrow_fmc && echo $(HOLD_CELLS_MAX_burrow_fmc) || echo $(HOLD_CELLS_MAX_fmc_slice)); \
+	  if [ -n "$$cells" ] && [ "$$cells" -le "$$limit" ]; then echo "holdcells: $$level $$cells of at most $$limit"; \
+	  else echo "holdcells: FAIL $$level $${cells:-no count} over $$limit"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# Placed cells of both routed levels by kind
+.PHONY: cell-kinds
+cell-kinds:
+	@for level in fmc_slice burrow_fmc; do \
+	  python3 scripts/count_kinds.py --level $$level $(BUILD)/$$level/final/$$level.v || exit 1; \
+	done
+
+# Power of both levels by group, from the power check of a sign-off run whose
+# output stands in SIGNOFF_OUT; each SRAM adds the 5 mW that the
+# configurations state.
+.PHONY: power-groups
+power-groups:
+	@for level in fmc_slice burrow_fmc; do \
+	  python3 scripts/power_groups.py --macro-mw 5 --label $$level $(SIGNOFF_OUT)/$$level/power/instances.tsv || exit 1; \
+	done
 
 # Hold margins: the layout tool's hold slack at FF on the routed levels
 # against sign-off's own timing of them (a sign-off run whose output stands

@@ -127,7 +127,8 @@ SIGNOFF_STEPS ?= \
     build-fmc_slice build-burrow_fmc \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
-    check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff
+    check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff \
+    hold-cells clock-report cell-kinds power-groups
 
 build-fmc_slice build-burrow_fmc: build-%:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$* $(FINAL_TARGET)
