@@ -50,7 +50,8 @@ File                Stage       Point
 ``place_repair``    place       After setup repair, before legalization
 ``cts``             cts         Before the SRAM clock pins are taken off and the tree is built
 ``cts_tree``        cts         After the tree is built and the SRAMs are hung on it
-``cts_repair``      cts         After hold repair, before legalization
+``cts_repair``      cts         After setup repair, before legalization
+``constraints``     all         After the SDC is read in a layout session
 ``route``           route       Before global routing
 ``route_repair``    route       After repair on global routes
 ``eco``             eco         After repair, before legalization
@@ -94,11 +95,15 @@ grid         M1 and M2 rails; M5 straps 0.12 um and M6 straps 0.288 um, both at 
 place        Target density 0.62, timing-driven, routing layers M2 to M6 (clocks M4 to
              M6), clock wires estimated on M5, scan enable at most 24 loads a net, setup
              repair aiming 20 ps past the clock.
-cts          Skew bounded to 30 ps and register clock-pin slew to 50 ps at SS, setup
-             margin 10 ps, hold buffers up to 40 % of the cells. In the partition the
-             SRAMs are clocked from the tree's root net and hold keeps 10 ps with no
-             padding beyond it. At the top the SRAMs hang beside the leaves and hold
-             keeps 5 ps with the tool's padding.
+cts          Skew bounded to 30 ps in the partition and 15 ps at the top, register
+             clock-pin slew to 50 ps at SS, setup margin 10 ps. In the partition the
+             SRAMs are clocked from the tree's root net, at the top beside the leaves.
+             Hold is not repaired in this stage, but the partition puts a hold cell
+             behind each input port buffer that misses the hold margin.
+hold         Repaired on global routes and again at the ECO, to 8 ps (partition) and
+             11 ps (top) at FF with no padding beyond it, 30 ps at the partitions'
+             input pins, with ``HB1xp67`` to ``HB4xp67`` freed for this repair alone,
+             and hold cells up to 40 % of the cells.
 route        Global routing capacity cut by 25 % on M2 to M6. Detailed routing starts only
              if setup misses by less than 20 ps on global routes.
 fill         ``DECAPx10`` down to ``DECAPx1``, then ``FILLER`` and ``FILLERxp5``, in the
@@ -110,12 +115,61 @@ built to 50 ps at the slow corner, which leaves it well inside that limit.
 The skew bound of 30 ps is sign-off's limit on the registers of port paths
 around the mean arrival.
 
-The partition repairs hold to 10 ps at FF, and sign-off reads at least 8 ps
-of it. Flat timing at the top reads hold inside a partition 4 to 6 ps worse
-than the partition alone, so that leaves at least 2 ps there. The layout tool also pads ends that meet the margin by a
-little (``hold_padding``). In the partition that padding took about 540
-buffers at each of the routing and ECO stages, on ends that already met
-10 ps, so the partition turns it off.
+Hold repair
+~~~~~~~~~~~
+
+Sign-off must keep at least 5 ps of hold at FF at each level and in flat
+timing. The layout tool's own timing is a little optimistic against
+sign-off's, so each level's repair margin is that 5 ps plus the optimism
+measured on a routed database. ``make hold-margin`` times every endpoint of
+both levels at FF in the layout tool and sets it against the timing facts
+of a sign-off run (``SIGNOFF_OUT``). On release 1.0.1's layout it read:
+
+==========================  ==============  ===================  ==========
+Level, ends                 Worst (ps)      99th percentile      Margin
+==========================  ==============  ===================  ==========
+Partition, all 22,611       +4.0            +2.2
+Partition, within 30 ps     +2.6            +1.7                 8 ps
+Top, all 15,142             +9.6            +5.6
+Top, within 30 ps           +5.2            +3.6                 11 ps
+==========================  ==============  ===================  ==========
+
+The func and shift modes read the same. The top's worst end is a partition
+input, where a second figure matters more. The top times a partition input
+on the partition's model, and flat timing through both netlists
+(``make flat-timing FLAT_PIN_SLACK=1``) read the same paths up to 24.3 ps
+worse than the layout tool did on the eviction pins, and up to 18.5 ps worse
+on the other inputs, whose slack is large. Flat timing read every end inside
+a partition that the top does not feed within 0.1 ps of the partition alone.
+So only the partition inputs take more: the top's repair sessions, and not
+the SDC, give the partitions' clock pins 19 ps more hold uncertainty
+(``flow/burrow_fmc/constraints.tcl``), which repairs those ends to 30 ps on
+the model.
+
+Hold is repaired on global routes and again on the extracted routes at the
+ECO. The clock-tree stage leaves it: on release 1.0.1 that stage put in
+6,640 of the top's 15,502 hold buffers on placement estimates, and on the
+routed top most of them were no longer needed (the typical path of the
+larger classes would have met hold by 10 to 29 ps without its cells). The
+layout tool's padding of ends that meet the margin (``hold_padding``) is off
+at both levels.
+
+The kit's hold cells ``HB1xp67`` to ``HB4xp67`` are weak ``xp`` cells, which
+the flow bars for their crowded pins, but as delay cells they give two to
+three times the delay of a BUFx2 or BUFx4 of the same area (at FF behind a
+port buffer, HB4xp67 36 ps against BUFx4 14 ps, both 0.102 um2). They are
+freed for the hold repair command alone and barred again after it, so no
+other step places them. Both routed levels then had no router marker, and
+sign-off's DRC found no class beyond the stock ones.
+
+Every eviction input reaches two or more registers in the partition's
+ingress, which sit behind clock gates about 20 ps after the port budget's
+reference register at FF, with only the port buffer (12 ps) in front of
+them. Hold repair gave each register a cell of its own (1,402 in release
+1.0.1). ``flow/fmc_slice/cts_repair.tcl`` instead puts one hold cell behind
+the port buffer of each input that misses the margin after the tree is
+built, sized for the miss, and the routed stages add only what is still
+short.
 
 The M5 straps start 1.2 um from the core edge. With the default offset one
 strap fell on the west SRAMs' pin edge, where pdngen could not place its V4.

@@ -210,27 +210,76 @@ combinationally, which sign-off's crossings check also refused.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the centre of the north edge and reaches the four
-partitions' clock pins, the eight table SRAMs and the top's own 5,745
-registers. Each partition's view states the latency inside it as
-``max_clock_tree_path`` at its clock pin, 197 to 258 ps at SS over the input
-slews, and the tree builder clocks the partition pin that much ahead of the
-top's registers. ``flow/burrow_fmc/cts.tcl`` reads that latency from the
-Liberty, and ``cts_repair.tcl`` writes ``reports/cts_partitions.rpt`` with
-each partition's registers against the mean arrival at the top's own:
+``clk`` enters at the centre of the north edge. Its sinks, and what they
+exchange data with, are:
+
+=========================  ==========  ==========================================  ====================
+Sinks                      Registers   Data to and from                            Where (x, um)
+=========================  ==========  ==========================================  ====================
+Four partitions            29,112      Eviction ports (south); egress to the        South row
+                           inside      merge, descriptor requests to the table
+``u_merge``                3,384       Partitions' egress, the fabric port          Strip, 253 to 389
+                                       (north)
+``u_table`` and its banks  1,956, 8    Partitions' descriptor requests and          Strip, 164 to 386
+                           SRAMs       responses
+``u_status``, ``u_flush``  277         Partitions' status and configuration         Strip, 89 to 189
+``u_bridge`` (``clk``)     124         Ring node across the two clocks              Strip, 65 to 189
+=========================  ==========  ==========================================  ====================
+
+Every top group talks to the partitions, so the plan is one clock edge for
+all registers of the block: the partitions' registers and the top's own
+should arrive together. A partition's view states its own insertion delay as
+``max_clock_tree_path`` at its clock pin (196 to 258 ps at SS over the input
+slews), so the partition pins are clocked that much ahead of the top's
+registers. The budget at SS is:
+
+=========================================  ==========  =====================================
+Item                                       Budget      Set by
+=========================================  ==========  =====================================
+Registers inside a partition               48 ps       the partition's own tree (47.6)
+Partition clock pins, one to another       8 ps        the tree builder on four sinks
+The top's own registers                    50 ps       the tree builder, skew bound 15 ps
+Every register of the block                75 ps       the two bands overlapping
+Port registers about the mean arrival      30 ps       sign-off's clocks check
+=========================================  ==========  =====================================
+
+``flow/cts.tcl`` finds the sinks by query. The table banks are found as the
+``fakeram_256x64`` instances, taken off the tree while it is built and hung
+each on a buffer of its own beside the nearest leaf, as in the partition.
+The partitions are found by their master, and ``flow/burrow_fmc/cts.tcl``
+reads their latency from the Liberty view they are timed by. The tree
+builder then builds one tree for the top's registers and the four partition
+pins. ``cts_repair.tcl`` writes ``reports/cts_partitions.rpt`` with each
+partition's registers against the mean arrival at the top's own:
 
 ::
 
-    top registers: mean clk arrival 399.5 ps at SS; partition view latency 196.7 to 258.1 ps
-    u_slice0: pin 209.7 ps, registers 406.3 to 467.8 ps, +6.8 to +68.3 ps from the top's mean
-    u_slice3: pin 203.5 ps, registers 400.2 to 461.7 ps, +0.7 to +62.1 ps from the top's mean
+    top registers: mean clk arrival 393.8 ps at SS; partition view latency 196.1 to 257.6 ps
+    u_slice0: pin 200.5 ps, registers 396.6 to 458.1 ps, +2.8 to +64.3 ps from the top's mean
+    u_slice3: pin 204.0 ps, registers 400.1 to 461.6 ps, +6.3 to +67.8 ps from the top's mean
 
 The low end of each range is the one that applies, since the tree gives the
-partition pins a sharp edge, so every partition sits within 7 ps of the
-top's registers. The SRAMs are taken off the tree while it is built and each
-hangs on a buffer of its own beside the nearest leaf, as in the partition.
-``ring_clk`` enters at the west edge and runs along the strip to the ring
-node's output registers at the east edge, 569 registers in all.
+partition pins a sharp edge. ``ring_clk`` enters at the west edge and runs
+along the strip to the ring node's output registers at the east edge, 571
+registers in all.
+
+The top's scan chains are stitched again along the leaves of the built tree
+(``flow/burrow_fmc/cts_tree.tcl``), as the partition's are. Stitched by
+placement alone, neighbours in a chain hung on leaves 15 to 30 ps apart, and
+their scan links took 10,943 of release 1.0.1's 15,502 hold buffers.
+
+After routing, the stock skew bound of 30 ps left the top's own registers
+62.1 ps apart at SS (``make clock-report``). With a bound of 15 ps they are
+51.7 ps apart and every register of the block 71.9 ps. The gated branches
+drift apart once their wires are routed: at the clock-tree stage, on
+placement estimates, every clock gate's registers lay within 7.4 ps of the
+top's mean arrival, and on the routed wires the gates of ``u_merge``'s pairs
+were up to 20 ps late and some of ``u_table``'s queues up to 40 ps early.
+Three further tries to close the last 1.7 ps failed and are not in the flow
+(``runs/release_1_1.rst``): evening out the tree with the layout tool's
+``repair_clock_tree``, after the repairs and again on the routed wires;
+resizing the leaf buffers at the ECO by their registers' mean arrival; and
+feeding late clock gates from one buffer further up.
 
 The partition's placed views cannot place a tree. Their clock pin is the
 unbuffered clock net (643 fF) with no latency inside, and the top's first
@@ -259,7 +308,10 @@ FF by 1 ps, while the stages repair hold in func mode only. The ECO also
 splits every clock leaf whose registers span more than 45 um (width plus
 height) with a second buffer at the far half's centre, and repairs hold again
 after it. Repair after the tree moves registers along their late paths, and
-the worst such leaf had reached 118 ps of clock-pin slew at TT.
+the worst such leaf had reached 118 ps of clock-pin slew at TT. The second
+buffer is a copy of the leaf's driver fed from the same net, so the far half
+keeps the tree's depth; only where a clock gate drives the leaf directly does
+it follow the leaf.
 
 The finish stage merges the GDS with the partition's own GDS in place of its
 abstract. The views for the chip come from ``make handoff``, which the
