@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Placed cells of a routed level by kind: logic from synthesis, port
-buffers, clock tree, setup and electrical repair, hold repair, taps and ties.
-Fill and decap cells, SRAMs and partitions are left out of the count."""
+buffers, clock tree, setup and electrical repair, hold repair and tie cells.
+Taps, fill and decap cells, SRAMs and partitions are counted apart, as
+sign-off's placed count leaves them out."""
 import argparse
 import collections
 import re
@@ -13,14 +14,15 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 # first match wins: (kind, test on master, test on instance name)
 KINDS = [
     ("fill", re.compile(r"^(FILLER|DECAP)"), None),
-    ("tap and tie", re.compile(r"^(TAPCELL|TIE)"), None),
+    ("taps", re.compile(r"^TAPCELL"), None),
+    ("tie cells", re.compile(r"^TIE"), None),
     ("hold repair", None, re.compile(r"^hold")),
     ("clock tree", None, re.compile(r"^clkbuf_|^clkload")),
     ("port buffers", None, re.compile(r"^(input|output)\d+$")),
     ("setup and electrical repair", None, re.compile(r"^(rebuffer|load_slew|max_length|remap|split|clone|wire|gate_clone)\d*")),
 ]
 ORDER = ["logic from synthesis", "port buffers", "clock tree", "setup and electrical repair", "hold repair",
-         "tap and tie"]
+         "tie cells"]
 
 
 def main():
@@ -47,7 +49,7 @@ def main():
         sys.exit(f"kinds: FAIL no cells in {args.netlist}")
     placed = sum(counts[kind] for kind in ORDER)
     print(f"kinds {args.level}: placed {placed} " + ", ".join(f"{kind} {counts[kind]}" for kind in ORDER)
-          + f"; not counted: fill {counts['fill']}, blocks and SRAMs {counts['blocks and SRAMs']}")
+          + f"; not counted: taps {counts['taps']}, fill {counts['fill']}, blocks and SRAMs {counts['blocks and SRAMs']}")
 
 
 if __name__ == "__main__":
