@@ -459,6 +459,8 @@ tracks           Top LEF               See the top's flow document
 trial_route      Top LEF, SS Liberty   See the top's flow document
 arcs             Liberty, netlist,     A model arc that is optimistic by more than 1 ps against the
                  SPEF at SS and FF     routed level's own timing
+abstract         LEF                   An outline, a pin shape or a layer's blockages other than in
+                                       release 1.0.1's LEF, listed in ``tests/cases/abstract``
 ===============  ====================  =================================================================
 
 In shift the clock gates' test enable is held at 1, and the timer passes no

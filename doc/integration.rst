@@ -10,13 +10,14 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with release 1.0.1 (commit 35ec1d1). Every figure below comes
-from the make signoff run at 6a93d6b, in which both levels give ``SIGNOFF
-PASS`` (run record burrow_fmc 7, which covers both levels), or from a report
-made afterwards on the build of that run. Release 1.0.1's own make signoff
-and release runs rebuilt the same layout and gave the same figures (run
-record release 1.0.1), and its hand-off set is the one that these notes
-describe.
+These notes go with release 1.1 (commit 664fd23). Its timing, clock, drop
+and power figures below come from the make signoff run at that commit, in
+which both levels give ``SIGNOFF PASS`` (run record release 1.1). The
+outline, pins, supply straps and reserved tracks are release 1.0.1's, and
+their figures come from the make signoff run at 6a93d6b (run record
+burrow_fmc 7); the hand-off check ``abstract`` holds every pin shape of both
+LEFs to that release. What changed in the views is under "Changes in
+release 1.1" below.
 
 Views
 -----
@@ -164,12 +165,12 @@ straps (Burrow-FMC specification, section "Power plan"). Whatever drop the
 chip's own grid adds comes on top of that.
 
 Sign-off measured the static drop at the typical corner with ideal supplies
-on the M9 straps, in the make signoff run at 6a93d6b:
+on the M9 straps, in the make signoff run at 664fd23:
 
 =================  =====================  =====================  ==========================
 Level              VDD                    VSS                    Worst point
 =================  =====================  =====================  ==========================
-``burrow_fmc``     6.49 mV (0.93 %)       6.01 mV (0.86 %)       ``u_slice1``
+``burrow_fmc``     6.45 mV (0.92 %)       5.97 mV (0.85 %)       ``u_slice1``
 ``fmc_slice``      2.96 mV (0.42 %)       3.01 mV (0.43 %)       An SRAM of ``u_store``
 =================  =====================  =====================  ==========================
 
@@ -188,17 +189,17 @@ VDD and out of VSS alike.
 Level and mode                   Power      Current per      Run
                                             rail
 ===============================  =========  ===============  ============================
-``burrow_fmc``, func, workload   221.4 mW   316 mA           make signoff at 6a93d6b
-                                                             (burrow_fmc 7)
-``fmc_slice``, func, workload    37.25 mW   53.2 mA          make signoff at 6a93d6b
-                                                             (burrow_fmc 7)
+``burrow_fmc``, func, workload   219.6 mW   314 mA           make signoff at 664fd23
+                                                             (release 1.1)
+``fmc_slice``, func, workload    37.00 mW   52.9 mA          make signoff at 664fd23
+                                                             (release 1.1)
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
 ===============================  =========  ===============  ============================
 
-Sign-off counts each partition in the top's figure at the 37.25 mW of the
-partition's own run, which leaves 72.4 mW for the top's own logic and table.
-Most of the power is in the SRAMs (31.3 mW of the partition's 37.25 mW), and
+Sign-off counts each partition in the top's figure at the 37.00 mW of the
+partition's own run, which leaves 71.6 mW for the top's own logic and table.
+Most of the power is in the SRAMs (31.3 mW of the partition's 37.00 mW), and
 their share rests on the kit's SRAM model, which has typical timing only, so
 these figures are estimates. Power in shift, where every flop toggles at
 100 MHz, and with the clocks running and no traffic has not been measured.
@@ -291,7 +292,7 @@ SRAMs appear beside the top's own. Each figure is the rising edge's arrival
 with the port driven by the SDC's driving cell, extracted wires and no
 on-chip-variation derate. Skew is the latest minus the earliest arrival over
 all registers of the clock, partitions included. The figures below come from
-``make clock-report`` on the build of the make signoff run at 6a93d6b, whose
+``make clock-report`` in the make signoff run at 664fd23 (release 1.1), whose
 output is kept in ``runs/clocks.txt``.
 
 .. list-table:: Insertion delay and skew at the top's clock ports, ps
@@ -305,54 +306,54 @@ output is kept in ``runs/clocks.txt``.
      - FF
    * - ``clk``
      - Top's own registers (5,743)
-     - 342.1 to 438.7
-     - 253.3 to 331.8
-     - 202.8 to 271.4
+     - 366.8 to 418.5
+     - 270.6 to 313.8
+     - 215.5 to 253.8
    * - ``clk``
      - Partition registers (4 x 7,278)
-     - 323.2 to 382.7
-     - 241.7 to 294.5
-     - 194.2 to 244.7
+     - 346.6 to 394.2
+     - 263.2 to 300.5
+     - 214.8 to 248.4
    * - ``clk``
      - Table SRAMs (8)
-     - 373.7 to 420.5
-     - 276.9 to 314.0
-     - 221.5 to 253.3
+     - 392.3 to 433.4
+     - 289.6 to 317.7
+     - 230.8 to 253.4
    * - ``clk``
      - Partition SRAMs (16)
-     - 284.0 to 330.5
-     - 211.5 to 255.0
-     - 169.9 to 211.7
+     - 307.1 to 342.4
+     - 232.8 to 261.3
+     - 190.2 to 215.7
    * - ``clk``
      - ``u_slice0`` to ``u_slice3`` clock pins
-     - 162.6 to 184.0
-     - 121.3 to 144.2
-     - 97.9 to 121.7
+     - 187.3 to 195.0
+     - 143.8 to 150.0
+     - 119.1 to 125.9
    * - ``clk``
      - Skew, all registers
-     - 115.5
-     - 90.2
-     - 77.2
+     - 71.9
+     - 50.5
+     - 38.9
    * - ``ring_clk``
      - Registers (571)
-     - 152.4 to 167.4
-     - 111.5 to 122.6
-     - 88.4 to 97.6
+     - 198.5 to 226.2
+     - 139.4 to 158.8
+     - 106.1 to 121.9
    * - ``ring_clk``
      - Skew, all registers
-     - 15.0
-     - 11.2
-     - 9.2
+     - 27.6
+     - 19.3
+     - 15.8
 
-Most of the skew at the top lies among the top's own registers (96.6 ps of it
-at SS), and the partitions' registers are reached earlier than those. The
-four partition clock pins lie up to 23.8 ps apart, with ``u_slice1`` earliest
-and ``u_slice3`` latest at every corner. ``u_sliceN`` pins are timed at the
-input of the partition's root clock buffer (``clkbuf_0_clk``), which is the
-only cell on the partition's clock port. A
-partition clocks its SRAMs from the tree's root net, so they are reached ahead
-of its registers. The top hangs each table SRAM on a buffer of its own beside
-a leaf, which puts the table among the top's registers.
+The top's own registers lie within 51.7 ps of each other at SS, and the
+partitions' registers within 47.6 ps, and the two bands overlap, so every
+register of ``clk`` lies within 71.9 ps. The four partition clock pins lie up
+to 7.8 ps apart. ``u_sliceN`` pins are timed at the input of the partition's
+root clock buffer (``clkbuf_0_clk``), which is the only cell on the
+partition's clock port. A partition clocks its SRAMs from the tree's root
+net, so they are reached ahead of its registers. The top hangs each table
+SRAM on a buffer of its own beside a leaf, which puts the table among the
+top's registers.
 
 A partition on its own, from its ``clk`` pin:
 
@@ -367,19 +368,19 @@ A partition on its own, from its ``clk`` pin:
      - FF
    * - ``clk``
      - Registers (7,278)
-     - 179.2 to 218.9
-     - 133.5 to 164.7
-     - 106.7 to 134.5
+     - 178.9 to 218.4
+     - 133.2 to 164.2
+     - 106.7 to 134.1
    * - ``clk``
      - SRAMs (4)
-     - 140.0 to 166.7
-     - 103.3 to 125.2
-     - 82.5 to 101.5
+     - 139.4 to 166.5
+     - 102.8 to 125.0
+     - 82.0 to 101.4
    * - ``clk``
      - Skew, all registers
-     - 39.7
-     - 31.2
-     - 27.8
+     - 39.5
+     - 31.0
+     - 27.4
 
 Resets
 ------
@@ -438,11 +439,57 @@ Chain    In              Out              Shift clock   Partition    Top's own  
 8        ``scan_in[8]``  ``scan_out[8]``  ``ring_clk``                569          569      inverted
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 rebuilt the layout of both levels on the same RTL, outline and
+floorplan. For the chip:
+
+* The outline, every pin shape and each layer's blockages of both LEFs are
+  those of release 1.0.1. The hand-off check ``abstract`` holds the LEFs to a
+  listing of release 1.0.1's (``tests/cases/abstract``), and passed in the
+  make signoff run at 664fd23. It fails on a copy with one pin moved.
+* The netlists hold far fewer hold-repair cells (top 1,029, each partition
+  781), and use the kit's hold cells ``HB1xp67`` to ``HB4xp67``, so a chip
+  flow that bars the weak ``xp`` cells must leave these in place.
+* The Liberty arcs moved. The table gives the hand-off's arcs check on its
+  reference pins (the model at the SDC's load and the port's driving cell),
+  release 1.0.1 against release 1.1, in ps.
+
+==============  ===========================  ================  ================
+Pin             Arc                          SS: 1.0.1, 1.1    FF: 1.0.1, 1.1
+==============  ===========================  ================  ================
+evict_valid     partition, setup             116.3, 124.3      59.0, 60.7
+evict_valid     partition, hold              86.5, 80.4        60.3, 58.8
+desc_rsp_valid  partition, setup             -46.7, -32.9      -44.5, -41.0
+egr_valid       partition, clock to output   400.2, 405.9      221.4, 224.3
+evict0_valid    top, setup                   -6.9, -25.5       -18.8, -38.2
+evict0_valid    top, hold                    212.5, 232.3      140.3, 159.7
+fab_ready       top, setup                   35.0, -83.8       -8.2, -55.3
+fab_ready       top, hold                    215.1, 263.0      135.5, 159.0
+ring_in_valid   top, setup                   293.4, 172.6      146.4, 95.5
+ring_in_valid   top, hold                    49.7, 131.1       38.8, 72.4
+evict0_ready    top, clock to output (max)   843.5, 763.1      499.6, 460.9
+fab_valid       top, clock to output (min)   620.4, 543.7      356.0, 316.7
+ring_out_valid  top, clock to output (max)   1219.0, 1127.8    652.9, 593.7
+==============  ===========================  ================  ================
+
+Over every pin and every entry of the tables (``scripts/compare_liberty.py``
+on the two hand-off sets), the partition's eviction inputs moved by -33.4 to
++9.2 ps in hold and -14.9 to +99.2 ps in setup at SS, mostly from the hold
+cells behind their port buffers, and its outputs by -9.3 to +12.9 ps. At the
+top the arcs follow the new clock trees: ``clk`` now reaches the top's own
+registers at a mean of 388.6 ps at SS, and ``ring_clk`` its registers 40 to
+60 ps later than before (198.5 to 226.2 ps at SS), which moves the ring
+port's arcs by up to 120 ps at SS. The figures in these notes are those of
+release 1.1.
+
 Known limits
 ------------
 
-Both levels give ``SIGNOFF PASS`` in the make signoff runs at 6a93d6b and at
-35ec1d1 (release 1.0.1), and no sign-off item is pending. The integration
+Both levels give ``SIGNOFF PASS`` in the make signoff run at 664fd23
+(release 1.1), as they did at 35ec1d1 (release 1.0.1), and no sign-off item
+is pending. The integration
 should still allow for these limits.
 
 =========================  =====================================================  ===========================
@@ -459,24 +506,26 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            ``A1`` and ``A3`` of one AO32 on that net as
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
-Hold buffers               The routed top holds 15,502 hold buffers (11,136       Final netlists of make
-                           BUFx2 and 4,338 BUFx4, up to 14 behind one driver and  signoff at 6a93d6b
-                           up to 11 in a chain), against 15,309 cells of its own
-                           logic after synthesis, and each partition holds
-                           2,067. The flow's exclusion of the library's weak
-                           ``*xp*`` cells also keeps out its hold cells (HB1xp67
-                           to HB4xp67). With them the block places 151,731 cells
-                           (4 x 26,975 + 43,831), against the specification's
-                           figure of about 115,000
-Hold margin                Partition +8.2 ps and top +11.1 ps at FF in sign-off,  make signoff at 6a93d6b
-                           in func and shift alike. The own flat-timing
-                           check, which times both levels as one netlist,
-                           gives +2.2 ps at FF in shift and +2.9 ps in func
-Top clock skew             ``clk`` reaches the block's registers, partitions      ``make clock-report`` on
-                           included, over 115.5 ps at SS and 77.2 ps at FF.       the build of 6a93d6b, and
-                           Its 612 port registers lie within 18.7 ps of the       make signoff at 6a93d6b
-                           mean arrival at SS, against the specification's
-                           50 ps
+Hold repair                The routed top holds 1,029 hold-repair cells and       Final netlists of make
+                           each partition 781 (326 of them behind the input       signoff at 664fd23,
+                           port buffers), most of them the kit's HB1xp67 to       ``make hold-cells``
+                           HB4xp67. Sign-off reads +6.8 ps in the partition and
+                           +8.9 ps at the top at FF, and flat timing +6.8 ps in
+                           func and shift
+Partition pin model        The top times a partition input on the partition's     ``make hold-margin`` on
+                           model, which read up to 24.3 ps more hold slack than   release 1.0.1's layout
+                           flat timing through both netlists. The block's own
+                           repair keeps that much more at those pins; a chip
+                           flow that repairs hold at the block's ports on the
+                           Liberty views should keep such a margin too
+Top clock skew             ``clk`` reaches the top's own registers over 51.7 ps   ``make clock-report`` in
+                           at SS, against release 1.1's target of 50 ps, and      make signoff at 664fd23
+                           every register of the block over 71.9 ps. Sign-off's
+                           clocks check passes
+Partition setup            +103.4 ps at SS, 18.0 ps below release 1.0.1's         make signoff at 664fd23
+                           +121.4 ps, against release 1.1's target of at most
+                           10 ps below. The block's own paths keep at least
+                           +89.9 ps at the top and +79.4 ps in flat timing
 Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,
                            19 of 20 caught). Neither changes what a port can      make mutant-proofs
                            show. One is proved equal to the design, the other

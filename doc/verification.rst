@@ -103,8 +103,17 @@ mutant-proofs           ``make mutant-proofs`` proves top mutant 21 equal to the
                         design, passes both runs of mutant 104's unit testbench,
                         and both controls fail (section "Surviving mutants").
 handoff                 ``make handoff`` builds every view of both levels and each
-                        read-back, the SDC checks and the trial route pass (see the
-                        flow document, section "Hand-off views").
+                        read-back, the SDC checks, the trial route and the abstract
+                        check pass (see the flow document, section "Hand-off
+                        views").
+hold-cells              Each level holds at most its share of hold-repair cells
+                        (1,000 in the partition, 3,000 at the top), and every chain
+                        of them is classed and its typical path timed.
+clock-report            Every clock net is annotated and the arrivals are read at
+                        SS, TT and FF. It reports the spread and judges no limit.
+cell-kinds              Reports the placed cells of each level by kind.
+power-groups            Reports the power of each level by group, from sign-off's
+                        power check.
 ======================  ==========================================================
 
 Useful variables: ``SIGNOFF_FRESH=0`` keeps the existing build,
@@ -187,8 +196,8 @@ no clock-slew script of its own. The sign-off command holds clock-pin slew to
 Results
 -------
 
-Measured in the ``make signoff`` run at 6a93d6b, on the final netlists, with
-sign-off's own export and extraction for flat timing.
+Measured in the ``make signoff`` run at 664fd23 (release 1.1), on the final
+netlists, with sign-off's own export and extraction for flat timing.
 
 =====================  ===========================================================  ======
 Check                  Figures                                                      Result
@@ -198,20 +207,23 @@ Scan, burrow_fmc       chains 0 to 7 of 4,353 to 4,358 flops, chain 8 of 569,   
                        4,422 shift cycles
 Four-state, RTL        2,205 samples, none unknown; 72 writes, 36 fabric beats      pass
 Four-state, netlists   the same figures                                             pass
-Flat, SS func          setup +37.3 ps, hold +22.4 ps                                pass
-Flat, SS shift         setup +2711.4 ps, hold +22.4 ps                              pass
-Flat, FF func          setup +237.5 ps, hold +2.9 ps                                pass
-Flat, FF shift         setup +3296.2 ps, hold +2.2 ps                               pass
-SLVT, fmc_slice        111 of 26,975 cells (0.4 %)                                  pass
-SLVT, burrow_fmc       2,114 of 43,831 cells (4.8 %)                                pass
-Reserved M7 tracks     0 of 22,416 signal shapes of the routed top on them          pass
+Flat, SS func          setup +79.4 ps, hold +20.4 ps                                pass
+Flat, SS shift         setup +2820.6 ps, hold +20.4 ps                              pass
+Flat, FF func          setup +263.5 ps, hold +6.8 ps                                pass
+Flat, FF shift         setup +3360.6 ps, hold +6.8 ps                               pass
+SLVT, fmc_slice        133 of 25,689 cells (0.5 %)                                  pass
+SLVT, burrow_fmc       1,366 of 29,872 cells (4.6 %)                                pass
+Reserved M7 tracks     0 of 21,079 signal shapes of the routed top on them          pass
+Hold cells             781 in the partition, 1,029 at the top                       pass
+Abstract               678 and 2,007 pins and every blockage layer as in            pass
+                       release 1.0.1
 =====================  ===========================================================  ======
 
-The thinnest margin is hold at FF on the eviction inputs into ``u_slice3``
-(``evict3_data[246]`` to ``u_ingress.head[246]``). The top alone times that
-pin through the partition's model, and flat timing read it 9 ps worse, so the
-top's hold repair keeps 15 ps at the partition pins (run record
-burrow_fmc 6). An earlier build of the top had missed hold in shift from
+The thinnest margin is hold at FF, +6.8 ps in flat timing and in the
+partition alone. The top alone times its eviction inputs into the partitions
+through the partition's model, which read up to 24.3 ps above flat timing on
+release 1.0.1, so the top's hold repair keeps 30 ps at the partition pins
+(flow document, section "Hold repair"). An earlier build of the top had missed hold in shift from
 ``rst_n`` by up to 22.8 ps in flat timing, because the mean clock arrival that
 sets the reset's input delay is taken over the registers of both levels flat,
 while the top alone takes only its own. In this run every path passes,
@@ -244,6 +256,12 @@ Mutant proofs    Control patch of the reset synchronizer (pin A1 of  The checker
                  the bypass cell), and the same patch under a        ``rst_n`` differing, which the control requires;
                  mutant's name, in a scratch copy                    under a mutant's name ``the proof did not pass``
                                                                      and make exits 2
+Hold cells       The release 1.1 build with the top's limit set to   ``holdcells: FAIL burrow_fmc 1029 over 500``;
+                 500 (``HOLD_CELLS_MAX_burrow_fmc=500``)             make exits 2
+Abstract         The top's hand-off LEF with ``clk`` moved east by   ``pin clk: was ... now ...``,
+                 0.432 um                                            ``abstract: FAIL burrow_fmc 1 of 2022 items
+                                                                     differ``; exit 1
+Power groups     A per-instance power table cut to three columns     ``power: FAIL ... has no instance table``; exit 1
 Mutant proofs    Control patch of the victim queue (a push that       ``WRITEBACK FAIL``, victims out of order, 4,484 of
                  meets a refill from the store is lost), and the      30,678 lines different in memory; under a mutant's
                  same patch under a mutant's name                     name ``a run did not pass`` and make exits 2
