@@ -318,8 +318,9 @@ A minimum of 0 asks the partition to hold an input that changes right at the
 mean clock arrival. At FF that takes about 45 ps on the way to an ingress
 register: 10 ps of hold uncertainty, a hold time of about 7 ps, the 10 ps
 margin, and up to 18 ps by which the ingress registers lag the mean. The
-partition's own input buffer gives 12 ps, so each eviction input takes about
-three hold buffers, some 950 in all. The top gives no more than 0 to lean on.
+partition's own input buffer gives 12 ps, so each eviction input needs about
+30 ps more, which one hold cell behind the port buffer gives (section "Hold
+repair"). The top gives no more than 0 to lean on.
 An eviction pin of the top has a minimum of 0 and reaches the partition
 through one ``BUFx2`` (10 to 12 ps at FF), while the top's tree aims the
 partition's registers at its own mean and its clock tree stage reported them
@@ -368,17 +369,19 @@ Figure                              Value
 ==================================  ==============
 Global routing overflow             0
 Router violations                   0
-Setup WNS at SS after the ECO       +94 ps
-Hold WNS at FF after the ECO        +10.1 ps
-Hold buffers                        2,067
-Utilization after fill and repair   52.2 %
-Instances with fill                 70,789
+Setup WNS at SS after the ECO       +89.6 ps
+Hold WNS at FF after the ECO        +8.2 ps
+Hold-repair cells                   781
+Utilization after fill and repair   51.4 %
+Instances with fill                 69,454
 ==================================  ==============
 
-Sign-off reads hold at FF as +8.2 ps, on an eviction input
-(``evict_tile[4]`` to ``u_ingress.head[297]``). That path reads 2 ps worse
-there than in the flow, since sign-off extracts the wires itself and picks
-the reference register of the port budgets at FF alone.
+These figures come from the build of the ``make signoff`` run at 664fd23
+(release 1.1). Sign-off reads hold at FF as +6.8 ps, between two registers
+of ``u_store`` (``g_entry[3].data[116]`` to ``g_entry[1].data[101]``), and
+setup at SS as +103.4 ps, from ``u_ingress.slot_busy[0]`` to
+``u_merge.a_slot[0]`` with the capture register clocked 30 ps before the
+launch.
 
 The whole partition runs from RTL to GDS and views in about two minutes on
 eight threads.

@@ -321,28 +321,29 @@ Results
 ~~~~~~~
 
 The routed figures come from the flow's own reports on the build of the
-``make signoff`` run at 6a93d6b (final database, the finish stage's SPEF, the
-partitions' views and the table banks' typical-only model), with the
-sign-off figures of the same run beside them.
+``make signoff`` run at 664fd23 (release 1.1: final database, the finish
+stage's SPEF, the partitions' views and the table banks' typical-only model),
+with the sign-off figures of the same run beside them. The flow's hold figure
+includes the 19 ps that its sessions add at the partition pins.
 
 =======================================  ==============  ===========================
 Figure                                   Value           Note
 =======================================  ==============  ===========================
-Top cells after synthesis                15,302          Planned 15,000
-Flops, clock gates                       6,312, 113
-Hold buffers in the netlist              15,504          ``hold*`` instances, most on
-                                                         the eviction inputs
-Instances after the ECO (with fill)      145,783
-Setup WNS, TNS at SS, func               +15.1 ps, 0     Sign-off: +35.5 ps
-Hold WNS at FF, func                     +12.8 ps        Sign-off: +11.1 ps
-Hold WNS at SS, func                     +40.6 ps        Sign-off: +39.5 ps
-Clock-pin slew at TT (sign-off)          37.3 ps         60 ps allowed; 19 leaves
+Top cells after synthesis                15,297          Planned 15,000
+Flops, clock gates                       6,314, 113
+Hold-repair cells in the netlist         1,029           ``hold*`` instances, 468 on
+                                                         the top's own registers
+Instances after the ECO (with fill)      135,575
+Setup WNS, TNS at SS, func               +67.9 ps, 0     Sign-off: +89.9 ps
+Hold WNS at FF, func                     +9.1 ps         Sign-off: +8.9 ps
+Hold WNS at SS, func                     +27.6 ps        Sign-off: +27.6 ps
+Clock-pin slew at TT (sign-off)          36.6 ps         60 ps allowed; 22 leaves
                                                          split at the ECO
 Router markers                           0
-Signal shapes on reserved M7 tracks      0               Of 22,416 on M7
-Static drop (sign-off)                   6.5 mV          0.93 % of 0.70 V;
+Signal shapes on reserved M7 tracks      0               Of 21,079 on M7
+Static drop (sign-off)                   6.45 mV         0.92 % of 0.70 V;
                                                          1.5 % allowed
-Stages to GDS                            about 4 min     8 threads, 2.1 GB at most
+Stages to GDS                            about 2.5 min   8 threads, 2.0 GB at most
 =======================================  ==============  ===========================
 
 Repair on global routes is sensitive to small edits: a buffer added before

@@ -191,6 +191,60 @@ figures are estimates.
      - 0
      - 0
      - equal to burrow_fmc 7
+   * - release 1.1, hold classes of 1.0.1
+     - 832184e
+     - 1.0.1 rebuilt at 35ec1d1, make hold-cells, sign-off slack
+     - +121.4, +35.5
+     - 0
+     - +8.2, +11.1
+     - 0
+     - 0
+     - 2,067 and 15,502 hold cells
+   * - release 1.1, top chains by leaf
+     - 69e2c9a
+     - routed top, flow's own timing
+     - +16.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 9,404 hold cells at the top
+   * - release 1.1, measured margins
+     - c1c4a51
+     - routed, flow's own timing
+     - +89.6, +23.0
+     - 0
+     - +8.2, +7.2
+     - 0
+     - 0
+     - 1,184 and 1,939 hold cells
+   * - release 1.1, input hold cells
+     - b8d2fc4
+     - sign-off slack, clocks, electrical
+     - +103.4, +89.9
+     - 0
+     - +6.8, +8.9
+     - 0
+     -
+     - 781 and 1,029 hold cells
+   * - release 1.1, tries not kept
+     - working copies
+     - routed, flow and sign-off slack
+     - partition up to +128.2
+     - 0
+     - top down to -26.8 (flow)
+     - 0
+     -
+     - see release_1_1.rst
+   * - release 1.1, both levels
+     - 664fd23
+     - make signoff from a clean clone, PASS
+     - +103.4, +89.9
+     - 0
+     - +6.8, +8.9
+     - 0
+     - 0
+     - 25,689 and 29,872 cells, 219.6 mW
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
