@@ -27,9 +27,9 @@ column names shift where the capture is a scan input (``SI``), since that pin
 only matters in scan shift, although the flow repairs these paths in its func
 session. The repair margin was 15 ps at the top and 10 ps in the partition.
 
-Top, largest classes (62 of 15,502 chain pins were not followed, because the
-timer's object lookup refuses a few escaped names; their cells are counted in
-the class of the chain's head)::
+Top, largest classes (62 pins on the way were not followed, because the
+timer's object lookup refuses a few escaped names; their chains are classed
+by the pins that were reached)::
 
     launch                               capture                              mode   cells chains   skew uncert  crpr  hold   data cells_ps slack_0  slack
     register Q                           register SI                          shift   9722   5261   15.3   10.0  -3.6   7.0   29.8   26.5    1.1   27.7
