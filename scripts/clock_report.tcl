@@ -1,32 +1,7 @@
 # Clock insertion delay and skew of one routed level at one corner, in sta
 
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "clocks: FAIL $name is not set"
-        exit 1
-    }
-    return $::env($name)
-}
-
-proc optional {name} {
-    if {[info exists ::env($name)]} { return $::env($name) }
-    return {}
-}
-
-proc need_file {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        puts "clocks: FAIL no file $path"
-        exit 1
-    }
-    return $path
-}
-
-proc read_list {path} {
-    set channel [open [need_file $path]]
-    set items [lsearch -all -inline -not [split [read $channel] "\n"] {}]
-    close $channel
-    return $items
-}
+set ::script_label clocks
+source scripts/script_env.tcl
 
 set level [need CLOCK_LEVEL]
 set corner [need CLOCK_CORNER]

@@ -1,27 +1,7 @@
 # Hold-repair cells of one routed level by the path that asked for them
 
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "holdcells: FAIL $name is not set"
-        exit 1
-    }
-    return $::env($name)
-}
-
-proc need_file {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        puts "holdcells: FAIL no file $path"
-        exit 1
-    }
-    return $path
-}
-
-proc read_list {path} {
-    set channel [open [need_file $path]]
-    set items [lsearch -all -inline -not [split [read $channel] "\n"] {}]
-    close $channel
-    return $items
-}
+set ::script_label holdcells
+source scripts/script_env.tcl
 
 set level [need HOLD_LEVEL]
 set kit [need KIT_DIR]

@@ -1,40 +1,20 @@
 # Hold slack of every endpoint of one routed level at one corner and mode, as
 # the layout tool times it on the flow's own extraction
 
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "endpoints: FAIL $name is not set"
-        exit 1
-    }
-    return $::env($name)
-}
-
-proc need_file {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        puts "endpoints: FAIL no file $path"
-        exit 1
-    }
-    return $path
-}
-
-proc read_list {path} {
-    set channel [open [need_file $path]]
-    set items [lsearch -all -inline -not [split [read $channel] "\n"] {}]
-    close $channel
-    return $items
-}
+set ::script_label endpoints
+source scripts/script_env.tcl
 
 set kit [need KIT_DIR]
 set corner [need ENDPOINTS_CORNER]
 set libs [concat [read_list $kit/cells_[string tolower $corner].lib.list] [read_list $kit/macros.lib.list]]
-if {[info exists ::env(ENDPOINTS_PARTITION_LIB)] && $::env(ENDPOINTS_PARTITION_LIB) ne ""} {
+if {[optional ENDPOINTS_PARTITION_LIB] ne ""} {
     lappend libs [need_file $::env(ENDPOINTS_PARTITION_LIB)]
 }
 foreach lib $libs { read_liberty $lib }
 foreach lef [concat [read_list $kit/tech.lef.list] [read_list $kit/cells.lef.list] [read_list $kit/macros.lef.list]] {
     read_lef $lef
 }
-if {[info exists ::env(ENDPOINTS_PARTITION_LEF)] && $::env(ENDPOINTS_PARTITION_LEF) ne ""} {
+if {[optional ENDPOINTS_PARTITION_LEF] ne ""} {
     read_lef [need_file $::env(ENDPOINTS_PARTITION_LEF)]
 }
 read_def [need_file [need ENDPOINTS_DEF]]
