@@ -130,12 +130,13 @@ report_checks -path_delay max -group_path_count 10 -digits 1 -format full_clock_
     > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 -format full_clock_expanded \
     > $out/hold.rpt
-# hold slack of every endpoint, for the repair margins (make hold-margin)
-report_checks -path_delay min -format end -group_path_count 10000000 -endpoint_path_count 1 -digits 2 \
-    > $out/hold_ends.rpt
 # The worst hold slack through each input pin of each partition, to set
-# against the top's own timing of that pin on the partition's model.
+# against the top's own timing of that pin on the partition's model, and the
+# hold slack of every endpoint, to set each partition end against the
+# partition alone. Both serve the study of the repair margins only.
 if {[info exists ::env(FLAT_PIN_SLACK)] && $::env(FLAT_PIN_SLACK)} {
+    report_checks -path_delay min -format end -group_path_count 10000000 -endpoint_path_count 1 -digits 2 \
+        > $out/hold_ends.rpt
     set channel [open $out/hold_pins.rpt w]
     foreach instance $instances {
         foreach pin [get_pins $instance/*] {
