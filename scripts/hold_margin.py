@@ -4,6 +4,7 @@ sign-off command's own timing of the same routed level, corner and mode, or,
 with --flat-pins, the top's timing of each partition input on the
 partition's model against flat timing through both netlists."""
 import argparse
+import os
 import re
 import sys
 
@@ -72,6 +73,9 @@ def main():
     parser.add_argument("--near", type=float, default=30.0, help="sign-off slack (ps) under which an endpoint is near")
     parser.add_argument("--flat-pins", help="worst flat hold slack through each partition input (flat_timing.tcl)")
     args = parser.parse_args()
+    for path in (args.layout, args.signoff, args.flat_pins):
+        if path is not None and not os.path.isfile(path):
+            sys.exit(f"margin: FAIL {args.label}: no file {path}")
 
     layout = layout_slacks(args.layout)
     signoff = signoff_slacks(args.signoff)
