@@ -8,7 +8,6 @@ import sys
 
 PIN = re.compile(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)")
 TYPE = re.compile(r"timing_type\s*:\s*\"?(\w+)\"?")
-VALUES = re.compile(r"values\s*\((.*?)\)\s*;", re.S)
 
 
 def arcs(path):

@@ -8,8 +8,7 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+from count_cells import INSTANCE, KEYWORDS
 
 # first match wins: (kind, test on master, test on instance name)
 KINDS = [
