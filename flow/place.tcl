@@ -16,11 +16,7 @@ save_stage global_place
 
 # scan chains, stitched by where the flops landed
 source flow/$level/chains.tcl
-set flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_scan_flop $inst]} { lappend flops $inst }
-}
-stitch_scan_chains [scan_chain_plan $flops]
+stitch_scan_chains [scan_chain_plan [scan_flops]]
 
 # port buffers
 # Every port that switches gets a buffer of its own beside its pin, as the

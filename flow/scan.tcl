@@ -60,6 +60,14 @@ proc is_scan_flop {inst} {
     return [expr {[string match SDFH* $master] || [string match SDFL* $master]}]
 }
 
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_scan_flop $inst]} { lappend flops $inst }
+    }
+    return $flops
+}
+
 # Default plan: equal shares of the flops by height, chain 0 lowest. Within a
 # share the chain runs west to east through columns 3 um wide, up one column
 # and down the next.

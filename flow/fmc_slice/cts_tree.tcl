@@ -2,8 +2,4 @@
 
 source flow/scan.tcl
 source flow/$::level/chains.tcl
-set flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_scan_flop $inst]} { lappend flops $inst }
-}
-restitch_scan_chains [scan_chain_plan $flops plan_scan_chains_by_leaf]
+restitch_scan_chains [scan_chain_plan [scan_flops] plan_scan_chains_by_leaf]
