@@ -16,3 +16,4 @@ built and checked.
    flow
    flow_top
    verification
+   releases
