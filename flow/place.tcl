@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/spares.tcl
 
 load_stage floorplan
 read_constraints func
@@ -17,6 +18,12 @@ save_stage global_place
 # scan chains, stitched by where the flops landed
 source flow/$level/chains.tcl
 stitch_scan_chains [scan_chain_plan [scan_flops]]
+
+# spare cells
+# They go in after the chains, so that no chain holds a spare flop, and
+# before any repair, which must then work around them.
+insert_spares
+read_constraints func
 
 # port buffers
 # Every port that switches gets a buffer of its own beside its pin, as the

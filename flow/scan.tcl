@@ -60,9 +60,11 @@ proc is_scan_flop {inst} {
     return [expr {[string match SDFH* $master] || [string match SDFL* $master]}]
 }
 
+# Spare flops stay off the chains.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[is_scan_flop $inst]} { lappend flops $inst }
     }
     return $flops
@@ -277,9 +279,7 @@ proc chain_tail_input {end} {
 # are removed at the end.
 proc restitch_scan_chains {chains} {
     set ends [lmap chain $chains { list [chain_head_net [lindex $chain 0]] [chain_tail_input [lindex $chain 1]] }]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[is_scan_flop $inst]} { [$inst findITerm SI] disconnect }
-    }
+    foreach inst [scan_flops] { [$inst findITerm SI] disconnect }
     set lines {}
     foreach chain $chains chain_ends $ends {
         lassign $chain start end members
@@ -301,6 +301,7 @@ proc remove_idle_buffers {} {
         set idle {}
         foreach inst [$block getInsts] {
             if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            if {[string match spare_* [$inst getName]]} continue
             set output [$inst getFirstOutput]
             if {$output eq "NULL"} continue
             set net [$output getNet]

@@ -45,6 +45,13 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.55
+
+# spare cells
+# Every cell must have a whole group within spare_reach. Groups are planned
+# to spare_reach_planned, which leaves 1 um for legalization and repair to
+# move the cells.
+set spare_reach 30.0
+set spare_reach_planned 29.0
 set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 

@@ -28,6 +28,13 @@ set supply_pin_layer M6
 # placement
 set place_density 0.62
 
+# spare cells
+# Every cell must have a whole group within spare_reach. Groups are planned
+# to spare_reach_planned, which leaves 1 um for legalization and repair to
+# move the cells.
+set spare_reach 20.0
+set spare_reach_planned 19.0
+
 # scan
 set scan_chains 8
 set scan_enable_port scan_en
@@ -46,9 +53,9 @@ set input_delay_ports {evict_* desc_rsp_* cfg_* scan_in*}
 # registers at SS, which covers part of their 50 ps input hold.
 set macro_clock_from root
 
-# On release 1.0.1's routed partition the layout tool read hold slack at FF
-# up to 2.6 ps above sign-off's at the ends within 30 ps of hold (4.0 ps over
-# all ends), and flat timing at the top read every end that the top does not
-# feed within 0.1 ps of the partition alone. The margin is the 5 ps target
-# plus 3.
-set hold_margin 8
+# On release 1.1's routed partition the layout tool read hold slack at FF up
+# to 4.2 ps above sign-off's at the ends within 30 ps of hold (2.6 ps on
+# release 1.0.1), and flat timing at the top read every end that the top does
+# not feed within 0.1 ps of the partition alone. The margin is the 5 ps
+# target plus 4.2, rounded up.
+set hold_margin 10

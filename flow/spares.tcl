@@ -1,0 +1,342 @@
+# Spare cells for changes made in metal alone
+
+# Where the logic lies: centres of the placed standard cells, taps and other
+# fixed cells aside, and the signal pins, since every port that switches gets
+# a buffer beside its pin after this step. A point outside the open rows
+# (a pin, or a cell that global placement left over a blockage) counts at
+# the nearest point of an open row, where legalization will put its cell.
+proc logic_points {} {
+    set block [ord::get_db_block]
+    set raw {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[$inst isFixed]} continue
+        set box [$inst getBBox]
+        lappend raw [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set box [$bterm getBBox]
+        lappend raw [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set rows {}
+    set by_height [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set open 1
+        foreach other $blocked {
+            lassign $other u0 v0 u1 v1
+            if {[$box xMin] >= $u0 && [$box xMax] <= $u1 && [$box yMin] >= $v0 && [$box yMax] <= $v1} { set open 0 }
+        }
+        if {!$open} continue
+        set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend rows $entry
+        dict lappend by_height [$box yMin] $entry
+    }
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core_bottom [[$block getCoreArea] yMin]
+
+    set points {}
+    foreach point $raw {
+        lassign $point x y
+        set floor [expr {$core_bottom + (($y - $core_bottom) / $height) * $height}]
+        set inside 0
+        if {[dict exists $by_height $floor]} {
+            foreach row [dict get $by_height $floor] {
+                if {$x >= [lindex $row 0] && $x <= [lindex $row 2]} { set inside 1 }
+            }
+        }
+        if {!$inside} {
+            set best ""
+            foreach row $rows {
+                lassign $row x0 y0 x1 y1
+                set px [expr {min(max($x, $x0), $x1)}]
+                set py [expr {min(max($y, $y0), $y1)}]
+                set gap [expr {hypot($px - $x, $py - $y)}]
+                if {$best eq "" || $gap < $best} {
+                    set best $gap
+                    set nearest [list $px $py]
+                }
+            }
+            lassign $nearest x y
+        }
+        lappend points [list [microns $x] [microns $y]]
+    }
+    return $points
+}
+
+proc distance {a b} {
+    return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+# Distance from a point to the farthest corner of the nearest group's box, so
+# that the whole group lies within it.
+proc group_distance {point boxes} {
+    lassign $point x y
+    set best 1e9
+    foreach box $boxes {
+        lassign [lmap value $box { microns $value }] x0 y0 x1 y1
+        set dx [expr {max(abs($x - $x0), abs($x - $x1))}]
+        set dy [expr {max(abs($y - $y0), abs($y - $y1))}]
+        set best [expr {min($best, hypot($dx, $dy))}]
+    }
+    return $best
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# First groups: the logic is cut into bands, bottom up, each at most
+# 1.2 radius tall, and each band gets a row of groups spaced so that their
+# discs of the given radius cover it edge to edge. A group goes at the middle
+# of its stretch of the band's logic.
+proc band_targets {points radius} {
+    set targets {}
+    set left [lsort -real -index 1 $points]
+    while {[llength $left]} {
+        set bottom [lindex $left 0 1]
+        set band {}
+        set rest {}
+        foreach point $left {
+            if {[lindex $point 1] <= $bottom + 1.2 * $radius} { lappend band $point } else { lappend rest $point }
+        }
+        set left $rest
+        set top [tcl::mathfunc::max {*}[lmap point $band { lindex $point 1 }]]
+        set middle [expr {($bottom + $top) / 2}]
+        set half [expr {($top - $bottom) / 2}]
+        set step [expr {2 * sqrt($radius * $radius - $half * $half)}]
+        set band [lsort -real -index 0 $band]
+        while {[llength $band]} {
+            set start [lindex $band 0 0]
+            set stretch {}
+            set rest {}
+            foreach point $band {
+                if {[lindex $point 0] <= $start + $step} { lappend stretch $point } else { lappend rest $point }
+            }
+            set band $rest
+            set end [tcl::mathfunc::max {*}[lmap point $stretch { lindex $point 0 }]]
+            lappend targets [list [expr {($start + $end) / 2}] $middle]
+        }
+    }
+    return $targets
+}
+
+# Boxes that a group may not overlap: fixed cells (taps, macros with their
+# halo) and hard placement blockages.
+proc spare_keepouts {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set box [$inst getBBox]
+        set halo 0
+        if {[[$inst getMaster] isBlock]} { set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}] }
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc overlaps {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other u0 v0 u1 v1
+        if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} { return 1 }
+    }
+    return 0
+}
+
+# The group's cells in order, dealt into spare_group_rows stacked rows of
+# about equal width. Returns each cell's row index and the widest row, in
+# sites.
+proc spare_row_split {masters site_width} {
+    set total 0
+    foreach master $masters { incr total [expr {[$master getWidth] / $site_width}] }
+    set share [expr {double($total) / $::spare_group_rows}]
+    set rows {}
+    set row 0
+    set used 0
+    set widths [lrepeat $::spare_group_rows 0]
+    foreach master $masters {
+        set sites [expr {[$master getWidth] / $site_width}]
+        if {$used > 0 && $used + $sites / 2.0 > $share * ($row + 1) && $row < $::spare_group_rows - 1} { incr row }
+        lappend rows $row
+        lset widths $row [expr {[lindex $widths $row] + $sites}]
+        incr used $sites
+    }
+    return [list $rows [tcl::mathfunc::max {*}$widths]]
+}
+
+# Rows stacked without a gap, searched outwards from the target. Returns the
+# rows, lowest first, the first site and the group's box.
+proc find_spare_site {target width keepouts} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {round([lindex $target 0] * $dbu)}]
+    set y [expr {round([lindex $target 1] * $dbu)}]
+    set all_rows [$block getRows]
+    set by_distance [lsort -integer -index 0 [lmap row $all_rows {
+        list [expr {abs([[$row getBBox] yMin] - $y)}] $row
+    }]]
+    foreach entry $by_distance {
+        set stack [list [lindex $entry 1]]
+        while {[llength $stack] < $::spare_group_rows} {
+            set below [[lindex $stack end] getBBox]
+            set next ""
+            foreach row $all_rows {
+                set box [$row getBBox]
+                if {[$box yMin] == [$below yMax] && [$box xMax] > [$below xMin] && [$box xMin] < [$below xMax]} {
+                    set next $row
+                    break
+                }
+            }
+            if {$next eq ""} break
+            lappend stack $next
+        }
+        if {[llength $stack] < $::spare_group_rows} continue
+        set site [[lindex $stack 0] getSpacing]
+        set span [expr {$width * $site}]
+        set left [tcl::mathfunc::max {*}[lmap row $stack { [$row getBBox] xMin }]]
+        set right [tcl::mathfunc::min {*}[lmap row $stack { [$row getBBox] xMax }]]
+        set bottom [[[lindex $stack 0] getBBox] yMin]
+        set top [[[lindex $stack end] getBBox] yMax]
+        set start [expr {$left + (($x - $span / 2 - $left) / $site) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach sign {1 -1} {
+                set x0 [expr {$start + $sign * $step * $site}]
+                if {$x0 < $left || $x0 + $span > $right} continue
+                set box [list $x0 $bottom [expr {$x0 + $span}] $top]
+                if {![overlaps $box $keepouts]} { return [list $stack $x0 $box] }
+            }
+        }
+    }
+    error "spares: no room for a group near [lindex $target 0] [lindex $target 1]"
+}
+
+proc input_terms {master} {
+    set terms {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { lappend terms [$mterm getName] }
+    }
+    return $terms
+}
+
+# Every input of a group hangs on its tie cell. The flop's clock joins the
+# core clock net, so that the tree reaches it.
+proc place_spare_group {number target keepouts clock_net} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set name [format spare_%02d $number]
+    set masters {}
+    foreach {role cell} $::spare_group { lappend masters [$db findMaster $cell] }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    lassign [spare_row_split $masters $site_width] row_of width
+    lassign [find_spare_site $target $width $keepouts] stack x0 box
+
+    set low [odb::dbNet_create $block ${name}_low]
+    set ends [lrepeat [llength $stack] $x0]
+    foreach {role cell} $::spare_group master $masters index $row_of {
+        set row [lindex $stack $index]
+        set x [lindex $ends $index]
+        lset ends $index [expr {$x + [$master getWidth]}]
+        set inst [odb::dbInst_create $block $master ${name}_$role]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus LOCKED
+
+        if {[string match TIELO* $cell]} {
+            [$inst getFirstOutput] connect $low
+            $inst setDoNotTouch 1
+            continue
+        }
+        foreach term [input_terms $master] {
+            if {$term eq "CLK"} {
+                [$inst findITerm $term] connect $clock_net
+            } else {
+                [$inst findITerm $term] connect $low
+            }
+        }
+        if {![string match SDF* $cell]} { $inst setDoNotTouch 1 }
+    }
+    $low setDoNotTouch 1
+    return $box
+}
+
+# Half the diagonal of a group's box (um), from its cells and rows
+proc spare_group_half_diagonal {} {
+    set db [ord::get_db]
+    set row [lindex [[ord::get_db_block] getRows] 0]
+    set masters [lmap {role cell} $::spare_group { $db findMaster $cell }]
+    lassign [spare_row_split $masters [[$row getSite] getWidth]] row_of width
+    set across [microns [expr {$width * [[$row getSite] getWidth]}]]
+    set up [microns [expr {$::spare_group_rows * [[$row getSite] getHeight]}]]
+    return [expr {hypot($across, $up) / 2}]
+}
+
+# Groups go first in bands. Then, while some logic lies farther than
+# spare_reach_planned from every whole group, one more goes at the centroid
+# of the far logic around the first such point.
+proc insert_spares {} {
+    set block [ord::get_db_block]
+    set points [logic_points]
+    set keepouts [spare_keepouts]
+    set clock_net [[$block findBTerm $::spare_clock_port] getNet]
+    set boxes {}
+    set number 0
+    set radius [expr {$::spare_reach_planned - [spare_group_half_diagonal]}]
+    foreach target [band_targets $points $radius] {
+        set box [place_spare_group $number $target $keepouts $clock_net]
+        lappend keepouts $box
+        lappend boxes $box
+        incr number
+    }
+    set grid_groups $number
+
+    set far {}
+    foreach point $points {
+        if {[group_distance $point $boxes] > $::spare_reach_planned} { lappend far $point }
+    }
+    while {[llength $far]} {
+        set seed [lindex $far 0]
+        set cluster {}
+        foreach point $far {
+            if {[distance $point $seed] <= $::spare_reach_planned / 2} { lappend cluster $point }
+        }
+        set box [place_spare_group $number [centroid $cluster] $keepouts $clock_net]
+        lappend keepouts $box
+        lappend boxes $box
+        incr number
+        if {[group_distance $seed [list $box]] > $::spare_reach_planned} {
+            error "spares: group $number lands [format %.1f [group_distance $seed [list $box]]] um from the logic at $seed that it was meant for"
+        }
+        set still {}
+        foreach point $far {
+            if {[group_distance $point [list $box]] > $::spare_reach_planned} { lappend still $point }
+        }
+        set far $still
+    }
+    global_connect
+    set count [expr {$number * [llength $::spare_group] / 2}]
+    puts "spares: $number groups ($grid_groups in bands) of [expr {[llength $::spare_group] / 2}] cells, $count cells, for [llength $points] placed cells and pins"
+}
