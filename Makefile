@@ -74,7 +74,7 @@ FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
-	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
+	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make bench | throughput | model | mutant-proofs"
 
 # kit
@@ -279,6 +279,25 @@ endif
 
 check-floorplan-final: $(FINAL).odb
 	$(call check_floorplan,final,$(FINAL).def)
+
+# Spare groups of both routed levels: whole, fixed since placement, 1 % to
+# 2 % of the placed cells, and every cell within reach of a whole group.
+# SPARES_DROP=N deletes group N first, to see the check fail.
+SPARES_DROP ?=
+.PHONY: check-spares
+check-spares: $(KIT_LISTS)
+	@failed=0; \
+	for level in fmc_slice burrow_fmc; do \
+	  mkdir -p $(BUILD)/$$level/reports; \
+	  extra=$$(test $$level = burrow_fmc && echo $(BUILD)/fmc_slice/views/fmc_slice.lef || true); \
+	  LEVEL=$$level KIT_DIR=$(KIT_DIR) CHECK_DEF=$(BUILD)/$$level/final/$$level.def START_DEF=$(BUILD)/$$level/place.def \
+	  EXTRA_LEFS="$$extra" SPARES_DROP=$(SPARES_DROP) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl \
+	      > $(BUILD)/$$level/reports/spares.rpt 2>&1 || failed=1; \
+	  grep -E '^(ok|FAIL|spares: )' $(BUILD)/$$level/reports/spares.rpt; \
+	  grep -q '^spares: pass' $(BUILD)/$$level/reports/spares.rpt || { echo "spares: FAIL $$level, no verdict"; failed=1; }; \
+	done; \
+	exit $$failed
 
 count-cells: $(SYNTH_NETLIST)
 	python3 scripts/count_cells.py --level $(LEVEL) $(SYNTH_NETLIST)

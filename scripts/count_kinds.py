@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Placed cells of a routed level by kind: logic from synthesis, port
-buffers, clock tree, setup and electrical repair, hold repair and tie cells.
+buffers, clock tree, setup and electrical repair, hold repair, spare cells
+(spare_*, their tie cells included) and tie cells.
 Taps, fill and decap cells, SRAMs and partitions are counted apart, as
 sign-off's placed count leaves them out."""
 import argparse
@@ -13,6 +14,7 @@ from count_cells import INSTANCE, KEYWORDS
 # first match wins: (kind, test on master, test on instance name)
 KINDS = [
     ("fill", re.compile(r"^(FILLER|DECAP)"), None),
+    ("spare cells", None, re.compile(r"^spare_\d+_")),
     ("taps", re.compile(r"^TAPCELL"), None),
     ("tie cells", re.compile(r"^TIE"), None),
     ("hold repair", None, re.compile(r"^hold")),
@@ -21,7 +23,7 @@ KINDS = [
     ("setup and electrical repair", None, re.compile(r"^(rebuffer|load_slew|max_length|remap|split|clone|wire|gate_clone)\d*")),
 ]
 ORDER = ["logic from synthesis", "port buffers", "clock tree", "setup and electrical repair", "hold repair",
-         "tie cells"]
+         "spare cells", "tie cells"]
 
 
 def main():

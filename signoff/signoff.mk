@@ -128,7 +128,7 @@ SIGNOFF_STEPS ?= \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
     check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff \
-    hold-cells clock-report cell-kinds power-groups
+    hold-cells clock-report cell-kinds power-groups check-spares
 
 build-fmc_slice build-burrow_fmc: build-%:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$* $(FINAL_TARGET)
