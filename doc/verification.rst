@@ -193,6 +193,39 @@ No constraint file sets ``set_max_transition -clock_path``, so the project has
 no clock-slew script of its own. The sign-off command holds clock-pin slew to
 60 ps at the typical corner.
 
+Metal-only changes
+------------------
+
+An ECO that only rewires spare cells already placed must leave every base
+layer as it was. ``make compare-gds BASE_GDS=A NEW_GDS=B`` runs
+``scripts/compare_gds.py``, which reads both files in KLayout, takes every
+layer and datatype of either file flat below the top cell (standard cells,
+SRAM shells and the partitions included) and XORs them in deep mode on 4
+threads. Each layer that differs is listed with the area and polygon count of
+the XOR, the number of labels that differ and its name from the platform's
+``KLayout/asap7.lyp`` (or the ``.lyt``'s LEF/DEF map), read at run time. By
+default every datatype of M1 to M9 and V0 to V9 may differ, labels and pins
+included. ``COMPARE_GDS_ALLOW`` takes other names or layer/datatype pairs
+(``M3 M4 40/2``). Any other layer that differs fails the check, as do an
+unreadable file, a file without a single top cell, differing top cells and a
+run that takes more than ``COMPARE_GDS_TIMEOUT`` (1,200 s).
+
+The routed top (100 MB, 195 cells and about 620,000 instances in its top
+cell) against itself takes about 1.5 minutes and 1.0 GB. A copy with one
+moved cell takes about 2.5 minutes, since the two hierarchies then differ.
+
+Note that the XOR compares merged geometry, so a shape drawn twice on top of
+itself, or the same area cut into other polygons, is not seen as a change.
+
+``make compare-gds-selftest`` writes two copies of a routed GDS
+(``SELFTEST_GDS``, the top's final GDS by default) with
+``tests/cases/gds_changes/make_changed.py``: one with the logic cell nearest
+the lower left corner moved east by one site (0.054 um), one with a box of
+0.018 x 1 um added on M3 where no M3 was drawn. The GDS against itself must
+pass with no layer listed, the moved cell must fail on Gate drawing (7/0) and
+the added box must pass with M3 drawing (30/0) listed. The copies go to
+``build/gds-selftest`` and are never committed.
+
 Results
 -------
 
@@ -262,6 +295,15 @@ Abstract         The top's hand-off LEF with ``clk`` moved east by   ``pin clk: 
                  0.432 um                                            ``abstract: FAIL burrow_fmc 1 of 2022 items
                                                                      differ``; exit 1
 Power groups     A per-instance power table cut to three columns     ``power: FAIL ... has no instance table``; exit 1
+GDS compare      The top's final GDS with ``input5335``               14 base layers listed (well, fin, Gate, GCut,
+                 (BUFx2) moved east by one site                       Active, select, LIG, LISD, SDT, LVT, BOUNDARY and
+                                                                      two pin layers); ``compare_gds: FAIL 14 layers
+                                                                      outside the allowed ones differ``; exit 1
+GDS compare      A truncated copy, a text file, an empty GDS, the    ``compare_gds: FAIL cannot read ...``, ``has no top
+                 partition against the top                           cell``, ``top cells differ``; exit 1
+GDS selftest     Every layer of the layer map allowed                The moved cell passes;
+                 (``COMPARE_GDS_ALLOW``), on the partition           ``compare_gds selftest: FAIL the moved cell was
+                                                                     not refused on its gate layer``; make exits 2
 Mutant proofs    Control patch of the victim queue (a push that       ``WRITEBACK FAIL``, victims out of order, 4,484 of
                  meets a refill from the store is lost), and the      30,678 lines different in memory; under a mutant's
                  same patch under a mutant's name                     name ``a run did not pass`` and make exits 2
