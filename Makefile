@@ -22,6 +22,7 @@ include tests/mutants/mutants.mk
 include flow/burrow_fmc.mk
 include flow/handoff.mk
 include flow/compare_gds.mk
+include flow/view_arcs.mk
 -include signoff/signoff.mk
 
 # design files
@@ -75,7 +76,7 @@ FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
-	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
+	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | view-arcs | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make compare-gds BASE_GDS=A NEW_GDS=B | compare-gds-selftest [SELFTEST_GDS=G]"
 	@echo "make bench | throughput | model | mutant-proofs"
 
