@@ -16,12 +16,15 @@ if {$stage eq "final"} {
 }
 
 # The model is timed without the port drivers, which would otherwise count
-# into every arc (the clock port's driver too), and without derates and
-# uncertainty, which the level above applies to the model's arcs itself.
+# into every arc (the clock port's driver too), and without uncertainty,
+# which the level above applies itself. The derates stay: the level above
+# derates a model's delay arcs but never its setup and hold arcs, which hold
+# the block's own clock and data paths, and without them those arcs read up
+# to 24 ps optimistic against flat timing (make view-arcs).
 set source [open constraints/$level.func.sdc]
 set filtered [open $views/$level.$corner.sdc w]
 foreach line [split [read $source] "\n"] {
-    if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} continue
+    if {[regexp {^\s*(set_driving_cell|set_clock_uncertainty)\M} $line]} continue
     puts $filtered $line
 }
 close $source
