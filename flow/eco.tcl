@@ -32,6 +32,28 @@ check_supplies
 
 save_stage eco
 write_verilog $out/eco.v
-
 estimate_wires extracted
+
+# second round
+# Repairs made on estimates in the level's own steps (the top's clock leaf
+# splits) can read short once routed and extracted, so hold below the margin
+# on the extracted wires gets one more round.
+set hold_worst [worst_slack -min]
+if {$hold_worst < $hold_margin} {
+    puts "eco: hold [format %.1f $hold_worst] ps on extracted wires, under the $hold_margin ps margin, one more round"
+    remove_fillers
+    global_route -start_incremental
+    repair_hold eco
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
+    hook after_detailed_route
+    check_supplies
+    save_stage eco
+    write_verilog $out/eco.v
+    estimate_wires extracted
+}
 report_stage eco none

@@ -4,17 +4,30 @@
 # In shift the raw core reset reaches the reset-gated registers through the
 # bypass gate of u_core_reset with nothing else on the way, and met hold at
 # FF by -1 ps; the stages repair hold in func mode only, where test_mode
-# cuts that path at the gate. A buffer of its own between the pin's buffer and
+# cuts that path at the gate. A buffer of its own between the raw reset and
 # each bypass gate adds the delay that shift needs and costs nothing in func.
 # It goes in at the ECO, since an edit before routing moved the repairs on
 # global routes far more than it gained.
-foreach sync {u_core_reset u_ring_reset} {
-    set raw [get_full_name [get_nets -of_objects [get_pins $sync/stage1*/RESETN]]]
-    set loads {}
-    foreach pin [get_pins -of_objects [get_cells $sync/*] -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] eq "RESETN"} continue
-        if {[get_full_name [get_nets -of_objects $pin]] eq $raw} { lappend loads [get_full_name $pin] }
+# The raw reset reaches a bypass gate pin through port and repair buffers
+# alone, so each pin is traced back through buffers to its reset port.
+proc buffered_from_port {pin port} {
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        if {[get_full_name $net] eq $port} { return 1 }
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return 0 }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} { return 0 }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }
+}
+
+foreach {sync port} {u_core_reset rst_n u_ring_reset ring_rst_n} {
+    set loads {}
+    foreach pin [get_pins $sync/u_bypass/* -filter "direction == input"] {
+        if {[buffered_from_port $pin $port]} { lappend loads [get_full_name $pin] }
+    }
+    if {[llength $loads] != 1} { error "eco: $sync/u_bypass has [llength $loads] inputs on the raw $port, not one" }
     set buffer [insert_buffer -buffer_cell $::reset_bypass_buffer -load_pins $loads \
         -buffer_name ${sync}_bypass_delay -net_name ${sync}_bypass_reset]
     set_dont_touch $buffer
