@@ -107,15 +107,14 @@ set hold_repair_stages {route eco}
 set hold_buffer_percent 40
 
 # spare cells
-# One group holds what a late change in metal needs: inverters, NAND and NOR
-# of two and four inputs, AOI and OAI, XOR, a mux, buffers of two strengths
-# and a scan flop. The kit has no two-input mux cell, so AO22 with one of the
-# inverters on its select serves as one. Every input hangs on the group's
+# One group holds what a late change in metal needs: an inverter, NAND and
+# NOR of two and four inputs, AOI and OAI, XOR, a mux, buffers of two
+# strengths and a scan flop. The kit has no two-input mux cell, so AO22 with
+# an inverter on its select serves as one. Every input hangs on the group's
 # tie cell, so the outputs rest at fixed levels and nothing switches.
 set spare_group {
     tie   TIELOx1_ASAP7_75t_L
-    inv0  INVx2_ASAP7_75t_L
-    inv1  INVx2_ASAP7_75t_L
+    inv   INVx2_ASAP7_75t_L
     buf   BUFx2_ASAP7_75t_L
     bufx  BUFx6f_ASAP7_75t_L
     nand2 NAND2x1_ASAP7_75t_L
@@ -132,6 +131,8 @@ set spare_clock_port clk
 # Three stacked rows of about 2.8 um keep a group compact and let it stand in
 # the narrow row segments at the ends of the top's strip.
 set spare_group_rows 3
+# No group stands between two macros less than this far apart (um).
+set spare_macro_channel 15.0
 
 # routing
 set route_layer_adjustment 0.25

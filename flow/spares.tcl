@@ -155,6 +155,23 @@ proc spare_keepouts {} {
         set box [$blockage getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+
+    # The logic in a narrow channel between two macros meets their pins, and
+    # a group there takes the sites that it needs most (the table's read path
+    # lost 29 ps at the top when groups stood in its channels). The space
+    # between two macros that face each other across less than
+    # spare_macro_channel is kept free of spares, and so are the channel's
+    # mouths for half that distance.
+    set channel [expr {round($::spare_macro_channel * [$block getDbUnitsPerMicron])}]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    foreach a $macros {
+        foreach b $macros {
+            if {[$b xMin] < [$a xMax] || [$b xMin] - [$a xMax] > $channel} continue
+            set bottom [expr {max([$a yMin], [$b yMin])}]
+            set top [expr {min([$a yMax], [$b yMax])}]
+            if {$top > $bottom} { lappend boxes [list [$a xMax] [expr {$bottom - $channel / 2}] [$b xMin] [expr {$top + $channel / 2}]] }
+        }
+    }
     return $boxes
 }
 
@@ -296,7 +313,8 @@ proc spare_group_half_diagonal {} {
 
 # Groups go first in bands. Then, while some logic lies farther than
 # spare_reach_planned from every whole group, one more goes at the centroid
-# of the far logic around the first such point.
+# of the far logic around the first such point, taken as wide as still
+# leaves that point within reach.
 proc insert_spares {} {
     set block [ord::get_db_block]
     set points [logic_points]
@@ -319,11 +337,15 @@ proc insert_spares {} {
     }
     while {[llength $far]} {
         set seed [lindex $far 0]
-        set cluster {}
-        foreach point $far {
-            if {[distance $point $seed] <= $::spare_reach_planned / 2} { lappend cluster $point }
+        foreach share {1.0 0.5 0.0} {
+            set cluster {}
+            foreach point $far {
+                if {[distance $point $seed] <= $share * $::spare_reach_planned} { lappend cluster $point }
+            }
+            set target [centroid $cluster]
+            if {[distance $target $seed] <= $radius} break
         }
-        set box [place_spare_group $number [centroid $cluster] $keepouts $clock_net]
+        set box [place_spare_group $number $target $keepouts $clock_net]
         lappend keepouts $box
         lappend boxes $box
         incr number

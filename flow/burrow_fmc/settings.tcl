@@ -48,10 +48,11 @@ set place_density 0.55
 
 # spare cells
 # Every cell must have a whole group within spare_reach. Groups are planned
-# to spare_reach_planned, which leaves 1 um for legalization and repair to
-# move the cells.
+# to spare_reach_planned, which leaves 1.5 um for legalization and repair to
+# move the cells (a port buffer came to lie 30.0 um from its group when
+# planned to 29).
 set spare_reach 30.0
-set spare_reach_planned 29.0
+set spare_reach_planned 28.5
 set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 
@@ -60,12 +61,6 @@ set reset_port_buffer BUFx4_ASAP7_75t_L
 # 5.2 ps above sign-off's at the ends within 30 ps of hold (3.6 ps at the
 # 99th percentile), so the margin is the 5 ps target plus 6.
 set hold_margin 11
-# At a partition input the top's timing on the partition's model read up to
-# 24.3 ps more hold slack than flat timing of the same paths through both
-# netlists (eviction pins; 18.5 ps at the others). Those pins take 19 ps more
-# hold uncertainty in the repair sessions, so that they are repaired to
-# 11 + 19 = 30 ps on the model (constraints.tcl).
-set partition_pin_hold_extra 19
 
 # clock tree
 # With the stock bound of 30 ps the top's own registers spread over 62 ps at
