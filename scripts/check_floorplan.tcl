@@ -311,9 +311,16 @@ proc chain_length {start_net end_port} {
     }
 }
 
+# Spare flops (spare_*) stay off the chains until a metal change uses them.
 set scan_flops 0
+set spare_flops 0
 foreach cell $cells {
-    if {[string match SDF* [[$cell getMaster] getName]]} { incr scan_flops }
+    if {![string match SDF* [[$cell getMaster] getName]]} continue
+    if {[string match spare_* [$cell getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 set expected_chains [dict get $chain_counts $level]
 set found 0
@@ -330,7 +337,7 @@ for {set index 0} {$index < $expected_chains} {incr index} {
         puts "       chain $index: $length stages"
     }
 }
-set text "scan: $found of $expected_chains chains whole, $chained stages for $scan_flops scan flops"
+set text "scan: $found of $expected_chains chains whole, $chained stages for $scan_flops scan flops ($spare_flops spare flops apart)"
 if {$found != $expected_chains || $chained < $scan_flops} { fail $text } else { pass $text }
 
 if {$failures} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Power of a level by group (clock tree, hold cells, SRAMs, other logic),
-from the per-instance table of the sign-off command's power check."""
+"""Power of a level by group (clock tree, hold cells, spare cells, SRAMs,
+other logic), from the per-instance table of the sign-off command's power
+check."""
 import argparse
 import collections
 import sys
@@ -13,6 +14,8 @@ def group_of(name, cell):
         return "partitions"
     if name.startswith("hold"):
         return "hold cells"
+    if name.startswith("spare_"):
+        return "spare cells"
     if name.startswith(("clkbuf_", "clkload")) or cell.startswith("ICG"):
         return "clock tree"
     return "other logic"
@@ -44,7 +47,7 @@ def main():
             rows += 1
     if not rows:
         sys.exit(f"power: FAIL {args.table} is empty")
-    order = ["clock tree", "hold cells", "other logic", "SRAMs"]
+    order = ["clock tree", "hold cells", "spare cells", "other logic", "SRAMs"]
     print(f"power {args.label}: " + ", ".join(f"{group} {totals[group]:.2f} mW" for group in order)
           + f"; total {sum(totals.values()):.2f} mW over {rows} instances")
 

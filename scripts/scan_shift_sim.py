@@ -159,9 +159,11 @@ def expected_chains(args, netlist, partition_netlist):
 
 
 def flop_masters(text):
+    """Scan flops by master. Spare flops (spare_*) stay off the chains until
+    a metal change uses them, so they are left out."""
     counts = collections.Counter()
-    for master, _, _ in INSTANCE.findall(text):
-        if SCAN_FLOP.match(master):
+    for master, name, _ in INSTANCE.findall(text):
+        if SCAN_FLOP.match(master) and not name.lstrip("\\").startswith("spare_"):
             counts[master] += 1
     return counts
 

@@ -127,7 +127,7 @@ SIGNOFF_STEPS ?= \
     build-fmc_slice build-burrow_fmc \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
-    check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff \
+    check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs \
     hold-cells clock-report cell-kinds power-groups check-spares
 
 build-fmc_slice build-burrow_fmc: build-%:
