@@ -27,7 +27,8 @@ clock_tree_synthesis {*}[tool_options clock_tree_synthesis]
 hook after_cts
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net
-# above the nearest leaf buffer. A leaf net reaches the pin through tens of um
+# above the nearest leaf buffer and of that buffer's cell, but no weaker than
+# macro_clock_buffer_least. A leaf net reaches the pin through tens of um
 # of wire and put the SRAMs 50 ps behind the registers. A level that sets
 # macro_clock_from to root drives the buffers from the net of the tree's first
 # buffer instead, so that the SRAMs are clocked ahead of the registers and
@@ -109,6 +110,9 @@ foreach entry $macro_clocks {
     }
     if {$best eq ""} { error "cts: no leaf buffer on [$root getName] for [[$iterm getInst] getName]" }
     set master [$best getMaster]
+    if {[regexp {x(\d+)} [$master getName] -> drive] && $drive < $macro_clock_buffer_drive} {
+        set master [[ord::get_db] findMaster $macro_clock_buffer_least]
+    }
     set parent [[$best findITerm [signal_mterm $master 1]] getNet]
     if {$macro_clock_from eq "root"} { set parent [tree_root_net $parent] }
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]

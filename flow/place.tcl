@@ -19,16 +19,17 @@ save_stage global_place
 source flow/$level/chains.tcl
 stitch_scan_chains [scan_chain_plan [scan_flops]]
 
-# spare cells
-# They go in after the chains, so that no chain holds a spare flop, and
-# before any repair, which must then work around them.
-insert_spares
-read_constraints func
-
 # port buffers
 # Every port that switches gets a buffer of its own beside its pin, as the
 # electrical check at sign-off asks.
 buffer_ports -inputs -outputs
+
+# spare cells
+# They go in after the chains, so that no chain holds a spare flop, and after
+# the port buffers, so that those are placed logic too, but before any
+# repair, which must then work around them.
+insert_spares
+read_constraints func
 
 # The scan enable reaches every scan flop and clock gate, so it gets its own
 # buffer tree ahead of the general repair.

@@ -86,6 +86,12 @@ set macro_clock_pin clk
 # An SRAM's own clock buffer hangs on the net above the nearest leaf (leaf) or
 # on the net of the tree's first buffer (root).
 set macro_clock_from leaf
+# A leaf near an SRAM can be a BUFx2 with a handful of sinks. Copied for the
+# SRAM's own buffer, it drove the pin and its wire (25 fF) at 158 ps of slew
+# at the top, clocked the SRAM late and put five hold cells on each write
+# data input, so the buffer is at least a BUFx4.
+set macro_clock_buffer_least BUFx4_ASAP7_75t_L
+set macro_clock_buffer_drive 4
 
 # timing repair after the tree (ps)
 # A level's hold margin is the hold slack that sign-off must keep at FF

@@ -103,7 +103,7 @@ proc centroid {points} {
 }
 
 # First groups: the logic is cut into bands, bottom up, each at most
-# 1.2 radius tall, and each band gets a row of groups spaced so that their
+# 1.25 radius tall, and each band gets a row of groups spaced so that their
 # discs of the given radius cover it edge to edge. A group goes at the middle
 # of its stretch of the band's logic.
 proc band_targets {points radius} {
@@ -114,7 +114,7 @@ proc band_targets {points radius} {
         set band {}
         set rest {}
         foreach point $left {
-            if {[lindex $point 1] <= $bottom + 1.2 * $radius} { lappend band $point } else { lappend rest $point }
+            if {[lindex $point 1] <= $bottom + 1.25 * $radius} { lappend band $point } else { lappend rest $point }
         }
         set left $rest
         set top [tcl::mathfunc::max {*}[lmap point $band { lindex $point 1 }]]
@@ -205,8 +205,9 @@ proc spare_row_split {masters site_width} {
     return [list $rows [tcl::mathfunc::max {*}$widths]]
 }
 
-# Rows stacked without a gap, searched outwards from the target. Returns the
-# rows, lowest first, the first site and the group's box.
+# Rows stacked without a gap, searched outwards from the target, and the
+# free place nearest to it taken. Returns the rows, lowest first, the first
+# site and the group's box.
 proc find_spare_site {target width keepouts} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -216,7 +217,9 @@ proc find_spare_site {target width keepouts} {
     set by_distance [lsort -integer -index 0 [lmap row $all_rows {
         list [expr {abs([[$row getBBox] yMin] - $y)}] $row
     }]]
+    set best ""
     foreach entry $by_distance {
+        if {$best ne "" && [lindex $entry 0] > $best} break
         set stack [list [lindex $entry 1]]
         while {[llength $stack] < $::spare_group_rows} {
             set below [[lindex $stack end] getBBox]
@@ -240,14 +243,27 @@ proc find_spare_site {target width keepouts} {
         set top [[[lindex $stack end] getBBox] yMax]
         set start [expr {$left + (($x - $span / 2 - $left) / $site) * $site}]
         for {set step 0} {$step < 400} {incr step} {
+            set found ""
             foreach sign {1 -1} {
                 set x0 [expr {$start + $sign * $step * $site}]
                 if {$x0 < $left || $x0 + $span > $right} continue
                 set box [list $x0 $bottom [expr {$x0 + $span}] $top]
-                if {![overlaps $box $keepouts]} { return [list $stack $x0 $box] }
+                if {![overlaps $box $keepouts]} {
+                    set found [list $stack $x0 $box]
+                    break
+                }
             }
+            if {$found ne ""} break
+        }
+        if {$found eq ""} continue
+        set box [lindex $found 2]
+        set gap [expr {hypot(([lindex $box 0] + [lindex $box 2]) / 2.0 - $x, ([lindex $box 1] + [lindex $box 3]) / 2.0 - $y)}]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+            set chosen $found
         }
     }
+    if {$best ne ""} { return $chosen }
     error "spares: no room for a group near [lindex $target 0] [lindex $target 1]"
 }
 
@@ -350,7 +366,7 @@ proc insert_spares {} {
         lappend boxes $box
         incr number
         if {[group_distance $seed [list $box]] > $::spare_reach_planned} {
-            error "spares: group $number lands [format %.1f [group_distance $seed [list $box]]] um from the logic at $seed that it was meant for"
+            error "spares: group $number, aimed at $target, lands at [lmap value $box { microns $value }], [format %.1f [group_distance $seed [list $box]]] um from the logic at $seed that it was meant for"
         }
         set still {}
         foreach point $far {

@@ -48,11 +48,11 @@ set place_density 0.55
 
 # spare cells
 # Every cell must have a whole group within spare_reach. Groups are planned
-# to spare_reach_planned, which leaves 1.5 um for legalization and repair to
-# move the cells (a port buffer came to lie 30.0 um from its group when
-# planned to 29).
+# to spare_reach_planned, which leaves 2.5 um for legalization and repair to
+# move the cells (planned to 28.5, a repair buffer came to lie 30.2 um from
+# its nearest group).
 set spare_reach 30.0
-set spare_reach_planned 28.5
+set spare_reach_planned 27.5
 set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 
