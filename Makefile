@@ -122,7 +122,7 @@ $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/stamps/floorplan.sum
 
 place: $(OUT_DIR)/place.odb
 $(OUT_DIR)/stamps/place.sum: FORCE $(OUT_DIR)/floorplan.odb
-	$(call stamp,$(OUT_DIR)/floorplan.odb flow/place.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON))
 $(OUT_DIR)/place.odb: $(OUT_DIR)/stamps/place.sum
 	$(call layout_stage,place)
 	python3 scripts/count_cells.py --level $(LEVEL) $(OUT_DIR)/place.v | tee $(OUT_DIR)/reports/place.counts

@@ -330,7 +330,7 @@ proc spare_group_half_diagonal {} {
 # Groups go first in bands. Then, while some logic lies farther than
 # spare_reach_planned from every whole group, one more goes at the centroid
 # of the far logic around the first such point, taken as wide as still
-# leaves that point within reach.
+# leaves that point within reach of the free sites found for it.
 proc insert_spares {} {
     set block [ord::get_db_block]
     set points [logic_points]
@@ -339,6 +339,9 @@ proc insert_spares {} {
     set boxes {}
     set number 0
     set radius [expr {$::spare_reach_planned - [spare_group_half_diagonal]}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set masters [lmap {role cell} $::spare_group { [ord::get_db] findMaster $cell }]
+    set width [lindex [spare_row_split $masters $site_width] 1]
     foreach target [band_targets $points $radius] {
         set box [place_spare_group $number $target $keepouts $clock_net]
         lappend keepouts $box
@@ -359,7 +362,9 @@ proc insert_spares {} {
                 if {[distance $point $seed] <= $share * $::spare_reach_planned} { lappend cluster $point }
             }
             set target [centroid $cluster]
-            if {[distance $target $seed] <= $radius} break
+            if {[distance $target $seed] > $radius} continue
+            set box [lindex [find_spare_site $target $width $keepouts] 2]
+            if {[group_distance $seed [list $box]] <= $::spare_reach_planned} break
         }
         set box [place_spare_group $number $target $keepouts $clock_net]
         lappend keepouts $box
