@@ -23,19 +23,21 @@ synth         ``tools/synth.tcl``       Slow-corner (SS) LVT and SLVT cells, reg
 floorplan     ``flow/floorplan.tcl``    Outline, macros, keep-outs and pins from ``flow/LEVEL``,
                                         taps, power grid, then every flop swapped for its scan twin.
 place         ``flow/place.tcl``        Timing-driven global placement, scan chains stitched by
-                                        location, port buffers, scan enable tree, repair,
-                                        legalization, reports.
+                                        location, spare groups (:doc:`spares`), port buffers,
+                                        scan enable tree, repair, legalization, reports.
 cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, scan chains stitched
                                         again by clock leaf (partition), port budgets read again,
                                         setup and hold repair at SS and FF.
 route         ``flow/route.tcl``        Global route without overflow, repair on its wires, fill,
                                         detailed route, extraction.
 eco           ``flow/eco.tcl``          Repair on extracted wires, incremental global and detailed
-                                        route of the touched nets.
+                                        route of the touched nets, and one more round where hold
+                                        on the new extracted wires is under the margin.
 finish        ``flow/finish.tcl``,      Final database, DEF, netlists, SDC and SPEF in
               ``flow/gds.py``           ``build/LEVEL/final``, and the GDS merged in KLayout.
 views         ``flow/views.tcl``        Abstract LEF and one Liberty model per corner (SS, TT, FF)
-                                        of the routed level, each corner in a session of its own.
+                                        of the routed level with its timing derates, each corner
+                                        in a session of its own.
                                         ``views-placed`` writes the same from the placement.
 equiv         ``tools/tools.mk``        The placed netlist proved equal to the RTL with ``scan_en``
                                         held at 0 and the scan outputs taken off.
@@ -123,28 +125,30 @@ timing. The layout tool's own timing is a little optimistic against
 sign-off's, so each level's repair margin is that 5 ps plus the optimism
 measured on a routed database. ``make hold-margin`` times every endpoint of
 both levels at FF in the layout tool and sets it against the timing facts
-of a sign-off run (``SIGNOFF_OUT``). On release 1.0.1's layout it read:
+of a sign-off run (``SIGNOFF_OUT``). The margins of release 1.2 come from
+release 1.1's layout:
 
-==========================  ==============  ===================  ==========
-Level, ends                 Worst (ps)      99th percentile      Margin
-==========================  ==============  ===================  ==========
-Partition, all 22,611       +4.0            +2.2
-Partition, within 30 ps     +2.6            +1.7                 8 ps
-Top, all 15,142             +9.6            +5.6
-Top, within 30 ps           +5.2            +3.6                 11 ps
-==========================  ==============  ===================  ==========
+==========================  ==============  ==========
+Level, ends within 30 ps    Worst (ps)      Margin
+==========================  ==============  ==========
+Partition                   +4.2            10 ps
+Top                         +5.2            11 ps
+==========================  ==============  ==========
 
-The func and shift modes read the same. The top's worst end is a partition
-input, where a second figure matters more. The top times a partition input
-on the partition's model, and flat timing through both netlists
-(``make flat-timing FLAT_PIN_SLACK=1``) read the same paths up to 24.3 ps
-worse than the layout tool did on the eviction pins, and up to 18.5 ps worse
-on the other inputs, whose slack is large. Flat timing read every end inside
-a partition that the top does not feed within 0.1 ps of the partition alone.
-So only the partition inputs take more: the top's repair sessions, and not
-the SDC, give the partitions' clock pins 19 ps more hold uncertainty
-(``flow/burrow_fmc/constraints.tcl``), which repairs those ends to 30 ps on
-the model.
+The func and shift modes read the same. The partition's margin was 8 ps up
+to release 1.1, set from +2.6 ps on release 1.0.1's layout, and was 1.2 ps
+thin by its own rule on release 1.1's.
+
+The top times a partition input on the partition's model. Up to release 1.1
+the models were written without the timing derates, and the top does not
+derate a model's setup and hold arcs (it derates its delay arcs only), so
+those arcs lacked the 5 % OCV of the partition's own clock tree and input
+paths. At FF the model then read hold at the eviction pins up to 24.3 ps
+better than flat timing through both netlists (release 1.0.1), and the top's
+repair gave the partitions' clock pins 19 ps more hold uncertainty to make
+up for it. The models now keep the derates (``flow/views.tcl``), the extra
+uncertainty is gone, and ``make view-arcs`` compares every arc of the top's
+own hand-off model with flat timing (:doc:`integration`, "Timing models").
 
 Hold is repaired on global routes and again on the extracted routes at the
 ECO. The clock-tree stage leaves it: on release 1.0.1 that stage put in

@@ -62,7 +62,12 @@ FF      fast, 0.77 V, 0 C       Hold in func and shift
 ======  ======================  ===========================================================
 
 The Liberty models are written in func mode only, from the func SDC without
-its driving cells, derates and uncertainty, because the chip applies its own.
+its driving cells and uncertainty, because the chip applies its own. The
+5 % timing derates stay in from release 1.2. A timer derates a model's delay
+arcs but not its setup and hold arcs, which hold the block's own clock tree
+and input paths, so without the derates those arcs read optimistic (up to
+24 ps of hold at the eviction pins before release 1.2). Section "Timing
+models" below gives how far each arc lies from flat timing.
 There is no model for shift. Scan timing at the chip is done on the netlists
 and SPEF with the shift SDC, as the block's own sign-off does.
 

@@ -1,0 +1,109 @@
+Spare cells and metal changes
+=============================
+
+From release 1.2 both levels carry spare cells in their base layers, so that a
+late change of function can be made in metal alone and the masks below the
+first metal are reused. This page gives the plan of the spares and the stage
+that makes a metal change on the routed top.
+
+Spare groups
+------------
+
+Every group holds the same 13 cells, placed side by side in three stacked
+rows (about 2.6 um by 0.81 um). The set covers what a small change of logic
+usually needs.
+
+=========  ===================  ==============================================================
+Role       Cell                 Why it is there
+=========  ===================  ==============================================================
+``tie``    TIELOx1              Holds every input of the group low
+``inv``    INVx2                Polarity of a signal, and the select of the mux
+``buf``    BUFx2                A short new net, or a signal taken off a long one
+``bufx``   BUFx6f               A new net with many or far loads
+``nand2``  NAND2x1              Two-input AND and OR in either polarity
+``nand4``  NAND4xp75            Wide AND, decode of a value
+``nor2``   NOR2x1               Two-input AND and OR in either polarity
+``nor4``   NOR4xp75             Wide OR, all-ones and all-zeros detection on QN outputs
+``aoi22``  AOI22x1              AND-OR in one stage, a select with inverted output
+``oai22``  OAI22x1              OR-AND in one stage
+``xor2``   XOR2x1               Inverting a bit on a condition, compare, parity
+``mux``    AO22x1               Two-input mux with ``inv`` on its select (the kit has no mux cell)
+``flop``   SDFHx1               A new register or a pipeline stage
+=========  ===================  ==============================================================
+
+An instance is named ``spare_NN_ROLE`` and its tie net ``spare_NN_low``, with
+the group number ``NN``. All inputs sit on the tie net and the outputs are
+left open, so no spare switches and each draws leakage alone. The NAND and
+AND-OR cells then rest with their outputs high and the NOR and OR-AND cells
+low. A change that uses a wide gate as a narrow one ties its unused inputs to
+a used input.
+
+The flop's clock pin is on the core clock ``clk``, and its ``D``, ``SI`` and
+``SE`` on the tie net. We looked at two choices here. A flop whose clock is
+tied off is a register with no clock to the timer, and sign-off's
+constrained check fails on it (the flow's own ``check_setup`` gate stopped
+the placement stage on the first trial, with one unclocked pin per group).
+On a leaf of the tree it is timed like any register, it can take part in a
+change at once through its ``D`` and ``QN`` in metal alone, and it costs the
+clock power of one flop a group. The spare flops are not on the scan chains.
+A change that uses one must add it to a chain in the same metal change or
+list it as unscanned.
+
+Where the groups stand
+----------------------
+
+``flow/spares.tcl`` places the groups right after global placement and scan
+stitching, before the port buffers and any repair. It reads where the logic
+lies from the placed cells and from the signal pins, whose port buffers come
+later. Points outside the open rows (a pin, or a cell that global placement
+left over a blockage) count at the nearest point of an open row. The logic
+is cut into bands from the bottom up, each at most 1.2 radius tall, and each
+band gets a row of groups spaced so that their discs cover it edge to edge.
+Each group goes at the middle of its stretch of logic, on the nearest free
+sites clear of fixed cells, macro halos and hard blockages. No group stands
+between two macros less than 15 um apart, nor within 7.5 um of such a
+channel's mouth, because the logic there meets the macro pins. Where some
+logic is still out of reach of every whole group, one more group goes at the
+centroid of that logic.
+
+A cell's distance to a group is measured from the cell's centre to the
+farthest corner of the box around the group's cells, so that the whole group
+lies within it. The plan aims at 1 um less than the limit, which leaves room
+for legalization and repair to move the cells.
+
+=============  =========  =================  ==========  ================
+Level          Limit      Planned to         Groups      Spare cells
+=============  =========  =================  ==========  ================
+``fmc_slice``  20 um      19 um              (release)   (release)
+``burrow_fmc`` 30 um      29 um              (release)   (release)
+=============  =========  =================  ==========  ================
+
+The spares are locked in place and marked dont-touch, as are their tie nets,
+so no later stage moves, sizes, buffers or removes them. The flop alone is
+left free of the dont-touch mark, because the clock tree builder stops on a
+dont-touch sink. The scan stitching and its clean-up of idle buffers skip
+every ``spare_*`` cell.
+
+Checks
+------
+
+``make check-spares`` reads each routed level's DEF and fails when a group
+is not whole, a spare differs from the placed DEF in cell, place or
+orientation, the spares are outside 1 % to 2 % of the placed cells (taps,
+fill and decap left out, as sign-off counts them), or a placed cell has no
+whole group within the limit. It prints the worst distance in each of eight
+regions of the core. With ``SPARES_DROP=5`` it deletes group 5 first and
+fails, with 382 partition cells then beyond 20 um.
+
+The project's other checks name the spares by ``spare_*`` alone:
+
+* The scan check and the scan shift simulation leave spare flops out of the
+  count of flops that the chains must hold, since they are off the chains.
+* ``make cell-kinds`` counts spare cells, their tie cells included, as a
+  kind of their own, and ``make power-groups`` gives their power apart.
+* ``make hold-cells`` follows the cells named ``hold*`` that hold repair put
+  in, so no spare is taken for one.
+
+Sign-off's structure, equivalence and RTL checks passed on the routed
+partition with its spares and no entry for them (a run of those checks alone
+during the build of release 1.2, and the whole runs of the release).
