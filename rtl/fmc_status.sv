@@ -69,9 +69,14 @@ module fmc_status (
       error_bank <= 3'd0;
       error_row <= 8'd0;
     end else begin
-      corrected <= corrected + 16'(table_corrected);
+      // the two error counts stop at all ones, the others wrap
+      if (corrected != 16'hFFFF) begin
+        corrected <= corrected + 16'(table_corrected);
+      end
       writebacks <= writebacks + 16'(table_writeback);
-      uncorrectable <= uncorrectable + 16'(table_uncorrectable);
+      if (uncorrectable != 16'hFFFF) begin
+        uncorrectable <= uncorrectable + 16'(table_uncorrectable);
+      end
       if (table_uncorrectable && !error_valid) begin
         error_valid <= 1'b1;
         error_bank <= table_bank;

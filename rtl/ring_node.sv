@@ -34,7 +34,7 @@ module ring_node
   input  logic [7:0][31:0]  status_words
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h464D_4301;
+  localparam logic [31:0] ID_VALUE = 32'h464D_4302;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
