@@ -343,7 +343,7 @@ that counters come from the core and are reset by ``rst_n``.
 =========  ===================  ======  ==============================================================
 Address    Name                 Access  Content
 =========  ===================  ======  ==============================================================
-0x00       ``ID``               RO      0x464D4301
+0x00       ``ID``               RO      0x464D4302
 0x01       ``CTRL``             RW      bit 0 ``ENABLE`` (reset 1). While 0 the eviction ports hold
                                         ready low; tiles already closing still finish.
 0x02       ``FLUSH``            RW      Write with bit 0 set to request a flush. Read: bit 0 ``DONE``,
@@ -365,7 +365,14 @@ Address    Name                 Access  Content
 0x18+N     ``SLICE_CLOSED``     RO      [15:0] tiles closed in slice N (descriptor updates sent)
 =========  ===================  ======  ==============================================================
 
-Writes to read-only and unmapped addresses change nothing. Counters wrap.
+Writes to read-only and unmapped addresses change nothing. The two error
+counts, ``ECC_ERROR`` [15:0] and ``ECC_CORRECTED``, stop at 0xFFFF, so a count
+that has passed 65,535 reads 0xFFFF and never a small number. ``WRITEBACKS``
+and the ``SLICE_*`` counters wrap from 0xFFFF to 0, because software takes
+their differences. A core reset clears every counter. The table checks one
+entry at most in a cycle, and an entry is either corrected or uncorrectable,
+so the two error counts never step in the same cycle. ``ID`` 0x464D4301
+belongs to the earlier release, in which every counter wraps.
 ``WRITEBACKS`` counts every descriptor that enters the write-back buffer,
 flush write-backs included. A core reset clears ``ARM``, and an ``ARM`` write
 while the core is in reset is ignored. Writing ``ARM`` again while it reads 1

@@ -222,6 +222,13 @@ its write-back, cannot be trusted. Its bank and row are latched in
 next entry write, which lets the testbench inject single and double errors
 from the ring.
 
+The uncorrectable and corrected entries are counted in ``fmc_status``. These
+two counts stop at all ones rather than wrap, because a count that has passed
+65,535 must never read small. A table that had failed 65,536 times would
+otherwise read as one that never failed. The write-back and slice counters
+still wrap, since software takes their differences. The counting rule and the
+``ID`` that marks it are in the Burrow-FMC interface, section "Registers".
+
 Update pipeline
 ~~~~~~~~~~~~~~~
 
