@@ -30,7 +30,7 @@ package fmc_ref_model;
   localparam bit [7:0] REG_SLICE_FORCED = 8'h14;
   localparam bit [7:0] REG_SLICE_CLOSED = 8'h18;
 
-  localparam bit [31:0] ID_VALUE = 32'h464D_4301;
+  localparam bit [31:0] ID_VALUE = 32'h464D_4302;
 
   typedef struct {
     bit [23:0]  tile;
@@ -62,6 +62,11 @@ package fmc_ref_model;
   function automatic bit [47:0] make_flit(bit [1:0] kind, bit [5:0] hop, bit [7:0] address,
                                           bit [31:0] data);
     return {kind, hop, address, data};
+  endfunction
+
+  // ECC_ERROR and ECC_CORRECTED stop at all ones, the other counters wrap
+  function automatic bit [15:0] held_count(int unsigned count);
+    return (count > 32'hFFFF) ? 16'hFFFF : 16'(count);
   endfunction
 
   function automatic int popcount64(bit [63:0] value);
@@ -440,7 +445,7 @@ package fmc_ref_model;
     endfunction
 
     function bit [31:0] error_register();
-      return {error_valid, 4'b0, error_bank, error_row, 16'(uncorrectable)};
+      return {error_valid, 4'b0, error_bank, error_row, held_count(uncorrectable)};
     endfunction
   endclass
 
@@ -718,7 +723,7 @@ package fmc_ref_model;
           mask = 32'h87FF_FFFF;
         end
         REG_ECC_CORRECTED: begin
-          value = 32'(16'(table_model.corrected));
+          value = 32'(held_count(table_model.corrected));
           mask = 32'hFFFF;
         end
         REG_WRITEBACKS: begin
