@@ -75,7 +75,7 @@ FORCE:
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
 	@echo "make check-macros | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
-	@echo "make bench | throughput | model | mutant-proofs"
+	@echo "make bench | bench-long | throughput | model | mutant-proofs"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list

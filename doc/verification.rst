@@ -25,14 +25,15 @@ Run              Seed      What it covers
 ===============  ========  ==================================================================
 workload         1         Sustained mixed traffic on all four slices, the throughput figure
                            (at most 3.0 cycles per sector) and the activity for power
-mask_only        2         Tiles of mask writes only
+mask_only        2         Tiles of mask writes only, then 65,000 more closes on slice 2, which
+                           take ``SLICE_CLOSED`` and ``WRITEBACKS`` through 0xFFFF and on past it
 min_tiles        13        Every tile with the fewest writes (one mask write, two planes of
                            one write), against the fabric port's 3.33 cycles per write
 backpressure     3         Fabric and victim-queue back-pressure, then the pacing checks of
                            the interface on each slice (full egress buffer, full write queue)
 hazards          4         The design review's cases on one tile and one bank
 drops            5         Sectors 9 to 15 and empty writes mixed into traffic, and the drop
-                           counters
+                           counters, each then taken through 0xFFFF and on past it
 open_limit       6         Up to 16 open tiles per slice, then a run that breaks the contract
                            and forces tiles closed
 ecc              7         Single errors in the descriptor table corrected on a hit and on a
@@ -49,6 +50,17 @@ cases            12        The directed cases of ``tests/cases``, among them the
 
 ``+test=registers`` still runs the register checks alone. The sign-off
 command takes at most twelve runs, so they run inside ``resets``.
+
+``make bench-long`` runs ``ecc_saturation`` (seed 14), which is kept out of
+the sign-off list because it needs about four minutes. It takes
+``ECC_CORRECTED`` and then the count of ``ECC_ERROR`` to 0xFFFE, checks that
+further corrected and uncorrectable entries leave both at 0xFFFF, reads them
+again after a ring reset (the shadow refills with 0xFFFF) and checks that a
+core reset clears them. Every error needs its own ``ARM`` and a round trip
+through the bridge, about 65 ns, so the 131,000 errors take 8.4 ms of
+simulated time. No ordering of the sign-off runs fits that into the bench
+budget of 40 s. ``SLICE_FORCED`` is not taken past 0xFFFF, because a forced
+close waits for the slot of the one before it.
 
 Every run also holds each slice's sector store to the specification's rule
 that every write is written to the macros once at most. The SRAM model counts

@@ -1,5 +1,6 @@
-# Top-level testbench: `make bench` runs every run, `make throughput` the
-# workload with the descriptor port monitor.
+# Top-level testbench: `make bench` runs every run of design.json, `make
+# bench-long` the long runs, `make throughput` the workload with the
+# descriptor port monitor.
 
 BENCH_BUILD ?= build/tb
 BENCH_JOBS ?= 4
@@ -63,6 +64,14 @@ bench: $(BENCH_BUILD)/main/bench
 	  fi; \
 	done; \
 	exit $$failed
+
+# Runs too long for the sign-off command's bench budget, each with the
+# same verdict rule as bench.
+BENCH_LONG_RUNS := "+test=ecc_saturation +seed=14"
+
+.PHONY: bench-long
+bench-long:
+	@$(MAKE) --no-print-directory bench BENCH_RUNS='$(BENCH_LONG_RUNS)'
 
 .PHONY: throughput throughput-check
 throughput: $(BENCH_BUILD)/monitor/bench

@@ -1875,6 +1875,57 @@ module burrow_fmc_tb;
     report_rate("mask_cycles_per_sector", 4.5);
     do_flush("mask-only flush", 1);
     check_counters(1);
+    closes_past_wrap(2, 24'h52_0000);
+  endtask
+
+  task automatic expect_count(bit [7:0] address, bit [15:0] count);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value[15:0] != count) begin
+      fail($sformatf("register %02h reads %04h, %04h expected", address, value[15:0], count));
+    end
+  endtask
+
+  // mask-only closes of new tiles, fed as fast as the slice takes them
+  task automatic stream_closes(int slice, ref bit [23:0] tile, input int count);
+    while (count > 0) begin
+      @(posedge clk);
+      if (board.evict_queue[slice].size() < 2) begin
+        push_write(slice, tile, 0, '1, {64{4'hF}}, 1);
+        tile++;
+        count--;
+      end
+    end
+    while (board.evict_queue[slice].size() > 0 || evict_valid[slice]) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // SLICE_CLOSED and WRITEBACKS go on counting past 0xFFFF. Every tile of the
+  // stream lands on an entry that the stream made dirty 2,048 tiles earlier,
+  // so after the first round each close writes back one victim.
+  task automatic closes_past_wrap(int slice, bit [23:0] first_tile);
+    bit [23:0] tile;
+    tile = first_tile;
+
+    stream_closes(slice, tile, 16'hFFFF - 16'(model.slices[slice].closed));
+    wait_quiet(20000);
+    check_counters(1);
+    expect_count(REG_SLICE_CLOSED + 8'(slice), 16'hFFFF);
+
+    while (16'(model.table_model.writebacks) != 16'hFFFF) begin
+      stream_closes(slice, tile, 16'hFFFF - 16'(model.table_model.writebacks));
+    end
+    wait_quiet(20000);
+    check_counters(1);
+    expect_count(REG_WRITEBACKS, 16'hFFFF);
+
+    stream_closes(slice, tile, 3);
+    wait_quiet(20000);
+    check_counters(1);
+    expect_count(REG_WRITEBACKS, 16'd2);
+    note($sformatf("slice %0d: %0d closes, %0d write-backs in all", slice, model.slices[slice].closed,
+                   model.table_model.writebacks));
   endtask
 
   // Every tile takes the fewest writes that the workload's ranges allow, which
@@ -2252,6 +2303,35 @@ module burrow_fmc_tb;
     wait_quiet(400000);
     do_flush("drops flush", 1);
     check_counters(1);
+    drops_past_wrap();
+  endtask
+
+  // each slice's SLICE_DROPPED to 0xFFFF, then past it by slice + 1
+  task automatic drops_past_wrap();
+    int remaining[4];
+    bit busy;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        remaining[s] = (round == 0) ? 16'hFFFF - 16'(model.slices[s].dropped) : s + 1;
+      end
+      busy = 1;
+      while (busy) begin
+        @(posedge clk);
+        busy = 0;
+        for (int s = 0; s < 4; s++) begin
+          if (remaining[s] > 0 && board.evict_queue[s].size() < 2) begin
+            push_write(s, 24'h31_0000 + 24'(s), 9 + remaining[s] % 7, '1, '0, remaining[s] % 2 == 0);
+            remaining[s]--;
+          end
+          busy |= remaining[s] > 0;
+        end
+      end
+      wait_quiet(20000);
+      check_counters(1);
+      for (int s = 0; s < 4; s++) begin
+        expect_count(REG_SLICE_DROPPED + 8'(s), (round == 0) ? 16'hFFFF : 16'(s));
+      end
+    end
   endtask
 
   // at most OPEN_MAX open tiles, then a run that breaks the contract
@@ -2559,6 +2639,136 @@ module burrow_fmc_tb;
     close_one(0, 24'h0A_0000, 1);
     close_one(0, 24'h0A_0000, 2);
     do_flush("ecc flush after the resets", 1);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // error counts held at 0xFFFF
+
+  bit        feed_updates = 1'b0;
+  bit [23:0] update_tiles [4] = '{24'h0B_2000, 24'h0B_2001, 24'h0B_2002, 24'h0B_2003};
+
+  // Four entries in turn, so that no update takes its entry from one still in
+  // flight, which would hide the injected flips.
+  initial begin
+    int next;
+    next = 0;
+    forever begin
+      @(posedge clk);
+      if (feed_updates && board.evict_queue[0].size() == 0) begin
+        push_write(0, update_tiles[next], 0, '1, {64{4'hF}}, 1);
+        next = (next + 1) % 4;
+      end
+    end
+  end
+
+  // ARM is written only after a read shows it clear, so every write arms
+  // exactly one injection. The model takes each arm on its next update.
+  task automatic inject_many(bit [38:0] flips, int count);
+    bit [31:0] value;
+    bit [31:0] echo;
+    bit ok;
+    int writes[$];
+    reg_write(REG_ECC_INJECT_LO, flips[31:0]);
+    while (count > 0) begin
+      reg_read(REG_ECC_INJECT_HI, value);
+      while (writes.size() > 0 && board.ring_result_ok.exists(writes[0])) begin
+        board.ring_take(writes.pop_front(), echo, ok);
+      end
+      if (!value[31]) begin
+        while (model.table_model.inject_armed) begin
+          @(posedge clk);
+        end
+        writes.push_back(ring_issue(FLIT_WRITE, REG_ECC_INJECT_HI, {1'b1, 24'b0, flips[38:32]}));
+        model.regs.write(REG_ECC_INJECT_HI, {1'b1, 24'b0, flips[38:32]});
+        model.table_model.arm_injection(popcount64({25'b0, flips}));
+        count--;
+      end
+    end
+    foreach (writes[i]) begin
+      ring_wait(writes[i], echo, ok);
+    end
+  endtask
+
+  // the last flip is read back by a later update of the same entry
+  task automatic settle_updates();
+    int unsigned closed;
+    wait_injected();
+    closed = model.slices[0].closed;
+    while (model.slices[0].closed < closed + 8) begin
+      @(posedge clk);
+    end
+    feed_updates = 0;
+    wait_quiet(20000);
+    repeat (80) @(posedge ring_clk);
+  endtask
+
+  task automatic count_errors(bit [38:0] flips, int count, bit [15:0] corrected, bit [15:0] uncorrectable);
+    feed_updates = 1;
+    inject_many(flips, count);
+    settle_updates();
+    check_register(REG_ECC_CORRECTED);
+    check_register(REG_ECC_ERROR);
+    expect_count(REG_ECC_CORRECTED, corrected);
+    expect_count(REG_ECC_ERROR, uncorrectable);
+    note($sformatf("%0d corrected and %0d uncorrectable entries since reset, counts read as %04h and %04h",
+                   model.table_model.corrected, model.table_model.uncorrectable, corrected, uncorrectable));
+  endtask
+
+  task automatic run_ecc_saturation();
+    bit [38:0] single;
+    bit [38:0] double;
+    single = 39'h1 << 5;
+    double = 39'h3 << 20;
+    startup(BASE_HIGH);
+
+    // each count climbs to 0xFFFE and stops at 0xFFFF
+    count_errors(single, 65534, 16'hFFFE, 16'h0000);
+    count_errors(single, 1, 16'hFFFF, 16'h0000);
+    count_errors(single, 3, 16'hFFFF, 16'h0000);
+    // The first uncorrectable entry is latched, so it is placed on a known tile
+    // with no other update in flight.
+    inject(double);
+    close_one(0, update_tiles[0], 0);
+    wait_injected();
+    close_one(0, update_tiles[0], 0);
+    count_errors(double, 65533, 16'hFFFF, 16'hFFFE);
+    count_errors(double, 1, 16'hFFFF, 16'hFFFF);
+    count_errors(double, 3, 16'hFFFF, 16'hFFFF);
+    for (int i = 0; i < 4; i++) begin
+      count_errors(i % 2 ? single : double, 1, 16'hFFFF, 16'hFFFF);
+    end
+    check_counters(1);
+
+    // a ring reset clears the shadow, which refills with the core's counts
+    #0.3;
+    ring_reset_assert();
+    #20.0;
+    ring_reset_release();
+    wait_core_ready(300);
+    set_base(BASE_HIGH);
+    repeat (80) @(posedge ring_clk);
+    expect_count(REG_ECC_CORRECTED, 16'hFFFF);
+    expect_count(REG_ECC_ERROR, 16'hFFFF);
+    check_register(REG_ECC_ERROR);
+
+    // a core reset clears both, and they count again from zero
+    #0.3;
+    core_reset_assert();
+    #20.0;
+    core_reset_release();
+    wait_core_ready(300);
+    repeat (80) @(posedge ring_clk);
+    check_register(REG_ECC_ERROR);
+    expect_count(REG_ECC_CORRECTED, 16'h0000);
+    expect_count(REG_ECC_ERROR, 16'h0000);
+    count_errors(single, 2, 16'd2, 16'd0);
+    inject(double);
+    close_one(0, update_tiles[1], 0);
+    wait_injected();
+    close_one(0, update_tiles[1], 0);
+    check_counters(1);
+    do_flush("flush after the error counts", 1);
     check_counters(1);
   endtask
 
@@ -3199,7 +3409,7 @@ module burrow_fmc_tb;
   initial begin
     real limit_ns;
     #0.01;
-    limit_ns = 2_000_000.0;
+    limit_ns = (test_name == "ecc_saturation") ? 40_000_000.0 : 2_000_000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     fork
       begin
@@ -3236,6 +3446,7 @@ module burrow_fmc_tb;
       "registers": ;
       "cases": ;
       "min_tiles": ;
+      "ecc_saturation": ;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -3305,6 +3516,14 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "ecc") begin
       run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc_saturation") begin
+      run_ecc_saturation();
       finish_run();
     end
   end
