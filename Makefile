@@ -78,7 +78,7 @@ help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
 	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | view-arcs | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make compare-gds BASE_GDS=A NEW_GDS=B | compare-gds-selftest [SELFTEST_GDS=G]"
-	@echo "make bench | throughput | model | mutant-proofs"
+	@echo "make bench | bench-long | throughput | model | mutant-proofs"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list
