@@ -78,8 +78,8 @@ set response [list [register {u_ring.out_data[0]}] [register {u_ring.out_data[1]
 expect_next $response {[before] ^ ([popped] & [id_request])}
 
 # Both are looked for among the nets that feed the whole response register.
-set pop [find_net [popped] [register_bits u_ring.out_data]]
-set request [find_net [id_request] [register_bits u_ring.out_data]]
+set pop [find_net {[popped]} [register_bits u_ring.out_data]]
+set request [find_net {[id_request]} [register_bits u_ring.out_data]]
 if {![llength $pop] || ![llength $request]} { error "ID: no net carries the pop or the ID request" }
 set id_read [and_of $pop $request -near [lmap register $response { $register findITerm D }] -name u_ring_id_read]
 foreach register $response {

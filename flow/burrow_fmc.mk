@@ -88,3 +88,13 @@ metal-gds: $(KIT_DIR)/macros.list
 	    -rd macros="$$(cat $(KIT_DIR)/macros.list)" -rd out=$(METAL_FINAL).gds > $(METAL_OUT)/logs/gds.log 2>&1 \
 	    || { tail -20 $(METAL_OUT)/logs/gds.log; exit 1; }
 	tail -1 $(METAL_OUT)/logs/gds.log
+
+# The metal change's netlist proved against the RTL of the checkout in
+# METAL_RTL_ROOT (this one by default), scan_en held at 0.
+METAL_RTL_ROOT ?= .
+METAL_RTL_FILES = $(addprefix $(METAL_RTL_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_RTL_ROOT)/design.json))
+
+.PHONY: metal-equiv
+metal-equiv: $(KIT_DIR)/macros.list
+	@mkdir -p $(METAL_OUT)
+	$(call prove_metal_change,$(METAL_FINAL).v,$(realpath $(METAL_OUT))/equiv,$(METAL_RTL_FILES),$(METAL_BASE)/burrow_fmc/synth/stages)

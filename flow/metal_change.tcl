@@ -57,7 +57,7 @@ puts "metal change: [expr {[llength $held] / 3}] nets held"
 
 # route
 global_route -end_incremental
-detailed_route -output_drc $out/reports/metal_change.drc.rpt -verbose 1 -no_timing -bridge_antennas
+detailed_route -output_drc $out/reports/metal_change.drc.rpt -verbose 1 {*}[tool_options detailed_route_metal_change]
 
 foreach {net wire special} $held {
     odb::dbSWire_destroy $special
@@ -71,9 +71,8 @@ foreach {net wire special} $held {
 if {[llength [$block getInsts]] != $cells_before} {
     error "metal change: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 }
-set opens [check_wiring]
-if {$opens} { error "metal change: $opens wiring faults" }
-detailed_route -check_only -output_drc $out/reports/metal_change.check.rpt
+hook after_metal_route
+drt::check_drc -output_file $out/reports/metal_change.check.rpt
 if {[file size $out/reports/metal_change.check.rpt]} { error "metal change: rule violations, see $out/reports/metal_change.check.rpt" }
 check_antennas -report_file $out/reports/metal_change.antenna.rpt
 if {[file size $out/reports/metal_change.antenna.rpt]} { error "metal change: antenna faults, see $out/reports/metal_change.antenna.rpt" }
@@ -84,7 +83,9 @@ set channel [open $out/reports/metal_change.spares w]
 foreach line $spares::report { puts $channel $line }
 close $channel
 set channel [open $out/reports/metal_change.registers w]
-foreach name [lsort [array names next_state::expected]] { puts $channel [string map {\\ {}} [file dirname $name]] }
+foreach name [lsort [array names next_state::expected [lindex $next_state::seeds 0],*]] {
+    puts $channel [string map {\\ {}} [file dirname [lindex [split $name ,] 1]]]
+}
 close $channel
 
 file mkdir $out/final

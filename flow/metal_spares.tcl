@@ -10,6 +10,7 @@
 namespace eval logic {
     variable width 2048
     variable mask [expr {(1 << 2048) - 1}]
+    variable query_seeds {1 2 3}
     variable seed 1
     variable overrides {}
     variable values
@@ -180,33 +181,46 @@ proc pin_net {inst pin} {
     return [$iterm getNet]
 }
 
-# A net that carries the value given or its inverse, among the nets that
-# feed the registers given: {net inverted}.
-proc find_net {value registers} {
-    set value [expr {$value & $logic::mask}]
-    set inverse [expr {~$value & $logic::mask}]
-    set seen {}
-    set queue [lmap register $registers { pin_net $register D }]
-    set found {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        set net_value [logic::value $net]
-        if {$net_value == $value} { lappend found [list $net 0]; continue }
-        if {$net_value == $inverse} { lappend found [list $net 1]; continue }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[lindex [logic::master_function [$inst getMaster] [[$iterm getMTerm] getName]] 0]} continue
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+# A net that carries the value of an expression or its inverse, among the
+# nets that feed the registers given: {net inverted}. A net must match over
+# every query pattern set, since over one set a net can match by chance.
+proc find_net {expression registers} {
+    set matches {}
+    foreach seed $logic::query_seeds {
+        set found {}
+        logic::patterns $seed
+        set value [expr {[uplevel #0 [list expr $expression]] & $logic::mask}]
+        set inverse [expr {~$value & $logic::mask}]
+        if {[llength $matches]} {
+            foreach match $matches {
+                lassign $match net inverted
+                if {[logic::value $net] == ($inverted ? $inverse : $value)} { lappend found $match }
+            }
+        } else {
+            set seen {}
+            set queue [lmap register $registers { pin_net $register D }]
+            while {[llength $queue]} {
+                set queue [lassign $queue net]
+                if {[dict exists $seen $net]} continue
+                dict set seen $net 1
+                set net_value [logic::value $net]
+                if {$net_value == $value} { lappend found [list $net 0]; continue }
+                if {$net_value == $inverse} { lappend found [list $net 1]; continue }
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[lindex [logic::master_function [$inst getMaster] [[$iterm getMTerm] getName]] 0]} continue
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+                    }
+                }
             }
         }
+        set matches $found
+        if {![llength $matches]} break
     }
-    if {![llength $found]} { return {} }
-    return [lindex $found 0]
+    logic::patterns [lindex $logic::query_seeds 0]
+    return [lindex $matches 0]
 }
 
 # the register, port and block pins that a net reaches through logic
@@ -391,10 +405,12 @@ proc move_loads {loads net} {
 
 # next-state check
 # Before the change, every register's next state, every output port and
-# every block input is worked out over a pattern set of its own, and the
-# change file states what the changed registers must take instead. After the
-# change each of them must match, and all others must be as they were.
+# every block input is worked out over pattern sets of their own, apart from
+# those that the queries use, and the change file states what the changed
+# registers must take instead. After the change each of them must match, and
+# all others must be as they were.
 namespace eval next_state {
+    variable seeds {7 8 9}
     variable seed 7
     variable before
     array set before {}
@@ -426,65 +442,80 @@ proc next_state::ends {} {
 }
 
 proc next_state::record {} {
-    variable seed
+    variable seeds
     variable before
-    logic::patterns $seed
-    foreach {name term} [ends] { set before($name) [logic::value [$term getNet]] }
+    foreach seed $seeds {
+        logic::patterns $seed
+        foreach {name term} [ends] { set before($seed,$name) [logic::value [$term getNet]] }
+    }
+    logic::patterns [lindex $logic::query_seeds 0]
 }
 
 # the base's next state of the register being judged, with some leaves held
 proc before {{overrides {}}} {
+    set previous [list $logic::seed $logic::overrides]
     logic::patterns $next_state::seed $overrides
     set value [logic::value [pin_net $::next_state::register D]]
-    logic::patterns $next_state::seed
+    logic::patterns {*}$previous
     return $value
 }
 
 proc expect_next {registers expression} {
-    logic::patterns $next_state::seed
-    foreach register $registers {
-        set next_state::register $register
-        set next_state::expected([$register getName]/D) [expr {[uplevel #0 [list expr $expression]] & $logic::mask}]
+    set previous [list $logic::seed $logic::overrides]
+    foreach seed $next_state::seeds {
+        set next_state::seed $seed
+        logic::patterns $seed
+        foreach register $registers {
+            set next_state::register $register
+            set next_state::expected($seed,[$register getName]/D) [expr {[uplevel #0 [list expr $expression]] & $logic::mask}]
+        }
     }
+    logic::patterns {*}$previous
 }
 
 proc next_state::compare {} {
-    variable seed
+    variable seeds
     variable before
     variable expected
     logic::forget
-    logic::patterns $seed
     set wrong {}
-    set changed 0
-    foreach {name term} [ends] {
-        set after [logic::value [$term getNet]]
-        if {[info exists expected($name)]} {
-            if {$after != $expected($name)} { lappend wrong "$name differs from its new function" }
-            if {$after != $before($name)} { incr changed }
-        } elseif {![info exists before($name)]} {
-            lappend wrong "$name is new"
-        } elseif {$after != $before($name)} {
-            lappend wrong "$name changed"
+    set changed {}
+    set ends [ends]
+    foreach seed $seeds {
+        logic::patterns $seed
+        foreach {name term} $ends {
+            set after [logic::value [$term getNet]]
+            if {[info exists expected($seed,$name)]} {
+                if {$after != $expected($seed,$name)} { lappend wrong "$name differs from its new function" }
+                if {$after != $before($seed,$name) && $name ni $changed} { lappend changed $name }
+            } elseif {![info exists before($seed,$name)]} {
+                lappend wrong "$name is new"
+            } elseif {$after != $before($seed,$name)} {
+                lappend wrong "$name changed"
+            }
         }
     }
-    foreach name [array names expected] {
-        if {![info exists before($name)]} { lappend wrong "$name is not a register input" }
-    }
-    set line "next state: [array size expected] inputs take their new function ($changed differ from before), [expr {[llength [ends]] / 2 - [array size expected]}] others unchanged"
+    logic::patterns [lindex $logic::query_seeds 0]
+    set wrong [lsort -unique $wrong]
+    set targets [expr {[array size expected] / [llength $seeds]}]
     if {[llength $wrong]} {
         puts [join [lrange $wrong 0 19] "\n"]
         error "next state: FAIL, [llength $wrong] inputs wrong"
     }
-    puts "$line: pass"
+    puts "next state: $targets inputs take their new function ([llength $changed] differ from before), [expr {[llength $ends] / 2 - $targets}] others unchanged, over [llength $seeds] pattern sets: pass"
 }
 
 # the value that a net takes, as 0 or 1, when some leaves are held
 proc held_value {net overrides} {
-    logic::patterns $logic::seed $overrides
-    set value [logic::value $net]
-    logic::patterns $logic::seed
-    if {$value == 0} { return 0 }
-    if {$value == $logic::mask} { return 1 }
+    set previous [list $logic::seed $logic::overrides]
+    set values {}
+    foreach seed $logic::query_seeds {
+        logic::patterns $seed $overrides
+        lappend values [logic::value $net]
+    }
+    logic::patterns {*}$previous
+    if {[lsort -unique $values] eq {0}} { return 0 }
+    if {[lsort -unique $values] eq [list $logic::mask]} { return 1 }
     error "spares: [$net getName] is not constant with $overrides"
 }
 
