@@ -15,5 +15,6 @@ built and checked.
    model_checking
    flow
    flow_top
+   metal_change
    verification
    releases
