@@ -79,6 +79,7 @@ help:
 	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | view-arcs | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make compare-gds BASE_GDS=A NEW_GDS=B | compare-gds-selftest [SELFTEST_GDS=G]"
 	@echo "make bench | throughput | model | mutant-proofs"
+	@echo "make metal-change | metal-gds | metal-equiv METAL_BASE=DIR [METAL_CHANGE=eco/FILE.tcl]"
 
 # kit
 KIT_LISTS := $(KIT_DIR)/macros.list

@@ -51,6 +51,8 @@ METAL_TIMING_CORNERS := SS FF
 
 .PHONY: metal-change
 metal-change: $(KIT_DIR)/macros.list
+	@if [ "$(abspath $(METAL_OUT))" = "$(abspath $(METAL_BASE)/burrow_fmc)" ]; then \
+	  echo "metal change: METAL_OUT is the base's own folder, whose DEF the wiring check reads"; exit 1; fi
 	@mkdir -p $(METAL_OUT)/logs
 	LEVEL=burrow_fmc OUT_DIR=$(METAL_OUT) METAL_BASE_DB=$(METAL_BASE)/burrow_fmc/final/burrow_fmc.odb \
 	    METAL_CHANGE=$(METAL_CHANGE) EXTRA_LEFS=$(METAL_VIEWS)/fmc_slice.lef \

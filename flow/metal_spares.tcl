@@ -305,16 +305,20 @@ proc spares::changed {net} {
     if {$net ni $changed} { lappend changed $net }
 }
 
-# A spare keeps its dont_touch, which is lifted only while it is wired.
+# Spares and their tie nets keep their dont_touch, which is lifted only
+# while a pin is moved.
 proc spares::connect {iterm net} {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    if {[$iterm getNet] ne "NULL"} { changed [$iterm getNet] }
+    set objects [list [$iterm getInst] $net]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend objects [$iterm getNet]
+        changed [$iterm getNet]
+    }
+    set kept [lmap object $objects { $object isDoNotTouch }]
+    foreach object $objects { $object setDoNotTouch 0 }
     $iterm disconnect
     $iterm connect $net
     changed $net
-    $inst setDoNotTouch $kept
+    foreach object $objects flag $kept { $object setDoNotTouch $flag }
 }
 
 # The nearest free spare of a kind to the logic it joins, wired to the inputs
