@@ -78,6 +78,15 @@ metal-change: $(KIT_DIR)/macros.list
 	  grep '^metal timing:' $(METAL_OUT)/logs/metal_timing_$$corner.log | tee -a $(METAL_OUT)/reports/metal_change.timing.rpt \
 	      || { echo "metal timing: FAIL $$corner, no result"; failed=1; }; \
 	  grep -q '^metal timing: pass' $(METAL_OUT)/logs/metal_timing_$$corner.log || failed=1; \
+	  base_spef=$(METAL_BASE)/burrow_fmc/final/burrow_fmc_$$corner.spef; \
+	  if [ -f $$base_spef ]; then \
+	    KIT_DIR=$(KIT_DIR) METAL_CORNER=$$corner METAL_ROLE=base METAL_NETLIST=$(METAL_BASE)/burrow_fmc/final/burrow_fmc.v \
+	    METAL_SPEF=$$base_spef METAL_SDC=constraints/burrow_fmc.func.sdc METAL_PARTITION_LIB=$(METAL_VIEWS)/fmc_slice_$$corner.lib \
+	    METAL_REGISTERS=$(METAL_OUT)/reports/metal_change.registers \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/metal_timing.tcl \
+	        > $(METAL_OUT)/logs/metal_timing_base_$$corner.log 2>&1 || failed=1; \
+	    grep '^metal timing:' $(METAL_OUT)/logs/metal_timing_base_$$corner.log >> $(METAL_OUT)/reports/metal_change.timing.rpt; \
+	  fi; \
 	done; \
 	exit $$failed
 

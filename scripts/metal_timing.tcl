@@ -12,6 +12,10 @@ set partition_lib [need_file [need METAL_PARTITION_LIB]]
 set registers [read_list [need METAL_REGISTERS]]
 set spares [optional METAL_SPARES]
 
+# The base is timed at the same registers for comparison, and only the
+# change's slack can fail.
+set role [expr {[optional METAL_ROLE] eq "base" ? "base" : "change"}]
+
 foreach lib [concat [read_list $kit/cells_[string tolower $corner].lib.list] [read_list $kit/macros.lib.list] $partition_lib] {
     read_liberty $lib
 }
@@ -38,7 +42,8 @@ proc judge {label setup hold} {
         set verdict FAIL
         set ::failed 1
     }
-    puts [format "metal timing: %-2s %-44s setup %8s ps  hold %8s ps  %s" $::corner $label $setup $hold $verdict]
+    if {$::role eq "base"} { set verdict "" }
+    puts [format "metal timing: %-2s %-6s %-44s setup %8s ps  hold %8s ps  %s" $::corner $::role $label $setup $hold $verdict]
 }
 
 # changed registers
@@ -57,7 +62,9 @@ if {$spares ne ""} {
     }
 }
 
-if {$failed} {
+if {$role eq "base"} {
+    puts "metal timing: base timed at $corner"
+} elseif {$failed} {
     puts "metal timing: FAIL at $corner"
 } else {
     puts "metal timing: pass at $corner"
