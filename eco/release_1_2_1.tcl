@@ -24,28 +24,47 @@ foreach {count increment} {
     expect_next $bits {([full $count] & [before $stopped]) | ([inverse [full $count]] & [before])}
 
     # not full
-    # The bits' registers give QN, so a NOR4 of four of them is 1 where
-    # those four bits are ones.
+    # A group's NOR4, NOR2 and AOI22 (each pair of the AOI22 on one bit, so
+    # that it acts as a NOR2) take eight QN outputs, so the first level comes
+    # from the groups nearest the count. Each gate takes bits that lie side
+    # by side. Not full is the OR of a NAND4 and a NAND2.
     set prefix [string map {. _} $count]
-    set quarters {}
-    foreach {a b c d} [lmap bit $bits { pin_net $bit QN }] {
-        lappend quarters [spare nor4 $a $b $c $d -name ${prefix}_ones_[llength $quarters]]
+    set inverted [lmap bit [by_place $bits] { pin_net $bit QN }]
+    set ones {}
+    foreach {kind first last} {nor4 0 3 nor2 4 5 aoi22 6 7 nor4 8 11 nor2 12 13 aoi22 14 15} {
+        set inputs [lrange $inverted $first $last]
+        if {$kind eq "aoi22"} { set inputs [concat [lrepeat 2 [lindex $inputs 0]] [lrepeat 2 [lindex $inputs 1]]] }
+        lappend ones [spare $kind {*}$inputs -name ${prefix}_ones_[llength $ones]]
     }
+    set not_full [list [spare nand4 {*}[lrange $ones 0 3] -name ${prefix}_not_full_0] \
+                      [spare nand2 {*}[lrange $ones 4 5] -name ${prefix}_not_full_1]]
 
-    # gated increment
-    # Not full is on the way from the count's own bits into the start of its
-    # carry chain, so its gates sit by the loads that they will drive.
-    set gated_nets [own_loads [pin_net [register $increment] QN] $bits]
-    set near [concat {*}[dict values $gated_nets]]
-    set not_full [spare nand4 {*}$quarters -near $near -name ${prefix}_not_full]
-    dict for {net loads} $gated_nets {
+    # held increment
+    # Each net on the way from the stage-4 register into the count alone is
+    # held at the value that it takes with the register at 0, by gates beside
+    # its loads: an OAI22 of not full and the net's inverse for a 1, an AO22
+    # of the net and not full for a 0. Loads more than 30 um from the count
+    # are followed on towards it, so that the hold sits on the carry where it
+    # reaches the count and not full has a short way to go. Holds that stay
+    # far away lie on short paths and take not full through buffers, so that
+    # their wires do not slow the others.
+    set reach 30
+    set holds [held_loads [pin_net [register $increment] QN] $bits $stopped $reach]
+    set far_not_full {}
+    dict for {net loads} $holds {
         set name ${prefix}_[string map {. _} [$net getName]]_held
-        if {[held_value $net $stopped]} {
-            set gated [spare nand2 [spare inv $net] $not_full -near $loads -name $name]
-        } else {
-            set gated [spare inv [spare nand2 $net $not_full -near $loads] -near $loads -name $name]
+        set gate_not_full $not_full
+        if {![near $loads $bits $reach]} {
+            if {![llength $far_not_full]} { set far_not_full [lmap half $not_full { spare bufx $half }] }
+            set gate_not_full $far_not_full
         }
-        move_loads $loads $gated
+        if {[held_value $net $stopped]} {
+            set inverse [spare inv $net -near $loads]
+            set held [spare oai22 {*}$gate_not_full $inverse $inverse -near $loads -name $name]
+        } else {
+            set held [spare mux $net [lindex $gate_not_full 0] $net [lindex $gate_not_full 1] -near $loads -name $name]
+        }
+        move_loads $loads $held
     }
 }
 

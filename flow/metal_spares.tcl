@@ -375,6 +375,27 @@ proc spare {kind args} {
     return $output
 }
 
+# whether pins lie within reach (um) of the centre of some cells
+proc near {pins cells reach} {
+    set places [lmap cell $cells { spares::centre $cell }]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+    foreach pin $pins {
+        lassign [spares::centre [$pin getInst]] px py
+        if {[microns [expr {abs($px - $x) + abs($py - $y)}]] > $reach} { return 0 }
+    }
+    return 1
+}
+
+# cells in their order along the longer side of the box around them
+proc by_place {cells} {
+    set places [lmap cell $cells { list $cell {*}[spares::centre $cell] }]
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    return [lmap place [lsort -integer -index $index $places] { lindex $place 0 }]
+}
+
 # Load pins of a net that lead only to the given registers' data inputs.
 # A load that also leads elsewhere is followed through its cell, and the
 # loads of that cell's output are judged in turn. Returns {net loads}
@@ -398,6 +419,47 @@ proc own_loads {net registers} {
         foreach output $outputs {
             dict for {deeper loads} [own_loads [$output getNet] $registers] { dict lappend found $deeper {*}$loads }
         }
+    }
+    return $found
+}
+
+# Loads of a net that lead only into the given registers, as own_loads
+# gives them, moved on through cells whose output keeps one value with the
+# leaves held (overrides) and leads only into those registers, for as long
+# as they lie farther than reach (um) from the registers' centre. A gate that
+# holds those loads can then sit by the registers, which a path out to a far
+# cell and back would otherwise cross twice. Returns {net loads} pairs.
+proc held_loads {net registers overrides reach} {
+    set places [lmap register $registers { spares::centre $register }]
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]]
+    set own [lmap register $registers { string cat [$register getName] /D }]
+    set found {}
+    dict for {start loads} [own_loads $net $registers] {
+        foreach load $loads {
+            foreach {held pins} [spares::follow $load $own $overrides [expr {round($reach * [[ord::get_db_tech] getDbUnitsPerMicron])}] $centre] {
+                dict lappend found $held {*}$pins
+            }
+        }
+    }
+    return $found
+}
+
+proc spares::follow {load own overrides reach centre} {
+    set inst [$load getInst]
+    lassign [centre $inst] x y
+    set here [list [$load getNet] [list $load]]
+    if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $reach} { return $here }
+    set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }]
+    if {[llength $outputs] != 1} { return $here }
+    set output [[lindex $outputs 0] getNet]
+    if {[catch {held_value $output $overrides}]} { return $here }
+    foreach end [logic::endpoints $output] {
+        if {$end ni $own} { return $here }
+    }
+    set found {}
+    foreach next [$output getITerms] {
+        if {[$next isInputSignal]} { lappend found {*}[follow $next $own $overrides $reach $centre] }
     }
     return $found
 }
