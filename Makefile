@@ -16,6 +16,7 @@ REAL_OUT_DIR = $(realpath $(BUILD))/$(LEVEL)
 export LEVEL THREADS PLATFORM_DIR KIT_DIR OUT_DIR
 
 include tools/tools.mk
+include tools/metal.mk
 include tb/bench.mk
 include model/model.mk
 include tests/mutants/mutants.mk
