@@ -54,7 +54,7 @@ metal-change: $(KIT_DIR)/macros.list
 	@if [ "$(abspath $(METAL_OUT))" = "$(abspath $(METAL_BASE)/burrow_fmc)" ]; then \
 	  echo "metal change: METAL_OUT is the base's own folder, whose DEF the wiring check reads"; exit 1; fi
 	@mkdir -p $(METAL_OUT)/logs
-	LEVEL=burrow_fmc OUT_DIR=$(METAL_OUT) METAL_BASE_DB=$(METAL_BASE)/burrow_fmc/final/burrow_fmc.odb \
+	LEVEL=burrow_fmc OUT_DIR=$(METAL_OUT) METAL_HOOKS=$(METAL_HOOKS) METAL_BASE_DB=$(METAL_BASE)/burrow_fmc/final/burrow_fmc.odb \
 	    METAL_CHANGE=$(METAL_CHANGE) EXTRA_LEFS=$(METAL_VIEWS)/fmc_slice.lef \
 	    EXTRA_LIBS_SS=$(METAL_VIEWS)/fmc_slice_SS.lib EXTRA_LIBS_TT=$(METAL_VIEWS)/fmc_slice_TT.lib \
 	    EXTRA_LIBS_FF=$(METAL_VIEWS)/fmc_slice_FF.lib \

@@ -5,6 +5,16 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/metal_spares.tcl
 
+# Steps and options that only one layout tool offers for this stage live in
+# a folder of their own beside that tool's make include (METAL_HOOKS).
+proc metal_hook {name} {
+    if {![info exists ::env(METAL_HOOKS)]} return
+    set script $::env(METAL_HOOKS)/$name.tcl
+    if {[file exists $script]} { source $script }
+}
+set ::metal_route_options {}
+metal_hook options
+
 set base $::env(METAL_BASE_DB)
 set change $::env(METAL_CHANGE)
 set started [clock seconds]
@@ -57,7 +67,7 @@ puts "metal change: [expr {[llength $held] / 3}] nets held"
 
 # route
 global_route -end_incremental
-detailed_route -output_drc $out/reports/metal_change.drc.rpt -verbose 1 {*}[tool_options detailed_route_metal_change]
+detailed_route -output_drc $out/reports/metal_change.drc.rpt -verbose 1 {*}$::metal_route_options
 
 foreach {net wire special} $held {
     odb::dbSWire_destroy $special
@@ -71,7 +81,7 @@ foreach {net wire special} $held {
 if {[llength [$block getInsts]] != $cells_before} {
     error "metal change: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 }
-hook after_metal_route
+metal_hook after_route
 drt::check_drc -output_file $out/reports/metal_change.check.rpt
 if {[file size $out/reports/metal_change.check.rpt]} { error "metal change: rule violations, see $out/reports/metal_change.check.rpt" }
 check_antennas -report_file $out/reports/metal_change.antenna.rpt
