@@ -69,6 +69,8 @@ puts "metal change: [expr {[llength $held] / 3}] nets held"
 global_route -end_incremental
 detailed_route -output_drc $out/reports/metal_change.drc.rpt -verbose 1 {*}$::metal_route_options
 
+metal_hook mend_route
+
 foreach {net wire special} $held {
     odb::dbSWire_destroy $special
     $net clearSpecial
