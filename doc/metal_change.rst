@@ -11,32 +11,31 @@ first).
 Spare cells
 ~~~~~~~~~~~
 
-The top holds groups of 16 spare cells, placed before the repairs and fixed.
-Every standard cell of the top has a whole group within 30 um. A spare is
-named ``spare_<group>_<role>`` (``spare_07_nand2``), and the group's tie cell
-drives ``spare_<group>_low``, which holds every input of the group. The flop's
-clock is on the core clock tree and its D, SI and SE are on the tie net. All
-outputs are open. Every spare but the flop is ``dont_touch``.
+``flow/spares.tcl`` places groups of 13 spare cells at the top, before the
+repairs, and fixes them (46 groups on the release-1.2 top, one within 28.5 um
+of every standard cell). A spare is named ``spare_<group>_<role>``
+(``spare_07_nand2``), and the group's tie cell drives ``spare_<group>_low``,
+which holds every input of the group. The flop's clock is on the core clock
+tree and its D, SI and SE are on the tie net. All outputs are open. Every
+spare but the flop is ``dont_touch``, which the stage lifts only while it
+moves a pin.
 
 =========  ==========================  ==========================================
 Role       Cell                        Note
 =========  ==========================  ==========================================
 ``tie``    ``TIELOx1_ASAP7_75t_L``     Drives the group's tie net
-``inv0``   ``INVx2_ASAP7_75t_L``       Kind ``inv``, as ``inv1``
-``inv1``   ``INVx2_ASAP7_75t_L``
+``inv``    ``INVx2_ASAP7_75t_L``
 ``buf``    ``BUFx2_ASAP7_75t_L``
 ``bufx``   ``BUFx6f_ASAP7_75t_L``
 ``nand2``  ``NAND2x1_ASAP7_75t_L``
-``nand3``  ``NAND3x1_ASAP7_75t_L``
 ``nand4``  ``NAND4xp75_ASAP7_75t_L``
 ``nor2``   ``NOR2x1_ASAP7_75t_L``
-``nor3``   ``NOR3x1_ASAP7_75t_L``
 ``nor4``   ``NOR4xp75_ASAP7_75t_L``
-``aoi22``  ``AOI22x1_ASAP7_75t_L``
+``aoi22``  ``AOI22x1_ASAP7_75t_L``     A NOR2 with each pair on one net
 ``oai22``  ``OAI22x1_ASAP7_75t_L``
 ``xor2``   ``XOR2x1_ASAP7_75t_L``
-``mux``    ``AO22x1_ASAP7_75t_L``      A mux with one of the inverters, since the
-                                       kit has no two-input mux
+``mux``    ``AO22x1_ASAP7_75t_L``      A mux with the inverter, since the kit
+                                       has no two-input mux
 ``flop``   ``SDFHx1_ASAP7_75t_L``      Not on a scan chain
 =========  ==========================  ==========================================
 
@@ -56,8 +55,9 @@ The result stands in ``METAL_OUT/final`` (``build/burrow_fmc_metal`` by
 default) under the names that the finish stage gives its files: the database,
 DEF, netlist with and without supplies, one SPEF for each corner, the SDC and
 then the GDS. With ``METAL_OUT=build/burrow_fmc`` and a base elsewhere, the
-views and sign-off read them where they read the finish stage's. A run of the
-stage on the top takes about 20 s.
+views and sign-off read them where they read the finish stage's. On the
+release-1.2 top the stage took 42 s and 1.0 GB, and ``make metal-change``
+with its checks and timing 2.8 min.
 
 The stage works in one session of the layout tool:
 
@@ -78,7 +78,9 @@ The stage works in one session of the layout tool:
    for the route: its wire is taken off the net and kept, and its shapes stand
    in as special wires, which the routers neither route nor move. Without that
    the router moved a neighbour's wire. The changed nets are routed globally
-   and in detail, and every held net then gets its own wire back.
+   and in detail, the layout tool mends what violations are left while the
+   other nets are still held, and every held net then gets its own wire
+   back.
 #. The cell count must be the base's, and the layout must have no open, no
    rule violation and no antenna fault.
 #. It writes the results and extracts the SPEF as the finish stage does.
@@ -120,6 +122,12 @@ Command                                Gives
 ``own_loads NET REGISTERS``            ``{net loads}`` pairs: the loads that lead
                                        only into the registers, followed through
                                        any load that also leads elsewhere
+``held_loads NET REGISTERS HELD R``    As ``own_loads``, with loads more than
+                                       R um from the registers followed on
+                                       through cells whose output stays constant
+                                       with the leaves in HELD held
+``by_place CELLS``                     Cells in their order along the count
+``near PINS CELLS R``                  Whether pins lie within R um of cells
 ``held_value NET {REGISTER 0}``        The constant that a net takes with a leaf held
 ``spare KIND NETS``                    The nearest free spare of the kind to the
                                        pins of ``-near``, or else to the drivers
@@ -145,16 +153,23 @@ In release 1.2.1 the counts of corrected and uncorrectable errors stop at
 
 Each count adds one when a register of the table's stage 4 is set
 (``u_table.s4_corrected``, ``u_table.s4_uncorrectable``) and keeps its value
-when that register is 0. Four NOR4 gates on the bits' QN outputs and a NAND4
-give "not full". Each net that leads from the stage-4 register into the count
-alone is then held at the value that it has with the register at 0, by a
-NAND2 and an inverter. The first-error capture reads the same register and
-keeps the plain signal. For ``corrected`` that is the register's own QN net,
-at the start of the carry chain and at bit 0. For ``uncorrectable`` the QN
-net first meets an OR2 that the capture shares, so two nets below it are
-held. The gates that hold a net sit by its loads, since "not full" lies in
-front of the count's ripple carry. Placed by their inputs, they left bit 15 of
-``corrected`` 16.5 ps short of setup at SS.
+when that register is 0. The first level of the full detection takes the
+bits' QN outputs: a group's NOR4, NOR2 and AOI22 take eight neighbouring bits,
+so the two groups nearest the count hold it. A NAND4 and a NAND2 then give
+not full as the OR of two nets. Each net that leads from the stage-4 register
+into the count alone is held at the value that it takes with the register at
+0, by an OAI22 of not full and the net's inverse for a 1, or an AO22 of the
+net and not full for a 0. The first-error capture reads the same register and
+keeps the plain signal.
+
+Where to hold was the whole of the timing. On the release-1.2 top bit 0 and
+the start of ``corrected``'s carry chain lie beside the table, 110 um from the
+other bits, and held there the count's bit 15 missed setup at SS by 186 ps.
+The stage therefore follows a load that lies more than 30 um from the count on
+through cells whose output stays constant with the increment off, and holds
+the carry where it reaches the count. Holds that stay far away lie on short
+paths and take not full through buffers, which keeps their wires off the
+others. The counts' bit 15 then kept the setup slack below.
 
 The ID read loads the response register (``u_ring.out_data``) with
 ``ID_VALUE``, which now differs from the old value in bits 0 and 1. Both bits
@@ -163,3 +178,30 @@ ANDed with a head flit whose bits 47 to 32 are all zero, which is a READ with
 hop count 0 to address 0. Both nets are found among the inputs of the whole
 response register, because the cone of bits 0 and 1 alone has no net for the
 head flit's zero.
+
+The change used 31 spares from seven groups, 0.4 to 64 um from the logic that
+each joins, and 78 nets changed. The route left one end-of-line fault between
+two changed nets at a spare OAI22's pins, which the mend cleared, and every
+check passed: 34,070 other nets kept exactly their wires, no shape lies on a
+reserved M7 track, and the netlist is equal to the RTL of release 1.2.1
+(eqcheck, 9 s).
+
+Worst slack at the changed registers, from the new netlist and SPEF against
+the base's, in ps:
+
+==============================  =======  =======  =======  =======
+Register                        SS       SS       FF       FF
+                                setup    hold     setup    hold
+==============================  =======  =======  =======  =======
+``corrected[15]``, base         170.6    89.0     529.8    38.1
+``corrected[15]``, change       96.4     102.8    488.5    45.3
+``uncorrectable[15]``, base     167.5    92.5     526.5    39.9
+``uncorrectable[15]``, change   17.3     131.8    463.0    59.5
+``out_data[0]``, base           1152.9   111.5    1624.8   50.5
+``out_data[0]``, change         1050.2   143.2    1566.6   65.6
+==============================  =======  =======  =======  =======
+
+The tightest path runs from ``uncorrectable``'s bits through the NOR4 of group
+12, 54 um away, since the nearer groups went to ``corrected``. Across every
+changed register and spare, setup was at least +17.3 ps at SS and hold at
+least +41.6 ps at FF.
