@@ -16,5 +16,6 @@ built and checked.
    flow
    flow_top
    spares
+   metal_change
    verification
    releases
