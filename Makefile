@@ -20,6 +20,7 @@ include tools/metal.mk
 include tb/bench.mk
 include model/model.mk
 include tests/mutants/mutants.mk
+include flow/base.mk
 include flow/burrow_fmc.mk
 include flow/handoff.mk
 include flow/compare_gds.mk
@@ -62,11 +63,14 @@ PARTITION_INPUTS := $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_LIBS_TT) $(EXTRA_LIBS
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when the
 # digest changes, so a stage is redone when an input's content changes and
-# never for its date alone.
+# never for its date alone. A level taken over from a base release (a file
+# named base beside its stamps, flow/base.mk) keeps that release's stamps, so
+# none of its stages is redone from this checkout.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "settings $(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if [ -f $@ ] && [ -f $(@D)/../base ]; then exit 0; fi; \
+	{ sha256sum $(1); echo "settings $(2)"; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # $(1): stage name; the time and peak memory of each run go to logs/times.log
@@ -210,7 +214,7 @@ $(OUT_DIR)/equiv/proved: $(OUT_DIR)/stamps/equiv.sum
 
 ifeq ($(LEVEL),burrow_fmc)
 $(PARTITION_INPUTS) &: FORCE
-	$(MAKE) LEVEL=fmc_slice $(PARTITION_VIEW_TARGET)
+	$(MAKE) LEVEL=fmc_slice OUT_DIR=$(BUILD)/fmc_slice $(PARTITION_VIEW_TARGET)
 endif
 
 # own checks

@@ -10,6 +10,13 @@ synth = "build/fmc_slice/synth/fmc_slice.v"
 def = "build/fmc_slice/final/fmc_slice.def"
 gds = "build/fmc_slice/final/fmc_slice.gds"
 
+# Release 1.2.1 takes release 1.2's partition as built from its commit
+# (flow/base.mk).
+[frozen]
+start = "build/base/source/build/fmc_slice/final/fmc_slice.def"
+keep = ["netlist", "placement"]
+reason = "the metal change of release 1.2.1 is made at the top alone, and the partition stays as release 1.2 built it"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

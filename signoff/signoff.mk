@@ -45,7 +45,7 @@ FLAT_MODES := func shift
 FLAT_PIN_SLACK ?= 0
 MACRO_MODEL := tb/models/fakeram_256x64.sv
 
-.PHONY: signoff own-checks flat-timing scan-shift four-state slvt-share $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+.PHONY: compare-gds-base signoff own-checks flat-timing scan-shift four-state slvt-share $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 # estimated parasitics of a placed level
 $(OWN_OUT)/flat/%.place.spef: $(BUILD)/%/place.def
@@ -124,18 +124,26 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 
 # The steps, in order. A step's log is OWN_OUT/logs/STEP.log.
 SIGNOFF_STEPS ?= \
-    build-fmc_slice build-burrow_fmc \
+    build-metal \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
     check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs \
-    hold-cells clock-report cell-kinds power-groups check-spares
+    hold-cells clock-report cell-kinds power-groups check-spares compare-gds-base bench-long
+
+# Release 1.2.1: both levels are release 1.2's, rebuilt from its commit, and
+# the top takes the metal change (flow/base.mk). build-fmc_slice and
+# build-burrow_fmc build a level from this checkout instead.
+compare-gds-base:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory compare-gds \
+	    BASE_GDS=$(BASE_OUT)/burrow_fmc/final/burrow_fmc.gds NEW_GDS=$(BUILD)/burrow_fmc/final/burrow_fmc.gds
 
 build-fmc_slice build-burrow_fmc: build-%:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$* $(FINAL_TARGET)
 
 signoff:
 ifeq ($(SIGNOFF_FRESH),1)
-	rm -rf $(KIT_DIR) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)) $(SIGNOFF_OUT) $(OWN_OUT) $(BENCH_BUILD)
+	rm -rf $(KIT_DIR) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)) $(SIGNOFF_OUT) $(OWN_OUT) $(BENCH_BUILD) \
+	    $(BASE_BUILD) $(CHANGE_SYNTH_DIR)
 endif
 	@mkdir -p $(OWN_OUT)/logs $(SIGNOFF_OUT)
 	@rm -f $(OWN_OUT)/summary
