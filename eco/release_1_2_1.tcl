@@ -14,51 +14,59 @@ proc full {count} {
     return $value
 }
 
-foreach {count increment} {
+set counts {
     u_status.corrected     u_table.s4_corrected
     u_status.uncorrectable u_table.s4_uncorrectable
-} {
-    set bits [register_bits $count]
-    if {[llength $bits] != 16} { error "$count has [llength $bits] bits" }
-    set stopped [list $increment 0]
-    expect_next $bits {([full $count] & [before $stopped]) | ([inverse [full $count]] & [before])}
+}
+foreach {count increment} $counts {
+    set bits($count) [register_bits $count]
+    if {[llength $bits($count)] != 16} { error "$count has [llength $bits($count)] bits" }
+    set stopped($count) [list $increment 0]
+    expect_next $bits($count) {([full $count] & [before $stopped($count)]) | ([inverse [full $count]] & [before])}
+    set prefix($count) [string map {. _} $count]
+    set inverted($count) [lmap bit [by_place $bits($count)] { pin_net $bit QN }]
+    set ones($count) {}
+}
 
-    # not full
-    # A group's NOR4, NOR2 and AOI22 (each pair of the AOI22 on one bit, so
-    # that it acts as a NOR2) take eight QN outputs, so the first level comes
-    # from the groups nearest the count. Each gate takes bits that lie side
-    # by side. Not full is the OR of a NAND4 and a NAND2.
-    set prefix [string map {. _} $count]
-    set inverted [lmap bit [by_place $bits] { pin_net $bit QN }]
-    set ones {}
+# not full
+# A group's NOR4, NOR2 and AOI22 (each pair of the AOI22 on one bit, so that
+# it acts as a NOR2) take eight QN outputs, so the first level comes from the
+# groups nearest the count. Each gate takes bits that lie side by side. Not
+# full is the OR of a NAND4 and a NAND2.
+foreach {count increment} $counts {
     foreach {kind first last} {nor4 0 3 nor2 4 5 aoi22 6 7 nor4 8 11 nor2 12 13 aoi22 14 15} {
-        set inputs [lrange $inverted $first $last]
+        set inputs [lrange $inverted($count) $first $last]
         if {$kind eq "aoi22"} { set inputs [concat [lrepeat 2 [lindex $inputs 0]] [lrepeat 2 [lindex $inputs 1]]] }
-        lappend ones [spare $kind {*}$inputs -name ${prefix}_ones_[llength $ones]]
+        dict set ones($count) $first [spare $kind {*}$inputs -name $prefix($count)_ones_$first]
     }
-    set not_full [list [spare nand4 {*}[lrange $ones 0 3] -name ${prefix}_not_full_0] \
-                      [spare nand2 {*}[lrange $ones 4 5] -name ${prefix}_not_full_1]]
+    set not_full($count) [list [spare nand4 {*}[lmap first {0 4 8 12} { dict get $ones($count) $first }] -name $prefix($count)_not_full_0] \
+                              [spare nand2 {*}[lmap first {6 14} { dict get $ones($count) $first }] -name $prefix($count)_not_full_1]]
+}
 
-    # held increment
-    # Each net on the way from the stage-4 register into the count alone is
-    # held at the value that it takes with the register at 0, by gates beside
-    # its loads: an OAI22 of not full and the net's inverse for a 1, an AO22
-    # of the net and not full for a 0. Loads more than 30 um from the count
-    # are followed on towards it, so that the hold sits on the carry where it
-    # reaches the count and not full has a short way to go. Holds that stay
-    # far away lie on short paths and take not full through buffers, so that
-    # their wires do not slow the others.
+# held increment
+# Each net on the way from the stage-4 register into the count alone is
+# held at the value that it takes with the register at 0, by gates beside
+# its loads: an OAI22 of not full and the net's inverse for a 1, an AO22 of
+# the net and not full for a 0. Loads more than 30 um from the count are
+# followed on towards it, so that the hold sits on the carry where it
+# reaches the count and not full has a short way to go. Holds that stay far
+# away lie on short paths and take not full through buffers, so that their
+# wires do not slow the others. The uncorrectable count, whose carry has
+# the least slack in the base (+131 ps at SS against +210), takes the
+# nearest holds first: taken after the other count's, its hold lay 27 um
+# from its loads and missed setup at SS by 24 ps.
+foreach {increment count} [lreverse $counts] {
     set reach 30
-    set holds [held_loads [pin_net [register $increment] QN] $bits $stopped $reach]
+    set holds [held_loads [pin_net [register $increment] QN] $bits($count) $stopped($count) $reach]
     set far_not_full {}
     dict for {net loads} $holds {
-        set name ${prefix}_[string map {. _} [$net getName]]_held
-        set gate_not_full $not_full
-        if {![near $loads $bits $reach]} {
-            if {![llength $far_not_full]} { set far_not_full [lmap half $not_full { spare bufx $half }] }
+        set name $prefix($count)_[string map {. _} [$net getName]]_held
+        set gate_not_full $not_full($count)
+        if {![near $loads $bits($count) $reach]} {
+            if {![llength $far_not_full]} { set far_not_full [lmap half $not_full($count) { spare bufx $half }] }
             set gate_not_full $far_not_full
         }
-        if {[held_value $net $stopped]} {
+        if {[held_value $net $stopped($count)]} {
             set inverse [spare inv $net -near $loads]
             set held [spare oai22 {*}$gate_not_full $inverse $inverse -near $loads -name $name]
         } else {
