@@ -39,3 +39,17 @@ build-metal: adopt-base
 	$(MAKE) --no-print-directory metal-change METAL_BASE=$(BASE_OUT) METAL_OUT=$(BUILD)/burrow_fmc
 	$(MAKE) --no-print-directory metal-gds METAL_BASE=$(BASE_OUT) METAL_OUT=$(BUILD)/burrow_fmc
 	$(MAKE) --no-print-directory synth-change
+
+# The partition of a metal release is the base's own: its final DEF, GDS and
+# netlists equal the base's, digest for digest.
+PARTITION_FINAL_FILES := fmc_slice.def fmc_slice.gds fmc_slice.v fmc_slice.pg.v
+.PHONY: check-partition-base
+check-partition-base:
+	@failed=0; \
+	for file in $(PARTITION_FINAL_FILES); do \
+	  base=$(BASE_OUT)/fmc_slice/final/$$file; ours=$(BUILD)/fmc_slice/final/$$file; \
+	  if [ ! -f $$base ] || [ ! -f $$ours ]; then echo "partition base: FAIL $$file missing"; failed=1; \
+	  elif cmp -s $$base $$ours; then echo "partition base: $$file equals the base's ($$(sha256sum $$ours | cut -c1-16))"; \
+	  else echo "partition base: FAIL $$file differs from the base's"; failed=1; fi; \
+	done; \
+	test $$failed = 0 && echo "partition base: pass, the partition is release $(METAL_BASE_COMMIT)'s" || exit 1

@@ -128,7 +128,7 @@ SIGNOFF_STEPS ?= \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
     check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs \
-    hold-cells clock-report cell-kinds power-groups check-spares compare-gds-base bench-long
+    hold-cells clock-report cell-kinds power-groups check-spares compare-gds-base check-partition-base bench-long
 
 # Release 1.2.1: both levels are release 1.2's, rebuilt from its commit, and
 # the top takes the metal change (flow/base.mk). build-fmc_slice and
