@@ -62,7 +62,8 @@ band gets a row of groups spaced so that their discs cover it edge to edge.
 Each group goes at the middle of its stretch of logic, on the nearest free
 sites clear of fixed cells, macro halos and hard blockages. No group stands
 between two macros less than 15 um apart, nor within 7.5 um of such a
-channel's mouth, because the logic there meets the macro pins. Where some
+channel's mouth, because the logic there meets the macro pins (with groups
+in the table's channels the SRAM read paths lost 29 ps at global route). Where some
 logic is still out of reach of every whole group, one more group goes at the
 centroid of that logic.
 
@@ -71,12 +72,21 @@ farthest corner of the box around the group's cells, so that the whole group
 lies within it. The plan aims at 1 um less than the limit, which leaves room
 for legalization and repair to move the cells.
 
-=============  =========  =================  ==========  ================
-Level          Limit      Planned to         Groups      Spare cells
-=============  =========  =================  ==========  ================
-``fmc_slice``  20 um      19 um              (release)   (release)
-``burrow_fmc`` 30 um      29 um              (release)   (release)
-=============  =========  =================  ==========  ================
+=============  =========  =================  ==========  ===============  ==============
+Level          Limit      Planned to         Groups      Spare cells      Worst distance
+=============  =========  =================  ==========  ===============  ==============
+``fmc_slice``  20 um      19 um              25          325 (1.27 %)     18.9 um
+``burrow_fmc`` 30 um      27.5 um            47          611 (1.98 %)     27.6 um
+=============  =========  =================  ==========  ===============  ==============
+
+The figures are those of ``make check-spares`` on release 1.2 (commit
+02a9ce5). The top plans 2.5 um short of its limit: planned to 29 um, an
+eviction port buffer in the band under the partitions came to lie 31.0 um
+from its group, and planned to 28.5 um a repair buffer 30.2 um. The top's
+share is close to the 2 % bound because its logic lies in two bands far
+apart (the north strip and the port buffer band under the partitions), and
+the table's channels, which take no group, need groups above and below the
+SRAM row.
 
 The spares are locked in place and marked dont-touch, as are their tie nets,
 so no later stage moves, sizes, buffers or removes them. The flop alone is
