@@ -92,6 +92,9 @@ proc sink_groups {clock} {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $cell]} continue
         set kind [expr {[string match fakeram* $cell] ? "SRAMs" : "registers"}]
+        # Spare flops exchange no data until a metal change uses them, so they
+        # stand apart from the registers' spread.
+        if {[regexp {(^|/)spare_\d+_} [get_full_name $pin]]} { set kind "spare flops" }
         if {[partition_of [get_full_name $pin]] ne ""} {
             set kind "partition $kind"
         }
