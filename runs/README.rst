@@ -245,6 +245,33 @@ figures are estimates.
      - 0
      - 0
      - 25,689 and 29,872 cells, 219.6 mW
+   * - release 1.2, spare trials
+     - working copies
+     - routed, sign-off slack on the top
+     - top +61.6, +56.8, +51.7
+     - 0
+     - +9.9, +10.3, +6.9
+     - 0
+     -
+     - see release_1_2.rst
+   * - release 1.2, both levels
+     - 02a9ce5
+     - make signoff from a clean clone, PASS
+     - +101.3, +51.7
+     - 0
+     - +9.1, +6.9
+     - 0
+     - 0
+     - 25,673 and 30,799 cells, 220.6 mW
+   * - release 1.2.1, metal change
+     - fc67618
+     - make signoff from a clean clone, PASS
+     - +101.3, +26.9
+     - 0
+     - +9.1, +4.9
+     - 0
+     - 0
+     - 30 spares, 77 nets changed
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
