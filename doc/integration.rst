@@ -489,6 +489,78 @@ registers at a mean of 388.6 ps at SS, and ``ring_clk`` its registers 40 to
 port's arcs by up to 120 ps at SS. The figures in these notes are those of
 release 1.1.
 
+Changes in releases 1.2 and 1.2.1
+---------------------------------
+
+Release 1.2 rebuilt the layout of both levels with spare cells in the base
+layers (spare cells page). The outline, every pin shape and each layer's
+blockages of both LEFs are release 1.0.1's, and the hand-off check
+``abstract`` passed in the make signoff runs at 02a9ce5 and fc67618. The
+netlists now hold cells named ``spare_*`` with their inputs tied low and
+their outputs open, and a chip flow must keep them (no removal of unloaded
+cells). The spare flops ``spare_*_flop`` are clock sinks of ``clk`` and are
+on no scan chain.
+
+Release 1.2.1 changes the top in metal alone. For the chip:
+
+* The masks that change are the top's metal and via layers only: M2 to M7
+  and V1 to V6 (``make compare-gds-base``, 195 s). M1, V0 and every base layer
+  are release 1.2's.
+  The partition and both LEFs are release 1.2's, byte for byte.
+* The change uses 30 spare cells of groups 12, 13, 14, 25, 26, 27 and 28
+  (``runs/release_1_2_1.rst`` lists each with its distance), and 77 nets
+  change.
+* The Liberty arcs of the top that moved by more than 1 ps, from release 1.2
+  to 1.2.1 (``scripts/compare_liberty.py`` on the two hand-off sets):
+
+====================  ==================  ==============  ==============
+Pins                  Arc                 SS (ps)         FF (ps)
+====================  ==================  ==============  ==============
+``clk``               minimum period      +55.6           0
+``ring_out_*``        clock to output     +0.8 to +3.0    +0.5 to +1.5
+``ring_out_ready``    setup               +9.3            +5.3
+``ring_out_valid``    clock to output     +1.1            +0.7
+``scan_out*``         clock to output     0 to +2.1       0 to +1.1
+====================  ==================  ==============  ==============
+
+Every other arc moved by less than 1 ps, and the eviction and fabric ports'
+arcs not at all. The minimum period follows the new carry paths of the error
+counts (worst setup +26.9 ps at SS).
+
+Timing models
+-------------
+
+``make view-arcs`` times every arc of the top's hand-off Liberty at its ports
+once on the model and once flat, through the top's netlist and each
+partition's netlist and SPEF read under its instance, with the same SDC and
+derates. In the make signoff run of release 1.2 (commit 02a9ce5), 2,001
+ports gave 8,006 values for each corner. Those that differ by more than
+1 ps are summed up here by port group, as the model's value minus flat
+timing's, in ps.
+
+====================  ======================  ========  ========  ===============  ====================================
+Ports                 Arc                     Corner    Values    Difference       For a chip that times on the model
+====================  ======================  ========  ========  ===============  ====================================
+``evict*``            hold                    SS        2,544     +1.3 to +12.8    Pessimistic (asks more hold)
+``evict*``            hold                    FF        639       +2.2 to +8.1     Pessimistic
+``evict*``            setup                   SS        2,492     -3.2 to +8.4     Up to 3.2 ps optimistic
+``evict*``            setup                   FF        714       -1.9 to +4.6     Up to 1.9 ps optimistic
+``evict*_ready``      clock to output, min    SS, FF    5, 2      +1.0 to +2.9     Up to 2.9 ps optimistic for hold
+``evict*_ready``      clock to output, max    SS        4         +1.1 to +1.3     Pessimistic
+``fab_*``             clock to output, max    SS        43        +1.0 to +1.2     Pessimistic
+``ring_out_*``        clock to output, max    SS        55        +1.0 to +1.5     Pessimistic
+``ring_out_ready``    setup                   SS, FF    1, 2      +2.4 to +3.0     Pessimistic
+``scan_in*``          hold                    SS        16        +1.3 to +1.6     Pessimistic
+``scan_in*``          setup                   SS        16        -1.4 to -1.2     Up to 1.4 ps optimistic
+``scan_out*``         clock to output, max    SS        2         +1.0             Pessimistic
+====================  ======================  ========  ========  ===============  ====================================
+
+Every other arc lies within 1 ps of flat timing. Up to release 1.1 the
+models were written without derates, and their hold arcs at the eviction
+inputs read up to 24.3 ps optimistic (flow document, section "Hold
+repair"). The full lists stand in ``build/view-arcs/report_SS.txt`` and
+``report_FF.txt`` after the run.
+
 Known limits
 ------------
 
@@ -517,12 +589,10 @@ Hold repair                The routed top holds 1,029 hold-repair cells and     
                            HB4xp67. Sign-off reads +6.8 ps in the partition and
                            +8.9 ps at the top at FF, and flat timing +6.8 ps in
                            func and shift
-Partition pin model        The top times a partition input on the partition's     ``make hold-margin`` on
-                           model, which read up to 24.3 ps more hold slack than   release 1.0.1's layout
-                           flat timing through both netlists. The block's own
-                           repair keeps that much more at those pins; a chip
-                           flow that repairs hold at the block's ports on the
-                           Liberty views should keep such a margin too
+Partition pin model        The top's own model is at most 3.2 ps optimistic for   ``make view-arcs`` in
+                           setup and 2.9 ps for hold at a port (section "Timing   make signoff at 02a9ce5
+                           models"). A chip flow should keep that much margin
+                           at the eviction ports
 Top clock skew             ``clk`` reaches the top's own registers over 51.7 ps   ``make clock-report`` in
                            at SS, against release 1.1's target of 50 ps, and      make signoff at 664fd23
                            every register of the block over 71.9 ps. Sign-off's

@@ -1,5 +1,5 @@
 Metal changes
--------------
+=============
 
 A metal change gives the routed top a change of function without touching its
 base layers. Every cell stays where it is, at its size. The new logic is made
@@ -12,8 +12,8 @@ Spare cells
 ~~~~~~~~~~~
 
 ``flow/spares.tcl`` places groups of 13 spare cells at the top, before the
-repairs, and fixes them (46 groups on the release-1.2 top, one within 28.5 um
-of every standard cell). A spare is named ``spare_<group>_<role>``
+repairs, and fixes them (47 groups on the release-1.2 top, a whole group
+within 27.6 um of every standard cell). A spare is named ``spare_<group>_<role>``
 (``spare_07_nand2``), and the group's tie cell drives ``spare_<group>_low``,
 which holds every input of the group. The flop's clock is on the core clock
 tree and its D, SI and SE are on the tie net. All outputs are open. Every
@@ -56,8 +56,8 @@ default) under the names that the finish stage gives its files: the database,
 DEF, netlist with and without supplies, one SPEF for each corner, the SDC and
 then the GDS. With ``METAL_OUT=build/burrow_fmc`` and a base elsewhere, the
 views and sign-off read them where they read the finish stage's. On the
-release-1.2 top the stage took 42 s and 1.0 GB, and ``make metal-change``
-with its checks and timing 2.8 min.
+release-1.2 top the stage took 15 to 23 s and about 1 GB, and
+``make metal-change`` with its checks and timing about 3 min.
 
 The stage works in one session of the layout tool:
 
@@ -179,12 +179,14 @@ hop count 0 to address 0. Both nets are found among the inputs of the whole
 response register, because the cone of bits 0 and 1 alone has no net for the
 head flit's zero.
 
-The change used 31 spares from seven groups, 0.4 to 64 um from the logic that
-each joins, and 78 nets changed. The route left one end-of-line fault between
-two changed nets at a spare OAI22's pins, which the mend cleared, and every
-check passed: 34,070 other nets kept exactly their wires, no shape lies on a
-reserved M7 track, and the netlist is equal to the RTL of release 1.2.1
-(eqcheck, 9 s).
+On release 1.2's top (the make signoff run of release 1.2.1) the change used
+30 spares from seven groups (12, 13, 14, 25, 26, 27 and 28), 0.9 to 60.6 um
+from the logic that each joins, and 77 nets changed. The stage took 15 s.
+Every check passed: 33,460 other nets kept exactly their wires, no shape lies
+on a reserved M7 track, the next state of 34 register inputs took the stated
+function and 21,785 others stayed as they were. The netlist is also proved
+equal to the netlist synthesized from release 1.2.1's RTL by sign-off's
+equivalence check.
 
 Worst slack at the changed registers, from the new netlist and SPEF against
 the base's, in ps:
@@ -193,15 +195,17 @@ the base's, in ps:
 Register                        SS       SS       FF       FF
                                 setup    hold     setup    hold
 ==============================  =======  =======  =======  =======
-``corrected[15]``, base         170.6    89.0     529.8    38.1
-``corrected[15]``, change       96.4     102.8    488.5    45.3
-``uncorrectable[15]``, base     167.5    92.5     526.5    39.9
-``uncorrectable[15]``, change   17.3     131.8    463.0    59.5
-``out_data[0]``, base           1152.9   111.5    1624.8   50.5
-``out_data[0]``, change         1050.2   143.2    1566.6   65.6
+``corrected[15]``, base         209.6    90.5     552.2    39.1
+``corrected[15]``, change       28.1     114.9    465.2    51.4
+``uncorrectable[15]``, base     131.3    95.0     518.7    41.3
+``uncorrectable[15]``, change   8.3      133.7    460.0    60.9
+``out_data[0]``, base           1197.6   111.1    1660.5   50.6
+``out_data[0]``, change         1026.7   167.8    1569.2   77.9
 ==============================  =======  =======  =======  =======
 
-The tightest path runs from ``uncorrectable``'s bits through the NOR4 of group
-12, 54 um away, since the nearer groups went to ``corrected``. Across every
-changed register and spare, setup was at least +17.3 ps at SS and hold at
-least +41.6 ps at FF.
+The count's carry is the tight path. The uncorrectable count has the least
+slack in the base, so it takes the nearest holds first. Taken after the
+other count's, its hold lay 27 um from its loads and it missed setup at SS by
+24 ps. Its first-level gates come from groups 12 and 13, 36 to 61 um away,
+since the nearer groups went to the corrected count. Sign-off reads the same
+paths at +26.9 ps (uncorrectable) and +47.6 ps (corrected) at SS.

@@ -319,6 +319,16 @@ GDS selftest     Every layer of the layer map allowed                The moved c
 Mutant proofs    Control patch of the victim queue (a push that       ``WRITEBACK FAIL``, victims out of order, 4,484 of
                  meets a refill from the store is lost), and the      30,678 lines different in memory; under a mutant's
                  same patch under a mutant's name                     name ``a run did not pass`` and make exits 2
+Spare cells      The placed partition with group 5 deleted            382 cells beyond 20 um; ``spares: FAIL fmc_slice``;
+                 (``SPARES_DROP=5``)                                  exit 1
+Partition base   The adopted partition's netlist, one line added      ``partition base: FAIL fmc_slice.v differs from the
+                                                                      base's``; make exits 2
+View arcs        A hold arc of the top's Liberty renamed              ``view_arcs: FAIL`` on the arc kind; exit 1
+                 ``hold_falling``, a broken ``values(`` line, a
+                 missing Liberty
+Metal change     The change without response bit 1, and one using     ``next state: FAIL``; the wiring check failed once
+                 a net that matched the ID request on one pattern     when other nets were not held (a neighbour
+                 set only                                             rerouted)
 ===============  ==================================================  ===================================================
 
 Notes
