@@ -347,7 +347,9 @@ The tree builder puts macros on a tree of their own, which clocked the SRAMs
 well ahead of the registers and would cost hold buffers on every SRAM input.
 So the SRAM clock pins are taken off before the tree is built. Afterwards
 each SRAM gets a buffer of its own beside its clock pin, of the same cell as
-the nearest leaf buffer and driven from the net above that leaf. Hanging the
+the nearest leaf buffer but no weaker than BUFx4, and driven from the net
+above that leaf. (On release 1.2's top the nearest leaves were BUFx2, and
+copied they drove the SRAM pins at 158 ps of slew.) Hanging the
 pin straight on the nearest leaf net put the SRAMs 50 ps behind the registers
 at SS, because that leaf stood 23 to 56 um away. With their own buffers the
 SRAMs are clocked within the spread of the registers.
