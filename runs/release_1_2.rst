@@ -8,7 +8,9 @@ one). The figures below come from ``make signoff`` on a clean clone of
 02a9ce5 with an empty ``HOME`` and ``SIGNOFF_FLAGS=--record`` (45 min on
 eight threads), unless a row names another run. Both levels gave
 ``SIGNOFF PASS`` (partition 28 checks, top 29), and every step of the run
-passed.
+passed. ``signoff run signoff/NAME.toml --release`` on that build then gave
+``SIGNOFF PASS`` on both levels (21 and 28 min), lock and record checks
+included.
 
 Spare plan
 ----------

@@ -10,9 +10,12 @@ change made at the top on its spare cells by ``flow/metal_change.tcl`` and
 ``eco/release_1_2_1.tcl``. The partition is release 1.2's.
 
 The figures come from ``make signoff`` on a clean clone of fc67618 with an
-empty ``HOME`` and ``SIGNOFF_FLAGS=--record``. Both levels gave
-``SIGNOFF PASS`` (partition 29 checks, top 30, ``frozen`` among them), and
-every step of the run passed.
+empty ``HOME`` and ``SIGNOFF_FLAGS=--record`` (66 min on eight threads, the
+rebuild of release 1.2 included). Both levels gave ``SIGNOFF PASS``
+(partition 29 checks, top 30, ``frozen`` among them), and every step of the
+run passed. ``signoff run signoff/NAME.toml --release`` on that build then
+gave ``SIGNOFF PASS`` on both levels (18 and 28 min), lock and record checks
+included.
 
 The change
 ----------
