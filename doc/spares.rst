@@ -72,12 +72,12 @@ farthest corner of the box around the group's cells, so that the whole group
 lies within it. The plan aims at 1 um less than the limit, which leaves room
 for legalization and repair to move the cells.
 
-=============  =========  =================  ==========  ===============  ==============
-Level          Limit      Planned to         Groups      Spare cells      Worst distance
-=============  =========  =================  ==========  ===============  ==============
-``fmc_slice``  20 um      19 um              25          325 (1.27 %)     18.9 um
-``burrow_fmc`` 30 um      27.5 um            47          611 (1.98 %)     27.6 um
-=============  =========  =================  ==========  ===============  ==============
+==============  =========  =================  ==========  ===============  ==============
+Level           Limit      Planned to         Groups      Spare cells      Worst distance
+==============  =========  =================  ==========  ===============  ==============
+``fmc_slice``   20 um      19 um              25          325 (1.27 %)     18.9 um
+``burrow_fmc``  30 um      27.5 um            47          611 (1.98 %)     27.6 um
+==============  =========  =================  ==========  ===============  ==============
 
 The figures are those of ``make check-spares`` on release 1.2 (commit
 02a9ce5). The top plans 2.5 um short of its limit: planned to 29 um, an

@@ -22,12 +22,12 @@ sit on the group's tie cell. The plan, its reasons and the checks are in the
 spare cells page of the documents. Groups are placed in bands over the
 logic after the port buffers and before any repair, and locked.
 
-=============  ======  =====  ===========  ============  ================  ====================
-Level          Groups  Cells  Placed       Share         Worst distance    Worst by region (um)
-=============  ======  =====  ===========  ============  ================  ====================
-``fmc_slice``  25      325    25,673       1.27 %        18.9 um (of 20)   16.3 to 18.9
-``burrow_fmc`` 47      611    30,799       1.98 %        27.6 um (of 30)   27.2 to 27.6
-=============  ======  =====  ===========  ============  ================  ====================
+==============  ======  =====  ===========  ============  ================  ====================
+Level           Groups  Cells  Placed       Share         Worst distance    Worst by region (um)
+==============  ======  =====  ===========  ============  ================  ====================
+``fmc_slice``   25      325    25,673       1.27 %        18.9 um (of 20)   16.3 to 18.9
+``burrow_fmc``  47      611    30,799       1.98 %        27.6 um (of 30)   27.2 to 27.6
+==============  ======  =====  ===========  ============  ================  ====================
 
 The regions are eight equal parts of each core (``make check-spares``). The
 check failed with one group deleted (``SPARES_DROP=5``: 382 partition cells
