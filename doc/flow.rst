@@ -23,7 +23,7 @@ synth         ``tools/synth.tcl``       Slow-corner (SS) LVT and SLVT cells, reg
 floorplan     ``flow/floorplan.tcl``    Outline, macros, keep-outs and pins from ``flow/LEVEL``,
                                         taps, power grid, then every flop swapped for its scan twin.
 place         ``flow/place.tcl``        Timing-driven global placement, scan chains stitched by
-                                        location, spare groups (:doc:`spares`), port buffers,
+                                        location, spare groups (spare cells page), port buffers,
                                         scan enable tree, repair, legalization, reports.
 cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, scan chains stitched
                                         again by clock leaf (partition), port budgets read again,
@@ -148,7 +148,8 @@ better than flat timing through both netlists (release 1.0.1), and the top's
 repair gave the partitions' clock pins 19 ps more hold uncertainty to make
 up for it. The models now keep the derates (``flow/views.tcl``), the extra
 uncertainty is gone, and ``make view-arcs`` compares every arc of the top's
-own hand-off model with flat timing (:doc:`integration`, "Timing models").
+own hand-off model with flat timing (integration notes, section "Timing
+models").
 
 Hold is repaired on global routes and again on the extracted routes at the
 ECO. The clock-tree stage leaves it: on release 1.0.1 that stage put in
