@@ -155,7 +155,7 @@ $(OUT_DIR)/eco.odb: $(OUT_DIR)/stamps/eco.sum
 FINAL := $(OUT_DIR)/final/$(LEVEL)
 finish: $(FINAL).gds
 $(OUT_DIR)/stamps/finish.sum: FORCE $(OUT_DIR)/eco.odb
-	$(call stamp,$(OUT_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/eco.odb flow/finish.tcl flow/final.tcl $(FLOW_COMMON))
 $(FINAL).odb: $(OUT_DIR)/stamps/finish.sum
 	$(call layout_stage,finish)
 $(FINAL).gds: $(FINAL).odb flow/gds.py $(EXTRA_GDS)

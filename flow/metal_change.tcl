@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/metal_spares.tcl
+source flow/final.tcl
 
 # Steps and options that only one layout tool offers for this stage live in
 # a folder of their own beside that tool's make include (METAL_HOOKS).
@@ -100,19 +101,7 @@ foreach name [lsort [array names next_state::expected [lindex $next_state::seeds
 }
 close $channel
 
-file mkdir $out/final
-write_db $out/final/$level.odb
-write_def $out/final/$level.def
-write_verilog $out/final/$level.v
-write_verilog -include_pwr_gnd $out/final/$level.pg.v
-
-# parasitics
-# as the finish stage writes them, one SPEF for each corner
-read_constraints_on_wires extracted
-foreach corner {SS TT FF} {
-    write_spef $out/final/${level}_$corner.spef
-}
-write_sdc -no_timestamp $out/final/$level.sdc
+write_final_files
 check_supplies
 report_stage metal_change none
 puts "metal change: [llength $spares::changed] nets changed, [llength $spares::used] spares used, [expr {[clock seconds] - $started}] s"
