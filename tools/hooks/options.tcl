@@ -2,6 +2,11 @@
 
 # The tree builder spends skew on data paths unless -max_skew bounds it.
 set ::tool_options(clock_tree_synthesis) [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+# The levels of the tree that get a non-default rule (clock_tree_rule), where
+# a level names them.
+if {[info exists ::clock_tree_rule]} {
+    lappend ::tool_options(clock_tree_synthesis) -apply_ndr $::clock_tree_rule
+}
 
 # Hold repair also pads ends that meet the margin narrowly, for coupling and
 # variation (RSZ-9495), which sign-off times only through the derates. A
