@@ -22,6 +22,21 @@ foreach inst [macros_of $macro_master] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins set aside"
 
+# spare flops
+# Spare flops exchange no data until a change in metal uses them, yet as
+# sinks they pulled the tree's branches out over the sparse ends of the top's
+# strip. They are taken off before the tree and joined to the nearest leaf
+# of the free-running tree after it, outside its balancing.
+set spare_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_\d+_flop$} [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} { error "cts: [$inst getName] has no clock" }
+    lappend spare_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+puts "cts: [llength $spare_clocks] spare flop clock pins set aside"
+
 # register tree
 clock_tree_synthesis {*}[tool_options clock_tree_synthesis]
 hook after_cts
@@ -126,6 +141,76 @@ foreach entry $macro_clocks {
     $buffer setPlacementStatus PLACED
     puts $report "[[$iterm getInst] getName]/$macro_clock_pin on [$buffer getName] ([$master getName]) from [$parent getName], beside [$best getName]"
     incr index
+}
+
+# Each spare flop is clocked from the nearest leaf net of the free-running
+# tree, measured to the net's nearest register, through a buffer of its own
+# placed at that register, so that the leaf sees one input pin and not the
+# wire out to the flop. No leaf takes more than two. Joined straight to the
+# leaf, a spare up to 400 um from the nearest free-running register put
+# 40 ps on that leaf's registers. Trunk nets are left alone, since a spare
+# flop far from a trunk's few pins drew a buffer into it.
+proc free_tree_nets {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend nets [$output getNet]
+            lappend queue [$output getNet]
+        }
+    }
+    return $nets
+}
+
+set spare_loads [dict create]
+set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach entry $spare_clocks {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set ranked {}
+    foreach net [free_tree_nets $root] {
+        set nearest ""
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set load [$pin getInst]
+            if {![regexp {^(DFF|SDF|ASYNC)} [[$load getMaster] getName]] || [regexp {^spare_} [$load getName]]} continue
+            lassign [$pin getAvgXY] found px py
+            if {!$found} continue
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set at [list $px $py]
+            }
+        }
+        if {$nearest ne ""} { lappend ranked [list $net $nearest {*}$at] }
+    }
+    set chosen ""
+    foreach candidate [lsort -real -index 1 $ranked] {
+        lassign $candidate net distance bx by
+        if {[dict exists $spare_loads $net] && [dict get $spare_loads $net] >= 2} continue
+        set chosen $net
+        break
+    }
+    if {$chosen eq ""} { error "cts: no clock net for [[$iterm getInst] getName]" }
+    dict incr spare_loads $chosen
+    set flop [[$iterm getInst] getName]
+    set master [[ord::get_db] findMaster $spare_clock_buffer]
+    set buffer [odb::dbInst_create $block $master clkbuf_$flop]
+    set net [odb::dbNet_create $block clknet_$flop]
+    $net setSigType CLOCK
+    [$buffer findITerm [signal_mterm $master 1]] connect $chosen
+    [$buffer findITerm [signal_mterm $master 0]] connect $net
+    $iterm connect $net
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%s/CLK on %s through %s, %.1f um from the net's nearest register" $flop [$chosen getName] \
+        [$buffer getName] [expr {$distance / $micron}]]
 }
 close $report
 global_connect
