@@ -97,8 +97,9 @@ proc repair_hold {stage} {
         return
     }
     unset_dont_use $::hold_cells
+    set guard [expr {[info exists ::hold_setup_margin] ? [list -setup_margin $::hold_setup_margin] : {}}]
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent \
-        {*}[tool_options repair_timing_hold]
+        {*}$guard {*}[tool_options repair_timing_hold]
     set_dont_use $::hold_cells
 }
 

@@ -59,3 +59,7 @@ set macro_clock_from root
 # not feed within 0.1 ps of the partition alone. The margin is the 5 ps
 # target plus 4.2, rounded up.
 set hold_margin 10
+# Hold repair keeps setup slack above this (ps). Without it, a hold cell on
+# cfg_flush's logic took that port path to +61 ps in the layout tool's own
+# timing.
+set hold_setup_margin 100
