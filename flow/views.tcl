@@ -44,6 +44,14 @@ if {$stage eq "final"} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# The model's max_clock_tree_path holds the latest register and the late
+# derate, so the level above lands its clock pin by that. The registers'
+# mean latency, midway between early and late, is written beside the model
+# for the level above to balance on (0 before the tree).
+set latency [open $views/${level}_$corner.latency w]
+puts $latency [format "%.2f" [mean_clock_arrival clk $corner]]
+close $latency
 if {$corner eq "SS"} {
     # The top may not route over a partition below M7, so every layer the
     # partition uses is blocked whole outside its pins.
