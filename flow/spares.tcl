@@ -342,7 +342,38 @@ proc insert_spares {} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set masters [lmap {role cell} $::spare_group { [ord::get_db] findMaster $cell }]
     set width [lindex [spare_row_split $masters $site_width] 1]
-    foreach target [band_targets $points $radius] {
+    # A level may name registers that a late change is likely to touch
+    # (spare_dense). Each pattern gets a group of its own at the centroid of
+    # its registers, in place of the band group nearest to it.
+    set targets [band_targets $points $radius]
+    set dense {}
+    if {[info exists ::spare_dense]} {
+        foreach pattern $::spare_dense {
+            set found {}
+            foreach inst [$block getInsts] {
+                if {![string match $pattern [$inst getName]]} continue
+                if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+                set box [$inst getBBox]
+                lappend found [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+            if {![llength $found]} { error "spares: no register matches $pattern" }
+            set centre [centroid $found]
+            set nearest [lindex [lsort -real -index 0 [lmap target $targets { list [distance $target $centre] $target }]] 0]
+            if {[lindex $nearest 0] <= $radius} {
+                set targets [lsearch -all -inline -not -exact $targets [lindex $nearest 1]]
+            }
+            lappend dense [list $centre $pattern [llength $found]]
+        }
+    }
+    foreach entry $dense {
+        lassign $entry centre pattern count
+        set box [place_spare_group $number $centre $keepouts $clock_net]
+        puts [format "spares: group %02d at the %d registers of %s" $number $count $pattern]
+        lappend keepouts $box
+        lappend boxes $box
+        incr number
+    }
+    foreach target $targets {
         set box [place_spare_group $number $target $keepouts $clock_net]
         lappend keepouts $box
         lappend boxes $box
@@ -381,5 +412,5 @@ proc insert_spares {} {
     }
     global_connect
     set count [expr {$number * [llength $::spare_group] / 2}]
-    puts "spares: $number groups ($grid_groups in bands) of [expr {[llength $::spare_group] / 2}] cells, $count cells, for [llength $points] placed cells and pins"
+    puts "spares: $number groups ($grid_groups in bands and at named registers) of [expr {[llength $::spare_group] / 2}] cells, $count cells, for [llength $points] placed cells and pins"
 }
