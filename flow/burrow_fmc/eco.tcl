@@ -52,6 +52,7 @@ foreach net [[ord::get_db_block] getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm; continue }
         if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[regexp {^spare_\d+_flop$} [[$iterm getInst] getName]]} continue
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $iterm $x $y]
     }
@@ -91,7 +92,53 @@ foreach net [[ord::get_db_block] getNets] {
     incr split
 }
 puts "eco: $split clock leaves split"
-if {$split} {
+estimate_parasitics -global_routing
+
+# Early clock leaves
+# On routed wires the top's registers still spread over 65 ps at SS, a
+# third of it leaves that come 10 to 20 ps ahead of the registers' mean.
+# Each leaf of clk whose registers lead the mean by more than
+# clock_trim_lead gets a buffer between its driver and its registers, and
+# hold is repaired again for the skew that this moves.
+set leaves [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [regexp {^spare_} [$inst getName]]} continue
+        lappend pins [$inst getName]/CLK
+    }
+    if {![llength $pins]} continue
+    if {[get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]] ne "clk"} continue
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    dict set leaves [$net getName] [list $pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+set total 0.0
+set count 0
+dict for {name entry} $leaves {
+    lassign $entry pins mean number
+    set total [expr {$total + $mean * $number}]
+    incr count $number
+}
+set registers_mean [expr {$total / $count}]
+set trimmed 0
+dict for {name entry} $leaves {
+    lassign $entry pins mean number
+    if {$mean >= $registers_mean - $::clock_trim_lead} continue
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    lassign [$driver getAvgXY] found dx dy
+    set buffer [insert_buffer -buffer_cell $::clock_trim_buffer -load_pins $pins \
+        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+        -buffer_name clkbuf_trim -net_name clknet_trim]
+    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]] setSigType CLOCK
+    puts [format "eco: %s leads the registers' mean (%.1f ps) by %.1f ps; %s before its %d registers" \
+        $name $registers_mean [expr {$registers_mean - $mean}] [get_full_name $buffer] $number]
+    incr trimmed
+}
+puts "eco: $trimmed clock leaves trimmed"
+if {$split || $trimmed} {
     estimate_parasitics -global_routing
     repair_hold eco
 }

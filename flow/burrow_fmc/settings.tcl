@@ -48,11 +48,20 @@ set place_density 0.55
 
 # spare cells
 # Every cell must have a whole group within spare_reach. Groups are planned
-# to spare_reach_planned, which leaves 2.5 um for legalization and repair to
+# to spare_reach_planned, which leaves 2 um for legalization and repair to
 # move the cells (planned to 28.5, a repair buffer came to lie 30.2 um from
 # its nearest group).
 set spare_reach 30.0
-set spare_reach_planned 27.5
+# At the top a group stands in four rows, which keeps it squarer, so that
+# the whole group lies within reach of about one more um around it. With
+# three rows, the plan at 28.0 um left a repair buffer 30.7 um from its
+# nearest group, and at 27.5 um it took 52 groups (2.2 % of the cells).
+set spare_group_rows 4
+set spare_reach_planned 28.0
+# The two error counts of u_status get a group each. In release 1.2.1 they
+# shared their nearest groups, and the uncorrectable count's gates came from
+# groups 36 to 61 um away.
+set spare_dense {u_status.corrected* u_status.uncorrectable*}
 set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 
@@ -61,11 +70,33 @@ set reset_port_buffer BUFx4_ASAP7_75t_L
 # 5.2 ps above sign-off's at the ends within 30 ps of hold (3.6 ps at the
 # 99th percentile), so the margin is the 5 ps target plus 6.
 set hold_margin 11
+# Setup repair after the tree aims at the level's setup target (79.9 ps at
+# SS) plus 10 ps. With the stock 10 ps, the paths from fab_ready and the
+# core reset came out between +52 and +60 ps once hold was repaired.
+set setup_margin 90
+# Hold repair keeps setup slack above this (ps). Without it, a hold cell on
+# the logic that fab_ready shares with the fabric output's clock gate enables
+# took that path from +135 to +52 ps in release 1.2, and the repair on global
+# routes left setup at -15 ps.
+set hold_setup_margin 90
 
 # clock tree
 # With the stock bound of 30 ps the top's own registers spread over 62 ps at
 # SS after routing; 15 ps brings them to about 50 (10 builds the same tree).
 set clock_max_skew 15
+# Only the root nets of the tree take the wide, spaced rule. With the default
+# half of the levels ruled, trunks with pins along the strip's south edge,
+# where the partitions' fabric outputs fill M4 and M6, were routed at up to
+# 3.6 times their length (88 to 319 um) and put their leaves 60 to 90 ps
+# behind the rest.
+set clock_tree_rule root_only
+
+# Delay buffers before a partition clock pin, which land the partition's
+# mean latency on the top's mean: none for a lag under the least (ps), at
+# most this many.
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_least 8
+set partition_delay_most 4
 
 # ECO
 # The buffer between each reset pin and its synchronizer's bypass gate.
@@ -73,6 +104,10 @@ set reset_bypass_buffer BUFx2_ASAP7_75t_L
 # A clock leaf whose registers span more than this (um, width plus height) is
 # split in two.
 set clock_leaf_span 45.0
+# A clock leaf whose registers lead the registers' mean arrival at SS by more
+# than this (ps) gets a buffer of this cell before them.
+set clock_trim_lead 10.0
+set clock_trim_buffer BUFx4_ASAP7_75t_L
 
 # scan
 # Chains 0 to 7 leave u_slice3 and end in the top's own core flops; chain 8
