@@ -2,16 +2,9 @@ include = "signoff/burrow_fmc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/burrow_fmc_change/synth/burrow_fmc.v"
+synth = "build/burrow_fmc/synth/burrow_fmc.v"
 def = "build/burrow_fmc/final/burrow_fmc.def"
 gds = "build/burrow_fmc/final/burrow_fmc.gds"
-
-# Release 1.2.1 is release 1.2's top with one metal change (flow/base.mk):
-# every cell, the pins and the outline stay as the base has them.
-[frozen]
-start = "build/base/source/build/burrow_fmc/final/burrow_fmc.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "a change of function made in metal alone on the spare cells of release 1.2, whose base layers are reused"
 
 [[macro]]
 name = "fakeram_256x64"

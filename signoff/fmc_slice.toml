@@ -10,16 +10,6 @@ synth = "build/fmc_slice/synth/fmc_slice.v"
 def = "build/fmc_slice/final/fmc_slice.def"
 gds = "build/fmc_slice/final/fmc_slice.gds"
 
-# Release 1.2.1 takes release 1.2's partition as built from its commit
-# (flow/base.mk). The check starts from the base's netlist: given the base's
-# DEF, which equals this one byte for byte, it stops with "frozen.start is
-# the final layout itself". make check-partition-base holds the DEF, GDS and
-# netlist to the base's digests, which covers the placement.
-[frozen]
-start = "build/base/source/build/fmc_slice/final/fmc_slice.v"
-keep = ["netlist"]
-reason = "the metal change of release 1.2.1 is made at the top alone, and the partition stays as release 1.2 built it"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -124,15 +124,14 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 
 # The steps, in order. A step's log is OWN_OUT/logs/STEP.log.
 SIGNOFF_STEPS ?= \
-    build-metal \
+    build-fmc_slice build-burrow_fmc \
     signoff-run-fmc_slice signoff-run-burrow_fmc \
     flat-timing scan-shift four-state slvt-share \
     check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs \
-    hold-cells clock-report cell-kinds power-groups check-spares compare-gds-base check-partition-base bench-long
+    hold-cells clock-report cell-kinds power-groups check-spares bench-long
 
-# Release 1.2.1: both levels are release 1.2's, rebuilt from its commit, and
-# the top takes the metal change (flow/base.mk). build-fmc_slice and
-# build-burrow_fmc build a level from this checkout instead.
+# A release made in metal alone (flow/base.mk) puts build-metal in place of
+# the two builds and adds compare-gds-base and check-partition-base.
 compare-gds-base:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory compare-gds \
 	    BASE_GDS=$(BASE_OUT)/burrow_fmc/final/burrow_fmc.gds NEW_GDS=$(BUILD)/burrow_fmc/final/burrow_fmc.gds
