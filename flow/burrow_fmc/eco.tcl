@@ -138,7 +138,11 @@ dict for {name entry} $leaves {
     incr trimmed
 }
 puts "eco: $trimmed clock leaves trimmed"
-if {$split || $trimmed} {
-    estimate_parasitics -global_routing
-    repair_hold eco
-}
+estimate_parasitics -global_routing
+
+# Partition clocks on the routed wires, after the trims have moved the
+# top's mean
+source flow/burrow_fmc/partition_clock.tcl
+balance_partition_clocks eco global_routing
+estimate_parasitics -global_routing
+repair_hold eco

@@ -97,6 +97,11 @@ set clock_tree_rule root_only
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_least 8
 set partition_delay_most 4
+set partition_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Balanced at FF, where flat timing's hold is judged. Balanced at SS, the
+# partitions' registers still led the top's by up to 16 ps at FF, and flat
+# timing's port reference with them (fab_ready's hold +1.3 ps flat).
+set partition_clock_corner FF
 
 # ECO
 # The buffer between each reset pin and its synchronizer's bypass gate.
