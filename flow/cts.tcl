@@ -146,7 +146,9 @@ foreach entry $macro_clocks {
 # Each spare flop is clocked from the nearest leaf net of the free-running
 # tree, measured to the net's nearest register, through a buffer of its own
 # placed at that register, so that the leaf sees one input pin and not the
-# wire out to the flop. No leaf takes more than two. Joined straight to the
+# wire out to the flop. A flop farther than spare_clock_reach gets a chain
+# of such buffers along the way, since one buffer drove 295 um at 176 ps of
+# slew at TT, where sign-off allows 60. No leaf takes more than two. Joined straight to the
 # leaf, a spare up to 400 um from the nearest free-running register put
 # 40 ps on that leaf's registers. Trunk nets are left alone, since a spare
 # flop far from a trunk's few pins drew a buffer into it.
@@ -201,16 +203,23 @@ foreach entry $spare_clocks {
     dict incr spare_loads $chosen
     set flop [[$iterm getInst] getName]
     set master [[ord::get_db] findMaster $spare_clock_buffer]
-    set buffer [odb::dbInst_create $block $master clkbuf_$flop]
-    set net [odb::dbNet_create $block clknet_$flop]
-    $net setSigType CLOCK
-    [$buffer findITerm [signal_mterm $master 1]] connect $chosen
-    [$buffer findITerm [signal_mterm $master 0]] connect $net
-    $iterm connect $net
-    $buffer setLocation $bx $by
-    $buffer setPlacementStatus PLACED
-    puts $report [format "%s/CLK on %s through %s, %.1f um from the net's nearest register" $flop [$chosen getName] \
-        [$buffer getName] [expr {$distance / $micron}]]
+    set count [expr {max(1, int(ceil($distance / ($spare_clock_reach * $micron))))}]
+    set input $chosen
+    for {set step 0} {$step < $count} {incr step} {
+        set suffix [expr {$count == 1 ? "" : "_$step"}]
+        set buffer [odb::dbInst_create $block $master clkbuf_$flop$suffix]
+        set net [odb::dbNet_create $block clknet_$flop$suffix]
+        $net setSigType CLOCK
+        [$buffer findITerm [signal_mterm $master 1]] connect $input
+        [$buffer findITerm [signal_mterm $master 0]] connect $net
+        $buffer setLocation [expr {round($bx + ($x - $bx) * double($step) / $count)}] \
+            [expr {round($by + ($y - $by) * double($step) / $count)}]
+        $buffer setPlacementStatus PLACED
+        set input $net
+    }
+    $iterm connect $input
+    puts $report [format "%s/CLK on %s through %d %s, %.1f um from the net's nearest register" $flop [$chosen getName] \
+        $count [expr {$count == 1 ? "buffer" : "buffers"}] [expr {$distance / $micron}]]
 }
 close $report
 global_connect

@@ -137,6 +137,7 @@ set spare_clock_port clk
 # Each spare flop's own clock buffer, which may drive a few hundred um of wire
 # from the nearest free-running leaf.
 set spare_clock_buffer BUFx6f_ASAP7_75t_L
+set spare_clock_reach 110.0
 # Three stacked rows of about 2.8 um keep a group compact and let it stand in
 # the narrow row segments at the ends of the top's strip.
 set spare_group_rows 3

@@ -62,6 +62,10 @@ set spare_reach_planned 28.0
 # shared their nearest groups, and the uncorrectable count's gates came from
 # groups 36 to 61 um away.
 set spare_dense {u_status.corrected* u_status.uncorrectable*}
+# A chain stage of a spare flop's clock drives at most this far (um): one
+# stage of 99 um reached a spare flop at 71 ps of slew at TT, where sign-off
+# allows 60 (the partition's single stages of up to 108 um pass).
+set spare_clock_reach 80.0
 set reset_ports {rst_n ring_rst_n}
 set reset_port_buffer BUFx4_ASAP7_75t_L
 
