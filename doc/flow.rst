@@ -363,10 +363,30 @@ of the tree's first buffer (``macro_clock_from root``). They are then clocked
 and their inputs take about 190 hold buffers. The cost is setup into the
 SRAMs, which keeps 124 ps at SS, while the read data gains as much.
 
+The spare flops are taken off the clock net before the tree is built and
+are clocked afterwards, each through a buffer of its own from the nearest
+leaf of the free-running tree, so that the tree is balanced on the registers
+alone (spare cells page).
+
 The port budgets count from the mean clock arrival at the registers, which
 the constraints take when they are read. After the tree the SDC is therefore
 read again once the wires have been estimated or extracted, in every stage
 from ``cts`` on.
+
+Hold repair keeps setup slack above ``hold_setup_margin`` (100 ps in the
+partition, 90 ps at the top). Without it the repair put hold cells on logic
+that a hold end shares with a setup-critical end: in the partition a 48 ps
+hold cell on ``cfg_flush``'s logic took that port path to +61 ps in the
+layout tool's timing, and at the top a 41 ps cell on the logic that
+``fab_ready`` shares with the fabric output's clock gate enables took that
+path from +135 ps (release 1.1) to +52 ps (release 1.2).
+
+The views script writes, beside each corner's model, the mean clock latency
+of the level's registers midway between early and late
+(``LEVEL_CORNER.latency``, 0 before the tree). The model's
+``max_clock_tree_path`` holds the latest register and the late derate, so a
+level above that balances on it clocks the partition's registers early (top
+level document).
 
 Routed partition
 ----------------
@@ -574,3 +594,57 @@ the files were written afresh.
 
 The views have not been tried in a chip's own flow. The only routes over the
 top's LEF are those of the hand-off's trial route.
+
+Make targets
+------------
+
+Everything is rebuilt by make from the checkout and the installed tools.
+``make help`` lists the stage targets.
+
+==================================  ==============================================================
+Command                             Result
+==================================  ==============================================================
+``make ci``                         The landing checks (``.ci/run`` calls it): the partition
+                                    through placement with its floorplan, macro and equivalence
+                                    checks, the sign-off command's early checks on both levels,
+                                    its function checks (lock, design, bench, mutants,
+                                    coverage), and the mutant proofs
+``make bench``                      Every testbench run in the simulator
+``make bench-long``                 The testbench runs too long for sign-off (error counts held
+                                    at 0xFFFF)
+``make throughput``                 The workload with the descriptor-port monitor
+``make model``                      The Murphi models of the descriptor table (outside CI)
+``make mutant-proofs``              A proof and a unit testbench for the two mutants that survive
+                                    the sign-off command's draw at the top, each with a control
+                                    mutation that must fail
+``make LEVEL=fmc_slice finish``     The partition to routed database, GDS and netlist
+``make LEVEL=burrow_fmc finish``    The top, with the partitions' views and GDS
+``make handoff``                    Every view for chip integration, for both levels, each read
+                                    back, with a manifest (``build/handoff``)
+``make picture``                    The layout picture of a level in ``runs/``
+``make clock-report``               Clock insertion delay and skew per corner at both levels
+``make hold-cells``                 Hold-repair cells of both levels by class, held to their limits
+``make hold-margin``                The layout tool's hold slack against a sign-off run's, for the
+                                    repair margins
+``make cell-kinds``                 Placed cells of both levels by kind
+``make power-groups``               Power by group from a sign-off run's power check
+``make check-spares``               Spare groups of both routed levels: whole, unchanged since
+                                    placement, 1 % to 2 % of the placed cells, every cell within
+                                    reach of a whole group
+``make view-arcs``                  Every arc of the top's hand-off model against flat timing
+``make base``, ``make adopt-base``  The base release of a metal change (``eco/base.mk``) rebuilt
+                                    from its commit in ``build/base``, and its levels taken as
+                                    this build's (``flow/base.mk``)
+``make metal-change``               The metal change in ``eco/`` on a routed base, with its wiring,
+                                    track and timing checks (metal changes page)
+``make check-partition-base``       The partition's final files against the base's, digest for
+                                    digest
+``make compare-gds``                Two GDS files of one design layer by layer, for metal-only
+                                    changes (``BASE_GDS``, ``NEW_GDS``); fails when a layer other
+                                    than metal or via differs
+``make compare-gds-selftest``       The comparison on a routed GDS, a copy with one cell moved and
+                                    a copy with one M3 box added
+``make signoff``                    Both levels built from this checkout, the sign-off command on
+                                    each level, and the project's own checks;
+                                    ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``
+==================================  ==============================================================

@@ -228,16 +228,13 @@ Four partitions            29,112      Eviction ports (south); egress to the    
 
 Every top group talks to the partitions, so the plan is one clock edge for
 all registers of the block: the partitions' registers and the top's own
-should arrive together. A partition's view states its own insertion delay as
-``max_clock_tree_path`` at its clock pin (196 to 258 ps at SS over the input
-slews), so the partition pins are clocked that much ahead of the top's
-registers. The budget at SS is:
+should arrive together. The budget at SS is:
 
 =========================================  ==========  =====================================
 Item                                       Budget      Set by
 =========================================  ==========  =====================================
-Registers inside a partition               48 ps       the partition's own tree (47.6)
-Partition clock pins, one to another       8 ps        the tree builder on four sinks
+Registers inside a partition               48 ps       the partition's own tree
+Partition clock pins, one to another       8 ps        delay buffers at each pin
 The top's own registers                    50 ps       the tree builder, skew bound 15 ps
 Every register of the block                75 ps       the two bands overlapping
 Port registers about the mean arrival      30 ps       sign-off's clocks check
@@ -245,41 +242,65 @@ Port registers about the mean arrival      30 ps       sign-off's clocks check
 
 ``flow/cts.tcl`` finds the sinks by query. The table banks are found as the
 ``fakeram_256x64`` instances, taken off the tree while it is built and hung
-each on a buffer of its own beside the nearest leaf, as in the partition.
-The partitions are found by their master, and ``flow/burrow_fmc/cts.tcl``
-reads their latency from the Liberty view they are timed by. The tree
-builder then builds one tree for the top's registers and the four partition
-pins. ``cts_repair.tcl`` writes ``reports/cts_partitions.rpt`` with each
-partition's registers against the mean arrival at the top's own:
+each on a buffer of its own beside the nearest leaf, as in the partition. The
+spare flops are taken off too and clocked afterwards (spare cells page). The
+partitions are found by their master, and the tree builder lands each
+partition pin by the ``max_clock_tree_path`` of the view it is timed by (229
+to 291 ps at SS over the input slews). That value holds the partition's
+latest register and the late derate, while the partition's registers average
+178 ps after its pin at SS. Landed that way, the partitions' registers came
+39 to 74 ps ahead of the top's own, and flat timing, which counts the port
+budgets from the register nearest the mean of all registers, took an earlier
+reference than the top's own timing (``fab_ready``'s hold read +17.1 ps at
+the top and +3.4 ps flat in release 1.2).
+
+So the top balances each partition on its mean
+(``flow/burrow_fmc/partition_clock.tcl``). The views script writes the
+partition registers' mean latency beside each model
+(``fmc_slice_FF.latency``: 110.8 ps at FF), and BUFx4 delay buffers go
+before each partition clock pin until that mean lands within half a buffer
+of the top registers' mean at FF, where flat timing judges hold. The buffer
+next to the pin is then sized, BUFx2 to BUFx8, to leave the least lag. The
+clock tree stage does it on placement estimates. The routed wires moved the
+partitions 6 to 14 ps ahead again, so the ECO stage does it once more after
+its leaf trims. The build of release 1.3 gave:
 
 ::
 
-    top registers: mean clk arrival 393.8 ps at SS; partition view latency 196.1 to 257.6 ps
-    u_slice0: pin 200.5 ps, registers 396.6 to 458.1 ps, +2.8 to +64.3 ps from the top's mean
-    u_slice3: pin 204.0 ps, registers 400.1 to 461.6 ps, +6.3 to +67.8 ps from the top's mean
+    cts: u_slice0 partition mean -17.1 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -2.1 ps after
+    cts: u_slice2 partition mean -29.4 ps from the top's at FF, 2 delay buffers added, BUFx2 next to the pin, -0.1 ps after
+    eco: u_slice0 partition mean -13.5 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -3.8 ps after
+    eco: u_slice2 partition mean -9.9 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -0.0 ps after
 
-The low end of each range is the one that applies, since the tree gives the
-partition pins a sharp edge. ``ring_clk`` enters at the west edge and runs
-along the strip to the ring node's output registers at the east edge, 571
-registers in all.
+Balanced at SS on the estimates alone, the partitions' registers ended 10 to
+33 ps ahead of the top's at FF, and flat timing read +1.3 ps of hold from
+``fab_ready``. Balanced at FF, they stand about 20 ps after the top's at SS,
+inside the 75 ps that the block's registers may spread over.
+
+``ring_clk`` enters at the west edge and runs along the strip to the ring
+node's output registers at the east edge, 571 registers in all.
 
 The top's scan chains are stitched again along the leaves of the built tree
 (``flow/burrow_fmc/cts_tree.tcl``), as the partition's are. Stitched by
 placement alone, neighbours in a chain hung on leaves 15 to 30 ps apart, and
 their scan links took 10,943 of release 1.0.1's 15,502 hold buffers.
 
-After routing, the stock skew bound of 30 ps left the top's own registers
-62.1 ps apart at SS (``make clock-report``). With a bound of 15 ps they are
-51.7 ps apart and every register of the block 71.9 ps. The gated branches
-drift apart once their wires are routed: at the clock-tree stage, on
-placement estimates, every clock gate's registers lay within 7.4 ps of the
-top's mean arrival, and on the routed wires the gates of ``u_merge``'s pairs
-were up to 20 ps late and some of ``u_table``'s queues up to 40 ps early.
-Three further tries to close the last 1.7 ps failed and are not in the flow
-(``runs/release_1_1.rst``): evening out the tree with the layout tool's
-``repair_clock_tree``, after the repairs and again on the routed wires;
-resizing the leaf buffers at the ECO by their registers' mean arrival; and
-feeding late clock gates from one buffer further up.
+Only the tree's root nets take the wide, spaced rule (``clock_tree_rule
+root_only``). With the tree builder's default, half of its levels, trunks
+with pins along the strip's south edge, where the partitions' fabric outputs
+fill M4 and M6, were routed at up to 3.6 times their length (a net of nine
+pins over 88 um took 319 um) and put their leaves 60 to 90 ps behind the
+rest. With the rule on the root alone no clock net of the top came out longer
+than 2.2 times its half-perimeter (the root net of a gated branch, 15 pins,
+148 um across, 316 um routed).
+
+After routing the ECO stage splits leaves whose registers spread over more
+than 45 um, and trims early leaves: a leaf of ``clk`` whose registers lead
+the registers' mean at SS by more than 10 ps gets a BUFx4 before them (67
+leaves in release 1.3), and hold is repaired again for the skew that this
+moves. The history of the bound: with the stock skew bound of 30 ps release
+1.1's own registers spread over 62.1 ps at SS (``make clock-report``), and
+with 15 ps over 51.7 ps.
 
 The partition's placed views cannot place a tree. Their clock pin is the
 unbuffered clock net (643 fF) with no latency inside, and the top's first

@@ -9,9 +9,10 @@ that makes a metal change on the routed top.
 Spare groups
 ------------
 
-Every group holds the same 13 cells, placed side by side in three stacked
-rows (about 2.6 um by 0.81 um). The set covers what a small change of logic
-usually needs.
+Every group holds the same 13 cells, placed side by side in stacked rows:
+three in the partition (about 2.6 um by 0.81 um) and four at the top, where
+a squarer group lies whole within reach of about one more um around it. The
+set covers what a small change of logic usually needs.
 
 =========  ===================  ==============================================================
 Role       Cell                 Why it is there
@@ -38,16 +39,30 @@ AND-OR cells then rest with their outputs high and the NOR and OR-AND cells
 low. A change that uses a wide gate as a narrow one ties its unused inputs to
 a used input.
 
-The flop's clock pin is on the core clock ``clk``, and its ``D``, ``SI`` and
-``SE`` on the tie net. We looked at two choices here. A flop whose clock is
-tied off is a register with no clock to the timer, and sign-off's
-constrained check fails on it (the flow's own ``check_setup`` gate stopped
-the placement stage on the first trial, with one unclocked pin per group).
-On a leaf of the tree it is timed like any register, it can take part in a
-change at once through its ``D`` and ``QN`` in metal alone, and it costs the
-clock power of one flop a group. The spare flops are not on the scan chains.
-A change that uses one must add it to a chain in the same metal change or
-list it as unscanned.
+The flop's ``D``, ``SI`` and ``SE`` sit on the tie net, and its clock comes
+from the core clock ``clk``. A flop whose clock is tied off is a register
+with no clock to the timer, and sign-off's constrained check fails on it (the
+flow's own ``check_setup`` gate stopped the placement stage on the first
+trial, with one unclocked pin per group). So the flop is clocked, but it is
+kept out of the tree that the registers are balanced on. Its clock pin joins
+``clk`` at placement, is taken off before the clock tree is built, and is
+joined afterwards through a BUFx6f of its own (``clkbuf_spare_NN_flop``) to
+the nearest leaf net of the free-running tree, measured to that net's
+nearest register, with at most two spares a leaf. The buffer stands at that
+register, so the leaf sees one more input pin and not the wire out to the
+flop. A flop farther away gets a chain of such buffers along the way
+(``clkbuf_spare_NN_flop_K``), one stage for at most 80 um at the top and
+110 um in the partition, since one buffer drove a spare 295 um away at
+176 ps of clock slew at TT, where sign-off allows 60. In release 1.2 the spare flops were sinks of the tree: at the top they
+reshaped its upper levels (one buffer 194 um from its other loads clocked 17
+of them), and in the partition the tree lost its root buffer. Hung straight
+on the nearest leaf instead, up to nine spares lay on one leaf up to 150 um
+away and put that leaf's registers 45 ps after the rest. The spare flop is
+timed like any register, it can take part in a change through its ``D`` and
+``QN`` in metal alone, and it costs the clock power of one flop a group
+and of its buffers. Its arrival stands apart in the clock report. The spare
+flops are not on the scan chains. A change that uses one must add it to a
+chain in the same metal change or list it as unscanned.
 
 Where the groups stand
 ----------------------
@@ -63,7 +78,12 @@ Each group goes at the middle of its stretch of logic, on the nearest free
 sites clear of fixed cells, macro halos and hard blockages. No group stands
 between two macros less than 15 um apart, nor within 7.5 um of such a
 channel's mouth, because the logic there meets the macro pins (with groups
-in the table's channels the SRAM read paths lost 29 ps at global route). Where some
+in the table's channels the SRAM read paths lost 29 ps at global route). A level may name registers that a late change is likely to touch
+(``spare_dense``). Each pattern gets a group of its own at the centroid of
+its registers, in place of the band group nearest to it. The top names the
+two error counts of ``u_status``, because release 1.2.1's change needed gates
+beside both and the groups nearest both had gone to the corrected count, so
+the uncorrectable count's gates came from groups 36 to 61 um away. Where some
 logic is still out of reach of every whole group, one more group goes at the
 centroid of that logic.
 
@@ -75,18 +95,27 @@ for legalization and repair to move the cells.
 ==============  =========  =================  ==========  ===============  ==============
 Level           Limit      Planned to         Groups      Spare cells      Worst distance
 ==============  =========  =================  ==========  ===============  ==============
-``fmc_slice``   20 um      19 um              25          325 (1.27 %)     18.9 um
-``burrow_fmc``  30 um      27.5 um            47          611 (1.98 %)     27.6 um
+``fmc_slice``   20 um      19 um              25          325 (1.25 %)     18.9 um
+``burrow_fmc``  30 um      28 um              46          598 (1.94 %)     28.6 um
 ==============  =========  =================  ==========  ===============  ==============
 
-The figures are those of ``make check-spares`` on release 1.2 (commit
-02a9ce5). The top plans 2.5 um short of its limit: planned to 29 um, an
-eviction port buffer in the band under the partitions came to lie 31.0 um
-from its group, and planned to 28.5 um a repair buffer 30.2 um. The top's
-share is close to the 2 % bound because its logic lies in two bands far
-apart (the north strip and the port buffer band under the partitions), and
-the table's channels, which take no group, need groups above and below the
-SRAM row.
+The figures are those of ``make check-spares`` on release 1.3 (commit
+2e0cf5d), and ``runs/spare_places.txt`` lists where each group stands. The
+top plans 2 um short of its limit, with groups of four rows. With three
+rows, planned to 29 um an eviction port buffer in the band under the
+partitions came to lie 31.0 um from its group, and planned to 28.5 and 28 um
+repair buffers 30.2 and 30.7 um; planned to 27.5 um the plan took 52 groups,
+2.2 % of the cells. The top's share is close to the 2 % bound because its
+logic lies in two bands far apart (the north strip and the port buffer band
+under the partitions), and the table's channels, which take no group, need
+groups above and below the SRAM row.
+
+Round the error counts of ``u_status`` the number of groups within 30 um
+stays at two or three, as in release 1.2, but the nearest group of each
+count now stands on it (0.2 and 0.3 um from the counts' centres, against
+15.1 and 18.2 um in release 1.2). Over the table row there are 13 groups
+(15 in release 1.2), since the four-row groups reach farther and the
+table's narrow channels still take none.
 
 The spares are locked in place and marked dont-touch, as are their tie nets,
 so no later stage moves, sizes, buffers or removes them. The flop alone is
