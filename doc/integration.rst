@@ -10,14 +10,13 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with release 1.1 (commit 664fd23). Its timing, clock, drop
-and power figures below come from the make signoff run at that commit, in
-which both levels give ``SIGNOFF PASS`` (run record release 1.1). The
-outline, pins, supply straps and reserved tracks are release 1.0.1's, and
-their figures come from the make signoff run at 6a93d6b (run record
-burrow_fmc 7); the hand-off check ``abstract`` holds every pin shape of both
-LEFs to that release. What changed in the views is under "Changes in
-release 1.1" below.
+These notes go with release 1.3 (commit 2e0cf5d). The timing, clock, drop
+and power figures in the body come from release 1.1's make signoff run at
+664fd23 unless a section names another run, and what changed since then is
+under the "Changes in" sections below. The outline, pins, supply straps and
+reserved tracks are release 1.0.1's, and their figures come from the make
+signoff run at 6a93d6b (run record burrow_fmc 7); the hand-off check
+``abstract`` holds every pin shape of both LEFs to that release.
 
 Views
 -----
@@ -527,32 +526,70 @@ Every other arc moved by less than 1 ps, and the eviction and fabric ports'
 arcs not at all. The minimum period follows the new carry paths of the error
 counts (worst setup +26.9 ps at SS).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 lays out both levels again from release 1.2.1's RTL (release
+page). For the chip:
+
+* The base layers and the lower metals change. Against release 1.2.1's top
+  GDS, 26 of the 46 layers differ (``make compare-gds`` on the two releases'
+  GDS): the base layers (Active, Gate, GCut, LIG, LISD, SDT, the LVT and SLVT
+  marks and the well and substrate labels), V0 to V6 and M1 to M7. M8, M9, V7, V8, the fin, well and boundary layers
+  and the pin layers of M4, M5, M6 and M9 are unchanged.
+* Both LEFs keep release 1.0.1's outline, every pin shape and each layer's
+  blockages (hand-off check ``abstract``, which passed in the make signoff
+  run at 2e0cf5d).
+* The clock trees are new. ``clk`` reaches the block's registers later: the
+  top model's ``max_clock_tree_path`` rose from 493.8 to 614.1 ps at SS and
+  from 350.4 to 404.1 ps at FF, and the partition model's from 244.1 to
+  291.1 ps at SS. The partitions' registers now land on the top's own at FF
+  (flow document of the top). The eviction inputs' hold arcs rose with them
+  by 50 to 135 ps at SS and 26 to 63 ps at FF, and their setup arcs fell by
+  8 to 199 ps at SS. ``fab_ready``'s setup arc fell by 108.1 ps at SS and its
+  hold arc rose by 23.7 ps. The clock-to-output arcs of ``fab_*`` moved by
+  -178 to +90 ps at SS, and ``clk``'s minimum period fell from 967.8 to
+  832.8 ps at SS.
+* ``ring_clk``'s trees moved little (``max_clock_tree_path`` +5.5 ps at SS),
+  but its minimum period rose from 1,011.3 to 1,231.7 ps at SS (the clock
+  runs at 4 ns), ``ring_in_ready``'s clock to output by 196 ps and the
+  ``ring_out_*`` outputs' by -246 to +269 ps at SS, all well inside the
+  ring's 1.8 ns budget.
+* The spare cells stand in new places: 46 groups of 13 at the top (four rows
+  each, two of them at the error counts of ``u_status``) and 25 in each
+  partition. ``runs/spare_places.txt`` lists each group's place
+  (``scripts/spare_places.py``). The spare flops are now clocked from the
+  nearest free-running leaf through buffers named ``clkbuf_spare_NN_flop``
+  (with a suffix for each stage of a chain), and they remain off the scan
+  chains.
+
+The arcs come from ``scripts/compare_liberty.py`` on the hand-off sets of the
+make signoff runs at fc67618 and 2e0cf5d.
+
 Timing models
 -------------
 
 ``make view-arcs`` times every arc of the top's hand-off Liberty at its ports
 once on the model and once flat, through the top's netlist and each
 partition's netlist and SPEF read under its instance, with the same SDC and
-derates. In the make signoff run of release 1.2 (commit 02a9ce5), 2,001
+derates. In the make signoff run of release 1.3 (commit 2e0cf5d), 2,001
 ports gave 8,006 values for each corner. Those that differ by more than
-1 ps are summed up here by port group, as the model's value minus flat
-timing's, in ps.
+1 ps are summed up here by port group (``scripts/view_arcs_summary.py``), as
+the model's value minus flat timing's, in ps.
 
 ====================  ======================  ========  ========  ===============  ====================================
 Ports                 Arc                     Corner    Values    Difference       For a chip that times on the model
 ====================  ======================  ========  ========  ===============  ====================================
-``evict*``            hold                    SS        2,544     +1.3 to +12.8    Pessimistic (asks more hold)
-``evict*``            hold                    FF        639       +2.2 to +8.1     Pessimistic
-``evict*``            setup                   SS        2,492     -3.2 to +8.4     Up to 3.2 ps optimistic
-``evict*``            setup                   FF        714       -1.9 to +4.6     Up to 1.9 ps optimistic
-``evict*_ready``      clock to output, min    SS, FF    5, 2      +1.0 to +2.9     Up to 2.9 ps optimistic for hold
-``evict*_ready``      clock to output, max    SS        4         +1.1 to +1.3     Pessimistic
-``fab_*``             clock to output, max    SS        43        +1.0 to +1.2     Pessimistic
-``ring_out_*``        clock to output, max    SS        55        +1.0 to +1.5     Pessimistic
-``ring_out_ready``    setup                   SS, FF    1, 2      +2.4 to +3.0     Pessimistic
-``scan_in*``          hold                    SS        16        +1.3 to +1.6     Pessimistic
-``scan_in*``          setup                   SS        16        -1.4 to -1.2     Up to 1.4 ps optimistic
-``scan_out*``         clock to output, max    SS        2         +1.0             Pessimistic
+``evict*``            hold                    SS        2,544     +3.1 to +13.0    Pessimistic (asks more hold)
+``evict*``            hold                    FF        2,544     +3.0 to +9.7     Pessimistic
+``evict*``            setup                   SS        2,544     -3.1 to +7.4     Up to 3.1 ps optimistic
+``evict*``            setup                   FF        2,481     -3.1 to +2.4     Up to 3.1 ps optimistic
+``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.8 to +2.9     Up to 2.9 ps optimistic for hold
+``fab_*``             clock to output, max    SS        17        +1.0 to +1.1     Pessimistic
+``ring_out_*``        clock to output, max    SS        31        +1.0 to +1.6     Pessimistic
+``scan_in*``          hold                    SS, FF    16, 16    +3.1 to +3.8     Pessimistic
+``scan_in*``          setup                   SS, FF    16, 16    -3.1 to -2.5     Up to 3.1 ps optimistic
+``scan_out*``         clock to output, max    SS        1         +1.1             Pessimistic
 ====================  ======================  ========  ========  ===============  ====================================
 
 Every other arc lies within 1 ps of flat timing. Up to release 1.1 the
@@ -583,24 +620,23 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            ``A1`` and ``A3`` of one AO32 on that net as
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
-Hold repair                The routed top holds 1,029 hold-repair cells and       Final netlists of make
-                           each partition 781 (326 of them behind the input       signoff at 664fd23,
-                           port buffers), most of them the kit's HB1xp67 to       ``make hold-cells``
-                           HB4xp67. Sign-off reads +6.8 ps in the partition and
-                           +8.9 ps at the top at FF, and flat timing +6.8 ps in
-                           func and shift
-Partition pin model        The top's own model is at most 3.2 ps optimistic for   ``make view-arcs`` in
-                           setup and 2.9 ps for hold at a port (section "Timing   make signoff at 02a9ce5
+Hold repair                The routed top holds 1,389 hold-repair cells and       Final netlists of make
+                           each partition 797, most of them the kit's HB1xp67     signoff at 2e0cf5d,
+                           to HB4xp67. Sign-off reads +8.7 ps in the partition    ``make hold-cells``
+                           and +7.8 ps at the top at FF, and flat timing +8.5 ps
+                           in func and shift
+Partition pin model        The top's own model is at most 3.1 ps optimistic for   ``make view-arcs`` in
+                           setup and 2.9 ps for hold at a port (section "Timing   make signoff at 2e0cf5d
                            models"). A chip flow should keep that much margin
                            at the eviction ports
-Top clock skew             ``clk`` reaches the top's own registers over 51.7 ps   ``make clock-report`` in
-                           at SS, against release 1.1's target of 50 ps, and      make signoff at 664fd23
-                           every register of the block over 71.9 ps. Sign-off's
-                           clocks check passes
-Partition setup            +103.4 ps at SS, 18.0 ps below release 1.0.1's         make signoff at 664fd23
+Top clock skew             ``clk`` reaches the top's own registers over 54.0 ps   ``make clock-report`` in
+                           at SS, against the target of 50 ps, and every          make signoff at 2e0cf5d
+                           register of the block over 78.8 ps (target 75).
+                           Sign-off's clocks check passes
+Partition setup            +103.4 ps at SS, 18.0 ps below release 1.0.1's         make signoff at 2e0cf5d
                            +121.4 ps, against release 1.1's target of at most
                            10 ps below. The block's own paths keep at least
-                           +89.9 ps at the top and +79.4 ps in flat timing
+                           +114.9 ps at the top and +98.3 ps in flat timing
 Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,
                            19 of 20 caught). Neither changes what a port can      make mutant-proofs
                            show. One is proved equal to the design, the other

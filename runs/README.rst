@@ -272,6 +272,24 @@ figures are estimates.
      - 0
      - 0
      - 30 spares, 77 nets changed
+   * - release 1.3, trial builds of the top
+     - working copies
+     - routed, flow timing; sign-off slack on four
+     - +14.1 to +118.7 (flow); +58.1 to +128.7 (sign-off)
+     - 0
+     - +7.8 to +8.3 (sign-off)
+     - 0
+     -
+     - see release_1_3.rst
+   * - release 1.3, both levels
+     - 2e0cf5d
+     - make signoff from a clean clone, PASS (bench-long run again)
+     - +103.4, +114.9
+     - 0
+     - +8.7, +7.8
+     - 0
+     - 0
+     - 26,091 and 30,869 cells, 221.3 mW
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
