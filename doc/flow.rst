@@ -444,7 +444,7 @@ The three SPEF files of a level are the same file, since the kit has one set
 of extraction rules.
 
 The committed SDC takes its port budgets from ``at_mean_arrival``, which
-sign-off's SDC helper provides and which the chip does not have. So the
+sign-off's SDC procedures provide and which the chip does not have. So the
 timer reads the committed SDC as the flow does after the clock tree (the
 SPEF first, ``::clock_tree_built`` set, clocks propagated) and writes it out
 again, with every budget resolved to its clock and the reference register's

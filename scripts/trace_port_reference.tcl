@@ -96,9 +96,9 @@ puts "trace: $session $corner, [file tail $top_netlist] of $source, [llength [ge
 $unannotated unannotated drivers"
 
 # sinks counted by the SDC
-# The helper gives each register's clock arrival as the midpoint of its early
+# at_mean_arrival gives each register's clock arrival as the midpoint of its early
 # and late arrival. Every group below is counted by the mean unless it is
-# empty; the helper skips no macro in sta, where there is no layout database.
+# empty; at_mean_arrival skips no macro in sta, where there is no layout database.
 proc kind_of {pin} {
     set name [get_full_name $pin]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -150,7 +150,7 @@ foreach clock_name {clk ring_clk} {
     }
 
     # The register each narrower count would have chosen, with its early
-    # arrival in this session. The helper's rule is the nearest midpoint.
+    # arrival in this session. at_mean_arrival takes the nearest midpoint.
     # Sign-off's top run in openroad skips the SRAMs and partition views, so
     # it counts top registers and spares.
     foreach {label members} {
