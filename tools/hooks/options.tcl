@@ -7,6 +7,11 @@ set ::tool_options(clock_tree_synthesis) [list -max_skew $::clock_max_skew -max_
 if {[info exists ::clock_tree_rule]} {
     lappend ::tool_options(clock_tree_synthesis) -apply_ndr $::clock_tree_rule
 }
+# The longest wire between two cells of the tree (um), where a level sets
+# clock_buffer_distance.
+if {[info exists ::clock_buffer_distance]} {
+    lappend ::tool_options(clock_tree_synthesis) -distance_between_buffers $::clock_buffer_distance
+}
 
 # Hold repair also pads ends that meet the margin narrowly, for coupling and
 # variation (RSZ-9495), which sign-off times only through the derates. A
