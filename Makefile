@@ -81,7 +81,7 @@ FORCE:
 
 help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
-	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | hold-cells | hold-margin | view-arcs | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
+	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | spare-clocks | spare-clocks-selftest | hold-cells | hold-margin | view-arcs | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make compare-gds BASE_GDS=A NEW_GDS=B | compare-gds-selftest [SELFTEST_GDS=G]"
 	@echo "make bench | bench-long | throughput | model | mutant-proofs"
 	@echo "make metal-change | metal-gds | metal-equiv METAL_BASE=DIR [METAL_CHANGE=eco/FILE.tcl]"
@@ -109,7 +109,7 @@ $(SYNTH_NETLIST): $(OUT_DIR)/stamps/synth.sum
 	python3 scripts/count_cells.py --level $(LEVEL) $@ | tee $(OUT_DIR)/synth/counts.txt
 
 # layout stages
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/scan.tcl flow/checks.tcl $(wildcard flow/$(LEVEL)/*.tcl) \
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/scan.tcl flow/checks.tcl flow/spare_clocks.tcl $(wildcard flow/$(LEVEL)/*.tcl) \
     $(wildcard tools/hooks/*.tcl) constraints/$(LEVEL).func.sdc $(wildcard $(KIT_DIR)/*.list) $(PARTITION_INPUTS)
 
 # $(1): stage
@@ -264,6 +264,20 @@ clock-report: $(KIT_LISTS)
 	echo "clocks: report in $(CLOCK_OUT)/clocks.rpt"; \
 	exit $$failed
 
+# Every spare flop within its level's register window in the clock report,
+# at each level and corner (make clock-report first). The self-test feeds it
+# release 1.3's report, whose spare flops lie outside, and wants a refusal.
+.PHONY: spare-clocks spare-clocks-selftest
+spare-clocks:
+	python3 scripts/check_spare_clocks.py $(CLOCK_OUT)/clocks.rpt
+spare-clocks-selftest:
+	@if python3 scripts/check_spare_clocks.py tests/cases/spare_clocks/release_1_3.rpt > /dev/null; then \
+	    echo "spare-clocks selftest: FAIL release 1.3's report passed"; exit 1; fi; \
+	verdicts=$$(python3 scripts/check_spare_clocks.py tests/cases/spare_clocks/release_1_3.rpt || true); \
+	grep -q '^spare-clocks: FAIL burrow_fmc SS spare flops' <<< "$$verdicts" \
+	    || { echo "spare-clocks selftest: FAIL the top's late spare flops at SS were not named"; exit 1; }; \
+	echo "spare-clocks selftest: pass (release 1.3's report refused)"
+
 # $(1): stage (place or final), $(2): DEF
 define check_floorplan
 	CHECK_STAGE=$(1) CHECK_DEF=$(2) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
@@ -329,7 +343,7 @@ signoff-ci:
 	signoff run signoff/fmc_slice.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
 	signoff run signoff/burrow_fmc.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc
 
-ci: ci-flow early signoff-ci mutant-proofs
+ci: ci-flow early signoff-ci mutant-proofs spare-clocks-selftest
 
 clean-level:
 	rm -rf $(OUT_DIR)

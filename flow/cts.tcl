@@ -25,8 +25,8 @@ puts "cts: [llength $macro_clocks] macro clock pins set aside"
 # spare flops
 # Spare flops exchange no data until a change in metal uses them, yet as
 # sinks they pulled the tree's branches out over the sparse ends of the top's
-# strip. They are taken off before the tree and joined to the nearest leaf
-# of the free-running tree after it, outside its balancing.
+# strip. They are taken off before the tree and clocked after it, outside
+# its balancing (below).
 set spare_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^spare_\d+_flop$} [$inst getName]]} continue
@@ -143,89 +143,15 @@ foreach entry $macro_clocks {
     incr index
 }
 
-# Each spare flop is clocked from the nearest leaf net of the free-running
-# tree, measured to the net's nearest register, through a buffer of its own
-# placed at that register, so that the leaf sees one input pin and not the
-# wire out to the flop. A flop farther than spare_clock_reach gets a chain
-# of such buffers along the way, since one buffer drove 295 um at 176 ps of
-# slew at TT, where sign-off allows 60. No leaf takes more than two. Joined straight to the
-# leaf, a spare up to 400 um from the nearest free-running register put
-# 40 ps on that leaf's registers. Trunk nets are left alone, since a spare
-# flop far from a trunk's few pins drew a buffer into it.
-proc free_tree_nets {root} {
-    set nets [list $root]
-    set queue [list $root]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            lappend nets [$output getNet]
-            lappend queue [$output getNet]
-        }
-    }
-    return $nets
-}
-
-set spare_loads [dict create]
-set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-foreach entry $spare_clocks {
-    lassign $entry iterm root
-    lassign [$iterm getAvgXY] found x y
-    set ranked {}
-    foreach net [free_tree_nets $root] {
-        set nearest ""
-        foreach pin [$net getITerms] {
-            if {![$pin isInputSignal]} continue
-            set load [$pin getInst]
-            if {![regexp {^(DFF|SDF|ASYNC)} [[$load getMaster] getName]] || [regexp {^spare_} [$load getName]]} continue
-            lassign [$pin getAvgXY] found px py
-            if {!$found} continue
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-                set at [list $px $py]
-            }
-        }
-        if {$nearest ne ""} { lappend ranked [list $net $nearest {*}$at] }
-    }
-    set chosen ""
-    foreach candidate [lsort -real -index 1 $ranked] {
-        lassign $candidate net distance bx by
-        if {[dict exists $spare_loads $net] && [dict get $spare_loads $net] >= 2} continue
-        set chosen $net
-        break
-    }
-    if {$chosen eq ""} { error "cts: no clock net for [[$iterm getInst] getName]" }
-    dict incr spare_loads $chosen
-    set flop [[$iterm getInst] getName]
-    set master [[ord::get_db] findMaster $spare_clock_buffer]
-    set count [expr {max(1, int(ceil($distance / ($spare_clock_reach * $micron))))}]
-    set input $chosen
-    for {set step 0} {$step < $count} {incr step} {
-        set suffix [expr {$count == 1 ? "" : "_$step"}]
-        set buffer [odb::dbInst_create $block $master clkbuf_$flop$suffix]
-        set net [odb::dbNet_create $block clknet_$flop$suffix]
-        $net setSigType CLOCK
-        [$buffer findITerm [signal_mterm $master 1]] connect $input
-        [$buffer findITerm [signal_mterm $master 0]] connect $net
-        $buffer setLocation [expr {round($bx + ($x - $bx) * double($step) / $count)}] \
-            [expr {round($by + ($y - $by) * double($step) / $count)}]
-        $buffer setPlacementStatus PLACED
-        set input $net
-    }
-    $iterm connect $input
-    puts $report [format "%s/CLK on %s through %d %s, %.1f um from the net's nearest register" $flop [$chosen getName] \
-        $count [expr {$count == 1 ? "buffer" : "buffers"}] [expr {$distance / $micron}]]
-}
 close $report
 global_connect
 puts [exec cat $out/reports/cts_macros.rpt]
 detailed_placement
 level_hook cts_tree
+
+# Spare flop clocks (flow/spare_clocks.tcl)
+source flow/spare_clocks.tcl
+if {[llength $spare_clocks]} { clock_spare_flops $spare_clocks }
 
 # Port budgets now count from the mean arrival of the built tree, so the
 # constraints are read again.

@@ -19,6 +19,15 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold eco
 level_hook eco
+source flow/spare_clocks.tcl
+retune_spare_clocks
+
+# The level's clock edits move launch and capture after the first repair:
+# at the top, fabric output paths launched from leaves that the edits left
+# late ended at +103 ps, under the setup margin, with BUFx2 slew buffers on
+# their wires. Setup and hold are repaired once more on the edited clocks.
+repair_timing -setup -setup_margin $setup_margin
+repair_hold eco
 detailed_placement
 global_route -end_incremental
 
@@ -55,5 +64,58 @@ if {$hold_worst < $hold_margin} {
     save_stage eco
     write_verilog $out/eco.v
     estimate_wires extracted
+}
+
+# detours
+# In a crowded spot the incremental route can take a changed net far round:
+# two repair buffers 24 um apart at the top's strip edge were joined by
+# 240 um of wire (211 ps), and setup fell from +139 to +47 ps. Signal nets
+# routed longer than detour_ratio times their pins' half-perimeter plus
+# detour_slack um are routed once more, on global routes that now see the
+# finished layout.
+proc detoured_nets {} {
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] placed x y
+            if {$placed} { lappend xs $x; lappend ys $y }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set length [expr {[[$net getWire] getLength] / $dbu}]
+        if {$length > $::detour_ratio * $span + $::detour_slack} { lappend found [list $net $length $span] }
+    }
+    return $found
+}
+
+set detours [detoured_nets]
+if {[llength $detours]} {
+    foreach entry [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
+        lassign $entry net length span
+        puts [format "eco: %s routed over %.0f um for a half-perimeter of %.0f um" [$net getName] $length $span]
+    }
+    puts "eco: [llength $detours] detoured nets routed again"
+    remove_fillers
+    global_route -start_incremental
+    foreach entry $detours { odb::dbWire_destroy [[lindex $entry 0] getWire] }
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
+    hook after_detailed_route
+    check_supplies
+    save_stage eco
+    write_verilog $out/eco.v
+    estimate_wires extracted
+    puts "eco: [llength [detoured_nets]] nets still detoured"
 }
 report_stage eco none

@@ -134,10 +134,28 @@ set spare_group {
     flop  SDFHx1_ASAP7_75t_L
 }
 set spare_clock_port clk
-# Each spare flop's own clock buffer, which may drive a few hundred um of wire
-# from the nearest free-running leaf.
+# Each spare flop's clock chain (flow/spare_clocks.tcl): its buffer, the
+# most wire one stage drives (um), the first estimate of a stage's delay at
+# the first repair corner as a + b L + c L^2 for L um of wire (fitted to the
+# partition's first chains on placement estimates: 24.5 ps at no wire,
+# 62.6 at 108 um), how far a flop may land from the middle of the
+# registers' window before it is tapped again (ps), the rounds of that, what
+# a um of chain weighs against a ps of miss, and the chains a tree net takes.
 set spare_clock_buffer BUFx6f_ASAP7_75t_L
 set spare_clock_reach 110.0
+set spare_stage_delay {24.5 0.14 0.002}
+set spare_clock_tolerance 8.0
+set spare_clock_passes 3
+set spare_wire_weight 0.05
+set spare_taps_per_net 3
+# Sizes a chain's stages take at the ECO, weak to strong, how near the
+# middle a flop must land for a weaker size to do (ps), and the most output
+# slew a stage may have there (ps, first repair corner).
+set spare_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set spare_clock_fit 4.0
+set spare_clock_slew 45.0
+# Stages a chain may gain at the ECO where its flop is still early.
+set spare_clock_extra 2
 # Three stacked rows of about 2.8 um keep a group compact and let it stand in
 # the narrow row segments at the ends of the top's strip.
 set spare_group_rows 3
@@ -146,6 +164,10 @@ set spare_macro_channel 15.0
 
 # routing
 set route_layer_adjustment 0.25
+# A net of the ECO routed longer than this many times its half-perimeter
+# plus this many um is routed once more.
+set detour_ratio 3.0
+set detour_slack 60.0
 set route_setup_limit -20
 
 # fill

@@ -327,6 +327,17 @@ proc spare_group_half_diagonal {} {
     return [expr {hypot($across, $up) / 2}]
 }
 
+# One more group at $target, kept out of the later groups' sites and counted
+# in insert_spares' own number, keepouts and boxes.
+proc add_spare_group {target} {
+    upvar 1 number number keepouts keepouts boxes boxes clock_net clock_net
+    set box [place_spare_group $number $target $keepouts $clock_net]
+    lappend keepouts $box
+    lappend boxes $box
+    incr number
+    return $box
+}
+
 # Groups go first in bands. Then, while some logic lies farther than
 # spare_reach_planned from every whole group, one more goes at the centroid
 # of the far logic around the first such point, taken as wide as still
@@ -367,17 +378,11 @@ proc insert_spares {} {
     }
     foreach entry $dense {
         lassign $entry centre pattern count
-        set box [place_spare_group $number $centre $keepouts $clock_net]
         puts [format "spares: group %02d at the %d registers of %s" $number $count $pattern]
-        lappend keepouts $box
-        lappend boxes $box
-        incr number
+        add_spare_group $centre
     }
     foreach target $targets {
-        set box [place_spare_group $number $target $keepouts $clock_net]
-        lappend keepouts $box
-        lappend boxes $box
-        incr number
+        add_spare_group $target
     }
     set grid_groups $number
 
@@ -397,10 +402,7 @@ proc insert_spares {} {
             set box [lindex [find_spare_site $target $width $keepouts] 2]
             if {[group_distance $seed [list $box]] <= $::spare_reach_planned} break
         }
-        set box [place_spare_group $number $target $keepouts $clock_net]
-        lappend keepouts $box
-        lappend boxes $box
-        incr number
+        set box [add_spare_group $target]
         if {[group_distance $seed [list $box]] > $::spare_reach_planned} {
             error "spares: group $number, aimed at $target, lands at [lmap value $box { microns $value }], [format %.1f [group_distance $seed [list $box]]] um from the logic at $seed that it was meant for"
         }

@@ -45,8 +45,11 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# The model's max_clock_tree_path holds the latest register and the late
-# derate, so the level above lands its clock pin by that. The registers'
+# The model's max_clock_tree_path holds the latest late arrival at a
+# register or SRAM clock pin and min_clock_tree_path the earliest early one,
+# both without the derate (scripts/trace_model_clock.tcl), and the tree
+# builder above lands the clock pin by the first. The spare flops lie inside
+# the registers' window (flow/cts.tcl), so they set neither. The registers'
 # mean latency, midway between early and late, is written beside the model
 # for the level above to balance on (0 before the tree).
 set latency [open $views/${level}_$corner.latency w]

@@ -34,6 +34,26 @@ foreach {sync port} {u_core_reset rst_n u_ring_reset ring_rst_n} {
     puts "eco: [get_full_name $buffer] drives [join $loads {, }]"
 }
 
+# Clock nets with their driver and the CLK pins they reach, spare flops
+# left out: {net driver {{iterm x y} ...}}. Both passes below walk them.
+proc clock_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            if {[regexp {^spare_\d+_flop$} [[$iterm getInst] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength $sinks]} { lappend leaves [list $net $driver $sinks] }
+    }
+    return $leaves
+}
+
 # Spread clock leaves
 # Repair after the tree moves registers along their late paths, and the sinks
 # of a few leaves ended up 70 um apart (118 ps of clock slew at TT, where
@@ -45,17 +65,8 @@ foreach {sync port} {u_core_reset rst_n u_ring_reset ring_rst_n} {
 # this adds.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-        if {[regexp {^spare_\d+_flop$} [[$iterm getInst] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
+foreach leaf [clock_leaves] {
+    lassign $leaf net driver sinks
     if {$driver eq "" || [llength $sinks] < 4} continue
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
@@ -101,13 +112,12 @@ estimate_parasitics -global_routing
 # clock_trim_lead gets a buffer between its driver and its registers, and
 # hold is repaired again for the skew that this moves.
 set leaves [dict create]
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+foreach leaf [clock_leaves] {
+    lassign $leaf net driver sinks
     set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [regexp {^spare_} [$inst getName]]} continue
+    foreach sink $sinks {
+        set inst [[lindex $sink 0] getInst]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
         lappend pins [$inst getName]/CLK
     }
     if {![llength $pins]} continue
@@ -137,12 +147,75 @@ dict for {name entry} $leaves {
         $name $registers_mean [expr {$registers_mean - $mean}] [get_full_name $buffer] $number]
     incr trimmed
 }
-puts "eco: $trimmed clock leaves trimmed"
 estimate_parasitics -global_routing
+
+# Each trim buffer is sized to land its leaf nearest the registers' mean: a
+# BUFx4 put leaves that led by 10 to 20 ps up to 16 ps behind it, among the
+# top's latest registers in release 1.3. Leaves that lag the mean by more
+# than clock_late_lag get a stronger driver on the same terms. Sizing keeps
+# each cell's place, so the wires' estimate stands.
+proc leaf_mean {pins} {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc size_leaf_driver {inst pins sizes target} {
+    set start [[$inst getMaster] getName]
+    set best [list [expr {abs([leaf_mean $pins] - $target)}] $start]
+    foreach cell $sizes {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set miss [expr {abs([leaf_mean $pins] - $target)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    return [list $start [lindex $best 1] [leaf_mean $pins]]
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_trim* [$inst getName]]} continue
+    set pins [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    lassign [size_leaf_driver $inst $pins $::clock_trim_sizes $registers_mean] was now mean
+    puts [format "eco: %s sized %s to %s, its registers at %.1f ps against the mean %.1f" [$inst getName] \
+        [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] $mean $registers_mean]
+}
+set upsized 0
+dict for {name entry} $leaves {
+    lassign $entry pins mean number
+    if {$mean <= $registers_mean + $::clock_late_lag} continue
+    set inst [[[$block findNet $name] getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set drive [regexp -inline {x(\d+)} [[$inst getMaster] getName]]
+    set stronger [lmap cell $::clock_trim_sizes {
+        expr {[regexp {x(\d+)} $cell -> x] && $x > [lindex $drive 1] ? $cell : [continue]}
+    }]
+    lassign [size_leaf_driver $inst $pins $stronger $registers_mean] was now after
+    puts [format "eco: %s lags the registers' mean (%.1f ps) by %.1f ps; %s to %s, %.1f ps after" $name \
+        $registers_mean [expr {$mean - $registers_mean}] [regsub {_ASAP7_75t_\w+$} $was {}] \
+        [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$after - $registers_mean}]]
+    if {$was ne $now} { incr upsized }
+    # A leaf still late behind a clock gate gets a stronger gate: an ICGx1
+    # drove a BUFx24 leaf 26 ps behind the mean.
+    if {$after <= $registers_mean + $::clock_late_lag} continue
+    set gate ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set gate [$other getInst] }
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    lassign [size_leaf_driver $gate $pins $::clock_gate_sizes $registers_mean] was now later
+    puts [format "eco: %s behind %s: %s to %s, %.1f ps after" $name [$gate getName] \
+        [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$later - $registers_mean}]]
+    if {$was ne $now} { incr upsized }
+}
+puts "eco: $trimmed clock leaves trimmed, $upsized drivers of late leaves made stronger"
 
 # Partition clocks on the routed wires, after the trims have moved the
 # top's mean
 source flow/burrow_fmc/partition_clock.tcl
 balance_partition_clocks eco global_routing
-estimate_parasitics -global_routing
 repair_hold eco

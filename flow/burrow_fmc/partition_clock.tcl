@@ -1,14 +1,14 @@
 # Partition clock pins
 # The tree builder lands each partition pin by its view's
-# max_clock_tree_path, which holds the partition's latest register and the
-# late derate. In release 1.2 that put the partitions' registers 16 ps ahead
-# of the top's at FF and 26 ps at SS, so flat timing took the port budgets
-# from an earlier reference than the top's own timing, and fab_ready's hold
-# read +3.4 ps flat. Each pin gets delay buffers, the last one sized, until
-# the partition's mean latency (written beside its view) lands on the top's
-# mean arrival at partition_clock_corner. The clock tree stage does it on
-# placement estimates and the ECO stage again on the routed wires, where the
-# partition pins drift apart by up to 40 ps.
+# max_clock_tree_path, which holds the partition's latest late arrival
+# (without the derate). In release 1.2 that put the partitions' registers
+# 16 ps ahead of the top's at FF and 26 ps at SS, so flat timing took the
+# port budgets from an earlier reference than the top's own timing, and
+# fab_ready's hold read +3.4 ps flat. Each pin gets delay buffers, the last
+# one sized, until the partition's mean latency (written beside its view)
+# lands on the top's mean arrival at partition_clock_corner. The clock tree
+# stage does it on placement estimates and the ECO stage again on the routed
+# wires, where the partition pins drift apart by up to 40 ps.
 proc partition_mean_latency {lib} {
     set path [file rootname $lib].latency
     if {![file exists $path]} { error "partition clocks: no mean latency $path beside the partition view" }
@@ -28,9 +28,11 @@ proc clock_midway {pin corner} {
     return [expr {($early + $late) / 2}]
 }
 
+# The top's registers' mean is taken once a round (::registers_mean): the
+# delay buffers sit on the partition pins' own nets and move it by well
+# under a ps, and report_arrival on every register took most of the stage.
 proc partition_lag {pin} {
-    return [expr {[mean_clock_arrival clk $::partition_clock_corner] - [clock_midway $pin $::partition_clock_corner] \
-        - $::partition_mean}]
+    return [expr {$::registers_mean - [clock_midway $pin $::partition_clock_corner] - $::partition_mean}]
 }
 
 # $stage names the report lines; $estimate the parasitics that new and
@@ -38,6 +40,7 @@ proc partition_lag {pin} {
 proc balance_partition_clocks {stage estimate} {
     set corner $::partition_clock_corner
     set ::partition_mean [partition_mean_latency [lindex [env_list EXTRA_LIBS_$corner] 0]]
+    set ::registers_mean [mean_clock_arrival clk $corner]
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach name $::partition_names {

@@ -74,15 +74,17 @@ set reset_port_buffer BUFx4_ASAP7_75t_L
 # 5.2 ps above sign-off's at the ends within 30 ps of hold (3.6 ps at the
 # 99th percentile), so the margin is the 5 ps target plus 6.
 set hold_margin 11
-# Setup repair after the tree aims at the level's setup target (79.9 ps at
-# SS) plus 10 ps. With the stock 10 ps, the paths from fab_ready and the
-# core reset came out between +52 and +60 ps once hold was repaired.
-set setup_margin 90
+# Setup repair after the tree aims at the level's setup target (104.9 ps at
+# SS since release 1.4, 79.9 before) plus 10 ps. With the stock 10 ps, the
+# paths from fab_ready and the core reset came out between +52 and +60 ps
+# once hold was repaired; with 90, a fabric output path ended at +96.8 with
+# BUFx2 slew buffers on its wire to the north pins.
+set setup_margin 115
 # Hold repair keeps setup slack above this (ps). Without it, a hold cell on
 # the logic that fab_ready shares with the fabric output's clock gate enables
 # took that path from +135 to +52 ps in release 1.2, and the repair on global
 # routes left setup at -15 ps.
-set hold_setup_margin 90
+set hold_setup_margin 115
 
 # clock tree
 # With the stock bound of 30 ps the top's own registers spread over 62 ps at
@@ -94,6 +96,12 @@ set clock_max_skew 15
 # 3.6 times their length (88 to 319 um) and put their leaves 60 to 90 ps
 # behind the rest.
 set clock_tree_rule root_only
+# No tree wire longer than this (um). An unbuffered trunk of 177 um (HPWL)
+# took 60 ps on the tree stage's estimate and 123 ps on global routes, where
+# a detour of a fifth lengthened both its resistance and its capacitance;
+# the SRAMs on that branch then launched 160 ps behind the registers that
+# capture their data.
+set clock_buffer_distance 100
 
 # Delay buffers before a partition clock pin, which land the partition's
 # mean latency on the top's mean: none for a lag under the least (ps), at
@@ -117,6 +125,12 @@ set clock_leaf_span 45.0
 # than this (ps) gets a buffer of this cell before them.
 set clock_trim_lead 10.0
 set clock_trim_buffer BUFx4_ASAP7_75t_L
+# Sizes a trim buffer or a late leaf's driver is chosen from (ECO), and how
+# far a leaf may lag the registers' mean before its driver is made stronger.
+set clock_trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_late_lag 12.0
+# Gate sizes for a leaf still late behind its clock gate.
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # scan
 # Chains 0 to 7 leave u_slice3 and end in the top's own core flops; chain 8

@@ -1,0 +1,324 @@
+# Spare flop clocks, built at the clock tree stage and sized again at the ECO
+#
+# A change in metal may put any spare flop on a path between working
+# registers, so each flop is clocked inside its level's register window.
+# It gets a chain of its own buffers (spare_clock_buffer, one stage for each
+# spare_clock_reach um, since one buffer drove 295 um at 176 ps of slew at
+# TT, where sign-off allows 60) from a pin of the free-running tree chosen so
+# that the pin's arrival and the chain's delay land the flop at the middle of
+# the registers' window at the first repair corner. The chain's delay is
+# first estimated (spare_stage_delay) and then measured on the placed chain;
+# a flop that lands more than spare_clock_tolerance off the middle is tapped
+# again on its measured delay, for up to spare_clock_passes rounds. Of pins
+# that land within that tolerance, the nearer wins (spare_wire_weight ps a
+# um). The tree's
+# balancing never sees the flops, each tree net takes at most
+# spare_taps_per_net chains, and a chain starts next to its tap pin, so the
+# net sees one more input pin and little wire. Release 1.3 tapped the
+# nearest leaf, which put every flop a whole chain behind that leaf's
+# registers (up to 139 ps at the top at SS).
+
+# Tap nets: the free-running tree below the port's net, found in one walk
+# through the tree's buffers and inverters; a net the clock reaches inverted
+# is no tap. Only nets that feed buffers and clock gates serve: on a leaf,
+# two chains' inputs and their wire put 8 ps on the leaf's registers, where
+# a net above the leaves, driven strong, moves by well under a ps. Nets that
+# drive a macro or a partition, the partitions' delay buffers and the spare
+# chains are left out.
+proc spare_tap_nets {root} {
+    set nets {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        set usable [expr {$net ne $root && !$inverted}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC)} [$master getName]]} { set usable 0; continue }
+            if {[regexp {^clkbuf_spare_|_clock_delay} [$inst getName]]} continue
+            if {![regexp {^(BUF|INV)} [$master getName]]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* [$master getName]]}]]
+        }
+        if {$usable} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Arrivals are taken midway between early and late at the first repair
+# corner, as the sign-off SDC takes the registers' latency, so that a flop
+# in the middle of the registers' window keeps room on both sides of it:
+# the clock report's window runs from the earliest early to the latest late
+# arrival, and a chain of weak buffers parts its early and late arrivals
+# more than a register's leaf does. Judged on late arrivals alone, the
+# partition's earliest spare flop came out 2.0 ps ahead of its earliest
+# register at SS. "" where the clock does not reach the pin.
+proc midway_arrival {pin} {
+    set corner [lindex $::repair_corners 0]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp "\\($::spare_clock_port \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
+}
+
+# {iterm net arrival x y pin} of each tap pin
+proc spare_tap_pins {nets} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {$iterm eq "NULL" || [regexp {^clkbuf_spare_|_clock_delay} [[$iterm getInst] getName]]} continue
+            set arrival [midway_arrival $pin]
+            lassign [$iterm getAvgXY] found x y
+            if {$arrival eq "" || !$found} continue
+            lappend pins [list $iterm $net $arrival $x $y $pin]
+        }
+    }
+    return $pins
+}
+
+# The level's own registers' window: their midway arrivals at the first
+# repair corner, as sign-off's SDC procedures measure them (clock gates left
+# out), with the SRAMs and spare flops aside.
+proc register_window {clock} {
+    set corner [lindex $::repair_corners 0]
+    set found [::clock_arrival::sinks $clock]
+    if {![dict exists $found $corner]} { error "spare clocks: no register arrival on $clock at $corner" }
+    set low 1e9
+    set high -1e9
+    set block [ord::get_db_block]
+    dict for {pin arrival} [dict get $found $corner] {
+        if {[regexp {^spare_\d+_flop/} [get_full_name $pin]]} continue
+        # SRAMs read as registers there
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    if {$high < $low} { error "spare clocks: no register arrival on $clock at $corner" }
+    return [list $low $high]
+}
+
+# A stage's delay grows with the square of its wire, so the estimate is
+# a + b L + c L^2 a stage of L um (spare_stage_delay).
+proc spare_chain_delay {distance factor} {
+    set count [expr {max(1, int(ceil($distance / $::spare_clock_reach)))}]
+    lassign $::spare_stage_delay a b c
+    set length [expr {$distance / $count}]
+    return [list $count [expr {$factor * $count * ($a + $b * $length + $c * $length * $length)}]]
+}
+
+# The tap pin for one flop: the least miss of the target beyond
+# spare_clock_tolerance, and of pins that land alike the nearest, since each
+# um of chain is clock power (about 0.1 uW at TT, and a stage of BUFx6f
+# 3 uW of its own). $loads counts the chains on each net.
+proc choose_spare_tap {iterm pins loads target factor} {
+    lassign [$iterm getAvgXY] found x y
+    set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set best ""
+    foreach pin $pins {
+        lassign $pin tap net arrival px py timed
+        if {[dict exists $loads $net] && [dict get $loads $net] >= $::spare_taps_per_net} continue
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / $micron}]
+        lassign [spare_chain_delay $distance $factor] count delay
+        set miss [expr {max(0.0, abs($arrival + $delay - $target) - $::spare_clock_tolerance)}]
+        set cost [expr {$miss + $::spare_wire_weight * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $tap $net $arrival $px $py $distance $count $delay $timed]
+        }
+    }
+    if {$best eq ""} { error "cts: no tap pin for [[$iterm getInst] getName]" }
+    return [lrange $best 1 end]
+}
+
+# Buffers evenly along the line from the tap pin to the flop; returns the
+# cells and nets made.
+proc chain_pin {master input} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {$input && [$mterm getIoType] eq "INPUT"} { return [$mterm getName] }
+        if {!$input && [$mterm getIoType] eq "OUTPUT"} { return [$mterm getName] }
+    }
+}
+
+proc build_spare_chain {iterm net px py count} {
+    set block [ord::get_db_block]
+    set flop [[$iterm getInst] getName]
+    set master [[ord::get_db] findMaster $::spare_clock_buffer]
+    lassign [$iterm getAvgXY] found x y
+    set made {}
+    set input $net
+    for {set step 0} {$step < $count} {incr step} {
+        set suffix [expr {$count == 1 ? "" : "_$step"}]
+        set buffer [odb::dbInst_create $block $master clkbuf_$flop$suffix]
+        set output [odb::dbNet_create $block clknet_$flop$suffix]
+        $output setSigType CLOCK
+        [$buffer findITerm [chain_pin $master 1]] connect $input
+        [$buffer findITerm [chain_pin $master 0]] connect $output
+        $buffer setLocation [expr {round($px + ($x - $px) * double($step) / $count)}] \
+            [expr {round($py + ($y - $py) * double($step) / $count)}]
+        $buffer setPlacementStatus PLACED
+        lappend made $buffer $output
+        set input $output
+    }
+    $iterm connect $input
+    return $made
+}
+
+proc remove_spare_chain {iterm made} {
+    $iterm disconnect
+    foreach {buffer net} $made {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+proc clock_spare_flops {spare_clocks} {
+    read_constraints_on_wires placement
+    lassign [register_window $::spare_clock_port] low high
+    set target [expr {($low + $high) / 2}]
+    set nets [spare_tap_nets [lindex $spare_clocks 0 1]]
+    set pins [spare_tap_pins $nets]
+    if {![llength $pins]} { error "cts: no net above the leaves to clock the spare flops from" }
+    set report [open $::out/reports/cts_spares.rpt w]
+    puts $report [format "registers %.1f to %.1f ps at the first corner, target %.1f ps; %d tap pins on %d nets" \
+        $low $high $target [llength $pins] [llength $nets]]
+    set loads [dict create]
+    set chains [dict create]
+    foreach entry $spare_clocks {
+        lassign $entry iterm root
+        dict set chains $iterm [list 1.0 [choose_spare_tap $iterm $pins $loads $target 1.0]]
+        dict incr loads [lindex [dict get $chains $iterm] 1 1]
+    }
+    set pending [dict keys $chains]
+    for {set pass 1} {$pass <= $::spare_clock_passes && [llength $pending]} {incr pass} {
+        set made [dict create]
+        foreach iterm $pending {
+            lassign [dict get $chains $iterm] factor choice
+            lassign $choice tap net arrival px py distance count delay timed
+            dict set made $iterm [build_spare_chain $iterm $net $px $py $count]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set pins [spare_tap_pins $nets]
+        set again {}
+        foreach iterm $pending {
+            lassign [dict get $chains $iterm] factor choice
+            lassign $choice tap net arrival px py distance count delay timed
+            set flop [[$iterm getInst] getName]
+            set landed [midway_arrival [get_pins $flop/CLK]]
+            set tapped [midway_arrival $timed]
+            puts $report [format "pass %d %s: tap %s/%s on %s at %.1f ps, %d stages over %.1f um, estimated %.1f, landed %.1f ps" \
+                $pass $flop [[$tap getInst] getName] [[$tap getMTerm] getName] [$net getName] $tapped $count $distance \
+                [expr {$arrival + $delay}] $landed]
+            if {abs($landed - $target) <= $::spare_clock_tolerance || $pass == $::spare_clock_passes} continue
+            # tapped again on the chain's measured delay
+            set measured [expr {$landed - $tapped}]
+            set factor [expr {$factor * $measured / $delay}]
+            remove_spare_chain $iterm [dict get $made $iterm]
+            dict incr loads $net -1
+            set choice [choose_spare_tap $iterm $pins $loads $target $factor]
+            dict set chains $iterm [list $factor $choice]
+            dict incr loads [lindex $choice 1]
+            lappend again $iterm
+        }
+        set pending $again
+    }
+    close $report
+    puts [exec cat $::out/reports/cts_spares.rpt]
+}
+
+# On routed wires
+# Routing, repair and the top's clock edits move the registers against the
+# chains: in a trial the top's spare flops ended 16.8 ps ahead of its
+# earliest register at SS, where the tree stage had put them at the middle.
+# At the ECO each chain's stages are sized, the last first, to land its flop
+# at the middle of the registers' window: the weakest size (spare_clock_sizes
+# runs weak to strong) that lands within spare_clock_fit of it, else the one
+# that lands nearest, with no stage's output slew above spare_clock_slew.
+# Sizing keeps every cell's place, so the wires stand.
+proc chain_of {flop} {
+    set block [ord::get_db_block]
+    set stages {}
+    set net [[[$block findInst $flop] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf_$flop* [$driver getName]]} break
+        lappend stages $driver
+        set net [[$driver findITerm [chain_pin [$driver getMaster] 1]] getNet]
+    }
+    return $stages
+}
+
+proc stage_slew {inst} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/[chain_pin [$inst getMaster] 0]]]] {
+        set slew [get_property $pin slew_max_rise]
+        if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    return $worst
+}
+
+proc retune_spare_clocks {} {
+    set block [ord::get_db_block]
+    lassign [register_window $::spare_clock_port] low high
+    set target [expr {($low + $high) / 2}]
+    set report [open $::out/reports/eco_spares.rpt w]
+    puts $report [format "registers %.1f to %.1f ps at the first corner, target %.1f ps" $low $high $target]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_\d+_flop$} [$inst getName]]} continue
+        set flop [$inst getName]
+        set pin [get_pins $flop/CLK]
+        set before [midway_arrival $pin]
+        set stages [chain_of $flop]
+        set sizes {}
+        foreach stage $stages {
+            set best [list [expr {abs([midway_arrival $pin] - $target)}] [[$stage getMaster] getName]]
+            foreach cell $::spare_clock_sizes {
+                $stage swapMaster [[ord::get_db] findMaster $cell]
+                if {[stage_slew $stage] > $::spare_clock_slew} continue
+                set miss [expr {abs([midway_arrival $pin] - $target)}]
+                if {$miss <= $::spare_clock_fit} { set best [list $miss $cell]; break }
+                if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+            }
+            $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            lappend sizes [regsub {_ASAP7_75t_\w+$} [lindex $best 1] {}]
+        }
+        # A flop still early by more than the fit gets a stage more beside it,
+        # up to spare_clock_extra: at the top, routing and the clock edits put
+        # some 20 ps ahead of the middle, more than the chain's sizes could
+        # take up within the slew limit.
+        set added 0
+        while {$target - [midway_arrival $pin] > $::spare_clock_fit && $added < $::spare_clock_extra} {
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_${flop}_extra -net_name clknet_${flop}_extra]
+            set stage [$block findInst [get_full_name $buffer]]
+            [[$stage getFirstOutput] getNet] setSigType CLOCK
+            estimate_parasitics -global_routing
+            set best [list [expr {abs([midway_arrival $pin] - $target)}] [[$stage getMaster] getName]]
+            foreach cell $::spare_clock_sizes {
+                $stage swapMaster [[ord::get_db] findMaster $cell]
+                set miss [expr {abs([midway_arrival $pin] - $target)}]
+                if {$miss <= $::spare_clock_fit} { set best [list $miss $cell]; break }
+                if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+            }
+            $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            lappend sizes "+[regsub {_ASAP7_75t_\w+$} [lindex $best 1] {}]"
+            incr added
+        }
+        puts $report [format "%s: %.1f ps, %d stages sized %s, %.1f ps" $flop $before [expr {[llength $stages] + $added}] \
+            [join $sizes " "] [midway_arrival $pin]]
+    }
+    close $report
+    puts [exec cat $::out/reports/eco_spares.rpt]
+}
