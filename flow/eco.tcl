@@ -20,7 +20,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold eco
 level_hook eco
 source flow/spare_clocks.tcl
-retune_spare_clocks
+retune_spare_clocks routed
 
 # The level's clock edits move launch and capture after the first repair:
 # at the top, fabric output paths launched from leaves that the edits left
@@ -64,6 +64,31 @@ if {$hold_worst < $hold_margin} {
     save_stage eco
     write_verilog $out/eco.v
     estimate_wires extracted
+}
+
+# spare flop clocks on the extracted wires
+# The first sizing works on the global-route estimates that the level's
+# clock edits leave, and at the top the flops then came out up to 15 ps off
+# it. The chains are sized again on the extraction, and rerouted where a cell
+# changed.
+remove_fillers
+global_route -start_incremental
+if {[retune_spare_clocks extracted]} {
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
+    hook after_detailed_route
+    check_supplies
+    save_stage eco
+    write_verilog $out/eco.v
+    estimate_wires extracted
+} else {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
 }
 
 # detours

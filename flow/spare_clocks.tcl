@@ -236,11 +236,15 @@ proc clock_spare_flops {spare_clocks} {
 # Routing, repair and the top's clock edits move the registers against the
 # chains: in a trial the top's spare flops ended 16.8 ps ahead of its
 # earliest register at SS, where the tree stage had put them at the middle.
-# At the ECO each chain's stages are sized, the last first, to land its flop
-# at the middle of the registers' window: the weakest size (spare_clock_sizes
-# runs weak to strong) that lands within spare_clock_fit of it, else the one
-# that lands nearest, with no stage's output slew above spare_clock_slew.
-# Sizing keeps every cell's place, so the wires stand.
+# Each chain's stages are sized, the last first, to land its flop at the
+# middle of the registers' window at every repair corner: the weakest size
+# (spare_clock_sizes runs weak to strong) that lands within spare_clock_fit
+# of it, else the one that lands nearest, with no stage's output slew above
+# spare_clock_slew. A miss at FF counts scaled up by the ratio of the
+# windows' widths, since a chain of weak buffers tracks the corners less
+# closely than the tree: sized at SS alone, flops came out 5 to 8 ps late at
+# TT and FF. A flop still early at every corner gets up to
+# spare_clock_extra stages more beside it. Sizing keeps every cell's place.
 proc chain_of {flop} {
     set block [ord::get_db_block]
     set stages {}
@@ -266,59 +270,101 @@ proc stage_slew {inst} {
     return $worst
 }
 
-proc retune_spare_clocks {} {
+# {corner {low high}} of the registers' midway arrivals at the repair corners
+proc register_windows {clock} {
     set block [ord::get_db_block]
-    lassign [register_window $::spare_clock_port] low high
-    set target [expr {($low + $high) / 2}]
-    set report [open $::out/reports/eco_spares.rpt w]
-    puts $report [format "registers %.1f to %.1f ps at the first corner, target %.1f ps" $low $high $target]
+    set found [::clock_arrival::sinks $clock]
+    set windows {}
+    foreach corner $::repair_corners {
+        if {![dict exists $found $corner]} { error "spare clocks: no register arrival on $clock at $corner" }
+        set low 1e9
+        set high -1e9
+        dict for {pin arrival} [dict get $found $corner] {
+            if {[regexp {^spare_\d+_flop/} [get_full_name $pin]]} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set low [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+        dict set windows $corner [list $low $high]
+    }
+    return $windows
+}
+
+# The flop's offsets from the windows' middles (ps, later positive), each
+# scaled to the first corner's window
+proc spare_offsets {pin windows} {
+    set first [dict get $windows [lindex $::repair_corners 0]]
+    set width [expr {[lindex $first 1] - [lindex $first 0]}]
+    set offsets {}
+    dict for {corner window} $windows {
+        lassign $window low high
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        if {![regexp "\\($::spare_clock_port \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+            error "spare clocks: no $::spare_clock_port arrival at [get_full_name $pin] in $corner"
+        }
+        lappend offsets [expr {(($early + $late) / 2 - ($low + $high) / 2) * $width / ($high - $low)}]
+    }
+    return $offsets
+}
+
+proc spare_miss {pin windows} {
+    return [tcl::mathfunc::max {*}[lmap offset [spare_offsets $pin $windows] { expr {abs($offset)} }]]
+}
+
+# The size of one stage that lands the flop best; returns the size's short name.
+proc size_spare_stage {stage pin windows {slew 1}} {
+    set best [list [spare_miss $pin $windows] [[$stage getMaster] getName]]
+    foreach cell $::spare_clock_sizes {
+        $stage swapMaster [[ord::get_db] findMaster $cell]
+        if {$slew && [stage_slew $stage] > $::spare_clock_slew} continue
+        set miss [spare_miss $pin $windows]
+        if {$miss <= $::spare_clock_fit} { set best [list $miss $cell]; break }
+        if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+    }
+    $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    return [regsub {_ASAP7_75t_\w+$} [lindex $best 1] {}]
+}
+
+# $round names the report; returns the number of cells changed.
+proc retune_spare_clocks {round} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set windows [register_windows $::spare_clock_port]
+    set report [open $::out/reports/eco_spares_$round.rpt w]
+    dict for {corner window} $windows {
+        puts $report [format "registers at %s: %.1f to %.1f ps midway" $corner {*}$window]
+    }
+    set changed 0
     foreach inst [$block getInsts] {
         if {![regexp {^spare_\d+_flop$} [$inst getName]]} continue
         set flop [$inst getName]
         set pin [get_pins $flop/CLK]
-        set before [midway_arrival $pin]
-        set stages [chain_of $flop]
+        set before [spare_offsets $pin $windows]
         set sizes {}
-        foreach stage $stages {
-            set best [list [expr {abs([midway_arrival $pin] - $target)}] [[$stage getMaster] getName]]
-            foreach cell $::spare_clock_sizes {
-                $stage swapMaster [[ord::get_db] findMaster $cell]
-                if {[stage_slew $stage] > $::spare_clock_slew} continue
-                set miss [expr {abs([midway_arrival $pin] - $target)}]
-                if {$miss <= $::spare_clock_fit} { set best [list $miss $cell]; break }
-                if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
-            }
-            $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-            lappend sizes [regsub {_ASAP7_75t_\w+$} [lindex $best 1] {}]
+        foreach stage [chain_of $flop] {
+            set was [[$stage getMaster] getName]
+            lappend sizes [size_spare_stage $stage $pin $windows]
+            if {[[$stage getMaster] getName] ne $was} { incr changed }
         }
-        # A flop still early by more than the fit gets a stage more beside it,
-        # up to spare_clock_extra: at the top, routing and the clock edits put
-        # some 20 ps ahead of the middle, more than the chain's sizes could
-        # take up within the slew limit.
         set added 0
-        while {$target - [midway_arrival $pin] > $::spare_clock_fit && $added < $::spare_clock_extra} {
+        while {[tcl::mathfunc::max {*}[spare_offsets $pin $windows]] < -$::spare_clock_fit && $added < $::spare_clock_extra} {
             lassign [[$inst findITerm CLK] getAvgXY] found x y
-            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
             set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name clkbuf_${flop}_extra -net_name clknet_${flop}_extra]
             set stage [$block findInst [get_full_name $buffer]]
             [[$stage getFirstOutput] getNet] setSigType CLOCK
             estimate_parasitics -global_routing
-            set best [list [expr {abs([midway_arrival $pin] - $target)}] [[$stage getMaster] getName]]
-            foreach cell $::spare_clock_sizes {
-                $stage swapMaster [[ord::get_db] findMaster $cell]
-                set miss [expr {abs([midway_arrival $pin] - $target)}]
-                if {$miss <= $::spare_clock_fit} { set best [list $miss $cell]; break }
-                if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
-            }
-            $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-            lappend sizes "+[regsub {_ASAP7_75t_\w+$} [lindex $best 1] {}]"
+            lappend sizes "+[size_spare_stage $stage $pin $windows 0]"
             incr added
+            incr changed
         }
-        puts $report [format "%s: %.1f ps, %d stages sized %s, %.1f ps" $flop $before [expr {[llength $stages] + $added}] \
-            [join $sizes " "] [midway_arrival $pin]]
+        puts $report [format "%s: offsets %s ps, %s, offsets %s ps" $flop \
+            [join [lmap offset $before { format %+.1f $offset }] /] [join $sizes " "] \
+            [join [lmap offset [spare_offsets $pin $windows] { format %+.1f $offset }] /]]
     }
     close $report
-    puts [exec cat $::out/reports/eco_spares.rpt]
+    puts [exec cat $::out/reports/eco_spares_$round.rpt]
+    return $changed
 }
