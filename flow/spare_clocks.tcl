@@ -347,16 +347,31 @@ proc retune_spare_clocks {round} {
             lappend sizes [size_spare_stage $stage $pin $windows]
             if {[[$stage getMaster] getName] ne $was} { incr changed }
         }
+        # The extra stage stands at the flop, so its own wire is left
+        # unestimated, and it is taken out again where it lands the flop no
+        # nearer: one stage takes 15 to 20 ps, and flops 8 to 12 ps early
+        # came out as late.
         set added 0
         while {[tcl::mathfunc::max {*}[spare_offsets $pin $windows]] < -$::spare_clock_fit && $added < $::spare_clock_extra} {
-            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set miss [spare_miss $pin $windows]
+            set clock_pin [$inst findITerm CLK]
+            set feed [$clock_pin getNet]
+            lassign [$clock_pin getAvgXY] found x y
             set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name clkbuf_${flop}_extra -net_name clknet_${flop}_extra]
             set stage [$block findInst [get_full_name $buffer]]
-            [[$stage getFirstOutput] getNet] setSigType CLOCK
-            estimate_parasitics -global_routing
-            lappend sizes "+[size_spare_stage $stage $pin $windows 0]"
+            set output [[$stage getFirstOutput] getNet]
+            $output setSigType CLOCK
+            set size [size_spare_stage $stage $pin $windows 0]
+            if {[spare_miss $pin $windows] >= $miss} {
+                $clock_pin disconnect
+                $clock_pin connect $feed
+                odb::dbInst_destroy $stage
+                odb::dbNet_destroy $output
+                break
+            }
+            lappend sizes "+$size"
             incr added
             incr changed
         }
