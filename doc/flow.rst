@@ -26,13 +26,15 @@ place         ``flow/place.tcl``        Timing-driven global placement, scan cha
                                         location, spare groups (spare cells page), port buffers,
                                         scan enable tree, repair, legalization, reports.
 cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, scan chains stitched
-                                        again by clock leaf (partition), port budgets read again,
+                                        again by clock leaf, spare flops clocked
+                                        (``flow/spare_clocks.tcl``), port budgets read again,
                                         setup and hold repair at SS and FF.
 route         ``flow/route.tcl``        Global route without overflow, repair on its wires, fill,
                                         detailed route, extraction.
-eco           ``flow/eco.tcl``          Repair on extracted wires, incremental global and detailed
-                                        route of the touched nets, and one more round where hold
-                                        on the new extracted wires is under the margin.
+eco           ``flow/eco.tcl``          Repair on extracted wires, spare flop chains sized again,
+                                        incremental global and detailed route of the touched nets,
+                                        one more round where hold on the new extracted wires is
+                                        under the margin, and one where nets came out detoured.
 finish        ``flow/finish.tcl``,      Final database, DEF, netlists, SDC and SPEF in
               ``flow/gds.py``           ``build/LEVEL/final``, and the GDS merged in KLayout.
 views         ``flow/views.tcl``        Abstract LEF and one Liberty model per corner (SS, TT, FF)
@@ -364,9 +366,11 @@ and their inputs take about 190 hold buffers. The cost is setup into the
 SRAMs, which keeps 124 ps at SS, while the read data gains as much.
 
 The spare flops are taken off the clock net before the tree is built and
-are clocked afterwards, each through a buffer of its own from the nearest
-leaf of the free-running tree, so that the tree is balanced on the registers
-alone (spare cells page).
+are clocked afterwards, so that the tree is balanced on the registers alone.
+Each gets a chain of its own buffers from a pin of the free-running tree
+above the leaves, chosen so that the flop lands within the level's register
+window (``flow/spare_clocks.tcl``), and the ECO stage sizes each chain's
+stages again on the routed wires (spare cells page).
 
 The port budgets count from the mean clock arrival at the registers, which
 the constraints take when they are read. After the tree the SDC is therefore
@@ -374,7 +378,7 @@ read again once the wires have been estimated or extracted, in every stage
 from ``cts`` on.
 
 Hold repair keeps setup slack above ``hold_setup_margin`` (100 ps in the
-partition, 90 ps at the top). Without it the repair put hold cells on logic
+partition, 115 ps at the top since release 1.4, 90 before). Without it the repair put hold cells on logic
 that a hold end shares with a setup-critical end: in the partition a 48 ps
 hold cell on ``cfg_flush``'s logic took that port path to +61 ps in the
 layout tool's timing, and at the top a 41 ps cell on the logic that
@@ -384,9 +388,14 @@ path from +135 ps (release 1.1) to +52 ps (release 1.2).
 The views script writes, beside each corner's model, the mean clock latency
 of the level's registers midway between early and late
 (``LEVEL_CORNER.latency``, 0 before the tree). The model's
-``max_clock_tree_path`` holds the latest register and the late derate, so a
-level above that balances on it clocks the partition's registers early (top
-level document).
+``max_clock_tree_path`` holds the latest late arrival at a register or SRAM
+clock pin and ``min_clock_tree_path`` the earliest early one, both without
+the derate (``scripts/trace_model_clock.tcl``; release 1.3's view notes said
+the late derate was in, which that trace disproved), so a level above that
+balances on the first clocks the partition's registers early (top level
+document). Up to release 1.3 the spare flops, clocked late, set
+``max_clock_tree_path`` at both levels and every corner; since release 1.4
+they lie inside the register window and set neither.
 
 Routed partition
 ----------------
@@ -623,6 +632,9 @@ Command                             Result
                                     back, with a manifest (``build/handoff``)
 ``make picture``                    The layout picture of a level in ``runs/``
 ``make clock-report``               Clock insertion delay and skew per corner at both levels
+``make spare-clocks``               Every spare flop within its level's register window in the
+                                    clock report, at every corner (after ``make clock-report``)
+``make spare-clocks-selftest``      The window check on release 1.3's report, which it must refuse
 ``make hold-cells``                 Hold-repair cells of both levels by class, held to their limits
 ``make hold-margin``                The layout tool's hold slack against a sign-off run's, for the
                                     repair margins

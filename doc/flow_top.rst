@@ -245,10 +245,11 @@ Port registers about the mean arrival      30 ps       sign-off's clocks check
 each on a buffer of its own beside the nearest leaf, as in the partition. The
 spare flops are taken off too and clocked afterwards (spare cells page). The
 partitions are found by their master, and the tree builder lands each
-partition pin by the ``max_clock_tree_path`` of the view it is timed by (229
-to 291 ps at SS over the input slews). That value holds the partition's
-latest register and the late derate, while the partition's registers average
-178 ps after its pin at SS. Landed that way, the partitions' registers came
+partition pin by the ``max_clock_tree_path`` of the view it is timed by (201
+to 261 ps at SS over the input slews in release 1.4, and 229 to 291 ps in
+release 1.3, when a late spare flop set it). That value holds the
+partition's latest late arrival without the derate, while the partition's
+registers average 178 ps after its pin at SS. Landed that way, the partitions' registers came
 39 to 74 ps ahead of the top's own, and flat timing, which counts the port
 budgets from the register nearest the mean of all registers, took an earlier
 reference than the top's own timing (``fab_ready``'s hold read +17.1 ps at
@@ -294,11 +295,27 @@ rest. With the rule on the root alone no clock net of the top came out longer
 than 2.2 times its half-perimeter (the root net of a gated branch, 15 pins,
 148 um across, 316 um routed).
 
+No wire of the tree runs longer than 100 um between two of its cells
+(``clock_buffer_distance``). In a trial without that bound an unbuffered
+trunk of 177 um (half-perimeter) took 60 ps on the tree stage's estimate and
+123 ps on global routes, where a detour of a fifth lengthened both its
+resistance and its capacitance, and the SRAMs on that branch launched
+160 ps behind the registers that capture their data (setup -34.7 ps on
+global routes).
+
 After routing the ECO stage splits leaves whose registers spread over more
 than 45 um, and trims early leaves: a leaf of ``clk`` whose registers lead
-the registers' mean at SS by more than 10 ps gets a BUFx4 before them (67
-leaves in release 1.3), and hold is repaired again for the skew that this
-moves. The history of the bound: with the stock skew bound of 30 ps release
+the registers' mean at SS by more than 10 ps gets a buffer before them, and
+hold is repaired again for the skew that this moves. Since release 1.4 each
+trim buffer is sized, BUFx2 to BUFx12f, to land its leaf nearest the mean
+(a BUFx4 put leaves that led by 10 to 20 ps up to 16 ps behind it in
+release 1.3), a leaf that lags the mean by more than 12 ps gets a stronger
+driver, and one still late behind a clock gate a stronger gate (ICGx2 to
+ICGx5). In the build of release 1.4 that trimmed 71 leaves and made 39
+drivers stronger. On one build, the same edits without the sizing left the
+top's own registers over 70.9 ps at SS, against 59.4 ps with it. Setup and
+hold are then repaired once more, since the edits move launch and capture
+after the first repair. The history of the bound: with the stock skew bound of 30 ps release
 1.1's own registers spread over 62.1 ps at SS (``make clock-report``), and
 with 15 ps over 51.7 ps.
 

@@ -46,14 +46,68 @@ flow's own ``check_setup`` gate stopped the placement stage on the first
 trial, with one unclocked pin per group). So the flop is clocked, but it is
 kept out of the tree that the registers are balanced on. Its clock pin joins
 ``clk`` at placement, is taken off before the clock tree is built, and is
-joined afterwards through a BUFx6f of its own (``clkbuf_spare_NN_flop``) to
-the nearest leaf net of the free-running tree, measured to that net's
-nearest register, with at most two spares a leaf. The buffer stands at that
-register, so the leaf sees one more input pin and not the wire out to the
-flop. A flop farther away gets a chain of such buffers along the way
-(``clkbuf_spare_NN_flop_K``), one stage for at most 80 um at the top and
-110 um in the partition, since one buffer drove a spare 295 um away at
-176 ps of clock slew at TT, where sign-off allows 60. In release 1.2 the spare flops were sinks of the tree: at the top they
+joined afterwards through a chain of its own BUFx6f buffers
+(``clkbuf_spare_NN_flop``, or ``clkbuf_spare_NN_flop_K`` for stage ``K``),
+one stage for at most 80 um at the top and 110 um in the partition, since
+one buffer drove a spare 295 um away at 176 ps of clock slew at TT, where
+sign-off allows 60.
+
+A change in metal may put any spare flop on a path between working
+registers, so each flop is clocked inside its level's own register window
+(release 1.4). ``flow/spare_clocks.tcl`` taps the chain from an input pin of
+the free-running tree above the leaves, chosen so that the pin's arrival and
+the chain's delay land the flop within 8 ps of the middle of the registers'
+window at SS on the tree stage's wire estimates, and of the pins that do,
+the nearest, since every um of chain is clock power. Arrivals are taken
+midway between early and late, as the sign-off SDC takes the registers'
+latency: the clock report's window runs from the earliest early to the
+latest late arrival, and a chain of weak buffers parts its early and late
+arrivals more than a register's leaf does. The chain's delay is first
+estimated (``spare_stage_delay``: 24.5 ps a stage plus 0.14 ps a um and
+0.002 ps a square um of its wire, fitted to the partition's first chains),
+then measured on the placed chain, and a flop that lands more than 8 ps from
+the middle is tapped again on its measured delay, for up to three rounds.
+Each tree net takes at most three chains, and a chain's first buffer stands
+at its tap pin, so the tree net sees one more input pin and almost no wire.
+Leaf nets, which drive registers, are never tapped: two chains' inputs and
+their wire put 8 ps on a leaf's registers in a trial, where a net above the
+leaves, driven by a strong buffer, moves by well under a ps.
+
+Routing, repair and the top's clock edits then move the registers against
+the chains (in a trial the top's spare flops ended 16.8 ps ahead of its
+earliest register at SS). The ECO stage therefore sizes each chain's stages
+again, the last stage first: the weakest of BUFx2 to BUFx12f that lands the
+flop within 4 ps of the middle of the window, else the one that lands
+nearest, with no stage's output slew above 45 ps. The miss is taken at SS
+and FF, the one at FF scaled up by the ratio of the windows' widths, since
+a chain of weak buffers tracks the corners less closely than the tree (sized
+at SS alone, flops came out 5 to 8 ps late at TT and FF). A flop that is
+still early at both corners gets up to two stages more beside it. The ECO
+sizes the chains once on the wire estimates that its clock edits leave, and
+again on the extraction after its route, routing once more where a cell
+changed.
+
+The method was chosen over spares hung on leaves with a bound on the leaf's
+load, since a leaf's arrival is already the registers' and a chain from it
+can only come later; release 1.3 tapped the nearest leaf and put the top's
+latest spare flop 139 ps behind the latest register at SS. Its cost is
+clock power: chains tapped higher are longer, and a first trial that aimed
+at the middle alone, with BUFx6f and larger stages, took 0.54 mW more than
+release 1.3's chains, where the block had 0.1 mW left below its power
+target. Choosing the nearest tap within the tolerance and the weakest size
+that lands brought that back (see the release record for the figure).
+
+``make spare-clocks``, a step of make signoff, reads the clock report and
+fails unless every spare flop's early and late arrival lies within its
+level's register window (the top's own registers at the top, the
+partitions' registers for the partitions' spare flops) at SS, TT and FF.
+``make spare-clocks-selftest``, run in CI, feeds it release 1.3's report and
+wants a refusal. Since the spare flops lie inside the window, they set
+neither ``max_clock_tree_path`` nor ``min_clock_tree_path`` in the level's
+timing model; ``scripts/trace_model_clock.tcl`` writes the model with and
+without them to show it.
+
+In release 1.2 the spare flops were sinks of the tree: at the top they
 reshaped its upper levels (one buffer 194 um from its other loads clocked 17
 of them), and in the partition the tree lost its root buffer. Hung straight
 on the nearest leaf instead, up to nine spares lay on one leaf up to 150 um
