@@ -263,15 +263,16 @@ before each partition clock pin until that mean lands within half a buffer
 of the top registers' mean at FF, where flat timing judges hold. The buffer
 next to the pin is then sized, BUFx2 to BUFx8, to leave the least lag. The
 clock tree stage does it on placement estimates. The routed wires moved the
-partitions 6 to 14 ps ahead again, so the ECO stage does it once more after
-its leaf trims. The build of release 1.3 gave:
+partitions 6 to 14 ps ahead again in release 1.3 and 11 to 22 ps in release
+1.4, so the ECO stage does it once more after
+its leaf trims. The build of release 1.4 gave:
 
 ::
 
-    cts: u_slice0 partition mean -17.1 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -2.1 ps after
-    cts: u_slice2 partition mean -29.4 ps from the top's at FF, 2 delay buffers added, BUFx2 next to the pin, -0.1 ps after
-    eco: u_slice0 partition mean -13.5 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -3.8 ps after
-    eco: u_slice2 partition mean -9.9 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -0.0 ps after
+    cts: u_slice2 partition mean -16.6 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -2.1 ps after
+    eco: u_slice0 partition mean -18.9 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -0.1 ps after
+    eco: u_slice1 partition mean -18.4 ps from the top's at FF, 1 delay buffers added, BUFx4 next to the pin, 0.3 ps after
+    eco: u_slice3 partition mean -21.6 ps from the top's at FF, 1 delay buffers added, BUFx2 next to the pin, -2.5 ps after
 
 Balanced at SS on the estimates alone, the partitions' registers ended 10 to
 33 ps ahead of the top's at FF, and flat timing read +1.3 ps of hold from

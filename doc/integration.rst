@@ -10,13 +10,14 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with release 1.3 (commit 2e0cf5d). The timing, clock, drop
-and power figures in the body come from release 1.1's make signoff run at
-664fd23 unless a section names another run, and what changed since then is
-under the "Changes in" sections below. The outline, pins, supply straps and
-reserved tracks are release 1.0.1's, and their figures come from the make
-signoff run at 6a93d6b (run record burrow_fmc 7); the hand-off check
-``abstract`` holds every pin shape of both LEFs to that release.
+These notes go with release 1.4 (commit f250233). The timing, clock, drop
+and power figures in the body come from release 1.4's make signoff run at
+f250233 unless a section names another run, and what changed from one
+release to the next is under the "Changes in" sections below. The outline,
+pins, supply straps and reserved tracks are release 1.0.1's, and their
+figures come from the make signoff run at 6a93d6b (run record burrow_fmc 7);
+the hand-off check ``abstract`` holds every pin shape of both LEFs to that
+release.
 
 Views
 -----
@@ -169,12 +170,13 @@ straps (Burrow-FMC specification, section "Power plan"). Whatever drop the
 chip's own grid adds comes on top of that.
 
 Sign-off measured the static drop at the typical corner with ideal supplies
-on the M9 straps, in the make signoff run at 664fd23:
+on the top's M9 straps and on the partition's own M6 supply pins, in the make
+signoff run at f250233 (release 1.4):
 
 =================  =====================  =====================  ==========================
 Level              VDD                    VSS                    Worst point
 =================  =====================  =====================  ==========================
-``burrow_fmc``     6.45 mV (0.92 %)       5.97 mV (0.85 %)       ``u_slice1``
+``burrow_fmc``     6.48 mV (0.93 %)       6.00 mV (0.86 %)       ``u_slice1``
 ``fmc_slice``      2.96 mV (0.42 %)       3.01 mV (0.43 %)       An SRAM of ``u_store``
 =================  =====================  =====================  ==========================
 
@@ -193,20 +195,23 @@ VDD and out of VSS alike.
 Level and mode                   Power      Current per      Run
                                             rail
 ===============================  =========  ===============  ============================
-``burrow_fmc``, func, workload   219.6 mW   314 mA           make signoff at 664fd23
-                                                             (release 1.1)
-``fmc_slice``, func, workload    37.00 mW   52.9 mA          make signoff at 664fd23
-                                                             (release 1.1)
+``burrow_fmc``, func, workload   221.1 mW   316 mA           make signoff at f250233
+                                                             (release 1.4)
+``fmc_slice``, func, workload    37.21 mW   53.2 mA          make signoff at f250233
+                                                             (release 1.4)
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
 ===============================  =========  ===============  ============================
 
-Sign-off counts each partition in the top's figure at the 37.00 mW of the
-partition's own run, which leaves 71.6 mW for the top's own logic and table.
-Most of the power is in the SRAMs (31.3 mW of the partition's 37.00 mW), and
-their share rests on the kit's SRAM model, which has typical timing only, so
-these figures are estimates. Power in shift, where every flop toggles at
-100 MHz, and with the clocks running and no traffic has not been measured.
+Sign-off counts each partition in the top's figure at the 37.21 mW of the
+partition's own run, which leaves 72.3 mW for the top's own logic and table.
+Most of the power is in the SRAMs. They take 31.34 mW of the partition's
+37.21 mW, and the eight table SRAMs take 62.67 mW of the top's own 72.3 mW.
+Sign-off counts each SRAM at the power of the kit's model, which has typical
+timing only, plus the 5 mW per macro that the Burrow-FMC specification takes
+(section "Power plan"), so these figures are estimates. Power in shift, where
+every flop toggles at 100 MHz, and with the clocks running and no traffic has
+not been measured.
 
 Reserved M7 tracks
 ------------------
@@ -295,9 +300,13 @@ every figure runs from the top's clock port, and the partitions' registers and
 SRAMs appear beside the top's own. Each figure is the rising edge's arrival
 with the port driven by the SDC's driving cell, extracted wires and no
 on-chip-variation derate. Skew is the latest minus the earliest arrival over
-all registers of the clock, partitions included. The figures below come from
-``make clock-report`` in the make signoff run at 664fd23 (release 1.1), whose
-output is kept in ``runs/clocks.txt``.
+all registers of the clock, partitions included. The spare flops are listed
+apart and left out of the skew. ``make spare-clocks``, a step of make
+signoff, fails unless each of them lies within its level's register window
+(the top's own registers for the top's spare flops, the partitions'
+registers for the partitions'). The figures below come from ``make
+clock-report`` in the make signoff run at f250233 (release 1.4), whose output
+is kept in ``runs/clocks.txt``.
 
 .. list-table:: Insertion delay and skew at the top's clock ports, ps
    :header-rows: 1
@@ -310,54 +319,65 @@ output is kept in ``runs/clocks.txt``.
      - FF
    * - ``clk``
      - Top's own registers (5,743)
-     - 366.8 to 418.5
-     - 270.6 to 313.8
-     - 215.5 to 253.8
+     - 402.3 to 452.1
+     - 294.6 to 329.7
+     - 232.5 to 260.5
    * - ``clk``
      - Partition registers (4 x 7,278)
-     - 346.6 to 394.2
-     - 263.2 to 300.5
-     - 214.8 to 248.4
+     - 390.7 to 459.1
+     - 285.9 to 330.6
+     - 228.5 to 263.1
    * - ``clk``
      - Table SRAMs (8)
-     - 392.3 to 433.4
-     - 289.6 to 317.7
-     - 230.8 to 253.4
+     - 420.9 to 481.3
+     - 308.3 to 350.5
+     - 244.5 to 276.5
    * - ``clk``
      - Partition SRAMs (16)
-     - 307.1 to 342.4
-     - 232.8 to 261.3
-     - 190.2 to 215.7
+     - 347.1 to 394.1
+     - 255.0 to 285.9
+     - 203.8 to 227.5
    * - ``clk``
      - ``u_slice0`` to ``u_slice3`` clock pins
-     - 187.3 to 195.0
-     - 143.8 to 150.0
-     - 119.1 to 125.9
+     - 224.4 to 249.8
+     - 166.5 to 177.7
+     - 134.3 to 140.8
+   * - ``clk``
+     - Spare flops of the top (46) and of the partitions (4 x 25), each
+       inside its register window
+     - 410.5 to 440.2, 395.0 to 444.2
+     - 302.2 to 323.1, 296.6 to 321.0
+     - 238.9 to 256.4, 239.4 to 255.7
    * - ``clk``
      - Skew, all registers
-     - 71.9
-     - 50.5
-     - 38.9
+     - 68.4
+     - 44.7
+     - 34.6
    * - ``ring_clk``
      - Registers (571)
-     - 198.5 to 226.2
-     - 139.4 to 158.8
-     - 106.1 to 121.9
+     - 147.4 to 164.1
+     - 107.7 to 119.2
+     - 85.0 to 94.1
    * - ``ring_clk``
      - Skew, all registers
-     - 27.6
-     - 19.3
-     - 15.8
+     - 16.7
+     - 11.5
+     - 9.1
 
-The top's own registers lie within 51.7 ps of each other at SS, and the
-partitions' registers within 47.6 ps, and the two bands overlap, so every
-register of ``clk`` lies within 71.9 ps. The four partition clock pins lie up
-to 7.8 ps apart. ``u_sliceN`` pins are timed at the input of the partition's
-root clock buffer (``clkbuf_0_clk``), which is the only cell on the
-partition's clock port. A partition clocks its SRAMs from the tree's root
+The top's own registers lie within 49.9 ps of each other at SS and the
+partitions' registers within 68.4 ps, and the top's own lie inside the
+partitions' band, so every register of ``clk`` lies within 68.4 ps. The top
+balances each partition at FF, where its registers' mean lands on the mean
+of the top's own (Top level document of the implementation flow, section
+"Clock tree"), so the four partition clock pins lie 6.5 ps apart at FF and up
+to 25.4 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
+partition's root clock buffer (``clkbuf_0_clk``), which is the only cell on
+the partition's clock port. A partition clocks its SRAMs from the tree's root
 net, so they are reached ahead of its registers. The top hangs each table
 SRAM on a buffer of its own beside a leaf, which puts the table among the
-top's registers.
+top's registers. Every spare flop lies inside its level's register window
+at every corner, so a metal change can use any spare flop as a register
+without a clock skew beyond the registers' own.
 
 A partition on its own, from its ``clk`` pin:
 
@@ -372,19 +392,24 @@ A partition on its own, from its ``clk`` pin:
      - FF
    * - ``clk``
      - Registers (7,278)
-     - 178.9 to 218.4
-     - 133.2 to 164.2
-     - 106.7 to 134.1
+     - 180.7 to 224.1
+     - 131.7 to 165.9
+     - 104.9 to 135.1
    * - ``clk``
      - SRAMs (4)
-     - 139.4 to 166.5
-     - 102.8 to 125.0
-     - 82.0 to 101.4
+     - 136.9 to 159.3
+     - 100.8 to 121.2
+     - 80.1 to 99.5
+   * - ``clk``
+     - Spare flops (25), inside the registers' window
+     - 184.9 to 209.3
+     - 142.5 to 156.4
+     - 115.7 to 127.7
    * - ``clk``
      - Skew, all registers
-     - 39.5
-     - 31.0
-     - 27.4
+     - 43.4
+     - 34.3
+     - 30.3
 
 Resets
 ------
@@ -485,8 +510,7 @@ cells behind their port buffers, and its outputs by -9.3 to +12.9 ps. At the
 top the arcs follow the new clock trees: ``clk`` now reaches the top's own
 registers at a mean of 388.6 ps at SS, and ``ring_clk`` its registers 40 to
 60 ps later than before (198.5 to 226.2 ps at SS), which moves the ring
-port's arcs by up to 120 ps at SS. The figures in these notes are those of
-release 1.1.
+port's arcs by up to 120 ps at SS.
 
 Changes in releases 1.2 and 1.2.1
 ---------------------------------
@@ -566,13 +590,88 @@ page). For the chip:
 The arcs come from ``scripts/compare_liberty.py`` on the hand-off sets of the
 make signoff runs at fc67618 and 2e0cf5d.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 lays out both levels again from release 1.3's RTL, with each
+spare flop clocked inside its level's register window (release page). For
+the chip:
+
+* The base layers and the lower metals change again. Against release 1.3's
+  top GDS, 26 of the 46 layers differ (``make compare-gds`` with release
+  1.3's GDS as ``BASE_GDS`` and release 1.4's as ``NEW_GDS``, 766 s). They
+  are the base layers (Active, Gate, GCut, LIG, LISD, SDT, the LVT and SLVT
+  marks and the well and substrate labels), V0 to V6, M1 to M7 and the M1
+  and M2 pin layers. M8, M9, V7, V8, the fin, well, select, boundary and
+  die area layers, the label and pin layers of M4, M5, M6 and M9 and the two
+  unnamed layers 31/0 and 32/0 are unchanged.
+* Both LEFs are release 1.3's byte for byte, so they keep release 1.0.1's
+  outline, every pin shape and each layer's blockages. The hand-off check
+  ``abstract`` passed in the make signoff run at f250233, with the
+  partition's 678 pins and 10 blockage layers and the top's 2,007 pins and
+  13 blockage layers.
+* The spare flops no longer set the models' clock tree paths. Taken at the
+  first entry of each table (zero input transition, rise), the partition
+  model's ``max_clock_tree_path`` fell from 229.77 to 201.26 ps at SS and
+  from 143.16 to 126.65 ps at FF, and the top's from 556.23 to 458.91 ps at
+  SS and from 352.78 to 267.66 ps at FF. In release 1.3 a spare flop set
+  both. Now a register of ``u_ingress`` sets the partition's and the table
+  SRAM ``u_table.g_bank[6]`` the top's. ``min_clock_tree_path`` is set, as
+  before, by an SRAM of ``u_store`` in the partition (114.90 to 114.70 ps
+  at SS, 71.86 to 71.69 ps at FF) and through a partition clock pin at the
+  top (333.75 to 327.82 ps at SS, 208.64 to 198.06 ps at FF). Counted as in
+  the release 1.3 section, by each table's largest entry, the partition's
+  ``max_clock_tree_path`` fell from 291.1 to 261.1 ps and the top's from
+  614.1 to 523.9 ps at SS.
+* The eviction inputs' arcs moved with the new trees. At the top their hold
+  arcs moved by -24.1 to +22.6 ps at SS and -19.6 to +5.2 ps at FF, and
+  their setup arcs by -31.7 to +90.1 ps at SS and -10.3 to +57.7 ps at FF.
+  In the partition hold moved by -39.0 to +12.3 ps at SS and -18.8 to
+  +7.2 ps at FF, and setup by -39.6 to +65.7 ps at SS and -21.3 to +33.0 ps
+  at FF. ``fab_ready``'s setup arc fell by 18.3 ps at SS and rose by 8.2 ps
+  at FF, and its hold arc rose by 41.8 ps at SS and fell by 0.3 ps at FF.
+  The clock-to-output arcs of ``fab_*`` moved by -117.6 to +139.8 ps at SS
+  and -63.3 to +67.3 ps at FF. ``clk``'s minimum period at the top fell
+  from 832.8 to 805.1 ps at SS and rose from 547.6 to 552.5 ps at FF, and
+  the partition's rose from 853.3 to 872.0 ps at SS.
+* ``ring_clk``'s tree is faster. Its ``max_clock_tree_path`` fell by
+  22.7 ps and its ``min_clock_tree_path`` by 17.8 ps at SS (largest table
+  entries), and its minimum period fell from 1,231.7 to 955.4 ps at SS (the
+  clock runs at 4 ns). ``ring_in_ready``'s clock to output fell by 213.8 ps
+  at SS, the ``ring_out_*`` outputs' moved by -330.8 to +253.2 ps,
+  ``ring_out_ready``'s setup arc fell by 160.5 ps and its hold arc rose by
+  50.4 ps, and the ``ring_in_*`` inputs' setup arcs moved by -32.8 to
+  +48.4 ps and their hold arcs by -38.7 to -2.1 ps. The largest
+  clock-to-output entry of the ring's outputs is now 1,277.6 ps at SS, far
+  inside the 2.17 ns that the ring's port budget leaves the block
+  (Burrow-FMC specification, section "Port budgets").
+* The spare cells keep their number, 46 groups of 13 at the top and 25 in
+  each partition (``scripts/spare_places.py`` on each level's final DEF of
+  both releases). The partition's groups stand where they stood in release
+  1.3. The top's were placed again with its new layout, and 39 of its 46
+  places are new. ``runs/spare_places.txt`` lists each group's place.
+* Each spare flop is now clocked through a buffer chain of its own, tapped
+  from the free-running tree above the leaves and sized so that the flop
+  lies inside its level's register window at SS, TT and FF (Spare cells and
+  metal changes, section "Spare groups"). A metal change can therefore use
+  any spare flop as a register without a clock skew beyond the registers'
+  own (section "Clocks" above). The chains are clock buffers named
+  ``clkbuf_spare_NN_flop``, with a suffix for each further stage. Each
+  partition holds 27 of them, BUFx2 to BUFx8, and the top 102, BUFx2 to
+  BUFx12f, where release 1.3 had 25 and 73, all BUFx6f. A chip flow must
+  keep them at their sizes, because each size sets where its flop lands in
+  the window. The spare flops remain off the scan chains.
+
+The arcs come from ``scripts/compare_liberty.py`` on the hand-off sets of the
+make signoff runs at 2e0cf5d and f250233, both levels at SS and FF.
+
 Timing models
 -------------
 
 ``make view-arcs`` times every arc of the top's hand-off Liberty at its ports
 once on the model and once flat, through the top's netlist and each
 partition's netlist and SPEF read under its instance, with the same SDC and
-derates. In the make signoff run of release 1.3 (commit 2e0cf5d), 2,001
+derates. In the make signoff run of release 1.4 (commit f250233), 2,001
 ports gave 8,006 values for each corner. Those that differ by more than
 1 ps are summed up here by port group (``scripts/view_arcs_summary.py``), as
 the model's value minus flat timing's, in ps.
@@ -580,16 +679,17 @@ the model's value minus flat timing's, in ps.
 ====================  ======================  ========  ========  ===============  ====================================
 Ports                 Arc                     Corner    Values    Difference       For a chip that times on the model
 ====================  ======================  ========  ========  ===============  ====================================
-``evict*``            hold                    SS        2,544     +3.1 to +13.0    Pessimistic (asks more hold)
-``evict*``            hold                    FF        2,544     +3.0 to +9.7     Pessimistic
-``evict*``            setup                   SS        2,544     -3.1 to +7.4     Up to 3.1 ps optimistic
-``evict*``            setup                   FF        2,481     -3.1 to +2.4     Up to 3.1 ps optimistic
-``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.8 to +2.9     Up to 2.9 ps optimistic for hold
-``fab_*``             clock to output, max    SS        17        +1.0 to +1.1     Pessimistic
-``ring_out_*``        clock to output, max    SS        31        +1.0 to +1.6     Pessimistic
-``scan_in*``          hold                    SS, FF    16, 16    +3.1 to +3.8     Pessimistic
-``scan_in*``          setup                   SS, FF    16, 16    -3.1 to -2.5     Up to 3.1 ps optimistic
-``scan_out*``         clock to output, max    SS        1         +1.1             Pessimistic
+``evict*``            hold                    SS        2,544     +2.9 to +15.3    Pessimistic (asks more hold)
+``evict*``            hold                    FF        2,544     +2.8 to +10.7    Pessimistic
+``evict*``            setup                   SS        2,544     -2.8 to +7.8     Up to 2.8 ps optimistic
+``evict*``            setup                   FF        2,487     -3.0 to +2.8     Up to 3.0 ps optimistic
+``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.8 to +2.8     Up to 2.8 ps optimistic for hold
+``fab_*``             clock to output, max    SS        13        +1.0 to +1.1     Pessimistic
+``ring_out_*``        clock to output, max    SS        44        +1.0 to +1.4     Pessimistic
+``ring_out_ready``    setup                   SS, FF    1, 1      +3.8 to +5.6     Pessimistic
+``scan_in*``          hold                    SS, FF    16, 16    +2.8 to +3.7     Pessimistic
+``scan_in*``          setup                   SS, FF    16, 16    -3.0 to -2.3     Up to 3.0 ps optimistic
+``scan_out*``         clock to output, max    SS        2         +1.0 to +1.3     Pessimistic
 ====================  ======================  ========  ========  ===============  ====================================
 
 Every other arc lies within 1 ps of flat timing. Up to release 1.1 the
@@ -601,10 +701,10 @@ repair"). The full lists stand in ``build/view-arcs/report_SS.txt`` and
 Known limits
 ------------
 
-Both levels give ``SIGNOFF PASS`` in the make signoff run at 664fd23
-(release 1.1), as they did at 35ec1d1 (release 1.0.1), and no sign-off item
-is pending. The integration
-should still allow for these limits.
+Both levels give ``SIGNOFF PASS`` in the make signoff run at f250233
+(release 1.4), the partition with 28 checks passed and the top with 29, and
+no sign-off item is pending. The integration should still allow for these
+limits.
 
 =========================  =====================================================  ===========================
 Limit                      What it means for the chip                             Source
@@ -620,23 +720,23 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            ``A1`` and ``A3`` of one AO32 on that net as
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
-Hold repair                The routed top holds 1,389 hold-repair cells and       Final netlists of make
-                           each partition 797, most of them the kit's HB1xp67     signoff at 2e0cf5d,
-                           to HB4xp67. Sign-off reads +8.7 ps in the partition    ``make hold-cells``
-                           and +7.8 ps at the top at FF, and flat timing +8.5 ps
+Hold repair                The routed top holds 1,022 hold-repair cells and       Final netlists of make
+                           each partition 810, most of them the kit's HB1xp67     signoff at f250233,
+                           to HB4xp67. Sign-off reads +9.2 ps in the partition    ``make hold-cells``
+                           and +8.2 ps at the top at FF, and flat timing +8.2 ps
                            in func and shift
-Partition pin model        The top's own model is at most 3.1 ps optimistic for   ``make view-arcs`` in
-                           setup and 2.9 ps for hold at a port (section "Timing   make signoff at 2e0cf5d
+Partition pin model        The top's own model is at most 3.0 ps optimistic for   ``make view-arcs`` in
+                           setup and 2.8 ps for hold at a port (section "Timing   make signoff at f250233
                            models"). A chip flow should keep that much margin
                            at the eviction ports
-Top clock skew             ``clk`` reaches the top's own registers over 54.0 ps   ``make clock-report`` in
-                           at SS, against the target of 50 ps, and every          make signoff at 2e0cf5d
-                           register of the block over 78.8 ps (target 75).
+Top clock skew             ``clk`` reaches the top's own registers over 49.9 ps   ``make clock-report`` in
+                           at SS, within the target of 50 ps, and every           make signoff at f250233
+                           register of the block over 68.4 ps (target 75).
                            Sign-off's clocks check passes
-Partition setup            +103.4 ps at SS, 18.0 ps below release 1.0.1's         make signoff at 2e0cf5d
+Partition setup            +106.7 ps at SS, 14.7 ps below release 1.0.1's         make signoff at f250233
                            +121.4 ps, against release 1.1's target of at most
                            10 ps below. The block's own paths keep at least
-                           +114.9 ps at the top and +98.3 ps in flat timing
+                           +117.5 ps at the top and +106.7 ps in flat timing
 Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,
                            19 of 20 caught). Neither changes what a port can      make mutant-proofs
                            show. One is proved equal to the design, the other

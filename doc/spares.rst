@@ -150,11 +150,14 @@ for legalization and repair to move the cells.
 Level           Limit      Planned to         Groups      Spare cells      Worst distance
 ==============  =========  =================  ==========  ===============  ==============
 ``fmc_slice``   20 um      19 um              25          325 (1.25 %)     18.9 um
-``burrow_fmc``  30 um      28 um              46          598 (1.94 %)     28.6 um
+``burrow_fmc``  30 um      28 um              46          598 (2.00 %)     29.1 um
 ==============  =========  =================  ==========  ===============  ==============
 
-The figures are those of ``make check-spares`` on release 1.3 (commit
-2e0cf5d), and ``runs/spare_places.txt`` lists where each group stands. The
+The figures are those of ``make check-spares`` on release 1.4 (commit
+f250233), and ``runs/spare_places.txt`` lists where each group stands. The
+top's 598 spare cells are 2.00 % of its 29,901 placed cells there, against
+1.94 % of 30,869 in release 1.3, since the top's new layout needs fewer
+repair cells. The
 top plans 2 um short of its limit, with groups of four rows. With three
 rows, planned to 29 um an eviction port buffer in the band under the
 partitions came to lie 31.0 um from its group, and planned to 28.5 and 28 um
