@@ -703,7 +703,8 @@ Known limits
 
 Both levels give ``SIGNOFF PASS`` in the make signoff run at f250233
 (release 1.4), the partition with 28 checks passed and the top with 29, and
-no sign-off item is pending. The integration should still allow for these
+again in ``signoff run --release`` on that build (29 and 30 checks, lock
+and record included), and no sign-off item is pending. The integration should still allow for these
 limits.
 
 =========================  =====================================================  ===========================

@@ -329,11 +329,10 @@ View arcs        A hold arc of the top's Liberty renamed              ``view_arc
 Metal change     The change without response bit 1, and one using     ``next state: FAIL``; the wiring check failed once
                  a net that matched the ID request on one pattern     when other nets were not held (a neighbour
                  set only                                             rerouted)
-Spare clocks     Release 1.3's clock report (``make                  ``spare-clocks: FAIL burrow_fmc SS spare flops (46)
-                 spare-clocks-selftest``, in CI)                      395.0 to 584.4 ps ... late by 139.2``; exit 1
-Spare clocks     A report with a table line cut short, and one        ``spare-clocks: FAIL line ...: table line does not
-                 without the top's TT section                         parse``; ``FAIL no section for burrow_fmc TT``;
-                                                                      exit 1
+Spare clocks     Release 1.3's clock report, in CI                   The top's spare flops at SS late by 139.2 ps,
+                 (``make spare-clocks-selftest``)                    ``spare-clocks: FAIL``; exit 1
+Spare clocks     A report with a table line cut short, and one        ``table line does not parse``, and
+                 without the top's TT section                         ``no section for burrow_fmc TT``; exit 1
 ===============  ==================================================  ===================================================
 
 Notes

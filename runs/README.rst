@@ -290,6 +290,24 @@ figures are estimates.
      - 0
      - 0
      - 26,091 and 30,869 cells, 221.3 mW
+   * - release 1.4, trial builds of both levels
+     - working copies
+     - routed, flow timing; sign-off slack and power on four
+     - +46.5 to +137.8 at the top (flow); +115.7 to +122.2 at the top (sign-off)
+     - 0
+     - +6.1 to +8.2 at the top (sign-off)
+     - 0
+     -
+     - see release_1_4.rst
+   * - release 1.4, both levels
+     - f250233
+     - make signoff from a clean clone, PASS
+     - +106.7, +117.5
+     - 0
+     - +9.2, +8.2
+     - 0
+     - 0
+     - 26,085 and 29,901 cells, 221.1 mW
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
