@@ -21,6 +21,56 @@ proc env_list {name} {
     return {}
 }
 
+# clock nets
+# The signal pin of a cell, its input (input 1) or its output.
+proc signal_mterm {master input} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {$input && [$mterm getIoType] eq "INPUT"} { return [$mterm getName] }
+        if {!$input && [$mterm getIoType] eq "OUTPUT"} { return [$mterm getName] }
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Arrival of $clock's rising edge at a pin at one corner, midway between
+# early and late, as sign-off's SDC procedures take a register's latency;
+# "" where that clock does not reach the pin.
+proc midway_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
+}
+
+# {net inverted} of each net that the clock reaches from $root through
+# buffers and inverters, breadth first and $root first. Cells whose names
+# match $skip are not walked through.
+proc clock_tree_nets {root {skip {}}} {
+    set found {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lappend found $entry
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} continue
+            if {$skip ne "" && [regexp $skip [$inst getName]]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        }
+    }
+    return $found
+}
+
 # Partition views at the top come in through EXTRA_LEFS and EXTRA_LIBS_<corner>.
 proc read_physical {} {
     foreach lef [concat [read_list $::kit/tech.lef.list] [read_list $::kit/cells.lef.list] \

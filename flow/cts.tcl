@@ -50,24 +50,14 @@ hook after_cts
 # that lead covers part of their 50 ps input hold.
 proc leaf_drivers {root} {
     set drivers {}
-    set queue [list [list $root 0]]
-    while {[llength $queue]} {
-        set queue [lassign $queue entry]
+    foreach entry [lrange [clock_tree_nets $root] 1 end] {
         lassign $entry net inverted
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|INV)} $master]} continue
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            set flip [expr {$inverted ^ [string match INV* $master]}]
-            set registers 0
-            foreach load [[$output getNet] getITerms] {
-                if {[regexp {^(DFF|SDF|ASYNC)} [[[$load getInst] getMaster] getName]]} { incr registers }
+        if {$inverted} continue
+        foreach load [$net getITerms] {
+            if {[regexp {^(DFF|SDF|ASYNC)} [[[$load getInst] getMaster] getName]]} {
+                lappend drivers [net_driver $net]
+                break
             }
-            if {$registers && !$flip} { lappend drivers $inst }
-            lappend queue [list [$output getNet] $flip]
         }
     }
     return $drivers
@@ -85,24 +75,9 @@ proc tree_root_net {net} {
     }
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc signal_mterm {master input} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        if {$input && [$mterm getIoType] eq "INPUT"} { return [$mterm getName] }
-        if {!$input && [$mterm getIoType] eq "OUTPUT"} { return [$mterm getName] }
-    }
 }
 
 set block [ord::get_db_block]

@@ -10,6 +10,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 report_stage eco_before none
 
+# The fill, detailed route and checks after each incremental global route,
+# then the stage saved and extracted again
+proc route_eco {} {
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $::out/reports/eco.drc.rpt -verbose 1
+    hook after_detailed_route
+    check_supplies
+    save_stage eco
+    write_verilog $::out/eco.v
+    estimate_wires extracted
+}
+
 # repair
 # Fillers come out so that new and resized cells find room. repair_timing
 # keeps the routes of the nets it leaves alone.
@@ -30,18 +44,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold eco
 detailed_placement
 global_route -end_incremental
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
-hook after_detailed_route
-check_supplies
-
-save_stage eco
-write_verilog $out/eco.v
-estimate_wires extracted
+route_eco
 
 # second round
 # Repairs made on estimates in the level's own steps (the top's clock leaf
@@ -55,15 +58,7 @@ if {$hold_worst < $hold_margin} {
     repair_hold eco
     detailed_placement
     global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
-    hook after_detailed_route
-    check_supplies
-    save_stage eco
-    write_verilog $out/eco.v
-    estimate_wires extracted
+    route_eco
 }
 
 # spare flop clocks on the extracted wires
@@ -76,15 +71,7 @@ global_route -start_incremental
 if {[retune_spare_clocks extracted]} {
     detailed_placement
     global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
-    hook after_detailed_route
-    check_supplies
-    save_stage eco
-    write_verilog $out/eco.v
-    estimate_wires extracted
+    route_eco
 } else {
     global_route -end_incremental
     filler_placement $fill_cells
@@ -133,14 +120,7 @@ if {[llength $detours]} {
     global_route -start_incremental
     foreach entry $detours { odb::dbWire_destroy [[lindex $entry 0] getWire] }
     global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $out/reports/eco.drc.rpt -verbose 1
-    hook after_detailed_route
-    check_supplies
-    save_stage eco
-    write_verilog $out/eco.v
-    estimate_wires extracted
+    route_eco
     puts "eco: [llength [detoured_nets]] nets still detoured"
 }
 report_stage eco none

@@ -27,40 +27,31 @@
 # chains are left out.
 proc spare_tap_nets {root} {
     set nets {}
-    set queue [list [list $root 0]]
-    while {[llength $queue]} {
-        set queue [lassign $queue entry]
+    foreach entry [lrange [clock_tree_nets $root {^clkbuf_spare_|_clock_delay}] 1 end] {
         lassign $entry net inverted
-        set usable [expr {$net ne $root && !$inverted}]
+        if {$inverted} continue
+        set usable 1
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC)} [$master getName]]} { set usable 0; continue }
-            if {[regexp {^clkbuf_spare_|_clock_delay} [$inst getName]]} continue
-            if {![regexp {^(BUF|INV)} [$master getName]]} continue
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* [$master getName]]}]]
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC)} [$master getName]]} { set usable 0 }
         }
         if {$usable} { lappend nets $net }
     }
     return $nets
 }
 
-# Arrivals are taken midway between early and late at the first repair
-# corner, as the sign-off SDC takes the registers' latency, so that a flop
-# in the middle of the registers' window keeps room on both sides of it:
-# the clock report's window runs from the earliest early to the latest late
-# arrival, and a chain of weak buffers parts its early and late arrivals
-# more than a register's leaf does. Judged on late arrivals alone, the
-# partition's earliest spare flop came out 2.0 ps ahead of its earliest
-# register at SS. "" where the clock does not reach the pin.
-proc midway_arrival {pin} {
-    set corner [lindex $::repair_corners 0]
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {![regexp "\\($::spare_clock_port \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} { return "" }
-    return [expr {($early + $late) / 2}]
+# Arrivals are taken midway between early and late, at the first repair
+# corner unless one is named, as the sign-off SDC takes the registers'
+# latency, so that a flop in the middle of the registers' window keeps room
+# on both sides of it: the clock report's window runs from the earliest
+# early to the latest late arrival, and a chain of weak buffers parts its
+# early and late arrivals more than a register's leaf does. Judged on late
+# arrivals alone, the partition's earliest spare flop came out 2.0 ps ahead
+# of its earliest register at SS. "" where the clock does not reach the pin.
+proc spare_arrival {pin {corner ""}} {
+    if {$corner eq ""} { set corner [lindex $::repair_corners 0] }
+    return [midway_arrival $pin $::spare_clock_port $corner]
 }
 
 # {iterm net arrival x y pin} of each tap pin
@@ -72,7 +63,7 @@ proc spare_tap_pins {nets} {
             if {[get_property $pin direction] ne "input"} continue
             set iterm [$block findITerm [get_full_name $pin]]
             if {$iterm eq "NULL" || [regexp {^clkbuf_spare_|_clock_delay} [[$iterm getInst] getName]]} continue
-            set arrival [midway_arrival $pin]
+            set arrival [spare_arrival $pin]
             lassign [$iterm getAvgXY] found x y
             if {$arrival eq "" || !$found} continue
             lappend pins [list $iterm $net $arrival $x $y $pin]
@@ -81,26 +72,9 @@ proc spare_tap_pins {nets} {
     return $pins
 }
 
-# The level's own registers' window: their midway arrivals at the first
-# repair corner, as sign-off's SDC procedures measure them (clock gates left
-# out), with the SRAMs and spare flops aside.
+# The level's own registers' window at the first repair corner
 proc register_window {clock} {
-    set corner [lindex $::repair_corners 0]
-    set found [::clock_arrival::sinks $clock]
-    if {![dict exists $found $corner]} { error "spare clocks: no register arrival on $clock at $corner" }
-    set low 1e9
-    set high -1e9
-    set block [ord::get_db_block]
-    dict for {pin arrival} [dict get $found $corner] {
-        if {[regexp {^spare_\d+_flop/} [get_full_name $pin]]} continue
-        # SRAMs read as registers there
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set low [expr {min($low, $arrival)}]
-        set high [expr {max($high, $arrival)}]
-    }
-    if {$high < $low} { error "spare clocks: no register arrival on $clock at $corner" }
-    return [list $low $high]
+    return [dict get [register_windows $clock] [lindex $::repair_corners 0]]
 }
 
 # A stage's delay grows with the square of its wire, so the estimate is
@@ -137,14 +111,6 @@ proc choose_spare_tap {iterm pins loads target factor} {
 
 # Buffers evenly along the line from the tap pin to the flop; returns the
 # cells and nets made.
-proc chain_pin {master input} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        if {$input && [$mterm getIoType] eq "INPUT"} { return [$mterm getName] }
-        if {!$input && [$mterm getIoType] eq "OUTPUT"} { return [$mterm getName] }
-    }
-}
-
 proc build_spare_chain {iterm net px py count} {
     set block [ord::get_db_block]
     set flop [[$iterm getInst] getName]
@@ -157,8 +123,8 @@ proc build_spare_chain {iterm net px py count} {
         set buffer [odb::dbInst_create $block $master clkbuf_$flop$suffix]
         set output [odb::dbNet_create $block clknet_$flop$suffix]
         $output setSigType CLOCK
-        [$buffer findITerm [chain_pin $master 1]] connect $input
-        [$buffer findITerm [chain_pin $master 0]] connect $output
+        [$buffer findITerm [signal_mterm $master 1]] connect $input
+        [$buffer findITerm [signal_mterm $master 0]] connect $output
         $buffer setLocation [expr {round($px + ($x - $px) * double($step) / $count)}] \
             [expr {round($py + ($y - $py) * double($step) / $count)}]
         $buffer setPlacementStatus PLACED
@@ -210,8 +176,8 @@ proc clock_spare_flops {spare_clocks} {
             lassign [dict get $chains $iterm] factor choice
             lassign $choice tap net arrival px py distance count delay timed
             set flop [[$iterm getInst] getName]
-            set landed [midway_arrival [get_pins $flop/CLK]]
-            set tapped [midway_arrival $timed]
+            set landed [spare_arrival [get_pins $flop/CLK]]
+            set tapped [spare_arrival $timed]
             puts $report [format "pass %d %s: tap %s/%s on %s at %.1f ps, %d stages over %.1f um, estimated %.1f, landed %.1f ps" \
                 $pass $flop [[$tap getInst] getName] [[$tap getMTerm] getName] [$net getName] $tapped $count $distance \
                 [expr {$arrival + $delay}] $landed]
@@ -250,27 +216,27 @@ proc chain_of {flop} {
     set stages {}
     set net [[[$block findInst $flop] findITerm CLK] getNet]
     while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match clkbuf_$flop* [$driver getName]]} break
         lappend stages $driver
-        set net [[$driver findITerm [chain_pin [$driver getMaster] 1]] getNet]
+        set net [[$driver findITerm [signal_mterm [$driver getMaster] 1]] getNet]
     }
     return $stages
 }
 
 proc stage_slew {inst} {
     set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/[chain_pin [$inst getMaster] 0]]]] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/[signal_mterm [$inst getMaster] 0]]]] {
         set slew [get_property $pin slew_max_rise]
         if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
     }
     return $worst
 }
 
-# {corner {low high}} of the registers' midway arrivals at the repair corners
+# {corner {low high}}: the level's own registers' midway arrivals at the
+# repair corners, as sign-off's SDC procedures measure them (clock gates left
+# out), with the SRAMs, which read as registers there, and the spare flops
+# aside
 proc register_windows {clock} {
     set block [ord::get_db_block]
     set found [::clock_arrival::sinks $clock]
@@ -286,6 +252,7 @@ proc register_windows {clock} {
             set low [expr {min($low, $arrival)}]
             set high [expr {max($high, $arrival)}]
         }
+        if {$high < $low} { error "spare clocks: no register arrival on $clock at $corner" }
         dict set windows $corner [list $low $high]
     }
     return $windows
@@ -299,11 +266,9 @@ proc spare_offsets {pin windows} {
     set offsets {}
     dict for {corner window} $windows {
         lassign $window low high
-        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-        if {![regexp "\\($::spare_clock_port \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-            error "spare clocks: no $::spare_clock_port arrival at [get_full_name $pin] in $corner"
-        }
-        lappend offsets [expr {(($early + $late) / 2 - ($low + $high) / 2) * $width / ($high - $low)}]
+        set arrival [spare_arrival $pin $corner]
+        if {$arrival eq ""} { error "spare clocks: no $::spare_clock_port arrival at [get_full_name $pin] in $corner" }
+        lappend offsets [expr {($arrival - ($low + $high) / 2) * $width / ($high - $low)}]
     }
     return $offsets
 }

@@ -111,6 +111,11 @@ estimate_parasitics -global_routing
 # Each leaf of clk whose registers lead the mean by more than
 # clock_trim_lead gets a buffer between its driver and its registers, and
 # hold is repaired again for the skew that this moves.
+proc leaf_mean {pins} {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 set leaves [dict create]
 foreach leaf [clock_leaves] {
     lassign $leaf net driver sinks
@@ -122,8 +127,7 @@ foreach leaf [clock_leaves] {
     }
     if {![llength $pins]} continue
     if {[get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]] ne "clk"} continue
-    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
-    dict set leaves [$net getName] [list $pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+    dict set leaves [$net getName] [list $pins [leaf_mean $pins] [llength $pins]]
 }
 set total 0.0
 set count 0
@@ -154,11 +158,6 @@ estimate_parasitics -global_routing
 # top's latest registers in release 1.3. Leaves that lag the mean by more
 # than clock_late_lag get a stronger driver on the same terms. Sizing keeps
 # each cell's place, so the wires' estimate stands.
-proc leaf_mean {pins} {
-    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 proc size_leaf_driver {inst pins sizes target} {
     set start [[$inst getMaster] getName]
     set best [list [expr {abs([leaf_mean $pins] - $target)}] $start]
@@ -199,13 +198,7 @@ dict for {name entry} $leaves {
     # A leaf still late behind a clock gate gets a stronger gate: an ICGx1
     # drove a BUFx24 leaf 26 ps behind the mean.
     if {$after <= $registers_mean + $::clock_late_lag} continue
-    set gate ""
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} { set gate [$other getInst] }
-        }
-    }
+    set gate [net_driver [[$inst findITerm [signal_mterm [$inst getMaster] 1]] getNet]]
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
     lassign [size_leaf_driver $gate $pins $::clock_gate_sizes $registers_mean] was now later
     puts [format "eco: %s behind %s: %s to %s, %.1f ps after" $name [$gate getName] \

@@ -21,11 +21,9 @@ proc partition_mean_latency {lib} {
 # Arrival at a pin midway between early and late at one corner, as the
 # registers' mean is taken.
 proc clock_midway {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-        error "partition clocks: no clk arrival at $pin in $corner"
-    }
-    return [expr {($early + $late) / 2}]
+    set arrival [midway_arrival $pin clk $corner]
+    if {$arrival eq ""} { error "partition clocks: no clk arrival at $pin in $corner" }
+    return $arrival
 }
 
 # The top's registers' mean is taken once a round (::registers_mean): the
