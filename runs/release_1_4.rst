@@ -280,12 +280,20 @@ What is thin, failed or unchecked
 * Two of the trial measurements first read the wrong build (the sign-off
   commands ran in the checkout rather than the trial's copy); they were
   discarded and run again on the trial, and only those figures stand above.
-* Review of the flow's new code (``git diff 4b3d340 f250233`` on
-  ``flow/spare_clocks.tcl``, ``flow/eco.tcl``, ``flow/burrow_fmc/eco.tcl``),
-  not mended in the released design: the tree stage and the ECO keep two
-  versions of the arrival and window procedures (one corner and two); the
-  ECO's extracted round opens and closes an incremental global route and
-  removes and puts back the fillers even where no chain changes; the chain
-  delay model was fitted on late arrivals while the choice works on midway
-  ones; a late leaf's stronger clock gate is judged on that leaf's registers
-  alone, not on all of the gate's.
+* Review of the flow's new code (``git diff 4ac623a`` on ``flow/``). After
+  the release, commit e03a60b made one piece of code serve where the change
+  had written copies: one clock tree walk (``clock_tree_nets``) for the tree
+  stage's leaf drivers and the spare taps, ``signal_mterm``, ``net_driver``
+  and ``midway_arrival`` shared in ``flow/common.tcl`` (``chain_pin`` and the
+  partition balancing's own arrival parse gone), the one-corner register
+  window taken from the two-corner one, and the ECO's four copies of fill,
+  route, checks, save and extraction in one procedure (``route_eco``). Both
+  levels rebuilt from an empty build on that commit's flow files (one
+  comment was reworded after the rebuild) gave final DEFs,
+  netlists and views identical to the release build's (same digests);
+  ``make signoff`` was not run again there. Still open: the ECO's extracted
+  round opens and closes an incremental global route and takes out and puts
+  back the fillers even where no chain changes; the chain delay model was
+  fitted on late arrivals while the choice works on midway ones; a late
+  leaf's stronger clock gate is judged on that leaf's registers alone, not
+  on all of the gate's.
