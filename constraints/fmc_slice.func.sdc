@@ -1,7 +1,17 @@
 # fmc_slice, functional mode (ps, fF)
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# The core clock's period is the speed grade's, in ps: 1000 for the 1.0 GHz
+# grade and 909 for the 1.1 GHz grade. Each sign-off configuration gives it
+# to its modes, and the build to the flow (Makefile, FLOW_PERIOD_PS). The
+# budgets that follow the top's eviction port and the scan ports are derived
+# from it; the others follow the wires of the top floorplan (flow document,
+# section "Partition port budgets").
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS (the core clock's period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -23,11 +33,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# eviction port, from the block's south pins
+# eviction port, from the block's south pins: the top's 40 % of the period
+# and 50 ps for the top's port buffer, its wire and margin
+set evict_budget [expr {0.40 * $core_period + 50}]
 set evict_in [get_ports {evict_valid evict_tile[*] evict_sector[*] evict_last evict_be[*] evict_data[*]}]
-set_input_delay {*}$outside -max 450 $evict_in
+set_input_delay {*}$outside -max $evict_budget $evict_in
 set_input_delay {*}$outside -min 0 $evict_in
-set_output_delay {*}$outside -max 450 [get_ports evict_ready]
+set_output_delay {*}$outside -max $evict_budget [get_ports evict_ready]
 set_output_delay {*}$outside -min 0 [get_ports evict_ready]
 
 # egress port, to the fabric merge in the north strip
@@ -60,10 +72,11 @@ set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan
-# The shift paths stay timed at the core clock here, so that the flow repairs
-# their hold in this mode too.
+# The shift paths stay timed at the core clock here, at half its period, so
+# that the flow repairs their hold in this mode too.
+set scan_budget [expr {0.50 * $core_period}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 500 $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,37 +1,15 @@
-include = "signoff/fmc_slice.limits.toml"
-design = "designs/fmc_slice.json"
-
-# The simulator build of the final netlist was once stopped by its time-out
-# while other sign-off runs shared the machine, so every time-out is doubled.
-patience = 2
-
-[files]
-synth = "build/fmc_slice/synth/fmc_slice.v"
-def = "build/fmc_slice/final/fmc_slice.def"
-gds = "build/fmc_slice/final/fmc_slice.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+# fmc_slice at the 1.0 GHz grade, the sign-off of record: the core clock at
+# 1000 ps
+include = ["signoff/fmc_slice.limits.toml", "signoff/fmc_slice.common.toml"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/fmc_slice.func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmc_slice.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["desc_rsp_status"]
-reason = "the slice takes the slot and credit of a descriptor response and has no use for its status (hit, miss, corrected, uncorrectable), which the top reports; the port stands for the interface only"
 
 # Partition port budgets, derived from the top's in the flow document
 [[timing.port]]

@@ -3,6 +3,9 @@
 # target fails if any step did.
 
 SIGNOFF_LEVELS := fmc_slice burrow_fmc
+# Each level is signed off at both speed grades, on the same layout: the
+# 1.0 GHz grade (the sign-off of record) and the 1.1 GHz grade.
+SIGNOFF_CONFIGS := fmc_slice burrow_fmc fmc_slice_1100 burrow_fmc_1100
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_OUT := $(BUILD)/signoff-full
 OWN_OUT := $(BUILD)/own-checks
@@ -42,10 +45,15 @@ endif
 
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
+# Flat timing of the 1.0 GHz grade runs in both modes, and of the 1.1 GHz
+# grade in the functional mode alone, since shift does not depend on the
+# grade. The 1.0 GHz sessions keep their folders (CORNER.MODE, which make
+# hold-margin reads); the 1.1 GHz ones go to 1100.CORNER.MODE.
+FLAT_GRADE_MODES := 1000:func 1000:shift 1100:func
 FLAT_PIN_SLACK ?= 0
 MACRO_MODEL := tb/models/fakeram_256x64.sv
 
-.PHONY: compare-gds-base signoff own-checks flat-timing scan-shift four-state slvt-share $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+.PHONY: compare-gds-base signoff own-checks flat-timing scan-shift four-state slvt-share check-disk $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 # estimated parasitics of a placed level
 $(OWN_OUT)/flat/%.place.spef: $(BUILD)/%/place.def
@@ -55,11 +63,13 @@ $(OWN_OUT)/flat/%.place.spef: $(BUILD)/%/place.def
 	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(@D)/$*.estimate.log 2>&1 \
 	    || { tail -5 $(@D)/$*.estimate.log; exit 1; }
 
-# flat timing, one session for each corner and mode, all side by side
+# flat timing, one session for each grade, corner and mode, all side by side
 flat-timing: $(if $(filter place,$(OWN_STAGE)),$(OWN_OUT)/flat/fmc_slice.place.spef $(OWN_OUT)/flat/burrow_fmc.place.spef)
 	@for corner in $(FLAT_CORNERS); do \
-	  for mode in $(FLAT_MODES); do \
-	    out=$(OWN_OUT)/flat/$$corner.$$mode; rm -rf $$out; mkdir -p $$out; \
+	  for entry in $(FLAT_GRADE_MODES); do \
+	    grade=$${entry%%:*}; mode=$${entry#*:}; \
+	    out=$(OWN_OUT)/flat/$$(test $$grade = 1000 || echo $$grade.)$$corner.$$mode; rm -rf $$out; mkdir -p $$out; \
+	    CORE_PERIOD_PS=$(GRADE_PERIOD_$$grade) \
 	    KIT_DIR=$(KIT_DIR) FLAT_TOP=burrow_fmc FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out \
 	    FLAT_SDC=constraints/burrow_fmc.$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PIN_SLACK=$(FLAT_PIN_SLACK) \
 	    FLAT_PARTITIONS="$(PARTITION_INSTANCES)" \
@@ -71,9 +81,11 @@ flat-timing: $(if $(filter place,$(OWN_STAGE)),$(OWN_OUT)/flat/fmc_slice.place.s
 	wait; \
 	failed=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  for mode in $(FLAT_MODES); do \
-	    out=$(OWN_OUT)/flat/$$corner.$$mode; \
-	    grep '^flat: \(pass\|FAIL\)' $$out/sta.log || { echo "flat: FAIL $$corner $$mode, no result in $$out/sta.log"; failed=1; }; \
+	  for entry in $(FLAT_GRADE_MODES); do \
+	    grade=$${entry%%:*}; mode=$${entry#*:}; \
+	    out=$(OWN_OUT)/flat/$$(test $$grade = 1000 || echo $$grade.)$$corner.$$mode; \
+	    grep '^flat: \(pass\|FAIL\)' $$out/sta.log | sed "s/^flat: \([a-zA-Z]*\) /flat: \1 $$grade MHz /" \
+	        || { echo "flat: FAIL $$grade MHz $$corner $$mode, no result in $$out/sta.log"; failed=1; }; \
 	    grep -q '^flat: pass' $$out/sta.log || failed=1; \
 	  done; \
 	done; \
@@ -116,7 +128,7 @@ own-checks: flat-timing scan-shift four-state slvt-share
 # sign-off, one level at a time; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$*.log | tail -1); \
@@ -124,10 +136,10 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 
 # The steps, in order. A step's log is OWN_OUT/logs/STEP.log.
 SIGNOFF_STEPS ?= \
-    build-fmc_slice build-burrow_fmc \
-    signoff-run-fmc_slice signoff-run-burrow_fmc \
+    check-disk build-fmc_slice build-burrow_fmc \
+    signoff-run-fmc_slice signoff-run-burrow_fmc signoff-run-fmc_slice_1100 signoff-run-burrow_fmc_1100 \
     flat-timing scan-shift four-state slvt-share \
-    check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs \
+    check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs view-grades sdc-compare \
     hold-cells clock-report spare-clocks cell-kinds power-groups check-spares bench-long
 
 # A release made in metal alone (flow/base.mk) puts build-metal in place of
@@ -135,6 +147,18 @@ SIGNOFF_STEPS ?= \
 compare-gds-base:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory compare-gds \
 	    BASE_GDS=$(BASE_OUT)/burrow_fmc/final/burrow_fmc.gds NEW_GDS=$(BUILD)/burrow_fmc/final/burrow_fmc.gds
+
+# Room on the build disk for both levels' layouts, the four sign-off runs
+# and the own checks before anything starts. Release 1.4's make signoff left
+# 3.2 GB in its two sign-off runs (1.1 GB partition, 2.1 GB top) and 9 GB in
+# all; four runs take about 6.4 GB, and the bound leaves twice the whole.
+SIGNOFF_DISK_GB ?= 24
+check-disk:
+	@mkdir -p $(BUILD)/
+	@free=$$(df -P -k $(BUILD)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	case "$$free" in ''|*[!0-9]*) echo "disk: FAIL no free space read for $(BUILD)"; exit 1;; esac; \
+	if [ $$free -lt $(SIGNOFF_DISK_GB) ]; then echo "disk: FAIL $$free GB free under $(BUILD), $(SIGNOFF_DISK_GB) GB needed"; exit 1; fi; \
+	echo "disk: $$free GB free under $(BUILD), $(SIGNOFF_DISK_GB) GB needed"
 
 build-fmc_slice build-burrow_fmc: build-%:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory LEVEL=$* $(FINAL_TARGET)
