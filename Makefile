@@ -15,6 +15,17 @@ OUT_DIR := $(BUILD)/$(LEVEL)
 REAL_OUT_DIR = $(realpath $(BUILD))/$(LEVEL)
 export LEVEL THREADS PLATFORM_DIR KIT_DIR OUT_DIR
 
+# Speed grades. The block is signed off at 1.0 GHz (the sign-off of record)
+# and at 1.1 GHz, on one layout. The constraints take the core clock's period
+# in ps from CORE_PERIOD_PS; the flow closes the layout at the faster grade's.
+# A check that judges one grade sets CORE_PERIOD_PS itself.
+GRADES := 1000 1100
+GRADE_PERIOD_1000 := 1000
+GRADE_PERIOD_1100 := 909
+FLOW_PERIOD_PS := $(GRADE_PERIOD_1100)
+CORE_PERIOD_PS ?= $(FLOW_PERIOD_PS)
+export CORE_PERIOD_PS
+
 include tools/tools.mk
 include tools/metal.mk
 include tb/bench.mk
@@ -99,7 +110,7 @@ SYNTH_NETLIST := $(OUT_DIR)/synth/$(LEVEL).v
 synth: $(SYNTH_NETLIST)
 $(OUT_DIR)/stamps/synth.sum: FORCE $(KIT_LISTS) $(PARTITION_INPUTS)
 	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) constraints/$(LEVEL).func.sdc tools/synth.tcl tools/tools.mk \
-	    flow/settings.tcl $(wildcard $(KIT_DIR)/*.list) $(PARTITION_INPUTS),$(RTL_PARAMS))
+	    flow/settings.tcl $(wildcard $(KIT_DIR)/*.list) $(PARTITION_INPUTS),$(RTL_PARAMS) period $(CORE_PERIOD_PS))
 $(SYNTH_NETLIST): $(OUT_DIR)/stamps/synth.sum
 	@mkdir -p $(OUT_DIR)/synth $(OUT_DIR)/logs
 	rm -rf $(OUT_DIR)/synth/stages
@@ -109,6 +120,8 @@ $(SYNTH_NETLIST): $(OUT_DIR)/stamps/synth.sum
 	python3 scripts/count_cells.py --level $(LEVEL) $@ | tee $(OUT_DIR)/synth/counts.txt
 
 # layout stages
+# The core period counts among a stage's inputs, since the constraints read it.
+FLOW_SETTINGS = period $(CORE_PERIOD_PS)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/scan.tcl flow/checks.tcl flow/spare_clocks.tcl $(wildcard flow/$(LEVEL)/*.tcl) \
     $(wildcard tools/hooks/*.tcl) constraints/$(LEVEL).func.sdc $(wildcard $(KIT_DIR)/*.list) $(PARTITION_INPUTS)
 
@@ -122,32 +135,32 @@ endef
 
 floorplan: $(OUT_DIR)/floorplan.odb
 $(OUT_DIR)/stamps/floorplan.sum: FORCE $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/stamps/floorplan.sum
 	$(call layout_stage,floorplan)
 
 place: $(OUT_DIR)/place.odb
 $(OUT_DIR)/stamps/place.sum: FORCE $(OUT_DIR)/floorplan.odb
-	$(call stamp,$(OUT_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/place.odb: $(OUT_DIR)/stamps/place.sum
 	$(call layout_stage,place)
 	python3 scripts/count_cells.py --level $(LEVEL) $(OUT_DIR)/place.v | tee $(OUT_DIR)/reports/place.counts
 
 cts: $(OUT_DIR)/cts.odb
 $(OUT_DIR)/stamps/cts.sum: FORCE $(OUT_DIR)/place.odb
-	$(call stamp,$(OUT_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/cts.odb: $(OUT_DIR)/stamps/cts.sum
 	$(call layout_stage,cts)
 
 route: $(OUT_DIR)/route.odb
 $(OUT_DIR)/stamps/route.sum: FORCE $(OUT_DIR)/cts.odb
-	$(call stamp,$(OUT_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/route.odb: $(OUT_DIR)/stamps/route.sum
 	$(call layout_stage,route)
 
 eco: $(OUT_DIR)/eco.odb
 $(OUT_DIR)/stamps/eco.sum: FORCE $(OUT_DIR)/route.odb
-	$(call stamp,$(OUT_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/stamps/eco.sum
 	$(call layout_stage,eco)
 
@@ -155,7 +168,7 @@ $(OUT_DIR)/eco.odb: $(OUT_DIR)/stamps/eco.sum
 FINAL := $(OUT_DIR)/final/$(LEVEL)
 finish: $(FINAL).gds
 $(OUT_DIR)/stamps/finish.sum: FORCE $(OUT_DIR)/eco.odb
-	$(call stamp,$(OUT_DIR)/eco.odb flow/finish.tcl flow/final.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/eco.odb flow/finish.tcl flow/final.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(FINAL).odb: $(OUT_DIR)/stamps/finish.sum
 	$(call layout_stage,finish)
 $(FINAL).gds: $(FINAL).odb flow/gds.py $(EXTRA_GDS)
@@ -189,7 +202,7 @@ endef
 
 views: $(call views_of,$(OUT_DIR)/views)
 $(OUT_DIR)/stamps/views.sum: FORCE $(FINAL).odb
-	$(call stamp,$(FINAL).odb $(wildcard $(FINAL)_*.spef) flow/views.tcl $(FLOW_COMMON))
+	$(call stamp,$(FINAL).odb $(wildcard $(FINAL)_*.spef) flow/views.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/views/$(LEVEL)_%.lib: $(OUT_DIR)/stamps/views.sum
 	$(call view_session,$(OUT_DIR)/views,final,$*)
 $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_SS.lib
@@ -197,7 +210,7 @@ $(OUT_DIR)/views/$(LEVEL).lef: $(OUT_DIR)/views/$(LEVEL)_SS.lib
 
 views-placed: $(call views_of,$(OUT_DIR)/views-placed)
 $(OUT_DIR)/stamps/views-placed.sum: FORCE $(OUT_DIR)/place.odb
-	$(call stamp,$(OUT_DIR)/place.odb flow/views.tcl $(FLOW_COMMON))
+	$(call stamp,$(OUT_DIR)/place.odb flow/views.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/views-placed/$(LEVEL)_%.lib: $(OUT_DIR)/stamps/views-placed.sum
 	$(call view_session,$(OUT_DIR)/views-placed,place,$*)
 $(OUT_DIR)/views-placed/$(LEVEL).lef: $(OUT_DIR)/views-placed/$(LEVEL)_SS.lib
@@ -334,16 +347,23 @@ ci-flow:
 early:
 	$(MAKE) LEVEL=fmc_slice place
 	signoff run signoff/fmc_slice.toml --early $(BUILD)/fmc_slice/place.def --out $(BUILD)/signoff-early/fmc_slice
+	signoff run signoff/fmc_slice_1100.toml --early $(BUILD)/fmc_slice/place.def --out $(BUILD)/signoff-early/fmc_slice_1100
 	$(MAKE) LEVEL=burrow_fmc PARTITION_VIEW_TARGET=views-placed synth
 	signoff run signoff/burrow_fmc.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v --out $(BUILD)/signoff-early/burrow_fmc
+	signoff run signoff/burrow_fmc_1100.toml --early $(BUILD)/burrow_fmc/synth/burrow_fmc.v --out $(BUILD)/signoff-early/burrow_fmc_1100
 
 # sign-off's function checks on both levels, each in a folder of its own
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+# The 1.1 GHz configurations share the RTL, bench and model with the 1.0 GHz
+# ones, so CI reads their lock and design alone.
+SIGNOFF_CI_GRADE_CHECKS ?= lock,design
 signoff-ci:
 	signoff run signoff/fmc_slice.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice
 	signoff run signoff/burrow_fmc.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc
+	signoff run signoff/fmc_slice_1100.toml -j $(THREADS) --only $(SIGNOFF_CI_GRADE_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice_1100
+	signoff run signoff/burrow_fmc_1100.toml -j $(THREADS) --only $(SIGNOFF_CI_GRADE_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc_1100
 
-ci: ci-flow early signoff-ci mutant-proofs spare-clocks-selftest
+ci: ci-flow early signoff-ci mutant-proofs spare-clocks-selftest sdc-compare
 
 clean-level:
 	rm -rf $(OUT_DIR)
@@ -388,6 +408,72 @@ power-groups:
 	@for level in fmc_slice burrow_fmc; do \
 	  python3 scripts/power_groups.py --macro-mw 5 --label $$level $(SIGNOFF_OUT)/$$level/power/instances.tsv || exit 1; \
 	done
+
+# The 1.0 GHz grade's constraints as in release 1.4: each level's functional
+# SDC, read with CORE_PERIOD_PS=1000 on its synthesized netlist and written
+# back by the timer, must equal release 1.4's SDC written back the same way.
+# The same SDC at the 1.1 GHz period must differ, which shows each run that
+# the comparison can fail.
+SDC_BASE_COMMIT := f250233
+SDC_COMPARE_OUT := $(BUILD)/sdc-compare
+SDC_COMPARE_PARTITION_LIB = $(firstword $(wildcard $(BUILD)/fmc_slice/views/fmc_slice_SS.lib $(BUILD)/fmc_slice/views-placed/fmc_slice_SS.lib))
+.PHONY: sdc-compare
+sdc-compare: $(KIT_LISTS)
+	@mkdir -p $(SDC_COMPARE_OUT)
+	@failed=0; \
+	for level in fmc_slice burrow_fmc; do \
+	  netlist=$(BUILD)/$$level/synth/$$level.v; \
+	  test -f $$netlist || { echo "sdc-compare: FAIL no netlist $$netlist"; failed=1; continue; }; \
+	  git show $(SDC_BASE_COMMIT):constraints/$$level.func.sdc > $(SDC_COMPARE_OUT)/$$level.base.sdc \
+	      || { echo "sdc-compare: FAIL no $$level SDC at $(SDC_BASE_COMMIT)"; failed=1; continue; }; \
+	  partition_lib=$$(test $$level = burrow_fmc && echo $(SDC_COMPARE_PARTITION_LIB) || true); \
+	  for run in base:1000:constraints/base 1000:1000:constraints/$$level.func.sdc 1100:$(GRADE_PERIOD_1100):constraints/$$level.func.sdc; do \
+	    name=$${run%%:*}; rest=$${run#*:}; period=$${rest%%:*}; sdc=$${rest#*:}; \
+	    test $$name = base && sdc=$(SDC_COMPARE_OUT)/$$level.base.sdc; \
+	    CORE_PERIOD_PS=$$period KIT_DIR=$(KIT_DIR) SDC_LEVEL=$$level SDC_NETLIST=$$netlist SDC_IN=$$sdc \
+	    SDC_OUT=$(SDC_COMPARE_OUT)/$$level.$$name.written.sdc SDC_PARTITION_LIB=$$partition_lib \
+	    sta -no_init -no_splash -exit scripts/write_level_sdc.tcl > $(SDC_COMPARE_OUT)/$$level.$$name.log 2>&1; \
+	    grep -q '^write_level_sdc: wrote' $(SDC_COMPARE_OUT)/$$level.$$name.log \
+	        || { echo "sdc-compare: FAIL $$level $$name, see $(SDC_COMPARE_OUT)/$$level.$$name.log"; failed=1; }; \
+	  done; \
+	  if cmp -s $(SDC_COMPARE_OUT)/$$level.base.written.sdc $(SDC_COMPARE_OUT)/$$level.1000.written.sdc; then \
+	    echo "sdc-compare: pass $$level at 1000 ps reads as release 1.4's SDC ($$(wc -l < $(SDC_COMPARE_OUT)/$$level.1000.written.sdc) lines written back)"; \
+	  else echo "sdc-compare: FAIL $$level at 1000 ps differs from release 1.4's SDC"; failed=1; fi; \
+	  if cmp -s $(SDC_COMPARE_OUT)/$$level.base.written.sdc $(SDC_COMPARE_OUT)/$$level.1100.written.sdc; then \
+	    echo "sdc-compare: FAIL $$level at $(GRADE_PERIOD_1100) ps also reads as release 1.4's SDC, so the comparison cannot fail"; failed=1; \
+	  else echo "sdc-compare: $$level at $(GRADE_PERIOD_1100) ps differs from it, as it must"; fi; \
+	done; \
+	exit $$failed
+
+# One set of timing models for both speed grades: each level's models and
+# latency files are written again from its routed database with the 1.0 GHz
+# period and must equal the hand-off's (make handoff first), written at the
+# 1.1 GHz period, byte for byte. The same comparison of the SS and FF models must fail, which shows
+# each run that it can.
+VIEW_GRADES_OUT := $(BUILD)/view-grades
+.PHONY: view-grades
+view-grades: $(KIT_LISTS)
+	@mkdir -p $(VIEW_GRADES_OUT)
+	@failed=0; \
+	for level in fmc_slice burrow_fmc; do \
+	  mkdir -p $(VIEW_GRADES_OUT)/$$level; \
+	  for corner in $(VIEW_CORNERS); do \
+	    partition=$$(test $$level = burrow_fmc && echo $(HANDOFF)/fmc_slice/fmc_slice_$$corner.lib || true); \
+	    env CORE_PERIOD_PS=$(GRADE_PERIOD_1000) LEVEL=$$level OUT_DIR=$(BUILD)/$$level VIEW_DIR=$(VIEW_GRADES_OUT)/$$level \
+	    VIEW_STAGE=final CORNER=$$corner EXTRA_LEFS= EXTRA_LIBS_SS= EXTRA_LIBS_TT= EXTRA_LIBS_FF= \
+	    $${partition:+EXTRA_LIBS_$$corner=$$partition} \
+	    $(LAYOUT) flow/views.tcl > $(VIEW_GRADES_OUT)/$$level.$$corner.log 2>&1 \
+	        || { echo "view-grades: FAIL $$level $$corner, see $(VIEW_GRADES_OUT)/$$level.$$corner.log"; failed=1; continue; }; \
+	    for file in $${level}_$$corner.lib $${level}_$$corner.latency; do \
+	      if cmp -s $(VIEW_GRADES_OUT)/$$level/$$file $(HANDOFF_WORK)/$$level/$$file; then \
+	        echo "view-grades: pass $$file the same at $(GRADE_PERIOD_1000) and $(GRADE_PERIOD_1100) ps"; \
+	      else echo "view-grades: FAIL $$file differs between $(GRADE_PERIOD_1000) and $(GRADE_PERIOD_1100) ps"; failed=1; fi; \
+	    done; \
+	  done; \
+	  if cmp -s $(VIEW_GRADES_OUT)/$$level/$${level}_SS.lib $(HANDOFF_WORK)/$$level/$${level}_FF.lib; then \
+	    echo "view-grades: FAIL $$level's SS and FF models read the same, so the comparison cannot fail"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Hold margins: the layout tool's hold slack at FF on the routed levels
 # against sign-off's own timing of them (a sign-off run whose output stands

@@ -6,7 +6,15 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_LEVELS := fmc_slice burrow_fmc
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
+# The functional mode comes once for each speed grade: func at 1.0 GHz, the
+# sign-off of record, and func_1100 at 1.1 GHz, both from the committed
+# functional SDC with the grade's core period. Scan shift does not depend on
+# the grade.
+HANDOFF_MODES := func func_1100 shift
+handoff_sdc_source = $(if $(filter shift,$(1)),shift,func)
+handoff_period_func := $(GRADE_PERIOD_1000)
+handoff_period_func_1100 := $(GRADE_PERIOD_1100)
+handoff_period_shift := $(GRADE_PERIOD_1000)
 HANDOFF_SDC_CORNERS := SS FF
 HANDOFF_SRAM := fakeram_256x64
 HANDOFF_TECH_LEF = $(shell head -1 $(KIT_DIR)/tech.lef.list)
@@ -108,7 +116,7 @@ $(1)_CHECKS := $$($(1)_WORK)/checks/views_layout.txt $$($(1)_WORK)/checks/views_
 $$($(1)_WORK)/inputs.sum: FORCE $$(call handoff_partition_libs,$(1))
 	@test -f $$($(1)_FINAL).odb || { echo "handoff: $(1) is not routed; make LEVEL=$(1) finish builds it"; exit 1; }
 	$$(call stamp,$$(addprefix $$($(1)_FINAL),.odb .def .v .pg.v .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)) \
-	    flow/views.tcl flow/handoff_lef.py $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+	    flow/views.tcl flow/handoff_lef.py $(foreach mode,func shift,constraints/$(1).$(mode).sdc) \
 	    $$(call handoff_partition_libs,$(1)))
 
 # timing models and abstract, one session a corner
@@ -219,11 +227,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # SPEF and corner, and held against the committed one's slacks and counts.
 # $(1): level, $(2): mode; the corner is the target's stem
 define handoff_sdc
-$$($(1)_WORK)/sdc/$(1).$(2).%.sdc: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef constraints/$(1).$(2).sdc \
+$$($(1)_WORK)/sdc/$(1).$(2).%.sdc: $$($(1)_OUT)/$(1).v $$($(1)_OUT)/$(1)_%.spef constraints/$(1).$(call handoff_sdc_source,$(2)).sdc \
     $$(call handoff_partition_libs,$(1))
 	@mkdir -p $$(@D)
-	LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
-	    NETLIST_SDC=constraints/$(1).$(2).sdc PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
+	CORE_PERIOD_PS=$(handoff_period_$(2)) LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$< NETLIST_SPEF=$$(word 2,$$^) \
+	    NETLIST_SDC=constraints/$(1).$(call handoff_sdc_source,$(2)).sdc PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
 	    NETLIST_UNTIMED_OK=$(if $(filter shift,$(2)),1,0) NETLIST_WRITE_SDC=$$@ NETLIST_PORTS=$$(@:.sdc=.ports) \
 	    $$(call handoff_measure,$(1)_sdc_$(2)_$$*_committed) $$(HANDOFF_TIMER) scripts/read_netlist.tcl > $$(@:.sdc=.log) 2>&1 \
 	    || { tail -20 $$(@:.sdc=.log); exit 1; }
@@ -237,7 +245,7 @@ $$($(1)_WORK)/checks/sdc_$(2)_%.txt: $$($(1)_OUT)/$(1).$(2).%.sdc $$($(1)_OUT)/$
     $$(call handoff_partition_libs,$(1))
 	@mkdir -p $$(@D)
 	if { status=0; \
-	    LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$(word 2,$$^) \
+	    CORE_PERIOD_PS=$(handoff_period_$(2)) LEVEL=$(1) CORNER=$$* NETLIST_LIBS="$$(call handoff_libs,$(1),$$*)" NETLIST=$$(word 2,$$^) \
 	        NETLIST_SPEF=$$(word 3,$$^) NETLIST_SDC=$$< PHYSICAL_CELLS="$(HANDOFF_PHYSICAL)" \
 	        NETLIST_UNTIMED_OK=$(if $(filter shift,$(2)),1,0) NETLIST_PORTS=$$(@:.txt=.ports) NETLIST_WRITE_SDC=$$(@:.txt=.sdc) \
 	        $$(call handoff_measure,$(1)_sdc_$(2)_$$*_handoff) $$(HANDOFF_TIMER) scripts/read_netlist.tcl \

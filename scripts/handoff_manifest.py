@@ -9,7 +9,9 @@ import sys
 import time
 
 CORNERS = ("SS", "TT", "FF")
-MODES = ("func", "shift")
+MODES = ("func", "func_1100", "shift")
+# the committed SDC and the core period of each hand-off mode
+SOURCES = {"func": "func.sdc, CORE_PERIOD_PS=1000", "func_1100": "func.sdc, CORE_PERIOD_PS=909", "shift": "shift.sdc"}
 SDC_CORNERS = ("SS", "FF")
 
 
@@ -69,7 +71,7 @@ def sources(level, build):
                                            [name for name in timed if name.endswith(corner)] + (["arcs"] if corner != "TT" else []))
     for mode in MODES:
         for corner in SDC_CORNERS:
-            files[f"{level}.{mode}.{corner}.sdc"] = (f"constraints/{level}.{mode}.sdc", f"timer, {corner} session (write_sdc)",
+            files[f"{level}.{mode}.{corner}.sdc"] = (f"constraints/{level}.{SOURCES[mode]}", f"timer, {corner} session (write_sdc)",
                                                     [f"sdc_{mode}_{corner}"])
     return files
 

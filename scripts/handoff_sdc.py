@@ -4,7 +4,10 @@ import argparse
 import re
 import sys
 
-MODES = {"func": "functional mode", "shift": "scan shift mode"}
+MODES = {"func": "functional mode at the 1.0 GHz grade", "func_1100": "functional mode at the 1.1 GHz grade",
+         "shift": "scan shift mode"}
+# the committed SDC and the core period of each hand-off mode
+SOURCES = {"func": ("func", 1000), "func_1100": ("func", 909), "shift": ("shift", None)}
 
 # standard SDC, as write_sdc emits it
 COMMANDS = {
@@ -68,7 +71,8 @@ def main():
         lines.pop(0)
     title = [
         f"# {args.level}, {MODES[args.mode]}, port budgets resolved at {args.corner} (ps, fF)",
-        f"# Written by the timer from constraints/{args.level}.{args.mode}.sdc on the routed netlist and its",
+        f"# Written by the timer from constraints/{args.level}.{SOURCES[args.mode][0]}.sdc"
+        + (f" with CORE_PERIOD_PS={SOURCES[args.mode][1]}" if SOURCES[args.mode][1] else "") + " on the routed netlist and its",
         f"# {args.corner} parasitics, with the clocks propagated. Each budget counts from the clock",
         "# arrival at the register named by its -reference_pin.",
     ]

@@ -92,3 +92,7 @@ throughput-check:
 	            if (count != 10 || bad) { print "throughput: bound missed or not measured"; exit 1 } }' \
 	  $(THROUGHPUT_LOG)
 	@grep -q '^BENCH PASS' $(THROUGHPUT_LOG) || (grep -m5 'ERROR' $(THROUGHPUT_LOG); exit 1)
+	@awk '$$1 == "FIGURE" && $$2 == "cycles_per_sector" { \
+	        f = 1000 / $(GRADE_PERIOD_1100); \
+	        printf "throughput: %.1f GB/s at 1.0 GHz, %.1f GB/s at 1.1 GHz, four slices of 32 bytes a sector every %s cycles (slowest slice); one sector every 3 cycles gives %.1f and %.1f GB/s\n", \
+	            128 / $$3, 128 / $$3 * f, $$3, 128 / 3, 128 / 3 * f }' $(THROUGHPUT_LOG)
