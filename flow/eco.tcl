@@ -36,6 +36,14 @@ level_hook eco
 source flow/spare_clocks.tcl
 retune_spare_clocks routed
 
+# Power recovery
+# A level that names recover_power_percent gives back the setup slack beyond
+# its margin in smaller and slower cells, on the extracted wires (the top
+# since release 1.5; flow/burrow_fmc/settings.tcl says why).
+if {[info exists recover_power_percent]} {
+    repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+}
+
 # The level's clock edits move launch and capture after the first repair:
 # at the top, fabric output paths launched from leaves that the edits left
 # late ended at +103 ps, under the setup margin, with BUFx2 slew buffers on
@@ -60,6 +68,10 @@ if {$hold_worst < $hold_margin} {
     global_route -end_incremental
     route_eco
 }
+
+# A level's own clock edits, made on global-route estimates, judged again on
+# the extraction of the routed edits (flow/LEVEL/eco_extracted.tcl).
+level_hook eco_extracted
 
 # spare flop clocks on the extracted wires
 # The first sizing works on the global-route estimates that the level's

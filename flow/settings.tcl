@@ -101,7 +101,12 @@ set macro_clock_buffer_drive 4
 # extracted routes; the clock tree's own session leaves it, since the cells it
 # put in on placement estimates were mostly not needed once the tree was
 # routed (runs/release_1_1.rst).
-set setup_margin 10
+# The flow times the faster grade's period (Makefile, FLOW_PERIOD_PS), and
+# setup repair after the tree aims at 20 ps past it: the 1.1 GHz grade's
+# target of +10 ps at every level and in flat timing, and 10 ps for the moves
+# of later stages (flow document, section "Speed grades"). At 1000 ps that is
+# 111 ps, above the 1.0 GHz grade's partition target of +93.4.
+set setup_margin 20
 set hold_target 5
 set hold_margin 8
 set hold_padding 0

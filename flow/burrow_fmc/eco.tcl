@@ -116,37 +116,50 @@ proc leaf_mean {pins} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set leaves [dict create]
-foreach leaf [clock_leaves] {
-    lassign $leaf net driver sinks
-    set pins {}
-    foreach sink $sinks {
-        set inst [[lindex $sink 0] getInst]
-        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-        lappend pins [$inst getName]/CLK
+# {net {pins mean count}} of each leaf of clk with registers, and the
+# registers' mean arrival, on the parasitics at hand
+proc leaf_means {} {
+    set leaves [dict create]
+    foreach leaf [clock_leaves] {
+        lassign $leaf net driver sinks
+        set pins {}
+        foreach sink $sinks {
+            set inst [[lindex $sink 0] getInst]
+            if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+            lappend pins [$inst getName]/CLK
+        }
+        if {![llength $pins]} continue
+        if {[get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]] ne "clk"} continue
+        dict set leaves [$net getName] [list $pins [leaf_mean $pins] [llength $pins]]
     }
-    if {![llength $pins]} continue
-    if {[get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]] ne "clk"} continue
-    dict set leaves [$net getName] [list $pins [leaf_mean $pins] [llength $pins]]
+    set total 0.0
+    set count 0
+    dict for {name entry} $leaves {
+        lassign $entry pins mean number
+        set total [expr {$total + $mean * $number}]
+        incr count $number
+    }
+    return [list $leaves [expr {$total / $count}]]
 }
-set total 0.0
-set count 0
-dict for {name entry} $leaves {
-    lassign $entry pins mean number
-    set total [expr {$total + $mean * $number}]
-    incr count $number
-}
-set registers_mean [expr {$total / $count}]
-set trimmed 0
-dict for {name entry} $leaves {
-    lassign $entry pins mean number
-    if {$mean >= $registers_mean - $::clock_trim_lead} continue
+lassign [leaf_means] leaves registers_mean
+
+# A trim buffer beside the leaf's driver, before all its registers
+proc trim_leaf {name pins} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
     lassign [$driver getAvgXY] found dx dy
     set buffer [insert_buffer -buffer_cell $::clock_trim_buffer -load_pins $pins \
         -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
         -buffer_name clkbuf_trim -net_name clknet_trim]
     [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]] setSigType CLOCK
+    return $buffer
+}
+
+set trimmed 0
+dict for {name entry} $leaves {
+    lassign $entry pins mean number
+    if {$mean >= $registers_mean - $::clock_trim_lead} continue
+    set buffer [trim_leaf $name $pins]
     puts [format "eco: %s leads the registers' mean (%.1f ps) by %.1f ps; %s before its %d registers" \
         $name $registers_mean [expr {$registers_mean - $mean}] [get_full_name $buffer] $number]
     incr trimmed
@@ -170,41 +183,56 @@ proc size_leaf_driver {inst pins sizes target} {
     return [list $start [lindex $best 1] [leaf_mean $pins]]
 }
 
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_trim* [$inst getName]]} continue
-    set pins [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
-        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
-    }]
-    lassign [size_leaf_driver $inst $pins $::clock_trim_sizes $registers_mean] was now mean
-    puts [format "eco: %s sized %s to %s, its registers at %.1f ps against the mean %.1f" [$inst getName] \
-        [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] $mean $registers_mean]
+# Each trim buffer whose name is in $names (every one if none is named)
+# sized to land its leaf nearest the mean; the count of cells changed
+proc size_trim_buffers {registers_mean {names {}}} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_trim* [$inst getName]]} continue
+        if {[llength $names] && [$inst getName] ni $names} continue
+        set pins [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+        }]
+        lassign [size_leaf_driver $inst $pins $::clock_trim_sizes $registers_mean] was now mean
+        puts [format "eco: %s sized %s to %s, its registers at %.1f ps against the mean %.1f" [$inst getName] \
+            [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] $mean $registers_mean]
+        if {$was ne $now} { incr changed }
+    }
+    return $changed
 }
-set upsized 0
-dict for {name entry} $leaves {
-    lassign $entry pins mean number
-    if {$mean <= $registers_mean + $::clock_late_lag} continue
-    set inst [[[$block findNet $name] getFirstOutput] getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-    set drive [regexp -inline {x(\d+)} [[$inst getMaster] getName]]
-    set stronger [lmap cell $::clock_trim_sizes {
-        expr {[regexp {x(\d+)} $cell -> x] && $x > [lindex $drive 1] ? $cell : [continue]}
-    }]
-    lassign [size_leaf_driver $inst $pins $stronger $registers_mean] was now after
-    puts [format "eco: %s lags the registers' mean (%.1f ps) by %.1f ps; %s to %s, %.1f ps after" $name \
-        $registers_mean [expr {$mean - $registers_mean}] [regsub {_ASAP7_75t_\w+$} $was {}] \
-        [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$after - $registers_mean}]]
-    if {$was ne $now} { incr upsized }
-    # A leaf still late behind a clock gate gets a stronger gate: an ICGx1
-    # drove a BUFx24 leaf 26 ps behind the mean.
-    if {$after <= $registers_mean + $::clock_late_lag} continue
-    set gate [net_driver [[$inst findITerm [signal_mterm [$inst getMaster] 1]] getNet]]
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
-    lassign [size_leaf_driver $gate $pins $::clock_gate_sizes $registers_mean] was now later
-    puts [format "eco: %s behind %s: %s to %s, %.1f ps after" $name [$gate getName] \
-        [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$later - $registers_mean}]]
-    if {$was ne $now} { incr upsized }
+size_trim_buffers $registers_mean
+# Drivers of leaves that lag the mean by more than clock_late_lag made
+# stronger, and then their clock gates; the count of cells changed
+proc strengthen_late_leaves {leaves registers_mean} {
+    set block [ord::get_db_block]
+    set upsized 0
+    dict for {name entry} $leaves {
+        lassign $entry pins mean number
+        if {$mean <= $registers_mean + $::clock_late_lag} continue
+        set inst [[[$block findNet $name] getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set drive [regexp -inline {x(\d+)} [[$inst getMaster] getName]]
+        set stronger [lmap cell $::clock_trim_sizes {
+            expr {[regexp {x(\d+)} $cell -> x] && $x > [lindex $drive 1] ? $cell : [continue]}
+        }]
+        lassign [size_leaf_driver $inst $pins $stronger $registers_mean] was now after
+        puts [format "eco: %s lags the registers' mean (%.1f ps) by %.1f ps; %s to %s, %.1f ps after" $name \
+            $registers_mean [expr {$mean - $registers_mean}] [regsub {_ASAP7_75t_\w+$} $was {}] \
+            [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$after - $registers_mean}]]
+        if {$was ne $now} { incr upsized }
+        # A leaf still late behind a clock gate gets a stronger gate: an ICGx1
+        # drove a BUFx24 leaf 26 ps behind the mean.
+        if {$after <= $registers_mean + $::clock_late_lag} continue
+        set gate [net_driver [[$inst findITerm [signal_mterm [$inst getMaster] 1]] getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+        lassign [size_leaf_driver $gate $pins $::clock_gate_sizes $registers_mean] was now later
+        puts [format "eco: %s behind %s: %s to %s, %.1f ps after" $name [$gate getName] \
+            [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$later - $registers_mean}]]
+        if {$was ne $now} { incr upsized }
+    }
+    return $upsized
 }
+set upsized [strengthen_late_leaves $leaves $registers_mean]
 puts "eco: $trimmed clock leaves trimmed, $upsized drivers of late leaves made stronger"
 
 # Partition clocks on the routed wires, after the trims have moved the

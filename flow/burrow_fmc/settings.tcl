@@ -72,19 +72,37 @@ set reset_port_buffer BUFx4_ASAP7_75t_L
 # timing repair after the tree (ps)
 # On release 1.0.1's routed top the layout tool read hold slack at FF up to
 # 5.2 ps above sign-off's at the ends within 30 ps of hold (3.6 ps at the
-# 99th percentile), so the margin is the 5 ps target plus 6.
-set hold_margin 11
-# Setup repair after the tree aims at the level's setup target (104.9 ps at
-# SS since release 1.4, 79.9 before) plus 10 ps. With the stock 10 ps, the
-# paths from fab_ready and the core reset came out between +52 and +60 ps
-# once hold was repaired; with 90, a fabric output path ended at +96.8 with
-# BUFx2 slew buffers on its wire to the north pins.
-set setup_margin 115
-# Hold repair keeps setup slack above this (ps). Without it, a hold cell on
-# the logic that fab_ready shares with the fabric output's clock gate enables
-# took that path from +135 to +52 ps in release 1.2, and the repair on global
-# routes left setup at -15 ps.
-set hold_setup_margin 115
+# 99th percentile), so the margin was the 5 ps target plus 6. On the first
+# top closed at 909 ps, with the margin at 11, the eviction inputs into the
+# partitions' pins read 11.0 ps in the layout tool and 4.2 ps at sign-off
+# (make hold-margin: up to 6.8 ps over sign-off at those ends, 6.1 at the
+# 99th percentile of the ends within 30 ps), so the margin is the 5 ps target
+# plus 6.8 and 1 ps for the spread between builds, rounded up.
+set hold_margin 13
+# Setup repair after the tree aims at the level's setup target plus 10 ps,
+# timed at the faster grade's period (909 ps since release 1.5). The target
+# is the larger of the 1.1 GHz grade's +10 ps and the 1.0 GHz grade's +104.9
+# ps less the 91 ps by which the period shrinks (+13.9), so 24 ps; release
+# 1.4 aimed at 115 ps at 1000 ps, the same register paths. With the stock 10
+# ps at 1000 ps, the paths from fab_ready and the core reset came out between
+# +52 and +60 ps once hold was repaired; with 90, a fabric output path ended
+# at +96.8 with BUFx2 slew buffers on its wire to the north pins.
+set setup_margin 24
+# Hold repair keeps setup slack above this (ps), the setup margin. Without
+# it, a hold cell on the logic that fab_ready shares with the fabric output's
+# clock gate enables took that path from +135 to +52 ps (at 1000 ps) in
+# release 1.2, and the repair on global routes left setup at -15 ps.
+set hold_setup_margin 24
+# Power recovery at the ECO, on every path with setup slack beyond the
+# margin (percent of them). Closed at 909 ps, the partitions drew 37.24 mW
+# each at TT against release 1.4's 37.21 (more SLVT cells from synthesis
+# and repair at the faster clock), and the top's own cells 72.49 mW against
+# 72.28 with the clock trims that the extracted wires asked for: 0.07 mW
+# over the block's 221.4 mW. The top gives it back. The partition does not:
+# there the recovery spends the slack that the port budgets leave, and in a
+# trial its changed views moved the top's placement until the top missed
+# setup by 123.8 ps on global routes in its fabric merge.
+set recover_power_percent 100
 
 # clock tree
 # With the stock bound of 30 ps the top's own registers spread over 62 ps at
@@ -124,6 +142,13 @@ set clock_leaf_span 45.0
 # A clock leaf whose registers lead the registers' mean arrival at SS by more
 # than this (ps) gets a buffer of this cell before them.
 set clock_trim_lead 10.0
+# On the extracted wires after the ECO's edits (eco_extracted.tcl) the bound
+# is tighter: there the gated writeback leaves stand up to 27 ps behind the
+# mean, out of reach of any driver or gate size (tried on a routed top), so
+# the own registers stay within 50 ps only if no leaf leads the mean by more
+# than about 10 ps once its trim has moved the mean later and counting the
+# few ps by which a leaf's registers spread around its own mean.
+set clock_trim_lead_extracted 5.0
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 # Sizes a trim buffer or a late leaf's driver is chosen from (ECO), and how
 # far a leaf may lag the registers' mean before its driver is made stronger.

@@ -59,7 +59,8 @@ set macro_clock_from root
 # not feed within 0.1 ps of the partition alone. The margin is the 5 ps
 # target plus 4.2, rounded up.
 set hold_margin 10
-# Hold repair keeps setup slack above this (ps). Without it, a hold cell on
-# cfg_flush's logic took that port path to +61 ps in the layout tool's own
-# timing.
-set hold_setup_margin 100
+# Hold repair keeps setup slack above this (ps), the setup margin at the
+# faster grade's period (20 ps at 909 ps; 100 ps at 1000 ps before release
+# 1.5). Without it, a hold cell on cfg_flush's logic took that port path to
+# +61 ps in the layout tool's own timing.
+set hold_setup_margin 20
