@@ -15,10 +15,25 @@ proc logic_points {} {
         set box [$inst getBBox]
         lappend raw [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    # A port's buffer lands beside its pin, but not on it: on the first top
+    # closed at 909 ps an eviction input's buffer stood 6.3 um along the edge
+    # from its pin, and 32.6 um from the nearest group where the pin had
+    # 25 um. Each pin therefore counts at spare_pin_drift along its edge on
+    # either side as well (a level that names it).
+    set drift [expr {[info exists ::spare_pin_drift] ? round($::spare_pin_drift * [[ord::get_db_tech] getDbUnitsPerMicron]) : 0}]
+    set die [$block getDieArea]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL"} continue
         set box [$bterm getBBox]
-        lappend raw [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend raw [list $x $y]
+        if {!$drift} continue
+        if {$y <= [$die yMin] + $drift || $y >= [$die yMax] - $drift} {
+            lappend raw [list [expr {$x - $drift}] $y] [list [expr {$x + $drift}] $y]
+        } else {
+            lappend raw [list $x [expr {$y - $drift}]] [list $x [expr {$y + $drift}]]
+        }
     }
 
     set blocked {}
@@ -108,15 +123,21 @@ proc centroid {points} {
 # of its stretch of the band's logic.
 proc band_targets {points radius} {
     set targets {}
-    set left [lsort -real -index 1 $points]
+    # A level may cut its bands from the top down (spare_bands_down), where
+    # its densest logic meets the top edge: the top's north strip, 65 um
+    # tall, then takes two bands, where bands from the bottom edge put three
+    # across it.
+    set down [expr {[info exists ::spare_bands_down] && $::spare_bands_down}]
+    set left [lsort -real -index 1 {*}[expr {$down ? "-decreasing" : ""}] $points]
     while {[llength $left]} {
-        set bottom [lindex $left 0 1]
+        set edge [lindex $left 0 1]
         set band {}
         set rest {}
         foreach point $left {
-            if {[lindex $point 1] <= $bottom + 1.25 * $radius} { lappend band $point } else { lappend rest $point }
+            if {abs([lindex $point 1] - $edge) <= 1.25 * $radius} { lappend band $point } else { lappend rest $point }
         }
         set left $rest
+        set bottom [tcl::mathfunc::min {*}[lmap point $band { lindex $point 1 }]]
         set top [tcl::mathfunc::max {*}[lmap point $band { lindex $point 1 }]]
         set middle [expr {($bottom + $top) / 2}]
         set half [expr {($top - $bottom) / 2}]
@@ -124,10 +145,15 @@ proc band_targets {points radius} {
         set band [lsort -real -index 0 $band]
         while {[llength $band]} {
             set start [lindex $band 0 0]
+            if {[info exists ::spare_band_local] && $::spare_band_local} {
+                lassign [local_stretch $band $start $radius] reach middle
+            } else {
+                set reach $step
+            }
             set stretch {}
             set rest {}
             foreach point $band {
-                if {[lindex $point 0] <= $start + $step} { lappend stretch $point } else { lappend rest $point }
+                if {[lindex $point 0] <= $start + $reach} { lappend stretch $point } else { lappend rest $point }
             }
             set band $rest
             set end [tcl::mathfunc::max {*}[lmap point $stretch { lindex $point 0 }]]
@@ -135,6 +161,30 @@ proc band_targets {points radius} {
         }
     }
     return $targets
+}
+
+# A stretch of a band measured by its own logic (spare_band_local): where
+# the logic of a stretch is thinner than its band, as the top's row of port
+# buffers under the partitions is beside the side margins, the stretch's
+# disc covers a longer run of it. Returns the stretch's length along x and
+# the middle of its logic's height. The length shrinks until the logic in it
+# fits the disc.
+proc local_stretch {band start radius} {
+    set reach [expr {2 * $radius}]
+    for {set round 0} {$round < 20} {incr round} {
+        set ys {}
+        foreach point $band {
+            if {[lindex $point 0] > $start + $reach} break
+            lappend ys [lindex $point 1]
+        }
+        set low [tcl::mathfunc::min {*}$ys]
+        set high [tcl::mathfunc::max {*}$ys]
+        set half [expr {($high - $low) / 2}]
+        set fits [expr {$half >= $radius ? 0.0 : 2 * sqrt($radius * $radius - $half * $half)}]
+        if {$fits >= $reach - 1e-6} break
+        set reach $fits
+    }
+    return [list $reach [expr {($low + $high) / 2}]]
 }
 
 # Boxes that a group may not overlap: fixed cells (taps, macros with their
@@ -416,3 +466,4 @@ proc insert_spares {} {
     set count [expr {$number * [llength $::spare_group] / 2}]
     puts "spares: $number groups ($grid_groups in bands and at named registers) of [expr {[llength $::spare_group] / 2}] cells, $count cells, for [llength $points] placed cells and pins"
 }
+

@@ -58,6 +58,21 @@ set spare_reach 30.0
 # nearest group, and at 27.5 um it took 52 groups (2.2 % of the cells).
 set spare_group_rows 4
 set spare_reach_planned 28.0
+# The bands are cut from the top edge down, so that the north strip takes
+# two bands, and each stretch of a band is measured by its own logic, so
+# that the thin row of port buffers under the partitions takes fewer groups
+# (flow/spares.tcl). With bands from the bottom up the plan gave 47 groups
+# on the first top closed at 909 ps, 611 cells, 2.07 % of its final cells;
+# with both, 44.
+set spare_bands_down 1
+set spare_band_local 1
+# A port's buffer lands beside its pin, so each pin counts this far along
+# its edge on either side too (um, flow/spares.tcl): an eviction input's
+# buffer stood 6.2 um from its pin and 32.6 um from the nearest group. At
+# 3.0 um two buffers still stood 30.6 um from theirs, at 4.5 um every cell
+# came within 29.1 um with 45 groups (1.97 %), and at 5.5 um the plan took
+# 46 groups (2.04 %).
+set spare_pin_drift 4.5
 # The two error counts of u_status get a group each. In release 1.2.1 they
 # shared their nearest groups, and the uncorrectable count's gates came from
 # groups 36 to 61 um away.
