@@ -19,3 +19,7 @@ vars = { CORE_PERIOD_PS = "909" }
 name = "shift"
 sdc = ["constraints/burrow_fmc.shift.sdc"]
 
+# The workload runs at this grade's period, as the power check asks: the
+# bench's workload run with the 909 ps clock, which the bench reads first.
+[power]
+workload = "test=workload,seed=1 +period_ns=0.909"

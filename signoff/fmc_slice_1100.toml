@@ -50,3 +50,8 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# The workload runs at this grade's period, as the power check asks: the
+# bench's workload run with the 909 ps clock, which the bench reads first.
+[power]
+workload = "test=workload,seed=1 +period_ns=0.909"
