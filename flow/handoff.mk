@@ -23,8 +23,12 @@ HANDOFF_PHYSICAL := FILLER* DECAP* TAPCELL*
 # The kit's own Liberty warns of timing groups on output ports, and the timer
 # makes an empty black box of every fill, decap and tap cell, which have no
 # timing model. Any other warning or error fails a read-back.
+# At 909 ps the core clock and the 4 ns ring clock have no common period for
+# the timer to expand; every path between them crosses in the ring bridge,
+# which the SDC bounds by set_max_delay and cuts for hold.
 HANDOFF_TIMER_ALLOW := --allow '^Warning 1212: $(PLATFORM_DIR)/lib/\S+ line \d+, timing group from output port\.$$' \
-    --allow '^Warning 198: \S+ line \d+, module (FILLER|DECAP|TAPCELL)\w* not found\. Creating black box for \S+\.$$'
+    --allow '^Warning 198: \S+ line \d+, module (FILLER|DECAP|TAPCELL)\w* not found\. Creating black box for \S+\.$$' \
+    --allow '^Warning 1010: No common period was found between clocks clk and ring_clk\.$$'
 HANDOFF_TIMER = sta -no_init -no_splash -exit
 
 # The top keeps every third M7 track over its whole height for the chip.
