@@ -448,8 +448,10 @@ sdc-compare: $(KIT_LISTS)
 # One set of timing models for both speed grades: each level's models and
 # latency files are written again from its routed database with the 1.0 GHz
 # period and must equal the hand-off's (make handoff first), written at the
-# 1.1 GHz period, byte for byte. The same comparison of the SS and FF models must fail, which shows
-# each run that it can.
+# 1.1 GHz period, to 0.01 ps in every value (scripts/compare_views.py; the
+# timer's own rounding moved a few partition values by 0.1 fs). The same
+# comparison of the SS model with the FF model must fail, which shows each
+# run that it can.
 VIEW_GRADES_OUT := $(BUILD)/view-grades
 .PHONY: view-grades
 view-grades: $(KIT_LISTS)
@@ -465,13 +467,14 @@ view-grades: $(KIT_LISTS)
 	    $(LAYOUT) flow/views.tcl > $(VIEW_GRADES_OUT)/$$level.$$corner.log 2>&1 \
 	        || { echo "view-grades: FAIL $$level $$corner, see $(VIEW_GRADES_OUT)/$$level.$$corner.log"; failed=1; continue; }; \
 	    for file in $${level}_$$corner.lib $${level}_$$corner.latency; do \
-	      if cmp -s $(VIEW_GRADES_OUT)/$$level/$$file $(HANDOFF_WORK)/$$level/$$file; then \
-	        echo "view-grades: pass $$file the same at $(GRADE_PERIOD_1000) and $(GRADE_PERIOD_1100) ps"; \
-	      else echo "view-grades: FAIL $$file differs between $(GRADE_PERIOD_1000) and $(GRADE_PERIOD_1100) ps"; failed=1; fi; \
+	      python3 scripts/compare_views.py $(VIEW_GRADES_OUT)/$$level/$$file $(HANDOFF_WORK)/$$level/$$file \
+	          --label "$$file at $(GRADE_PERIOD_1000) and $(GRADE_PERIOD_1100) ps" || failed=1; \
 	    done; \
 	  done; \
-	  if cmp -s $(VIEW_GRADES_OUT)/$$level/$${level}_SS.lib $(HANDOFF_WORK)/$$level/$${level}_FF.lib; then \
-	    echo "view-grades: FAIL $$level's SS and FF models read the same, so the comparison cannot fail"; failed=1; fi; \
+	  if python3 scripts/compare_views.py $(VIEW_GRADES_OUT)/$$level/$${level}_SS.lib $(HANDOFF_WORK)/$$level/$${level}_FF.lib \
+	      --label "$$level SS against FF" > /dev/null; then \
+	    echo "view-grades: FAIL $$level's SS and FF models compare equal, so the comparison cannot fail"; failed=1; \
+	  else echo "view-grades: $$level's SS and FF models differ, as they must"; fi; \
 	done; \
 	exit $$failed
 

@@ -142,7 +142,9 @@ if {$side eq "view"} {
 set derate [expr {[optional ARCS_DERATE] ne "0"}]
 set dropped {set_input_delay|set_output_delay|set_driving_cell|set_clock_uncertainty|source|.*at_mean_arrival}
 if {!$derate} { append dropped {|set_timing_derate} }
-set kept {create_clock|set_load|set_case_analysis}
+# The core period comes from CORE_PERIOD_PS through the SDC's own variable,
+# which the clock definition needs.
+set kept {create_clock|set_load|set_case_analysis|set core_period}
 if {$derate} { append kept {|set_timing_derate} }
 # The view writer times a port under a max delay without clock latency (an
 # asynchronous reset) as a plain check against its related clock. The flat
