@@ -308,6 +308,33 @@ figures are estimates.
      - 0
      - 0
      - 26,085 and 29,901 cells, 221.1 mW
+   * - release 1.5, trace of release 1.4 at 909 ps
+     - f250233
+     - routed, sign-off timing with the 1.1 GHz configurations, flat timing
+     - +15.7, +72.0 (flat +15.7)
+     - 0
+     - +9.2, +8.2
+     - 0
+     - 0
+     - see release_1_5.rst
+   * - release 1.5, trial builds of both levels at 909 ps
+     - working copies
+     - routed, sign-off timing and power on most
+     - +51.4 (partition); +41.2 to +73.6 at the top
+     - 0
+     - +4.2 to +8.9 at the top
+     - 0
+     -
+     - see release_1_5.rst
+   * - release 1.5, both levels, both grades
+     - 64d3597
+     - make signoff from a clean clone, four configurations SIGNOFF PASS, spare-clocks FAIL
+     - +112.2, +109.1 (1.0 GHz); +51.4, +41.3 (1.1 GHz)
+     - 0
+     - +8.7, +6.8
+     - 0
+     - 0
+     - 26,355 and 29,775 cells, 221.06 mW at 1.0 GHz
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
