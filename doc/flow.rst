@@ -98,14 +98,16 @@ grid         M1 and M2 rails; M5 straps 0.12 um and M6 straps 0.288 um, both at 
              5.4 um pitch; supply pins on M6; the SRAMs' M4 bars joined from M5.
 place        Target density 0.62, timing-driven, routing layers M2 to M6 (clocks M4 to
              M6), clock wires estimated on M5, scan enable at most 24 loads a net, setup
-             repair aiming 20 ps past the clock.
+             repair aiming 20 ps past the 909 ps clock.
 cts          Skew bounded to 30 ps in the partition and 15 ps at the top, register
-             clock-pin slew to 50 ps at SS, setup margin 10 ps. In the partition the
+             clock-pin slew to 50 ps at SS, setup margin 20 ps (partition) and 24 ps
+             (top) at the 909 ps clock (section "Speed grades"). In the partition the
              SRAMs are clocked from the tree's root net, at the top beside the leaves.
              Hold is not repaired in this stage, but the partition puts a hold cell
              behind each input port buffer that misses the hold margin.
-hold         Repaired on global routes and again at the ECO, to 8 ps (partition) and
-             11 ps (top) at FF with no padding beyond it, 30 ps at the partitions'
+hold         Repaired on global routes and again at the ECO, to 10 ps (partition) and
+             13 ps (top) at FF with no padding beyond it, keeping setup above 20 ps
+             (partition) and 24 ps (top) at 909 ps, 30 ps at the partitions'
              input pins, with ``HB1xp67`` to ``HB4xp67`` freed for this repair alone,
              and hold cells up to 40 % of the cells.
 route        Global routing capacity cut by 25 % on M2 to M6. Detailed routing starts only
@@ -118,6 +120,83 @@ Sign-off allows 60 ps of clock-pin slew at the typical corner. The tree is
 built to 50 ps at the slow corner, which leaves it well inside that limit.
 The skew bound of 30 ps is sign-off's limit on the registers of port paths
 around the mean arrival.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is signed off on one layout at two speed grades: 1.0 GHz, the
+sign-off of record (``signoff/fmc_slice.toml``, ``signoff/burrow_fmc.toml``),
+and 1.1 GHz (``signoff/fmc_slice_1100.toml``, ``signoff/burrow_fmc_1100.toml``),
+whose limits differ only in the core period (909 ps) and in the top's port
+budgets, which keep their share of the period. What both grades of a level
+share stands in ``signoff/LEVEL.common.toml``. The functional SDC of each level
+takes the core period in ps from ``CORE_PERIOD_PS``, which each configuration's
+functional mode sets (``vars``), and stops if it is not set. The scan shift
+SDCs do not depend on the grade. The top derives from the period:
+
+- the eviction ports' budget, 40 % of it (400 ps at 1.0 GHz, 363.6 ps at
+  1.1 GHz), and the fabric port's, 50 % (500 and 454.5 ps);
+- the core scan ports' budget, half of it;
+- the bound on the reset pins and on the paths into the clock crossings'
+  synchronizers and from the held words, one core period.
+
+Read with ``CORE_PERIOD_PS=1000``, both functional SDCs give the timer
+exactly the constraints of release 1.4 (the timer's ``write_sdc`` of each,
+read on release 1.4's final netlists before and after the change, is the
+same byte for byte; ``runs/release_1_5.rst``).
+
+The flow closes the layout at the faster grade: make exports
+``CORE_PERIOD_PS`` as ``FLOW_PERIOD_PS`` (909 ps, in the ``Makefile``) to
+synthesis and every layout stage, and counts it among each stage's inputs,
+so that a change of period redoes the stages. A check that judges one grade
+sets the period itself (``make flat-timing``, ``make view-arcs``, the
+hand-off SDCs). The margins are set at 909 ps:
+
+========================  ===========  =========================================================
+Setting                   Value        Derivation
+========================  ===========  =========================================================
+``setup_margin``          20 ps        The 1.1 GHz grade asks +10 ps of setup at SS at each level
+(partition, default)                   and in flat timing; 10 ps more for what the later stages
+                                       take back. It is 111 ps at 1.0 GHz, above the 1.0 GHz
+                                       grade's partition target of +93.4 ps.
+``setup_margin``          24 ps        The larger of the 1.1 GHz target (+10 ps) and the 1.0 GHz
+(top)                                  grade's top target (+104.9 ps) less the 91 ps by which the
+                                       period shrinks (+13.9 ps), plus 10 ps as in release 1.4,
+                                       which aimed at 115 ps at 1000 ps.
+``hold_setup_margin``     20 ps,       Hold repair keeps setup above the level's setup margin.
+                          24 ps        The partition kept 100 ps at 1000 ps before (9 ps at 909),
+                                       which would let a hold cell take a path under the 1.1 GHz
+                                       target.
+``place_setup_margin``    20 ps        Unchanged in ps, so placement now aims 20 ps past 909 ps.
+``hold_margin``           10 ps,       Partition unchanged. At the top, the first build closed at
+                          13 ps        909 ps read the eviction inputs into the partitions' pins
+                                       6.8 ps above sign-off (+11.0 in the layout tool, +4.2 at
+                                       sign-off, make hold-margin), so the margin is 5 + 6.8 and
+                                       1 ps for the spread between builds, rounded up.
+========================  ===========  =========================================================
+
+The partition's port budgets at 1.1 GHz (section "Partition port budgets")
+follow the same derivation as at 1.0 GHz. Only the budgets that follow the
+top's own budgets or the period change; those set by the top floorplan's
+wires and registers stay in ps, since the wires do not get shorter:
+
+======================  ========  ===========  ===========  ====================================================
+Ports                   Dir       1.0 GHz      1.1 GHz      Derivation at 1.1 GHz
+======================  ========  ===========  ===========  ====================================================
+``evict_*``             in, out   450          413.6        The top's 40 % of the period (363.6 ps) and the
+                                                            same 50 ps for the top's port buffer, its wire
+                                                            and margin.
+``egr_*``               out       350          350          The wire to the fabric merge and its setup.
+``egr_ready``           in        500          500          The merge's arbiter, its logic and wire.
+``desc_req_*``          out       350          350          The wire to the table's input queue.
+``desc_rsp_*``          in        300          300          The table's response register and its wire.
+``cfg_*``, ``sts_*``    in, out   500          500          The bridge's registers and 450 um of wire.
+``rst_n``               in        300          300          The reset synchronizer's tree.
+``scan_*``              in, out   500          454.5        Half the period.
+======================  ========  ===========  ===========  ====================================================
+
+Each partition configuration states its grade's budgets under
+``[[timing.port]]``, and the partition pins keep their places.
 
 Hold repair
 ~~~~~~~~~~~
@@ -377,8 +456,10 @@ the constraints take when they are read. After the tree the SDC is therefore
 read again once the wires have been estimated or extracted, in every stage
 from ``cts`` on.
 
-Hold repair keeps setup slack above ``hold_setup_margin`` (100 ps in the
-partition, 115 ps at the top since release 1.4, 90 before). Without it the repair put hold cells on logic
+Hold repair keeps setup slack above ``hold_setup_margin`` (since release
+1.5, at the 909 ps clock, 20 ps in the partition and 24 ps at the top; at
+1000 ps before, 100 ps in the partition and 115 ps at the top, 90 before
+release 1.4). Without it the repair put hold cells on logic
 that a hold end shares with a setup-critical end: in the partition a 48 ps
 hold cell on ``cfg_flush``'s logic took that port path to +61 ps in the
 layout tool's timing, and at the top a 41 ps cell on the logic that
@@ -615,9 +696,11 @@ Command                             Result
 ==================================  ==============================================================
 ``make ci``                         The landing checks (``.ci/run`` calls it): the partition
                                     through placement with its floorplan, macro and equivalence
-                                    checks, the sign-off command's early checks on both levels,
-                                    its function checks (lock, design, bench, mutants,
-                                    coverage), and the mutant proofs
+                                    checks, the sign-off command's early checks on both levels
+                                    at both grades, its function checks (lock, design, bench,
+                                    mutants, coverage; lock and design for the 1.1 GHz
+                                    configurations), the mutant proofs, the spare-clock
+                                    self-test and ``make sdc-compare``
 ``make bench``                      Every testbench run in the simulator
 ``make bench-long``                 The testbench runs too long for sign-off (error counts held
                                     at 0xFFFF)
@@ -643,7 +726,13 @@ Command                             Result
 ``make check-spares``               Spare groups of both routed levels: whole, unchanged since
                                     placement, 1 % to 2 % of the placed cells, every cell within
                                     reach of a whole group
-``make view-arcs``                  Every arc of the top's hand-off model against flat timing
+``make view-arcs``                  Every arc of the top's hand-off model against flat timing, at
+                                    both speed grades
+``make view-grades``                Both levels' models and latency files written again at the
+                                    1.0 GHz period, against the hand-off's (909 ps)
+``make sdc-compare``                Each functional SDC at 1000 ps against release 1.4's, as the
+                                    timer reads them
+``make check-disk``                 Room on the build disk for make signoff (``SIGNOFF_DISK_GB``)
 ``make base``, ``make adopt-base``  The base release of a metal change (``eco/base.mk``) rebuilt
                                     from its commit in ``build/base``, and its levels taken as
                                     this build's (``flow/base.mk``)
@@ -657,6 +746,6 @@ Command                             Result
 ``make compare-gds-selftest``       The comparison on a routed GDS, a copy with one cell moved and
                                     a copy with one M3 box added
 ``make signoff``                    Both levels built from this checkout, the sign-off command on
-                                    each level, and the project's own checks;
+                                    each level at both speed grades, and the project's own checks;
                                     ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``
 ==================================  ==============================================================

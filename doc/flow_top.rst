@@ -320,6 +320,47 @@ after the first repair. The history of the bound: with the stock skew bound of 3
 1.1's own registers spread over 62.1 ps at SS (``make clock-report``), and
 with 15 ps over 51.7 ps.
 
+Those trims are judged on global-route estimates, since the splits leave
+nets without wires. On the first tops closed at 909 ps (release 1.5) the
+estimates read the early leaves' lead short: leaves that they put within
+10 ps of the mean came 17 to 22 ps ahead of it once routed and extracted
+(the bridge's, status and table-queue leaves), and the top's own registers
+spread over 62.3 ps at SS. Since release 1.5 the ECO stage therefore judges
+the leaves once more after its edits are routed and extracted
+(``flow/burrow_fmc/eco_extracted.tcl``): a leaf that still leads the mean by
+more than 5 ps first gets a weaker driver (down to BUFx3, which also draws
+less power, and no weaker than keeps the leaf's clock pin slew within the
+tree's 50 ps at SS: unbounded, gated leaves of 31 to 48 registers reached
+97 ps and failed sign-off's 60 ps at TT), and only where that cannot land
+it within the bound a trim
+buffer, which is routed and then sized on its own extraction; a leaf that
+lags by more than 12 ps gets a stronger driver or gate as before; and hold is
+repaired where the moves took it under the margin. The bound is 5 ps there,
+against 10 ps on the estimates, because the gated write-back leaves of the
+table stand up to 27 ps behind the mean and out of reach of any driver or
+gate size (every pair of ICGx1 to ICGx5 and BUFx2 to BUFx12f, tried on a
+routed top, moved them by 2 ps at most), so the own registers keep within
+50 ps only if the early side comes that much closer. In trials on the same layout the
+round took the spread from 62.3 ps to 53.5 ps with a bound of 10 ps and
+trims alone, and to 47.9 ps with the bound of 5 ps and weaker drivers first.
+On release 1.5's build the estimates' pass trimmed 13 leaves and made 29
+drivers stronger, the extracted round trimmed 81 more and sized 59 drivers,
+and the own registers spread over 41.8 ps (runs/release_1_5.rst).
+
+At the ECO the top also gives back power (``recover_power_percent``): every
+path with setup slack beyond the margin takes smaller or slower cells. The
+partitions drew 0.04 mW more each at 909 ps than in release 1.4 and the top's
+clock trims 0.17 mW more, which took the block 0.07 mW over its 221.4 mW at
+TT on one build. On release 1.5's build the recovery
+resized 4,215 of the top's cells (2,192 to a smaller size, 1,564 to a
+slower threshold voltage, 459 to a larger one where that saved more than it
+cost); on a trial build it took the top's own logic from 4.41 to 4.15 mW at
+TT. Setup and
+hold are repaired after it as before. The partitions do not recover power:
+there it spends the slack that the port budgets leave, and in a trial the
+partition's changed views moved the top's placement until the top missed
+setup by 123.8 ps on global routes in its fabric merge.
+
 The partition's placed views cannot place a tree. Their clock pin is the
 unbuffered clock net (643 fF) with no latency inside, and the top's first
 tree on them drove that pin with a 1 ns slew and ran hold repair into its

@@ -10,9 +10,9 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with release 1.4 (commit f250233). The timing, clock, drop
-and power figures in the body come from release 1.4's make signoff run at
-f250233 unless a section names another run, and what changed from one
+These notes go with release 1.5 (commit 64d3597). The timing, clock, drop
+and power figures in the body come from release 1.5's make signoff run at
+64d3597 unless a section names another run, and what changed from one
 release to the next is under the "Changes in" sections below. The outline,
 pins, supply straps and reserved tracks are release 1.0.1's, and their
 figures come from the make signoff run at 6a93d6b (run record burrow_fmc 7);
@@ -46,9 +46,11 @@ Liberty, per corner        ``burrow_fmc_SS.lib``, ``burrow_fmc_TT.lib``, ``burro
 Netlist                    Verilog of the routed top and of the routed partition, each
                            also with supply pins
 SPEF                       One per level and corner, all three from one extraction
-SDC, per mode and corner   ``burrow_fmc.func.SS.sdc``, ``burrow_fmc.func.FF.sdc``,
-                           ``burrow_fmc.shift.SS.sdc``, ``burrow_fmc.shift.FF.sdc``,
-                           and the same four for ``fmc_slice``
+SDC, per mode and corner   ``burrow_fmc.func.SS.sdc``, ``burrow_fmc.func.FF.sdc`` (1.0 GHz),
+                           ``burrow_fmc.func_1100.SS.sdc``, ``burrow_fmc.func_1100.FF.sdc``
+                           (1.1 GHz), ``burrow_fmc.shift.SS.sdc``,
+                           ``burrow_fmc.shift.FF.sdc`` (both grades), and the same six for
+                           ``fmc_slice`` (section "Speed grades")
 =========================  ==============================================================
 
 The corners and what each model is meant for:
@@ -107,6 +109,50 @@ timing uses too. A timer that computes other delays picks other registers
 for our own SDC. In the layout tool's timer, for one, the partition's func
 SDC gave 93.4 ps of setup slack at SS and its ``.SS.sdc`` file 91.5 ps, with
 the same hold slack (a check by hand on the same build).
+
+Speed grades
+------------
+
+The block comes in two speed grades on one die: 1.0 GHz and 1.1 GHz. The
+layout, GDS, LEF, netlists and SPEF are the same for both, and the part is
+sorted on the tester. Each grade is signed off on its own configuration
+(1.0 GHz by ``signoff/fmc_slice.toml`` and ``signoff/burrow_fmc.toml``, the
+sign-off of record; 1.1 GHz by ``signoff/fmc_slice_1100.toml`` and
+``signoff/burrow_fmc_1100.toml``). For the chip the grades differ in the
+core clock and in the port budgets that follow it:
+
+====================  ============================  ============================
+What                  1.0 GHz                       1.1 GHz
+====================  ============================  ============================
+``clk`` at SS         1,000 ps                      909 ps
+Uncertainty           30 ps setup, 10 ps hold       30 ps setup, 10 ps hold
+Eviction ports        400 ps in and out (40 %)      363.6 ps in and out (40 %)
+Fabric port           500 ps in and out (50 %)      454.5 ps in and out (50 %)
+Core scan ports       500 ps (half the period)      454.5 ps
+Resets, crossings     bounded to 1,000 ps           bounded to 909 ps
+``ring_clk``          4 ns, ring ports 1.8 ns       the same
+Scan shift            10 ns, ports at 30 %          the same
+SDC to time with      ``burrow_fmc.func.SS.sdc``,   ``burrow_fmc.func_1100.SS.sdc``,
+                      ``.func.FF.sdc``              ``.func_1100.FF.sdc``
+====================  ============================  ============================
+
+Every other constraint is the same in both grades. The committed functional
+SDC of each level reads the core period in ps from the variable
+``CORE_PERIOD_PS`` (1000 or 909) and refuses to be read without it; the
+hand-off SDC files are written from it by the timer with the period
+resolved, so they need no variable. The shift files serve both grades.
+
+The partition's budgets at 1.1 GHz are its eviction ports at 413.6 ps (the
+top's 363.6 ps and 50 ps for the top's port buffer and wire) and its scan
+ports at 454.5 ps; its other budgets are set by the top floorplan's wires and
+stay as at 1.0 GHz (Implementation flow, section "Speed grades").
+
+The Liberty models, the latency files beside them and the abstracts do not
+depend on the grade: written again with the 1.0 GHz period, every model and
+latency file of both levels is the same, byte for byte, as the hand-off's,
+which are written at 909 ps (``make view-grades``, which ``make signoff``
+runs). One set of views therefore serves both grades; time the 1.1 GHz
+grade with the same ``.lib`` files and the ``func_1100`` SDC files.
 
 Pins
 ----
@@ -171,14 +217,17 @@ chip's own grid adds comes on top of that.
 
 Sign-off measured the static drop at the typical corner with ideal supplies
 on the top's M9 straps and on the partition's own M6 supply pins, in the make
-signoff run at f250233 (release 1.4):
+signoff run at 64d3597 (release 1.5), at 1.0 GHz and, in its own runs, at
+1.1 GHz:
 
-=================  =====================  =====================  ==========================
-Level              VDD                    VSS                    Worst point
-=================  =====================  =====================  ==========================
-``burrow_fmc``     6.48 mV (0.93 %)       6.00 mV (0.86 %)       ``u_slice1``
-``fmc_slice``      2.96 mV (0.42 %)       3.01 mV (0.43 %)       An SRAM of ``u_store``
-=================  =====================  =====================  ==========================
+=========================  =====================  =====================  ==========================
+Level and grade            VDD                    VSS                    Worst point
+=========================  =====================  =====================  ==========================
+``burrow_fmc``, 1.0 GHz    6.49 mV (0.93 %)       6.00 mV (0.86 %)       ``u_slice1``
+``fmc_slice``, 1.0 GHz     2.96 mV (0.42 %)       3.02 mV (0.43 %)       An SRAM of ``u_store``
+``burrow_fmc``, 1.1 GHz    6.77 mV (0.97 %)       6.27 mV (0.90 %)       ``u_slice1``
+``fmc_slice``, 1.1 GHz     3.06 mV (0.44 %)       3.12 mV (0.45 %)       An SRAM of ``u_store``
+=========================  =====================  =====================  ==========================
 
 Both levels stay below the 1.5 % that each may use. The SRAMs' currents come
 from their typical model, so these drops are estimates.
@@ -187,7 +236,11 @@ Power
 -----
 
 Sign-off runs the throughput workload on the final netlist with its
-parasitics at 1.0 GHz and reports the power at the typical corner. The current
+parasitics at the grade's clock (1.0 GHz in ``burrow_fmc`` and
+``fmc_slice``, 1.1 GHz in the ``_1100`` configurations) and reports the
+power at the typical corner. The workload is the same run of the bench in
+both grades, so its activity per cycle is the same and only the clock
+differs. The current
 per rail is that power over the typical supply of 0.70 V, and it flows into
 VDD and out of VSS alike.
 
@@ -195,18 +248,20 @@ VDD and out of VSS alike.
 Level and mode                   Power      Current per      Run
                                             rail
 ===============================  =========  ===============  ============================
-``burrow_fmc``, func, workload   221.1 mW   316 mA           make signoff at f250233
-                                                             (release 1.4)
-``fmc_slice``, func, workload    37.21 mW   53.2 mA          make signoff at f250233
-                                                             (release 1.4)
+``burrow_fmc``, func, workload   221.06 mW  316 mA           make signoff at 64d3597
+                                                             (release 1.5), 1.0 GHz
+``fmc_slice``, func, workload    37.24 mW   53.2 mA          the same, 1.0 GHz
+``burrow_fmc``, 1.1 GHz          230.52 mW  329 mA           the same, 1.1 GHz
+``fmc_slice``, 1.1 GHz           38.86 mW   55.5 mA          the same, 1.1 GHz
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
 ===============================  =========  ===============  ============================
 
-Sign-off counts each partition in the top's figure at the 37.21 mW of the
-partition's own run, which leaves 72.3 mW for the top's own logic and table.
-Most of the power is in the SRAMs. They take 31.34 mW of the partition's
-37.21 mW, and the eight table SRAMs take 62.67 mW of the top's own 72.3 mW.
+Sign-off counts each partition in the top's figure at the 37.24 mW of the
+partition's own run, which leaves 72.08 mW for the top's own logic and table
+at 1.0 GHz. Most of the power is in the SRAMs. They take 31.35 mW of the
+partition's 37.24 mW, and the eight table SRAMs take 62.67 mW of the top's
+own 72.08 mW.
 Sign-off counts each SRAM at the power of the kit's model, which has typical
 timing only, plus the 5 mW per macro that the Burrow-FMC specification takes
 (section "Power plan"), so these figures are estimates. Power in shift, where
@@ -286,7 +341,7 @@ the block should expect its global router to need the same.
 Clocks
 ------
 
-``clk`` (1.0 GHz in func) enters at the centre of the north edge and
+``clk`` (1.0 GHz or 1.1 GHz in func, by speed grade) enters at the centre of the north edge and
 ``ring_clk`` (250 MHz in func) on the west edge, and in shift both run at
 100 MHz. Their relation, uncertainty and port budgets are given in the
 Burrow-FMC specification, section "Clocks and resets". Each port budget is
@@ -305,8 +360,9 @@ apart and left out of the skew. ``make spare-clocks``, a step of make
 signoff, fails unless each of them lies within its level's register window
 (the top's own registers for the top's spare flops, the partitions'
 registers for the partitions'). The figures below come from ``make
-clock-report`` in the make signoff run at f250233 (release 1.4), whose output
-is kept in ``runs/clocks.txt``.
+clock-report`` in the make signoff run at 64d3597 (release 1.5), whose output
+is kept in ``runs/clocks.txt``. The clock tree does not depend on the speed
+grade.
 
 .. list-table:: Insertion delay and skew at the top's clock ports, ps
    :header-rows: 1
@@ -319,65 +375,67 @@ is kept in ``runs/clocks.txt``.
      - FF
    * - ``clk``
      - Top's own registers (5,743)
-     - 402.3 to 452.1
-     - 294.6 to 329.7
-     - 232.5 to 260.5
+     - 410.5 to 452.3
+     - 299.5 to 330.1
+     - 234.2 to 260.8
    * - ``clk``
      - Partition registers (4 x 7,278)
-     - 390.7 to 459.1
-     - 285.9 to 330.6
-     - 228.5 to 263.1
+     - 399.5 to 456.2
+     - 293.6 to 331.3
+     - 232.0 to 264.5
    * - ``clk``
      - Table SRAMs (8)
-     - 420.9 to 481.3
-     - 308.3 to 350.5
-     - 244.5 to 276.5
+     - 439.4 to 472.4
+     - 320.5 to 343.1
+     - 252.4 to 270.6
    * - ``clk``
      - Partition SRAMs (16)
-     - 347.1 to 394.1
-     - 255.0 to 285.9
-     - 203.8 to 227.5
+     - 339.6 to 375.7
+     - 249.8 to 273.5
+     - 197.5 to 218.9
    * - ``clk``
      - ``u_slice0`` to ``u_slice3`` clock pins
-     - 224.4 to 249.8
-     - 166.5 to 177.7
-     - 134.3 to 140.8
+     - 233.8 to 245.5
+     - 173.8 to 179.0
+     - 137.1 to 143.8
    * - ``clk``
-     - Spare flops of the top (46) and of the partitions (4 x 25), each
-       inside its register window
-     - 410.5 to 440.2, 395.0 to 444.2
-     - 302.2 to 323.1, 296.6 to 321.0
-     - 238.9 to 256.4, 239.4 to 255.7
+     - Spare flops of the top (45) and of the partitions (4 x 24), each
+       inside its register window but the top's ``spare_00_flop`` at SS,
+       2.6 ps early
+     - 407.9 to 446.5, 401.2 to 442.0
+     - 302.1 to 326.5, 298.4 to 322.1
+     - 239.2 to 257.9, 239.2 to 259.1
    * - ``clk``
      - Skew, all registers
-     - 68.4
-     - 44.7
-     - 34.6
+     - 56.7
+     - 37.8
+     - 32.5
    * - ``ring_clk``
      - Registers (571)
-     - 147.4 to 164.1
-     - 107.7 to 119.2
-     - 85.0 to 94.1
+     - 148.0 to 175.6
+     - 109.4 to 128.3
+     - 87.6 to 101.9
    * - ``ring_clk``
      - Skew, all registers
-     - 16.7
-     - 11.5
-     - 9.1
+     - 27.6
+     - 18.9
+     - 14.3
 
-The top's own registers lie within 49.9 ps of each other at SS and the
-partitions' registers within 68.4 ps, and the top's own lie inside the
-partitions' band, so every register of ``clk`` lies within 68.4 ps. The top
+The top's own registers lie within 41.8 ps of each other at SS and the
+partitions' registers within 56.7 ps, and the top's own lie inside the
+partitions' band, so every register of ``clk`` lies within 56.7 ps. The top
 balances each partition at FF, where its registers' mean lands on the mean
 of the top's own (Top level document of the implementation flow, section
-"Clock tree"), so the four partition clock pins lie 6.5 ps apart at FF and up
-to 25.4 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
+"Clock tree"), so the four partition clock pins lie 6.7 ps apart at FF and up
+to 11.7 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
 partition's root clock buffer (``clkbuf_0_clk``), which is the only cell on
 the partition's clock port. A partition clocks its SRAMs from the tree's root
 net, so they are reached ahead of its registers. The top hangs each table
 SRAM on a buffer of its own beside a leaf, which puts the table among the
 top's registers. Every spare flop lies inside its level's register window
-at every corner, so a metal change can use any spare flop as a register
-without a clock skew beyond the registers' own.
+at every corner but the top's ``spare_00_flop`` at SS, 2.6 ps ahead of the
+top's earliest register (release 1.5's open miss); a metal change that uses
+it as a register must allow that much more skew.
 
 A partition on its own, from its ``clk`` pin:
 
@@ -392,24 +450,24 @@ A partition on its own, from its ``clk`` pin:
      - FF
    * - ``clk``
      - Registers (7,278)
-     - 180.7 to 224.1
-     - 131.7 to 165.9
-     - 104.9 to 135.1
+     - 185.3 to 226.0
+     - 134.2 to 165.9
+     - 104.9 to 132.9
    * - ``clk``
      - SRAMs (4)
-     - 136.9 to 159.3
-     - 100.8 to 121.2
-     - 80.1 to 99.5
+     - 125.5 to 145.4
+     - 90.4 to 108.1
+     - 70.3 to 87.3
    * - ``clk``
-     - Spare flops (25), inside the registers' window
-     - 184.9 to 209.3
-     - 142.5 to 156.4
-     - 115.7 to 127.7
+     - Spare flops (24), inside the registers' window
+     - 187.0 to 211.7
+     - 139.0 to 156.6
+     - 112.1 to 127.4
    * - ``clk``
      - Skew, all registers
-     - 43.4
-     - 34.3
-     - 30.3
+     - 40.6
+     - 31.8
+     - 28.0
 
 Resets
 ------
@@ -665,31 +723,84 @@ the chip:
 The arcs come from ``scripts/compare_liberty.py`` on the hand-off sets of the
 make signoff runs at 2e0cf5d and f250233, both levels at SS and FF.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds the 1.1 GHz grade (section "Speed grades") and lays out
+both levels again from the same RTL, closed at 909 ps (release page). For
+the chip:
+
+* The base layers and the lower metals change again. Against release 1.4's
+  top GDS, 26 of the 46 layers differ (``make compare-gds`` with release
+  1.4's GDS as ``BASE_GDS`` and release 1.5's as ``NEW_GDS``): the base
+  layers (Active, Gate, GCut, LIG, LISD, SDT, the LVT and SLVT marks and the
+  well and substrate labels), V0 to V6, M1 to M7 and the M1 and M2 pin
+  layers, the same set as in release 1.4. M8, M9, V7, V8, the fin, well,
+  select, boundary and die area layers, the label and pin layers of M4, M5,
+  M6 and M9 and the two unnamed layers 31/0 and 32/0 are unchanged.
+* Both LEFs keep release 1.0.1's outline, every pin shape and each layer's
+  blockages: the hand-off check ``abstract`` passed on release 1.5's layout,
+  with the partition's 678 pins and 10 blockage layers and the top's 2,007
+  pins and 13 blockage layers.
+* The functional SDC of each level takes the core period from
+  ``CORE_PERIOD_PS``; the hand-off adds ``LEVEL.func_1100.SS.sdc`` and
+  ``LEVEL.func_1100.FF.sdc``, and the 1.0 GHz files hold the same
+  constraints as release 1.4's.
+* The Liberty arcs moved with the new layout (``scripts/compare_liberty.py``
+  on the hand-off sets of release 1.4's make signoff build and of release
+  1.5's layout, largest table entries). At the top ``clk``'s
+  ``max_clock_tree_path`` fell from 523.9 to 514.5 ps at SS and from 314.8
+  to 311.2 ps at FF, its ``min_clock_tree_path`` from 388.2 to 383.0 ps at
+  SS, and its minimum period rose from 805.1 to 843.7 ps at SS (552.5 to
+  587.1 ps at FF), inside the 909 ps of the faster grade. The eviction
+  inputs' setup arcs moved by -58.2 to +168.9 ps at SS and -30.8 to
+  +77.1 ps at FF, their hold arcs by -51.7 to +38.0 ps at SS and -16.0 to
+  +17.9 ps at FF; ``fab_ready``'s setup arc rose by 10.9 ps at SS and its
+  hold arc fell by 26.0 ps; the ``fab_*`` clock-to-output arcs moved by
+  -61.2 to +221.2 ps at SS and -25.9 to +105.0 ps at FF. In
+  the partition ``max_clock_tree_path`` fell from 261.1 to 256.5 ps at SS,
+  ``min_clock_tree_path`` from 171.1 to 151.4 ps, and the minimum period
+  from 872.0 to 805.3 ps at SS.
+* The spare cells (``scripts/spare_places.py`` on each level's final DEF of
+  both releases): the partition's plan now gives 24 groups of 13 cells, one
+  fewer than release 1.4's 25, since its synthesis at 909 ps moved its
+  placement; 12 stand where release 1.4 had them and the others within
+  2.6 um of a release 1.4 place. The top plans its groups anew (bands from
+  the top down, each stretch by its own logic, each pin counted 4.5 um along
+  its edge): 45 groups, one fewer than release 1.4's 46, 3 of them at a
+  release 1.4 place. ``runs/spare_places.txt`` lists each group's place.
+* The top's clock tree is cut anew. Beside the trim buffers of release 1.4
+  (``clkbuf_trim*``), the ECO now sizes leaf drivers on the extracted wires,
+  so leaf drivers come in BUFx3 to BUFx12f and trims where a weaker driver
+  could not land a leaf. A chip flow must keep the clock cells at their
+  sizes, as before.
+
 Timing models
 -------------
 
 ``make view-arcs`` times every arc of the top's hand-off Liberty at its ports
 once on the model and once flat, through the top's netlist and each
 partition's netlist and SPEF read under its instance, with the same SDC and
-derates. In the make signoff run of release 1.4 (commit f250233), 2,001
-ports gave 8,006 values for each corner. Those that differ by more than
-1 ps are summed up here by port group (``scripts/view_arcs_summary.py``), as
-the model's value minus flat timing's, in ps.
+derates, at both speed grades. In the make signoff run of release 1.5
+(commit 64d3597), 2,001 ports gave 8,006 values for each corner, and the
+reports of the two grades differ by 0.01 ps at most (the timer's rounding
+at the other period), so the summary below holds for both. Those that differ by more than 1 ps are summed up here
+by port group (``scripts/view_arcs_summary.py``), as the model's value minus
+flat timing's, in ps.
 
 ====================  ======================  ========  ========  ===============  ====================================
 Ports                 Arc                     Corner    Values    Difference       For a chip that times on the model
 ====================  ======================  ========  ========  ===============  ====================================
-``evict*``            hold                    SS        2,544     +2.9 to +15.3    Pessimistic (asks more hold)
-``evict*``            hold                    FF        2,544     +2.8 to +10.7    Pessimistic
-``evict*``            setup                   SS        2,544     -2.8 to +7.8     Up to 2.8 ps optimistic
-``evict*``            setup                   FF        2,487     -3.0 to +2.8     Up to 3.0 ps optimistic
-``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.8 to +2.8     Up to 2.8 ps optimistic for hold
-``fab_*``             clock to output, max    SS        13        +1.0 to +1.1     Pessimistic
-``ring_out_*``        clock to output, max    SS        44        +1.0 to +1.4     Pessimistic
-``ring_out_ready``    setup                   SS, FF    1, 1      +3.8 to +5.6     Pessimistic
-``scan_in*``          hold                    SS, FF    16, 16    +2.8 to +3.7     Pessimistic
-``scan_in*``          setup                   SS, FF    16, 16    -3.0 to -2.3     Up to 3.0 ps optimistic
-``scan_out*``         clock to output, max    SS        2         +1.0 to +1.3     Pessimistic
+``evict*``            hold                    SS        2,544     +2.3 to +3.0     Pessimistic (asks more hold)
+``evict*``            hold                    FF        2,544     +2.0 to +3.0     Pessimistic
+``evict*``            setup                   SS        2,544     -2.1 to +7.1     Up to 2.1 ps optimistic
+``evict*``            setup                   FF        2,544     -2.2 to +3.1     Up to 2.2 ps optimistic
+``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.4 to +2.0     Up to 2.0 ps optimistic for hold
+``fab_*``             clock to output, max    SS        79        +1.0 to +1.2     Pessimistic
+``ring_out_*``        clock to output, max    SS        82        +1.0 to +1.6     Pessimistic
+``scan_in*``          hold                    SS, FF    16, 16    +2.3 to +2.8     Pessimistic
+``scan_in*``          setup                   SS, FF    16, 16    -2.1 to -1.8     Up to 2.1 ps optimistic
+``scan_out*``         clock to output, max    SS        3         +1.0 to +1.1     Pessimistic
 ====================  ======================  ========  ========  ===============  ====================================
 
 Every other arc lies within 1 ps of flat timing. Up to release 1.1 the
@@ -701,10 +812,10 @@ repair"). The full lists stand in ``build/view-arcs/report_SS.txt`` and
 Known limits
 ------------
 
-Both levels give ``SIGNOFF PASS`` in the make signoff run at f250233
-(release 1.4), the partition with 28 checks passed and the top with 29, and
-again in ``signoff run --release`` on that build (29 and 30 checks, lock
-and record included), and no sign-off item is pending. The integration should still allow for these
+Both levels give ``SIGNOFF PASS`` at both speed grades in the make signoff
+run at 64d3597 (release 1.5), each partition run with 28 checks passed and
+each top run with 29, and no sign-off item is pending. The ``signoff run
+--release`` runs on that build are still to be run. The integration should still allow for these
 limits.
 
 =========================  =====================================================  ===========================
@@ -721,23 +832,24 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            ``A1`` and ``A3`` of one AO32 on that net as
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
-Hold repair                The routed top holds 1,022 hold-repair cells and       Final netlists of make
-                           each partition 810, most of them the kit's HB1xp67     signoff at f250233,
-                           to HB4xp67. Sign-off reads +9.2 ps in the partition    ``make hold-cells``
-                           and +8.2 ps at the top at FF, and flat timing +8.2 ps
+Hold repair                The routed top holds 1,694 hold-repair cells and       Final netlists of make
+                           each partition 945, most of them the kit's HB1xp67     signoff at 64d3597,
+                           to HB4xp67. Sign-off reads +8.7 ps in the partition    ``make hold-cells``
+                           and +6.8 ps at the top at FF, and flat timing +8.7 ps
                            in func and shift
-Partition pin model        The top's own model is at most 3.0 ps optimistic for   ``make view-arcs`` in
-                           setup and 2.8 ps for hold at a port (section "Timing   make signoff at f250233
+Partition pin model        The top's own model is at most 2.2 ps optimistic for   ``make view-arcs`` in
+                           setup and 2.0 ps for hold at a port (section "Timing   make signoff at 64d3597
                            models"). A chip flow should keep that much margin
                            at the eviction ports
-Top clock skew             ``clk`` reaches the top's own registers over 49.9 ps   ``make clock-report`` in
-                           at SS, within the target of 50 ps, and every           make signoff at f250233
-                           register of the block over 68.4 ps (target 75).
+Top clock skew             ``clk`` reaches the top's own registers over 41.8 ps   ``make clock-report`` in
+                           at SS, within the target of 50 ps, and every           make signoff at 64d3597
+                           register of the block over 56.7 ps (target 75).
                            Sign-off's clocks check passes
-Partition setup            +106.7 ps at SS, 14.7 ps below release 1.0.1's         make signoff at f250233
-                           +121.4 ps, against release 1.1's target of at most
-                           10 ps below. The block's own paths keep at least
-                           +117.5 ps at the top and +106.7 ps in flat timing
+Setup at 1.1 GHz           +51.4 ps in the partition, +41.3 ps at the top and       make signoff at 64d3597
+                           +41.3 ps in flat timing at SS at 909 ps; the
+                           thinnest class is the table's SRAM read (+41.2 ps
+                           flat). At 1.0 GHz the partition keeps +112.2 ps, no
+                           longer below release 1.0.1's +121.4 by more than 10
 Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,
                            19 of 20 caught). Neither changes what a port can      make mutant-proofs
                            show. One is proved equal to the design, the other

@@ -125,9 +125,20 @@ Where the groups stand
 stitching, before the port buffers and any repair. It reads where the logic
 lies from the placed cells and from the signal pins, whose port buffers come
 later. Points outside the open rows (a pin, or a cell that global placement
-left over a blockage) count at the nearest point of an open row. The logic
-is cut into bands from the bottom up, each at most 1.2 radius tall, and each
-band gets a row of groups spaced so that their discs cover it edge to edge.
+left over a blockage) count at the nearest point of an open row. At the top
+each pin also counts 4.5 um along its edge on either side
+(``spare_pin_drift``), because a port's buffer lands beside its pin rather
+than on it: on the first top closed at 909 ps an eviction input's buffer
+stood 6.2 um along the edge from its pin and 32.6 um from the nearest group,
+where the pin had 25 um. The logic is cut into bands, each at most 1.25
+radius tall, and each band gets a row of groups spaced so that their discs
+cover it edge to edge. The partition cuts its bands from the bottom up. The
+top cuts them from the top edge down (``spare_bands_down``), so that its
+north strip, 65 um tall, takes two bands where bands from the bottom put
+three across it, and measures each stretch of a band by its own logic
+(``spare_band_local``), so that the thin row of port buffers under the
+partitions, beside the side margins that make its band tall, takes longer
+stretches.
 Each group goes at the middle of its stretch of logic, on the nearest free
 sites clear of fixed cells, macro halos and hard blockages. No group stands
 between two macros less than 15 um apart, nor within 7.5 um of such a
@@ -149,15 +160,16 @@ for legalization and repair to move the cells.
 ==============  =========  =================  ==========  ===============  ==============
 Level           Limit      Planned to         Groups      Spare cells      Worst distance
 ==============  =========  =================  ==========  ===============  ==============
-``fmc_slice``   20 um      19 um              25          325 (1.25 %)     18.9 um
-``burrow_fmc``  30 um      28 um              46          598 (2.00 %)     29.1 um
+``fmc_slice``   20 um      19 um              24          312 (1.18 %)     18.9 um
+``burrow_fmc``  30 um      28 um              45          585 (1.96 %)     29.1 um
 ==============  =========  =================  ==========  ===============  ==============
 
-The figures are those of ``make check-spares`` on release 1.4 (commit
-f250233), and ``runs/spare_places.txt`` lists where each group stands. The
-top's 598 spare cells are 2.00 % of its 29,901 placed cells there, against
-1.94 % of 30,869 in release 1.3, since the top's new layout needs fewer
-repair cells. The
+The figures are those of ``make check-spares`` on release 1.5 (commit
+64d3597), and ``runs/spare_places.txt`` lists where each group stands. The
+top's 585 spare cells are 1.96 % of its 29,775 placed cells there. Release
+1.4 had 598, 2.00 % of 29,901; the first tops closed at 909 ps, with bands
+from the bottom up and no pin drift, needed 47 groups, 2.07 % of their
+cells, and left eviction buffers up to 32.6 um from a group. The
 top plans 2 um short of its limit, with groups of four rows. With three
 rows, planned to 29 um an eviction port buffer in the band under the
 partitions came to lie 31.0 um from its group, and planned to 28.5 and 28 um

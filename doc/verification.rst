@@ -333,6 +333,17 @@ Spare clocks     Release 1.3's clock report, in CI                   The top's s
                  (``make spare-clocks-selftest``)                    ``spare-clocks: FAIL``; exit 1
 Spare clocks     A report with a table line cut short, and one        ``table line does not parse``, and
                  without the top's TT section                         ``no section for burrow_fmc TT``; exit 1
+SDC grades       Each level's functional SDC at 909 ps, in every      ``at 909 ps differs from it, as it must``; were
+                 run (``make sdc-compare``)                           it the same, ``sdc-compare: FAIL ... cannot
+                                                                      fail``
+SDC period       The top's functional SDC read with no                ``CORE_PERIOD_PS (the core clock's period in ps)
+                 ``CORE_PERIOD_PS``                                   is not set``; the timer stops
+View grades      Each level's SS model against its FF model, in       ``compare_views: FAIL ... 44728 lines against
+                 every run (``make view-grades``)                     45052`` (partition), so ``differ, as they
+                                                                      must``; were they equal, ``view-grades: FAIL
+                                                                      ... cannot fail``
+Build disk       ``make check-disk SIGNOFF_DISK_GB=100000``           ``disk: FAIL 105 GB free under build, 100000 GB
+                                                                      needed``; make exits 2
 ===============  ==================================================  ===================================================
 
 Notes
