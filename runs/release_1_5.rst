@@ -317,7 +317,15 @@ What failed or went unchecked
   extracted clock round, new in this release, moves early leaves later and
   so raised the window's early edge; the trial builds went through ``make
   clock-report`` but not through ``make spare-clocks``, so the miss was
-  first seen in the release run (trial 17 shows it too). Not yet traced.
+  first seen in the release run (trial 17 shows it too). The release
+  build's ECO log gives the cause in part: the chains' sizing on the
+  extraction left ``spare_00_flop`` and ``spare_01_flop`` 15.8 and 15.5 ps
+  below the register window's middle at SS and 1.7 and 1.4 ps below it at
+  FF (``registers at SS: 419.6 to 444.1 ps midway``), since each chain is
+  sized for SS and FF together and the extracted round raised the SS
+  window more than the FF one. A chain that comes later at SS only, or a
+  window taken after the extracted round with the SS and FF rooms weighed
+  apart, is the next change to try.
 
 * Four make signoff runs before the release's were stopped: the first
   because flat timing could not read the period (the make expansion mended
