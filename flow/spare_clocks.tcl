@@ -209,8 +209,9 @@ proc clock_spare_flops {spare_clocks} {
 # spare_clock_slew. A miss at FF counts scaled up by the ratio of the
 # windows' widths, since a chain of weak buffers tracks the corners less
 # closely than the tree: sized at SS alone, flops came out 5 to 8 ps late at
-# TT and FF. A flop still early at every corner gets up to
-# spare_clock_extra stages more beside it. Sizing keeps every cell's place.
+# TT and FF. A flop early at every corner, or ahead of the window at any
+# (spare_early), gets up to spare_clock_extra stages more beside it, where
+# they land it nearer the middle. Sizing keeps every cell's place.
 proc chain_of {flop} {
     set block [ord::get_db_block]
     set stages {}
@@ -273,6 +274,18 @@ proc spare_offsets {pin windows} {
     return $offsets
 }
 
+# Whether a flop wants a stage more: early by more than spare_clock_fit at
+# every corner, or ahead of the registers' window at any. The second came
+# in release 1.5, whose top spare_00_flop, on its best size 15.8 ps ahead
+# of the middle at SS (the window's half width 12.3) and 1.7 ps at FF, was
+# clocked 2.6 ps ahead of the registers at SS.
+proc spare_early {pin windows} {
+    set first [dict get $windows [lindex $::repair_corners 0]]
+    set half [expr {([lindex $first 1] - [lindex $first 0]) / 2}]
+    set offsets [spare_offsets $pin $windows]
+    return [expr {[tcl::mathfunc::max {*}$offsets] < -$::spare_clock_fit || [tcl::mathfunc::min {*}$offsets] < -$half}]
+}
+
 proc spare_miss {pin windows} {
     return [tcl::mathfunc::max {*}[lmap offset [spare_offsets $pin $windows] { expr {abs($offset)} }]]
 }
@@ -317,14 +330,16 @@ proc retune_spare_clocks {round} {
         # nearer: one stage takes 15 to 20 ps, and flops 8 to 12 ps early
         # came out as late.
         set added 0
-        while {[tcl::mathfunc::max {*}[spare_offsets $pin $windows]] < -$::spare_clock_fit && $added < $::spare_clock_extra} {
+        while {[spare_early $pin $windows] && $added < $::spare_clock_extra} {
             set miss [spare_miss $pin $windows]
             set clock_pin [$inst findITerm CLK]
             set feed [$clock_pin getNet]
             lassign [$clock_pin getAvgXY] found x y
+            set suffix extra
+            for {set number 2} {[$block findInst clkbuf_${flop}_$suffix] ne "NULL"} {incr number} { set suffix extra$number }
             set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clkbuf_${flop}_extra -net_name clknet_${flop}_extra]
+                -buffer_name clkbuf_${flop}_$suffix -net_name clknet_${flop}_$suffix]
             set stage [$block findInst [get_full_name $buffer]]
             set output [[$stage getFirstOutput] getNet]
             $output setSigType CLOCK
