@@ -23,6 +23,10 @@ GRADES := 1000 1100
 GRADE_PERIOD_1000 := 1000
 GRADE_PERIOD_1100 := 909
 FLOW_PERIOD_PS := $(GRADE_PERIOD_1100)
+# A recipe that loops over the grades in the shell variable grade takes the
+# grade's period from $(grade_period).
+close_paren := )
+grade_period = $$(case $$grade in $(foreach grade,$(GRADES),$(grade)$(close_paren) echo $(GRADE_PERIOD_$(grade));;) esac)
 CORE_PERIOD_PS ?= $(FLOW_PERIOD_PS)
 export CORE_PERIOD_PS
 

@@ -141,14 +141,14 @@ proc band_targets {points radius} {
         set top [tcl::mathfunc::max {*}[lmap point $band { lindex $point 1 }]]
         set middle [expr {($bottom + $top) / 2}]
         set half [expr {($top - $bottom) / 2}]
-        set step [expr {2 * sqrt($radius * $radius - $half * $half)}]
         set band [lsort -real -index 0 $band]
         while {[llength $band]} {
             set start [lindex $band 0 0]
             if {[info exists ::spare_band_local] && $::spare_band_local} {
                 lassign [local_stretch $band $start $radius] reach middle
             } else {
-                set reach $step
+                # the chord of the disc at the band's half height
+                set reach [expr {2 * sqrt($radius * $radius - $half * $half)}]
             }
             set stretch {}
             set rest {}
@@ -466,4 +466,3 @@ proc insert_spares {} {
     set count [expr {$number * [llength $::spare_group] / 2}]
     puts "spares: $number groups ($grid_groups in bands and at named registers) of [expr {[llength $::spare_group] / 2}] cells, $count cells, for [llength $points] placed cells and pins"
 }
-

@@ -24,7 +24,7 @@ view-arcs: $(KIT_LISTS)
 	for grade in $(VIEW_ARCS_GRADES); do \
 	for corner in $(VIEW_ARCS_CORNERS); do \
 	  tag=$$(test $$grade = 1000 || echo $${grade}_)$$corner; \
-	  export CORE_PERIOD_PS=$$(case $$grade in 1000) echo $(GRADE_PERIOD_1000);; 1100) echo $(GRADE_PERIOD_1100);; esac); \
+	  export CORE_PERIOD_PS=$(grade_period); \
 	  export KIT_DIR=$(KIT_DIR) ARCS_LEVEL=burrow_fmc ARCS_CORNER=$$corner ARCS_LIMIT=$(ARCS_LIMIT) \
 	      ARCS_LIBERTY=$(VIEW_ARCS_LIBERTY) ARCS_SDC=constraints/burrow_fmc.func.sdc; \
 	  ARCS_SIDE=view ARCS_OUT=$(VIEW_ARCS_OUT)/view_$$tag.txt \

@@ -69,7 +69,7 @@ flat-timing: $(if $(filter place,$(OWN_STAGE)),$(OWN_OUT)/flat/fmc_slice.place.s
 	  for entry in $(FLAT_GRADE_MODES); do \
 	    grade=$${entry%%:*}; mode=$${entry#*:}; \
 	    out=$(OWN_OUT)/flat/$$(test $$grade = 1000 || echo $$grade.)$$corner.$$mode; rm -rf $$out; mkdir -p $$out; \
-	    CORE_PERIOD_PS=$$(case $$grade in 1000) echo $(GRADE_PERIOD_1000);; 1100) echo $(GRADE_PERIOD_1100);; esac) \
+	    CORE_PERIOD_PS=$(grade_period) \
 	    KIT_DIR=$(KIT_DIR) FLAT_TOP=burrow_fmc FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$out \
 	    FLAT_SDC=constraints/burrow_fmc.$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PIN_SLACK=$(FLAT_PIN_SLACK) \
 	    FLAT_PARTITIONS="$(PARTITION_INSTANCES)" \

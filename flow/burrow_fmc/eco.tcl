@@ -170,12 +170,18 @@ estimate_parasitics -global_routing
 # BUFx4 put leaves that led by 10 to 20 ps up to 16 ps behind it, among the
 # top's latest registers in release 1.3. Leaves that lag the mean by more
 # than clock_late_lag get a stronger driver on the same terms. Sizing keeps
-# each cell's place, so the wires' estimate stands.
-proc size_leaf_driver {inst pins sizes target} {
+# each cell's place, so the wires' estimate stands. Where a slew bound is
+# given, sizes that take the leaf's worst clock pin slew over it are left
+# out, and the driver keeps its own size if none serves.
+proc leaf_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+}
+proc size_leaf_driver {inst pins sizes target {bound ""}} {
     set start [[$inst getMaster] getName]
     set best [list [expr {abs([leaf_mean $pins] - $target)}] $start]
     foreach cell $sizes {
         $inst swapMaster [[ord::get_db] findMaster $cell]
+        if {$bound ne "" && [leaf_slew $pins] > $bound} continue
         set miss [expr {abs([leaf_mean $pins] - $target)}]
         if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
     }

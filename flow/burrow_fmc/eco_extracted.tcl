@@ -13,22 +13,11 @@
 # gate. The new buffers are routed and sized on their own extraction, and
 # hold is repaired where the moves took it under the margin.
 
-# The sizes, of those given, at which a leaf's driver keeps the leaf's
-# worst clock pin slew within clock_max_slew, or within the slew it has now
-# where that is higher; the driver keeps its own size.
-proc leaf_slew {pins} {
-    return [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
-}
-proc slew_bounded_sizes {inst pins sizes} {
-    set start [[$inst getMaster] getName]
-    set bound [expr {max($::clock_max_slew, [leaf_slew $pins])}]
-    set kept {}
-    foreach cell $sizes {
-        $inst swapMaster [[ord::get_db] findMaster $cell]
-        if {[leaf_slew $pins] <= $bound} { lappend kept $cell }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $start]
-    return $kept
+# The slew bound for a leaf's driver (size_leaf_driver): the leaf's worst
+# clock pin slew within clock_max_slew, or within the slew it has now where
+# that is higher.
+proc leaf_slew_bound {pins} {
+    return [expr {max($::clock_max_slew, [leaf_slew $pins])}]
 }
 
 lassign [leaf_means] leaves registers_mean
@@ -42,7 +31,7 @@ dict for {name entry} $leaves {
     if {$mean >= $registers_mean - $::clock_trim_lead_extracted} continue
     set driver [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
     if {[string match clkbuf_trim* [$driver getName]]} {
-        lassign [size_leaf_driver $driver $pins [slew_bounded_sizes $driver $pins $::clock_trim_sizes] $registers_mean] was now after
+        lassign [size_leaf_driver $driver $pins $::clock_trim_sizes $registers_mean [leaf_slew_bound $pins]] was now after
         puts [format "eco: extracted, %s leads the registers' mean (%.1f ps) by %.1f ps; %s sized %s to %s, %.1f ps after" \
             $name $registers_mean [expr {$registers_mean - $mean}] [$driver getName] \
             [regsub {_ASAP7_75t_\w+$} $was {}] [regsub {_ASAP7_75t_\w+$} $now {}] [expr {$after - $registers_mean}]]
@@ -60,9 +49,8 @@ dict for {name entry} $leaves {
         set weaker [lmap cell $::clock_trim_sizes {
             expr {[regexp {x(\d+)} $cell -> x] && $x < $drive && $x >= 3 ? $cell : [continue]}
         }]
-        set weaker [slew_bounded_sizes $driver $pins $weaker]
         if {[llength $weaker]} {
-            lassign [size_leaf_driver $driver $pins $weaker $registers_mean] was now after
+            lassign [size_leaf_driver $driver $pins $weaker $registers_mean [leaf_slew_bound $pins]] was now after
             if {$was ne $now} {
                 incr resized
                 puts [format "eco: extracted, %s leads the registers' mean (%.1f ps) by %.1f ps; %s sized %s to %s, %.1f ps after" \
