@@ -10,9 +10,9 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with release 1.5 (commit 64d3597). The timing, clock, drop
+These notes go with release 1.5 (commit 07b3656). The timing, clock, drop
 and power figures in the body come from release 1.5's make signoff run at
-64d3597 unless a section names another run, and what changed from one
+07b3656 unless a section names another run, and what changed from one
 release to the next is under the "Changes in" sections below. The outline,
 pins, supply straps and reserved tracks are release 1.0.1's, and their
 figures come from the make signoff run at 6a93d6b (run record burrow_fmc 7);
@@ -149,9 +149,11 @@ stay as at 1.0 GHz (Implementation flow, section "Speed grades").
 
 The Liberty models, the latency files beside them and the abstracts do not
 depend on the grade: written again with the 1.0 GHz period, every model and
-latency file of both levels is the same, byte for byte, as the hand-off's,
-which are written at 909 ps (``make view-grades``, which ``make signoff``
-runs). One set of views therefore serves both grades; time the 1.1 GHz
+latency file of both levels holds the same text and the same numbers as the
+hand-off's, which are written at 909 ps, to within 0.01 ps (``make
+view-grades``, which ``make signoff`` runs; the largest difference in the
+make signoff run at 07b3656 was 0.12 fs, in the partition's TT model, the
+timer's rounding). One set of views therefore serves both grades; time the 1.1 GHz
 grade with the same ``.lib`` files and the ``func_1100`` SDC files.
 
 Pins
@@ -217,7 +219,7 @@ chip's own grid adds comes on top of that.
 
 Sign-off measured the static drop at the typical corner with ideal supplies
 on the top's M9 straps and on the partition's own M6 supply pins, in the make
-signoff run at 64d3597 (release 1.5), at 1.0 GHz and, in its own runs, at
+signoff run at 07b3656 (release 1.5), at 1.0 GHz and, in its own runs, at
 1.1 GHz:
 
 =========================  =====================  =====================  ==========================
@@ -248,10 +250,10 @@ VDD and out of VSS alike.
 Level and mode                   Power      Current per      Run
                                             rail
 ===============================  =========  ===============  ============================
-``burrow_fmc``, func, workload   221.06 mW  316 mA           make signoff at 64d3597
+``burrow_fmc``, func, workload   221.06 mW  316 mA           make signoff at 07b3656
                                                              (release 1.5), 1.0 GHz
 ``fmc_slice``, func, workload    37.24 mW   53.2 mA          the same, 1.0 GHz
-``burrow_fmc``, 1.1 GHz          230.52 mW  329 mA           the same, 1.1 GHz
+``burrow_fmc``, 1.1 GHz          230.53 mW  329 mA           the same, 1.1 GHz
 ``fmc_slice``, 1.1 GHz           38.86 mW   55.5 mA          the same, 1.1 GHz
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
@@ -360,7 +362,7 @@ apart and left out of the skew. ``make spare-clocks``, a step of make
 signoff, fails unless each of them lies within its level's register window
 (the top's own registers for the top's spare flops, the partitions'
 registers for the partitions'). The figures below come from ``make
-clock-report`` in the make signoff run at 64d3597 (release 1.5), whose output
+clock-report`` in the make signoff run at 07b3656 (release 1.5), whose output
 is kept in ``runs/clocks.txt``. The clock tree does not depend on the speed
 grade.
 
@@ -385,7 +387,7 @@ grade.
      - 232.0 to 264.5
    * - ``clk``
      - Table SRAMs (8)
-     - 439.4 to 472.4
+     - 439.4 to 472.3
      - 320.5 to 343.1
      - 252.4 to 270.6
    * - ``clk``
@@ -400,11 +402,10 @@ grade.
      - 137.1 to 143.8
    * - ``clk``
      - Spare flops of the top (45) and of the partitions (4 x 24), each
-       inside its register window but the top's ``spare_00_flop`` at SS,
-       2.6 ps early
-     - 407.9 to 446.5, 401.2 to 442.0
-     - 302.1 to 326.5, 298.4 to 322.1
-     - 239.2 to 257.9, 239.2 to 259.1
+       inside its register window
+     - 413.5 to 446.5, 401.2 to 442.0
+     - 303.7 to 326.5, 298.4 to 322.1
+     - 239.2 to 258.4, 239.2 to 259.1
    * - ``clk``
      - Skew, all registers
      - 56.7
@@ -433,9 +434,8 @@ the partition's clock port. A partition clocks its SRAMs from the tree's root
 net, so they are reached ahead of its registers. The top hangs each table
 SRAM on a buffer of its own beside a leaf, which puts the table among the
 top's registers. Every spare flop lies inside its level's register window
-at every corner but the top's ``spare_00_flop`` at SS, 2.6 ps ahead of the
-top's earliest register (release 1.5's open miss); a metal change that uses
-it as a register must allow that much more skew.
+at every corner, so a metal change that uses one as a register adds no skew
+beyond the registers' own.
 
 A partition on its own, from its ``clk`` pin:
 
@@ -732,7 +732,8 @@ the chip:
 
 * The base layers and the lower metals change again. Against release 1.4's
   top GDS, 26 of the 46 layers differ (``make compare-gds`` with release
-  1.4's GDS as ``BASE_GDS`` and release 1.5's as ``NEW_GDS``): the base
+  1.4's GDS as ``BASE_GDS`` and that of release 1.5's make signoff build at
+  07b3656 as ``NEW_GDS``; 966 s on two threads): the base
   layers (Active, Gate, GCut, LIG, LISD, SDT, the LVT and SLVT marks and the
   well and substrate labels), V0 to V6, M1 to M7 and the M1 and M2 pin
   layers, the same set as in release 1.4. M8, M9, V7, V8, the fin, well,
@@ -747,8 +748,8 @@ the chip:
   ``LEVEL.func_1100.FF.sdc``, and the 1.0 GHz files hold the same
   constraints as release 1.4's.
 * The Liberty arcs moved with the new layout (``scripts/compare_liberty.py``
-  on the hand-off sets of release 1.4's make signoff build and of release
-  1.5's layout, largest table entries). At the top ``clk``'s
+  on the hand-off sets of release 1.4's and release 1.5's make signoff
+  builds, largest table entries). At the top ``clk``'s
   ``max_clock_tree_path`` fell from 523.9 to 514.5 ps at SS and from 314.8
   to 311.2 ps at FF, its ``min_clock_tree_path`` from 388.2 to 383.0 ps at
   SS, and its minimum period rose from 805.1 to 843.7 ps at SS (552.5 to
@@ -756,7 +757,7 @@ the chip:
   inputs' setup arcs moved by -58.2 to +168.9 ps at SS and -30.8 to
   +77.1 ps at FF, their hold arcs by -51.7 to +38.0 ps at SS and -16.0 to
   +17.9 ps at FF; ``fab_ready``'s setup arc rose by 10.9 ps at SS and its
-  hold arc fell by 26.0 ps; the ``fab_*`` clock-to-output arcs moved by
+  hold arc fell by 26.1 ps; the ``fab_*`` clock-to-output arcs moved by
   -61.2 to +221.2 ps at SS and -25.9 to +105.0 ps at FF. In
   the partition ``max_clock_tree_path`` fell from 261.1 to 256.5 ps at SS,
   ``min_clock_tree_path`` from 171.1 to 151.4 ps, and the minimum period
@@ -769,6 +770,11 @@ the chip:
   the top down, each stretch by its own logic, each pin counted 4.5 um along
   its edge): 45 groups, one fewer than release 1.4's 46, 3 of them at a
   release 1.4 place. ``runs/spare_places.txt`` lists each group's place.
+  Four of the top's spare flops (``spare_00``, ``spare_01``, ``spare_29``
+  and ``spare_36``) take one clock stage more beside the flop
+  (``clkbuf_spare_NN_flop_extra``, BUFx3), which lands them inside the
+  top's register window at SS; like every chain stage, a chip flow must
+  keep it at its size.
 * The top's clock tree is cut anew. Beside the trim buffers of release 1.4
   (``clkbuf_trim*``), the ECO now sizes leaf drivers on the extracted wires,
   so leaf drivers come in BUFx3 to BUFx12f and trims where a weaker driver
@@ -782,7 +788,7 @@ Timing models
 once on the model and once flat, through the top's netlist and each
 partition's netlist and SPEF read under its instance, with the same SDC and
 derates, at both speed grades. In the make signoff run of release 1.5
-(commit 64d3597), 2,001 ports gave 8,006 values for each corner, and the
+(commit 07b3656), 2,001 ports gave 8,006 values for each corner, and the
 reports of the two grades differ by 0.01 ps at most (the timer's rounding
 at the other period), so the summary below holds for both. Those that differ by more than 1 ps are summed up here
 by port group (``scripts/view_arcs_summary.py``), as the model's value minus
@@ -813,10 +819,10 @@ Known limits
 ------------
 
 Both levels give ``SIGNOFF PASS`` at both speed grades in the make signoff
-run at 64d3597 (release 1.5), each partition run with 28 checks passed and
-each top run with 29, and no sign-off item is pending. The ``signoff run
---release`` runs on that build are still to be run. The integration should still allow for these
-limits.
+run at 07b3656 (release 1.5), each partition run with 28 checks passed and
+each top run with 29, and in the ``signoff run --release`` runs on that
+build; no sign-off item is pending. The integration should still allow for
+these limits.
 
 =========================  =====================================================  ===========================
 Limit                      What it means for the chip                             Source
@@ -833,21 +839,21 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
 Hold repair                The routed top holds 1,694 hold-repair cells and       Final netlists of make
-                           each partition 945, most of them the kit's HB1xp67     signoff at 64d3597,
+                           each partition 945, most of them the kit's HB1xp67     signoff at 07b3656,
                            to HB4xp67. Sign-off reads +8.7 ps in the partition    ``make hold-cells``
-                           and +6.8 ps at the top at FF, and flat timing +8.7 ps
+                           and +6.2 ps at the top at FF, and flat timing +8.7 ps
                            in func and shift
 Partition pin model        The top's own model is at most 2.2 ps optimistic for   ``make view-arcs`` in
-                           setup and 2.0 ps for hold at a port (section "Timing   make signoff at 64d3597
+                           setup and 2.0 ps for hold at a port (section "Timing   make signoff at 07b3656
                            models"). A chip flow should keep that much margin
                            at the eviction ports
 Top clock skew             ``clk`` reaches the top's own registers over 41.8 ps   ``make clock-report`` in
-                           at SS, within the target of 50 ps, and every           make signoff at 64d3597
+                           at SS, within the target of 50 ps, and every           make signoff at 07b3656
                            register of the block over 56.7 ps (target 75).
                            Sign-off's clocks check passes
-Setup at 1.1 GHz           +51.4 ps in the partition, +41.3 ps at the top and       make signoff at 64d3597
+Setup at 1.1 GHz           +51.4 ps in the partition, +41.3 ps at the top and       make signoff at 07b3656
                            +41.3 ps in flat timing at SS at 909 ps; the
-                           thinnest class is the table's SRAM read (+41.2 ps
+                           thinnest class is the table's SRAM read (+41.3 ps
                            flat). At 1.0 GHz the partition keeps +112.2 ps, no
                            longer below release 1.0.1's +121.4 by more than 10
 Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,

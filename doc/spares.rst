@@ -82,7 +82,15 @@ nearest, with no stage's output slew above 45 ps. The miss is taken at SS
 and FF, the one at FF scaled up by the ratio of the windows' widths, since
 a chain of weak buffers tracks the corners less closely than the tree (sized
 at SS alone, flops came out 5 to 8 ps late at TT and FF). A flop that is
-still early at both corners gets up to two stages more beside it. The ECO
+still early at both corners, or ahead of the registers' window at either,
+gets up to two stages more beside it, each kept only where it lands the
+flop nearer the middle. The second case came in release 1.5: the top's
+``spare_00_flop``, on its best size 15.8 ps ahead of the middle at SS but
+only 1.7 ps at FF, was clocked 2.6 ps ahead of the top's earliest register
+at SS; with one BUFx3 more it lands 1.5 ps after the middle at SS and
+11.1 ps at FF, inside both windows (the ECO log of the make signoff build
+at 07b3656, where three more flops of the top take such a stage and no
+partition flop does). The ECO
 sizes the chains once on the wire estimates that its clock edits leave, and
 again on the extraction after its route, routing once more where a cell
 changed.
@@ -165,8 +173,8 @@ Level           Limit      Planned to         Groups      Spare cells      Worst
 ==============  =========  =================  ==========  ===============  ==============
 
 The figures are those of ``make check-spares`` on release 1.5 (commit
-64d3597), and ``runs/spare_places.txt`` lists where each group stands. The
-top's 585 spare cells are 1.96 % of its 29,775 placed cells there. Release
+07b3656), and ``runs/spare_places.txt`` lists where each group stands. The
+top's 585 spare cells are 1.96 % of its 29,779 placed cells there. Release
 1.4 had 598, 2.00 % of 29,901; the first tops closed at 909 ps, with bands
 from the bottom up and no pin drift, needed 47 groups, 2.07 % of their
 cells, and left eviction buffers up to 32.6 um from a group. The

@@ -326,7 +326,7 @@ figures are estimates.
      - 0
      -
      - see release_1_5.rst
-   * - release 1.5, both levels, both grades
+   * - release 1.5 candidate, both levels, both grades
      - 64d3597
      - make signoff from a clean clone, four configurations SIGNOFF PASS, spare-clocks FAIL
      - +112.2, +109.1 (1.0 GHz); +51.4, +41.3 (1.1 GHz)
@@ -335,6 +335,15 @@ figures are estimates.
      - 0
      - 0
      - 26,355 and 29,775 cells, 221.06 mW at 1.0 GHz
+   * - release 1.5, both levels, both grades
+     - 07b3656
+     - make signoff from a clean clone, PASS; --release PASS for all four configurations
+     - +112.2, +106.8 (1.0 GHz); +51.4, +41.3 (1.1 GHz)
+     - 0
+     - +8.7, +6.2
+     - 0
+     - 0
+     - 26,355 and 29,779 cells, 221.06 mW at 1.0 GHz
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The

@@ -7,17 +7,22 @@ releases 1.3 and 1.4, in the same outline and with the same pins. The parts
 that pass at 1.1 GHz on the tester are sold as the faster grade. The RTL did
 not change: the trace below found no path that the layout could not close.
 
-The release commit is 64d3597. Its figures come from ``make signoff`` on a
+The release commit is 07b3656. Its figures come from ``make signoff`` on a
 clean clone with an empty ``HOME`` and ``SIGNOFF_FLAGS=--record``
-(91 min on eight threads), in which all four configurations gave
-``SIGNOFF PASS`` (28, 29, 28 and 29 checks) and every step passed in the one run
-but ``spare-clocks``, which found the top's ``spare_00_flop`` at 407.9 ps at
-SS, 2.6 ps before the top's earliest register (410.5 ps). The four ``signoff run --release`` runs on that build have not been run:
-the release's make signoff ended too late in the session for them, so the
-release is not closed.
+(104 min on eight threads), in which all four configurations gave
+``SIGNOFF PASS`` (28, 29, 28 and 29 checks) and every step passed in the
+one run; ``signoff run signoff/NAME.toml --release`` then passed for all
+four configurations on that build (13, 25, 12 and 26 min for
+``fmc_slice``, ``burrow_fmc``, ``fmc_slice_1100`` and ``burrow_fmc_1100``).
+``.ci/run`` passed on a clean clone at 07b3656 with an empty ``HOME``
+(29 min on three threads). A first release candidate,
+64d3597, passed every step of its make signoff but ``spare-clocks``, which
+found the top's ``spare_00_flop`` at 407.9 ps at SS, 2.6 ps before the top's
+earliest register (410.5 ps); 07b3656 mends that in the flow (trial 18
+below). ``runs/release_1_5.txt`` holds the excerpts of the release's runs.
 The trials below ran in working copies of the same commits, each with its
 own build folder; the release build's final DEFs are byte for byte those of
-trial 17.
+trial 18, whose partition is that of trial 17 and of 64d3597's build.
 
 Trace at 909 ps on release 1.4
 ------------------------------
@@ -174,7 +179,15 @@ Trial  Change                                          Result
                                                        stopped there)
 17     Weaker drivers only within the tree's slew      Worst clock pin slew 46.0 ps at TT; hold +6.8 ps at FF,
        bound (50 ps at SS)                             setup +109.1 ps at 1.0 GHz; own registers 41.8 ps; the
-                                                       release
+                                                       first release candidate (64d3597), whose make signoff
+                                                       failed ``spare-clocks``
+18     A spare flop ahead of its register window at    The partition's DEF unchanged; at the top four spare flops
+       any corner gets a clock stage more, kept only   take a BUFx3 (``spare_00`` from -15.8/-1.7 to +1.5/+11.1
+       where it lands the flop nearer the middle       ps off the middle at SS/FF); ``spare-clocks`` passes
+                                                       (top at SS 413.5 to 446.5 ps within 410.5 to 452.3);
+                                                       clock report otherwise as trial 17; setup +106.8 ps at
+                                                       1.0 GHz (``fab_ready``, 2.3 ps less on the rerouted
+                                                       nets), hold +6.2 ps at FF; the release
 =====  ==============================================  ===========================================================
 
 The partition came out the same in every trial (one DEF digest), with
@@ -212,6 +225,23 @@ The fixes, each at its cause:
   leaves. Bands from the top down, stretches by their own logic and each pin
   counted 4.5 um along its edge gave 45 groups with every cell within
   29.1 um.
+* Spare flop clocks (``flow/spare_clocks.tcl``, trial 18): the ECO sizes
+  each spare chain for SS and FF at once, and a chain that lands a flop
+  early at SS but near the middle at FF was never given a stage more, since
+  that was kept for flops early at every corner. The extracted clock round
+  of this release raised the top's window at SS more than at FF, and
+  ``spare_00_flop`` stayed 15.8 ps ahead of the middle at SS (the window's
+  half width 12.3 ps). Now a flop ahead of the window at any corner gets a
+  stage more too, kept only where it lands the flop nearer the middle. A
+  first try (a stage tried on every flop early by more than 4 ps at any
+  corner, and the chain sized again after each stage kept) changed the
+  partition's layout as well, though no partition flop kept a new stage:
+  where a stage had been tried and taken out, the flop's offsets moved by
+  0.1 ps, and the partition's final DEF differed. The top, placed
+  on the partition's new views, came out with its own registers over
+  61.4 ps at SS, against 50. Bounded to
+  flops outside the window, the rule leaves the partition as it was and
+  touches only the top's four flops that needed it.
 
 What was tried and dropped: a bound of 5 ps on the estimates (trial 3: the
 estimates still miss the extraction's leads), copies of late gates' feeding
@@ -222,9 +252,12 @@ groups that others cover (none could go).
 Path classes on release 1.5
 ---------------------------
 
-``scripts/trace_grade_paths.tcl`` on release 1.5's layout (the trial build
-whose final DEFs are those of the release build, byte for byte), 909 ps, SS,
-against the trace of release 1.4 above:
+``scripts/trace_grade_paths.tcl`` on the release build (the make signoff
+build at 07b3656, sign-off's netlists and extraction), 909 ps, SS, against
+the trace of release 1.4 above. The same trace of the first candidate's
+build (64d3597) gave the same classes to within 1.4 ps. An earlier version
+of this table took the top's figures from an earlier trial build, not the
+release's, and gave the table queue and write-back class as +87.3 ps:
 
 ======================================  ============  ============  ========================================================
 Class                                   Release 1.4   Release 1.5   Release 1.5's worst path
@@ -236,14 +269,14 @@ Partition: egress and renumber          +93.3         +144.3
 Partition: plane delta sum              +95.5         +120.5
 Partition: decode and popcount          +114.3        +149.5
 Partition: count add and forwarding     +153.3        +204.0        ``u_merge.c_forward`` to ``g_slot[0]``'s counts
-Top: table read, bank select, tag, ECC  +109.5        +41.2         ``u_table.g_bank[6]``'s SRAM to ``s3_syndrome[0]``
-Top: fabric port and ``fab_ready``      +72.4         +63.3         ``fab_ready`` to the main output gate
-Top: eviction ports                     +107.7        +75.9         ``u_core_reset/stage2`` to ``evict0_ready``
+Top: table read, bank select, tag, ECC  +109.5        +41.3         ``u_table.g_bank[6]``'s SRAM to ``s3_syndrome[0]``
+Top: fabric port and ``fab_ready``      +72.4         +62.9         ``fab_ready`` to the main output gate
+Top: eviction ports                     +107.7        +76.3         ``u_core_reset/stage2`` to ``evict0_ready``
 Top: fabric merge                       +106.5        +85.2
-Top: table queue, write-back, response  +126.7        +87.3
+Top: table queue, write-back, response  +126.7        +54.1         ``u_victims.head_data[11]`` to ``g_line[2].addr[26]``
 Top: table requests into the SRAMs      +96.8         +88.4
 Flat: top to partition                  +164.6        +98.0         ``u_flush.cfg_flush`` to ``u_slice3``'s ``a_close``
-Flat: partition to top                  +141.5        +104.9
+Flat: partition to top                  +141.5        +104.4
 ======================================  ============  ============  ========================================================
 
 Closed at 909 ps, the partition's slot lookup, its thinnest class on
@@ -251,22 +284,24 @@ release 1.4, gained 66 ps (13 cells where it had 17), and every partition
 class keeps more than +51 ps. At the top the table's read path is now the
 thinnest class: the table SRAMs hang on the register tree and came out
 clocked up to 16 ps after the latest register, which costs the read that
-they launch (skew -27.8 ps to its capture register). It keeps +41.2 ps,
-four times the +10 ps asked.
+they launch (skew -27.8 ps to its capture register). It keeps +41.3 ps,
+four times the +10 ps asked. Next comes the write-back's victim queue into
+a line's address register, 23 cells deep with 8.4 ps of wire, at +54.1 ps:
+logic depth, not wire or skew, sets it.
 
 Figures of both grades against release 1.4
 ------------------------------------------
 
-From the make signoff run at 64d3597 unless said; release 1.4's from its
+From the make signoff run at 07b3656 unless said; release 1.4's from its
 make signoff run at f250233.
 
 ==========================================  ========================  ========================  ========================
 Figure                                      Release 1.4 (1.0 GHz)     Release 1.5, 1.0 GHz      Release 1.5, 1.1 GHz
 ==========================================  ========================  ========================  ========================
-Setup at SS: partition, top, flat           +106.7, +117.5, +106.7    +112.2, +109.1, +110.3    +51.4, +41.3, +41.3
-Hold at FF: partition, top                  +9.2, +8.2 ps             +8.7, +6.8 ps             +8.7, +6.8 ps
+Setup at SS: partition, top, flat           +106.7, +117.5, +106.7    +112.2, +106.8, +108.1    +51.4, +41.3, +41.3
+Hold at FF: partition, top                  +9.2, +8.2 ps             +8.7, +6.2 ps             +8.7, +6.2 ps
 Hold at FF, flat: func, shift               +8.2, +8.2 ps             +8.7, +8.7 ps             +8.7 ps (func)
-Power at TT, block with its partitions      221.11 mW                 221.06 mW                 230.52 mW
+Power at TT, block with its partitions      221.11 mW                 221.06 mW                 230.53 mW
 Partition power at TT                       37.21 mW                  37.24 mW                  38.86 mW
 Static drop: partition, top                 0.43 %, 0.93 %            0.43 %, 0.93 %            0.45 %, 0.97 %
 Throughput, workload                        68.4 GB/s                 68.4 GB/s                 75.2 GB/s
@@ -275,10 +310,10 @@ Top clock at SS: own registers, every one   49.9, 68.4 ps             41.8, 56.7
 Latest register at SS                       459.1 ps                  456.2 ps                  the same layout
 Spare cells: partition, top                 1.25 %, 2.00 %            1.18 %, 1.96 %            the same layout
 Spare reach: partition, top                 18.9, 29.1 um             18.9, 29.1 um             the same layout
-Cell area: top, partition                   4,461, 4,651 um2          4,407, 4,649 um2          the same layout
+Cell area: top, partition                   4,461, 4,651 um2          4,408, 4,649 um2          the same layout
 Partition utilization                       51.8 %                    51.8 %                    the same layout
 SLVT share: partition, top                  0.4 %, 12.4 %             4.1 %, 2.6 %              the same layout
-Placed cells: partition, top, block         26,085, 29,901, 134,241   26,355, 29,775, 135,195   the same layout
+Placed cells: partition, top, block         26,085, 29,901, 134,241   26,355, 29,779, 135,199   the same layout
 ==========================================  ========================  ========================  ========================
 
 Throughput is the bench's 1.872 cycles per sector at the slowest slice, four
@@ -288,18 +323,22 @@ grade. Power at 1.1 GHz rests on the same workload, so the same activity
 per cycle, at the faster clock.
 
 Hold margins by their own rule (``make flat-timing FLAT_PIN_SLACK=1`` and
-``make hold-margin`` on the release layout): the layout tool read hold at
-FF at most 2.6 ps above sign-off at the partition's ends within 30 ps of
-hold (7.6 ps asked, 10 kept) and at most 6.0 ps above at the top's (11.0 ps
-asked, 13 kept). At the partition pins the layout tool read up to 14.1 ps
-above flat timing at ``desc_rsp_slot`` (flat slack +54.9 ps); at the
-eviction pins it read up to 0.4 ps above flat (flat slack at least
-+13.3 ps), and sign-off's partition models read those pins 4.4 to 6.5 ps
-below flat timing, so the models are pessimistic there.
+``make hold-margin`` on the release build at 07b3656, func mode): the
+layout tool read hold at FF at most 2.6 ps above sign-off at the
+partition's ends within 30 ps of hold (7.6 ps asked, 10 kept) and at most
+6.3 ps above at the top's (``u_slice0/evict_data[18]``; 11.3 ps asked, 13
+kept). At the partition pins the layout tool read up to 14.1 ps above flat
+timing at ``desc_rsp_slot`` (flat slack +54.9 ps); at the eviction pins up
+to 3.8 ps above flat (least flat slack +9.6 ps, at ``evict_data``), and
+sign-off's partition models read every eviction pin below flat timing, by
+at least 1.3 ps in each pin group, so the models are pessimistic there. On the first
+candidate's layout the top's figure was 6.0 ps (11.0 asked).
 
 The timing models' clock tree paths (``scripts/trace_model_clock.tcl``,
-first entries, rise) are set by functional sinks at every corner, with or
-without the spare flops: in the partition the maximum by a register of
+first entries, rise; the top run again on the release build at 07b3656, the
+partition's from 64d3597's layout, whose partition DEF is the release's)
+are set by functional sinks at every corner, the same with or without the
+spare flops: in the partition the maximum by a register of
 ``u_ingress`` (204.65 ps at SS, 201.26 in release 1.4) and the minimum by an
 SRAM of ``u_store`` (104.64 ps, 114.70); at the top the maximum by the
 table SRAM ``u_table.g_bank[7]`` (445.00 ps at SS, 458.91 in release 1.4 by
@@ -309,25 +348,18 @@ table SRAM ``u_table.g_bank[7]`` (445.00 ps at SS, 458.91 in release 1.4 by
 What failed or went unchecked
 -----------------------------
 
-* ``make spare-clocks`` failed in the release's make signoff: the top's
-  ``spare_00_flop`` (the group at ``u_status.corrected``) is clocked at
-  407.9 ps at SS, 2.6 ps before the top's earliest register (410.5 ps). The
-  top's other 44 spare flops at SS, all 45 at TT and FF, and every
-  partition spare flop at every corner lie inside their windows. The ECO's
-  extracted clock round, new in this release, moves early leaves later and
-  so raised the window's early edge; the trial builds went through ``make
-  clock-report`` but not through ``make spare-clocks``, so the miss was
-  first seen in the release run (trial 17 shows it too). The release
-  build's ECO log gives the cause in part: the chains' sizing on the
-  extraction left ``spare_00_flop`` and ``spare_01_flop`` 15.8 and 15.5 ps
-  below the register window's middle at SS and 1.7 and 1.4 ps below it at
-  FF (``registers at SS: 419.6 to 444.1 ps midway``), since each chain is
-  sized for SS and FF together and the extracted round raised the SS
-  window more than the FF one. A chain that comes later at SS only, or a
-  window taken after the extracted round with the SS and FF rooms weighed
-  apart, is the next change to try.
+* ``make spare-clocks`` failed in the make signoff run of the first release
+  candidate (64d3597): the top's ``spare_00_flop`` (the group at
+  ``u_status.corrected``) was clocked at 407.9 ps at SS, 2.6 ps before the
+  top's earliest register (410.5 ps). The trial builds had gone through
+  ``make clock-report`` but not through ``make spare-clocks``, so the miss
+  was first seen in that run (trial 17 shows it too). Trial 18 gives the
+  cause and the fix (section "Flow at 909 ps"); the release build at
+  07b3656 passes ``spare-clocks`` at every level and corner. Its rebuild
+  moved the top's setup at 1.0 GHz from +109.1 to +106.8 ps and hold at FF
+  from +6.8 to +6.2 ps, on the rerouted nets around the four new stages.
 
-* Four make signoff runs before the release's were stopped: the first
+* Four make signoff runs before the two release candidates' were stopped: the first
   because flat timing could not read the period (the make expansion mended
   in 4fc21eb), the second because sign-off's clock slew check failed at the
   top (trial 16, mended in 8cd2f93), the third because the 1.1 GHz
@@ -337,15 +369,16 @@ What failed or went unchecked
   ``make view-grades`` had failed on a trial build of the same layout (the
   timer's note on clocks without a common period, the view side's missing
   period variable, and a byte comparison that the timer's rounding broke;
-  mended in d1ff915 and 64d3597). The fifth, at 64d3597, is the release's;
-  its layout is that of 8cd2f93 (the same final DEFs), and sign-off at
-  1.0 GHz had passed on both levels in the third.
+  mended in d1ff915 and 64d3597). The fifth, at 64d3597, is the first
+  release candidate's; its layout is that of 8cd2f93 (the same final DEFs),
+  and sign-off at 1.0 GHz had passed on both levels in the third. The sixth,
+  at 07b3656, is the release's.
 * The own-register spread of the top's clock is met on the release build
   (41.8 ps) but varied from 41.8 to 54.5 ps over trial layouts with the same
   clock flow (trials 15 to 17): a small change upstream moves it by more
   than its margin.
-* The top's hold at FF is +6.8 ps, 1.8 ps over the target; the layout tool
-  read 6.0 ps more at the top's thinnest ends than sign-off did.
+* The top's hold at FF is +6.2 ps, 1.2 ps over the target
+  (``evict0_data[9]`` into ``u_slice0``).
 * Power at 1.0 GHz is 221.06 mW, 0.34 mW below the target, after the top's
   recovery; the partitions draw 0.04 mW more each than in release 1.4, with
   more SLVT cells (4.1 % against 0.4 %).
@@ -353,7 +386,8 @@ What failed or went unchecked
   1.1 GHz; they were not traced again on the new top, only held by the top's
   own timing through the partition models and by flat timing.
 * The table SRAMs are clocked up to 16 ps after the top's latest register
-  at SS; their read path is the thinnest class at 1.1 GHz (+41.2 ps).
+  at SS; their read path is the thinnest class at 1.1 GHz (+41.3 ps), and
+  the write-back's victim queue (+54.1 ps, 23 cells) the next.
 * Not rerun at 1.1 GHz: the bench and power of the shift mode, which do not
   depend on the grade.
 
