@@ -255,7 +255,8 @@ Path classes on release 1.5
 ``scripts/trace_grade_paths.tcl`` on the release build (the make signoff
 build at 07b3656, sign-off's netlists and extraction), 909 ps, SS, against
 the trace of release 1.4 above. The same trace of the first candidate's
-build (64d3597) gave the same classes to within 1.4 ps. An earlier version
+build (64d3597) put the top's classes within 2.8 ps of these (flat timing
+was not traced there). An earlier version
 of this table took the top's figures from an earlier trial build, not the
 release's, and gave the table queue and write-back class as +87.3 ps:
 
