@@ -56,9 +56,12 @@ module ring_bridge (
   logic ring_core_out_of_reset;
   logic ring_half_rst_n;
 
+  // The synchronizers of the other domain's reset are never cleared by their
+  // own domain's reset, which would show the other domain in reset for two
+  // edges after a reset of this domain alone.
   fmc_sync u_core_reset_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (1'b1),
     .async_in (rst_n),
     .sync_out (ring_core_out_of_reset)
   );
@@ -203,7 +206,7 @@ module ring_bridge (
 
   fmc_sync u_ring_reset_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (ring_rst_n),
     .sync_out (core_ring_out_of_reset)
   );

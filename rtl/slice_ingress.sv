@@ -3,6 +3,8 @@
 // given a free slot, or left waiting for one. The slot table changes at the end
 // of the lookup cycle, so the next write already sees its tile open. Closes of
 // every kind leave here in order with the writes, as operations of the merge.
+// A flush writes out every open tile and leaves it open, so the tile's own
+// close later writes it whole.
 module slice_ingress
   import fmc_pkg::*;
 #(
@@ -83,7 +85,6 @@ module slice_ingress
   logic [SLOTS-1:0]    match;
   logic [SLOTS-1:0]    seen;
   logic [SLOTS-1:0]    first_free;
-  logic [SLOTS-1:0]    first_open;
   logic [SLOTS-1:0]    oldest;
   logic [SLOTS-1:0]    target;
   logic [SECTORS-1:0]  sector_bit;
@@ -91,7 +92,6 @@ module slice_ingress
   logic                sector_ok;
   logic                be_any;
   logic                any_free;
-  logic                any_open;
   logic                all_open;
   logic                head_op;
   logic                head_drop;
@@ -101,6 +101,16 @@ module slice_ingress
   logic                opening;
   logic                closing;
   logic                stays_open;
+
+  // flush write-outs
+  logic [SLOT_W-1:0]   flush_index;
+  logic [SLOTS-1:0]    flush_target;
+  logic [SLOT_W-1:0]   flush_pending;
+  logic                flush_step;
+  logic                flush_done;
+  logic                flush_issue;
+  logic                flush_answer;
+  logic                freeing;
 
   // rank update one cycle behind a close
   logic                rank_drop;
@@ -167,15 +177,10 @@ module slice_ingress
 
   always_comb begin
     first_free = '0;
-    first_open = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (!slot_busy[i]) begin
         first_free = '0;
         first_free[i] = 1'b1;
-      end
-      if (slot_open[i]) begin
-        first_open = '0;
-        first_open[i] = 1'b1;
       end
     end
   end
@@ -184,21 +189,36 @@ module slice_ingress
   assign sector_ok = head.sector < SECTOR_W'(SECTORS);
   assign be_any = |head.be;
   assign any_free = !(&slot_busy);
-  assign any_open = |slot_open;
   assign all_open = &slot_open;
 
   // Drop rules first, then a write or a close of an open tile. A new tile with
   // every slot open forces the oldest open tile closed and keeps waiting.
+  // Write-outs run with the ports held, but a ring reset can open them early,
+  // so writes to open tiles and forced closes wait while one is unanswered.
   assign head_drop = head_valid && (!sector_ok || (!be_any && !(head.last && hit)));
-  assign head_op = head_valid && sector_ok && (be_any ? (hit || any_free) : (head.last && hit));
-  assign force_op = head_valid && sector_ok && be_any && !hit && !any_free && all_open;
-  assign flush_op = !head_valid && cfg_flush && any_open;
+  assign head_op = head_valid && sector_ok && (be_any ? (hit || any_free) : (head.last && hit))
+                && !(hit && flush_pending != '0);
+  assign force_op = head_valid && sector_ok && be_any && !hit && !any_free && all_open && flush_pending == '0;
+
+  // A flush visits the slots in turn once ready is low, so the writes taken
+  // before, one at the edge at which cfg_flush first reads high included, are
+  // handled first. It starts only when no earlier write-out is unanswered.
+  assign flush_done = flush_index == SLOT_W'(SLOTS);
+  assign flush_step = cfg_flush && !ready_q && !head_valid && !flush_done
+                   && (flush_index != '0 || flush_pending == '0);
+  assign flush_op = flush_step && slot_open[flush_index];
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      flush_target[i] = flush_index == SLOT_W'(i);
+    end
+  end
 
   assign op_valid = head_op || force_op || flush_op;
   assign issue = op_valid && op_accept;
   assign pop = head_drop || (head_op && op_accept);
 
-  assign target = head_op ? (hit ? match : first_free) : (force_op ? oldest : first_open);
+  assign target = head_op ? (hit ? match : first_free) : (force_op ? oldest : flush_target);
 
   always_comb begin
     op_slot = '0;
@@ -217,7 +237,30 @@ module slice_ingress
 
   assign opening = issue && op_write && !hit;
   assign stays_open = opening && !head.last;
-  assign closing = issue && (!head_op || (head.last && hit));
+  assign closing = issue && (head_op ? (head.last && hit) : force_op);
+  assign flush_issue = issue && flush_op;
+
+  // A write-out's answer frees nothing, and only it can answer an open slot.
+  assign flush_answer = free_valid && slot_open[free_slot];
+  assign freeing = free_valid && !slot_open[free_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_index <= '0;
+      flush_pending <= '0;
+    end else begin
+      if (!cfg_flush) begin
+        flush_index <= '0;
+      end else if (flush_step && (!flush_op || op_accept)) begin
+        flush_index <= flush_index + 1'b1;
+      end
+      if (flush_issue && !flush_answer) begin
+        flush_pending <= flush_pending + 1'b1;
+      end else if (flush_answer && !flush_issue) begin
+        flush_pending <= flush_pending - 1'b1;
+      end
+    end
+  end
 
   // slot table
   always_ff @(posedge clk) begin
@@ -227,7 +270,7 @@ module slice_ingress
       open_count <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (free_valid && free_slot == SLOT_W'(i)) begin
+        if (freeing && free_slot == SLOT_W'(i)) begin
           slot_busy[i] <= 1'b0;
         end
         if (opening && first_free[i]) begin
@@ -326,16 +369,17 @@ module slice_ingress
       sts_drop <= 1'b0;
       sts_force <= 1'b0;
     end else begin
-      sts_idle <= cfg_flush && !head_valid && !spare_valid && !(|slot_busy) && !updates_outstanding;
+      sts_idle <= cfg_flush && !take && !head_valid && !spare_valid && flush_done && flush_pending == '0
+                  && !(|(slot_busy & ~slot_open)) && !updates_outstanding;
       sts_drop <= head_drop;
       sts_force <= issue && force_op;
     end
   end
 
-  // A slot is freed only after its close, and a forced close always finds the
-  // oldest open tile.
+  // A slot is answered only after its close or a write-out of it, and a
+  // forced close always finds the oldest open tile.
   property free_of_closing;
-    @(posedge clk) disable iff (!rst_n) free_valid |-> slot_busy[free_slot] && !slot_open[free_slot];
+    @(posedge clk) disable iff (!rst_n) free_valid |-> slot_busy[free_slot] && (!slot_open[free_slot] || flush_pending != '0);
   endproperty
   assert property (free_of_closing);
 
