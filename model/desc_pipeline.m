@@ -8,7 +8,8 @@ const
   -- Slices hold four credits. Two per partition already keep edges 2 to 5
   -- full, and four did not finish within five minutes.
   CREDITS: 2;
-  VICTIMS: 4;
+  -- the victim queue's head register and its four entries
+  VICTIMS: 5;
   WAIT_LIMIT: 4;
 
 type

@@ -1,6 +1,6 @@
-// Four-entry queue of the descriptor table with its head in a register of its
-// own, so the round-robin and the macro address start straight from flops. Its
-// writers hold credits or a reservation, so it never holds more than four.
+// Queue of the descriptor table: four entries behind a head in a register of
+// its own, so the round-robin and the macro address start straight from flops.
+// Its writers hold credits or a reservation, so it never holds more than five.
 module desc_queue #(
   parameter int WIDTH = 35
 ) (

@@ -196,7 +196,7 @@ module desc_table
 
   // Nothing after edge 2 can wait, so a request is chosen only while every
   // operation in flight still has a place in the victim queue.
-  assign room = (victims_queued + in_flight) < 3'd4;
+  assign room = (victims_queued + in_flight) < 3'd5;
   assign open = ready && base_valid && room;
 
   // Updates and sweep operations never share the pipeline. A sweep writes an

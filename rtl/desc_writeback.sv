@@ -1,5 +1,5 @@
-// Write-back path of the descriptor table. Victims wait in a four-entry queue
-// and are folded, one a cycle, into four 64-byte lines keyed by T[23:4], and
+// Write-back path of the descriptor table. Victims wait in a five-place queue
+// and are folded, one a cycle, into six 64-byte lines keyed by T[23:4], and
 // when no line is free the oldest moves to the register that faces the fabric
 // merge. No line opens or leaves while the base is not valid, so no
 // write-back goes out with the base of a ring reset.
@@ -26,8 +26,8 @@ module desc_writeback (
   output logic [511:0] wb_data
 );
 
-  localparam int LINES = 4;
-  localparam int LINE_INDEX_W = 2;
+  localparam int LINES = 6;
+  localparam int LINE_INDEX_W = 3;
 
   // victim queue
   logic        victim_valid;
@@ -109,10 +109,10 @@ module desc_writeback (
         end
       end
       if (open_line) begin
-        line_tail <= line_tail + 1'b1;
+        line_tail <= (line_tail == LINE_INDEX_W'(LINES - 1)) ? '0 : line_tail + 1'b1;
       end
       if (move) begin
-        line_head <= line_head + 1'b1;
+        line_head <= (line_head == LINE_INDEX_W'(LINES - 1)) ? '0 : line_head + 1'b1;
       end
       line_count <= line_count + (LINE_INDEX_W + 1)'(open_line) - (LINE_INDEX_W + 1)'(move);
     end
