@@ -98,7 +98,7 @@ help:
 	@echo "make [LEVEL=fmc_slice|burrow_fmc] kit | synth | floorplan | place | cts | route | eco | finish | picture | views | views-placed | equiv"
 	@echo "make check-macros | check-spares | check-floorplan | check-floorplan-final | clock-report | spare-clocks | spare-clocks-selftest | hold-cells | hold-margin | view-arcs | cell-kinds | power-groups | count-cells | handoff | trial-route-plain | ci-flow | early | ci"
 	@echo "make compare-gds BASE_GDS=A NEW_GDS=B | compare-gds-selftest [SELFTEST_GDS=G]"
-	@echo "make bench | bench-long | throughput | model | mutant-proofs"
+	@echo "make bench | bench-ports | bench-long | throughput | model | mutant-proofs"
 	@echo "make metal-change | metal-gds | metal-equiv METAL_BASE=DIR [METAL_CHANGE=eco/FILE.tcl]"
 
 # kit
@@ -367,7 +367,7 @@ signoff-ci:
 	signoff run signoff/fmc_slice_1100.toml -j $(THREADS) --only $(SIGNOFF_CI_GRADE_CHECKS) --out $(BUILD)/signoff-ci/fmc_slice_1100
 	signoff run signoff/burrow_fmc_1100.toml -j $(THREADS) --only $(SIGNOFF_CI_GRADE_CHECKS) --out $(BUILD)/signoff-ci/burrow_fmc_1100
 
-ci: ci-flow early signoff-ci mutant-proofs spare-clocks-selftest sdc-compare
+ci: ci-flow early signoff-ci bench-ports mutant-proofs spare-clocks-selftest sdc-compare
 
 clean-level:
 	rm -rf $(OUT_DIR)

@@ -140,7 +140,7 @@ SIGNOFF_STEPS ?= \
     signoff-run-fmc_slice signoff-run-burrow_fmc signoff-run-fmc_slice_1100 signoff-run-burrow_fmc_1100 \
     flat-timing scan-shift four-state slvt-share \
     check-floorplan check-top-floorplan check-top-tracks check-macros throughput mutant-proofs handoff view-arcs view-grades sdc-compare \
-    hold-cells clock-report spare-clocks cell-kinds power-groups check-spares bench-long
+    hold-cells clock-report spare-clocks cell-kinds power-groups check-spares bench-long bench-ports
 
 # A release made in metal alone (flow/base.mk) puts build-metal in place of
 # the two builds and adds compare-gds-base and check-partition-base.

@@ -1,5 +1,6 @@
-# Top-level testbench: `make bench` runs every run of design.json, `make
-# bench-long` the long runs, `make throughput` the workload with the
+# Top-level testbench: `make bench` runs every run of design.json and the
+# runs that watch a partition's ports, `make bench-ports` the latter alone,
+# `make bench-long` the long runs, `make throughput` the workload with the
 # descriptor port monitor.
 
 BENCH_BUILD ?= build/tb
@@ -45,15 +46,25 @@ $(BENCH_BUILD)/monitor/bench: $(BENCH_RTL) $(BENCH_SOURCES)
 	$(BENCH_VERILATOR) +define+DESC_MONITOR --Mdir $(BENCH_BUILD)/monitor -o bench $(BENCH_RTL) $(BENCH_SOURCES) \
 	  > $(BENCH_BUILD)/build_monitor.log 2>&1 || (tail -40 $(BENCH_BUILD)/build_monitor.log; exit 1)
 
+$(BENCH_BUILD)/ports/bench: $(BENCH_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATOR) +define+SLICE_PORTS --Mdir $(BENCH_BUILD)/ports -o bench $(BENCH_RTL) $(BENCH_SOURCES) \
+	  > $(BENCH_BUILD)/build_ports.log 2>&1 || (tail -40 $(BENCH_BUILD)/build_ports.log; exit 1)
+
+# Runs that watch slice 0's partition ports. The sign-off bench may not reach
+# into the design, so they stay out of design.json and run from a build of
+# their own.
+BENCH_PORT_RUNS := "+test=flush_edge +seed=15"
+
 # A run passes when its last line before the simulator's own report is BENCH PASS.
 .PHONY: bench
-bench: $(BENCH_BUILD)/main/bench
+bench: $(BENCH_BUILD)/main/bench $(if $(strip $(BENCH_PORT_RUNS)),$(BENCH_BUILD)/ports/bench)
 	@set +e; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	one() { \
+	  name=$$(echo "$$2" | sed 's/+//g; s/ /,/g'); \
 	  log=$(BENCH_BUILD)/run.$$name.log; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_BUILD)/main/bench $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_BUILD)/$$1/bench $$2 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE' | tail -1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
@@ -62,16 +73,22 @@ bench: $(BENCH_BUILD)/main/bench
 	    printf '%-40s FAIL %6.2f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'ERROR\|%Error' $$log)"; \
 	    failed=1; \
 	  fi; \
-	done; \
+	}; \
+	for run in $(BENCH_RUNS); do one main "$$run"; done; \
+	for run in $(BENCH_PORT_RUNS); do one ports "$$run"; done; \
 	exit $$failed
 
 # Runs too long for the sign-off command's bench budget, each with the
 # same verdict rule as bench.
 BENCH_LONG_RUNS := "+test=ecc_saturation +seed=14"
 
+.PHONY: bench-ports
+bench-ports:
+	@$(MAKE) --no-print-directory bench BENCH_RUNS=
+
 .PHONY: bench-long
 bench-long:
-	@$(MAKE) --no-print-directory bench BENCH_RUNS='$(BENCH_LONG_RUNS)'
+	@$(MAKE) --no-print-directory bench BENCH_RUNS='$(BENCH_LONG_RUNS)' BENCH_PORT_RUNS=
 
 .PHONY: throughput throughput-check
 throughput: $(BENCH_BUILD)/monitor/bench

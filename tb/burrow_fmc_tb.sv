@@ -989,6 +989,10 @@ module burrow_fmc_tb;
   longint          total_accepts = 0;
   longint          accepts_in_ring_reset = 0;
 
+  // write of flush_edge_write
+  bit              edge_write_armed = 1'b0;
+  evict_write_t    edge_write;
+
   initial begin
     for (int s = 0; s < 4; s++) begin
       generators[s] = null;
@@ -1000,55 +1004,73 @@ module burrow_fmc_tb;
   end
 
 
-  always @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      bit busy;
-      evict_write_t write;
-      busy = evict_valid[s];
-
-      if (evict_valid[s] && evict_ready[s]) begin
-        if (!rst_n) begin
-          fail($sformatf("slice %0d accepted a write while rst_n was low", s));
-        end
-        model.accept(s, evict_current[s]);
-        take_closes();
-        if (measuring) begin
-          if (first_accept[s] < 0) begin
-            first_accept[s] = cycle;
-          end
-          last_accept[s] = cycle;
-          accept_count[s]++;
-        end
-        total_accepts++;
-        if (!ring_rst_n) begin
-          accepts_in_ring_reset++;
-        end
-        last_progress = cycle;
-        busy = 0;
+  // The top raises cfg_flush one cycle before slice 0 first samples it high, so
+  // a write raised at the falling edge of that cycle is taken at exactly the
+  // edge where the slice first reads it. That write is all the falling edge does.
+  always @(posedge clk or negedge clk) begin
+    if (!clk) begin
+`ifdef SLICE_PORTS
+      if (edge_write_armed && dut.u_slice0.cfg_flush === 1'b1) begin
+        edge_write_armed = 1'b0;
+        evict_current[0] = edge_write;
+        evict_valid[0] <= 1'b1;
+        evict_tile[0] <= edge_write.tile;
+        evict_sector[0] <= edge_write.sector;
+        evict_last[0] <= edge_write.last;
+        evict_be[0] <= edge_write.be;
+        evict_data[0] <= edge_write.data;
       end
+`endif
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        bit busy;
+        evict_write_t write;
+        busy = evict_valid[s];
 
-      if (!busy) begin
-        if (board.evict_queue[s].size() == 0 && generators[s] != null && !evict_hold[s]) begin
-          if (generators[s].next(write)) begin
-            board.evict_queue[s].push_back(write);
+        if (evict_valid[s] && evict_ready[s]) begin
+          if (!rst_n) begin
+            fail($sformatf("slice %0d accepted a write while rst_n was low", s));
           end
+          model.accept(s, evict_current[s]);
+          take_closes();
+          if (measuring) begin
+            if (first_accept[s] < 0) begin
+              first_accept[s] = cycle;
+            end
+            last_accept[s] = cycle;
+            accept_count[s]++;
+          end
+          total_accepts++;
+          if (!ring_rst_n) begin
+            accepts_in_ring_reset++;
+          end
+          last_progress = cycle;
+          busy = 0;
         end
-        if (board.evict_queue[s].size() > 0 && !evict_hold[s]) begin
-          evict_current[s] = board.evict_queue[s].pop_front();
-          evict_valid[s] <= 1'b1;
-          evict_tile[s] <= evict_current[s].tile;
-          evict_sector[s] <= evict_current[s].sector;
-          evict_last[s] <= evict_current[s].last;
-          evict_be[s] <= evict_current[s].be;
-          evict_data[s] <= evict_current[s].data;
-        end else begin
-          evict_valid[s] <= 1'b0;
-          if (idle_random) begin
-            evict_tile[s] <= 24'(rng.word());
-            evict_sector[s] <= 4'(rng.word());
-            evict_last[s] <= 1'(rng.word());
-            evict_be[s] <= rng.word();
-            evict_data[s] <= rng.sector_data();
+
+        if (!busy) begin
+          if (board.evict_queue[s].size() == 0 && generators[s] != null && !evict_hold[s]) begin
+            if (generators[s].next(write)) begin
+              board.evict_queue[s].push_back(write);
+            end
+          end
+          if (board.evict_queue[s].size() > 0 && !evict_hold[s]) begin
+            evict_current[s] = board.evict_queue[s].pop_front();
+            evict_valid[s] <= 1'b1;
+            evict_tile[s] <= evict_current[s].tile;
+            evict_sector[s] <= evict_current[s].sector;
+            evict_last[s] <= evict_current[s].last;
+            evict_be[s] <= evict_current[s].be;
+            evict_data[s] <= evict_current[s].data;
+          end else begin
+            evict_valid[s] <= 1'b0;
+            if (idle_random) begin
+              evict_tile[s] <= 24'(rng.word());
+              evict_sector[s] <= 4'(rng.word());
+              evict_last[s] <= 1'(rng.word());
+              evict_be[s] <= rng.word();
+              evict_data[s] <= rng.sector_data();
+            end
           end
         end
       end
@@ -1558,7 +1580,19 @@ module burrow_fmc_tb;
       @(posedge clk);
     end
 
-    model.flush();
+    // A request behind a waiting one may or may not join it, so the bench
+    // cannot tell how often open tiles are written out after a third request.
+    if (requests > 2) begin
+      for (int s = 0; s < 4; s++) begin
+        if (model.slices[s].open_count() > 0) begin
+          fail($sformatf("%s: %0d flush requests with %0d tiles open on slice %0d", where, requests,
+                         model.slices[s].open_count(), s));
+        end
+      end
+    end
+    for (int r = 0; r < requests && r < 2; r++) begin
+      model.flush();
+    end
     take_closes();
     flush_active = 1;
     flush_aborted = 0;
@@ -1872,10 +1906,96 @@ module burrow_fmc_tb;
     measuring = 0;
     note($sformatf("stream: %0d beats, %0d of them descriptor lines with %0d words", board.beats, board.descriptor_beats,
                    board.descriptor_words));
-    report_rate("mask_cycles_per_sector", 4.5);
+    report_rate("mask_cycles_per_sector", 4.0);
     do_flush("mask-only flush", 1);
     check_counters(1);
     closes_past_wrap(2, 24'h52_0000);
+    warm_mask_streams();
+  endtask
+
+  // Slice s streams over table entries s * 512 to s * 512 + 511 in order, and
+  // the tag moves on every 512 tiles.
+  function automatic bit [23:0] warm_tile(bit [12:0] first_tag, int slice, int position);
+    return {first_tag + 13'(position / 512), 2'(slice), 9'(position % 512)};
+  endfunction
+
+  // pointers 8 to 15 only, so the close writes sector 0 alone
+  function automatic bit [255:0] empty_mask(int pattern);
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = {1'b1, 3'(pattern + n)};
+    end
+    return mask;
+  endfunction
+
+  // mask-only closes on all four slices, slice s starting stagger * s tiles in
+  task automatic stream_warm_tiles(bit [12:0] first_tag, int stagger, int count);
+    int sent [4];
+    bit busy;
+    for (int s = 0; s < 4; s++) begin
+      sent[s] = 0;
+    end
+    busy = 1;
+    while (busy) begin
+      @(posedge clk);
+      busy = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (sent[s] < count && board.evict_queue[s].size() < 2) begin
+          push_write(s, warm_tile(first_tag, s, stagger * s + sent[s]), 0, '1, empty_mask(sent[s] + s), 1);
+          sent[s]++;
+        end
+        busy |= sent[s] < count;
+      end
+    end
+    wait_quiet(40000);
+  endtask
+
+  // Mask-only tiles through a warm table, where from the second round on each
+  // update writes back the dirty descriptor of the tile 512 before it. The
+  // port then also carries the write-backs, one beat for every 16 when their
+  // lines combine.
+  task automatic warm_mask_streams();
+    int unsigned writebacks;
+    longint words;
+    longint beats;
+    real per_beat;
+
+    // the first round finds every entry clean
+    do_flush("flush before the warm streams", 1);
+    writebacks = model.table_model.writebacks;
+    words = board.descriptor_words;
+    beats = board.descriptor_beats;
+    measuring = 1;
+    stream_warm_tiles(13'h0C00, 0, 2000);
+    measuring = 0;
+    writebacks = model.table_model.writebacks - writebacks;
+    note($sformatf("warm stream: %0d write-backs, %0d descriptors in %0d write-back beats", writebacks,
+                   board.descriptor_words - words, board.descriptor_beats - beats));
+    if (writebacks < 4 * (2000 - 512)) begin
+      fail($sformatf("warm stream wrote back only %0d victims, at least %0d expected", writebacks, 4 * (2000 - 512)));
+    end
+    report_rate("mask_victim_cycles_per_write", 4.25);
+
+    // Staggered by four tiles a slice, the four streams cross their write-back
+    // lines at different times, which a buffer line per stream must absorb.
+    writebacks = model.table_model.writebacks;
+    words = board.descriptor_words;
+    beats = board.descriptor_beats;
+    stream_warm_tiles(13'h0C20, 4, 1280);
+    writebacks = model.table_model.writebacks - writebacks;
+    words = board.descriptor_words - words;
+    beats = board.descriptor_beats - beats;
+    if (writebacks < 4 * 1280) begin
+      fail($sformatf("staggered stream wrote back only %0d victims, %0d expected", writebacks, 4 * 1280));
+    end
+    per_beat = (beats == 0) ? 0.0 : real'(words) / real'(beats);
+    note($sformatf("staggered stream: %0d descriptors in %0d write-back beats", words, beats));
+    $display("FIGURE descriptors_per_writeback_beat %0.2f", per_beat);
+    if (per_beat < 15.0) begin
+      fail($sformatf("staggered stream: %0.2f descriptors per write-back beat, at least 15 expected", per_beat));
+    end
+    do_flush("warm mask-only flush", 1);
+    check_counters(1);
   endtask
 
   task automatic expect_count(bit [7:0] address, bit [15:0] count);
@@ -2392,13 +2512,32 @@ module burrow_fmc_tb;
 
     for (int variant = 0; variant < 4; variant++) begin
       flush_late_slots(variant);
+      close_open_tiles();
     end
     for (int variant = 0; variant < 3; variant++) begin
       force_late_slot(variant);
       shuffle_ages(variant, 120);
       do_flush($sformatf("flush after age shuffle %0d", variant), 1);
+      close_open_tiles();
     end
     check_counters(1);
+  endtask
+
+  // A flush leaves its tiles open, so the next case closes them first to start
+  // from empty slots.
+  task automatic close_open_tiles();
+    bit [23:0] tiles[$];
+    for (int s = 0; s < 4; s++) begin
+      tiles.delete();
+      foreach (model.slices[s].open_tiles[tile]) begin
+        tiles.push_back(tile);
+      end
+      foreach (tiles[i]) begin
+        push_write(s, tiles[i], 0, '0, '0, 1);
+      end
+    end
+    wait_quiet(20000);
+    wait_cycles(100);
   endtask
 
   function automatic bit [255:0] small_mask();
@@ -2820,6 +2959,258 @@ module burrow_fmc_tb;
     do_flush("flush after enable", 1);
     check_counters(1);
     ring_noise = 0;
+
+    // tiles caught by a flush in mid-eviction, on slice 0 and then on all four
+    flush_mid_eviction(1, '{4, 0, 0, 0}, 24'h5C_0000);
+    flush_mid_eviction(4, '{2, 3, 4, 5}, 24'h5C_0100);
+    flush_mid_eviction(4, '{6, 7, 2, 3}, 24'h5C_0200);
+    check_counters(1);
+  endtask
+
+  // The sign-off bench may not reach into the design, so this run stands
+  // apart, in a build with SLICE_PORTS.
+  task automatic run_flush_edge();
+    startup(BASE_HIGH);
+    set_generators(40, 4);
+    wait_quiet(100000);
+    do_flush("flush before the edge case", 1);
+    flush_edge_write();
+    check_counters(1);
+  endtask
+
+  // samples 64 / planes in a row for each plane, in plane order
+  function automatic bit [255:0] banded_mask(int planes);
+    bit [255:0] mask;
+    for (int n = 0; n < 64; n++) begin
+      mask[4*n +: 4] = 4'(n * planes / 64);
+    end
+    return mask;
+  endfunction
+
+  function automatic void expect_sector(string where, bit [23:0] tile, int sector, bit [255:0] data);
+    bit [26:0] line;
+    line = sector_line(tile, sector);
+    if (board.dut_memory.sector_written(line, sector % 2) != '1 || board.dut_memory.sector_data(line, sector % 2) != data) begin
+      fail($sformatf("%s: tile %06h sector %0d in memory is %h (enables %h), %h expected", where, tile, sector,
+                     board.dut_memory.sector_data(line, sector % 2), board.dut_memory.sector_written(line, sector % 2),
+                     data));
+    end
+  endfunction
+
+  function automatic void expect_descriptor(string where, bit [23:0] tile, int planes, bit [1:0] state);
+    bit [31:0] value;
+    bit whole;
+    whole = board.dut_memory.read_word(descriptor_line(model.regs.desc_base, tile), int'(tile[3:0]), value);
+    if (!whole || value != descriptor_word(tile, planes, state)) begin
+      fail($sformatf("%s: descriptor of tile %06h in memory is %08h (whole %0d), %08h expected", where, tile, value,
+                     whole, descriptor_word(tile, planes, state)));
+    end
+  endfunction
+
+  // The mask and plane 0 of each tile are in when the flush comes, so the flush
+  // writes the tile out as it stands and leaves it open. The other planes then
+  // complete the same tile, and its close writes it whole.
+  task automatic flush_mid_eviction(int slices, int planes[4], bit [23:0] first_tile);
+    bit [255:0] plane_data [4][8];
+    bit [23:0] tile;
+    string where;
+
+    for (int s = 0; s < slices; s++) begin
+      tile = first_tile + 24'(s);
+      for (int p = 0; p < planes[s]; p++) begin
+        plane_data[s][p] = rng.sector_data();
+      end
+      push_write(s, tile, 0, '1, banded_mask(planes[s]), 0);
+      push_write(s, tile, 1, '1, plane_data[s][0], 0);
+    end
+    wait_quiet(20000);
+    where = $sformatf("flush of tile %06h in mid-eviction", first_tile);
+    do_flush(where, 1);
+    for (int s = 0; s < slices; s++) begin
+      tile = first_tile + 24'(s);
+      expect_sector(where, tile, 0, banded_mask(planes[s]));
+      expect_sector(where, tile, 1, plane_data[s][0]);
+      for (int k = 2; k <= planes[s]; k++) begin
+        expect_sector(where, tile, k, '0);
+      end
+      expect_descriptor(where, tile, planes[s], STATE_FLUSHED);
+    end
+
+    for (int s = 0; s < slices; s++) begin
+      tile = first_tile + 24'(s);
+      for (int p = 1; p < planes[s]; p++) begin
+        push_write(s, tile, 1 + p, '1, plane_data[s][p], p == planes[s] - 1);
+      end
+    end
+    wait_quiet(20000);
+    where = $sformatf("close of tile %06h after its flush", first_tile);
+    do_flush(where, 1);
+    for (int s = 0; s < slices; s++) begin
+      tile = first_tile + 24'(s);
+      expect_sector(where, tile, 0, banded_mask(planes[s]));
+      for (int p = 0; p < planes[s]; p++) begin
+        expect_sector(where, tile, 1 + p, plane_data[s][p]);
+      end
+      expect_descriptor(where, tile, planes[s], STATE_CLOSED);
+    end
+  endtask
+
+  // slice 0's partition ports at each core edge
+  typedef struct {
+    longint    cycle;
+    bit        flush;
+    bit        idle_high;
+    bit        idle_low;
+    bit        take;
+    bit [23:0] take_tile;
+    bit        request;
+    bit [23:0] request_tile;
+    bit [1:0]  request_state;
+    bit [4:0]  request_slot;
+    bit        response;
+    bit [4:0]  response_slot;
+  } port_sample_t;
+
+  bit           port_watch = 1'b0;
+  port_sample_t port_samples[$];
+
+`ifdef SLICE_PORTS
+  always @(posedge clk) begin
+    port_sample_t sample;
+    if (port_watch) begin
+      sample.cycle = cycle;
+      sample.flush = dut.u_slice0.cfg_flush === 1'b1;
+      sample.idle_high = dut.u_slice0.sts_idle === 1'b1;
+      sample.idle_low = dut.u_slice0.sts_idle === 1'b0;
+      sample.take = dut.u_slice0.evict_valid === 1'b1 && dut.u_slice0.evict_ready === 1'b1;
+      sample.take_tile = dut.u_slice0.evict_tile;
+      sample.request = dut.u_slice0.desc_req_valid === 1'b1;
+      sample.request_tile = dut.u_slice0.desc_req_tile;
+      sample.request_state = dut.u_slice0.desc_req_state;
+      sample.request_slot = dut.u_slice0.desc_req_slot;
+      sample.response = dut.u_slice0.desc_rsp_valid === 1'b1;
+      sample.response_slot = dut.u_slice0.desc_rsp_slot;
+      port_samples.push_back(sample);
+    end
+  end
+`endif
+
+  // A new tile's write taken at the edge where cfg_flush first reads high at
+  // slice 0. From the next cycle sts_idle must stay low until the tile's
+  // write-out has been answered, and then rise.
+  task automatic flush_edge_write();
+    string where;
+    bit [31:0] value;
+    int waited;
+    int rise;
+    int request;
+    int answer;
+    int early;
+    where = "write at the flush edge";
+`ifndef SLICE_PORTS
+    fail($sformatf("%s: slice 0's ports are not watched in this build (SLICE_PORTS)", where));
+    return;
+`endif
+
+    wait_quiet(20000);
+    wait_cycles(50);
+    ring_drain();
+    edge_write.tile = 24'h5D_0000;
+    edge_write.sector = 0;
+    edge_write.be = '1;
+    edge_write.data = banded_mask(2);
+    edge_write.last = 0;
+    edge_write_armed = 1;
+    port_samples.delete();
+    port_watch = 1;
+    flush_active = 1;
+    flush_aborted = 0;
+    void'(ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1));
+    waited = 0;
+    while (edge_write_armed && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (edge_write_armed) begin
+      edge_write_armed = 0;
+      fail($sformatf("%s: cfg_flush never rose at slice 0", where));
+    end
+
+    // the write is in the model before the flush
+    @(posedge clk);
+    #(period_ns / 4.0);
+    model.flush();
+    take_closes();
+    poll_flush_done(value, 20000);
+    flush_active = 0;
+    port_watch = 0;
+    if (value[2:0] != 3'b001) begin
+      fail($sformatf("%s: flush ends with FLUSH %08h, DONE alone expected", where, value));
+    end
+    if (expected_total() > 0) begin
+      fail($sformatf("%s: DONE read with %0d closes not yet written", where, expected_total()));
+    end
+    compare_images(where);
+
+    rise = -1;
+    request = -1;
+    answer = -1;
+    foreach (port_samples[i]) begin
+      if (rise < 0 && port_samples[i].flush) begin
+        rise = i;
+      end
+      if (rise >= 0 && request < 0 && port_samples[i].request && port_samples[i].request_tile == edge_write.tile
+          && port_samples[i].request_state == STATE_FLUSHED) begin
+        request = i;
+      end
+      if (request >= 0 && answer < 0 && i > request && port_samples[i].response
+          && port_samples[i].response_slot == port_samples[request].request_slot) begin
+        answer = i;
+      end
+    end
+    if (rise < 0) begin
+      fail($sformatf("%s: no sample of cfg_flush high", where));
+      return;
+    end
+    if (!port_samples[rise].take || port_samples[rise].take_tile != edge_write.tile) begin
+      fail($sformatf("%s: slice 0 did not take the write at cycle %0d, where cfg_flush first reads high", where,
+                     port_samples[rise].cycle));
+      return;
+    end
+    if (request < 0 || answer < 0) begin
+      fail($sformatf("%s: no answered write-out update of tile %06h at slice 0", where, edge_write.tile));
+      return;
+    end
+    note($sformatf("%s: taken at cycle %0d, write-out update at %0d, answered at %0d", where,
+                   port_samples[rise].cycle, port_samples[request].cycle, port_samples[answer].cycle));
+    early = -1;
+    for (int i = rise + 1; i <= answer; i++) begin
+      if (early < 0 && !port_samples[i].idle_low) begin
+        early = i;
+      end
+    end
+    if (early >= 0) begin
+      fail($sformatf("%s: sts_idle is not low at cycle %0d, %0d cycles after the edge, before the write-out was answered",
+                     where, port_samples[early].cycle, port_samples[early].cycle - port_samples[rise].cycle));
+    end
+    rise = -1;
+    for (int i = answer + 1; i < port_samples.size() && port_samples[i].flush; i++) begin
+      if (rise < 0 && port_samples[i].idle_high) begin
+        rise = i;
+      end
+    end
+    if (rise < 0) begin
+      fail($sformatf("%s: sts_idle did not rise after the write-out was answered", where));
+    end
+
+    // the tile is still open, and its own close writes it whole
+    board.allowed_bases.delete();
+    if (model.regs.base_valid) begin
+      board.allowed_bases.push_back(model.regs.desc_base);
+    end
+    push_write(0, edge_write.tile, 2, '1, rng.sector_data(), 1);
+    wait_quiet(20000);
+    do_flush("close of the tile written at the flush edge", 1);
   endtask
 
   // a closing write on every slice, waiting at the port when the reset ends
@@ -3016,6 +3407,244 @@ module burrow_fmc_tb;
     check_counters(1);
     ring_noise = 0;
     idle_random = 0;
+
+    for (int later = 0; later < 2; later++) begin
+      flush_after_ring_reset(later);
+      arm_after_ring_reset(later);
+    end
+    abandoned_flush();
+  endtask
+
+  // A ring reset abandons a flush whose write-out of an open tile on slice 0
+  // is held up by the stalled fabric. The update of that write-out waits for
+  // DESC_BASE, and until it is answered a write or close to the open tile must
+  // wait in the port, which holds at most two writes.
+  task automatic abandoned_flush();
+    string where;
+    bit [31:0] value;
+    bit [255:0] planes [8];
+    bit [23:0] tile;
+    bit [26:0] base;
+    bit ok;
+    int id;
+    int closed;
+    int waited;
+    bit waiting;
+    longint accepts;
+    where = "write after an abandoned flush";
+    tile = 24'h68_0000;
+    base = model.regs.desc_base;
+
+    close_open_tiles();
+    do_flush({where, ", the flush before"}, 1);
+    push_write(0, tile, 0, '1, banded_mask(8), 0);
+    for (int p = 0; p < 8; p++) begin
+      planes[p] = rng.sector_data();
+      push_write(0, tile, 1 + p, '1, planes[p], 0);
+    end
+    wait_quiet(20000);
+    wait_cycles(50);
+    ring_drain();
+
+    // the flush, stuck on the fabric
+    fab_ready_percent = 0;
+    wait_cycles(4);
+    closed = int'(model.slices[0].closed);
+    model.write_out_open_tiles();
+    take_closes();
+    id = ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1);
+    ring_wait(id, value, ok);
+    repeat (60) @(posedge ring_clk);
+    reg_read(REG_FLUSH, value);
+    if (value[2:0] != 3'b100) begin
+      fail($sformatf("%s: not reached, FLUSH reads %08h before the ring reset, PENDING alone expected", where, value));
+    end
+
+    ring_drain();
+    #0.3;
+    ring_reset_assert();
+    #20.0;
+    ring_reset_release();
+    board.allowed_bases.delete();
+    repeat (80) @(posedge ring_clk);
+    reg_read(REG_SLICE_CLOSED, value);
+    if (value[15:0] != 16'(closed)) begin
+      fail($sformatf("%s: not reached, SLICE_CLOSED0 reads %0d after the ring reset, %0d expected with the write-out unsent",
+                     where, value[15:0], closed));
+    end
+
+    // a plane, the close, then a new tile behind them
+    accepts = total_accepts;
+    push_write(0, tile, 2, '1, rng.sector_data(), 0);
+    push_write(0, tile, 0, '0, '0, 1);
+    push_write(0, tile + 24'h1, 0, '1, banded_mask(1), 0);
+    push_write(0, tile + 24'h1, 1, '1, rng.sector_data(), 0);
+    wait_cycles(200);
+    fab_ready_percent = 100;
+    waited = 0;
+    while (board.expect_queue[0].size() > 0 && board.expect_queue[0][0].state == STATE_FLUSHED && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (board.expect_queue[0].size() > 0 && board.expect_queue[0][0].state == STATE_FLUSHED) begin
+      fail($sformatf("%s: not reached, the write-out of tile %06h did not leave once the fabric ran", where, tile));
+    end
+    wait_cycles(600);
+
+    // nothing behind the write-out may move before DESC_BASE
+    note($sformatf("%s: slice 0 took %0d of four writes before DESC_BASE", where, total_accepts - accepts));
+    if (total_accepts - accepts > 2) begin
+      fail($sformatf("%s: slice 0 took %0d writes with the write-out unanswered, at most two expected", where,
+                     total_accepts - accepts));
+    end
+    waiting = 0;
+    foreach (board.expect_queue[0][i]) begin
+      if (board.expect_queue[0][i].next_sector != 0) begin
+        fail($sformatf("%s: sector %0d of tile %06h (state %0d) written with the write-out unanswered", where,
+                       board.expect_queue[0][i].next_sector - 1, board.expect_queue[0][i].tile,
+                       board.expect_queue[0][i].state));
+      end
+      waiting |= board.expect_queue[0][i].tile == tile && board.expect_queue[0][i].state == STATE_CLOSED;
+    end
+    if (!model.slices[0].is_open(tile) && !waiting) begin
+      fail($sformatf("%s: the close of tile %06h written with the write-out unanswered", where, tile));
+    end
+    reg_read(REG_SLICE_CLOSED, value);
+    if (value[15:0] != 16'(closed + 1)) begin
+      fail($sformatf("%s: SLICE_CLOSED0 reads %0d before DESC_BASE, %0d expected (the write-out alone)", where,
+                     value[15:0], closed + 1));
+    end
+
+    set_base(base);
+    board.allowed_bases.delete();
+    add_base(base);
+    wait_quiet(20000);
+    if (model.slices[0].is_open(tile)) begin
+      fail($sformatf("%s: tile %06h still open after its close", where, tile));
+    end
+    push_write(0, tile + 24'h1, 0, '0, '0, 1);
+    wait_quiet(20000);
+    do_flush(where, 1);
+    check_counters(1);
+  endtask
+
+  // A ring reset of a quiet block, after which the flit under test is the
+  // first one taken, or the one behind a read of ID.
+  task automatic quiet_ring_reset(bit later);
+    wait_quiet(20000);
+    wait_cycles(100);
+    ring_drain();
+    #0.3;
+    ring_reset_assert();
+    #20.0;
+    ring_reset_release();
+    board.allowed_bases.delete();
+    if (later) begin
+      void'(ring_issue(FLIT_READ, REG_ID, '0));
+    end
+  endtask
+
+  // The core keeps running through a ring reset, so a flush requested right
+  // after it is no abort. It waits for DESC_BASE, as do the updates of the
+  // tiles that it writes out.
+  task automatic flush_after_ring_reset(bit later);
+    string where;
+    bit [31:0] value;
+    bit ok;
+    int id;
+    bit [23:0] tile;
+    where = $sformatf("flush as flit %0d after a ring reset", later + 1);
+
+    do_flush({where, ", the flush before"}, 1);
+    for (int s = 0; s < 4; s++) begin
+      tile = 24'h66_0000 + 24'(later) * 24'h100 + 24'(s);
+      queue_close(s, tile, 1 + s);
+      push_write(s, tile + 24'h10, 0, '1, banded_mask(2), 0);
+      push_write(s, tile + 24'h10, 2, '1, rng.sector_data(), 0);
+    end
+    quiet_ring_reset(later);
+
+    model.flush();
+    take_closes();
+    flush_active = 1;
+    flush_aborted = 0;
+    id = ring_issue(FLIT_WRITE, REG_FLUSH, 32'h1);
+    ring_wait(id, value, ok);
+    reg_read(REG_FLUSH, value);
+    if (value[2:0] != 3'b100) begin
+      fail($sformatf("%s: FLUSH reads %08h, PENDING alone expected", where, value));
+    end
+    repeat (100) @(posedge ring_clk);
+    reg_read(REG_FLUSH, value);
+    if (value[2:0] != 3'b100) begin
+      fail($sformatf("%s: FLUSH reads %08h with no DESC_BASE yet, PENDING alone expected", where, value));
+    end
+    check_register(REG_STATUS);
+
+    set_base(later ? BASE_HIGH : BASE_LOW);
+    poll_flush_done(value, 20000);
+    flush_active = 0;
+    if (value[2:0] != 3'b001) begin
+      fail($sformatf("%s: flush ends with FLUSH %08h, DONE alone expected", where, value));
+    end
+    if (expected_total() > 0) begin
+      fail($sformatf("%s: DONE read with %0d closes not yet written", where, expected_total()));
+    end
+    compare_images(where);
+    check_counters(1);
+    board.allowed_bases.delete();
+    board.allowed_bases.push_back(model.regs.desc_base);
+    for (int s = 0; s < 4; s++) begin
+      push_write(s, 24'h66_0010 + 24'(later) * 24'h100 + 24'(s), 1, '1, rng.sector_data(), 1);
+    end
+    wait_quiet(20000);
+  endtask
+
+  // An ARM taken right after a ring reset stays armed until the table's next
+  // entry write, which cannot come before DESC_BASE is written.
+  task automatic arm_after_ring_reset(bit later);
+    string where;
+    bit [31:0] value;
+    bit [31:0] arm;
+    bit ok;
+    int id;
+    bit [23:0] tile;
+    where = $sformatf("ARM as flit %0d after a ring reset", later + 1);
+    tile = 24'h67_0000 + 24'(later) * 24'h100;
+
+    do_flush({where, ", the flush before"}, 1);
+    quiet_ring_reset(later);
+    arm = {1'b1, 24'b0, 7'h01};
+    id = ring_issue(FLIT_WRITE, REG_ECC_INJECT_HI, arm);
+    ring_wait(id, value, ok);
+    if (ok) begin
+      model.regs.write(REG_ECC_INJECT_HI, arm);
+      model.table_model.arm_injection(1);
+    end
+    reg_read(REG_ECC_INJECT_HI, value);
+    if (!value[31]) begin
+      fail($sformatf("%s: ECC_INJECT_HI reads %08h, ARM expected", where, value));
+    end
+    repeat (100) @(posedge ring_clk);
+    reg_read(REG_ECC_INJECT_HI, value);
+    if (!value[31]) begin
+      fail($sformatf("%s: ECC_INJECT_HI reads %08h with no DESC_BASE yet, ARM expected", where, value));
+    end
+    check_register(REG_STATUS);
+
+    set_base(later ? BASE_LOW : BASE_HIGH);
+    repeat (40) @(posedge ring_clk);
+    reg_read(REG_ECC_INJECT_HI, value);
+    if (!value[31]) begin
+      fail($sformatf("%s: ECC_INJECT_HI reads %08h with no entry written yet, ARM expected", where, value));
+    end
+
+    // the flip lands on this close's entry and is corrected by the next one
+    close_one(1, tile, 2);
+    wait_injected();
+    close_one(1, tile, 1);
+    check_counters(1);
+    do_flush(where, 1);
   endtask
 
   // resets at the minimum length, swept across a configuration and a status transfer
@@ -3435,12 +4064,16 @@ module burrow_fmc_tb;
     case (test_name)
       "workload": ;
       "mask_only": ;
+      "mask_victims": ;
       "backpressure": ;
       "hazards": ;
       "drops": ;
       "open_limit": ;
       "ecc": ;
       "flush": ;
+      "flush_edge": ;
+      "flush_abandoned": ;
+      "mid_eviction": ;
       "resets": ;
       "reset_sweep": ;
       "registers": ;
@@ -3468,6 +4101,15 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "mask_only") begin
       run_mask_only();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mask_victims") begin
+      startup(BASE_HIGH);
+      warm_mask_streams();
       finish_run();
     end
   end
@@ -3532,6 +4174,34 @@ module burrow_fmc_tb;
     wait (started);
     if (test_name == "flush") begin
       run_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mid_eviction") begin
+      startup(BASE_HIGH);
+      flush_mid_eviction(1, '{4, 0, 0, 0}, 24'h5C_0000);
+      flush_mid_eviction(4, '{2, 3, 4, 5}, 24'h5C_0100);
+      check_counters(1);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flush_abandoned") begin
+      startup(BASE_HIGH);
+      abandoned_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flush_edge") begin
+      run_flush_edge();
       finish_run();
     end
   end

@@ -260,6 +260,16 @@ package fmc_ref_model;
       closed++;
     endfunction
 
+    // The write-out is a close in all but the slot: the tile stays open, so
+    // later writes merge into the same content.
+    function void write_out(bit [23:0] tile);
+      fmc_close result;
+      result = open_tiles[tile].close(STATE_FLUSHED, index);
+      result.flush_group = 1;
+      closes.push_back(result);
+      closed++;
+    endfunction
+
     function bit [23:0] oldest_open();
       bit [23:0] oldest;
       longint best;
@@ -304,13 +314,11 @@ package fmc_ref_model;
       end
     endfunction
 
+    // Every open tile is written out at every flush, also one that an earlier
+    // flush wrote out and that has taken no write since.
     function void flush();
-      bit [23:0] tiles[$];
       foreach (open_tiles[tile]) begin
-        tiles.push_back(tile);
-      end
-      foreach (tiles[i]) begin
-        close_tile(tiles[i], STATE_FLUSHED, 1);
+        write_out(tile);
       end
     endfunction
   endclass
@@ -636,11 +644,15 @@ package fmc_ref_model;
       take_closes(slice);
     endfunction
 
-    function void flush();
+    function void write_out_open_tiles();
       for (int s = 0; s < SLICES; s++) begin
         slices[s].flush();
         take_closes(s);
       end
+    endfunction
+
+    function void flush();
+      write_out_open_tiles();
       table_model.flush();
       apply_writebacks();
     endfunction

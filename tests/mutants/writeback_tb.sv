@@ -238,7 +238,7 @@ module writeback_tb;
         int line;
         copies_taken++;
         line = -1;
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < $size(u_mutant.hit); l++) begin
           if (u_mutant.hit[l]) begin
             line = l;
           end
@@ -265,7 +265,7 @@ module writeback_tb;
   // stimulus
 
   // A few line keys, so lines fill, hit and are evicted often.
-  logic [19:0] keys [6];
+  logic [19:0] keys [9];
   longint      stall_left = 0;
   longint      drain_left = 0;
   longint      base_off_left = 0;
@@ -297,7 +297,7 @@ module writeback_tb;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("flushes=%d", flushes));
     void'($urandom(seed));
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 9; k++) begin
       keys[k] = 20'($urandom);
     end
 
@@ -310,12 +310,12 @@ module writeback_tb;
       cycle++;
 
       // The table admits an update only while its victim fits, so a push never
-      // finds four victims queued on either side.
+      // finds five victims queued on either side.
       push <= 1'b0;
-      if (chance(60) && original_queued < 3'd4 && mutant_queued < 3'd4
-          && !(push && (original_queued == 3'd3 || mutant_queued == 3'd3))) begin
+      if (chance(60) && original_queued < 3'd5 && mutant_queued < 3'd5
+          && !(push && (original_queued == 3'd4 || mutant_queued == 3'd4))) begin
         logic [19:0] key;
-        key = chance(20) ? 20'($urandom) : keys[$urandom % 6];
+        key = chance(20) ? 20'($urandom) : keys[$urandom % 9];
         push <= 1'b1;
         push_tile <= {key, 4'($urandom)};
         push_planes <= 4'($urandom);
