@@ -194,3 +194,77 @@ way.
        at its supply pins with its own run's power, which includes its four
        SRAMs at 5 mW each.
      - Static IR check at each level
+
+Third review
+------------
+
+Release 1.6 changed the architecture in four places: a flush writes out open
+tiles and leaves them open, the table's victim queue has five places, the
+write-back buffer has six lines, and the bridge's synchronizers of the other
+domain's reset no longer clear with their own reset. These were reviewed in
+the same way, first on an earlier version of the flush change (T1 to T4) and
+then on the version that was laid out (T5 to T7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - A quiet open tile, and a write to one of its planes taken at the edge
+       at which ``cfg_flush`` first reads high. The flush wrote the tile out
+       before that write and again after it, so the slice sent two updates.
+     - minor
+     - Write-outs start only once ready is low, so the write is in the port
+       buffer and is handled first.
+     - flush_edge (a new tile's write taken at that edge)
+   * - T2
+     - A ring reset abandons a flush while a write-out is unanswered, and
+       ``BASE_VALID`` is clear. A write to the open tile waits with slots
+       free, where the documents said the ports stall only once slots run
+       out.
+     - minor
+     - The wait is kept, and the interface states it (sections "Update" and
+       "Flush").
+     - none; the documents only
+   * - T3
+     - The same abandoned flush with its table sweep started. The sweep
+       waits for ``DESC_BASE``, where the interface said it runs to its end.
+     - minor
+     - The interface states that it ends once ``DESC_BASE`` has been written
+       again.
+     - none; the documents only
+   * - T4
+     - The interface named a bench run for the victim bound that does not
+       exist.
+     - minor
+     - The interface names ``mask_only``, which checks both bounds.
+     - mask_only
+   * - T5
+     - A core reset alone, and an ``ARM`` or ``FLUSH`` write taken at the
+       third ``ring_clk`` edge after ``rst_n`` rises. It was lost at 4 of 11
+       clock phases, where the interface said only writes before that edge
+       could be.
+     - minor
+     - The interface gives the window as the first four ``ring_clk`` edges,
+       one edge more for a synchronizer that resolves late.
+     - none; the window's edge is not tested
+   * - T6
+     - An open tile whose plane was written before its mask points at it.
+       The flush's write-out carries only what the mask points at, where the
+       interface said every write taken before the flush is in memory at
+       ``DONE``.
+     - minor
+     - The interface states that an open tile is written as its mask then
+       stands.
+     - none; the documents only
+   * - T7
+     - The specification gave the write-back buffer eight lines, the RTL six.
+     - minor
+     - The specification says six. Six lines give 15.7 to 15.9 descriptors a
+       beat for staggers of 1 to 12 tiles between the slices' streams.
+     - mask_only (a stagger of four tiles)

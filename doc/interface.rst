@@ -110,7 +110,7 @@ descriptor update (``L``, state) for the tile to the descriptor table.
 State         Value   Cause
 ============  ======  ========================================================
 ``CLOSED``    1       A write with ``last``
-``FLUSHED``   2       A flush closed the tile
+``FLUSHED``   2       A flush wrote the tile out while it was open (Flush)
 ``FORCED``    3       Closed by force because every slot was open
 ============  ======  ========================================================
 
@@ -121,12 +121,15 @@ The render cache evicts a tile whole (the mask and every plane that the mask
 names) before its closing write, and keeps at most ``OPEN_MAX`` = 16 tiles open
 per slice. Within that contract throughput does not depend on the slot count.
 
-A slice has ``SLOTS`` = 28 slots. A write that opens a tile waits with ready
-low while no slot is free. If every slot holds an open tile (the contract is
+A slice has ``SLOTS`` = 28 slots. A write that opens a tile while no slot is
+free waits in the port's two-entry buffer, and the port holds ready low once
+that buffer is full. The writes behind it, dropped ones included, are handled
+in order once it has a slot. If every slot holds an open tile (the contract is
 broken) the oldest open tile is closed by force with state ``FORCED`` and
 counted in ``SLICE_FORCED``, and the waiting write takes the first slot that
 frees. Later writes to the force-closed tile open a new copy, which closes and
-is written again in its turn.
+is written again in its turn. Whether a write that waits while every slot is
+open forces a close while ``ENABLE`` is 0 or a flush runs is free.
 
 Reopened tiles
 ~~~~~~~~~~~~~~
@@ -203,8 +206,9 @@ Port                   Dir   Width  Function
 ``desc_rsp_credit``    in    1      One credit returned in each cycle that it is high
 ``cfg_enable``         in    1      ``ENABLE`` as delivered to the core
 ``cfg_flush``          in    1      Held high from the start of a flush until the top ends it
-``sts_idle``           out   1      High while ``cfg_flush`` is high, no tile is open or closing,
-                                    and no update is outstanding
+``sts_idle``           out   1      High while ``cfg_flush`` is high and the slice has nothing left
+                                    to write for the flush: no write in the port's buffer, no tile
+                                    closing, every open tile written out, and no update outstanding
 ``sts_drop``           out   1      One cycle per dropped write
 ``sts_force``          out   1      One cycle per tile closed by force
 ``sts_close``          out   1      One cycle per descriptor update sent
@@ -214,7 +218,10 @@ Port                   Dir   Width  Function
 =====================  ====  =====  ===========================================================
 
 A close sends its sectors on ``egr_*`` in increasing sector order with
-``egr_last`` on the final one, and only then its update on ``desc_req_*``.
+``egr_last`` on the final one, and only then its update on ``desc_req_*``. A
+flush's write-out of an open tile (section Flush) is sent in the same way with
+state ``FLUSHED``. A write taken at the edge at which ``cfg_flush`` first reads
+high is handled before the flush's write-outs, as are the writes ahead of it.
 
 Descriptors
 -----------
@@ -284,18 +291,22 @@ Write-backs go through a write-combining buffer of 64-byte lines. A line leaves
 when its entry is needed for another line, or at a flush. A later write-back
 of one descriptor overwrites an earlier one still in the buffer, and lines
 leave in the order in which they were opened. A line takes its address from
-``DESC_BASE`` when it opens. Combining serves tiles that stream in order; with
+``DESC_BASE`` when it opens, and a later write-back of its group of 16
+descriptors joins it at that address, even after ``DESC_BASE`` has changed.
+Combining serves tiles that stream in order; with
 scattered tile numbers each write-back takes a beat of its own.
 
-Victims wait for the write-back buffer in a queue of four. The table chooses
+Victims wait for the write-back buffer in a queue of five. The table chooses
 a new update only while the waiting victims and the updates already past the
-choice number fewer than four, so a victim is never lost while ``fab_ready`` is
+choice number fewer than five, so a victim is never lost while ``fab_ready`` is
 low. That wait is back-pressure from the fabric and lies outside the
 seven-cycle bound below.
 
 While ``BASE_VALID`` is clear in the core (after a reset of either domain,
 until ``DESC_BASE`` is written) the table starts no update. Descriptor traffic
-and, once their slots run out, the eviction ports stall without loss.
+and, once their slots run out, the eviction ports stall without loss. A port
+also stalls at a write or close to an open tile while a write-out of a flush
+that a ring reset abandoned is unanswered (section Flush).
 
 Partition-to-table protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,58 +366,88 @@ Address    Name                 Access  Content
 0x05       ``ECC_INJECT_LO``    RW      Flip mask, code word bits [31:0]. Reset 0.
 0x06       ``ECC_INJECT_HI``    RW      bits [6:0] flip mask, code word bits [38:32]; bit 31 ``ARM``.
                                         Writing ``ARM`` = 1 arms the injection; it reads 1 until the
-                                        table has applied the mask to its next entry write. Reset 0.
+                                        table has applied the mask to its next entry write, that of an
+                                        update or of a flush's sweep. Reset 0.
 0x07       ``ECC_ERROR``        RO      bit 31 valid, [26:24] bank, [23:16] row of the first
                                         uncorrectable entry; [15:0] count of uncorrectable entries
 0x08       ``ECC_CORRECTED``    RO      [15:0] count of corrected entries
 0x09       ``WRITEBACKS``       RO      [15:0] count of descriptors written back
 0x10+N     ``SLICE_DROPPED``    RO      [15:0] writes dropped by slice N
 0x14+N     ``SLICE_FORCED``     RO      [15:0] tiles closed by force in slice N
-0x18+N     ``SLICE_CLOSED``     RO      [15:0] tiles closed in slice N (descriptor updates sent)
+0x18+N     ``SLICE_CLOSED``     RO      [15:0] descriptor updates sent by slice N, for closes and for
+                                        flush write-outs of open tiles
 =========  ===================  ======  ==============================================================
 
-Writes to read-only and unmapped addresses change nothing. The two error
+Bits not listed in a register read as zero, and a read of an unmapped
+address returns zero data. Writes to read-only and unmapped addresses change
+nothing. The two error
 counts, ``ECC_ERROR`` [15:0] and ``ECC_CORRECTED``, stop at 0xFFFF, so a count
 that has passed 65,535 reads 0xFFFF and never a small number. ``WRITEBACKS``
 and the ``SLICE_*`` counters wrap from 0xFFFF to 0, because software takes
-their differences. A core reset clears every counter. The table checks one
+their differences. A core reset clears every counter and the whole of
+``ECC_ERROR``, its valid bit, bank and row included. The table checks one
 entry at most in a cycle, and an entry is either corrected or uncorrectable,
 so the two error counts never step in the same cycle. ``ID`` 0x464D4301
 belongs to the earlier release, in which every counter wraps.
 ``WRITEBACKS`` counts every descriptor that enters the write-back buffer,
 flush write-backs included. A core reset clears ``ARM``, and an ``ARM`` write
-while the core is in reset is ignored. Writing ``ARM`` again while it reads 1
+taken while the core is in reset, or at one of the first four ``ring_clk``
+edges after ``rst_n`` rises, may be ignored (one taken later never is). The
+sweep after a core reset takes no mask. Writing ``ARM`` again while it reads 1
 changes only the mask, and whether the old or the new mask is applied is free.
 An update that takes its entry from an update still in flight never sees an
 injected flip, so it answers ``HIT`` or ``MISS``.
 Counters and ``ECC_ERROR`` are shadow copies refreshed from the core at least
-every 64 ring cycles; a read at least 64 ring cycles after the core has gone
-quiet shows the final values.
+every 64 ring cycles, so a read at least 64 ring cycles after the core has gone
+quiet shows the final values. After a ring reset alone they read zero until
+their copies are refreshed, at most 64 ``ring_clk`` cycles after ``ring_rst_n``
+rises.
 
 Flush
 -----
 
-A flush is a barrier. In order:
+A flush is a barrier. It may be requested at any time, also while a tile is in
+mid-eviction. In order:
 
 1. The eviction ports hold ready low.
-2. Every slice closes each open tile with state ``FLUSHED`` and waits for all
-   its descriptor responses.
+2. Every slice handles the writes that it has taken and writes out its closing
+   tiles. It writes out each open tile, as a close would, with state
+   ``FLUSHED``, and keeps the tile open. It then waits for all its descriptor
+   responses.
 3. The table writes back every valid, dirty entry and marks it clean, then
-   empties the write-combining buffer.
+   empties the write-combining buffer. The sweep checks each entry as an
+   update does. A single error is corrected, counted in ``ECC_CORRECTED`` and
+   written back corrected if the entry is dirty. An uncorrectable entry is
+   counted and latched in ``ECC_ERROR`` and cleared, with no write-back.
 4. ``DONE`` rises once the fabric has accepted the last beat.
 
-Then the eviction ports open again. A read of ``FLUSH`` just after a flush
-request never returns the previous flush's ``DONE``: the write clears ``DONE``
-at once. A flush request while a flush is under way is remembered as one
-waiting flush, and ``DONE`` stays low until the waiting flush has finished as
-well. A core reset during a flush ends it with ``DONE`` and ``ABORTED`` set.
-The configuration resent after a reset never starts a flush.
+Then the eviction ports open again. When ``DONE`` rises, the writes that the
+eviction ports took before they held ready low are in memory with their
+descriptors: a closed tile whole, and an open tile as its mask then stands
+(the mask renumbered and the planes that it points at, with state
+``FLUSHED``). Which writes after the ``FLUSH`` write still get in before ready
+falls is free. A tile that was open stays open. Later writes merge into it,
+and its close writes it whole with its own state, so ``FLUSHED`` in memory
+marks a tile that was still open at a flush.
+
+A read of ``FLUSH`` just after a flush request never returns the previous
+flush's ``DONE``: the write clears ``DONE`` at once. A flush request while a
+flush is under way is remembered as one waiting flush, and ``DONE`` stays low
+until the waiting flush has finished as well. A core reset during a flush ends
+it with ``DONE`` and ``ABORTED`` set. The configuration resent after a reset
+never starts a flush.
 
 ``PENDING`` reads 1 while a flush is running or waiting. A flush requested
-before ``DESC_BASE`` has been written waits for it. A ``FLUSH`` write while the
-core is in reset ends at once with ``DONE`` and ``ABORTED``. A ring reset
-during a flush abandons it in the core: the eviction ports open again, and a
-table sweep already started runs to its end.
+before ``DESC_BASE`` has been written waits for it, also one written as the
+first flit after a ring reset. A ``FLUSH`` write taken while the core is in
+reset ends at once with ``DONE`` and ``ABORTED``, and one taken at one of the
+first four ``ring_clk`` edges after ``rst_n`` rises may still do so (one taken
+later never does). A ring reset alone aborts nothing. A ring reset during a
+flush abandons it in the core: the eviction ports open again, and a table
+sweep already started runs to its end once ``DESC_BASE`` has been written
+again. Until every write-out of the abandoned flush has been answered, a write
+or close to an open tile waits, and so does a forced close, and the next flush
+starts its write-outs only after that.
 
 Resets
 ------
@@ -432,8 +473,9 @@ Reset           Effect
                 ``clk`` edges later, and the core's configuration returns to
                 ``ENABLE`` = 1, ``BASE_VALID`` = 0. Core traffic goes on, and
                 descriptor updates wait for ``DESC_BASE``. A flush under way in
-                the core runs to its end, but its done is not reported, since
-                the ring's ``FLUSH`` register starts from reset.
+                the core is abandoned as section Flush describes, and its done
+                is not reported, since the ring's ``FLUSH`` register starts
+                from reset.
 ==============  ================================================================
 
 Once both domains are out of reset the bridge sends the ring's whole
@@ -469,4 +511,6 @@ such tiles in order on all four slices and checks the 3.33 bound. It measured
 
 A stream of tiles that send only their mask, on all four slices at once, is
 bound by the fabric port: one beat per cycle shared by four slices gives four
-cycles per sector.
+cycles per sector, and 4.25 when every update also writes back a dirty victim
+and the write-backs combine (16 to a beat). The bench run ``mask_only``
+checks both bounds.

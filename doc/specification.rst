@@ -86,7 +86,8 @@ Unit                   Job
 ``slice_ingress``      Skid buffer on the eviction port, with ``evict_ready`` from
                        a flop. Compares the tile number with every open slot
                        (closing slots never match), allocates a free slot for a
-                       new tile and applies the drop rules.
+                       new tile, applies the drop rules and starts a flush's
+                       write-outs.
 ``slice_merge``        Merges each write into its sector by byte enable. For mask
                        writes it decodes the old and new pointers of the enabled
                        bytes and updates the slot's plane counts.
@@ -96,8 +97,8 @@ Unit                   Job
                        numbers them densely in plane order and rewrites the mask
                        through that map.
 ``slice_egress``       Reads the mask and the live planes, sends them as sectors
-                       0 to L on ``egr_*``, then sends the descriptor update and
-                       frees the slot when the response returns.
+                       0 to L on ``egr_*``, then sends the descriptor update.
+                       The response to a close frees the slot.
 =====================  ===========================================================
 
 Slots and the sector store
@@ -185,7 +186,8 @@ array, which is 4 lanes x 8 planes x 2 directions x 5 bits = 320 wires.
 Close and egress
 ~~~~~~~~~~~~~~~~
 
-A tile closes on a write with ``last``, on a flush or by force. Renumbering
+A tile closes on a write with ``last`` or by force, and a flush writes out
+each open tile as a close would but leaves it open. Renumbering
 takes the eight counts, marks each non-zero count as live and gives live plane
 ``p`` the number of live planes below it. Each lane then rewrites its 16
 pointers through that 8-entry map as egress reads the mask, so the renumbered
@@ -195,7 +197,12 @@ Egress sends sector 0 and then the live planes in increasing order, with
 ``egr_last`` on the final sector, and only then the descriptor update. The slot
 stays closing until the response comes back, and a write to the same tile in
 that time opens a new copy in another slot (Burrow-FMC interface, section
-"Reopened tiles").
+"Reopened tiles"). A flush's write-out of an open tile runs through the same
+queue, but its slot stays open and keeps its store rows and counts, so later
+writes merge into the tile and its close writes it whole. The slice visits
+its slots in turn and reports idle once every open one has been written out
+and answered. Only a write-out can answer an open slot, so its answer leaves
+the slot in use.
 
 Top level
 ---------
@@ -301,10 +308,23 @@ Write-combining buffer
 A write-back is 4 bytes, and sending each one as its own 64-byte beat would
 take far more of the fabric port than the tiles do. Victims are therefore
 collected in a buffer of 64-byte lines, so that the 16 descriptors of one line
-leave in one beat when tiles stream through the table. The buffer holds at
-least four lines, so that four slices streaming separate ranges of tile numbers
-each fill a line of their own. Its ordering rules are in the Burrow-FMC
-interface, section "Update".
+leave in one beat when tiles stream through the table. The buffer holds six
+lines, so that four slices streaming separate ranges of tile numbers each fill
+a line of their own, also when their line boundaries fall at different times.
+Four lines would do only while the boundaries fall together, because a stream
+that opens its next line while the others' lines are part filled pushes the
+oldest of them out early, and that stream's next victim does the same to the
+next one. Six lines hold the line that each slice fills and two full lines
+waiting, so the line that leaves is a full one even when the streams drift
+apart by a few tiles.
+
+Victims wait for the buffer in a queue of five places (a head register and
+four entries), and the table chooses an update only while the waiting victims
+and the updates past the choice number fewer than five. Each update in flight
+then has a place for its victim. With a victim on every update, each update
+holds its place for four cycles (three stages and one in the queue), so four
+places would let the table choose only four updates in five cycles. The
+buffer's ordering rules are in the Burrow-FMC interface, section "Update".
 
 Fabric merge
 ~~~~~~~~~~~~
@@ -359,14 +379,17 @@ cycles, which the ring reads without waiting on the core.
 A reset of either domain resets the whole bridge, so no handshake is ever left
 half done. The foreign reset enters each half through an ``fmc_sync`` of its
 own, assertion included, so the half that keeps running is cleared on its own
-clock edge and never in mid-cycle. Once both domains are out of reset, the
+clock edge and never in mid-cycle. These synchronizers are never cleared by
+their own domain's reset, so a reset of one domain alone never shows the other
+domain in reset. Once both domains are out of reset, the
 bridge sends the ring's whole configuration once. Until it lands the core runs
 on the reset values (``ENABLE`` = 1, ``BASE_VALID`` = 0).
 
 Flush done belongs to the ring side. Only one flush is ever under way in the
 core, so any done event that arrives belongs to it and no sequence bit is
 needed. A flush is a barrier. The eviction ports hold ready low, and the
-slices close their open tiles and wait for every response. Only then does the
+slices write out their closing tiles and their open tiles, keep the open ones
+open, and wait for every response. Only then does the
 table write back its dirty entries and drain the write-combining buffer, and
 done rises once the fabric has accepted the last beat. If the table started
 before the slices had finished, a late update could make a row dirty after the
@@ -601,13 +624,15 @@ Later decisions
 ---------------
 
 These rules were settled after the structure above was fixed. The Burrow-FMC
-interface states them at the ports, and the second table of the Burrow-FMC
-design review gives the case behind each.
+interface states them at the ports, and the second and third tables of the
+Burrow-FMC design review give the case behind each.
 
 * While ``BASE_VALID`` is clear in the core, the table starts no update. After
   a ring reset alone the core would otherwise write victims back relative to a
   base of zero. Updates and, once slots run out, the eviction ports stall
-  without loss until ``DESC_BASE`` is written.
+  without loss until ``DESC_BASE`` is written. A port also stalls at a write
+  or close to an open tile while a write-out of an abandoned flush is
+  unanswered.
 * One flush runs at a time. A flush request during a flush is kept as one
   waiting flush, and ``DONE`` stays low until the waiting one has finished. A
   one-bit sequence number would let an old done end a newer flush after two
@@ -617,6 +642,10 @@ design review gives the case behind each.
   report its end.
 * The configuration that the bridge sends again after a reset never starts a
   flush. Only a write to ``FLUSH`` does.
+* A flush writes out each open tile with state ``FLUSHED`` and leaves it open.
+  A flush may meet a tile in mid-eviction within the render cache contract, and
+  a flush that closed the tile left its later writes to a new copy whose
+  unwritten mask replaced the tile in memory.
 * A write to sector 9 to 15 is dropped whole, and its ``last`` is ignored, so
   no tile closes on it. Such a write would otherwise land in another slot's
   rows.

@@ -17,16 +17,21 @@ The top-level testbench (``tb/burrow_fmc_tb.sv``) drives all four eviction
 ports, the fabric port and the register ring, and checks every beat, register
 read and counter against the reference model (``tb/fmc_ref_model.sv``). The
 runs below are the default list (``make bench``, and ``design.json`` for the
-sign-off command). Each ends with ``BENCH PASS`` or fails, and the three
-throughput runs print their figure as a ``FIGURE`` line.
+sign-off command). Each ends with ``BENCH PASS`` or fails, and the throughput
+runs print their figures as ``FIGURE`` lines.
 
 ===============  ========  ==================================================================
 Run              Seed      What it covers
 ===============  ========  ==================================================================
 workload         1         Sustained mixed traffic on all four slices, the throughput figure
                            (at most 3.0 cycles per sector) and the activity for power
-mask_only        2         Tiles of mask writes only, then 65,000 more closes on slice 2, which
-                           take ``SLICE_CLOSED`` and ``WRITEBACKS`` through 0xFFFF and on past it
+mask_only        2         Tiles of mask writes only (at most 4.0 cycles per sector), then
+                           65,000 more closes on slice 2, which take ``SLICE_CLOSED`` and
+                           ``WRITEBACKS`` through 0xFFFF and on past it; then 2,000 mask-only
+                           tiles per slice through a warm table with a dirty victim on every
+                           update (at most 4.25 cycles per write), and the same streams
+                           staggered by four tiles a slice (at least 15 descriptors per
+                           write-back beat)
 min_tiles        13        Every tile with the fewest writes (one mask write, two planes of
                            one write), against the fabric port's 3.33 cycles per write
 backpressure     3         Fabric and victim-queue back-pressure, then the pacing checks of
@@ -38,18 +43,32 @@ open_limit       6         Up to 16 open tiles per slice, then a run that breaks
                            and forces tiles closed
 ecc              7         Single errors in the descriptor table corrected on a hit and on a
                            miss, double errors dropped and latched
-flush            8         Flushes in mid-traffic, back to back, and while one is under way
+flush            8         Flushes in mid-traffic, back to back, and while one is under way;
+                           a flush that meets a tile in mid-eviction on each slice (the
+                           write-out after ``DONE``, the whole tile after its close)
 resets           9         Core and ring resets alone in mid-traffic, a core reset during a
                            flush, both together at their minimum length, then every register
-                           read and written
+                           read and written; ``FLUSH`` and ``ARM`` as the first and second
+                           flit after a ring reset alone; a flush abandoned by a ring reset
+                           with a write-out unanswered
 reset_sweep      10        Resets at their minimum length swept across a configuration and a
                            status transfer, after random traffic
 cases            12        The directed cases of ``tests/cases``, among them the Murphi
                            models' counterexamples
 ===============  ========  ==================================================================
 
-``+test=registers`` still runs the register checks alone. The sign-off
-command takes at most twelve runs, so they run inside ``resets``.
+``+test=registers`` still runs the register checks alone, and
+``+test=mask_victims``, ``+test=mid_eviction`` and ``+test=flush_abandoned``
+run those parts of ``mask_only``, ``flush`` and ``resets`` alone. The sign-off
+command takes at most twelve runs, so they run inside the others.
+
+One run watches a partition's ports, which the sign-off bench may not reach.
+``flush_edge`` (seed 15) is built with ``SLICE_PORTS`` and run by ``make
+bench`` and ``make bench-ports`` (in ``make ci`` and ``make signoff``): a write
+to a new tile is taken at exactly the edge at which ``u_slice0``'s
+``cfg_flush`` first reads high, and ``sts_idle`` must stay low until that
+tile's write-out has been answered, and then rise. The run fails if the write
+misses that edge.
 
 ``make bench-long`` runs ``ecc_saturation`` (seed 14), which is kept out of
 the sign-off list because it needs about four minutes. It takes
