@@ -2245,6 +2245,62 @@ module burrow_fmc_tb;
     check_counters(1);
   endtask
 
+  // Six victims open six lines, then six victims one key bit away (T[4 + key_bit])
+  // follow in the same order, so each meets the line it must not join as the oldest.
+  // That tries the bit on every line of the buffer, wherever the buffer stood. The
+  // partners close with one plane, so a victim that joins the wrong line writes a
+  // value its tile never had.
+  task automatic split_key_round(int slice, int key_bit, bit opened_high);
+    bit [23:0] opened[6];
+    bit [23:0] partner[6];
+    bit [23:0] start;
+    int position;
+    int index_position;
+
+    // the six differ in three row bits away from the flipped one
+    position = 4 + key_bit;
+    index_position = (position >= 5 && position <= 7) ? 8 : 5;
+    start = {1'b0, 3'(rng.word()), 1'b0, 8'(rng.word()), 9'(rng.word()), 2'(slice)};
+    start[position] = opened_high;
+    for (int i = 0; i < 6; i++) begin
+      opened[i] = start;
+      opened[i][index_position +: 3] = 3'(i);
+      partner[i] = opened[i];
+      partner[i][position] = !opened_high;
+    end
+
+    // Below T[11] the partners hold entries of their own, and each tile is evicted
+    // by the same tile with T[23] set. From T[11] up a pair shares one entry, so
+    // its two tiles evict each other.
+    for (int i = 0; i < 6; i++) begin
+      queue_close(slice, opened[i], 0);
+    end
+    if (position < 11) begin
+      for (int i = 0; i < 6; i++) begin
+        queue_close(slice, partner[i], 1);
+      end
+    end
+
+    // six lines
+    for (int i = 0; i < 6; i++) begin
+      if (position < 11) begin
+        queue_close(slice, opened[i] ^ 24'h80_0000, 0);
+      end else begin
+        queue_close(slice, partner[i], 1);
+      end
+    end
+
+    // partners, each while the line it must not join is the oldest
+    for (int i = 0; i < 6; i++) begin
+      if (position < 11) begin
+        queue_close(slice, partner[i] ^ 24'h80_0000, 0);
+      end else begin
+        queue_close(slice, opened[i], 0);
+      end
+    end
+    wait_quiet(20000);
+  endtask
+
   // design review cases on one tile and one bank
   task automatic run_hazards();
     bit [23:0] tile;
@@ -2329,47 +2385,10 @@ module burrow_fmc_tb;
       wait_quiet(20000);
     end
 
-    // Victims whose write-back lines differ in one bit of the line number sit in the
-    // write-combining buffer together, in both orders and on each of its lines.
-    for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      int slice;
-      bit [23:0] low;
-      bit [23:0] high;
-      bit [23:0] flip;
-      slice = bit_index % 4;
-      for (int pass = 0; pass < 8; pass++) begin
-        int order;
-        order = pass % 2;
-        low = {1'b0, 3'(rng.word()), 1'b0, 8'(rng.word()), 9'(rng.word()), 2'(slice)};
-        low[4 + bit_index] = 1'b0;
-        high = low;
-        high[4 + bit_index] = 1'b1;
-        if (order == 1) begin
-          flip = low;
-          low = high;
-          high = flip;
-        end
-        if (4 + bit_index >= 11) begin
-          // one table entry: the second close evicts the first tile, the third the second
-          queue_close(slice, low, 0);
-          queue_close(slice, high, 0);
-          queue_close(slice, low, 0);
-        end else begin
-          flip = 24'h80_0000;
-          queue_close(slice, low, 0);
-          queue_close(slice, high, 0);
-          wait_quiet(2000);
-          queue_close(slice, low ^ flip, 0);
-          queue_close(slice, high ^ flip, 0);
-        end
-        wait_quiet(2000);
-
-        // one more line, so that the next pair starts on another line of the buffer
-        flip = {1'b0, 3'(rng.word()), 9'(rng.word()), low[10:0]};
-        queue_close(slice, flip, 0);
-        queue_close(slice, flip ^ 24'h00_1000, 0);
-        wait_quiet(2000);
-      end
+    // write-back lines one key bit apart
+    for (int key_bit = 0; key_bit < 20; key_bit++) begin
+      split_key_round(key_bit % 4, key_bit, 0);
+      split_key_round(key_bit % 4, key_bit, 1);
     end
 
     // sustained misses: each slice cycles many tags through two entries
