@@ -88,9 +88,10 @@ First review
        before slice 0 closed a tile that maps there, so done rose while that
        descriptor was still only in the table.
      - serious
-     - The flush is a barrier. Eviction stops, every tile closes and every
-       response returns before the table's sweep and the buffer drain, and
-       done waits for the fabric to take the last beat.
+     - The flush is a barrier. Eviction stops, every closing and open tile
+       is written out and every response returns before the table's sweep
+       and the buffer drain, and done waits for the fabric to take the last
+       beat.
      - flush (every closed tile's descriptor in memory when ``DONE`` is read)
    * - R8
      - A reset of one domain alone. Configuration crossed only when the ring

@@ -175,6 +175,19 @@ Setting                   Value        Derivation
                                        1 ps for the spread between builds, rounded up.
 ========================  ===========  =========================================================
 
+That derivation holds for register paths. A port budget that is a share of
+the period shrinks with it, so a path from such a port gains only the rest of
+the 91 ps at 1.0 GHz: 45.5 ps for the fabric port. ``fab_ready`` ends at the
+output stage's clock gates, clocked about 220 ps ahead of the registers'
+mean from which its budget counts, and on the first top of release 1.6 a hold
+cell that the repair took down to the setup margin left it at +86.2 ps at
+1.0 GHz against the top target of +104.9 ps. The top's layout stages
+therefore time ``fab_ready`` with the 1.0 GHz budget of 500 ps
+(``flow/burrow_fmc/constraints.tcl``, a level hook that ``read_constraints``
+sources after the SDC). The rebuilt top read +140.1 ps at 1.0 GHz and
++94.6 ps at 1.1 GHz. The hand-off SDCs and sign-off keep each grade's own
+budget.
+
 The partition's port budgets at 1.1 GHz (section "Partition port budgets")
 follow the same derivation as at 1.0 GHz. Only the budgets that follow the
 top's own budgets or the period change; those set by the top floorplan's

@@ -10,9 +10,11 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with release 1.5 (commit 07b3656). The timing, clock, drop
-and power figures in the body come from release 1.5's make signoff run at
-07b3656 unless a section names another run, and what changed from one
+These notes go with the release 1.6 candidate (commit d7991d7), which is not
+yet a release: its make signoff gave SIGNOFF PASS at both levels and grades
+but failed two of the project's own checks on spare cells (README, section
+"Status"). The timing, clock, drop and power figures in the body come from
+that make signoff run unless a section names another run, and what changed from one
 release to the next is under the "Changes in" sections below. The outline,
 pins, supply straps and reserved tracks are release 1.0.1's, and their
 figures come from the make signoff run at 6a93d6b (run record burrow_fmc 7);
@@ -152,7 +154,7 @@ depend on the grade: written again with the 1.0 GHz period, every model and
 latency file of both levels holds the same text and the same numbers as the
 hand-off's, which are written at 909 ps, to within 0.01 ps (``make
 view-grades``, which ``make signoff`` runs; the largest difference in the
-make signoff run at 07b3656 was 0.12 fs, in the partition's TT model, the
+make signoff run at d7991d7 was 0.13 fs, in the partition's SS model, the
 timer's rounding). One set of views therefore serves both grades; time the 1.1 GHz
 grade with the same ``.lib`` files and the ``func_1100`` SDC files.
 
@@ -219,15 +221,15 @@ chip's own grid adds comes on top of that.
 
 Sign-off measured the static drop at the typical corner with ideal supplies
 on the top's M9 straps and on the partition's own M6 supply pins, in the make
-signoff run at 07b3656 (release 1.5), at 1.0 GHz and, in its own runs, at
+signoff run at d7991d7 (release 1.6), at 1.0 GHz and, in its own runs, at
 1.1 GHz:
 
 =========================  =====================  =====================  ==========================
 Level and grade            VDD                    VSS                    Worst point
 =========================  =====================  =====================  ==========================
-``burrow_fmc``, 1.0 GHz    6.49 mV (0.93 %)       6.00 mV (0.86 %)       ``u_slice1``
+``burrow_fmc``, 1.0 GHz    6.52 mV (0.93 %)       6.03 mV (0.86 %)       ``u_slice1``
 ``fmc_slice``, 1.0 GHz     2.96 mV (0.42 %)       3.02 mV (0.43 %)       An SRAM of ``u_store``
-``burrow_fmc``, 1.1 GHz    6.77 mV (0.97 %)       6.27 mV (0.90 %)       ``u_slice1``
+``burrow_fmc``, 1.1 GHz    6.80 mV (0.97 %)       6.29 mV (0.90 %)       ``u_slice1``
 ``fmc_slice``, 1.1 GHz     3.06 mV (0.44 %)       3.12 mV (0.45 %)       An SRAM of ``u_store``
 =========================  =====================  =====================  ==========================
 
@@ -250,11 +252,11 @@ VDD and out of VSS alike.
 Level and mode                   Power      Current per      Run
                                             rail
 ===============================  =========  ===============  ============================
-``burrow_fmc``, func, workload   221.06 mW  316 mA           make signoff at 07b3656
-                                                             (release 1.5), 1.0 GHz
-``fmc_slice``, func, workload    37.24 mW   53.2 mA          the same, 1.0 GHz
-``burrow_fmc``, 1.1 GHz          230.53 mW  329 mA           the same, 1.1 GHz
-``fmc_slice``, 1.1 GHz           38.86 mW   55.5 mA          the same, 1.1 GHz
+``burrow_fmc``, func, workload   222.35 mW  318 mA           make signoff at d7991d7
+                                                             (release 1.6), 1.0 GHz
+``fmc_slice``, func, workload    37.41 mW   53.4 mA          the same, 1.0 GHz
+``burrow_fmc``, 1.1 GHz          231.93 mW  331 mA           the same, 1.1 GHz
+``fmc_slice``, 1.1 GHz           39.04 mW   55.8 mA          the same, 1.1 GHz
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
 ===============================  =========  ===============  ============================
@@ -362,8 +364,8 @@ apart and left out of the skew. ``make spare-clocks``, a step of make
 signoff, fails unless each of them lies within its level's register window
 (the top's own registers for the top's spare flops, the partitions'
 registers for the partitions'). The figures below come from ``make
-clock-report`` in the make signoff run at 07b3656 (release 1.5), whose output
-is kept in ``runs/clocks.txt``. The clock tree does not depend on the speed
+clock-report`` in the make signoff run at d7991d7 (release 1.6 candidate),
+whose output is kept in ``runs/clocks.txt``. The clock tree does not depend on the speed
 grade.
 
 .. list-table:: Insertion delay and skew at the top's clock ports, ps
@@ -376,66 +378,67 @@ grade.
      - TT
      - FF
    * - ``clk``
-     - Top's own registers (5,743)
-     - 410.5 to 452.3
-     - 299.5 to 330.1
-     - 234.2 to 260.8
+     - Top's own registers (6,066)
+     - 374.3 to 418.8
+     - 277.2 to 309.4
+     - 219.8 to 253.0
    * - ``clk``
-     - Partition registers (4 x 7,278)
-     - 399.5 to 456.2
-     - 293.6 to 331.3
-     - 232.0 to 264.5
+     - Partition registers (4 x 7,288)
+     - 367.6 to 427.5
+     - 271.9 to 307.7
+     - 216.0 to 241.9
    * - ``clk``
      - Table SRAMs (8)
-     - 439.4 to 472.3
-     - 320.5 to 343.1
-     - 252.4 to 270.6
+     - 394.0 to 417.6
+     - 293.5 to 310.3
+     - 236.6 to 250.4
    * - ``clk``
      - Partition SRAMs (16)
-     - 339.6 to 375.7
-     - 249.8 to 273.5
-     - 197.5 to 218.9
+     - 301.2 to 340.2
+     - 224.8 to 243.4
+     - 180.7 to 189.4
    * - ``clk``
      - ``u_slice0`` to ``u_slice3`` clock pins
-     - 233.8 to 245.5
-     - 173.8 to 179.0
-     - 137.1 to 143.8
+     - 197.4 to 219.5
+     - 149.3 to 158.2
+     - 120.3 to 125.7
    * - ``clk``
-     - Spare flops of the top (45) and of the partitions (4 x 24), each
-       inside its register window
-     - 413.5 to 446.5, 401.2 to 442.0
-     - 303.7 to 326.5, 298.4 to 322.1
-     - 239.2 to 258.4, 239.2 to 259.1
+     - Spare flops of the top (44) and of the partitions (4 x 25), held to
+       their register windows
+     - 375.6 to 416.6, 368.4 to 420.4
+     - 280.9 to 309.6, 275.3 to 306.7
+     - 227.9 to 251.5, 222.1 to 243.0
    * - ``clk``
      - Skew, all registers
-     - 56.7
-     - 37.8
-     - 32.5
+     - 60.0
+     - 37.6
+     - 37.0
    * - ``ring_clk``
      - Registers (571)
-     - 148.0 to 175.6
-     - 109.4 to 128.3
-     - 87.6 to 101.9
+     - 204.4 to 224.7
+     - 148.1 to 161.9
+     - 116.2 to 129.5
    * - ``ring_clk``
      - Skew, all registers
-     - 27.6
-     - 18.9
-     - 14.3
+     - 20.3
+     - 13.9
+     - 13.3
 
-The top's own registers lie within 41.8 ps of each other at SS and the
-partitions' registers within 56.7 ps, and the top's own lie inside the
-partitions' band, so every register of ``clk`` lies within 56.7 ps. The top
-balances each partition at FF, where its registers' mean lands on the mean
-of the top's own (Top level document of the implementation flow, section
-"Clock tree"), so the four partition clock pins lie 6.7 ps apart at FF and up
-to 11.7 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
+The top's own registers lie within 44.5 ps of each other at SS and the
+partitions' registers within 59.9 ps, and every register of ``clk`` lies
+within 60.0 ps. The top balances each partition at FF, where its registers'
+mean lands on the mean of the top's own (Top level document of the
+implementation flow, section "Clock tree"), so the four partition clock pins
+lie 5.4 ps apart at FF and up to 22.1 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
 partition's root clock buffer (``clkbuf_0_clk``), which is the only cell on
 the partition's clock port. A partition clocks its SRAMs from the tree's root
 net, so they are reached ahead of its registers. The top hangs each table
 SRAM on a buffer of its own beside a leaf, which puts the table among the
-top's registers. Every spare flop lies inside its level's register window
-at every corner, so a metal change that uses one as a register adds no skew
-beyond the registers' own.
+top's registers. On this candidate the partition's ``spare_00_flop`` lies
+1.1 ps after the partition's latest register at FF and one of the top's spare
+flops 0.2 ps after the top's latest register at TT, so a metal change that
+used either as a register would add that much skew; every other spare flop
+lies inside its register window at every corner.
 
 A partition on its own, from its ``clk`` pin:
 
@@ -449,25 +452,25 @@ A partition on its own, from its ``clk`` pin:
      - TT
      - FF
    * - ``clk``
-     - Registers (7,278)
-     - 185.3 to 226.0
-     - 134.2 to 165.9
-     - 104.9 to 132.9
+     - Registers (7,288)
+     - 190.9 to 224.2
+     - 137.6 to 162.7
+     - 106.3 to 129.0
    * - ``clk``
      - SRAMs (4)
-     - 125.5 to 145.4
-     - 90.4 to 108.1
-     - 70.3 to 87.3
+     - 124.6 to 136.7
+     - 90.6 to 98.4
+     - 71.0 to 76.5
    * - ``clk``
-     - Spare flops (24), inside the registers' window
-     - 187.0 to 211.7
-     - 139.0 to 156.6
-     - 112.1 to 127.4
+     - Spare flops (25), held to the registers' window
+     - 191.7 to 217.0
+     - 141.1 to 161.7
+     - 112.5 to 130.1
    * - ``clk``
      - Skew, all registers
-     - 40.6
-     - 31.8
-     - 28.0
+     - 33.3
+     - 25.0
+     - 22.7
 
 Resets
 ------
@@ -509,20 +512,20 @@ its share of the top's own core flops, and leaves at ``scan_out[k]``. Chain 8
 holds the ring domain alone. Each scan flop has only an inverted output, so a
 chain of odd length inverts the pattern. The lengths come from the chain
 reports (``build/LEVEL/reports/scan_chains.rpt``) of the make signoff run at
-6a93d6b, and the scan-shift check of the same run passed all nine chains with
-4,422 shift cycles.
+d7991d7, and the scan-shift check of the same run passed all nine chains with
+4,466 shift cycles.
 
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
 Chain    In              Out              Shift clock   Partition    Top's own    Length   Output
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
-0        ``scan_in[0]``  ``scan_out[0]``  ``clk``       4 x 909      717          4,353    inverted
-1        ``scan_in[1]``  ``scan_out[1]``  ``clk``       4 x 910      718          4,358    true
-2        ``scan_in[2]``  ``scan_out[2]``  ``clk``       4 x 910      717          4,357    inverted
-3        ``scan_in[3]``  ``scan_out[3]``  ``clk``       4 x 910      718          4,358    true
-4        ``scan_in[4]``  ``scan_out[4]``  ``clk``       4 x 909      718          4,354    true
-5        ``scan_in[5]``  ``scan_out[5]``  ``clk``       4 x 910      717          4,357    inverted
-6        ``scan_in[6]``  ``scan_out[6]``  ``clk``       4 x 910      718          4,358    true
-7        ``scan_in[7]``  ``scan_out[7]``  ``clk``       4 x 910      718          4,358    true
+0        ``scan_in[0]``  ``scan_out[0]``  ``clk``       4 x 911      758          4,402    true
+1        ``scan_in[1]``  ``scan_out[1]``  ``clk``       4 x 911      758          4,402    true
+2        ``scan_in[2]``  ``scan_out[2]``  ``clk``       4 x 911      758          4,402    true
+3        ``scan_in[3]``  ``scan_out[3]``  ``clk``       4 x 911      758          4,402    true
+4        ``scan_in[4]``  ``scan_out[4]``  ``clk``       4 x 911      758          4,402    true
+5        ``scan_in[5]``  ``scan_out[5]``  ``clk``       4 x 911      758          4,402    true
+6        ``scan_in[6]``  ``scan_out[6]``  ``clk``       4 x 911      758          4,402    true
+7        ``scan_in[7]``  ``scan_out[7]``  ``clk``       4 x 911      758          4,402    true
 8        ``scan_in[8]``  ``scan_out[8]``  ``ring_clk``                569          569      inverted
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
 
@@ -781,32 +784,60 @@ the chip:
   could not land a leaf. A chip flow must keep the clock cells at their
   sizes, as before.
 
+Changes in release 1.6
+----------------------
+
+The release 1.6 candidate changes the RTL at both levels and lays both out
+again (release page). For the chip:
+
+* What the ports do changes in four places, all given in the Burrow-FMC
+  interface: a flush writes out every open tile with state ``FLUSHED`` and
+  leaves it open (section "Flush"), a ring reset alone aborts no flush and
+  clears no ``ARM``, a mask-only stream with a victim on every update runs at
+  most 4.25 cycles per write, and the write-back buffer keeps four staggered
+  streams' lines whole (section "Update"). A chip's software that reads a
+  ``FLUSHED`` descriptor after ``DONE`` should take the tile as written so
+  far, not as closed.
+* The two flops of each of the bridge's synchronizers of the other domain's
+  reset (``u_bridge.u_core_reset_sync`` and ``u_bridge.u_ring_reset_sync``)
+  have no reset. They stay scan flops, and the reset pins' 20 ns minimum
+  covers their settling at power-up.
+* The netlists, the placement and the clock trees of both levels are new,
+  and so are the spare groups (25 in the partition, 44 at the top,
+  ``runs/spare_places.txt``). Both LEFs keep release 1.0.1's outline, every
+  pin shape and each layer's blockages (the hand-off check ``abstract``
+  passed in the candidate's make signoff). The GDS and the Liberty arcs were
+  not compared with release 1.5's.
+
 Timing models
 -------------
 
 ``make view-arcs`` times every arc of the top's hand-off Liberty at its ports
 once on the model and once flat, through the top's netlist and each
 partition's netlist and SPEF read under its instance, with the same SDC and
-derates, at both speed grades. In the make signoff run of release 1.5
-(commit 07b3656), 2,001 ports gave 8,006 values for each corner, and the
-reports of the two grades differ by 0.01 ps at most (the timer's rounding
-at the other period), so the summary below holds for both. Those that differ by more than 1 ps are summed up here
-by port group (``scripts/view_arcs_summary.py``), as the model's value minus
-flat timing's, in ps.
+derates, at both speed grades. In the make signoff run of release 1.6
+(commit d7991d7), 2,001 ports gave 8,006 values for each corner, and the
+summaries of the two grades are the same, so the one below holds for both.
+Those that differ by more than 1 ps are summed up here by port group
+(``scripts/view_arcs_summary.py``), as the model's value minus flat
+timing's, in ps.
 
 ====================  ======================  ========  ========  ===============  ====================================
 Ports                 Arc                     Corner    Values    Difference       For a chip that times on the model
 ====================  ======================  ========  ========  ===============  ====================================
-``evict*``            hold                    SS        2,544     +2.3 to +3.0     Pessimistic (asks more hold)
-``evict*``            hold                    FF        2,544     +2.0 to +3.0     Pessimistic
-``evict*``            setup                   SS        2,544     -2.1 to +7.1     Up to 2.1 ps optimistic
-``evict*``            setup                   FF        2,544     -2.2 to +3.1     Up to 2.2 ps optimistic
-``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.4 to +2.0     Up to 2.0 ps optimistic for hold
-``fab_*``             clock to output, max    SS        79        +1.0 to +1.2     Pessimistic
-``ring_out_*``        clock to output, max    SS        82        +1.0 to +1.6     Pessimistic
-``scan_in*``          hold                    SS, FF    16, 16    +2.3 to +2.8     Pessimistic
-``scan_in*``          setup                   SS, FF    16, 16    -2.1 to -1.8     Up to 2.1 ps optimistic
-``scan_out*``         clock to output, max    SS        3         +1.0 to +1.1     Pessimistic
+``evict*``            hold                    SS        2,544     +2.0 to +9.3     Pessimistic (asks more hold)
+``evict*``            hold                    FF        2,544     +1.4 to +8.0     Pessimistic
+``evict*``            setup                   SS        2,544     -1.9 to +7.8     Up to 1.9 ps optimistic
+``evict*``            setup                   FF        2,540     -2.3 to +4.0     Up to 2.3 ps optimistic
+``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.0 to +2.1     Up to 2.1 ps optimistic for hold
+``ring_in*``          hold                    SS, FF    4, 4      +3.5 to +7.4     Pessimistic
+``ring_in*``          setup                   SS, FF    1, 1      +2.5 to +4.6     Pessimistic
+``ring_out_*``        clock to output, max    SS        64        +1.0 to +1.5     Pessimistic
+``ring_out_ready``    hold                    SS, FF    1, 1      +2.6 to +3.9     Pessimistic
+``ring_out_ready``    setup                   SS, FF    1, 2      +3.5 to +6.3     Pessimistic
+``scan_in*``          hold                    SS, FF    16, 16    +1.4 to +2.2     Pessimistic
+``scan_in*``          setup                   SS, FF    16, 16    -1.8 to -1.2     Up to 1.8 ps optimistic
+``scan_out*``         clock to output, max    SS        2         +1.1             Pessimistic
 ====================  ======================  ========  ========  ===============  ====================================
 
 Every other arc lies within 1 ps of flat timing. Up to release 1.1 the
@@ -819,9 +850,8 @@ Known limits
 ------------
 
 Both levels give ``SIGNOFF PASS`` at both speed grades in the make signoff
-run at 07b3656 (release 1.5), each partition run with 28 checks passed and
-each top run with 29, and in the ``signoff run --release`` runs on that
-build; no sign-off item is pending. The integration should still allow for
+run at d7991d7 (release 1.6 candidate); no sign-off item is pending, and the
+``--release`` runs have not been made. The integration should still allow for
 these limits.
 
 =========================  =====================================================  ===========================
@@ -838,29 +868,27 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            ``A1`` and ``A3`` of one AO32 on that net as
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
-Hold repair                The routed top holds 1,694 hold-repair cells and       Final netlists of make
-                           each partition 945, most of them the kit's HB1xp67     signoff at 07b3656,
-                           to HB4xp67. Sign-off reads +8.7 ps in the partition    ``make hold-cells``
-                           and +6.2 ps at the top at FF, and flat timing +8.7 ps
+Hold repair                The routed top holds 1,820 hold-repair cells and       Final netlists of make
+                           each partition 531, most of them the kit's HB1xp67     signoff at d7991d7,
+                           to HB4xp67. Sign-off reads +9.2 ps in the partition    ``make hold-cells``
+                           and +9.1 ps at the top at FF, and flat timing +9.2 ps
                            in func and shift
-Partition pin model        The top's own model is at most 2.2 ps optimistic for   ``make view-arcs`` in
-                           setup and 2.0 ps for hold at a port (section "Timing   make signoff at 07b3656
+Partition pin model        The top's own model is at most 2.3 ps optimistic for   ``make view-arcs`` in
+                           setup and 2.1 ps for hold at a port (section "Timing   make signoff at d7991d7
                            models"). A chip flow should keep that much margin
                            at the eviction ports
-Top clock skew             ``clk`` reaches the top's own registers over 41.8 ps   ``make clock-report`` in
-                           at SS, within the target of 50 ps, and every           make signoff at 07b3656
-                           register of the block over 56.7 ps (target 75).
+Top clock skew             ``clk`` reaches the top's own registers over 44.5 ps   ``make clock-report`` in
+                           at SS, within the target of 50 ps, and every           make signoff at d7991d7
+                           register of the block over 60.0 ps (target 75).
                            Sign-off's clocks check passes
-Setup at 1.1 GHz           +51.4 ps in the partition, +41.3 ps at the top and       make signoff at 07b3656
-                           +41.3 ps in flat timing at SS at 909 ps; the
-                           thinnest class is the table's SRAM read (+41.3 ps
-                           flat). At 1.0 GHz the partition keeps +112.2 ps, no
-                           longer below release 1.0.1's +121.4 by more than 10
-Surviving mutants          Mutants 21 and 104 survive at the top (29 of 30 and    make signoff at 35ec1d1,
-                           19 of 20 caught). Neither changes what a port can      make mutant-proofs
-                           show. One is proved equal to the design, the other
-                           runs beside it for two million cycles (Sign-off and
-                           own checks, section "Surviving mutants")
+Setup at 1.1 GHz           +64.0 ps in the partition, +94.6 ps at the top and     make signoff at d7991d7
+                           +78.0 ps in flat timing at SS at 909 ps. At 1.0 GHz
+                           the partition keeps +118.6 ps, within 10 ps of
+                           release 1.0.1's +121.4
+Surviving mutants          Mutant 21 survives at the top (29 of 30 and 20 of 20   make signoff at d7991d7,
+                           caught). It does not change what a port can show and   make mutant-proofs
+                           is proved equal to the design (Sign-off and own
+                           checks, section "Surviving mutants")
 Chip routing               A trial route over the top's LEF put a net on each     ``make handoff`` at 72cf411
                            of the 2,838 reserved M7 tracks, from pin to pin       on the build of 6a93d6b
                            across the block, and the layout tool's routers left   and in make signoff at

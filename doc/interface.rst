@@ -208,7 +208,8 @@ Port                   Dir   Width  Function
 ``cfg_flush``          in    1      Held high from the start of a flush until the top ends it
 ``sts_idle``           out   1      High while ``cfg_flush`` is high and the slice has nothing left
                                     to write for the flush: no write in the port's buffer, no tile
-                                    closing, every open tile written out, and no update outstanding
+                                    closing, every open tile written out with its update answered,
+                                    and no update outstanding
 ``sts_drop``           out   1      One cycle per dropped write
 ``sts_force``          out   1      One cycle per tile closed by force
 ``sts_close``          out   1      One cycle per descriptor update sent

@@ -110,10 +110,16 @@ fails unless every spare flop's early and late arrival lies within its
 level's register window (the top's own registers at the top, the
 partitions' registers for the partitions' spare flops) at SS, TT and FF.
 ``make spare-clocks-selftest``, run in CI, feeds it release 1.3's report and
-wants a refusal. Since the spare flops lie inside the window, they set
-neither ``max_clock_tree_path`` nor ``min_clock_tree_path`` in the level's
-timing model; ``scripts/trace_model_clock.tcl`` writes the model with and
-without them to show it.
+wants a refusal. A spare flop inside the window sets neither
+``max_clock_tree_path`` nor ``min_clock_tree_path`` in the level's timing
+model; ``scripts/trace_model_clock.tcl`` writes the model with and without
+the spare flops to show it. On the release 1.6 candidate (d7991d7) the
+check fails: the partition's ``spare_00_flop`` lies 1.1 ps after the
+partition's latest register at FF and sets the partition model's maximum
+there, and one of the top's flops lies 0.2 ps late at TT, a corner that the
+chain sizing does not judge. ``spare_00_flop``'s chain has two stages and is
+late at both repair corners, and the sizing can add a stage to an early
+flop but cannot take one from a late flop.
 
 In release 1.2 the spare flops were sinks of the tree: at the top they
 reshaped its upper levels (one buffer 194 um from its other loads clocked 17
@@ -186,6 +192,11 @@ repair buffers 30.2 and 30.7 um; planned to 27.5 um the plan took 52 groups,
 logic lies in two bands far apart (the north strip and the port buffer band
 under the partitions), and the table's channels, which take no group, need
 groups above and below the SRAM row.
+
+On the release 1.6 candidate (d7991d7) the partition plans 25 groups (325
+cells, 1.24 %, worst 18.9 um) and the top 44 (572 cells, 1.85 % of its
+30,966 placed cells), but one repair buffer of the top (``rebuffer204``)
+stands 30.5 um from a whole group, so ``make check-spares`` fails there.
 
 Round the error counts of ``u_status`` the number of groups within 30 um
 stays at two or three, as in release 1.2, but the nearest group of each

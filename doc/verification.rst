@@ -381,12 +381,23 @@ Surviving mutants
 
 The sign-off command's mutant check catches every mutant of the partition, 30
 of 30 over all modules and 20 of 20 in control logic. At the top it catches 29
-of 30 and 19 of 20, against bars of 26 and 14. These are the figures of
-release 1.0.1's make signoff at 35ec1d1, where the mutant check took 612 s in
-the partition and 1,257 s at the top, and of an earlier ``signoff run
-signoff/LEVEL.toml --only bench,mutants -j 3`` at 8fad0ed. In that run the
-bench took 11.8 s of simulation at the top and 12.3 s in the partition,
-against a limit of 40 s.
+of 30 and 20 of 20, against bars of 85 % and 70 %. These are the figures of
+``signoff run signoff/LEVEL.toml --only bench,mutants`` on release 1.6's RTL
+and testbench (f8236b2), where the mutant check took 268 s in the partition
+and 499 s at the top on six to eight threads. The draw depends on the RTL, so
+each RTL change draws other mutants.
+
+On release 1.6's RTL the top's first draw left a second survivor: one of the
+write-back buffer's line comparators with key bit 13 (tile bit 17) stuck at
+0. A victim whose line key differs from that line's only in that bit would
+join it and be written back at its address. The ``hazards`` run opened three
+lines a pass and always put its low-bit tile on the same buffer lines, so the
+mutated line was never tried. It now opens six lines and sends six victims one
+key bit away from them while each partner is the oldest line, for key bits
+T[4] to T[23] in both orders, so every line meets a near key. A copy of the
+RTL with that comparator mutated fails the run, as do all 240 copies with one
+line's comparator bit stuck at 0 or 1 (the old loop caught 96 of them), and
+the next draw caught the mutant.
 
 The partition's two former survivors, the egress room count and the store's
 write queue, only changed cycles. They are now caught by the pacing checks at
@@ -401,11 +412,12 @@ for every access, 8,293 times in ``workload`` for 4,531 writes taken, and the
 runs we tried (``workload``, ``min_tiles``, ``drops``) fail within their first
 500 ns. Sign-off records it as caught by ``mask_only``.
 
-Two survivors remain. Neither can be seen at the ports, so each has a check
-of its own unit, run by ``make mutant-proofs`` (``tests/mutants``). Each
-mutant is applied to a copy of the RTL by a patch, and a control patch (a
-different mutation of the same unit that does change it) must fail the same
-check, so each check has been seen to fail.
+Mutant 21 survives every draw, and one earlier draw's survivor (104 of the
+release 1.0.1 draw) has a check of its own too. Neither can be seen at the
+ports, so each has a check of its own unit, run by ``make mutant-proofs``
+(``tests/mutants``). Each mutant is applied to a copy of the RTL by a patch,
+and a control patch (a different mutation of the same unit that does change
+it) must fail the same check, so each check has been seen to fail.
 
 ========  ========================================  =====================================================
 Number    Mutant                                    Why the ports cannot show it, and the evidence
@@ -435,14 +447,15 @@ Number    Mutant                                    Why the ports cannot show it
                                                     was, that both take the same victims in the same
                                                     order, and that memory holds the same bytes.
                                                     Without flushes the lines also leave identical
-                                                    (87,408 beats each, 19,387 copies). With flushes
-                                                    the copy can hold a line back one cycle, so a
-                                                    later victim joins it instead of opening another
-                                                    (95,293 beats against 95,847, same memory), which
-                                                    the interface allows. The control, in which a push
-                                                    that meets a refill from the store is lost, fails
-                                                    with victims out of order and 4,484 of 30,678 lines
-                                                    different in memory.
+                                                    (94,022 beats each, 11,501 copies, with the six
+                                                    lines and five places of release 1.6). With
+                                                    flushes the copy can hold a line back one cycle,
+                                                    so a later victim joins it instead of opening
+                                                    another (96,985 beats against 97,180, same
+                                                    memory), which the interface allows. The control,
+                                                    in which a push that meets a refill from the store
+                                                    is lost, fails with victims out of order and 4,758
+                                                    of 29,274 lines different in memory.
 ========  ========================================  =====================================================
 
 Before this, both were run on their own in the top testbench with a directed
@@ -451,6 +464,6 @@ the same ``ring_clk`` edge as the design, and mutant 104 accepted the same
 writes during a 3,000-cycle fabric stall, shifting a few of them by one cycle
 once the stall ended.
 
-The unit testbench of 104 lets a push find at most three victims queued on
+The unit testbench of 104 lets a push find at most four victims queued on
 either side, which is within the table's rule, and holds the base constant.
 A change of base while lines are open was not tried.

@@ -344,6 +344,24 @@ figures are estimates.
      - 0
      - 0
      - 26,355 and 29,779 cells, 221.06 mW at 1.0 GHz
+   * - release 1.6, builds of both levels at 909 ps (changed RTL)
+     - working copies
+     - routed, sign-off timing and power on most
+     - partition +118.6 (1.0 GHz); top +86.2 to +140.1 at 1.0 GHz, one stopped at -30.7 on global routes
+     - 0
+     - +6.4 to +9.1 at the top
+     - 0
+     -
+     - see release_1_6.rst
+   * - release 1.6 candidate, both levels, both grades
+     - d7991d7
+     - make signoff from a clean clone, four configurations SIGNOFF PASS, spare-clocks and check-spares FAIL
+     - +118.6, +140.1 (1.0 GHz); +64.0, +94.6 (1.1 GHz)
+     - 0
+     - +9.2, +9.1
+     - 0
+     - 0
+     - 26,261 and 30,966 cells, 222.35 mW at 1.0 GHz
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The
