@@ -230,6 +230,11 @@ Build  RTL and flow                                     Result
                                                         latest 427.5 ps; top's own cells 72.709 mW; the release
 7      As 6 with power recovery in the partition's ECO  Partition 37.366 mW (0.043 mW less), +112.4 ps at 1.0 GHz;
        (trial)                                          rejected
+8      As 6 with the tree stage aiming each spare       Partition: one spare flop 0.2 ps ahead of its registers
+       chain at 35 % of the register window instead of  at SS (the others inside at every corner); top: the clock
+       its middle (trial, after the candidate's make    tree stage stopped (``scan: no clock port found behind
+       signoff)                                         u_bridge.arm_seen``, in ``flow/burrow_fmc/cts_tree.tcl``);
+                                                        not kept
 =====  ===============================================  ===========================================================
 
 The figures come from ``signoff run ... --only slack,power`` (and
@@ -307,6 +312,11 @@ What failed or went unchecked
   reads it at 130.1 ps against the latest register's 129.0 at FF. At the top
   one spare flop lies 0.2 ps after the top's latest register at TT, a corner
   that the sizing does not judge.
+* Build 8 tried aiming the spare chains early at the tree stage, since the
+  ECO's sizing can add delay but not remove it. The partition then had one
+  flop 0.2 ps early at SS, and the top's tree stage stopped in the scan
+  re-stitching with no clock port found behind ``u_bridge.arm_seen``, a
+  fault of that script on that placement that was not traced.
 * ``check-spares`` failed at the top: ``rebuffer204``, a buffer of the timing
   repair, stands 30.5 um from the nearest whole group, against 30 um. The
   cause in the top's spare plan was not traced.
