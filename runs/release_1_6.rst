@@ -12,8 +12,8 @@ an empty ``HOME`` and ``SIGNOFF_FLAGS=--record`` (139 min on eight threads)
 gave ``SIGNOFF PASS`` for ``fmc_slice``, ``burrow_fmc``, ``fmc_slice_1100``
 and ``burrow_fmc_1100`` and passed every own step but ``spare-clocks`` and
 ``check-spares`` (section "What failed or went unchecked"), so ``signoff run
---release`` was not run and release 1.6 is not closed. The clone stood where
-``../shared`` did not exist for the first two configurations, so their lock
+--release`` was not run and release 1.6 is not closed. The locked limits were
+not in place beside the clone for the first two configurations, so their lock
 check was not applicable; it passed in the two 1.1 GHz runs. ``.ci/run``
 passed on a clean clone at d7991d7 with an empty ``HOME`` (35 min on three
 threads, beside the make signoff run). ``runs/release_1_6.txt`` holds the
