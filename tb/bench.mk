@@ -58,7 +58,7 @@ BENCH_PORT_RUNS := "+test=flush_edge +seed=15"
 
 # A run passes when its last line before the simulator's own report is BENCH PASS.
 .PHONY: bench
-bench: $(BENCH_BUILD)/main/bench $(if $(strip $(BENCH_PORT_RUNS)),$(BENCH_BUILD)/ports/bench)
+bench: $(if $(strip $(BENCH_RUNS)),$(BENCH_BUILD)/main/bench) $(if $(strip $(BENCH_PORT_RUNS)),$(BENCH_BUILD)/ports/bench)
 	@set +e; failed=0; \
 	one() { \
 	  name=$$(echo "$$2" | sed 's/+//g; s/ /,/g'); \

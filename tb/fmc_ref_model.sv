@@ -251,23 +251,23 @@ package fmc_ref_model;
       return open_tiles.exists(tile);
     endfunction
 
-    function void close_tile(bit [23:0] tile, bit [1:0] state, bit flush_group);
+    function void record_close(bit [23:0] tile, bit [1:0] state, bit flush_group);
       fmc_close result;
       result = open_tiles[tile].close(state, index);
       result.flush_group = flush_group;
-      open_tiles.delete(tile);
       closes.push_back(result);
       closed++;
+    endfunction
+
+    function void close_tile(bit [23:0] tile, bit [1:0] state, bit flush_group);
+      record_close(tile, state, flush_group);
+      open_tiles.delete(tile);
     endfunction
 
     // The write-out is a close in all but the slot: the tile stays open, so
     // later writes merge into the same content.
     function void write_out(bit [23:0] tile);
-      fmc_close result;
-      result = open_tiles[tile].close(STATE_FLUSHED, index);
-      result.flush_group = 1;
-      closes.push_back(result);
-      closed++;
+      record_close(tile, STATE_FLUSHED, 1);
     endfunction
 
     function bit [23:0] oldest_open();
