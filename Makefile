@@ -164,7 +164,7 @@ $(OUT_DIR)/route.odb: $(OUT_DIR)/stamps/route.sum
 
 eco: $(OUT_DIR)/eco.odb
 $(OUT_DIR)/stamps/eco.sum: FORCE $(OUT_DIR)/route.odb
-	$(call stamp,$(OUT_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+	$(call stamp,$(OUT_DIR)/route.odb flow/eco.tcl flow/spares.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/stamps/eco.sum
 	$(call layout_stage,eco)
 

@@ -9,6 +9,18 @@ read_constraints_on_wires extracted
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 report_stage eco_before none
+source flow/spares.tcl
+
+# Legalization, with every cell pulled within the spare groups' reach first
+# (flow/spares.tcl), for up to three rounds, since the legalizer can push a
+# pulled cell back out by a site or a row
+proc legalize_in_reach {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set moved [pull_into_reach]
+        detailed_placement
+        if {!$moved} break
+    }
+}
 
 # The fill, detailed route and checks after each incremental global route,
 # then the stage saved and extracted again
@@ -50,7 +62,7 @@ if {[info exists recover_power_percent]} {
 # their wires. Setup and hold are repaired once more on the edited clocks.
 repair_timing -setup -setup_margin $setup_margin
 repair_hold eco
-detailed_placement
+legalize_in_reach
 global_route -end_incremental
 route_eco
 
@@ -64,7 +76,7 @@ if {$hold_worst < $hold_margin} {
     remove_fillers
     global_route -start_incremental
     repair_hold eco
-    detailed_placement
+    legalize_in_reach
     global_route -end_incremental
     route_eco
 }
@@ -81,7 +93,7 @@ level_hook eco_extracted
 remove_fillers
 global_route -start_incremental
 if {[retune_spare_clocks extracted]} {
-    detailed_placement
+    legalize_in_reach
     global_route -end_incremental
     route_eco
 } else {

@@ -143,24 +143,44 @@ set spare_clock_port clk
 # most wire one stage drives (um), the first estimate of a stage's delay at
 # the first repair corner as a + b L + c L^2 for L um of wire (fitted to the
 # partition's first chains on placement estimates: 24.5 ps at no wire,
-# 62.6 at 108 um), how far a flop may land from the middle of the
+# 62.6 at 108 um), how far a flop may land from its aim in the
 # registers' window before it is tapped again (ps), the rounds of that, what
 # a um of chain weighs against a ps of miss, and the chains a tree net takes.
 set spare_clock_buffer BUFx6f_ASAP7_75t_L
 set spare_clock_reach 110.0
 set spare_stage_delay {24.5 0.14 0.002}
 set spare_clock_tolerance 8.0
+# Where in the registers' window the tree stage aims each chain, from its
+# early edge (0.5: the middle; a level may aim earlier).
+set spare_clock_aim 0.5
 set spare_clock_passes 3
 set spare_wire_weight 0.05
 set spare_taps_per_net 3
-# Sizes a chain's stages take at the ECO, weak to strong, how near the
-# middle a flop must land for a weaker size to do (ps), and the most output
-# slew a stage may have there (ps, first repair corner).
-set spare_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set spare_clock_fit 4.0
+# Sizes a chain's stages take at the ECO, weak to strong, how far inside the
+# registers' window a flop must land at each spare corner for a weaker size
+# to do (ps), and the most output slew a stage may have there (ps, first
+# repair corner). The spare corners are the repair corners, which the ECO
+# has loaded. With TT loaded as well, so that the sizing read all three
+# corners of the clock report, the ECO's repairs also worked at TT: on a
+# trial top they added some 1,600 cells more, and setup at SS fell from
+# +31.0 to -30.0 ps on the same routed database. TT lies between SS and FF,
+# and the margin at both is left to cover it.
+set spare_corners {SS FF}
+# The strongest two serve a chain whose flop is late: on a trial top one flop
+# on a single BUFx12f stage stayed 1.1 ps after the registers at FF.
+set spare_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set spare_clock_fit 3.0
 set spare_clock_slew 45.0
-# Stages a chain may gain at the ECO where its flop is still early.
+# Stages a chain may gain at the ECO where its flop is still early, and
+# where along the last stage's wire a new stage may stand (1: beside the
+# flop).
 set spare_clock_extra 2
+set spare_stage_shares {1.0 0.5}
+# A cell that the ECO finds farther than the level's spare_reach less this
+# (um) from every whole group is moved until it lies this far inside the
+# reach (flow/spares.tcl, pull_into_reach).
+set spare_reach_pull 1.0
 # Three stacked rows of about 2.8 um keep a group compact and let it stand in
 # the narrow row segments at the ends of the top's strip.
 set spare_group_rows 3

@@ -5,10 +5,12 @@
 # It gets a chain of its own buffers (spare_clock_buffer, one stage for each
 # spare_clock_reach um, since one buffer drove 295 um at 176 ps of slew at
 # TT, where sign-off allows 60) from a pin of the free-running tree chosen so
-# that the pin's arrival and the chain's delay land the flop at the middle of
-# the registers' window at the first repair corner. The chain's delay is
+# that the pin's arrival and the chain's delay land the flop at
+# spare_clock_aim of the registers' window at the first repair corner, ahead
+# of its middle, since the ECO can slow an early flop by a stage but has
+# little to speed a late one with (flow/settings.tcl). The chain's delay is
 # first estimated (spare_stage_delay) and then measured on the placed chain;
-# a flop that lands more than spare_clock_tolerance off the middle is tapped
+# a flop that lands more than spare_clock_tolerance off its aim is tapped
 # again on its measured delay, for up to spare_clock_passes rounds. Of pins
 # that land within that tolerance, the nearer wins (spare_wire_weight ps a
 # um). The tree's
@@ -146,7 +148,7 @@ proc remove_spare_chain {iterm made} {
 proc clock_spare_flops {spare_clocks} {
     read_constraints_on_wires placement
     lassign [register_window $::spare_clock_port] low high
-    set target [expr {($low + $high) / 2}]
+    set target [expr {$low + $::spare_clock_aim * ($high - $low)}]
     set nets [spare_tap_nets [lindex $spare_clocks 0 1]]
     set pins [spare_tap_pins $nets]
     if {![llength $pins]} { error "cts: no net above the leaves to clock the spare flops from" }
@@ -202,16 +204,23 @@ proc clock_spare_flops {spare_clocks} {
 # Routing, repair and the top's clock edits move the registers against the
 # chains: in a trial the top's spare flops ended 16.8 ps ahead of its
 # earliest register at SS, where the tree stage had put them at the middle.
-# Each chain's stages are sized, the last first, to land its flop at the
-# middle of the registers' window at every repair corner: the weakest size
-# (spare_clock_sizes runs weak to strong) that lands within spare_clock_fit
-# of it, else the one that lands nearest, with no stage's output slew above
-# spare_clock_slew. A miss at FF counts scaled up by the ratio of the
-# windows' widths, since a chain of weak buffers tracks the corners less
-# closely than the tree: sized at SS alone, flops came out 5 to 8 ps late at
-# TT and FF. A flop early at every corner, or ahead of the window at any
-# (spare_early), gets up to spare_clock_extra stages more beside it, where
-# they land it nearer the middle. Sizing keeps every cell's place.
+# Each chain is sized again to land its flop inside the registers' window at
+# every spare corner (spare_corners, the clock report's three) with
+# spare_clock_fit to spare on both sides, in ps as the clock report reads
+# them: the margin is the least, over those corners, of the flop's distance
+# to the window's nearer edge. The window is judged at each corner in its own
+# right, since a chain of long wires tracks the corners less closely than
+# the tree: release 1.6's candidate, sized on offsets from the middle
+# scaled to the SS window, put the partition's spare_00_flop 1.1 ps after
+# its latest register at FF, and a top spare flop 0.2 ps after its latest at
+# TT, a corner the sizing did not read. The stages are sized in turn, two
+# sweeps, each to the weakest size (spare_clock_sizes runs weak to strong)
+# that leaves spare_clock_fit, else to the size with the largest margin,
+# with no stage's output slew above spare_clock_slew. A flop still short of
+# spare_clock_fit on its early side gets up to spare_clock_extra stages more
+# beside it, and one short on its late side loses a stage that an earlier
+# round added there, each kept only where it widens the margin. Sizing keeps
+# every cell's place.
 proc chain_of {flop} {
     set block [ord::get_db_block]
     set stages {}
@@ -234,15 +243,16 @@ proc stage_slew {inst} {
     return $worst
 }
 
-# {corner {low high}}: the level's own registers' midway arrivals at the
-# repair corners, as sign-off's SDC procedures measure them (clock gates left
-# out), with the SRAMs, which read as registers there, and the spare flops
-# aside
-proc register_windows {clock} {
+# {corner {low high}}: the level's own registers' midway arrivals at each of
+# $corners (the first repair corner unless named), as sign-off's SDC
+# procedures measure them (clock gates left out), with the SRAMs, which read
+# as registers there, and the spare flops aside
+proc register_windows {clock {corners ""}} {
+    if {$corners eq ""} { set corners [lrange $::repair_corners 0 0] }
     set block [ord::get_db_block]
     set found [::clock_arrival::sinks $clock]
     set windows {}
-    foreach corner $::repair_corners {
+    foreach corner $corners {
         if {![dict exists $found $corner]} { error "spare clocks: no register arrival on $clock at $corner" }
         set low 1e9
         set high -1e9
@@ -259,106 +269,212 @@ proc register_windows {clock} {
     return $windows
 }
 
-# The flop's offsets from the windows' middles (ps, later positive), each
-# scaled to the first corner's window
-proc spare_offsets {pin windows} {
-    set first [dict get $windows [lindex $::repair_corners 0]]
-    set width [expr {[lindex $first 1] - [lindex $first 0]}]
-    set offsets {}
+# {margin side corner}: the flop's least distance inside the windows (ps,
+# negative outside), the side it is nearer (early or late) and the corner
+proc spare_margin {pin windows} {
+    set best ""
     dict for {corner window} $windows {
         lassign $window low high
         set arrival [spare_arrival $pin $corner]
         if {$arrival eq ""} { error "spare clocks: no $::spare_clock_port arrival at [get_full_name $pin] in $corner" }
-        lappend offsets [expr {($arrival - ($low + $high) / 2) * $width / ($high - $low)}]
+        foreach {gap side} [list [expr {$arrival - $low}] early [expr {$high - $arrival}] late] {
+            if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $side $corner] }
+        }
     }
-    return $offsets
+    return $best
 }
 
-# Whether a flop wants a stage more: early by more than spare_clock_fit at
-# every corner, or ahead of the registers' window at any. The second came
-# in release 1.5, whose top spare_00_flop, on its best size 15.8 ps ahead
-# of the middle at SS (the window's half width 12.3) and 1.7 ps at FF, was
-# clocked 2.6 ps ahead of the registers at SS.
-proc spare_early {pin windows} {
-    set first [dict get $windows [lindex $::repair_corners 0]]
-    set half [expr {([lindex $first 1] - [lindex $first 0]) / 2}]
-    set offsets [spare_offsets $pin $windows]
-    return [expr {[tcl::mathfunc::max {*}$offsets] < -$::spare_clock_fit || [tcl::mathfunc::min {*}$offsets] < -$half}]
-}
-
-proc spare_miss {pin windows} {
-    return [tcl::mathfunc::max {*}[lmap offset [spare_offsets $pin $windows] { expr {abs($offset)} }]]
+proc margin_text {entry} {
+    lassign $entry margin side corner
+    return [format "%+.1f ps %s at %s" $margin $side $corner]
 }
 
 # The size of one stage that lands the flop best; returns the size's short name.
 proc size_spare_stage {stage pin windows {slew 1}} {
-    set best [list [spare_miss $pin $windows] [[$stage getMaster] getName]]
+    set best [list [lindex [spare_margin $pin $windows] 0] [[$stage getMaster] getName]]
     foreach cell $::spare_clock_sizes {
         $stage swapMaster [[ord::get_db] findMaster $cell]
         if {$slew && [stage_slew $stage] > $::spare_clock_slew} continue
-        set miss [spare_miss $pin $windows]
-        if {$miss <= $::spare_clock_fit} { set best [list $miss $cell]; break }
-        if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+        set margin [lindex [spare_margin $pin $windows] 0]
+        if {$margin >= $::spare_clock_fit} { set best [list $margin $cell]; break }
+        if {$margin > [lindex $best 0]} { set best [list $margin $cell] }
     }
     $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     return [regsub {_ASAP7_75t_\w+$} [lindex $best 1] {}]
 }
 
+# Two sweeps over the chain, the stages that the ECO added beside the flop
+# sized without the slew bound, since they drive the flop alone; returns the
+# sizes, flop side first.
+proc size_spare_chain {flop pin windows} {
+    for {set sweep 0} {$sweep < 2} {incr sweep} {
+        set sizes {}
+        foreach stage [chain_of $flop] {
+            lappend sizes [size_spare_stage $stage $pin $windows [expr {![string match *_extra* [$stage getName]]}]]
+        }
+    }
+    return $sizes
+}
+
+proc chain_masters {flop} {
+    return [lmap stage [chain_of $flop] { list $stage [[$stage getMaster] getName] }]
+}
+
+proc restore_masters {saved} {
+    foreach entry $saved {
+        lassign $entry stage master
+        $stage swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+# Where a new stage goes, at $share of the way from the driver of the net
+# that feeds the flop's clock pin to that pin (1: beside the flop), in
+# database units; "" where that point lies over a macro or a partition, or
+# farther than spare_reach less spare_reach_pull from every whole spare
+# group, since legalization or the reach pull (flow/spares.tcl) would then
+# move the stage far from where it was timed: at the top, points halfway
+# along chains that cross the channels between the partitions lay up to
+# 66 um from a group.
+proc spare_stage_place {flop share} {
+    set block [ord::get_db_block]
+    set clock_pin [[$block findInst $flop] findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    if {$share >= 1.0} { return [list $x $y] }
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq ""} { return "" }
+    lassign [[$driver getFirstOutput] getAvgXY] found dx dy
+    set x [expr {round($dx + ($x - $dx) * $share)}]
+    set y [expr {round($dy + ($y - $dy) * $share)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return "" }
+    }
+    set limit [expr {($::spare_reach - $::spare_reach_pull) * [$block getDbUnitsPerMicron]}]
+    foreach group [spare_group_boxes] {
+        lassign $group x0 y0 x1 y1
+        if {hypot(max(abs($x - $x0), abs($x - $x1)), max(abs($y - $y0), abs($y - $y1))) <= $limit} {
+            return [list $x $y]
+        }
+    }
+    return ""
+}
+
+# A stage between the flop's clock pin and the net that feeds it, at
+# $share of the way from that net's driver to the flop (1: beside the flop)
+proc add_spare_stage {flop {share 1.0}} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [spare_stage_place $flop $share] x y
+    set suffix extra
+    for {set number 2} {[$block findInst clkbuf_${flop}_$suffix] ne "NULL"} {incr number} { set suffix extra$number }
+    set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_${flop}_$suffix -net_name clknet_${flop}_$suffix]
+    set stage [$block findInst [get_full_name $buffer]]
+    [[$stage getFirstOutput] getNet] setSigType CLOCK
+    return $stage
+}
+
+# Takes out the stage that drives the flop; the flop takes the stage's input.
+proc remove_spare_stage {flop stage} {
+    set clock_pin [[[ord::get_db_block] findInst $flop] findITerm CLK]
+    set feed [[$stage findITerm [signal_mterm [$stage getMaster] 1]] getNet]
+    set output [[$stage getFirstOutput] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+}
+
 # $round names the report; returns the number of cells changed.
 proc retune_spare_clocks {round} {
     set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set windows [register_windows $::spare_clock_port]
+    set windows [register_windows $::spare_clock_port $::spare_corners]
     set report [open $::out/reports/eco_spares_$round.rpt w]
     dict for {corner window} $windows {
         puts $report [format "registers at %s: %.1f to %.1f ps midway" $corner {*}$window]
     }
     set changed 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^spare_\d+_flop$} [$inst getName]]} continue
-        set flop [$inst getName]
+    set short 0
+    # names first, since stages come and go on the way
+    set flops [lsort [lmap inst [$block getInsts] {
+        expr {[regexp {^spare_\d+_flop$} [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    foreach flop $flops {
         set pin [get_pins $flop/CLK]
-        set before [spare_offsets $pin $windows]
-        set sizes {}
-        foreach stage [chain_of $flop] {
-            set was [[$stage getMaster] getName]
-            lappend sizes [size_spare_stage $stage $pin $windows]
-            if {[[$stage getMaster] getName] ne $was} { incr changed }
-        }
-        # The extra stage stands at the flop, so its own wire is left
-        # unestimated, and it is taken out again where it lands the flop no
-        # nearer: one stage takes 15 to 20 ps, and flops 8 to 12 ps early
-        # came out as late.
+        set before [spare_margin $pin $windows]
+        set was [chain_masters $flop]
+        set sizes [size_spare_chain $flop $pin $windows]
+        set margin [spare_margin $pin $windows]
+        set steps {}
+        # a stage more where the flop is early, up to spare_clock_extra
         set added 0
-        while {[spare_early $pin $windows] && $added < $::spare_clock_extra} {
-            set miss [spare_miss $pin $windows]
-            set clock_pin [$inst findITerm CLK]
-            set feed [$clock_pin getNet]
-            lassign [$clock_pin getAvgXY] found x y
-            set suffix extra
-            for {set number 2} {[$block findInst clkbuf_${flop}_$suffix] ne "NULL"} {incr number} { set suffix extra$number }
-            set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clkbuf_${flop}_$suffix -net_name clknet_${flop}_$suffix]
-            set stage [$block findInst [get_full_name $buffer]]
-            set output [[$stage getFirstOutput] getNet]
-            $output setSigType CLOCK
-            set size [size_spare_stage $stage $pin $windows 0]
-            if {[spare_miss $pin $windows] >= $miss} {
-                $clock_pin disconnect
-                $clock_pin connect $feed
-                odb::dbInst_destroy $stage
-                odb::dbNet_destroy $output
-                break
+        while {[lindex $margin 0] < $::spare_clock_fit && [lindex $margin 1] eq "early" && $added < $::spare_clock_extra} {
+            set saved [chain_masters $flop]
+            # beside the flop, or halfway along the last stage's wire, which
+            # it splits: two halves of a long wire take less delay than the
+            # whole, and a chain of shorter wires tracks the corners as the
+            # tree does
+            set best ""
+            foreach share $::spare_stage_shares {
+                if {[spare_stage_place $flop $share] eq ""} continue
+                set stage [add_spare_stage $flop $share]
+                set trial_sizes [size_spare_chain $flop $pin $windows]
+                set trial [spare_margin $pin $windows]
+                set masters [chain_masters $flop]
+                remove_spare_stage $flop $stage
+                restore_masters $saved
+                if {$best eq "" || [lindex $trial 0] > [lindex $best 0 0]} {
+                    set best [list $trial $share $masters $trial_sizes]
+                }
             }
-            lappend sizes "+$size"
+            if {$best eq ""} break
+            lassign $best trial share masters trial_sizes
+            if {[lindex $trial 0] <= [lindex $margin 0]} break
+            set stage [add_spare_stage $flop $share]
+            restore_masters [concat [list [list $stage [lindex $masters 0 1]]] [lrange $masters 1 end]]
+            set trial [spare_margin $pin $windows]
+            lappend steps [format "stage added at %.0f %%" [expr {100 * $share}]]
+            set sizes $trial_sizes
+            set margin $trial
             incr added
-            incr changed
         }
-        puts $report [format "%s: offsets %s ps, %s, offsets %s ps" $flop \
-            [join [lmap offset $before { format %+.1f $offset }] /] [join $sizes " "] \
-            [join [lmap offset [spare_offsets $pin $windows] { format %+.1f $offset }] /]]
+        # a stage that an earlier round added taken out where the flop is late
+        set first [lindex [chain_of $flop] 0]
+        if {!$added && [lindex $margin 0] < $::spare_clock_fit && [lindex $margin 1] eq "late" && $first ne ""
+            && [string match *_extra* [$first getName]]} {
+            set saved [chain_masters $flop]
+            set master [[$first getMaster] getName]
+            set name [$first getName]
+            set place [$first getLocation]
+            remove_spare_stage $flop $first
+            set trial_sizes [size_spare_chain $flop $pin $windows]
+            set trial [spare_margin $pin $windows]
+            if {[lindex $trial 0] > [lindex $margin 0]} {
+                lappend steps "stage $name removed"
+                set sizes $trial_sizes
+                set margin $trial
+            } else {
+                # put back as it was
+                set stage [add_spare_stage $flop]
+                $stage setLocation {*}$place
+                restore_masters [concat [list [list $stage $master]] [lrange $saved 1 end]]
+            }
+        }
+        set now [chain_masters $flop]
+        if {[llength $now] != [llength $was]} {
+            incr changed
+        } else {
+            foreach old $was new $now {
+                if {[lindex $old 0] ne [lindex $new 0] || [lindex $old 1] ne [lindex $new 1]} { incr changed }
+            }
+        }
+        if {[lindex $margin 0] < 0} { incr short }
+        puts $report [format "%s: %s, %s%s, %s" $flop [margin_text $before] [join $sizes " "] \
+            [expr {[llength $steps] ? " ([join $steps {, }])" : ""}] [margin_text $margin]]
     }
+    puts $report "$short spare flops outside the registers' window"
     close $report
     puts [exec cat $::out/reports/eco_spares_$round.rpt]
     return $changed

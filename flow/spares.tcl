@@ -466,3 +466,74 @@ proc insert_spares {} {
     set count [expr {$number * [llength $::spare_group] / 2}]
     puts "spares: $number groups ($grid_groups in bands and at named registers) of [expr {[llength $::spare_group] / 2}] cells, $count cells, for [llength $points] placed cells and pins"
 }
+
+# Reach at the ECO
+# Repair and hold cells land where their nets need them, and one can stand
+# beyond the groups' reach although the plan covered every cell and pin that
+# global placement knew: on release 1.6's candidate a top repair buffer
+# driving a partition input at the partition's corner (rebuffer204) stood
+# 30.5 um from the nearest whole group, against spare_reach of 30. Before
+# each legalization of the ECO, every placed cell farther than spare_reach
+# less spare_reach_pull from every whole group is moved straight towards the
+# nearest group's middle until it lies spare_reach_pull inside the reach, as
+# check-spares measures it (to the farthest corner of the group's box); its
+# nets are routed anew. Returns the number of cells moved.
+proc spare_group_boxes {} {
+    set boxes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_(\d+)_\w+$} [$inst getName] -> number]} continue
+        set box [$inst getBBox]
+        if {[dict exists $boxes $number]} {
+            lassign [dict get $boxes $number] x0 y0 x1 y1
+            dict set boxes $number [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set boxes $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [dict values $boxes]
+}
+
+proc pull_into_reach {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set limit [expr {($::spare_reach - $::spare_reach_pull) * $dbu}]
+    set inside [expr {($::spare_reach - 2 * $::spare_reach_pull) * $dbu}]
+    set boxes [spare_group_boxes]
+    if {![llength $boxes]} { error "spares: no spare group to measure the reach from" }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [regexp {^spare_\d+_} [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set best ""
+        foreach group $boxes {
+            lassign $group x0 y0 x1 y1
+            set reach [expr {hypot(max(abs($x - $x0), abs($x - $x1)), max(abs($y - $y0), abs($y - $y1)))}]
+            if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $group] }
+        }
+        lassign $best reach group
+        if {$reach <= $limit} continue
+        lassign $group x0 y0 x1 y1
+        set cx [expr {($x0 + $x1) / 2.0}]
+        set cy [expr {($y0 + $y1) / 2.0}]
+        set gap [expr {hypot($cx - $x, $cy - $y)}]
+        set step [expr {min($gap, $reach - $inside)}]
+        set dx [expr {round(($cx - $x) * $step / $gap)}]
+        set dy [expr {round(($cy - $y) * $step / $gap)}]
+        lassign [$inst getLocation] lx ly
+        puts [format "spares: %s %.1f um from the nearest whole group, moved by %.1f um" [$inst getName] \
+            [expr {$reach / $dbu}] [expr {hypot($dx, $dy) / $dbu}]]
+        $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        incr moved
+    }
+    return $moved
+}

@@ -47,17 +47,29 @@ set supply_pin_layer M9
 set place_density 0.55
 
 # spare cells
+# The tree stage aims the spare chains at 35 % of the registers' window
+# (flow/spare_clocks.tcl). Aimed at the middle, one of the top's chains came
+# out of routing with its flop 3.3 ps after the latest register at FF on
+# its strongest size, where the ECO has no stage to take away; aimed at
+# 35 %, every flop of a trial top came out within the window, the early
+# ones slowed by the ECO. The partition keeps the middle, where every flop
+# came out inside.
+set spare_clock_aim 0.35
 # Every cell must have a whole group within spare_reach. Groups are planned
-# to spare_reach_planned, which leaves 2 um for legalization and repair to
-# move the cells (planned to 28.5, a repair buffer came to lie 30.2 um from
-# its nearest group).
+# to spare_reach_planned, which leaves 1.5 um for legalization and repair to
+# move the cells, and the ECO pulls any cell that still lies beyond
+# spare_reach less spare_reach_pull back within reach (flow/spares.tcl).
+# Before that pull, plans to 28.5 and 28.0 um left repair buffers 30.2 and
+# 30.5 um from their nearest groups; on release 1.6's placement the plan to
+# 28.0 um took 48 groups (2.0 % of the cells), to 28.5 um 44 and to 29.0 um
+# 47, since the groups added for far logic go one at a time.
 set spare_reach 30.0
 # At the top a group stands in four rows, which keeps it squarer, so that
 # the whole group lies within reach of about one more um around it. With
 # three rows, the plan at 28.0 um left a repair buffer 30.7 um from its
 # nearest group, and at 27.5 um it took 52 groups (2.2 % of the cells).
 set spare_group_rows 4
-set spare_reach_planned 28.0
+set spare_reach_planned 28.5
 # The bands are cut from the top edge down, so that the north strip takes
 # two bands, and each stretch of a band is measured by its own logic, so
 # that the thin row of port buffers under the partitions takes fewer groups
@@ -129,6 +141,9 @@ set clock_max_skew 15
 # 3.6 times their length (88 to 319 um) and put their leaves 60 to 90 ps
 # behind the rest.
 set clock_tree_rule root_only
+# Trunk buffers that the tree builder puts between two macros closer than
+# this (um) are moved out of the channel (flow/burrow_fmc/cts_tree.tcl).
+set trunk_channel_width 15.0
 # No tree wire longer than this (um). An unbuffered trunk of 177 um (HPWL)
 # took 60 ps on the tree stage's estimate and 123 ps on global routes, where
 # a detour of a fifth lengthened both its resistance and its capacitance;
