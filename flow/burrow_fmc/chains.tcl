@@ -5,7 +5,7 @@
 # The clock port behind a flop, found back through clock gates and buffers.
 proc clock_port_of {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach port [$net getBTerms] { return [$port getName] }
         set driver ""
         foreach iterm [$net getITerms] {
