@@ -32,7 +32,9 @@ cts           ``flow/cts.tcl``          Register clock tree, SRAMs hung on it, s
 route         ``flow/route.tcl``        Global route without overflow, repair on its wires, fill,
                                         detailed route, extraction.
 eco           ``flow/eco.tcl``          Repair on extracted wires, spare flop chains sized again,
-                                        incremental global and detailed route of the touched nets,
+                                        cells pulled within the spare groups' reach before each
+                                        legalization (spare cells page), incremental global and
+                                        detailed route of the touched nets,
                                         one more round where hold on the new extracted wires is
                                         under the margin, and one where nets came out detoured.
 finish        ``flow/finish.tcl``,      Final database, DEF, netlists, SDC and SPEF in

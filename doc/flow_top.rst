@@ -296,6 +296,28 @@ rest. With the rule on the root alone no clock net of the top came out longer
 than 2.2 times its half-perimeter (the root net of a gated branch, 15 pins,
 148 um across, 316 um routed).
 
+The buffer that drives a ruled net of the free-running tree is moved
+straight down or up out of a channel narrower than 15 um between two of the
+table's SRAMs, where the tree builder may put it, to the nearer row outside
+the macros' halo, before the spare chains and the repairs see the tree
+(``trunk_channel_width``, in ``flow/burrow_fmc/cts_tree.tcl``). The channels
+hold the SRAMs' pins and their logic. On a trial top of release 1.6 the
+tree's root buffer stood in the 6.5 um channel between the third and fourth
+SRAM: the root net, with its wide, spaced rule, was routed at 2.3 times its
+half-perimeter (452 um for 194), and the top's registers came out about
+50 ps later than on the tree stage's estimates, the latest at 475.8 ps at SS
+against the 470 ps target. The move does not make the root net short by
+itself: on another trial both of its loads stood in channels (365 um routed
+for 171), and moving the loads as well left it at 315 um for 155 and the
+registers as late (453 to 481 ps at SS, midway between early and late);
+moving every buffer that drives buffers or clock gates out of the channels
+(46 on one trial, the gated branches' roots among them, whose registers lie
+in the channels) took setup on global routes to -40.8 ps. The trunks of
+earlier releases ran along the row under the SRAMs. On release 1.6 the root
+buffer was moved, the latest register of the block comes at 453.6 ps at SS,
+and the top's own registers spread over 58.3 ps, over their 50 ps target
+(README, section "Status").
+
 No wire of the tree runs longer than 100 um between two of its cells
 (``clock_buffer_distance``). In a trial without that bound an unbuffered
 trunk of 177 um (half-perimeter) took 60 ps on the tree stage's estimate and

@@ -56,9 +56,14 @@ A change in metal may put any spare flop on a path between working
 registers, so each flop is clocked inside its level's own register window
 (release 1.4). ``flow/spare_clocks.tcl`` taps the chain from an input pin of
 the free-running tree above the leaves, chosen so that the pin's arrival and
-the chain's delay land the flop within 8 ps of the middle of the registers'
+the chain's delay land the flop within 8 ps of its aim in the registers'
 window at SS on the tree stage's wire estimates, and of the pins that do,
-the nearest, since every um of chain is clock power. Arrivals are taken
+the nearest, since every um of chain is clock power. The partition aims at
+the window's middle, the top at 35 % of the window from its early edge
+(``spare_clock_aim``, since release 1.6): the ECO stage below can slow an
+early flop by a stage, but has little to speed a late one with, and aimed
+at the middle one of the top's flops came out of routing 3.3 ps after the
+latest register at FF on its strongest size. Arrivals are taken
 midway between early and late, as the sign-off SDC takes the registers'
 latency: the clock report's window runs from the earliest early to the
 latest late arrival, and a chain of weak buffers parts its early and late
@@ -66,7 +71,7 @@ arrivals more than a register's leaf does. The chain's delay is first
 estimated (``spare_stage_delay``: 24.5 ps a stage plus 0.14 ps a um and
 0.002 ps a square um of its wire, fitted to the partition's first chains),
 then measured on the placed chain, and a flop that lands more than 8 ps from
-the middle is tapped again on its measured delay, for up to three rounds.
+its aim is tapped again on its measured delay, for up to three rounds.
 Each tree net takes at most three chains, and a chain's first buffer stands
 at its tap pin, so the tree net sees one more input pin and almost no wire.
 Leaf nets, which drive registers, are never tapped: two chains' inputs and
@@ -75,25 +80,37 @@ leaves, driven by a strong buffer, moves by well under a ps.
 
 Routing, repair and the top's clock edits then move the registers against
 the chains (in a trial the top's spare flops ended 16.8 ps ahead of its
-earliest register at SS). The ECO stage therefore sizes each chain's stages
-again, the last stage first: the weakest of BUFx2 to BUFx12f that lands the
-flop within 4 ps of the middle of the window, else the one that lands
-nearest, with no stage's output slew above 45 ps. The miss is taken at SS
-and FF, the one at FF scaled up by the ratio of the windows' widths, since
-a chain of weak buffers tracks the corners less closely than the tree (sized
-at SS alone, flops came out 5 to 8 ps late at TT and FF). A flop that is
-still early at both corners, or ahead of the registers' window at either,
-gets up to two stages more beside it, each kept only where it lands the
-flop nearer the middle. The second case came in release 1.5: the top's
-``spare_00_flop``, on its best size 15.8 ps ahead of the middle at SS but
-only 1.7 ps at FF, was clocked 2.6 ps ahead of the top's earliest register
-at SS; with one BUFx3 more it lands 1.5 ps after the middle at SS and
-11.1 ps at FF, inside both windows (the ECO log of the make signoff build
-at 07b3656, where three more flops of the top take such a stage and no
-partition flop does). The ECO
-sizes the chains once on the wire estimates that its clock edits leave, and
-again on the extraction after its route, routing once more where a cell
-changed.
+earliest register at SS). The ECO stage therefore sizes each chain again, so
+that its flop lands inside the registers' window at SS and at FF, the two
+repair corners that the ECO has loaded (``spare_corners``), with 3 ps to
+spare on both sides (``spare_clock_fit``). TT lies between them, and that
+margin is left to cover it; the clock report judges all three. A flop's
+margin is the least, over the corners, of its distance to the nearer edge of
+the window there, in ps, with arrivals and window taken midway between early
+and late as above. The stages are sized in turn, in two sweeps: each takes
+the weakest of BUFx2 to BUFx24 that leaves the margin, else the size with
+the largest margin, with no stage's output slew above 45 ps at SS. A flop
+still short of the margin on its early side gets up to two stages more, each
+placed either beside the flop or halfway along the wire of the stage before
+it, which it then splits, whichever gives the larger margin; a flop short on
+its late side loses a stage that an earlier round added beside it. Each
+change is kept only where it widens the margin. With TT loaded in the ECO as
+well, the ECO's repairs also worked at TT: on a trial top they added some
+1,600 cells and took setup at SS from +31.0 to -30.0 ps on the same routed
+database. The ECO sizes the chains once on the wire
+estimates that its clock edits leave, and again on the extraction after its
+route, routing once more where a cell changed.
+
+Up to release 1.6's first candidate (d7991d7) the sizing took each flop's
+offset from the window's middle at SS and FF, the one at FF scaled by the
+ratio of the windows' widths, and could only give a flop a stage more beside
+it. A chain of long wires tracks the corners less closely than the tree,
+since its wire delay scales less than its cells' from corner to corner: on
+that candidate the partition's ``spare_00_flop``, on one BUFx6f stage over
+108 um, lay 8 ps ahead of the registers' window at SS, and with a stage more
+beside it 1.4 ps after the window at FF. A stage halfway along that wire now
+lands it 3.4 ps inside the window at FF, its nearer edge
+(``reports/eco_spares_extracted.rpt`` of the partition's build).
 
 The method was chosen over spares hung on leaves with a bound on the leaf's
 load, since a leaf's arrival is already the registers' and a chain from it
@@ -113,13 +130,7 @@ partitions' registers for the partitions' spare flops) at SS, TT and FF.
 wants a refusal. A spare flop inside the window sets neither
 ``max_clock_tree_path`` nor ``min_clock_tree_path`` in the level's timing
 model; ``scripts/trace_model_clock.tcl`` writes the model with and without
-the spare flops to show it. On the release 1.6 candidate (d7991d7) the
-check fails: the partition's ``spare_00_flop`` lies 1.1 ps after the
-partition's latest register at FF and sets the partition model's maximum
-there, and one of the top's flops lies 0.2 ps late at TT, a corner that the
-chain sizing does not judge. ``spare_00_flop``'s chain has two stages and is
-late at both repair corners, and the sizing can add a stage to an early
-flop but cannot take one from a late flop.
+the spare flops to show it.
 
 In release 1.2 the spare flops were sinks of the tree: at the top they
 reshaped its upper levels (one buffer 194 um from its other loads clocked 17
@@ -168,35 +179,51 @@ centroid of that logic.
 
 A cell's distance to a group is measured from the cell's centre to the
 farthest corner of the box around the group's cells, so that the whole group
-lies within it. The plan aims at 1 um less than the limit, which leaves room
-for legalization and repair to move the cells.
+lies within it. The plan aims at 1 um less than the limit in the partition
+and 1.5 um less at the top, which leaves room for legalization and repair to
+move the cells. Repair and hold cells still land where their nets need them,
+and one can come to stand beyond the reach where the plan saw no logic: on
+the release 1.6 candidate (d7991d7) a top repair buffer that drives a
+partition input at the partition's south-west corner (``rebuffer204``)
+stood 30.5 um from the nearest whole group. Before each legalization of the
+ECO stage, every placed cell that lies farther than 1 um inside the limit
+from every whole group is therefore moved straight towards the nearest
+group's middle until it lies 2 um inside the limit, and its nets are routed
+anew (``pull_into_reach`` in ``flow/spares.tcl``, ``spare_reach_pull``), for
+up to three rounds, since the legalizer can push a cell back by a site or a
+row. Counting the partitions' pins among the points of the plan would have
+served too, but took the top's plan from 44 to 52 groups, over the 2 %
+bound.
 
 ==============  =========  =================  ==========  ===============  ==============
 Level           Limit      Planned to         Groups      Spare cells      Worst distance
 ==============  =========  =================  ==========  ===============  ==============
-``fmc_slice``   20 um      19 um              24          312 (1.18 %)     18.9 um
-``burrow_fmc``  30 um      28 um              45          585 (1.96 %)     29.1 um
+``fmc_slice``   20 um      19 um              25          325 (1.24 %)     18.9 um
+``burrow_fmc``  30 um      28.5 um            42          546 (1.66 %)     28.9 um
 ==============  =========  =================  ==========  ===============  ==============
 
-The figures are those of ``make check-spares`` on release 1.5 (commit
-07b3656), and ``runs/spare_places.txt`` lists where each group stands. The
-top's 585 spare cells are 1.96 % of its 29,779 placed cells there. Release
-1.4 had 598, 2.00 % of 29,901; the first tops closed at 909 ps, with bands
-from the bottom up and no pin drift, needed 47 groups, 2.07 % of their
-cells, and left eviction buffers up to 32.6 um from a group. The
-top plans 2 um short of its limit, with groups of four rows. With three
-rows, planned to 29 um an eviction port buffer in the band under the
-partitions came to lie 31.0 um from its group, and planned to 28.5 and 28 um
-repair buffers 30.2 and 30.7 um; planned to 27.5 um the plan took 52 groups,
-2.2 % of the cells. The top's share is close to the 2 % bound because its
-logic lies in two bands far apart (the north strip and the port buffer band
-under the partitions), and the table's channels, which take no group, need
-groups above and below the SRAM row.
+The figures are those of ``make check-spares`` in release 1.6's make signoff
+run (commit 0e08d67), and ``runs/spare_places.txt`` lists where each group
+stands. The top's 546 spare cells are 1.66 % of its 32,919 placed cells
+there. The ECO's pull moved none of its cells on that build; on trial
+builds of release 1.6 it moved up to six, each by 1.0 to 1.7 um, the
+farthest from 29.7 um. Release 1.5 had 45 groups, 585 cells, 1.96 % of 29,779, with
+the plan at 28 um; the first tops closed at 909 ps, with bands from the
+bottom up and no pin drift, needed 47 groups, 2.07 % of their cells, and
+left eviction buffers up to 32.6 um from a group. The top's groups stand in
+four rows. With three rows, planned to 29 um an eviction port buffer in the
+band under the partitions came to lie 31.0 um from its group, and planned
+to 28.5 and 28 um repair buffers 30.2 and 30.7 um; planned to 27.5 um the
+plan took 52 groups, 2.2 % of the cells. The count does not fall steadily
+with the planned reach, since the groups added for far logic go one at a
+time: on one placement of release 1.6 the plan took 48 groups at 28 um, 44
+at 28.5 um and 47 at 29 um. The top's share is close to the 2 % bound
+because its logic lies in two bands far apart (the north strip and the port
+buffer band under the partitions), and the table's channels, which take no
+group, need groups above and below the SRAM row.
 
-On the release 1.6 candidate (d7991d7) the partition plans 25 groups (325
-cells, 1.24 %, worst 18.9 um) and the top 44 (572 cells, 1.85 % of its
-30,966 placed cells), but one repair buffer of the top (``rebuffer204``)
-stands 30.5 um from a whole group, so ``make check-spares`` fails there.
+The release 1.6 candidate d7991d7, planned to 28 um without the pull, left
+one repair buffer of the top (``rebuffer204``) 30.5 um from a whole group.
 
 Round the error counts of ``u_status`` the number of groups within 30 um
 stays at two or three, as in release 1.2, but the nearest group of each
