@@ -1,21 +1,19 @@
 # Trunk buffers out of the table's channels
-# The tree builder can put a buffer on a ruled net of the free-running tree
-# (clock_tree_rule), its driver or one of its loads, in a channel between
-# two SRAMs of the table, where the macros' pins and their logic fill the
-# tracks. On one trial top the root buffer stood in the 6.5 um channel
-# between the third and fourth SRAM and one level below in the next channel:
-# the root net, with its wide, spaced rule, was routed at 2.3 times its
-# length (452 um for 194), and the top's registers came out some 50 ps later
-# than on the tree stage's estimates, 476 ps at SS against the 470 ps
-# target. With the root buffer alone moved out, the next top had both of the
-# root net's loads in channels, the root net at 2.1 times its length (365 um
-# for 171), and its registers at 471 to 528 ps at SS (midway). Each such
-# buffer is moved straight down or up, keeping its x, to the nearer row
-# outside the macros' halo, where the other trunk buffers run, before the
-# spare chains and the repairs see the tree. Moving every buffer that drives
-# buffers or clock gates out of the channels (46 on that top, the gated
-# branches' roots among them, whose registers lie in the channels) took
-# setup on global routes to -40.8 ps.
+# The tree builder can put the buffer that drives a ruled net of the
+# free-running tree (clock_tree_rule) in a channel between two SRAMs of the
+# table, where the macros' pins and their logic fill the tracks. On one
+# trial top the root buffer stood in the 6.5 um channel between the third
+# and fourth SRAM: the root net, with its wide, spaced rule, was routed at
+# 2.3 times its length (452 um for 194), and the top's registers came out
+# some 50 ps later than on the tree stage's estimates, 476 ps at SS against
+# the 470 ps target. Each such driver is moved straight down or up, keeping
+# its x, to the nearer row outside the macros' halo, where the other trunk
+# buffers run, before the spare chains and the repairs see the tree. Moving
+# the root net's loads as well left it at 315 um for 155 on another trial,
+# with the registers as late, and moving every buffer that drives buffers or
+# clock gates out of the channels (46 on one trial, the gated branches'
+# roots among them, whose registers lie in the channels) took setup on
+# global routes to -40.8 ps.
 proc macro_channels {width} {
     set block [ord::get_db_block]
     set gap [expr {round($width * [$block getDbUnitsPerMicron])}]
