@@ -187,7 +187,9 @@ cell that the repair took down to the setup margin left it at +86.2 ps at
 therefore time ``fab_ready`` with the 1.0 GHz budget of 500 ps
 (``flow/burrow_fmc/constraints.tcl``, a level hook that ``read_constraints``
 sources after the SDC). The rebuilt top read +140.1 ps at 1.0 GHz and
-+94.6 ps at 1.1 GHz. The hand-off SDCs and sign-off keep each grade's own
++94.6 ps at 1.1 GHz, and the release's top +144.3 and +81.7 ps, where
+``fab_ready`` into the skid's clock gate comes to +101.4 ps at 1.1 GHz
+(path classes in the release's run record). The hand-off SDCs and sign-off keep each grade's own
 budget.
 
 The partition's port budgets at 1.1 GHz (section "Partition port budgets")

@@ -10,11 +10,9 @@ timed and tested at its own pins, which is what these notes cover. What the
 ports do is given in the Burrow-FMC interface, and why the block is built the
 way it is in the Burrow-FMC specification.
 
-These notes go with the release 1.6 candidate (commit d7991d7), which is not
-yet a release: its make signoff gave SIGNOFF PASS at both levels and grades
-but failed two of the project's own checks on spare cells (README, section
-"Status"). The timing, clock, drop and power figures in the body come from
-that make signoff run unless a section names another run, and what changed from one
+These notes go with release 1.6 (commit 0e08d67). The timing, clock, drop
+and power figures in the body come from its make signoff run unless a
+section names another run, and what changed from one
 release to the next is under the "Changes in" sections below. The outline,
 pins, supply straps and reserved tracks are release 1.0.1's, and their
 figures come from the make signoff run at 6a93d6b (run record burrow_fmc 7);
@@ -154,7 +152,7 @@ depend on the grade: written again with the 1.0 GHz period, every model and
 latency file of both levels holds the same text and the same numbers as the
 hand-off's, which are written at 909 ps, to within 0.01 ps (``make
 view-grades``, which ``make signoff`` runs; the largest difference in the
-make signoff run at d7991d7 was 0.13 fs, in the partition's SS model, the
+make signoff run at 0e08d67 was 0.12 fs, in the partition's FF model, the
 timer's rounding). One set of views therefore serves both grades; time the 1.1 GHz
 grade with the same ``.lib`` files and the ``func_1100`` SDC files.
 
@@ -221,7 +219,7 @@ chip's own grid adds comes on top of that.
 
 Sign-off measured the static drop at the typical corner with ideal supplies
 on the top's M9 straps and on the partition's own M6 supply pins, in the make
-signoff run at d7991d7 (release 1.6), at 1.0 GHz and, in its own runs, at
+signoff run at 0e08d67 (release 1.6), at 1.0 GHz and, in its own runs, at
 1.1 GHz:
 
 =========================  =====================  =====================  ==========================
@@ -252,20 +250,20 @@ VDD and out of VSS alike.
 Level and mode                   Power      Current per      Run
                                             rail
 ===============================  =========  ===============  ============================
-``burrow_fmc``, func, workload   222.35 mW  318 mA           make signoff at d7991d7
+``burrow_fmc``, func, workload   222.40 mW  318 mA           make signoff at 0e08d67
                                                              (release 1.6), 1.0 GHz
-``fmc_slice``, func, workload    37.41 mW   53.4 mA          the same, 1.0 GHz
-``burrow_fmc``, 1.1 GHz          231.93 mW  331 mA           the same, 1.1 GHz
-``fmc_slice``, 1.1 GHz           39.04 mW   55.8 mA          the same, 1.1 GHz
+``fmc_slice``, func, workload    37.40 mW   53.4 mA          the same, 1.0 GHz
+``burrow_fmc``, 1.1 GHz          232.00 mW  331 mA           the same, 1.1 GHz
+``fmc_slice``, 1.1 GHz           39.03 mW   55.8 mA          the same, 1.1 GHz
 ``burrow_fmc``, shift            not run
 ``burrow_fmc``, idle clocks      not run
 ===============================  =========  ===============  ============================
 
-Sign-off counts each partition in the top's figure at the 37.24 mW of the
-partition's own run, which leaves 72.08 mW for the top's own logic and table
+Sign-off counts each partition in the top's figure at the 37.40 mW of the
+partition's own run, which leaves 72.80 mW for the top's own logic and table
 at 1.0 GHz. Most of the power is in the SRAMs. They take 31.35 mW of the
-partition's 37.24 mW, and the eight table SRAMs take 62.67 mW of the top's
-own 72.08 mW.
+partition's 37.40 mW, and the eight table SRAMs take 62.66 mW of the top's
+own 72.80 mW (``make power-groups``).
 Sign-off counts each SRAM at the power of the kit's model, which has typical
 timing only, plus the 5 mW per macro that the Burrow-FMC specification takes
 (section "Power plan"), so these figures are estimates. Power in shift, where
@@ -364,7 +362,7 @@ apart and left out of the skew. ``make spare-clocks``, a step of make
 signoff, fails unless each of them lies within its level's register window
 (the top's own registers for the top's spare flops, the partitions'
 registers for the partitions'). The figures below come from ``make
-clock-report`` in the make signoff run at d7991d7 (release 1.6 candidate),
+clock-report`` in the make signoff run at 0e08d67 (release 1.6),
 whose output is kept in ``runs/clocks.txt``. The clock tree does not depend on the speed
 grade.
 
@@ -379,66 +377,66 @@ grade.
      - FF
    * - ``clk``
      - Top's own registers (6,066)
-     - 374.3 to 418.8
-     - 277.2 to 309.4
-     - 219.8 to 253.0
+     - 393.7 to 452.0
+     - 292.9 to 338.7
+     - 234.1 to 279.0
    * - ``clk``
      - Partition registers (4 x 7,288)
-     - 367.6 to 427.5
-     - 271.9 to 307.7
-     - 216.0 to 241.9
+     - 397.6 to 453.6
+     - 291.0 to 329.7
+     - 230.0 to 263.0
    * - ``clk``
      - Table SRAMs (8)
-     - 394.0 to 417.6
-     - 293.5 to 310.3
-     - 236.6 to 250.4
+     - 396.8 to 437.8
+     - 293.7 to 328.9
+     - 235.3 to 268.7
    * - ``clk``
      - Partition SRAMs (16)
-     - 301.2 to 340.2
-     - 224.8 to 243.4
-     - 180.7 to 189.4
+     - 331.4 to 366.2
+     - 244.0 to 265.1
+     - 194.7 to 210.5
    * - ``clk``
      - ``u_slice0`` to ``u_slice3`` clock pins
-     - 197.4 to 219.5
-     - 149.3 to 158.2
-     - 120.3 to 125.7
+     - 222.2 to 245.6
+     - 165.8 to 181.2
+     - 134.4 to 145.9
    * - ``clk``
-     - Spare flops of the top (44) and of the partitions (4 x 25), held to
+     - Spare flops of the top (42) and of the partitions (4 x 25), held to
        their register windows
-     - 375.6 to 416.6, 368.4 to 420.4
-     - 280.9 to 309.6, 275.3 to 306.7
-     - 227.9 to 251.5, 222.1 to 243.0
+     - 395.6 to 438.5, 402.0 to 447.6
+     - 299.4 to 330.1, 295.2 to 325.3
+     - 238.8 to 271.2, 234.4 to 258.9
    * - ``clk``
      - Skew, all registers
-     - 60.0
-     - 37.6
-     - 37.0
+     - 59.8
+     - 47.7
+     - 48.9
    * - ``ring_clk``
      - Registers (571)
-     - 204.4 to 224.7
-     - 148.1 to 161.9
-     - 116.2 to 129.5
+     - 169.3 to 183.2
+     - 124.8 to 136.8
+     - 99.6 to 110.5
    * - ``ring_clk``
      - Skew, all registers
-     - 20.3
      - 13.9
-     - 13.3
+     - 12.0
+     - 10.8
 
-The top's own registers lie within 44.5 ps of each other at SS and the
-partitions' registers within 59.9 ps, and every register of ``clk`` lies
-within 60.0 ps. The top balances each partition at FF, where its registers'
+The top's own registers lie within 58.3 ps of each other at SS, 8.3 ps over
+the 50 ps target (release 1.5: 41.8 ps), and the partitions' registers within
+56.0 ps, and every register of ``clk`` lies within 59.8 ps. The late end of
+the top's own registers is a few leaves of two gated branches (README,
+section "Status"). The top balances each partition at FF, where its registers'
 mean lands on the mean of the top's own (Top level document of the
 implementation flow, section "Clock tree"), so the four partition clock pins
-lie 5.4 ps apart at FF and up to 22.1 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
+lie 11.5 ps apart at FF and up to 23.4 ps apart at SS. ``u_sliceN`` pins are timed at the input of the
 partition's root clock buffer (``clkbuf_0_clk``), which is the only cell on
 the partition's clock port. A partition clocks its SRAMs from the tree's root
 net, so they are reached ahead of its registers. The top hangs each table
 SRAM on a buffer of its own beside a leaf, which puts the table among the
-top's registers. On this candidate the partition's ``spare_00_flop`` lies
-1.1 ps after the partition's latest register at FF and one of the top's spare
-flops 0.2 ps after the top's latest register at TT, so a metal change that
-used either as a register would add that much skew; every other spare flop
-lies inside its register window at every corner.
+top's registers. Every spare flop lies inside its register window at every
+corner, so a metal change can use any of them as a register without a skew
+beyond the registers' own.
 
 A partition on its own, from its ``clk`` pin:
 
@@ -454,7 +452,7 @@ A partition on its own, from its ``clk`` pin:
    * - ``clk``
      - Registers (7,288)
      - 190.9 to 224.2
-     - 137.6 to 162.7
+     - 137.6 to 162.9
      - 106.3 to 129.0
    * - ``clk``
      - SRAMs (4)
@@ -463,13 +461,13 @@ A partition on its own, from its ``clk`` pin:
      - 71.0 to 76.5
    * - ``clk``
      - Spare flops (25), held to the registers' window
-     - 191.7 to 217.0
-     - 141.1 to 161.7
-     - 112.5 to 130.1
+     - 195.2 to 218.2
+     - 141.8 to 158.5
+     - 110.7 to 124.9
    * - ``clk``
      - Skew, all registers
      - 33.3
-     - 25.0
+     - 25.3
      - 22.7
 
 Resets
@@ -512,7 +510,7 @@ its share of the top's own core flops, and leaves at ``scan_out[k]``. Chain 8
 holds the ring domain alone. Each scan flop has only an inverted output, so a
 chain of odd length inverts the pattern. The lengths come from the chain
 reports (``build/LEVEL/reports/scan_chains.rpt``) of the make signoff run at
-d7991d7, and the scan-shift check of the same run passed all nine chains with
+0e08d67, and the scan-shift check of the same run passed all nine chains with
 4,466 shift cycles.
 
 =======  ==============  ===============  ============  ===========  ===========  =======  ========
@@ -787,7 +785,7 @@ the chip:
 Changes in release 1.6
 ----------------------
 
-The release 1.6 candidate changes the RTL at both levels and lays both out
+Release 1.6 changes the RTL at both levels and lays both out
 again (release page). For the chip:
 
 * What the ports do changes in four places, all given in the Burrow-FMC
@@ -803,11 +801,14 @@ again (release page). For the chip:
   have no reset. They stay scan flops, and the reset pins' 20 ns minimum
   covers their settling at power-up.
 * The netlists, the placement and the clock trees of both levels are new,
-  and so are the spare groups (25 in the partition, 44 at the top,
-  ``runs/spare_places.txt``). Both LEFs keep release 1.0.1's outline, every
-  pin shape and each layer's blockages (the hand-off check ``abstract``
-  passed in the candidate's make signoff). The GDS and the Liberty arcs were
-  not compared with release 1.5's.
+  and so are the spare groups (25 in the partition, 42 at the top,
+  ``runs/spare_places.txt``). Some spare flop chains have a stage halfway
+  along their wire or beside the flop (``clkbuf_spare_NN_flop_extra*``); like
+  every chain stage, a chip flow must keep it at its size and place. Both
+  LEFs keep release 1.0.1's outline, every pin shape and each layer's
+  blockages (the hand-off check ``abstract`` passed in the release's make
+  signoff). The GDS and the Liberty arcs were not compared with release
+  1.5's.
 
 Timing models
 -------------
@@ -816,7 +817,7 @@ Timing models
 once on the model and once flat, through the top's netlist and each
 partition's netlist and SPEF read under its instance, with the same SDC and
 derates, at both speed grades. In the make signoff run of release 1.6
-(commit d7991d7), 2,001 ports gave 8,006 values for each corner, and the
+(commit 0e08d67), 2,001 ports gave 8,006 values for each corner, and the
 summaries of the two grades are the same, so the one below holds for both.
 Those that differ by more than 1 ps are summed up here by port group
 (``scripts/view_arcs_summary.py``), as the model's value minus flat
@@ -825,19 +826,19 @@ timing's, in ps.
 ====================  ======================  ========  ========  ===============  ====================================
 Ports                 Arc                     Corner    Values    Difference       For a chip that times on the model
 ====================  ======================  ========  ========  ===============  ====================================
-``evict*``            hold                    SS        2,544     +2.0 to +9.3     Pessimistic (asks more hold)
-``evict*``            hold                    FF        2,544     +1.4 to +8.0     Pessimistic
-``evict*``            setup                   SS        2,544     -1.9 to +7.8     Up to 1.9 ps optimistic
-``evict*``            setup                   FF        2,540     -2.3 to +4.0     Up to 2.3 ps optimistic
-``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.0 to +2.1     Up to 2.1 ps optimistic for hold
-``ring_in*``          hold                    SS, FF    4, 4      +3.5 to +7.4     Pessimistic
-``ring_in*``          setup                   SS, FF    1, 1      +2.5 to +4.6     Pessimistic
-``ring_out_*``        clock to output, max    SS        64        +1.0 to +1.5     Pessimistic
-``ring_out_ready``    hold                    SS, FF    1, 1      +2.6 to +3.9     Pessimistic
-``ring_out_ready``    setup                   SS, FF    1, 2      +3.5 to +6.3     Pessimistic
-``scan_in*``          hold                    SS, FF    16, 16    +1.4 to +2.2     Pessimistic
-``scan_in*``          setup                   SS, FF    16, 16    -1.8 to -1.2     Up to 1.8 ps optimistic
-``scan_out*``         clock to output, max    SS        2         +1.1             Pessimistic
+``evict*``            hold                    SS        2,544     +2.2 to +9.5     Pessimistic (asks more hold)
+``evict*``            hold                    FF        2,544     +1.7 to +8.0     Pessimistic
+``evict*``            setup                   SS        2,544     -2.1 to +7.5     Up to 2.1 ps optimistic
+``evict*``            setup                   FF        2,537     -2.4 to +3.7     Up to 2.4 ps optimistic
+``evict*_ready``      clock to output, max    SS        2         +1.2             Pessimistic
+``evict*_ready``      clock to output, min    SS, FF    8, 8      +1.3 to +2.1     Up to 2.1 ps optimistic for hold
+``fab_*``             clock to output, max    SS        367       +1.0 to +1.4     Pessimistic
+``ring_in*``          hold                    SS, FF    2, 1      +1.1 to +9.2     Pessimistic
+``ring_in*``          setup                   SS, FF    3, 3      +2.4 to +4.8     Pessimistic
+``ring_out_*``        clock to output, max    SS, FF    45, 2     +1.0 to +1.4     Pessimistic
+``scan_in*``          hold                    SS, FF    16, 16    +2.4 to +2.9     Pessimistic
+``scan_in*``          setup                   SS, FF    16, 16    -2.3 to -2.0     Up to 2.3 ps optimistic
+``scan_out*``         clock to output, max    SS        6         +1.0 to +1.1     Pessimistic
 ====================  ======================  ========  ========  ===============  ====================================
 
 Every other arc lies within 1 ps of flat timing. Up to release 1.1 the
@@ -850,9 +851,8 @@ Known limits
 ------------
 
 Both levels give ``SIGNOFF PASS`` at both speed grades in the make signoff
-run at d7991d7 (release 1.6 candidate); no sign-off item is pending, and the
-``--release`` runs have not been made. The integration should still allow for
-these limits.
+run at 0e08d67 (release 1.6) and in its ``--release`` runs, and no sign-off
+item is pending. The integration should still allow for these limits.
 
 =========================  =====================================================  ===========================
 Limit                      What it means for the chip                             Source
@@ -868,24 +868,24 @@ Partition Liberty arc      ``evict_valid`` asks for 6.6 ps more setup and 10.1  
                            ``A1`` and ``A3`` of one AO32 on that net as
                            switching together. Pessimistic, and within 0.2 ps on
                            every other port (Flow, section "Hand-off views")
-Hold repair                The routed top holds 1,820 hold-repair cells and       Final netlists of make
-                           each partition 531, most of them the kit's HB1xp67     signoff at d7991d7,
+Hold repair                The routed top holds 2,093 hold-repair cells and       Final netlists of make
+                           each partition 531, most of them the kit's HB1xp67     signoff at 0e08d67,
                            to HB4xp67. Sign-off reads +9.2 ps in the partition    ``make hold-cells``
-                           and +9.1 ps at the top at FF, and flat timing +9.2 ps
-                           in func and shift
-Partition pin model        The top's own model is at most 2.3 ps optimistic for   ``make view-arcs`` in
-                           setup and 2.1 ps for hold at a port (section "Timing   make signoff at d7991d7
+                           and +10.3 ps at the top at FF, and flat timing
+                           +9.2 ps in func and shift
+Partition pin model        The top's own model is at most 2.4 ps optimistic for   ``make view-arcs`` in
+                           setup and 2.1 ps for hold at a port (section "Timing   make signoff at 0e08d67
                            models"). A chip flow should keep that much margin
                            at the eviction ports
-Top clock skew             ``clk`` reaches the top's own registers over 44.5 ps   ``make clock-report`` in
-                           at SS, within the target of 50 ps, and every           make signoff at d7991d7
-                           register of the block over 60.0 ps (target 75).
+Top clock skew             ``clk`` reaches the top's own registers over 58.3 ps   ``make clock-report`` in
+                           at SS, 8.3 ps over the target of 50 ps, and every      make signoff at 0e08d67
+                           register of the block over 59.8 ps (target 75).
                            Sign-off's clocks check passes
-Setup at 1.1 GHz           +64.0 ps in the partition, +94.6 ps at the top and     make signoff at d7991d7
-                           +78.0 ps in flat timing at SS at 909 ps. At 1.0 GHz
+Setup at 1.1 GHz           +64.0 ps in the partition, +81.7 ps at the top and     make signoff at 0e08d67
+                           +78.3 ps in flat timing at SS at 909 ps. At 1.0 GHz
                            the partition keeps +118.6 ps, within 10 ps of
                            release 1.0.1's +121.4
-Surviving mutants          Mutant 21 survives at the top (29 of 30 and 20 of 20   make signoff at d7991d7,
+Surviving mutants          Mutant 21 survives at the top (29 of 30 and 20 of 20   make signoff at 0e08d67,
                            caught). It does not change what a port can show and   make mutant-proofs
                            is proved equal to the design (Sign-off and own
                            checks, section "Surviving mutants")

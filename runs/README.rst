@@ -362,6 +362,24 @@ figures are estimates.
      - 0
      - 0
      - 26,261 and 30,966 cells, 222.35 mW at 1.0 GHz
+   * - release 1.6, spare cell builds 9 to 19
+     - working copies
+     - routed, ECO trials on routed databases; clock report and spare checks on builds 14 and 19
+     - top +144.3 at 1.0 GHz (build 19); several stopped on global routes (-32.2 to -90.2)
+     -
+     -
+     -
+     -
+     - see release_1_6.rst, section "Spare cells after the first candidate"
+   * - release 1.6, both levels, both grades
+     - 0e08d67
+     - make signoff from a clean clone, every step passed; --release PASS for all four configurations
+     - +118.6, +144.3 (1.0 GHz); +64.0, +81.7 (1.1 GHz)
+     - 0
+     - +9.2, +10.3
+     - 0
+     - 0
+     - 26,263 and 32,919 cells, 222.40 mW at 1.0 GHz
 
 The placed partition's and top's rows come from the first placement runs,
 whose reports were read from the stage logs and are not kept as records. The

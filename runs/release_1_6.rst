@@ -7,18 +7,20 @@ specification states and the design missed, and lays both levels out again
 once. Every case below failed on release 1.5's RTL on every seed tried, and
 each has a test that fails there and passes now.
 
-The candidate is commit d7991d7. Its ``make signoff`` on a clean clone with
-an empty ``HOME`` and ``SIGNOFF_FLAGS=--record`` (139 min on eight threads)
+The release commit is 0e08d67. Its ``make signoff`` on a clean clone with
+an empty ``HOME`` and ``SIGNOFF_FLAGS=--record`` (99 min on eight threads)
 gave ``SIGNOFF PASS`` for ``fmc_slice``, ``burrow_fmc``, ``fmc_slice_1100``
-and ``burrow_fmc_1100`` and passed every own step but ``spare-clocks`` and
-``check-spares`` (section "What failed or went unchecked"), so ``signoff run
---release`` was not run and release 1.6 is not closed. The locked limits were
-not in place beside the clone for the first two configurations, so their lock
-check was not applicable; it passed in the two 1.1 GHz runs. ``.ci/run``
-passed on a clean clone at d7991d7 with an empty ``HOME`` (35 min on three
-threads, beside the make signoff run). ``runs/release_1_6.txt`` holds the
-excerpts. The candidate's final DEFs are byte for byte those of build 6
-below.
+and ``burrow_fmc_1100`` (28, 29, 28 and 29 checks) and passed every own step
+in the one run; ``signoff run signoff/NAME.toml --release`` then passed for
+all four configurations on that build (11, 21, 10 and 20 min on eight jobs, one at a time; 29, 30, 29 and 30 checks). ``.ci/run`` passed on
+a clean clone at 0e08d67 with an empty ``HOME`` (23 min on three threads,
+beside the make signoff run). ``runs/release_1_6.txt`` holds the excerpts.
+The release build's final DEFs are byte for byte those of build 19 below.
+
+A first candidate, d7991d7, passed its make signoff (139 min) but for
+``spare-clocks`` and ``check-spares``; section "Spare cells after the first
+candidate" gives the flow's changes and the builds that led to the release.
+Where a section below names the candidate, its figures are d7991d7's.
 
 Flush meets a tile in mid-eviction
 ----------------------------------
@@ -255,33 +257,118 @@ buffers) of the new layout. At the top the write-back buffer's registers draw
 0.22 mW. Power recovery in the partition (build 7) gave back 0.043 mW and
 took 6 ps of setup, so it was not kept.
 
+Spare cells after the first candidate
+-------------------------------------
+
+The first candidate's make signoff failed ``spare-clocks`` and
+``check-spares`` (section "What failed or went unchecked"). Three changes
+to the flow mend them (62c8153), and one to the top's tree stage came from
+the top builds that followed (0e08d67):
+
+* The ECO sizes each spare chain to the least distance of its flop from the
+  nearer edge of the registers' window at SS and at FF, 3 ps to spare, may
+  put a new stage halfway along the last stage's wire as well as beside the
+  flop, and may take out a stage that it added, where the flop is late. The
+  sizes run to BUFx24.
+* Before each legalization the ECO moves any cell that lies more than 1 um
+  inside the reach limit from every whole spare group towards the nearest
+  group. The top plans its groups to 28.5 um (28 before).
+* The top aims its chains at 35 % of the register window at the tree stage;
+  the partition keeps the middle.
+* After the top's tree is built, the driver of a ruled net of the
+  free-running tree that stands in a table SRAM channel is moved to the
+  nearer row outside it.
+
+Each change moves both levels' layouts, and the top's clock tree and timing
+came out differently in every build, so the builds below were judged at
+global route, at the ECO's register window and by ``make clock-report``.
+Builds 9 to 19 ran in working copies with build folders of their own (the
+ECO trials on copies of a build's routed database); build 19 is the flow of
+0e08d67.
+
+=====  ===============================================  ===========================================================
+Build  Flow                                             Result
+=====  ===============================================  ===========================================================
+9      ECO sizing by window edges with TT loaded in     Partition: every spare flop 3.0 ps or more inside the
+       the ECO; top plan counting the partitions' pins  window at SS, TT and FF, ``spare_00_flop`` split halfway
+                                                        (3.3 ps); top: 52 groups, 2.18 % of the cells, over the
+                                                        2 % bound; stopped
+9a-c   Placement trials of the top's plan on build      28.0 um: 48 groups; 28.5 um: 44; 29.0 um: 47
+       9's placement, without the partitions' pins
+10     9 with the pull, plan at 28.5 um                 Top: the tree's root buffer in the 6.5 um channel between
+                                                        the third and fourth table SRAM, root net routed 452 um for
+                                                        a half-perimeter of 194; top registers up to 475.8 ps at SS
+                                                        (``scripts/trace_clock_tree.tcl``); not kept
+11     10 with no clock net ruled                       Top stopped at -90.2 ps on global routes
+12     10 with every buffer over buffers or gates       46 moved, the gated branches' roots among them; top stopped
+       moved out of the table's channels                at -40.8 ps on global routes
+13     10 with the root buffer moved out                Top's registers 352.5 to 383.4 ps at SS (ECO, midway), but
+                                                        setup -31.4 ps at 909 ps after the ECO. On build 13's
+                                                        routed database the first candidate's ECO gave +43.1 ps,
+                                                        the new ECO without TT +31.0 ps and with TT but without the
+                                                        pull -30.0 ps (some 1,600 cells more), so the ECO loads
+                                                        SS and FF alone from build 14 on
+14     13 with the ECO on SS and FF                     Top's own registers 54.1 ps at SS, every register 65.2,
+                                                        latest 444.5; one top spare flop 4.0 ps after the latest
+                                                        register at FF (3.3 ps on its strongest size at the ECO);
+                                                        ``check-spares`` passed (42 groups, 28.9 um)
+15     14 with both levels' chains aimed at 35 %        Every spare flop inside at the ECO; top registers 470.7 to
+                                                        528.1 ps at SS (ECO, midway), root net 365 um for 171, both
+                                                        of its loads in table channels; not kept
+16     15 with the root net's loads moved as well       Root net 315 um for 155, top registers 453.2 to 481.4 ps
+                                                        (ECO, midway); not kept
+17     16 with the buffers moved above the SRAM row     Top stopped at -32.2 ps on global routes
+18     16 with no clock net ruled, root net's buffers   Top stopped at -58.8 ps on global routes
+       moved
+19     14 with the top's chains aimed at 35 %           Partition as 14; top +144.3 ps at 1.0 GHz (``signoff run
+       (0e08d67)                                        --only slack``), own registers 58.3 ps at SS, every register
+                                                        59.8, latest 453.6; ``spare-clocks`` and ``check-spares``
+                                                        passed
+=====  ===============================================  ===========================================================
+
+The upper levels of the top's tree (the root net and the two levels below
+it) took 997 um of wire in build 10 and 1,199 um in build 16, where the
+first candidate's took 509 um, and the top's registers came out 50 to 70 ps
+later than there; in the first candidate the root net spanned 49 um along
+the row under the SRAMs. Build 19
+keeps the top's own registers inside 58.3 ps at SS, 8.3 ps over the 50 ps
+target (the first candidate 44.5 ps). The late end is a few leaves of two
+gated branches (``clknet_leaf_*__08504_``, ``__08505_`` and two leaf splits
+of the ECO, 144 registers), at 443 to 452 ps at SS where the registers of
+each region of the strip average 417 to 422 ps, each leaf driven by a
+BUFx12f after the ECO's clock round (``scripts/trace_clock_tree.tcl`` on
+build 19). This was not mended.
+
 Figures against release 1.5
 ---------------------------
 
-From the make signoff runs at 07b3656 (release 1.5) and d7991d7 (release 1.6
-candidate), at SS for setup and FF for hold:
+From the make signoff runs at 07b3656 (release 1.5), d7991d7 (release 1.6's
+first candidate) and 0e08d67 (release 1.6), at SS for setup and FF for hold:
 
-==========================================  ===========================  ===========================
-Figure                                      Release 1.5                  Release 1.6 candidate
-==========================================  ===========================  ===========================
-Setup at 1000 ps: partition, top, flat      +112.2, +106.8, +108.1 ps    +118.6, +140.1, +135.0 ps
-Setup at 909 ps: partition, top, flat       +51.4, +41.3, +41.3 ps       +64.0, +94.6, +78.0 ps
-Hold at FF: partition, top, flat            +8.7, +6.2, +8.7 ps          +9.2, +9.1, +9.2 ps
-Power at TT, 1.0 GHz: partition, block      37.24, 221.06 mW             37.41, 222.35 mW
-Power at TT, 1.1 GHz: partition, block      38.86, 230.53 mW             39.04, 231.93 mW
-Static drop at 1.0 GHz: partition, top      0.43 %, 0.93 %               0.43 %, 0.93 %
-Synthesized cells: partition, top           23,060, 15,223               23,393, 15,813
-Placed cells: partition, top                26,355, 29,779               26,261, 30,966
-Hold-repair cells: partition, top           945, 1,694                   531, 1,820
-Top clock at SS: own, every, latest         41.8, 56.7, 456.2 ps         44.5, 60.0, 427.5 ps
-Spare cells: share, worst distance          1.18 %, 1.96 %; 18.9,        1.24 %, 1.85 %; 18.9,
-                                            29.1 um                      30.5 um
-Cell area: top, partition                   4,408, 4,649 um2             4,677, 4,648 um2
-Workload, slowest slice                     1.872 cycles per sector      1.864 cycles per sector
-Descriptor update, all four busy            9 to 14 cycles               6 to 7 cycles
-Scan chains: partition, top                 909 or 910, 4,353 to 4,358   911, 4,402
-Top mutants caught                          29 of 30                     29 of 30
-==========================================  ===========================  ===========================
+==========================================  =========================  =========================  =========================
+Figure                                      Release 1.5                First candidate            Release 1.6
+==========================================  =========================  =========================  =========================
+Setup at 1000 ps: partition, top, flat      +112.2, +106.8, +108.1 ps  +118.6, +140.1, +135.0 ps  +118.6, +144.3, +128.6 ps
+Setup at 909 ps: partition, top, flat       +51.4, +41.3, +41.3 ps     +64.0, +94.6, +78.0 ps     +64.0, +81.7, +78.3 ps
+Hold at FF: partition, top, flat            +8.7, +6.2, +8.7 ps        +9.2, +9.1, +9.2 ps        +9.2, +10.3, +9.2 ps
+Power at TT, 1.0 GHz: partition, block      37.24, 221.06 mW           37.41, 222.35 mW           37.40, 222.40 mW
+Power at TT, 1.1 GHz: partition, block      38.86, 230.53 mW           39.04, 231.93 mW           39.03, 232.00 mW
+Static drop at 1.0 GHz: partition, top      0.43 %, 0.93 %             0.43 %, 0.93 %             0.43 %, 0.93 %
+Synthesized cells: partition, top           23,060, 15,223             23,393, 15,813             23,393, 16,255
+Placed cells: partition, top                26,355, 29,779             26,261, 30,966             26,263, 32,919
+Hold-repair cells: partition, top           945, 1,694                 531, 1,820                 531, 2,093
+Top clock at SS: own, every, latest         41.8, 56.7, 456.2 ps       44.5, 60.0, 427.5 ps       58.3, 59.8, 453.6 ps
+Spare cells: share, worst distance          1.18 %, 1.96 %; 18.9,      1.24 %, 1.85 %; 18.9,      1.24 %, 1.66 %; 18.9,
+                                            29.1 um                    30.5 um                    28.9 um
+Spare flops outside their window            none                       three groups, up to 1.1    none
+                                                                       ps
+Cell area: top, partition                   4,408, 4,649 um2           4,677, 4,648 um2           4,774, 4,648 um2
+Workload, slowest slice                     1.872 cycles per sector    1.864 cycles per sector    1.864 cycles per sector
+Descriptor update, all four busy            9 to 14 cycles             6 to 7 cycles              6 to 7 cycles
+Scan chains: partition, top                 909 or 910, 4,353 to       911, 4,402                 911, 4,402
+                                            4,358
+Top mutants caught                          29 of 30                   29 of 30                   29 of 30
+==========================================  =========================  =========================  =========================
 
 Beyond the twelve sign-off runs, a sweep on the released RTL passed
 ``flush`` (seeds 21 to 23), ``resets``, ``open_limit`` (21, 22),
@@ -290,45 +377,53 @@ Beyond the twelve sign-off runs, a sweep on the released RTL passed
 ``flush_edge`` (21, 22). The pipeline model passed with five places
 (1,353,621 states, 97 s) and every broken copy stopped with its own error.
 
+Path classes at 909 ps (``scripts/trace_grade_paths.tcl`` on the release
+build's sign-off netlists and extraction at SS; tables in
+``runs/release_1_6.txt``): the top's worst class is the table's requests
+into the SRAMs (+81.7 ps, 17 cells deep), then the paths out of a
+partition's pins (+83.7 ps) and the fabric merge (+90.3 ps); the
+partition's are its input pins (+64.0 ps) and the slot lookup and
+allocation (+78.3 ps, 18 cells); flat, ``fab_ready`` into the skid's clock
+gate comes to +83.1 ps. No class is within 60 ps of the period.
+
 The timing models' clock tree paths (``scripts/trace_model_clock.tcl`` on the
-candidate's layout, first entries, rise) are set at the top by functional
-sinks at every corner, the same with the spare flops off: the maximum by a
-register of ``u_merge`` at SS and FF (414.08 ps late at SS) and by a table
-SRAM at TT, the minimum through a partition pin. In the partition the
-maximum at SS is a register of ``u_merge`` (214.53 ps) and the minimum an
-SRAM of ``u_store``, but at FF ``spare_00_flop`` (128.75 ps late, 1.1 ps
-after the latest register) sets the maximum, and at TT a spare flop sets the
-fall maximum (1.2 ps above the model written with the spare flops off).
+release build, first entries, rise) are set by functional sinks at every
+corner at both levels, the same with the spare flops off: at the top the
+maximum by a register of ``u_merge`` (449.17 ps late at SS) and the minimum
+through a partition pin; in the partition the maximum by a register
+(``u_merge`` at SS and FF, 214.53 ps late at SS, ``u_ingress`` at TT) and
+the minimum by an SRAM of ``u_store``, and the fall maximum at TT too. On
+the first candidate ``spare_00_flop`` set the partition's maximum at FF and
+a spare flop its fall maximum at TT.
 
 What failed or went unchecked
 -----------------------------
 
-* ``spare-clocks`` failed. The partition's ``spare_00_flop`` hangs on a
-  chain of two stages, late at both repair corners before sizing (+7.9 and
-  +12.6 ps off the windows' middles, FF scaled to SS). Sized to BUFx3 and
-  BUFx12f it is +2.6 ps at SS and +11.2 ps at FF, where the window's half
-  width is 9.6 ps, because the sizing can only slow an early flop with a
-  stage more and cannot take one away from a late one. The clock report
-  reads it at 130.1 ps against the latest register's 129.0 at FF. At the top
-  one spare flop lies 0.2 ps after the top's latest register at TT, a corner
-  that the sizing does not judge.
-* Build 8 tried aiming the spare chains early at the tree stage, since the
-  ECO's sizing can add delay but not remove it. The partition then had one
-  flop 0.2 ps early at SS, and the top's tree stage stopped in the scan
-  re-stitching with no clock port found behind ``u_bridge.arm_seen``, a
-  fault of that script on that placement that was not traced.
-* ``check-spares`` failed at the top: ``rebuffer204``, a buffer of the timing
-  repair, stands 30.5 um from the nearest whole group, against 30 um. The
-  cause in the top's spare plan was not traced.
-* The block's power is 0.95 mW over the 221.4 mW target (build 7 above).
-* ``signoff run --release`` was not run, since make signoff did not pass.
-* The partition's spare flops set its timing model's clock tree maximum at FF
-  and the fall maximum at TT, against the target of functional sinks at
-  every corner.
-* Not run on this candidate: ``scripts/trace_grade_paths.tcl`` (path classes),
-  ``make compare-gds`` and ``scripts/compare_liberty.py`` against release 1.5,
-  ``make hold-margin``, and shift-mode power. The integration notes' GDS and
-  Liberty comparisons are therefore release 1.5's.
+On the release:
+
+* Two own targets are missed. The block draws 222.40 mW at TT at 1.0 GHz,
+  1.00 mW over the 221.4 mW target; power recovery in the partition gave
+  back 0.043 mW on the first candidate's layout (build 7) and was not tried
+  again. The top's own registers spread over 58.3 ps at SS against 50 ps
+  (section "Spare cells after the first candidate"); the tree's late gated
+  leaves were not mended.
+* The ECO sizes the spare chains at SS and FF only; TT is left to the 3 ps
+  margin and judged by ``make spare-clocks``, which passed (nearest edge at
+  TT 4.2 ps in the partition, 6.5 ps at the top).
+* ``make hold-margin`` ran in part on the release layout (a working copy's
+  build equal to it, with the release's sign-off output): the layout tool's
+  hold slack at FF lies at most 3.7 ps above sign-off's in the partition
+  (2.5 ps at the ends within 30 ps of a miss) and 14.2 ps at the top (6.1 ps
+  at those ends), against the flow's hold margins of 10 ps in the partition
+  and 13 ps at the top; the worst
+  layout and sign-off slacks are +10.1 and +9.2 ps in the partition and
+  +13.0 and +10.3 ps at the top. The flat per-pin step that compares the
+  top's partition inputs (``make flat-timing FLAT_PIN_SLACK=1``) was stopped
+  after 12 minutes, since its six timers beside the ``--release`` runs took
+  more cores than the machine has, so that comparison was not made.
+* Not run on the release: ``make compare-gds`` and
+  ``scripts/compare_liberty.py`` against release 1.5, and shift-mode power. The integration notes'
+  GDS and Liberty comparisons are therefore release 1.5's.
 * The window after a core reset in which ``FLUSH`` or ``ARM`` may still be
   lost is stated from a review's simulation of 11 clock phases and from the
   synchronizers' depth, not tested by the bench at its edge.
@@ -338,3 +433,25 @@ What failed or went unchecked
   runs, and the check that the tile stays open after its close, were not
   seen to fail on their own (the earlier checks of the case always caught the
   broken copies first).
+
+On the first candidate (d7991d7), mended in the release:
+
+* ``spare-clocks`` failed. The partition's ``spare_00_flop`` hung on a chain
+  of two stages, late at both repair corners before sizing (+7.9 and
+  +12.6 ps off the windows' middles, FF scaled to SS). Sized to BUFx3 and
+  BUFx12f it was +2.6 ps at SS and +11.2 ps at FF, where the window's half
+  width was 9.6 ps, since the sizing could only slow an early flop with a
+  stage more. The clock report read it at 130.1 ps against the latest
+  register's 129.0 at FF. At the top one spare flop lay 0.2 ps after the
+  top's latest register at TT.
+* Build 8 tried aiming the spare chains early at the tree stage. The
+  partition then had one flop 0.2 ps early at SS, and the top's tree stage
+  stopped in the scan re-stitching with no clock port found behind
+  ``u_bridge.arm_seen``. The re-stitch's walk to the clock port stopped at
+  16 cells; it now walks up to 64 (0e08d67). Whether the depth was the cause
+  on that placement was not traced.
+* ``check-spares`` failed at the top: ``rebuffer204``, a buffer of the timing
+  repair that drives a partition input at the partition's corner, stood
+  30.5 um from the nearest whole group, where the plan had seen no logic.
+* The partition's spare flops set its timing model's clock tree maximum at FF
+  and the fall maximum at TT.
