@@ -205,22 +205,23 @@ proc clock_spare_flops {spare_clocks} {
 # chains: in a trial the top's spare flops ended 16.8 ps ahead of its
 # earliest register at SS, where the tree stage had put them at the middle.
 # Each chain is sized again to land its flop inside the registers' window at
-# every spare corner (spare_corners, the clock report's three) with
+# every spare corner (spare_corners: SS and FF, the repair corners that the
+# ECO has loaded; TT, between them, is left to the margin) with
 # spare_clock_fit to spare on both sides, in ps as the clock report reads
 # them: the margin is the least, over those corners, of the flop's distance
 # to the window's nearer edge. The window is judged at each corner in its own
 # right, since a chain of long wires tracks the corners less closely than
-# the tree: release 1.6's candidate, sized on offsets from the middle
+# the tree: release 1.6's first candidate, sized on offsets from the middle
 # scaled to the SS window, put the partition's spare_00_flop 1.1 ps after
-# its latest register at FF, and a top spare flop 0.2 ps after its latest at
-# TT, a corner the sizing did not read. The stages are sized in turn, two
-# sweeps, each to the weakest size (spare_clock_sizes runs weak to strong)
-# that leaves spare_clock_fit, else to the size with the largest margin,
-# with no stage's output slew above spare_clock_slew. A flop still short of
-# spare_clock_fit on its early side gets up to spare_clock_extra stages more
-# beside it, and one short on its late side loses a stage that an earlier
-# round added there, each kept only where it widens the margin. Sizing keeps
-# every cell's place.
+# its latest register at FF. The stages are sized in turn, two sweeps, each
+# to the weakest size (spare_clock_sizes runs weak to strong) that leaves
+# spare_clock_fit, else to the size with the largest margin, with no
+# stage's output slew above spare_clock_slew. A flop still short of
+# spare_clock_fit on its early side gets up to spare_clock_extra stages more,
+# beside it or partway along its last stage's wire (spare_stage_shares), and
+# one short on its late side loses a stage that an earlier round added
+# there, each kept only where it widens the margin. Sizing keeps every
+# cell's place.
 proc chain_of {flop} {
     set block [ord::get_db_block]
     set stages {}
@@ -329,13 +330,13 @@ proc restore_masters {saved} {
 
 # Where a new stage goes, at $share of the way from the driver of the net
 # that feeds the flop's clock pin to that pin (1: beside the flop), in
-# database units; "" where that point lies over a macro or a partition, or
-# farther than spare_reach less spare_reach_pull from every whole spare
-# group, since legalization or the reach pull (flow/spares.tcl) would then
-# move the stage far from where it was timed: at the top, points halfway
-# along chains that cross the channels between the partitions lay up to
-# 66 um from a group.
-proc spare_stage_place {flop share} {
+# database units; "" where that point lies over a macro or a partition (of
+# the boxes $macros), or farther than spare_reach less spare_reach_pull from
+# every whole spare group (of $groups, from spare_group_boxes), since
+# legalization or the reach pull (flow/spares.tcl) would then move the stage
+# far from where it was timed: at the top, points halfway along chains that
+# cross the channels between the partitions lay up to 66 um from a group.
+proc spare_stage_place {flop share groups macros} {
     set block [ord::get_db_block]
     set clock_pin [[$block findInst $flop] findITerm CLK]
     lassign [$clock_pin getAvgXY] found x y
@@ -345,13 +346,12 @@ proc spare_stage_place {flop share} {
     lassign [[$driver getFirstOutput] getAvgXY] found dx dy
     set x [expr {round($dx + ($x - $dx) * $share)}]
     set y [expr {round($dy + ($y - $dy) * $share)}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return "" }
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return "" }
     }
     set limit [expr {($::spare_reach - $::spare_reach_pull) * [$block getDbUnitsPerMicron]}]
-    foreach group [spare_group_boxes] {
+    foreach group $groups {
         lassign $group x0 y0 x1 y1
         if {hypot(max(abs($x - $x0), abs($x - $x1)), max(abs($y - $y0), abs($y - $y1))) <= $limit} {
             return [list $x $y]
@@ -360,12 +360,12 @@ proc spare_stage_place {flop share} {
     return ""
 }
 
-# A stage between the flop's clock pin and the net that feeds it, at
-# $share of the way from that net's driver to the flop (1: beside the flop)
-proc add_spare_stage {flop {share 1.0}} {
+# A stage between the flop's clock pin and the net that feeds it, at $place
+# ({x y} in database units, from spare_stage_place)
+proc add_spare_stage {flop place} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lassign [spare_stage_place $flop $share] x y
+    lassign $place x y
     set suffix extra
     for {set number 2} {[$block findInst clkbuf_${flop}_$suffix] ne "NULL"} {incr number} { set suffix extra$number }
     set buffer [insert_buffer -buffer_cell [lindex $::spare_clock_sizes 0] -load_pins [list $flop/CLK] \
@@ -391,6 +391,14 @@ proc remove_spare_stage {flop stage} {
 proc retune_spare_clocks {round} {
     set block [ord::get_db_block]
     set windows [register_windows $::spare_clock_port $::spare_corners]
+    # Neither the spare groups nor the macros move while the chains change.
+    set groups [spare_group_boxes]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     set report [open $::out/reports/eco_spares_$round.rpt w]
     dict for {corner window} $windows {
         puts $report [format "registers at %s: %.1f to %.1f ps midway" $corner {*}$window]
@@ -418,21 +426,22 @@ proc retune_spare_clocks {round} {
             # tree does
             set best ""
             foreach share $::spare_stage_shares {
-                if {[spare_stage_place $flop $share] eq ""} continue
-                set stage [add_spare_stage $flop $share]
+                set place [spare_stage_place $flop $share $groups $macros]
+                if {$place eq ""} continue
+                set stage [add_spare_stage $flop $place]
                 set trial_sizes [size_spare_chain $flop $pin $windows]
                 set trial [spare_margin $pin $windows]
                 set masters [chain_masters $flop]
                 remove_spare_stage $flop $stage
                 restore_masters $saved
                 if {$best eq "" || [lindex $trial 0] > [lindex $best 0 0]} {
-                    set best [list $trial $share $masters $trial_sizes]
+                    set best [list $trial $share $masters $trial_sizes $place]
                 }
             }
             if {$best eq ""} break
-            lassign $best trial share masters trial_sizes
+            lassign $best trial share masters trial_sizes place
             if {[lindex $trial 0] <= [lindex $margin 0]} break
-            set stage [add_spare_stage $flop $share]
+            set stage [add_spare_stage $flop $place]
             restore_masters [concat [list [list $stage [lindex $masters 0 1]]] [lrange $masters 1 end]]
             set trial [spare_margin $pin $windows]
             lappend steps [format "stage added at %.0f %%" [expr {100 * $share}]]
@@ -447,7 +456,7 @@ proc retune_spare_clocks {round} {
             set saved [chain_masters $flop]
             set master [[$first getMaster] getName]
             set name [$first getName]
-            set place [$first getLocation]
+            set location [$first getLocation]
             remove_spare_stage $flop $first
             set trial_sizes [size_spare_chain $flop $pin $windows]
             set trial [spare_margin $pin $windows]
@@ -457,8 +466,8 @@ proc retune_spare_clocks {round} {
                 set margin $trial
             } else {
                 # put back as it was
-                set stage [add_spare_stage $flop]
-                $stage setLocation {*}$place
+                set stage [add_spare_stage $flop [spare_stage_place $flop 1.0 $groups $macros]]
+                $stage setLocation {*}$location
                 restore_masters [concat [list [list $stage $master]] [lrange $saved 1 end]]
             }
         }
