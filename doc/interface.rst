@@ -206,10 +206,11 @@ Port                   Dir   Width  Function
 ``desc_rsp_credit``    in    1      One credit returned in each cycle that it is high
 ``cfg_enable``         in    1      ``ENABLE`` as delivered to the core
 ``cfg_flush``          in    1      Held high from the start of a flush until the top ends it
-``sts_idle``           out   1      High while ``cfg_flush`` is high and the slice has nothing left
-                                    to write for the flush: no write in the port's buffer, no tile
-                                    closing, every open tile written out with its update answered,
-                                    and no update outstanding
+``sts_idle``           out   1      High while ``cfg_flush`` is high, the flush's visit of the slots
+                                    is done and the slice has nothing left to write for the flush:
+                                    no write in the port's buffer, no tile closing, every open tile
+                                    written out with its update answered, and no update
+                                    outstanding; when it rises is given below the table
 ``sts_drop``           out   1      One cycle per dropped write
 ``sts_force``          out   1      One cycle per tile closed by force
 ``sts_close``          out   1      One cycle per descriptor update sent
@@ -223,6 +224,20 @@ A close sends its sectors on ``egr_*`` in increasing sector order with
 flush's write-out of an open tile (section Flush) is sent in the same way with
 state ``FLUSHED``. A write taken at the edge at which ``cfg_flush`` first reads
 high is handled before the flush's write-outs, as are the writes ahead of it.
+
+A flush visits the slice's ``SLOTS`` slots in order, one per cycle, and a
+visit to an open slot lasts until its write-out is taken. The visit starts at
+the first edge at which ``cfg_flush`` reads high, ``evict_ready`` is already
+low, no write is held and every write-out of an earlier flush is answered.
+While ``cfg_enable`` is high, ``evict_ready`` falls only after the edge at
+which ``cfg_flush`` first reads high, so the visit starts one edge later.
+``sts_idle`` is registered: it rises at the edge after the one that visits
+the last slot, or two edges after the edge that takes the last response
+(``desc_rsp_valid``) if that is later, and falls at the first edge at which
+``cfg_flush`` reads low. With no tile open or closing, no update
+outstanding and no write offered, it therefore rises ``SLOTS`` + 1 = 29
+cycles after the edge at which ``cfg_flush`` first reads high, or ``SLOTS`` =
+28 cycles while ``cfg_enable`` is low.
 
 Descriptors
 -----------

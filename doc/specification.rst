@@ -200,9 +200,11 @@ that time opens a new copy in another slot (Burrow-FMC interface, section
 "Reopened tiles"). A flush's write-out of an open tile runs through the same
 queue, but its slot stays open and keeps its store rows and counts, so later
 writes merge into the tile and its close writes it whole. The slice visits
-its slots in turn and reports idle once every open one has been written out
-and answered. Only a write-out can answer an open slot, so its answer leaves
-the slot in use.
+its slots in turn, one per cycle and waiting at an open one until its
+write-out is taken, and reports idle once the visit is done and every open
+one has been written out and answered (Burrow-FMC interface, section
+"Partition ports", gives the cycles). Only a write-out can answer an open
+slot, so its answer leaves the slot in use.
 
 Top level
 ---------
