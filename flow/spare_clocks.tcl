@@ -361,7 +361,7 @@ proc spare_stage_place {flop share groups macros} {
 }
 
 # A stage between the flop's clock pin and the net that feeds it, at $place
-# ({x y} in database units, from spare_stage_place)
+# ({x y} in database units)
 proc add_spare_stage {flop place} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -393,12 +393,10 @@ proc retune_spare_clocks {round} {
     set windows [register_windows $::spare_clock_port $::spare_corners]
     # Neither the spare groups nor the macros move while the chains change.
     set groups [spare_group_boxes]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+    set macros [lmap inst [macros_of *] {
         set box [$inst getBBox]
-        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
     set report [open $::out/reports/eco_spares_$round.rpt w]
     dict for {corner window} $windows {
         puts $report [format "registers at %s: %.1f to %.1f ps midway" $corner {*}$window]
@@ -466,7 +464,7 @@ proc retune_spare_clocks {round} {
                 set margin $trial
             } else {
                 # put back as it was
-                set stage [add_spare_stage $flop [spare_stage_place $flop 1.0 $groups $macros]]
+                set stage [add_spare_stage $flop $location]
                 $stage setLocation {*}$location
                 restore_masters [concat [list [list $stage $master]] [lrange $saved 1 end]]
             }
